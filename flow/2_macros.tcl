@@ -1,0 +1,103 @@
+# Macro placement
+
+source flow/common.tcl
+open_stage 1_floorplan
+
+lassign [core_box_um] core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+
+# Find the history banks and the profile pair by master and name
+set history [dict create]
+foreach inst [instances_of $history_master] {
+    if {![regexp $history_bank_pattern [$inst getName] -> bank half]} {
+        flow_error "history macro [$inst getName] has no bank in its name"
+    }
+    dict set history $bank$half $inst
+}
+if {[lsort [dict keys $history]] ne {e0 e1 o0 o1}} {
+    flow_error "expected history banks e0 e1 o0 o1, found [dict keys $history]"
+}
+set profile [instances_of $profile_master]
+if {[llength $profile] != 2} {
+    flow_error "expected two profile macros, found [llength $profile]"
+}
+set history_width [to_um [[[dict get $history e0] getMaster] getWidth]]
+set macro_height [to_um [[[dict get $history e0] getMaster] getHeight]]
+set profile_width [to_um [[[lindex $profile 0] getMaster] getWidth]]
+
+# Choose the arrangement, since two history macros side by side need the full width
+set arrangement $macro_arrangement
+if {$arrangement eq "auto"} {
+    set arrangement [expr {$core_width >= $strips_min_core_width_um ? "strips" : "column"}]
+}
+puts [format "core width %.1f um: history in %s" $core_width $arrangement]
+
+proc snap_x {x} {
+    lassign [core_box_um] left
+    return [expr {$left + floor(($x - $left) / $::site_width_um + 1e-6) * $::site_width_um}]
+}
+
+# Snap to a row boundary, downwards unless asked to round up
+proc snap_y {y {direction down}} {
+    lassign [core_box_um] left bottom
+    set rows [expr {($y - $bottom) / $::row_height_um}]
+    set rows [expr {$direction eq "up" ? ceil($rows - 1e-6) : floor($rows + 1e-6)}]
+    return [expr {$bottom + $rows * $::row_height_um}]
+}
+
+proc put_macro {inst x y orientation} {
+    set x [snap_x $x]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "placed %s at %.2f %.2f %s" [$inst getName] $x $y $orientation]
+    return $y
+}
+
+set east_x [expr {$core_right - $history_width}]
+if {$arrangement eq "strips"} {
+    # Place bank E along the north edge, pins facing south
+    set north_y [snap_y [expr {$core_top - $macro_height}]]
+    put_macro [dict get $history e0] $core_left $north_y R0
+    put_macro [dict get $history e1] $east_x $north_y R0
+
+    # Place bank O above the south band, pins facing north
+    set south_y [snap_y [expr {$core_bottom + $south_band_height_um}] up]
+    put_macro [dict get $history o0] $core_left $south_y MX
+    put_macro [dict get $history o1] $east_x $south_y MX
+
+    set middle_left $core_left
+    set middle_bottom [expr {$south_y + $macro_height}]
+    set middle_top $north_y
+} else {
+    # Stack the banks in a west column of two facing pairs
+    set y [put_macro [dict get $history e0] $core_left [snap_y [expr {$core_top - $macro_height}]] R0]
+    set y [put_macro [dict get $history o0] $core_left [snap_y [expr {$y - $facing_channel_um - $macro_height}]] MX]
+    set y [put_macro [dict get $history e1] $core_left [snap_y [expr {$y - $column_pair_gap_um - $macro_height}]] R0]
+    put_macro [dict get $history o1] $core_left [snap_y [expr {$y - $facing_channel_um - $macro_height}]] MX
+
+    set middle_left [expr {$core_left + $history_width + $macro_halo_um}]
+    set middle_bottom [expr {$core_bottom + $south_band_height_um}]
+    set middle_top $core_top
+}
+
+# Face the profile pair across the middle of the logic
+set profile_x [expr {($middle_left + $core_right - $profile_width) / 2}]
+set middle_y [expr {($middle_bottom + $middle_top) / 2}]
+set lower_y [put_macro [lindex $profile 1] $profile_x [snap_y [expr {$middle_y - $facing_channel_um / 2 - $macro_height}]] MX]
+put_macro [lindex $profile 0] $profile_x [snap_y [expr {$lower_y + $macro_height + $facing_channel_um}] up] R0
+
+check_macros
+
+# Keep cells out of a halo around every macro
+cut_rows -halo_width_x $macro_halo_um -halo_width_y $macro_halo_um
+lassign [core_box_um] core_left core_bottom core_right core_top
+foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    set left [expr {max($core_left, [to_um [$box xMin]] - $macro_halo_um)}]
+    set bottom [expr {max($core_bottom, [to_um [$box yMin]] - $macro_halo_um)}]
+    set right [expr {min($core_right, [to_um [$box xMax]] + $macro_halo_um)}]
+    set top [expr {min($core_top, [to_um [$box yMax]] + $macro_halo_um)}]
+    create_blockage -region [list $left $bottom $right $top] -inst [$inst getName]
+}
+
+save_stage 2_macros

@@ -1,0 +1,11 @@
+# First global placement
+
+source flow/common.tcl
+open_stage 5_grid
+
+# Place by wire length, as a start for stitching by location
+set_routing_layers -signal $signal_layers
+global_placement -density $first_place_density
+
+check_macros
+save_stage 6_global_place

@@ -1,0 +1,77 @@
+# Flow settings by stage
+
+# Design and kit views
+set design_top sea
+set flow_dir $::env(FLOW_DIR)
+set function_sdc constraints/sea_func.sdc
+set tech_lef $::env(KIT_TECH_LEF)
+set cell_lef $::env(KIT_CELL_LEF)
+set sram_lefs $::env(KIT_SRAM_LEFS)
+set slow_libs $::env(KIT_SLOW_LIBS)
+set thread_count $::env(THREADS)
+set power_net VDD
+set ground_net VSS
+
+# Floorplan
+set target_utilization 0.53
+set aspect_ratio 1.5
+set core_margin_um 12.0
+set site_name CoreSite
+set row_height_um 3.78
+set site_width_um 0.48
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x_um 0.48
+set track_pitch_y_um 0.42
+
+# Macro placement
+set history_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set profile_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set strips_min_core_width_um 1620.0
+set macro_arrangement auto
+set history_bank_pattern {hist_([eo])([01])}
+set macro_halo_um 10.0
+set south_band_height_um 60.48
+set facing_channel_um 64.26
+set column_pair_gap_um 41.58
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set side_pin_pitch_um 2.52
+set south_pin_pitch_um 3.84
+set pin_length_um 1.0
+
+# Power grid
+set rail_layer Metal1
+set rail_width_um 0.44
+set macro_strap_layer Metal5
+set macro_strap_width_um 2.0
+set macro_strap_pitch_um 20.0
+set supply_pin_layer TopMetal1
+set supply_strap_width_um 4.0
+set supply_strap_pitch_um 75.6
+set supply_strap_offset_um 13.6
+
+# Scan
+set core_chain_count 7
+set config_chain 7
+set core_clock_port clk
+set config_clock_port cfg_clk
+set scan_enable_port scan_en
+set scan_bin_height_um 15.12
+set flop_scan_pairs {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Placement
+set signal_layers Metal2-TopMetal1
+set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set first_place_density 0.60
+set place_density 0.60
+set place_timing_driven 1
+set report_path_count 20
+set stall_register_pattern {u_seq.stall*_q*}
+set broadcast_register_pattern {u_mac.*.weight_*_q*}

@@ -1,0 +1,337 @@
+# Floorplan and scan check of the placed design
+
+source flow/settings.tcl
+set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$flow_dir/8_place.def"}]
+set failures 0
+
+proc pass {message} {
+    puts "PASS  $message"
+}
+
+proc fail {message} {
+    puts "FAIL  $message"
+    incr ::failures
+}
+
+proc expect {condition message} {
+    if {[uplevel 1 [list expr $condition]]} {
+        pass $message
+    } else {
+        fail $message
+    }
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs {
+    read_lef $lef
+}
+read_def $placed_def
+puts "checking $placed_def"
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    return [expr {double($value) / $::units}]
+}
+
+proc area_um2 {master} {
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Flow settings
+expect {$target_utilization == 0.53} "starting utilization setting is 53% ($target_utilization)"
+expect {$aspect_ratio == 1.5} "aspect ratio setting is 1.5 ($aspect_ratio)"
+expect {[lindex [split $signal_layers -] end] eq "TopMetal1"} "top signal layer is TopMetal1 ($signal_layers)"
+expect {$supply_pin_layer eq "TopMetal1"} "supply pins are on TopMetal1"
+expect {"TopMetal2" ni $track_layers} "no tracks are asked for on TopMetal2"
+
+# Outline
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set ratio [expr {$core_width / $core_height}]
+expect {abs($ratio - 1.5) < 0.01} [format "core is %.1f x %.1f um, ratio %.3f, long side west to east" $core_width $core_height $ratio]
+
+# Utilization from the synthesized cells and the macros
+set netlist_channel [open $::env(NETLIST)]
+set netlist [read $netlist_channel]
+close $netlist_channel
+set cell_area 0.0
+set cell_count 0
+foreach {line master_name} [regexp -all -inline -line {^\s*(sg13g2_\w+)\s+\S+\s*\(} $netlist] {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        fail "synthesized netlist names an unknown cell $master_name"
+        continue
+    }
+    set cell_area [expr {$cell_area + [area_um2 $master]}]
+    incr cell_count
+}
+set macro_area 0.0
+set placed_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [area_um2 $master]}]
+        lappend macros $inst
+    } elseif {![$master isFiller]} {
+        set placed_area [expr {$placed_area + [area_um2 $master]}]
+    }
+}
+set core_area [expr {$core_width * $core_height}]
+set starting [expr {($cell_area + $macro_area) / $core_area}]
+expect {abs($starting - $target_utilization) < 0.005} [format "starting utilization %.2f%% (%d synthesized cells, %.0f um2, macros %.0f um2)" \
+    [expr {100 * $starting}] $cell_count $cell_area $macro_area]
+puts [format "INFO  placed utilization %.2f%% (cells %.0f um2 and macros over the core)" [expr {100 * ($placed_area + $macro_area) / $core_area}] $placed_area]
+
+# Macro orientation, bank E in R0 and bank O in MX, with the profile pair R0 over MX
+expect {[llength $macros] == 6} "six macros ([llength $macros])"
+set history {}
+set profile {}
+foreach inst $macros {
+    set name [$inst getName]
+    set orientation [$inst getOrient]
+    if {[[$inst getMaster] getName] eq $history_master} {
+        if {![regexp $history_bank_pattern $name -> bank half]} {
+            fail "history macro $name has no bank in its name"
+            continue
+        }
+        set wanted [expr {$bank eq "e" ? "R0" : "MX"}]
+        expect {$orientation eq $wanted} "$name is $orientation, wanted $wanted (pins face [expr {$bank eq "e" ? "south" : "north"}])"
+        dict set history $bank$half $inst
+    } else {
+        lappend profile $inst
+    }
+}
+if {[llength $profile] == 2} {
+    set profile [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $profile]
+    lassign $profile upper lower
+    expect {[$upper getOrient] eq "R0" && [$lower getOrient] eq "MX"} \
+        "profile pair faces: [$upper getName] [$upper getOrient] over [$lower getName] [$lower getOrient]"
+} else {
+    fail "two profile macros expected, found [llength $profile]"
+}
+foreach half {0 1} {
+    if {[dict exists $history e$half] && [dict exists $history o$half]} {
+        set even [[dict get $history e$half] getBBox]
+        set odd [[dict get $history o$half] getBBox]
+        expect {[$even yMin] > [$odd yMax]} "hist_e$half lies above hist_o$half, so the pins face each other"
+    }
+}
+
+# Keep-outs around the macros
+set halo [expr {round($macro_halo_um * $units)}]
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            lappend intruders "[$inst getName] near [$macro getName]"
+        }
+    }
+}
+expect {![llength $intruders]} "no cell within $macro_halo_um um of a macro ([llength $intruders] found[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}])"
+
+# Pin sides
+proc pin_side {bterm} {
+    set box [$bterm getBBox]
+    set die [$::block getDieArea]
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box yMin] == [$die yMin]} { return south }
+    if {[$box yMax] == [$die yMax]} { return north }
+    return inside
+}
+set wrong {}
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} {
+        incr unplaced
+        continue
+    }
+    switch -glob -- $name {
+        err_* - sp_in* { set wanted west }
+        res_* - sp_out* { set wanted east }
+        default { set wanted south }
+    }
+    set side [pin_side $bterm]
+    if {$side ne $wanted} {
+        lappend wrong "$name on $side"
+    }
+}
+expect {!$unplaced && ![llength $wrong]} "every signal pin on its edge ([llength $wrong] wrong[expr {[llength $wrong] ? ", such as [lindex $wrong 0]" : ""}], $unplaced without a pin)"
+set uneven 0
+for {set bit 0} {$bit < 128} {incr bit} {
+    set west [$block findBTerm "sp_in\[$bit\]"]
+    set east [$block findBTerm "sp_out\[$bit\]"]
+    if {$west eq "NULL" || $east eq "NULL" || [[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+        incr uneven
+    }
+}
+expect {!$uneven} "each sp_in bit level with its sp_out bit ($uneven not)"
+
+# Supply pins and layers
+set top_two 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getTechVia]
+                if {$via eq "NULL"} { set via [$wire getBlockVia] }
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$wire getTechLayer]
+            }
+            if {[$layer getName] eq "TopMetal2"} { incr top_two }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} { incr top_two }
+        }
+    }
+}
+expect {!$top_two} "nothing drawn on TopMetal2 ($top_two shapes)"
+set tech_layer [[ord::get_db_tech] findLayer TopMetal2]
+expect {[$block findTrackGrid $tech_layer] eq "NULL"} "no routing tracks on TopMetal2"
+foreach net_name [list $power_net $ground_net] {
+    set net [$block findNet $net_name]
+    set layers {}
+    if {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend layers [[$box getTechLayer] getName]
+                }
+            }
+        }
+    }
+    expect {[llength $layers] && [lsort -unique $layers] eq "TopMetal1"} "supply $net_name has its pins on TopMetal1 alone ([llength $layers] shapes)"
+}
+
+# Scan chains, traced through buffers and inverters from scan_in to scan_out
+proc loads_through_buffers {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend found $bterm }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+                set output [$inst findITerm X]
+                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            } elseif {[string match sg13g2_inv_* $master]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[$inst findITerm A] ne "NULL"} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+}
+set seen [dict create]
+set core_lengths {}
+for {set chain 0} {$chain <= $config_chain} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        fail "chain $chain has no scan_in net"
+        continue
+    }
+    set net [$input getNet]
+    set length 0
+    set roots {}
+    set last ""
+    set broken ""
+    while {1} {
+        set loads [loads_through_buffers $net]
+        if {[llength $loads] != 1} {
+            set broken "[llength $loads] scan loads after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+            break
+        }
+        set load [lindex $loads 0]
+        if {[string match "*dbBTerm*" $load]} {
+            if {[$load getName] ne "scan_out\[$chain\]"} {
+                set broken "ends at [$load getName]"
+            }
+            break
+        }
+        set last [$load getInst]
+        if {[dict exists $seen [$last getName]]} {
+            set broken "[$last getName] is in two chains or a loop"
+            break
+        }
+        dict set seen [$last getName] $chain
+        lappend roots [clock_root [$last findITerm CLK]]
+        incr length
+        set net [[$last findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            set broken "[$last getName] drives nothing"
+            break
+        }
+    }
+    if {$broken ne ""} {
+        fail "chain $chain is broken: $broken"
+        continue
+    }
+    set roots [lsort -unique $roots]
+    set wanted [expr {$chain == $config_chain ? $config_clock_port : $core_clock_port}]
+    expect {$length > 0 && $roots eq $wanted} "chain $chain: $length flops, all on [join $roots {, }] (wanted $wanted)"
+    if {$chain != $config_chain} {
+        lappend core_lengths $length
+    }
+}
+expect {[dict size $seen] == $scan_flops} "every scan flop is in a chain ([dict size $seen] of $scan_flops)"
+if {[llength $core_lengths] == $core_chain_count} {
+    set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
+    expect {$spread <= 1} "core chains balanced within one flop ($core_lengths)"
+} else {
+    fail "expected $core_chain_count core chains"
+}
+
+if {$failures} {
+    puts "check_floorplan: $failures checks failed"
+    exit 1
+}
+puts "check_floorplan: all checks passed"
