@@ -310,7 +310,7 @@ The register port uses a four-phase handshake on ``cfg_clk``:
 3. You drop ``reg_req``. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay unchanged until then.
 4. The block drops ``reg_ack``. You can start the next access once you see ``reg_ack`` low.
 
-An access takes about ten ``cfg_clk`` cycles, and an access to a profile word can wait up to 260 ``clk`` cycles more while a sum check runs. Addresses are word addresses. An address that the map does not name reads as 0 and ignores writes, and is acknowledged like any other.
+An access takes about ten ``cfg_clk`` cycles. An access to a profile word can wait up to 260 ``clk`` cycles more while a sum check runs, and longer right after a swap, as the table of requests that meet a swap states. Addresses are word addresses. An address that the map does not name reads as 0 and ignores writes, and is acknowledged like any other.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -444,6 +444,8 @@ An accepted swap takes effect ahead of the first point that the block starts aft
      - Waits until the check ends, then returns the word.
    * - Read of ``PROFILE`` after a swap took effect
      - Returns the word of the bank that is next now, which holds the profile that was active before.
+   * - Access to ``PROFILE`` while the old profile's last words are still on their way into the datapath
+     - Waits until they have been taken, then goes ahead. Those words move only while the block is not stalled, so this wait can last as long as ``res_ready`` holds the result link back. Serve the result link while you wait for such an access.
    * - Limit write during a field
      - Applies from some point of the field on, as stated under Fields.
 
@@ -475,7 +477,7 @@ A register access can meet a reset of either side:
 * ``rst_n`` during an access: a request that the core has not yet acknowledged waits and is performed after the core reset ends. If the core reset cuts an acknowledge that the configuration side had not yet seen, the access is performed again after the reset. A request first raised during a core reset is performed after it.
 * ``cfg_rst_n`` during an access: the configuration side forgets the access. If you hold ``reg_req`` high through the reset, the access is performed again once the configuration side has seen the core drop its acknowledge. The core may have performed the first access already.
 
-So an access can be performed twice around a reset. Every register is safe to repeat: a repeated write to a data register or ``PROFILE`` writes the same value, a repeated write of 1 to a sticky bit clears it again, a repeated ``SWAP`` is ignored while the first is busy and refused once it has taken effect (``NEXT_LOADED`` is clear by then), and a repeated read returns the current value. After a core reset, you must write the profile and ``WINDOW_NEXT`` again before a swap, because ``NEXT_LOADED`` is clear.
+So an access can be performed twice around a reset. Every register is safe to repeat: a repeated write to a data register or ``PROFILE`` writes the same value, a repeated write of 1 to a sticky bit clears it again, a repeated ``SWAP`` is ignored while the first is busy and refused once it has taken effect (``NEXT_LOADED`` is clear by then), and a repeated read returns the current value. Note that two side effects remain. A repeated ``SWAP`` that is refused sets ``SWAP_REFUSED``, and a repeated clear can clear a sticky bit that an event set between the two writes, so read ``STATUS`` again after a reset of either side. After a core reset, you must write the profile and ``WINDOW_NEXT`` again before a swap, because ``NEXT_LOADED`` is clear. The register port then reaches one fixed bank, which can hold the profile that was active before the reset.
 
 Setpoint bus
 ------------

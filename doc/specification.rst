@@ -1,0 +1,540 @@
+Gladewater-SEA specification
+============================
+
+Gladewater-SEA is the dose-weighted synchronization error analyzer of the scanner's exposure-control ASIC. For every sample of the metrology stream it computes the moving average (MA) and moving standard deviation (MSD) of the x, y and focus errors over a window of up to 496 taps, weighted by the slit intensity profile, and it sends a summary at the end of every exposure field. The block is one flat IHP SG13G2 macro, top module ``sea``, with a 133 MHz core clock, six single-port SRAM macros and about 30,000 standard cells. The ASIC holds one instance.
+
+The ports, the register map, the arithmetic and the outcome of every request are given in Gladewater-SEA interface, which you should read first.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Contents
+   * - ``sea_input``
+     - Two-entry skid buffer with a registered ``err_ready``, one 14 x 14 signed squarer shared by the three axes, and the assembly of the history word
+   * - ``sea_history``
+     - Four 256 x 64 macros forming bank E (even samples) and bank O (odd samples), and the capture registers at their outputs
+   * - ``sea_profile``
+     - Two 256 x 32 macros, which take the roles of active and next profile bank in turn, and their capture registers
+   * - ``sea_mac``
+     - Operand registers, twelve multipliers (two taps, three axes, two moments) and six accumulators
+   * - ``sea_post``
+     - One lane shared by the three axes (rounding, MA squared, the integer square root, field statistics and limit checks) and a four-entry output FIFO
+   * - ``sea_seq``
+     - Point and field control, SRAM addresses and enables, tap masking, the stall register and its copies, the profile swap and its sum check
+   * - ``sea_reg_file``
+     - Configuration and status registers in the core domain, and the register-port access to the next profile bank
+   * - ``sea_reg_bridge``
+     - The ``cfg_clk`` side of the register port and the crossing to the core domain
+   * - ``sea_setpoint``
+     - The two register stages of the setpoint bus
+
+Every macro and library cell that the RTL uses stands behind a wrapper: ``sea_sram_256x64``, ``sea_sram_256x32``, ``sea_clock_gate`` (on ``sg13g2_slgcp_1``), ``sea_sync`` (two-flop synchronizer) and ``sea_reset_sync``.
+
+A sample accepted on the error stream waits in the skid buffer until the input stage is free. The input stage then squares its three errors in turn and packs errors and squares into a 123-bit history word. When the word is complete, the sequencer writes it into the history in one cycle (the W cycle) and then reads the window back, two taps per cycle, together with their weights. The MAC array multiplies every tap's error and square by its weight and adds them up per axis. After the last read of a point, the six sums pass to the post-processor, which rounds them, takes the square root and pushes the point result into the output FIFO. The last point of a field is followed by its two summary words.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Holds
+   * - ``u_history.hist_e0``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Bank E, bits 63:0
+   * - ``u_history.hist_e1``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Bank E, bits 127:64
+   * - ``u_history.hist_o0``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Bank O, bits 63:0
+   * - ``u_history.hist_o1``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - Bank O, bits 127:64
+   * - ``u_profile.prof_0``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - One profile bank
+   * - ``u_profile.prof_1``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - The other profile bank
+
+Each wrapper holds its macro as ``u_macro``. Every macro has ``A_DLY`` tied high, every bit of ``A_BM`` enabled and its BIST inputs inactive.
+
+A history bank word is 128 bits wide and spans both macros of the bank at one address. Sample s is held in bank s mod 2 at address (s >> 1) mod 256, so the history holds the last 512 samples, of which a window needs 496.
+
+.. list-table:: History bank word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13:0
+     - Error of x, two's complement
+   * - 40:14
+     - Square of x
+   * - 54:41
+     - Error of y
+   * - 81:55
+     - Square of y
+   * - 95:82
+     - Error of focus
+   * - 122:96
+     - Square of focus
+   * - 127:123
+     - 0
+
+Macro 0 of a bank therefore holds x and the low part of y, and macro 1 the rest of y and focus. Profile word j holds the weight of tap 2j in bits 9:0 and of tap 2j + 1 in bits 25:16, and the other bits are written as 0. A window of 496 taps uses words 0 to 247.
+
+A core reset sets ``prof_0`` active and ``prof_1`` next, whatever roles they had before. The contents of both survive the reset, so a read of ``PROFILE`` after a core reset returns what ``prof_1`` held, which may be the profile that was active.
+
+Pipeline
+--------
+
+Each point n takes one W cycle and P = ceil(N/2) read cycles. Read cycle i fetches taps 2i and 2i + 1, which are samples n - 2i and n - 2i - 1. One of them lies in bank E and the other in bank O, so both banks are read in every read cycle. Profile word i carries the two weights. When n is odd, tap 2i lies in bank O, and the two weights are swapped so that each reaches the multipliers of its own bank.
+
+The sequencer holds the address and tag of the next read in registers. At an unstalled edge the macros take the read, and from then on the read moves one stage at each unstalled edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unstalled edge after the issue
+     - Stage
+     - Registers loaded
+   * - 0
+     - Memory
+     - SRAM access starts, tag enters ``u_seq``
+   * - 1
+     - Capture
+     - History and profile capture registers at the macro pins, with no logic in between
+   * - 2
+     - Operand
+     - Twelve weight copies and the masked history operands, beside the multipliers
+   * - 3
+     - Multiply
+     - Products, 24 bits signed for errors and 37 bits for squares
+   * - 4
+     - Accumulate
+     - The six accumulators
+   * - 5
+     - Lane input
+     - The post-processor's input register, after the last read of a point
+
+A tag travels with every read. It carries the first-read and last-read marks, the liveness of both taps, the parity of n, the profile bank and the point's field flags. On a first read the accumulators load the products instead of adding them, so the next point's first read follows the previous point's last read without a bubble.
+
+The W cycle starts only when the input stage flags a complete history word, with all three squares in it. After an idle gap the sample may have been accepted only a few cycles earlier, and the shared squarer takes three cycles. The sequencer plans the W cycle one cycle ahead, so that the W cycle is a registered stall term, and the next sample's W cycle falls in the middle of the current point's reads.
+
+.. list-table:: Cycles per point
+   :header-rows: 1
+
+   * - Window N
+     - Read cycles P = ceil(N/2)
+     - Cycles per point P + 1
+     - Points per second at 133 MHz
+   * - 65
+     - 33
+     - 34
+     - 3.91 M
+   * - 496
+     - 248
+     - 249
+     - 534 k
+
+The requirement is one point every 256 cycles or fewer at N = 496, which is 519.5 k points per second at 133 MHz. With samples always waiting and ``res_ready`` high you should therefore see 249 cycles between point results, 7 cycles inside the limit. The workload run of the testbench prints this interval as ``cycles_per_point``. At 480 kS/s a sample arrives every 277.08 cycles, so the pipeline waits at least 28 cycles for each sample at N = 496.
+
+A sample accepted by an idle block gives its point result on ``res_valid`` in time to be taken at the (P + 41)-th ``clk`` edge after the edge that accepted it, which is the 289th at N = 496. The edges add up as 9 to the first read, P - 1 more reads, 5 to the lane input, 1 to start the lane, 25 lane steps up to the FIFO push, 1 to the output register and 1 to take the word.
+
+Tap masking and the window range
+--------------------------------
+
+Tap k of point n is live when k < N and k < D(n), as Gladewater-SEA interface defines. The sequencer counts D from 1 at each window start and saturates it at 496. At the start of a point it loads min(N, D) live taps and counts them down by two with each read. The history operand of a dead tap is forced to zero in the operand stage, and the weight is left alone. An unwritten or stale SRAM word therefore never reaches an accumulator. When N is odd, the last read carries tap N - 1 and tap N, and tap N is masked.
+
+A profile is accepted only when its weights sum to exactly 65,536. A weight is at most 1,023, and 64 x 1,023 = 65,472 < 65,536, so no window of 64 taps or fewer can pass the sum check. N therefore lies between 65 and 496, and a swap request with N outside that range is refused without a sum check.
+
+Arithmetic sizes
+----------------
+
+The accumulators are sized for 496 taps of weight 1,023 whatever the profile holds, so that no width depends on the sum check. The results are bounded by the weights of the live taps, which never sum to more than 65,536.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+     - Width
+   * - Error e
+     - -8,192 to 8,191
+     - 14 bits, signed
+   * - Square e\ :sup:`2`
+     - 0 to 2\ :sup:`26` (67,108,864)
+     - 27 bits, unsigned
+   * - Weight w
+     - 0 to 1,023
+     - 10 bits, unsigned
+   * - Product w e
+     - -8,380,416 to 8,379,393
+     - 24 bits, signed
+   * - Product w e\ :sup:`2`
+     - 0 to 1,023 x 2\ :sup:`26`, below 2\ :sup:`36`
+     - 37-bit register
+   * - Error sum S1
+     - magnitude at most 496 x 1,023 x 8,192 = 4,156,686,336, below 2\ :sup:`32`
+     - 33 bits, signed
+   * - Square sum S2
+     - at most 496 x 1,023 x 2\ :sup:`26` = 34,051,574,464,512, below 2\ :sup:`45`
+     - 45 bits, unsigned
+   * - MA
+     - -8,192 to 8,191
+     - 14 bits, signed
+   * - M2 and MA\ :sup:`2`
+     - 0 to 2\ :sup:`26`
+     - 27 bits, unsigned
+   * - MSD
+     - 0 to 8,192
+     - 14 bits, unsigned
+   * - Profile sum
+     - 0 to 496 x 1,023 = 507,408, below 2\ :sup:`19`
+     - 19 bits, unsigned
+
+With live weights that sum to at most 65,536, S1 lies between -8,192 x 65,536 and 8,191 x 65,536, so MA = (S1 + 2\ :sup:`15`) >> 16 lies between -8,192 and 8,191. The lane therefore takes MA from bits 29:16 of the rounded sum and M2 from bits 42:16. S2 is at most 2\ :sup:`26` x 65,536, so M2 is at most 2\ :sup:`26` and MSD at most 8,192. MSD fits in 14 bits, which keeps bits 95:94 of a point result at zero for the record kind.
+
+Post-processor
+--------------
+
+The post-processor has one lane for the three axes. It takes a point from its input register and then steps through a fixed schedule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Work
+   * - 0 to 2
+     - Round S1 and S2 of x, y and focus in turn. The input register is free after step 2.
+   * - 1 to 3
+     - MA squared
+   * - 2 to 4
+     - M2 - MA\ :sup:`2`, clamped at zero
+   * - 3 to 23
+     - Integer square root, two root bits per step, seven steps per axis
+   * - 24
+     - Field statistics and limit flags updated, point result pushed
+   * - 25 and 26
+     - Summary words pushed, for a point that closes its field
+   * - 0 and 1
+     - Summary words of a field that this point's field start closes, pushed ahead of the point
+
+The lane is busy for 25 cycles per point, or 27 when it closes a field, and takes the next point one cycle later. It needs 26 to 28 cycles per point and keeps up with the 34 cycles of a point at N = 65.
+
+The sequencer still guards the lane's input register. While that register is full, it holds the read request of a point's last read and issues idle cycles. Only a last read moves sums into the register, and N >= 65 puts at least 33 reads between two last reads, so the previous point's sums have always reached the register when the check is made. The check must not be made at a point's first read, because the previous point's sums are then still in the MAC array and can fill the register afterwards.
+
+``res_ready`` is not registered. It drives the FIFO pop and the load of the output register through a gate or two, so a word can be taken in every cycle. A registered ``res_ready`` would repeat every word taken while it stays high.
+
+Stall
+-----
+
+The stall register ``u_seq.stall_q`` is set from registered terms only, and it acts in the cycle after it is set. It resets to 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Set in the cycle after
+   * - ``write_term_q``
+     - The sequencer plans the W cycle. The W cycle follows one cycle later, so it is always a stalled cycle.
+   * - ``fifo_term_q``
+     - The output FIFO holds two or more of its four entries.
+   * - ``starve_term_q``
+     - No read is pending, no written sample waits, no W cycle is planned or running, no word is complete, and the memory stage, MAC array, lane input and lane are all empty.
+
+The FIFO threshold follows from the stall's delay. A count seen in cycle k sets ``fifo_term_q`` at the edge that ends cycle k and the stall at the next edge, so the lane can still push at the end of cycles k and k + 1, and at the end of k + 2 if the term was clear. The term is therefore set when fewer than three of the four entries are free. The output register holds a fifth word and is not counted.
+
+While a point is still in the MAC array or the post-processor and no history word is waiting, the sequencer issues idle cycles instead of stalling. The last point of a field and its summary words therefore always leave the block.
+
+The stall reaches the point datapath only. It drops the read enables of the four history macros and of the active profile macro (memory enable = write or (read and not stall)), and it drops the enables of the clock gates over the memory-stage tag and the capture, operand, multiplier, accumulator and post-processor registers up to the FIFO push. The following keep running during a stall, so that a stall never blocks the event that ends it:
+
+* the history write of the W cycle,
+* the skid-buffer fill and ``err_ready``,
+* the squarer and the assembly of the history word,
+* the FIFO pointers, the pop and the output register,
+* the next profile bank, with register-port accesses, the sum check and their capture registers,
+* the register file and the register bridge,
+* the sequencer's control state and the stall terms,
+* the setpoint stages.
+
+A history macro whose read enable was dropped keeps its last read data on its outputs, as the macro's model and operation table state for a cycle without memory enable and for a write without read enable. The W cycle writes with ``A_REN`` low for this reason. The capture register is gated in the same cycles and loads that data at the first unstalled edge.
+
+.. list-table:: Stall register and copies
+   :header-rows: 1
+
+   * - Register
+     - Drives
+   * - ``u_seq.stall_q``
+     - The sequencer's read advance and the memory-stage tag gate
+   * - ``u_seq.stall_copy_west_q``
+     - Read enables of ``hist_e0`` and ``hist_o0``, and the x-axis gates (14)
+   * - ``u_seq.stall_copy_middle_q``
+     - Read enable of the active profile macro, the y-axis gates, the profile capture gates and the array's tag gate (17)
+   * - ``u_seq.stall_copy_east_q``
+     - Read enables of ``hist_e1`` and ``hist_o1``, and the focus-axis gates (14)
+   * - ``u_seq.stall_copy_post_q``
+     - Every post-processor gate but the output register's, and the FIFO push (25)
+
+All five registers load the same value, and synthesis must keep them apart. The stall therefore reaches 71 clock-gate enables and the read enables of five macros instead of thousands of flip-flop enables. The stall nets close at the slow corner with no timing exception.
+
+Profile swap
+------------
+
+A ``SWAP`` write with bit 0 set starts the sum check when no swap is in progress, ``NEXT_LOADED`` is set and ``WINDOW_NEXT`` lies between 65 and 496. The sequencer reads words 0 to P - 1 of the next bank, one per cycle, adds up the weights of the taps below N and writes the sum to ``PROFILE_SUM`` one cycle after the last word returns. A check at N = 496 takes about 252 cycles. A sum of exactly 65,536 accepts the swap, and any other sum refuses it. Gladewater-SEA interface gives when an accepted swap takes effect and the outcome of every request that meets it.
+
+The roles of the two macros are exchanged at the first edge at which the swap is accepted, no read of a started point remains to be issued, and either no field is open or the written sample that waits to start carries ``err_field_start``. No point starts at that edge, and the waiting sample starts one cycle later with the new profile. The exchange can fall on a stalled edge. Every read carries its bank select in its tag, so a read issued before the exchange still takes its weights from the macro that was active when it was issued.
+
+A stall can hold the old profile's last read data on that macro's outputs for any number of cycles, and after the exchange the macro is the next bank. A read by the register port or the sum check would replace the data on its outputs. A next-bank access is therefore not granted while the memory-stage tag is valid and names the next-bank macro, that is while a read issued in the macro's former role is still between its pins and the capture register. That read moves only at an unstalled edge, so such an access waits for as long as the stall lasts. While a read waits at the pins, only the W cycle (one cycle) and a full output FIFO can stall the block, so a longer wait comes from backpressure on the result link. For this reason Gladewater-SEA interface asks you to serve the result link while such an access waits. A sum check started right after the exchange waits in the same way.
+
+Register crossing
+-----------------
+
+``clk`` and ``cfg_clk`` are asynchronous. The register port crosses between them with a four-phase level handshake. The bridge's request level crosses into the core domain through ``u_reg_bridge.u_request_sync`` and the core's acknowledge crosses back through ``u_reg_bridge.u_acknowledge_sync``. The held words cross as qualified data behind these levels. The bridge holds the write enable, address and write data (``held_write_q``, ``held_address_q``, ``held_wdata_q``), and the core holds the read data (``u_reg_file.read_data_q``). The held words have no reset and load only when an access starts, so they stay stable until the far side has seen the level drop, even when their own side is reset during the transfer.
+
+The bridge registers ``reg_req`` first. It starts an access when it is idle, the registered request is high and the synchronized acknowledge is low, and it loads its held words and raises its request level at that edge. When it sees the acknowledge high, it drops its request level, raises ``reg_ack`` and, for a read, loads ``reg_rdata`` from the core's read data. It drops ``reg_ack`` once the registered ``reg_req`` is low.
+
+The core samples the held words when it sees the request high and is idle. It performs the access in the next cycle, or waits for the next profile bank, loads its read data for a read and raises the acknowledge. It drops the acknowledge when it sees the request low. A request that drops before the access is performed cancels it.
+
+Only the bridge waits for a low level before it starts. After a core reset the core serves a request that it sees high. A core that waited for a low request would deadlock, because a request pending across a core reset stays high until it is acknowledged. An access can therefore be performed twice around a reset, and Gladewater-SEA interface shows that every register is safe to repeat.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain. Each is asserted asynchronously and released through its own two-flop ``sea_reset_sync`` (``u_core_reset``, ``u_config_reset``), which ``scan_mode`` bypasses. Either reset can be asserted alone, and neither disturbs the other domain, the setpoint bus or the contents of the profile macros. Registers without a reset are the held words of the crossing, the setpoint stages, and the datapath registers whose contents only a valid tag or state bit lets through. No port accepts a transfer while the logic behind it is in reset, so ``err_ready`` and ``res_valid`` are low during a core reset and ``reg_ack`` is low during a configuration reset.
+
+Gladewater-SEA interface sets a minimum length of 200 ns for each reset, with both clocks running. Two cases in the crossing need a minimum length, and 200 ns covers each several times over:
+
+* After ``cfg_rst_n`` the bridge's acknowledge synchronizer shows its reset value, low, in the first cycles after release, so the wait-for-low rule alone does not hold off a new access. The core must therefore have seen the request drop and dropped its acknowledge by the time the synchronizer samples again. It sees the drop within three ``clk`` cycles and has its acknowledge low within five more, 60.2 ns in all. The synchronizer samples again at the third ``cfg_clk`` edge after release, at least 40 ns after it, so a reset of 20.2 ns or more is enough.
+* A core reset can cut an acknowledge that the bridge has already caught at a ``cfg_clk`` edge. The bridge loads the core's read data two edges later, 40 ns after it caught the acknowledge, and the core must not perform the access again and reload that data before then. After release the core needs six ``clk`` edges (two in its reset synchronizer, two in the request synchronizer, one to sample and one to execute), at least 37.6 ns, so a reset of 2.4 ns or more is enough.
+
+Clocks and clock gates
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Loads
+   * - ``clk``
+     - 7.52 ns (133 MHz)
+     - 40 ns
+     - Every core register, the clock gates and the six SRAM clock pins
+   * - ``cfg_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 40 ns
+     - The register bridge, its acknowledge synchronizer and ``u_config_reset``
+
+The ``clk`` tree is built for the flip-flops and clock gates first, and the SRAM clock pins are then hung on an earlier level, as the read path needs. Every leaf drives at most eight loads. The ``cfg_clk`` tree is small and roots at the south edge, near the bridge. Every crossing between the two clocks is bounded to one core period (7.52 ns) and has no hold check. The held words are stable for at least two cycles of the receiving clock before the synchronized level lets them be sampled, so the bound only keeps their wires short.
+
+The datapath registers are clocked through 74 instances of ``sea_clock_gate``, the kit's latch-based gate ``sg13g2_slgcp_1``. The stall reaches 71 of them. The other three are the gate of the output register, which loads on a pop, and the two gates of the next-bank capture registers. Each gate's enable is its stall copy combined with the valid bit or schedule step of its stage, and ``scan_en`` drives its test enable, so that every gated register shifts.
+
+Timing budgets
+--------------
+
+Every figure is at the slow corner (1.08 V, 125 C) with 5% late and early derates on cells and nets, a setup uncertainty of 225 ps and a hold uncertainty of 50 ps. Hold is also checked at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Derivation
+   * - Register to register on ``clk``
+     - about 6.2 ns of logic
+     - (7.52 - 0.225) / 1.05 = 6.95 ns, less the scan flip-flop's clock-to-output and setup
+   * - SRAM output to capture register
+     - 1.6 ns, plus the SRAM clock lead
+     - 7.52 - 0.225 - 1.05 x 5.4 = 1.62 ns for wire, setup and skew
+   * - Stall register to clock-gate enables
+     - about 6 ns
+     - The register-to-register budget, less the clock gates' lead in the tree
+   * - Error stream inputs to the skid buffer, ``err_ready`` out
+     - 4.3 ns
+     - 7.52 - 3.0 - 0.225
+   * - Output register to ``res_valid`` and ``res_data``
+     - 3.5 ns
+     - 7.52 - 3.8 - 0.225
+   * - ``res_ready`` to the FIFO pop and output register
+     - 3.5 ns
+     - 7.52 - 3.8 - 0.225, so the pop logic is shallow
+   * - ``sp_in`` to stage 1, stage 2 to ``sp_out``
+     - 3.9 ns each
+     - 7.52 - 3.4 - 0.225, with a whole cycle between the stages, which lie near the west and east edges
+   * - Register port
+     - 10.8 ns
+     - 20 - 9 - 0.225
+
+The kit's slow-corner Liberty of the SRAM macros (slow_1p08V_125C) gives the delay from ``A_CLK`` to the read data ``A_DOUT``. For the 256 x 64 macro the rising delay is 5.15 ns at the lightest load and fastest clock slew, and 5.46 ns at the heaviest load of the table (0.064 pF) and its slowest clock slew (0.60 ns). With a clock slew of 0.35 ns or less it is at most 5.39 ns. The 256 x 32 macro is 0.025 ns faster in every entry, and falling data is faster than rising data. The budget above takes 5.4 ns and so holds only with a clock slew of 0.35 ns or less at the macros. The macros' clock pins are hung on an earlier level of the ``clk`` tree, so that the macros are clocked 0.3 to 0.5 ns before their capture registers. That lead adds to the 1.6 ns of the read path. The lead also counts toward the macros' input hold times, which reach 1.38 ns on ``A_ADDR`` and 1.22 ns on ``A_DIN`` in the same Liberty.
+
+Port budgets
+------------
+
+Port delays are counted from the mean clock arrival at the registers. The drivers and loads apply to every mode, and every minimum delay is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Driver or load
+   * - ``err_valid``, ``err_x``, ``err_y``, ``err_focus``, ``err_field_start``, ``err_field_end``
+     - ``clk``
+     - 3.0 ns
+     -
+     - ``sg13g2_buf_4``
+   * - ``err_ready``
+     - ``clk``
+     -
+     - 3.0 ns
+     - 10 fF
+   * - ``sp_in``
+     - ``clk``
+     - 3.4 ns
+     -
+     - ``sg13g2_buf_4``
+   * - ``sp_out``
+     - ``clk``
+     -
+     - 3.4 ns
+     - 10 fF
+   * - ``res_ready``
+     - ``clk``
+     - 3.8 ns
+     -
+     - ``sg13g2_buf_4``
+   * - ``res_valid``, ``res_data``
+     - ``clk``
+     -
+     - 3.8 ns
+     - 10 fF
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk``
+     - 9.0 ns
+     -
+     - ``sg13g2_buf_4``
+   * - ``reg_ack``, ``reg_rdata``
+     - ``cfg_clk``
+     -
+     - 9.0 ns
+     - 10 fF
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - 3.0 ns
+     -
+     - ``sg13g2_buf_4``
+   * - ``scan_out[6:0]``
+     - ``clk``
+     -
+     - 3.0 ns
+     - 10 fF
+   * - ``scan_in[7]``
+     - ``cfg_clk``
+     - 3.0 ns
+     -
+     - ``sg13g2_buf_4``
+   * - ``scan_out[7]``
+     - ``cfg_clk``
+     -
+     - 3.0 ns
+     - 10 fF
+   * - ``rst_n``, ``cfg_rst_n``, ``scan_en``, ``scan_mode``
+     -
+     -
+     -
+     - ``sg13g2_buf_4``
+   * - ``clk``, ``cfg_clk``
+     -
+     -
+     -
+     - ``sg13g2_buf_8``
+
+The resets are asynchronous inputs. In functional mode each is bounded to one period of its own clock (7.52 ns and 20 ns) up to its synchronizer and has no removal check. The fanout limit is 8 on every net, clocks included, as the kit requires.
+
+In the shift mode both clocks run at 40 ns (25 MHz), ``scan_en`` and ``scan_mode`` are high, and the port delays stay as in the table. A scan port then has 40 - 3.0 - 0.225 = 36.8 ns inside the block, and every other port keeps its functional delay against the slower clock. Both resets are bounded to 40 ns.
+
+Test
+----
+
+The block has full scan. Every flip-flop is a scan flip-flop, swapped in after the floorplan and stitched by location after a first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+   * - 0 to 6
+     - ``clk``
+     - The core flip-flops in seven stripes from west to east, balanced within one flip-flop
+   * - 7
+     - ``cfg_clk``
+     - The configuration flip-flops
+
+No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. ``scan_en`` opens every clock gate. ``scan_mode`` bypasses both reset synchronizers, so that the resets come straight from the ports during test. The RTL ties ``scan_out`` low, and the layout flow replaces each tie with the last flip-flop of its chain. In functional mode ``scan_en`` and ``scan_mode`` must be low.
+
+Floorplan
+---------
+
+The outline is a rectangle with a ratio of 1.5 to 1, its long side running from west to east, and a margin of 12 um between core and die edge. The core area is the synthesized cell area plus the macro area, divided by the starting utilization of 53%:
+
+  core area = (cell area + 0.472 mm\ :sup:`2`) / 0.53
+
+The macro area is 4 x 784.48 x 118.78 um\ :sup:`2` for the history and 2 x 416.64 x 118.78 um\ :sup:`2` for the profile, 471,699 um\ :sup:`2` in all. The planned 0.48 mm\ :sup:`2` of cells would give a core of about 1,641 x 1,094 um.
+
+.. code-block:: text
+
+                            north (no pins)
+    +------------------------------------------------------------------+
+    |  hist_e0 (R0)                      |  hist_e1 (R0)               |
+    |    pins face south: capture registers, even-tap multipliers      |
+    W    x axis           |      y axis      |      focus axis         E
+    |  input   accumulators   [profile pair]     accumulators  post,    |
+    |  stage   sequencer, register file                        FIFO     |
+    |    odd-tap multipliers, capture registers                        |
+    |  hist_o0 (MX, pins face north)      |  hist_o1 (MX)              |
+    |  band of rows: register bridge, reset synchronizers, scan ports  |
+    +------------------------------------------------------------------+
+                south: register port, clocks, resets, scan
+
+Bank E lies along the north edge in R0 with its pins facing south. Bank O lies above a band of 16 rows (60.48 um) along the south edge, in MX with its pins facing north. Macro 0 of each bank lies at the west end and macro 1 at the east end. The macros' data bits run from west to east and the bank word is packed by axis, so each axis's multipliers sit under the bits they use. The profile macros form a facing pair (upper R0, lower MX) across a channel of 17 rows (64.26 um) in the middle of the logic, so that each weight is broadcast at most about 800 um. Every macro has a keep-out of 10 um.
+
+Two history macros side by side take 1,568.96 um, and this arrangement needs a core at least 1,620 um wide, which leaves 51 um between them for keep-outs and a channel. At 53% and 1.5 to 1 that width needs 0.456 mm\ :sup:`2` of cells. When synthesis gives less, the history is placed instead as a column of two facing pairs at the west end: ``hist_e0`` (R0) over ``hist_o0`` (MX) across a 64.26 um channel, a gap of 41.58 um, then ``hist_e1`` (R0) over ``hist_o1`` (MX). The column is 645.22 um high. The MAC array and the rest of the logic lie east of it, with the profile pair in the middle of that area and the south band below it. The floorplan script chooses the arrangement from the synthesized cell area and reports it.
+
+The error-stream and result pins stand on the west and east edges in the stretch that no macro covers, and the setpoint pins above them, each ``sp_in`` bit level with its ``sp_out`` bit. In the column arrangement that stretch lies below the column, so the side pins are closer together. The register port, clocks, resets and scan controls stand in the middle of the south edge, and each core chain's scan pins under its own stripe. Gladewater-SEA integration notes give the pin order.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - Metal1
+     - Cell rails, 0.44 um wide
+   * - Metal5
+     - Straps over the macros, 2.0 um wide at a pitch of 20 um, crossing the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
+   * - TopMetal1
+     - Vertical straps, 4.0 um wide at a pitch of 75.6 um, which are the block's supply pins ``VDD`` and ``VSS``
+   * - TopMetal2
+     - Not used. It belongs to the chip grid.
+
+The static drop is held to 3% of the supply on each rail. The chip grid feeds the block only where its TopMetal2 straps cross the TopMetal1 pins. Signals are routed on Metal2 to TopMetal1. The macros block Metal1 to Metal4, so the nets that leave them, the setpoint bus and the grid share Metal5 and TopMetal1 above them.
+
+Planned size
+------------
+
+The estimate is about 30,000 placed cells, most of them in the datapath: twelve multipliers, six accumulators of 33 and 45 bits, the operand and capture registers, and the post-processor lane. Two taps per cycle set the size. The history gives 2 x 128 bits per cycle and a sample needs 123, and a profile word holds two weights, so the memories feed exactly two taps. Three taps would need six history macros and a three-weight profile word, which the memory list does not have. The synthesized count is kept in the run record, and a count far from the estimate corrects this section rather than the architecture.
