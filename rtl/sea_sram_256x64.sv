@@ -1,0 +1,34 @@
+// Single-port SRAM, 256 x 64
+
+module sea_sram_256x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic        read,
+  input  logic [7:0]  address,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // Tie the delay select high and keep the BIST port idle
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (read),
+    .A_ADDR      (address),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  ({64{1'b0}}),
+    .A_BIST_BM   ({64{1'b0}})
+  );
+
+endmodule
