@@ -306,7 +306,7 @@ Register port
 The register port uses a four-phase handshake on ``cfg_clk``:
 
 1. You drive ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raise ``reg_req``.
-2. The block performs the access and raises ``reg_ack``. After a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+2. The block performs the access and raises ``reg_ack``. After a read, ``reg_rdata`` is valid while ``reg_ack`` is high. After a write, its value is not defined.
 3. You drop ``reg_req``. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay unchanged until then.
 4. The block drops ``reg_ack``. You can start the next access once you see ``reg_ack`` low.
 
@@ -416,7 +416,7 @@ Bits that the table does not name read as 0 and ignore writes. A limit flag is r
      - sticky
      - A field summary carried a limit flag
 
-Writing 1 to a sticky bit clears it. A sticky bit that is set by an event in the same cycle as its clear stays set.
+``FIELD_OPEN`` and the field flags ``FIELD_RESTART``, ``END_OUTSIDE`` and ``OUTSIDE`` change when the block starts the sample's point, a few cycles after the sample is accepted, or later while earlier points are in flight. Read them after the stream has drained if you need them exact. Writing 1 to a sticky bit clears it. A sticky bit that is set by an event in the same cycle as its clear stays set.
 
 Profiles and swaps
 ------------------

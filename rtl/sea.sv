@@ -361,7 +361,7 @@ module sea (
     .sp_out (sp_out)
   );
 
-  // Chains are stitched in the layout
+  // Tie the scan outputs low until the chains are stitched in the layout
   assign scan_out = 8'd0;
 
 endmodule

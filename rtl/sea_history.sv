@@ -79,7 +79,7 @@ module sea_history (
     .rdata   (dout_odd[127:64])
   );
 
-  // Capture registers at the macro pins, one clock gate per axis and moment
+  // Capture at the macro pins, one clock gate per axis and moment
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [127:0] dout;
     logic [13:0]  error_x_q;

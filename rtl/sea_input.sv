@@ -53,7 +53,7 @@ module sea_input (
   logic signed [27:0] square_result;
   logic               squaring;
 
-  // Skid buffer handshake
+  // Count and accept into the skid buffer
   assign accept = err_valid & ready_q;
   assign pop = (assembly_state_q == ASSEMBLY_IDLE) & (count_q != 2'd0);
   assign count_next = count_q + {1'b0, accept} - {1'b0, pop};
@@ -89,7 +89,7 @@ module sea_input (
 
   assign err_ready = ready_q;
 
-  // Word assembly control
+  // Step the word assembly
   assign squaring = (assembly_state_q == ASSEMBLY_SQUARE);
 
   always_ff @(posedge clk or negedge rst_n) begin

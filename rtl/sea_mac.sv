@@ -149,7 +149,7 @@ module sea_mac (
         assign weight = weight_odd;
       end
 
-      // Operand registers: a weight copy and the masked history operand
+      // Load a weight copy and the masked history operand
       sea_clock_gate u_gate_operand_error (
         .clk       (clk),
         .enable    (~stall_region & tag_capture_valid_q),
@@ -174,7 +174,7 @@ module sea_mac (
         operand_square_q <= live ? history[BASE+40:BASE+14] : 27'd0;
       end
 
-      // Multiply stage
+      // Multiply
       sea_clock_gate u_gate_product_error (
         .clk       (clk),
         .enable    (~stall_region & tag_operand_valid_q),
@@ -205,7 +205,7 @@ module sea_mac (
     end
   end
 
-  // Six accumulators; the first read of a point loads instead of adding
+  // Accumulate; the first read of a point loads instead of adding
   for (genvar axis = 0; axis < 3; axis++) begin : g_sum
     logic        stall_region;
     logic [32:0] error_sum_q;

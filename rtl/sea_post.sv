@@ -220,7 +220,7 @@ module sea_post (
     assign input_square_q[45*axis+44:45*axis] = square_input_q;
   end
 
-  // Lane control
+  // Take a point and step the lane
   assign take = ~lane_busy_q & lane_full_q;
   assign lane_done = lane_busy_q & (point_q[POINT_CLOSE] ? (step_q == STEP_SUMMARY_2) : (step_q == STEP_UPDATE));
 
@@ -395,7 +395,7 @@ module sea_post (
     assign flags_q[axis] = flags_axis_q;
   end
 
-  // Square root schedule: seven steps per axis
+  // Schedule the root, seven steps per axis
   assign root_active = lane_busy_q & (step_q >= STEP_SQRT_FIRST) & (step_q <= STEP_SQRT_LAST);
   assign root_axis = (step_q >= STEP_SQRT_FOCUS) ? 2'd2 : ((step_q >= STEP_SQRT_Y) ? 2'd1 : 2'd0);
   assign root_base = (step_q >= STEP_SQRT_FOCUS) ? STEP_SQRT_FOCUS : ((step_q >= STEP_SQRT_Y) ? STEP_SQRT_Y : STEP_SQRT_FIRST);
@@ -453,7 +453,7 @@ module sea_post (
     end
   end
 
-  // Result words
+  // Form the result words
   assign point_word = {2'd0, msd_q[2], ma_q[2][13], ma_q[2][13], ma_q[2],
                        2'd0, msd_q[1], ma_q[1][13], ma_q[1][13], ma_q[1],
                        2'd0, msd_q[0], ma_q[0][13], ma_q[0][13], ma_q[0]};
@@ -471,7 +471,7 @@ module sea_post (
                       2'd0, max_msd_q[1],
                       2'd0, max_msd_q[0]};
 
-  // Push order: closed field ahead of the point, point, then its own field
+  // Push the words in order: closed field, point, own field
   assign restart_summary = point_q[POINT_RESTART] & (step_q <= 5'd1);
   assign close_summary = point_q[POINT_CLOSE] & (step_q >= STEP_SUMMARY_1);
 
@@ -495,7 +495,7 @@ module sea_post (
   assign push_effective = push & ~stall_post;
   assign limit_event = push_effective & (push_data[95:94] == 2'd2) & (push_data[56:48] != 9'd0);
 
-  // Output FIFO entries, written only on a push
+  // Write a FIFO entry on a push
   for (genvar entry = 0; entry < 4; entry++) begin : g_fifo
     logic clock_entry;
     logic [95:0] entry_q;
@@ -514,7 +514,7 @@ module sea_post (
     assign fifo_q[entry] = entry_q;
   end
 
-  // FIFO pointers and the output register; res_ready acts in the same cycle
+  // Pop into the output register; res_ready acts in the same cycle so that no word is taken twice
   assign fifo_nonempty = (fifo_count_q != 3'd0);
   assign output_load = fifo_nonempty & (res_ready | ~res_valid_q);
 

@@ -108,7 +108,7 @@ module sea_reg_file (
   assign locked_write = execute & access_write_q & swap_busy
                         & (is_profile | (access_address_q == ADDRESS_WINDOW_NEXT));
 
-  // Access handshake: sample, execute, acknowledge, wait for the request to drop
+  // Sample, execute and acknowledge an access, then wait for the request to drop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state_q <= ACCESS_IDLE;
@@ -171,7 +171,7 @@ module sea_reg_file (
     end
   end
 
-  // Next-bank word access; a read waits for the end of a sum check
+  // Prepare the next-bank access; a read waits for a sum check to end
   always_ff @(posedge clk) begin
     if (execute & is_profile) begin
       profile_address_q <= access_address_q[7:0];
@@ -185,7 +185,7 @@ module sea_reg_file (
   assign profile_wdata = profile_wdata_q;
   assign profile_written = (access_state_q == ACCESS_PROFILE) & profile_request & profile_grant & access_write_q;
 
-  // Read value of the addressed register
+  // Select the addressed register
   always_comb begin
     register_value = 32'd0;
     if (is_limit) begin
@@ -205,7 +205,7 @@ module sea_reg_file (
     end
   end
 
-  // Read data, held for the configuration side
+  // Hold the read data for the configuration side
   always_ff @(posedge clk) begin
     if (execute & ~access_write_q & ~is_profile) begin
       read_data_q <= register_value;
@@ -217,7 +217,7 @@ module sea_reg_file (
   assign acknowledge = acknowledge_q;
   assign read_data = read_data_q;
 
-  // Window lengths, profile state and sum
+  // Update window lengths, profile state and sum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_next_q <= 9'd0;
@@ -244,7 +244,7 @@ module sea_reg_file (
 
   assign swap_request = write_register & (access_address_q == ADDRESS_SWAP) & access_wdata_q[0];
 
-  // Limits
+  // Write the limits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int axis = 0; axis < 3; axis++) begin
@@ -265,7 +265,7 @@ module sea_reg_file (
   assign ma_high = {limit_q[7], limit_q[4], limit_q[1]};
   assign msd_high = {limit_q[8], limit_q[5], limit_q[2]};
 
-  // Sticky status bits; a set in the cycle of a clear wins
+  // Set and clear the sticky bits; a set wins over a clear in the same cycle
   assign sticky_set[STICKY_SWAP_REFUSED] = swap_refused;
   assign sticky_set[STICKY_FIELD_RESTART] = event_restart;
   assign sticky_set[STICKY_END_OUTSIDE] = event_end_outside;

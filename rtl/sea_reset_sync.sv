@@ -22,6 +22,12 @@ module sea_reset_sync (
   end
 
   // Take the reset straight from the port in test mode
-  assign rst_out_n = scan_mode ? rst_in_n : stage2_q;
+  // A kit multiplexer keeps the choice in one cell, so the reset net cannot glitch through rebuilt gates.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2_q),
+    .A1 (rst_in_n),
+    .S  (scan_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule

@@ -185,7 +185,7 @@ module sea_seq (
   assign write_odd = history_write_q & write_index_q[0];
   assign write_address = write_index_q[8:1];
 
-  // Stall terms, all from registers
+  // Register the stall terms
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_term_q <= 1'b0;
@@ -220,25 +220,25 @@ module sea_seq (
   assign stall_east = stall_copy_east_q;
   assign stall_post = stall_copy_post_q;
 
-  // Point boundary decisions
+  // Decide at the point boundary
   assign advance = read_request_q & ~stall_q;
   assign read_last = (remaining_q == 9'd0);
   assign swap_block = (swap_state_q == SWAP_ACCEPTED) & (~field_open_q | pending_start_q);
   assign start_now = pending_q & (~read_valid_q | (advance & read_last)) & ~swap_block;
   assign exchange_now = (swap_state_q == SWAP_ACCEPTED) & ~read_valid_q & (~field_open_q | (pending_q & pending_start_q));
 
-  // Window depth and live taps of the new point
+  // Find window depth and live taps of the new point
   assign window_start = pending_start_q | first_sample_q;
   assign depth_next = window_start ? 9'd1 : ((depth_q >= WINDOW_MAX) ? WINDOW_MAX : depth_q + 9'd1);
   assign live_limit = (depth_next < window_active) ? depth_next : window_active;
   assign reads_per_point = (window_active + 9'd1) >> 1;
 
-  // Field flags of the new point
+  // Find the field flags of the new point
   assign point_restart = pending_start_q & field_open_q;
   assign point_in_field = pending_start_q | field_open_q;
   assign point_close = pending_end_q & point_in_field;
 
-  // Sample waiting for its point
+  // Hold the written sample until its point starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
@@ -257,7 +257,7 @@ module sea_seq (
     end
   end
 
-  // Window and field state, updated as each point starts
+  // Update window and field state as each point starts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_sample_q <= 1'b1;
@@ -283,7 +283,7 @@ module sea_seq (
   assign event_end_outside = event_end_outside_q;
   assign event_outside = event_outside_q;
 
-  // Next read state
+  // Compute the next read state
   always_comb begin
     read_valid_d = read_valid_q;
     remaining_d = remaining_q;
@@ -312,7 +312,7 @@ module sea_seq (
     end
   end
 
-  // Addresses, live taps and point flags of the reads
+  // Step addresses, live taps and point flags of the reads
   always_ff @(posedge clk) begin
     if (start_now) begin
       read_first_q <= 1'b1;
@@ -340,7 +340,7 @@ module sea_seq (
   assign live_low = (live_q != 9'd0);
   assign live_high = (live_q > 9'd1);
 
-  // Tag of the read at the memory stage, gated by the stall
+  // Carry the read's tag through the memory stage
   sea_clock_gate u_gate_tag (
     .clk       (clk),
     .enable    (~stall_q),
@@ -375,7 +375,7 @@ module sea_seq (
   assign tag_bank = tag_bank_q;
   assign tag_point = tag_point_q;
 
-  // Swap requests
+  // Refuse or start swap requests
   assign window_valid = (window_next >= WINDOW_MIN) & (window_next <= WINDOW_MAX);
   assign refuse_now = swap_request & (swap_state_q == SWAP_IDLE) & ~(next_loaded & window_valid);
   assign check_words = (window_next + 9'd1) >> 1;
