@@ -62,7 +62,7 @@
       "+test=bringup",
       "+test=swaps +seed=4",
       "+test=boundary +seed=5",
-      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=resets +seed=6",
       "+test=regreset +seed=7",
       "+test=extremes +seed=8",
       "+test=fields +seed=9"

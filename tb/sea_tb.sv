@@ -25,6 +25,7 @@ module sea_tb;
   localparam logic [7:0] CMD_READ_IF_SECOND = 8'h11;
   localparam logic [7:0] CMD_WAIT_INPUT_FULL = 8'h12;
   localparam logic [7:0] CMD_WRITE_IF_SECOND = 8'h13;
+  localparam logic [7:0] CMD_WRITE_IF_FIRST = 8'h14;
   localparam logic [7:0] CMD_PRINT = 8'h7E;
   localparam logic [7:0] CMD_END = 8'h7F;
 
@@ -307,7 +308,7 @@ module sea_tb;
     end
     err_valid = offer_valid;
     offer_ready = err_ready;
-    if (expect_blocked && rst_n && err_ready === 1'b1) begin
+    if (started && expect_blocked && rst_n && err_ready === 1'b1) begin
       fail("err_ready high while no profile is active");
       expect_blocked = 1'b0;
     end
@@ -767,6 +768,12 @@ module sea_tb;
           end
         end
 
+        CMD_WRITE_IF_FIRST: begin
+          if (!either_second) begin
+            register_write(a[11:0], b);
+          end
+        end
+
         CMD_WAIT_INPUT_FULL: begin
           steps = 0;
           start = cycle;
@@ -859,8 +866,8 @@ module sea_tb;
     host_busy = 1'b0;
     either_second = 1'b0;
 
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
     err_valid = 1'b0;
     err_x = '0;
     err_y = '0;
@@ -911,7 +918,14 @@ module sea_tb;
       watchdog(commands[0][31:0]);
     join_none
 
-    // Both resets at their minimum length from power-up
+    // Assert both resets a few edges after power-up
+    // A simulator clears an asynchronous-reset flip-flop only on an edge, and the gated clocks stay off in
+    // reset, so the resets must fall after the start rather than start low.
+    #60;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+
+    // Hold both resets for their minimum length
     started = 1'b1;
     core_flushing = 1'b1;
     #200;

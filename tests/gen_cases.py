@@ -40,6 +40,7 @@ CMD_READ_EITHER = 0x10
 CMD_READ_IF_SECOND = 0x11
 CMD_WAIT_INPUT_FULL = 0x12
 CMD_WRITE_IF_SECOND = 0x13
+CMD_WRITE_IF_FIRST = 0x14
 CMD_PRINT = 0x7E
 CMD_END = 0x7F
 
@@ -299,6 +300,11 @@ class Case:
 
     def write_if_second(self, address, data):
         self.command(CMD_WRITE_IF_SECOND, address, data, 0, 0, "write %03x if second" % address)
+
+    def write_if_first(self, address, data):
+        # Pairs with write_if_second of the same word, so the model holds data after either branch
+        self.model.write(address, data)
+        self.command(CMD_WRITE_IF_FIRST, address, data, 0, 0, "write %03x if first" % address)
 
     # Procedures
 
@@ -662,6 +668,55 @@ def case_boundary():
     case.stream(field(drift_samples(rng, 2), start=False))
     case.drain()
     case.write(PROFILE_BASE + 1, case.next_word(1))
+    case.read_status()
+
+    # Profile writes that wait for the old profile's last words
+    case.note("held writes")
+    case.stream(field(drift_samples(rng, 2), end=False))
+    case.drain()
+    lengths = [PROFILES["flat66"][0], PROFILES["flat65"][0]]
+    for repeat, low in enumerate(range(61, 69)):
+        length = lengths[repeat % 2]
+        case.write(WINDOW_NEXT, length)
+        case.write(SWAP, 1)
+        case.model.end_check()
+        case.read(PROFILE_BASE + 2, note="waits for the check")
+
+        # With res_ready low from an empty link, the stall lands just after the fourth point's last read,
+        # so the swap takes effect while the old profile's last words wait to enter the datapath.
+        case.ready(READY_LOW)
+        case.stream(field(drift_samples(rng, 4), start=False) + field(drift_samples(rng, 3), end=False))
+        case.wait_clk(500)
+        case.read_either(STATUS, ACTIVE | SWAP_BUSY, ACTIVE, ACTIVE | SWAP_BUSY)
+        case.read_if_second(WINDOW_ACTIVE, length)
+
+        # Flip weight bit 1 of an odd tap, set in one repeat and clear in the next, and keep the sum
+        wanted = repeat % 2
+        word = next(w for w in range(2 + (5 * repeat) % 25, 31) if (case.next_word(w) >> 17) & 1 != wanted)
+        value = case.next_word(word) ^ (1 << 17)
+        follow = case.next_word(word + 1)
+        follow = (follow & ~0x3FF) | ((follow & 0x3FF) + (-2 if wanted else 2))
+        assert 0 <= follow & 0x3FF <= 1023
+
+        # Release the link 61 to 68 cycles after the write is issued, so the wait ends in different cycles
+        case.ready(READY_LOW_FOR, low)
+        case.write_if_second(PROFILE_BASE + word, value)
+        case.read_if_second(PROFILE_BASE + word, value)
+        case.ready(READY_HIGH)
+        case.drain()
+        case.write_if_first(PROFILE_BASE + word, value)
+        case.write(PROFILE_BASE + word + 1, follow)
+        case.read(PROFILE_BASE + word)
+        case.read(PROFILE_BASE + word + 1)
+
+    # Use the last changed profile
+    case.write(WINDOW_NEXT, lengths[0])
+    case.write(SWAP, 1)
+    case.model.end_check()
+    case.read(PROFILE_BASE + 2, note="waits for the check")
+    case.stream(field(drift_samples(rng, 2), start=False) + field(drift_samples(rng, 4)))
+    case.drain()
+    case.read(WINDOW_ACTIVE)
     case.read_status()
     return case
 

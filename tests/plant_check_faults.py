@@ -1,0 +1,125 @@
+# Faulty copies of the final views for the own checks
+
+import os
+import re
+import sys
+
+import pya
+
+names = ["netlist", "def_file", "gds_file", "layer_map", "out_dir"]
+missing = [name for name in names if name not in globals()]
+if missing:
+    print(f"plant_check_faults: missing settings {' '.join(missing)}")
+    sys.exit(1)
+os.makedirs(out_dir, exist_ok=True)
+
+
+def instance_span(text, name):
+    match = re.search(r"^ *\S+ " + re.escape(name) + r" +\(", text, re.M)
+    if not match:
+        print(f"plant_check_faults: no instance {name}")
+        sys.exit(1)
+    return match.start(), text.index(");", match.end()) + 2
+
+
+def connection(text, name, pin):
+    start, end = instance_span(text, name)
+    found = re.search(r"\." + pin + r"\(([^()]*)\)", text[start:end])
+    if not found:
+        print(f"plant_check_faults: {name} has no pin {pin}")
+        sys.exit(1)
+    return found.group(1).strip()
+
+
+def connect(text, name, pin, net):
+    start, end = instance_span(text, name)
+    block, count = re.subn(r"\." + pin + r"\([^()]*\)", lambda found: f".{pin}({net})", text[start:end])
+    if count != 1:
+        print(f"plant_check_faults: {name} has {count} pins {pin}")
+        sys.exit(1)
+    return text[:start] + block + text[end:]
+
+
+def write(file_name, text, what):
+    path = os.path.join(out_dir, file_name)
+    with open(path, "w") as channel:
+        channel.write(text)
+    print(f"{path}: {what}")
+
+
+with open(netlist) as channel:
+    original = channel.read()
+
+# Cut scan_in[3] from its load
+text, count = re.subn(r"\.A\(scan_in\[3\]\)", ".A()", original)
+if count != 1:
+    print(f"plant_check_faults: scan_in[3] drives {count} buffer inputs")
+    sys.exit(1)
+write("scan_cut_scan_in.v", text, "scan_in[3] cut from its load")
+
+# Hold the scan enable of one flop low
+flop = "\\u_post.g_axis[1].ma_axis_q[3]$_DFF_P_"
+write("scan_enable_low.v", connect(original, flop, "SCE", "1'b0"), f"SCE of {flop} tied low")
+
+# Hold the test enable of one clock gate low
+gate = "\\u_mac.g_bank[0].g_axis[0].u_gate_operand_error.u_cell"
+write("scan_gate_closed.v", connect(original, gate, "SCE", "1'b0"), f"SCE of {gate} tied low")
+
+# Swap the scan outputs of chains 2 and 3
+text = original.replace(".X(scan_out[2])", ".X(scan_out[@])").replace(".X(scan_out[3])", ".X(scan_out[2])")
+write("scan_swapped_outputs.v", text.replace(".X(scan_out[@])", ".X(scan_out[3])"), "scan_out[2] and [3] swapped")
+
+# Feed stage 2 of setpoint bit 5 from stage 1 of bit 6
+west = "\\u_setpoint.sp_west_q[{}]$_DFF_P_"
+east = "\\u_setpoint.sp_east_q[{}]$_DFF_P_"
+text = connect(original, east.format(5), "D", connection(original, west.format(6), "Q") + " ")
+write("setpoint_crossed.v", text, "stage 2 of sp bit 5 fed from stage 1 of bit 6")
+
+# Hang a gate input on stage 1 of setpoint bit 7
+gate_name = re.search(r"^ *sg13g2_nand2_1 (\S+) +\(", original, re.M).group(1)
+text = connect(original, gate_name, "A", connection(original, west.format(7), "Q") + " ")
+write("setpoint_extra_load.v", text, f"input A of {gate_name} on stage 1 of sp bit 7")
+
+# Give stage 1 of setpoint bit 9 the core reset and a gated clock
+text = connect(original, west.format(9), "RESET_B", "rst_n")
+text = connect(text, west.format(9), "CLK", connection(original, gate, "GCLK") + " ")
+write("setpoint_reset_gate.v", text, "stage 1 of sp bit 9 on rst_n and a gated clock")
+
+# Read TopMetal2 and the TopMetal1 pin layer from the kit's map
+layers = {}
+with open(layer_map) as channel:
+    for line in channel:
+        fields = line.split()
+        if len(fields) == 4 and not line.startswith("#"):
+            layers[(fields[0], fields[1])] = (int(fields[2]), int(fields[3]))
+top_metal2 = layers[("TopMetal2", "NET,SPNET,PIN,LEFPIN,VIA")]
+top_metal1_pin = layers[("TopMetal1", "PIN,LEFPIN")]
+
+# Draw one box on TopMetal2
+layout = pya.Layout()
+layout.read(gds_file)
+top = layout.top_cells()[0]
+box_layer = layout.layer(*top_metal2)
+top.shapes(box_layer).insert(pya.DBox(700, 500, 710, 510))
+layout.write(os.path.join(out_dir, "top_metal2_box.gds"))
+print(f"{out_dir}/top_metal2_box.gds: a 10 x 10 um box on TopMetal2")
+top.shapes(box_layer).clear()
+
+# Take the tenth VDD strap out of both the GDS and the DEF
+with open(def_file) as channel:
+    def_text = channel.read()
+units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.M).group(1))
+vdd = re.search(r"^ *- VDD \+ NET VDD .*?;", def_text, re.M | re.S)
+origin_x = int(re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) ", vdd.group(0)).group(1))
+lefts = sorted({int(left) for left in re.findall(r"\+ LAYER TopMetal1 \( (-?\d+) ", vdd.group(0))})
+left = lefts[9]
+entry = re.sub(r"\n *\+ LAYER TopMetal1 \( " + str(left) + r" [^\n]*", "", vdd.group(0))
+def_text = def_text[:vdd.start()] + entry + def_text[vdd.end():]
+strap_left = (origin_x + left) / units
+pin_layer = layout.layer(*top_metal1_pin)
+gone = [shape for shape in top.shapes(pin_layer).each() if abs(shape.dbbox().left - strap_left) < 0.001]
+for shape in gone:
+    top.shapes(pin_layer).erase(shape)
+layout.write(os.path.join(out_dir, "missing_strap.gds"))
+write("missing_strap.def", def_text, f"VDD strap with its west edge at x {strap_left:g} um taken out of it")
+print(f"{out_dir}/missing_strap.gds: the same strap taken out, {len(gone)} pin shapes")
