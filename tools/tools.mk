@@ -13,8 +13,9 @@ define run_synthesis
 endef
 
 # One layout stage: $(1) script, $(2) log
+# The stages source the hooks, which hold the settings that only this tool knows.
 define run_layout
-	$(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(2)
+	LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(2)
 endef
 
 # Reference for equivalence: $(1) output, $(2) RTL files, $(3) log
