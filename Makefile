@@ -21,6 +21,15 @@ export KIT_SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).l
 export KIT_SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 
+# Kit views, fast corner
+# The SRAMs have no view at -40 C, so their -55 C view stands in at the fast corner.
+export KIT_FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+
+# Kit layout views for the GDS
+KIT_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+KIT_SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+
 # Sources
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
     || ls rtl/*.sv)
@@ -35,11 +44,12 @@ export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 include tools/tools.mk
 
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
-STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_global_place 7_scan_stitch 8_place
+FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl
+STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_global_place 7_scan_stitch 8_place \
+    9_clock_tree 10_global_route 11_detail_route 12_finish
 PLACED_DEF := $(FLOW_DIR)/8_place.def
 
-.PHONY: all synth floorplan place ci-flow early check-floorplan equivalence clean-flow FORCE
+.PHONY: all synth floorplan place clock-tree route gds picture views signoff ci-flow early check-floorplan equivalence clean-flow FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs changes, so that dates alone redo nothing
@@ -67,7 +77,7 @@ define stage_rule
 $(FLOW_DIR)/$(2).hash: $(FLOW_DIR)/$(1).odb $(FUNCTION_SDC) flow/$(2).tcl $(FLOW_COMMON) FORCE
 	$$(hash_inputs)
 endef
-$(foreach index,2 3 4 5 6 7 8,$(eval $(call stage_rule,$(word $(index),0 $(STAGES)),$(word $(index),$(STAGES)))))
+$(foreach index,2 3 4 5 6 7 8 9 10 11 12,$(eval $(call stage_rule,$(word $(index),0 $(STAGES)),$(word $(index),$(STAGES)))))
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.hash
 	$(call run_layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
@@ -77,6 +87,66 @@ $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb
 
 floorplan: $(FLOW_DIR)/5_grid.odb
 place: $(FLOW_DIR)/8_place.odb
+clock-tree: $(FLOW_DIR)/9_clock_tree.odb
+route: $(FLOW_DIR)/12_finish.odb
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts merged in
+ROUTED_DEF := $(FLOW_DIR)/12_finish.def
+FINAL_GDS := $(FLOW_DIR)/$(DESIGN).gds
+KIT_LAYER_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+
+$(FINAL_GDS): $(ROUTED_DEF) flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(ROUTED_DEF) -rd gds_file=$@ -rd top=$(DESIGN) \
+	    -rd tech_file=$(KIT_LAYER_TECH) -rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" \
+	    -rd gds_files="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" 2>&1 | tee $(FLOW_DIR)/stream_gds.log
+
+gds: $(FINAL_GDS)
+
+# Layout picture for the run records, a generated file that is committed with this rule
+runs/layout.png: $(FINAL_GDS) flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds_file=$(FINAL_GDS) -rd image_file=$@ -rd width=900 \
+	    -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+picture: runs/layout.png
+
+# Hand-off views
+# The timing views read a copy of the constraints without set_driving_cell, because a driving cell
+# at the clock port would be counted into every arc of the view.
+VIEWS_DIR := build/views
+VIEW_SDC := $(VIEWS_DIR)/$(DESIGN)_views.sdc
+VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+
+$(VIEW_SDC): $(FUNCTION_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/12_finish.odb $(VIEW_SDC) flow/write_views.tcl $(FLOW_COMMON)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) $(call run_layout,flow/write_views.tcl,$(VIEWS_DIR)/write_views.log)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef flow/write_timing_view.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$* $(call run_layout,flow/write_timing_view.tcl,$(VIEWS_DIR)/write_timing_view_$*.log)
+
+views: $(VIEWS)
+
+# Whole sign-off from a clean build, then the project's own checks
+# Every part runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_DIR ?= build/signoff-full
+SIGNOFF_CORES ?= 6
+
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR) \
+	    --out $(SIGNOFF_DIR) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) ci-flow || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF) || status=1; \
+	tools/xcheck.sh || status=1; \
+	exit $$status
 
 # Equivalence of the stitched netlist with the RTL
 $(EQUIV_DIR)/inputs.hash: $(FLOW_DIR)/7_scan_stitch.odb $(RTL_FILES) tools/equivalence.yaml FORCE
@@ -114,3 +184,75 @@ check-floorplan: $(CHECK_DEF)
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# Four-state check after reset
+.PHONY: xcheck ci ci-function
+xcheck:
+	tools/xcheck.sh
+
+# Testbench, coverage and mutants on the RTL
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
+
+# Continuous integration, as the README's test command
+ci: ci-function xcheck early
+
+# Own checks on the final layout
+# A check judges the file that it is given and builds nothing, so that a faulty copy never starts the
+# flow. own-checks first brings the final views up to date. To judge another file, for example:
+# make check-scan SCAN_NETLIST=build/flow/7_scan_stitch.v
+CHECK_THREADS ?= 4
+CHECKS_DIR ?= build/checks
+FINAL_NETLIST := $(FLOW_DIR)/12_finish.v
+SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(FLOW_DIR)/7_scan_stitch.v)
+SETPOINT_LAYOUT ?= $(ROUTED_DEF)
+TOP_METAL_GDS ?= $(FINAL_GDS)
+TOP_METAL_DEF ?= $(ROUTED_DEF)
+UTILIZATION_DEF ?= $(ROUTED_DEF)
+UTILIZATION_NETLIST ?= $(NETLIST)
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+OWN_CHECKS := check-scan check-setpoint check-top-metal check-utilization
+FAULTS_DIR := $(CHECKS_DIR)/faults
+
+include tools/checks.mk
+
+.PHONY: own-checks own-checks-faults $(OWN_CHECKS)
+
+# Scan shift through every chain, with the lengths traced in the netlist
+check-scan:
+	@mkdir -p $(CHECKS_DIR)/scan
+	CHECK_NETLIST=$(SCAN_NETLIST) CHAIN_ARGUMENTS=$(CHECKS_DIR)/scan/chains.args \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/trace_scan_chains.tcl 2>&1 | tee $(CHECKS_DIR)/scan/trace.log
+	$(call run_scan_shift,$(SCAN_NETLIST),$(CHECKS_DIR)/scan/chains.args,$(CHECKS_DIR)/scan/shift.log)
+	@grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan/shift.log
+
+# Setpoint bus through exactly two stages
+check-setpoint:
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_LAYOUT=$(SETPOINT_LAYOUT) openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_setpoint.tcl 2>&1 \
+	    | tee $(CHECKS_DIR)/setpoint.log
+
+# Nothing on TopMetal2, and the supply pins on TopMetal1
+check-top-metal:
+	@mkdir -p $(CHECKS_DIR)
+	klayout -zz -r scripts/check_top_metal.py -rd gds_file=$(TOP_METAL_GDS) -rd def_file=$(TOP_METAL_DEF) \
+	    -rd layer_map=$(KIT_LAYER_MAP) 2>&1 | tee $(CHECKS_DIR)/top_metal.log
+
+# Utilization and the floorplan targets on the final layout
+check-utilization:
+	@mkdir -p $(CHECKS_DIR)
+	NETLIST=$(UTILIZATION_NETLIST) CHECK_DEF=$(UTILIZATION_DEF) \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
+
+# Run every own check on the final views, and fail if any fails
+own-checks: $(ROUTED_DEF) $(FINAL_GDS)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
+	echo "own checks PASS: $(OWN_CHECKS)"
+
+# Plant faults in copies of the final views, and see every own check fail on them
+own-checks-faults: $(ROUTED_DEF) $(FINAL_GDS)
+	klayout -zz -r tests/plant_check_faults.py -rd netlist=$(FINAL_NETLIST) -rd def_file=$(ROUTED_DEF) \
+	    -rd gds_file=$(FINAL_GDS) -rd layer_map=$(KIT_LAYER_MAP) -rd out_dir=$(FAULTS_DIR)
+	tests/run_check_faults.sh $(FAULTS_DIR) $(FINAL_NETLIST)

@@ -5,6 +5,87 @@ open_stage 7_scan_stitch
 source $rc_file
 set_routing_layers -signal $signal_layers
 
+# Find the register that each SRAM read data pin drives
+proc capture_registers {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        if {![string match $::sram_data_out_pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        foreach load [[$iterm getNet] getITerms] {
+            set inst [$load getInst]
+            if {[$load isInputSignal] && [$inst findITerm CLK] ne "NULL"} {
+                lappend found [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] $inst]
+            }
+        }
+    }
+    return [lsort -real -index 0 $found]
+}
+
+proc row_at {y} {
+    foreach row [[block] getRows] {
+        lassign [$row getOrigin] row_x row_y
+        if {abs([to_um $row_y] - $y) < 1e-3} {
+            return $row
+        }
+    }
+    return "NULL"
+}
+
+# Pin the SRAM capture registers in the rows beside the macro pins
+# The read path leaves about 1.6 ns after the access, and the placer pulled these registers
+# towards their loads, up to 570 um from the pins and across the next macro. Each goes under its
+# pin in the nearest row outside the halo that still has room there, and is held while the rest
+# is placed.
+set held_registers {}
+lassign [core_box_um] core_left core_bottom
+foreach macro [macro_instances] {
+    set box [$macro getBBox]
+    set left [to_um [$box xMin]]
+    set right [to_um [$box xMax]]
+    if {[$macro getOrient] eq "R0"} {
+        set first_row [expr {int(floor(([to_um [$box yMin]] - $macro_halo_um - $core_bottom) / $row_height_um + 1e-6)) - 1}]
+        set step -1
+    } else {
+        set first_row [expr {int(ceil(([to_um [$box yMax]] + $macro_halo_um - $core_bottom) / $row_height_um - 1e-6))}]
+        set step 1
+    }
+    set cursors {}
+    for {set index 0} {$index < $capture_rows} {incr index} {
+        lappend cursors $left
+    }
+    foreach entry [capture_registers $macro] {
+        lassign $entry pin_x inst
+        set width [to_um [[$inst getMaster] getWidth]]
+        set wanted [expr {$pin_x - $width / 2}]
+        set chosen -1
+        for {set index 0} {$index < $capture_rows} {incr index} {
+            if {[lindex $cursors $index] <= $wanted} {
+                set chosen $index
+                break
+            }
+        }
+        if {$chosen < 0} {
+            set chosen [lsearch -exact -real $cursors [tcl::mathfunc::min {*}$cursors]]
+        }
+        set x [expr {max([lindex $cursors $chosen], $wanted)}]
+        set x [expr {$core_left + ceil(($x - $core_left) / $site_width_um - 1e-6) * $site_width_um}]
+        if {$x + $width > $right} {
+            flow_error "the capture registers of [$macro getName] do not fit in $capture_rows rows"
+        }
+        set y [expr {$core_bottom + ($first_row + $step * $chosen) * $row_height_um}]
+        set row [row_at $y]
+        if {$row eq "NULL"} {
+            flow_error "no row at y $y for the capture registers of [$macro getName]"
+        }
+        $inst setOrient [$row getOrient]
+        $inst setLocation [to_dbu $x] [to_dbu $y]
+        $inst setPlacementStatus FIRM
+        lappend held_registers $inst
+        lset cursors $chosen [expr {$x + $width}]
+    }
+}
+puts "held [llength $held_registers] SRAM capture registers beside their pins"
+
 # Place again, timing-driven where the placer manages it
 # The pins are fixed, so the placer gets no -skip_io, which would also switch off its timing weights.
 if {$place_timing_driven && ![catch {global_placement -timing_driven -density $place_density} message]} {
@@ -14,6 +95,10 @@ if {$place_timing_driven && ![catch {global_placement -timing_driven -density $p
         puts "global placement: timing-driven run failed ($message), placing by wire length"
     }
     global_placement -density $place_density
+}
+
+foreach inst $held_registers {
+    $inst setPlacementStatus PLACED
 }
 
 # Buffer the ports and repair slew, capacitance and fanout

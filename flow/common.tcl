@@ -8,11 +8,60 @@ proc read_libraries {} {
     }
 }
 
-proc open_stage {name} {
-    read_libraries
+# Read both corners' libraries, each under its own corner
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach library $::slow_libs {
+        read_liberty -corner slow $library
+    }
+    foreach library $::fast_libs {
+        read_liberty -corner fast $library
+    }
+}
+
+proc open_stage {name {corners slow}} {
+    if {$corners eq "both"} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_db $::flow_dir/$name.odb
     read_sdc $::function_sdc
     set_thread_count $::thread_count
+    if {[info exists ::env(LAYOUT_HOOKS)]} {
+        source $::env(LAYOUT_HOOKS)
+    }
+}
+
+# Widen the hold targets of the repair in this session alone
+# The SRAM inputs get their larger margin through a clock uncertainty on the macro clock pins,
+# and the scan controls are freed, so that the shift paths are repaired for hold too.
+proc prepare_hold_repair {} {
+    set names [lmap inst [macro_instances] {$inst getName}]
+    set pins [get_pins -of_objects [get_cells $names] -filter "name == $::sram_clock_pin"]
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty_ns + $::sram_hold_margin_ns - $::hold_margin_ns}] $pins
+    unset_case_analysis [get_ports [list $::scan_enable_port $::scan_mode_port]]
+}
+
+# Worst slack and total negative slack in ns, by corner and side
+proc corner_slack {corner side} {
+    foreach scene [sta::scenes] {
+        if {[$scene name] eq $corner} {
+            return [list [expr {[sta::worst_slack_scene $scene $side] * 1e9}] \
+                [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]]
+        }
+    }
+    flow_error "no corner $corner"
+}
+
+# Print setup and hold at both corners in one line each, for the run tables
+proc report_corners {stage} {
+    foreach corner {slow fast} {
+        lassign [corner_slack $corner max] setup_wns setup_tns
+        lassign [corner_slack $corner min] hold_wns hold_tns
+        puts [format "timing %s %s: setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" \
+            $stage $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+    }
 }
 
 proc save_stage {name} {

@@ -8,6 +8,7 @@ set tech_lef $::env(KIT_TECH_LEF)
 set cell_lef $::env(KIT_CELL_LEF)
 set sram_lefs $::env(KIT_SRAM_LEFS)
 set slow_libs $::env(KIT_SLOW_LIBS)
+set fast_libs $::env(KIT_FAST_LIBS)
 set thread_count $::env(THREADS)
 set power_net VDD
 set ground_net VSS
@@ -58,6 +59,7 @@ set config_chain 7
 set core_clock_port clk
 set config_clock_port cfg_clk
 set scan_enable_port scan_en
+set scan_mode_port scan_mode
 set scan_bin_height_um 15.12
 set flop_scan_pairs {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
@@ -72,6 +74,42 @@ set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set first_place_density 0.60
 set place_density 0.60
 set place_timing_driven 1
+set sram_data_out_pattern {A_DOUT*}
+set capture_rows 3
 set report_path_count 20
 set stall_register_pattern {u_seq.stall*_q*}
 set broadcast_register_pattern {u_mac.*.weight_*_q*}
+
+# Clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_leaf_size 8
+set clock_buffer_distance_um 200
+set clock_max_skew_ns 0.15
+set sram_clock_pin A_CLK
+set sram_clock_lead_ns {0.3 0.5}
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_tries 12
+set config_tree_min_buffers 2
+
+# Timing repair
+# The hold uncertainty is the one of the constraints. The SRAM inputs ask for a larger hold margin.
+set hold_uncertainty_ns 0.05
+set hold_margin_ns 0.05
+set sram_hold_margin_ns 0.1
+set repair_slew_margin 25
+set repair_cap_margin 20
+
+# Global route
+# Metal2 and Metal3 lose most capacity to pin access, so the router keeps them free for it.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# Detailed route and finish
+set route_bottom_layer Metal2
+set route_top_layer TopMetal1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set routed_slew_margin 15
+set routed_cap_margin 15

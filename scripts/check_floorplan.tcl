@@ -84,7 +84,8 @@ set core_area [expr {$core_width * $core_height}]
 set starting [expr {($cell_area + $macro_area) / $core_area}]
 expect {abs($starting - $target_utilization) < 0.005} [format "starting utilization %.2f%% (%d synthesized cells, %.0f um2, macros %.0f um2)" \
     [expr {100 * $starting}] $cell_count $cell_area $macro_area]
-puts [format "INFO  placed utilization %.2f%% (cells %.0f um2 and macros over the core)" [expr {100 * ($placed_area + $macro_area) / $core_area}] $placed_area]
+set placed [expr {($placed_area + $macro_area) / $core_area}]
+puts [format "INFO  placed utilization %.2f%% (cells %.0f um2 and macros over the core)" [expr {100 * $placed}] $placed_area]
 
 # Macro orientation, bank E in R0 and bank O in MX, with the profile pair R0 over MX
 expect {[llength $macros] == 6} "six macros ([llength $macros])"
@@ -330,8 +331,10 @@ if {[llength $core_lengths] == $core_chain_count} {
     fail "expected $core_chain_count core chains"
 }
 
+set figures [format "utilization %.2f%% from synthesis (%.0f%% wanted), %.2f%% placed, in %s" \
+    [expr {100 * $starting}] [expr {100 * $target_utilization}] [expr {100 * $placed}] $placed_def]
 if {$failures} {
-    puts "check_floorplan: $failures checks failed"
+    puts "check_floorplan: $failures checks failed, $figures"
     exit 1
 }
-puts "check_floorplan: all checks passed"
+puts "check_floorplan: all checks passed, $figures"

@@ -39,7 +39,7 @@ expect_failure missing_strap "TOP METAL FAIL" check-top-metal TOP_METAL_GDS=$fau
     TOP_METAL_DEF=$faults/missing_strap.def
 
 # Count the fill of the final netlist as synthesized cells, so that the core looks too small
-expect_failure utilization_netlist "check_floorplan: 1 checks failed" check-utilization NETLIST=$final_netlist
+expect_failure utilization_netlist "check_floorplan: 1 checks failed" check-utilization UTILIZATION_NETLIST=$final_netlist
 
 if [ "$missed" -gt 0 ]; then
     echo "CHECK FAULTS FAIL: $missed of $((missed + caught)) faults missed"

@@ -1,0 +1,52 @@
+# Global route
+
+source flow/common.tcl
+open_stage 9_clock_tree both
+source $rc_file
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route and stop on any overflow
+file mkdir $flow_dir/reports
+global_route -congestion_report_file $flow_dir/reports/10_congestion.rpt -verbose
+set ::clock_tree_built 1
+read_sdc $function_sdc
+estimate_parasitics -global_routing
+report_corners 10_global_route_first
+
+# Repair on the routed wires
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -skip_pin_swap
+prepare_hold_repair
+repair_timing -hold -hold_margin $hold_margin_ns -skip_pin_swap
+read_sdc $function_sdc
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $flow_dir/reports/10_congestion_repair.rpt
+
+# Repair antennas with diodes and reroute what they touched
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply_pins
+set antenna_count [check_antennas -report_file $flow_dir/reports/10_antennas.rpt]
+puts "antenna violations after repair: $antenna_count"
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count $report_path_count \
+        -format full_clock_expanded -fields {slew cap fanout} > $flow_dir/reports/10_global_route_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count $report_path_count \
+        -format full_clock_expanded > $flow_dir/reports/10_global_route_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/10_global_route_electrical.rpt
+report_corners 10_global_route
+report_design_area
+check_macros
+
+save_stage 10_global_route

@@ -1,0 +1,224 @@
+# Clock tree
+
+source flow/common.tcl
+open_stage 8_place both
+source $rc_file
+set_routing_layers -signal $signal_layers
+
+# Take the SRAM clock pins off the tree
+# The tree builder would balance the macros against the registers. They are hung on an earlier
+# level once the register tree stands.
+foreach inst [macro_instances] {
+    [$inst findITerm $sram_clock_pin] disconnect
+}
+
+# Build both trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_size $clock_leaf_size -distance_between_buffers $clock_buffer_distance_um \
+    -max_skew $clock_max_skew_ns
+estimate_parasitics -placement
+
+proc driver_pin {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return "NULL"
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc late_arrival {iterm} {
+    set pattern [string map {[ \\[ ] \\]} [pin_name $iterm]]
+    return [get_property [get_pins $pattern] arrival_max_rise]
+}
+
+proc input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Collect the buffer outputs of the ungated clk tree, from the port down
+set clock_port_net [[[block] findBTerm $core_clock_port] getNet]
+set tree_nets [list $clock_port_net]
+set pending [list $clock_port_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] ni $clock_buffers} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend tree_nets [$output getNet]
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+puts "clk tree: [llength $tree_nets] ungated nets"
+
+# Find the capture registers of an SRAM, which its read data reaches first
+proc capture_arrival {inst} {
+    set arrivals {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set clock [[$load getInst] findITerm CLK]
+            if {[$load isInputSignal] && $clock ne "NULL"} {
+                lappend arrivals [late_arrival $clock]
+            }
+        }
+    }
+    if {![llength $arrivals]} {
+        flow_error "SRAM [$inst getName] drives no register"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc sram_lead {inst} {
+    return [expr {[capture_arrival $inst] - [late_arrival [$inst findITerm $::sram_clock_pin]]}]
+}
+
+# Hang each SRAM on the tree net that clocks it closest to the wanted lead
+# A buffer beside the chosen net's driver carries the long wire, so that the net's own
+# registers see only one more input. Candidates are ranked by a guess of the buffer and wire
+# delay and tried from the best one on.
+lassign $sram_clock_lead_ns lead_low lead_high
+set lead_wanted [expr {($lead_low + $lead_high) / 2}]
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set buffer_delay_ns 0.12
+set wire_delay_ns_per_um 2e-4
+foreach inst [macro_instances] {
+    set name [$inst getName]
+    set capture [capture_arrival $inst]
+    set target [expr {$capture - $lead_wanted}]
+    set clock_iterm [$inst findITerm $sram_clock_pin]
+    lassign [pin_point $clock_iterm] pin_x pin_y
+
+    set candidates {}
+    foreach net $tree_nets {
+        if {[input_count $net] >= $clock_leaf_size} continue
+        set driver [driver_pin $net]
+        if {$driver eq "NULL"} {
+            set guess $buffer_delay_ns
+            set point [pin_point [lindex [[[block] findBTerm $core_clock_port] getBPins] 0]]
+        } else {
+            set guess [expr {[late_arrival $driver] + $buffer_delay_ns}]
+            set point [pin_point $driver]
+        }
+        set distance [expr {abs([lindex $point 0] - $pin_x) + abs([lindex $point 1] - $pin_y)}]
+        lappend candidates [list [expr {abs($guess - $target) + $distance * $wire_delay_ns_per_um}] $net $point]
+    }
+
+    set buffer [odb::dbInst_create [block] $buffer_master "sram_clock_buffer_[string map {. _} $name]"]
+    set sram_net [odb::dbNet_create [block] "sram_clock_[string map {. _} $name]"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm X] connect $sram_net
+    $clock_iterm connect $sram_net
+    set best {}
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_clock_tries - 1}]] {
+        lassign $candidate score net point
+        [$buffer findITerm A] connect $net
+        $buffer setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set lead [expr {$capture - [late_arrival $clock_iterm]}]
+        if {![llength $best] || abs($lead - $lead_wanted) < abs([lindex $best 0] - $lead_wanted)} {
+            set best [list $lead $net $point]
+        }
+        if {$lead >= $lead_low && $lead <= $lead_high} break
+        [$buffer findITerm A] disconnect
+    }
+    lassign $best lead net point
+    [$buffer findITerm A] connect $net
+    $buffer setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
+    estimate_parasitics -placement
+    set lead [expr {$capture - [late_arrival $clock_iterm]}]
+    puts [format "%s: clocked %.3f ns before its capture registers, from %s" $name $lead [$net getName]]
+}
+
+# Check that cfg_clk got a tree of its own
+set config_net [[[block] findBTerm $config_clock_port] getNet]
+set config_buffers 0
+set pending [list $config_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            if {$net eq $config_net} {
+                flow_error "register [$inst getName] hangs on the $config_clock_port port net"
+            }
+            continue
+        }
+        incr config_buffers
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+if {$config_buffers < $config_tree_min_buffers} {
+    flow_error "$config_clock_port has $config_buffers tree cells"
+}
+puts "cfg_clk tree: $config_buffers cells"
+
+# Time the ports from the built tree
+set ::clock_tree_built 1
+read_sdc $function_sdc
+estimate_parasitics -placement
+report_clock_latency
+report_corners 9_clock_tree_built
+
+# Repair slew and setup, then hold
+# Slew and load keep a margin, because detours in detailed routing took one address net 8%
+# over its slew limit.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -skip_pin_swap
+prepare_hold_repair
+repair_timing -hold -hold_margin $hold_margin_ns -skip_pin_swap
+read_sdc $function_sdc
+
+# Legalize
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supply_pins
+
+# Report timing at both corners
+estimate_parasitics -placement
+file mkdir $flow_dir/reports
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count $report_path_count \
+        -format full_clock_expanded -fields {slew cap fanout} > $flow_dir/reports/9_clock_tree_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count $report_path_count \
+        -format full_clock_expanded > $flow_dir/reports/9_clock_tree_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/9_clock_tree_electrical.rpt
+report_clock_latency
+report_clock_skew
+report_corners 9_clock_tree
+foreach inst [macro_instances] {
+    puts [format "%s: clocked %.3f ns before its capture registers at the slow corner" [$inst getName] [sram_lead $inst]]
+}
+report_design_area
+
+save_stage 9_clock_tree
