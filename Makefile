@@ -136,16 +136,18 @@ views: $(VIEWS)
 # Every part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_DIR ?= build/signoff-full
 SIGNOFF_CORES ?= 6
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR) \
-	    --out $(SIGNOFF_DIR) -j $(SIGNOFF_CORES) || status=1; \
+	    --out $(SIGNOFF_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) ci-flow || status=1; \
-	$(MAKE) check-floorplan CHECK_DEF=$(ROUTED_DEF) || status=1; \
-	tools/xcheck.sh || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) xcheck || status=1; \
 	exit $$status
 
 # Equivalence of the stitched netlist with the RTL

@@ -13,6 +13,7 @@ check_supply_pins
 
 # Write the final database before extraction, which drops the router's patches
 save_stage 12_finish
+write_verilog $flow_dir/12_finish.v
 
 # Report timing on the extracted wires at both corners
 set ::clock_tree_built 1
