@@ -189,8 +189,10 @@ clean-flow:
 
 # Four-state check after reset
 .PHONY: xcheck ci ci-function
+# XCHECK_PLUSARGS=+skip_cfg_reset is the bad input on which the check must fail
+XCHECK_PLUSARGS ?=
 xcheck:
-	tools/xcheck.sh
+	tools/xcheck.sh rtl/files.f $(XCHECK_PLUSARGS)
 
 # Testbench, coverage and mutants on the RTL
 ci-function:

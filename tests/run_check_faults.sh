@@ -38,6 +38,9 @@ expect_failure top_metal2_box "TOP METAL FAIL" check-top-metal TOP_METAL_GDS=$fa
 expect_failure missing_strap "TOP METAL FAIL" check-top-metal TOP_METAL_GDS=$faults/missing_strap.gds \
     TOP_METAL_DEF=$faults/missing_strap.def
 
+# Hold the configuration reset inactive, so that reg_ack stays unknown after reset
+expect_failure xcheck_no_cfg_reset "XCHECK FAIL" xcheck XCHECK_PLUSARGS=+skip_cfg_reset
+
 # Count the fill of the final netlist as synthesized cells, so that the core looks too small
 expect_failure utilization_netlist "check_floorplan: 1 checks failed" check-utilization UTILIZATION_NETLIST=$final_netlist
 
