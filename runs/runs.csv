@@ -6,3 +6,5 @@ first route,clock_tree_and_route.rst,final database,slow,0.459,0,0.240,0 after d
 first route,clock_tree_and_route.rst,final database,fast,2.483,0,0.061,0 after detailed route,0,924015,
 repair after routing,clock_tree_and_route.rst,final database,slow,0.154,0,0.325,0 after detailed route,0,921407,layout of the first whole sign-off
 repair after routing,clock_tree_and_route.rst,final database,fast,2.430,0,0.101,0 after detailed route,0,921407,layout of the first whole sign-off
+whole sign-off,signoff_record.rst,final database,slow,0.393,0,0.340,0 after detailed route,0,921211,SIGNOFF PASS at b640c77; slack as sign-off read it
+whole sign-off,signoff_record.rst,final database,fast,2.537,0,0.106,0 after detailed route,0,921211,SIGNOFF PASS at b640c77; slack as sign-off read it
