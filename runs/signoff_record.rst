@@ -22,7 +22,7 @@ Both runs were made with ``make signoff SIGNOFF_CORES=8``, which removes ``build
    * - Whole run
      - b640c77
      - SIGNOFF PASS, 30 passed; not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults``
-     - The block is signed off. ``record`` compared the run's 14 figures with ``runs/signoff.csv`` and found them within 2%; the rebuilt layout gave the same figures as the recording run.
+     - The block is signed off. ``record`` passed its 16 items: the run's figures lie within 2% of the 14 in ``runs/signoff.csv``; the rebuilt layout gave the same figures as the recording run.
 
 The verdict lines of the whole run on b640c77:
 
