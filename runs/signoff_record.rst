@@ -117,7 +117,7 @@ Own checks on this layout
     equivalence of the stitched netlist with the RTL: EQUIVALENT
     CHECK FAULTS PASS: all 11 faults caught
 
-The eleventh fault, new in this run, holds ``cfg_rst_n`` inactive in the four-state check, which then fails with ``XCHECK FAIL: 1 of 202 samples had an unknown control output``. The SDC sets no limit on clock-path slew, so there is no own clock-slew check; sign-off's ``clocks`` check held the clock slew to 150 ps.
+The eleventh fault, new in this run, holds ``cfg_rst_n`` inactive at power-up in the four-state check, which then fails with ``XCHECK FAIL: 1 of 604 samples had an unknown control output``. That check now also asserts each reset alone for 200 ns after the first release and watches 200 ``clk`` cycles after each; the fault run above was repeated with it. The SDC sets no limit on clock-path slew, so there is no own clock-slew check; sign-off's ``clocks`` check held the clock slew to 150 ps.
 
 RTL freeze
 ----------

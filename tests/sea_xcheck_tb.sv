@@ -97,6 +97,28 @@ module sea_xcheck_tb;
       check_outputs("after reset");
     end
 
+    // Then each reset alone for its minimum length of 200 ns, while the other domain runs
+    $display("[%0t] xcheck: rst_n alone low for 200 ns", $time);
+    rst_n = 1'b0;
+    #200;
+    check_outputs("in core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    repeat (CHECK_CYCLES) begin
+      @(negedge clk);
+      check_outputs("after core reset");
+    end
+    $display("[%0t] xcheck: cfg_rst_n alone low for 200 ns", $time);
+    cfg_rst_n = 1'b0;
+    #200;
+    check_outputs("in configuration reset");
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (CHECK_CYCLES) begin
+      @(negedge clk);
+      check_outputs("after configuration reset");
+    end
+
     if (unknown_count == 0) begin
       $display("[%0t] xcheck: %0d samples, no unknown control output", $time, check_count);
       $display("XCHECK PASS");
