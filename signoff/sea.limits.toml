@@ -63,3 +63,10 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_cycles_per_point"
 max = 256
+
+# Outline at the RTL freeze: the core at 53% starting utilization of the synthesized cell and
+# macro area (822,675 um2), the die at 1.5:1 around it with its margin, and room for snapping
+# the outline to the row and site grid
+[[goal]]
+figure = "die_area_um2"
+max = 1640000
