@@ -27,24 +27,28 @@ foreach inst [[block] getInsts] {
 }
 puts [format "synthesized cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the core at the starting utilization
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set core_width [expr {$core_height * $aspect_ratio}]
-set core_height [expr {ceil($core_height / $row_height_um) * $row_height_um}]
-set core_width [expr {ceil($core_width / $site_width_um) * $site_width_um}]
-set margin_x [expr {ceil($core_margin_um / $site_width_um) * $site_width_um}]
-set margin_y [expr {ceil($core_margin_um / $row_height_um) * $row_height_um}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+# Check the netlist against the frozen outline
+# A netlist whose area moves the starting utilization out of the band needs a new outline, and
+# with it new pins and straps at the top level, so the stage stops.
+lassign $frozen_die_um die_width die_height
+lassign $frozen_core_um core_left core_bottom core_right core_top
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.2f%%" \
+    [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $die_width $die_height [expr {100 * $utilization}]]
+lassign $utilization_band utilization_low utilization_high
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+    flow_error [format "starting utilization %.2f%% is outside %.0f%% to %.0f%% of the frozen outline" \
+        [expr {100 * $utilization}] [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
+}
+if {abs($die_width / $die_height - $aspect_ratio) > 1e-6} {
+    flow_error "the frozen die is not $aspect_ratio to 1"
+}
 
 # Drop the synthesis buffers, which were chosen before the cells had places
 remove_buffers
 
-initialize_floorplan -site $site_name \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] -core_area $frozen_core_um
 
 # Make tracks on the cell grid
 foreach layer $track_layers {

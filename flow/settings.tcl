@@ -14,9 +14,16 @@ set power_net VDD
 set ground_net VSS
 
 # Floorplan
+# The outline is frozen at the RTL freeze and is a contract with the chip's top level, so the
+# floorplan stage takes these figures and only checks the netlist against them. There synthesis
+# gave 350,976 um2 of cells and 471,699 um2 of macros. At 53% they ask for 1,552,217 um2 of core,
+# which 270 rows and 3,179 sites give at 1.495 to 1 (52.83%). The die is 1.5 to 1 around it, and
+# its margins of 38 sites and 25 Metal3 tracks keep the core on the track grid.
+set frozen_die_um {1562.40 1041.60}
+set frozen_core_um {18.24 10.50 1544.16 1031.10}
 set target_utilization 0.53
+set utilization_band {0.52 0.54}
 set aspect_ratio 1.5
-set core_margin_um 12.0
 set site_name CoreSite
 set row_height_um 3.78
 set site_width_um 0.48
@@ -51,7 +58,7 @@ set macro_strap_pitch_um 20.0
 set supply_pin_layer TopMetal1
 set supply_strap_width_um 4.0
 set supply_strap_pitch_um 75.6
-set supply_strap_offset_um 13.6
+set supply_strap_offset_um 7.36
 
 # Scan
 set core_chain_count 7

@@ -47,11 +47,27 @@ expect {$supply_pin_layer eq "TopMetal1"} "supply pins are on TopMetal1"
 expect {"TopMetal2" ni $track_layers} "no tracks are asked for on TopMetal2"
 
 # Outline
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set ratio [expr {$die_width / $die_height}]
+expect {[$die xMin] == 0 && [$die yMin] == 0} "die starts at the origin"
+expect {abs($ratio - $aspect_ratio) < 1e-4 && $die_width > $die_height} \
+    [format "die is %.2f x %.2f um, ratio %.4f, long side west to east" $die_width $die_height $ratio]
+lassign $frozen_die_um frozen_width frozen_height
+expect {abs($die_width - $frozen_width) < 1e-3 && abs($die_height - $frozen_height) < 1e-3} \
+    [format "die is the frozen outline of %.2f x %.2f um" $frozen_width $frozen_height]
 set core [$block getCoreArea]
+set core_box [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set core_off 0
+foreach value $core_box frozen $frozen_core_um {
+    if {abs($value - $frozen) > 1e-3} { incr core_off }
+}
+expect {!$core_off} [format "core is the frozen box %.2f %.2f %.2f %.2f um" {*}$core_box]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set ratio [expr {$core_width / $core_height}]
-expect {abs($ratio - 1.5) < 0.01} [format "core is %.1f x %.1f um, ratio %.3f, long side west to east" $core_width $core_height $ratio]
+expect {[$core xMin] > [$die xMin] && [$core yMin] > [$die yMin] && [$core xMax] < [$die xMax] && [$core yMax] < [$die yMax]} \
+    "core lies inside the die"
 
 # Utilization from the synthesized cells and the macros
 set netlist_channel [open $::env(NETLIST)]
@@ -82,8 +98,10 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$core_width * $core_height}]
 set starting [expr {($cell_area + $macro_area) / $core_area}]
-expect {abs($starting - $target_utilization) < 0.005} [format "starting utilization %.2f%% (%d synthesized cells, %.0f um2, macros %.0f um2)" \
-    [expr {100 * $starting}] $cell_count $cell_area $macro_area]
+lassign $utilization_band utilization_low utilization_high
+expect {$starting >= $utilization_low && $starting <= $utilization_high} \
+    [format "starting utilization %.2f%% within %.0f%% to %.0f%% (%d synthesized cells, %.0f um2, macros %.0f um2)" \
+    [expr {100 * $starting}] [expr {100 * $utilization_low}] [expr {100 * $utilization_high}] $cell_count $cell_area $macro_area]
 set placed [expr {($placed_area + $macro_area) / $core_area}]
 puts [format "INFO  placed utilization %.2f%% (cells %.0f um2 and macros over the core)" [expr {100 * $placed}] $placed_area]
 

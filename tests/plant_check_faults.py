@@ -123,3 +123,14 @@ for shape in gone:
 layout.write(os.path.join(out_dir, "missing_strap.gds"))
 write("missing_strap.def", def_text, f"VDD strap with its west edge at x {strap_left:g} um taken out of it")
 print(f"{out_dir}/missing_strap.gds: the same strap taken out, {len(gone)} pin shapes")
+
+# Stretch the die north, so that its ratio is no longer 1.5 to 1
+with open(def_file) as channel:
+    def_text = channel.read()
+die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", def_text, re.M)
+if not die:
+    print("plant_check_faults: no DIEAREA rectangle in the DEF")
+    sys.exit(1)
+taller = int(die.group(2)) + 10 * units
+def_text = def_text[:die.start()] + f"DIEAREA ( 0 0 ) ( {die.group(1)} {taller} ) ;" + def_text[die.end():]
+write("stretched_die.def", def_text, f"die made {taller / units:g} um tall")

@@ -44,6 +44,9 @@ expect_failure xcheck_no_cfg_reset "XCHECK FAIL" xcheck XCHECK_PLUSARGS=+skip_cf
 # Count the fill of the final netlist as synthesized cells, so that the core looks too small
 expect_failure utilization_netlist "check_floorplan: 1 checks failed" check-utilization UTILIZATION_NETLIST=$final_netlist
 
+# Stretch the die, so that the outline is neither 1.5 to 1 nor the frozen one
+expect_failure stretched_die "FAIL  die is" check-utilization UTILIZATION_DEF=$faults/stretched_die.def
+
 if [ "$missed" -gt 0 ]; then
     echo "CHECK FAULTS FAIL: $missed of $((missed + caught)) faults missed"
     exit 1
