@@ -86,15 +86,16 @@ foreach macro [macro_instances] {
 }
 puts "held [llength $held_registers] SRAM capture registers beside their pins"
 
-# Place again, timing-driven where the placer manages it
+# Place again, timing-driven unless the settings ask for wire length alone
 # The pins are fixed, so the placer gets no -skip_io, which would also switch off its timing weights.
-if {$place_timing_driven && ![catch {global_placement -timing_driven -density $place_density} message]} {
+if {$place_timing_driven} {
+    if {[catch {global_placement -timing_driven -density $place_density} message]} {
+        flow_error "timing-driven global placement failed: $message"
+    }
     puts "global placement: timing-driven"
 } else {
-    if {$place_timing_driven} {
-        puts "global placement: timing-driven run failed ($message), placing by wire length"
-    }
     global_placement -density $place_density
+    puts "global placement: wire length alone, as the settings ask"
 }
 
 foreach inst $held_registers {
