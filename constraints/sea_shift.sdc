@@ -11,9 +11,9 @@ set_clock_uncertainty -setup 0.225 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks cfg_clk]
 
 # Test controls
-# Hold scan_en and scan_mode high, so that every flip-flop shifts, every clock gate stays open and
-# the resets come straight from the ports.
-set_case_analysis 1 [get_ports scan_en]
+# Hold scan_mode high, so that every clock gate can be opened and the resets come straight from the
+# ports. scan_en stays free, because the tester switches it between the last shift edge and the
+# capture edge, so both the shift and the capture paths are timed at the shift clock.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Derates
@@ -44,6 +44,13 @@ set_input_delay {*}$config_reference -max 3.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$config_reference -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$config_reference -max 3.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$config_reference -min 0.0 [get_ports {scan_out[7]}]
+
+# Scan enable
+# It reaches the flip-flops and clock gates of both clocks, so it gets the scan budget against each.
+set_input_delay {*}$core_reference -max 3.0 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0.0 [get_ports scan_en]
+set_input_delay {*}$config_reference -max 3.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$config_reference -min 0.0 -add_delay [get_ports scan_en]
 
 # Error stream
 set error_inputs [get_ports {err_valid err_x[*] err_y[*] err_focus[*] err_field_start err_field_end}]

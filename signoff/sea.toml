@@ -40,6 +40,11 @@ input_ns = [0.0, 3.0]
 name = "scan_out*"
 output_ns = [0.0, 3.0]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
 # Shift-mode copies of the functional budgets
 [[timing.port]]
 name = "err_*"
