@@ -213,12 +213,65 @@ foreach corner {slow fast} {
         -format full_clock_expanded > $flow_dir/reports/9_clock_tree_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/9_clock_tree_electrical.rpt
-report_clock_latency
+foreach corner {slow fast} {
+    puts "clock latency at the $corner corner"
+    report_clock_latency -corner $corner
+}
 report_clock_skew
 report_corners 9_clock_tree
-foreach inst [macro_instances] {
-    puts [format "%s: clocked %.3f ns before its capture registers at the slow corner" [$inst getName] [sram_lead $inst]]
+
+# Count the clk tree cells and levels, from the port to every sink
+set level_of_net [dict create [$clock_port_net getId] 0]
+set pending [list $clock_port_net]
+set cell_count [dict create]
+set sink_levels {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set level [dict get $level_of_net [$net getId]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || ([$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL")} {
+            lappend sink_levels $level
+            continue
+        }
+        dict incr cell_count $master
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                dict set level_of_net [[$output getNet] getId] [expr {$level + 1}]
+                lappend pending [$output getNet]
+            }
+        }
+    }
 }
+set buffer_total 0
+dict for {master count} $cell_count {
+    if {$master in $clock_buffers} {
+        incr buffer_total $count
+    }
+}
+puts [format "clk tree: %d buffers, %d sinks on %d to %d levels, cells %s" $buffer_total [llength $sink_levels] \
+    [tcl::mathfunc::min {*}$sink_levels] [tcl::mathfunc::max {*}$sink_levels] $cell_count]
+
+# Report power at the slow corner
+# The clocks' nets toggle at their own frequency, and the other nets at the default input activity.
+report_power -corner slow
 report_design_area
+
+# Stop on an SRAM clock lead outside the planned window
+# The read path budget counts on it, so the stage fails rather than passing a layout that misses it.
+set lead_misses {}
+foreach inst [macro_instances] {
+    set lead [sram_lead $inst]
+    puts [format "%s: clocked %.3f ns before its capture registers at the slow corner" [$inst getName] $lead]
+    if {$lead < $lead_low || $lead > $lead_high} {
+        lappend lead_misses [format "%s %.3f ns" [$inst getName] $lead]
+    }
+}
+if {[llength $lead_misses]} {
+    flow_error "SRAM clock lead outside $lead_low to $lead_high ns: [join $lead_misses {, }]"
+}
 
 save_stage 9_clock_tree
