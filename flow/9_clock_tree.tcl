@@ -13,7 +13,7 @@ foreach inst [macro_instances] {
 }
 
 # Build both trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_trunk_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_leaf_size -distance_between_buffers $clock_buffer_distance_um \
     -max_skew $clock_max_skew_ns
 estimate_parasitics -placement

@@ -83,8 +83,13 @@ set broadcast_register_pattern {u_mac.*.weight_*_q*}
 # Clock tree
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set clock_trunk_buffer sg13g2_buf_16
 set clock_leaf_size 8
-set clock_buffer_distance_um 200
+
+# Space trunk buffers by the slew at the next one
+# A buffer every 500 um of clock wire gives an estimated 107 ps at the slow corner, which leaves
+# room for routing under the 150 ps limit. Shorter spacing only adds levels.
+set clock_buffer_distance_um 500
 set clock_max_skew_ns 0.15
 set sram_clock_pin A_CLK
 set sram_clock_lead_ns {0.3 0.5}
