@@ -41,6 +41,11 @@ proc late_arrival {iterm} {
     return [get_property [get_pins $pattern] arrival_max_rise]
 }
 
+proc late_slew {iterm} {
+    set pattern [string map {[ \\[ ] \\]} [pin_name $iterm]]
+    return [get_property [get_pins $pattern] slew_max_rise]
+}
+
 proc input_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -96,7 +101,9 @@ proc sram_lead {inst} {
 # Hang each SRAM on the tree net that clocks it closest to the wanted lead
 # A buffer beside the chosen net's driver carries the long wire, so that the net's own
 # registers see only one more input. Candidates are ranked by a guess of the buffer and wire
-# delay and tried from the best one on.
+# delay and tried from the best one on, until one meets both the lead window and the slew limit
+# at the macro's clock pin. A far driver can meet the lead with a slow edge. The window is narrowed
+# by a guard, because repair and legalization still move the capture registers' clock a little.
 lassign $sram_clock_lead_ns lead_low lead_high
 set lead_wanted [expr {($lead_low + $lead_high) / 2}]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -137,18 +144,22 @@ foreach inst [macro_instances] {
         $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
         set lead [expr {$capture - [late_arrival $clock_iterm]}]
-        if {![llength $best] || abs($lead - $lead_wanted) < abs([lindex $best 0] - $lead_wanted)} {
-            set best [list $lead $net $point]
+        set slew [late_slew $clock_iterm]
+        set miss [expr {max(0.0, $lead_low + $sram_clock_lead_guard_ns - $lead, $lead - $lead_high + $sram_clock_lead_guard_ns) \
+            + max(0.0, $slew - $sram_clock_max_slew_ns)}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $net $point]
         }
-        if {$lead >= $lead_low && $lead <= $lead_high} break
+        if {$miss == 0} break
         [$buffer findITerm A] disconnect
     }
-    lassign $best lead net point
+    lassign $best miss net point
     [$buffer findITerm A] connect $net
     $buffer setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
     estimate_parasitics -placement
     set lead [expr {$capture - [late_arrival $clock_iterm]}]
-    puts [format "%s: clocked %.3f ns before its capture registers, from %s" $name $lead [$net getName]]
+    puts [format "%s: clocked %.3f ns before its capture registers, slew %.3f ns, from %s" $name $lead \
+        [late_slew $clock_iterm] [$net getName]]
 }
 
 # Check that cfg_clk got a tree of its own
@@ -260,18 +271,23 @@ puts [format "clk tree: %d buffers, %d sinks on %d to %d levels, cells %s" $buff
 report_power -corner slow
 report_design_area
 
-# Stop on an SRAM clock lead outside the planned window
-# The read path budget counts on it, so the stage fails rather than passing a layout that misses it.
-set lead_misses {}
+# Stop on an SRAM clock lead outside the planned window, or a slow edge at the macro
+# The read path budget counts on both, so the stage fails rather than passing a layout that misses them.
+set sram_misses {}
 foreach inst [macro_instances] {
     set lead [sram_lead $inst]
-    puts [format "%s: clocked %.3f ns before its capture registers at the slow corner" [$inst getName] $lead]
+    set slew [late_slew [$inst findITerm $sram_clock_pin]]
+    puts [format "%s: clocked %.3f ns before its capture registers at the slow corner, slew %.3f ns" \
+        [$inst getName] $lead $slew]
     if {$lead < $lead_low || $lead > $lead_high} {
-        lappend lead_misses [format "%s %.3f ns" [$inst getName] $lead]
+        lappend sram_misses [format "%s lead %.3f ns outside %s to %s ns" [$inst getName] $lead $lead_low $lead_high]
+    }
+    if {$slew > $sram_clock_max_slew_ns} {
+        lappend sram_misses [format "%s clock slew %.3f ns over %s ns" [$inst getName] $slew $sram_clock_max_slew_ns]
     }
 }
-if {[llength $lead_misses]} {
-    flow_error "SRAM clock lead outside $lead_low to $lead_high ns: [join $lead_misses {, }]"
+if {[llength $sram_misses]} {
+    flow_error "SRAM clock: [join $sram_misses {, }]"
 }
 
 save_stage 9_clock_tree

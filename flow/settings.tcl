@@ -93,7 +93,10 @@ set clock_buffer_distance_um 500
 set clock_max_skew_ns 0.15
 set sram_clock_pin A_CLK
 set sram_clock_lead_ns {0.3 0.5}
-set sram_clock_buffer sg13g2_buf_4
+set sram_clock_lead_guard_ns 0.03
+# Hold the SRAM clock edge to the register leaves' slew at the slow corner, under the 150 ps limit
+set sram_clock_max_slew_ns 0.12
+set sram_clock_buffer sg13g2_buf_8
 set sram_clock_tries 12
 set config_tree_min_buffers 2
 
