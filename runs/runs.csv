@@ -8,3 +8,11 @@ repair after routing,clock_tree_and_route.rst,final database,slow,0.154,0,0.325,
 repair after routing,clock_tree_and_route.rst,final database,fast,2.430,0,0.101,0 after detailed route,0,921407,layout of the first whole sign-off
 whole sign-off,signoff_record.rst,final database,slow,0.393,0,0.340,0 after detailed route,0,921211,SIGNOFF PASS at b640c77; slack as sign-off read it
 whole sign-off,signoff_record.rst,final database,fast,2.537,0,0.106,0 after detailed route,0,921211,SIGNOFF PASS at b640c77; slack as sign-off read it
+stock clock tree,clock_tree.rst,clock tree,slow,0.893,0,0.205,not routed,not routed,918444,887 tree buffers on 14 to 17 levels; stage of 78c6e67
+stock clock tree,clock_tree.rst,global route,slow,0.357,0,0.179,449 gcell edges (574 tracks) over adjusted capacity,not routed,919669,
+first designed tree,clock_tree.rst,clock tree,slow,1.019,0,0.137,not routed,not routed,913598,622 tree buffers on 8 to 9 levels; SRAM clock edge 0.20 ns; 698a976
+first designed tree,clock_tree.rst,global route,slow,0.554,0,0.150,283 gcell edges (414 tracks) over adjusted capacity,not routed,915298,
+designed tree,clock_tree.rst,clock tree,slow,1.023,0,0.060,not routed,not routed,913397,622 tree buffers on 8 to 9 levels; 790291a
+designed tree,clock_tree.rst,global route,slow,0.381,0,0.175,240 gcell edges (242 tracks) over adjusted capacity,not routed,915668,
+designed tree,clock_tree.rst,final database,slow,0.375,0,0.341,0 after detailed route,0,916209,slack as sign-off read it; electrical fails on 3 pins of an SRAM address net
+designed tree,clock_tree.rst,final database,fast,2.670,0,0.099,0 after detailed route,0,916209,slack as sign-off read it
