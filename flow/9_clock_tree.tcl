@@ -13,7 +13,7 @@ foreach inst [macro_instances] {
 }
 
 # Build both trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_trunk_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_leaf_size -distance_between_buffers $clock_buffer_distance_um \
     -max_skew $clock_max_skew_ns
 estimate_parasitics -placement
@@ -39,6 +39,11 @@ proc pin_point {iterm} {
 proc late_arrival {iterm} {
     set pattern [string map {[ \\[ ] \\]} [pin_name $iterm]]
     return [get_property [get_pins $pattern] arrival_max_rise]
+}
+
+proc late_slew {iterm} {
+    set pattern [string map {[ \\[ ] \\]} [pin_name $iterm]]
+    return [get_property [get_pins $pattern] slew_max_rise]
 }
 
 proc input_count {net} {
@@ -96,7 +101,9 @@ proc sram_lead {inst} {
 # Hang each SRAM on the tree net that clocks it closest to the wanted lead
 # A buffer beside the chosen net's driver carries the long wire, so that the net's own
 # registers see only one more input. Candidates are ranked by a guess of the buffer and wire
-# delay and tried from the best one on.
+# delay and tried from the best one on, until one meets both the lead window and the slew limit
+# at the macro's clock pin. A far driver can meet the lead with a slow edge. The window is narrowed
+# by a guard, because repair and legalization still move the capture registers' clock a little.
 lassign $sram_clock_lead_ns lead_low lead_high
 set lead_wanted [expr {($lead_low + $lead_high) / 2}]
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
@@ -137,18 +144,22 @@ foreach inst [macro_instances] {
         $buffer setPlacementStatus PLACED
         estimate_parasitics -placement
         set lead [expr {$capture - [late_arrival $clock_iterm]}]
-        if {![llength $best] || abs($lead - $lead_wanted) < abs([lindex $best 0] - $lead_wanted)} {
-            set best [list $lead $net $point]
+        set slew [late_slew $clock_iterm]
+        set miss [expr {max(0.0, $lead_low + $sram_clock_lead_guard_ns - $lead, $lead - $lead_high + $sram_clock_lead_guard_ns) \
+            + max(0.0, $slew - $sram_clock_max_slew_ns)}]
+        if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $net $point]
         }
-        if {$lead >= $lead_low && $lead <= $lead_high} break
+        if {$miss == 0} break
         [$buffer findITerm A] disconnect
     }
-    lassign $best lead net point
+    lassign $best miss net point
     [$buffer findITerm A] connect $net
     $buffer setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
     estimate_parasitics -placement
     set lead [expr {$capture - [late_arrival $clock_iterm]}]
-    puts [format "%s: clocked %.3f ns before its capture registers, from %s" $name $lead [$net getName]]
+    puts [format "%s: clocked %.3f ns before its capture registers, slew %.3f ns, from %s" $name $lead \
+        [late_slew $clock_iterm] [$net getName]]
 }
 
 # Check that cfg_clk got a tree of its own
@@ -213,12 +224,70 @@ foreach corner {slow fast} {
         -format full_clock_expanded > $flow_dir/reports/9_clock_tree_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/9_clock_tree_electrical.rpt
-report_clock_latency
+foreach corner {slow fast} {
+    puts "clock latency at the $corner corner"
+    report_clock_latency -corner $corner
+}
 report_clock_skew
 report_corners 9_clock_tree
-foreach inst [macro_instances] {
-    puts [format "%s: clocked %.3f ns before its capture registers at the slow corner" [$inst getName] [sram_lead $inst]]
+
+# Count the clk tree cells and levels, from the port to every sink
+set level_of_net [dict create [$clock_port_net getId] 0]
+set pending [list $clock_port_net]
+set cell_count [dict create]
+set sink_levels {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set level [dict get $level_of_net [$net getId]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock] || ([$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL")} {
+            lappend sink_levels $level
+            continue
+        }
+        dict incr cell_count $master
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                dict set level_of_net [[$output getNet] getId] [expr {$level + 1}]
+                lappend pending [$output getNet]
+            }
+        }
+    }
 }
+set buffer_total 0
+dict for {master count} $cell_count {
+    if {$master in $clock_buffers} {
+        incr buffer_total $count
+    }
+}
+puts [format "clk tree: %d buffers, %d sinks on %d to %d levels, cells %s" $buffer_total [llength $sink_levels] \
+    [tcl::mathfunc::min {*}$sink_levels] [tcl::mathfunc::max {*}$sink_levels] $cell_count]
+
+# Report power at the slow corner
+# The clocks' nets toggle at their own frequency, and the other nets at the default input activity.
+report_power -corner slow
 report_design_area
+
+# Stop on an SRAM clock lead outside the planned window, or a slow edge at the macro
+# The read path budget counts on both, so the stage fails rather than passing a layout that misses them.
+set sram_misses {}
+foreach inst [macro_instances] {
+    set lead [sram_lead $inst]
+    set slew [late_slew [$inst findITerm $sram_clock_pin]]
+    puts [format "%s: clocked %.3f ns before its capture registers at the slow corner, slew %.3f ns" \
+        [$inst getName] $lead $slew]
+    if {$lead < $lead_low || $lead > $lead_high} {
+        lappend sram_misses [format "%s lead %.3f ns outside %s to %s ns" [$inst getName] $lead $lead_low $lead_high]
+    }
+    if {$slew > $sram_clock_max_slew_ns} {
+        lappend sram_misses [format "%s clock slew %.3f ns over %s ns" [$inst getName] $slew $sram_clock_max_slew_ns]
+    }
+}
+if {[llength $sram_misses]} {
+    flow_error "SRAM clock: [join $sram_misses {, }]"
+}
 
 save_stage 9_clock_tree
