@@ -110,25 +110,67 @@ runs/layout.png: $(FINAL_GDS) flow/layout_image.py
 picture: runs/layout.png
 
 # Hand-off views
-# The timing views read a copy of the constraints without set_driving_cell, because a driving cell
-# at the clock port would be counted into every arc of the view.
 VIEWS_DIR := build/views
-VIEW_SDC := $(VIEWS_DIR)/$(DESIGN)_views.sdc
-VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_SDC_func := $(FUNCTION_SDC)
+VIEW_SDC_shift := $(SHIFT_SDC)
+VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v
+VIEWS += $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEWS += $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEWS += $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(corner)_$(mode).lib))
 
-$(VIEW_SDC): $(FUNCTION_SDC)
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+# Cell Liberty of the timing views
+# These are the kit's flow copies, which the sign-off times with. The copies in libs.ref give the
+# pins capacitance ranges, which made input paths up to 0.13 ns slower at the slow corner.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export VIEW_SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(KIT_SLOW_LIBS))
+export VIEW_FAST_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter-out %/sg13g2_stdcell_fast_1p32V_m40C.lib,$(KIT_FAST_LIBS))
+
+# Capacitance scale of each corner's parasitics, as the sign-off's maximum and minimum RC
+export VIEW_RC_SCALES := slow 1.12 fast 0.88
+
+# Drop the writer's stamp, so that a rebuild gives the same file
+strip_stamp = sed -i '/generated-by:/d' $(1)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/12_finish.odb $(VIEW_SDC) flow/write_views.tcl $(FLOW_COMMON)
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) $(call run_layout,flow/write_views.tcl,$(VIEWS_DIR)/write_views.log)
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(FLOW_DIR)/12_finish.odb flow/write_views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_WORK)
+	VIEWS_DIR=$(VIEWS_DIR) $(call run_layout,flow/write_views.tcl,$(VIEW_WORK)/write_views.log)
+	$(call strip_stamp,$(VIEWS_DIR)/$(DESIGN).lef)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef flow/write_timing_view.tcl
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$* $(call run_layout,flow/write_timing_view.tcl,$(VIEWS_DIR)/write_timing_view_$*.log)
+# Parasitics of both corners from one extraction, with the sign-off's extractor
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) &: $(ROUTED_DEF) flow/write_parasitics.tcl
+	@mkdir -p $(VIEW_WORK)
+	VIEWS_DIR=$(VIEWS_DIR) openroad -no_splash -no_init -threads $(THREADS) -exit flow/write_parasitics.tcl 2>&1 \
+	    | tee $(VIEW_WORK)/write_parasitics.log
+
+# Hand-off constraints and the constraints of the timing views, for each mode
+# The timing views read a copy without set_driving_cell, because a driving cell at the clock port
+# would be counted into every arc of the view.
+define view_mode_rule
+$(VIEWS_DIR)/$(DESIGN)_$(1).sdc: $(VIEW_SDC_$(1)) $(FLOW_DIR)/12_finish.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/write_view_sdc.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(1) VIEW_MODE_SDC=$(VIEW_SDC_$(1)) \
+	    $$(call run_layout,flow/write_view_sdc.tcl,$(VIEW_WORK)/write_view_sdc_$(1).log)
+
+$(VIEW_WORK)/$(DESIGN)_$(1)_model.sdc: $(VIEW_SDC_$(1))
+	@mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' $$< > $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode_rule,$(mode))))
+
+# Timing view of each corner and mode, each in a session with only that corner loaded
+define view_timing_rule
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(FLOW_DIR)/12_finish.odb $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc flow/write_timing_view.tcl
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc \
+	    $$(call run_layout,flow/write_timing_view.tcl,$(VIEW_WORK)/write_timing_view_$(1)_$(2).log)
+	$$(call strip_stamp,$$@)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_timing_rule,$(corner),$(mode)))))
 
 views: $(VIEWS)
 

@@ -1,20 +1,28 @@
-# Timing view of one corner
+# Timing view of one corner and mode
 
 source flow/common.tcl
 set views_dir $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
+set mode $::env(VIEW_MODE)
+set parasitics $views_dir/${design_top}_$corner.spef
 
-# Read only this corner's libraries
+# Read only this corner's libraries and parasitics
 # A session with both corners gave the fast view the slow clock-to-output, which hides hold
 # misses at the top level.
-foreach library [expr {$corner eq "fast" ? $fast_libs : $slow_libs}] {
+foreach library $::env(VIEW_[string toupper $corner]_LIBS) {
     read_liberty $library
 }
 read_db $flow_dir/12_finish.odb
+read_spef $parasitics
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_thread_count $thread_count
-read_spef $views_dir/$design_top.spef
 
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $views_dir/${design_top}_$corner.lib
-puts "wrote the $corner timing view"
+# Read the parasitics again after the constraints
+# Nets reduced while the constraints asked for the mean clock arrival would keep the load that
+# they had before set_load.
+read_spef $parasitics
+
+write_timing_model -library_name ${design_top}_${corner}_$mode -cell_name $design_top \
+    $views_dir/${design_top}_${corner}_$mode.lib
+puts "wrote the $corner timing view of the $mode mode"
