@@ -258,6 +258,7 @@ UTILIZATION_DEF ?= $(ROUTED_DEF)
 UTILIZATION_NETLIST ?= $(NETLIST)
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 OWN_CHECKS := check-scan check-setpoint check-top-metal check-utilization
+OWN_CHECKS += check-models
 FAULTS_DIR := $(CHECKS_DIR)/faults
 
 include tools/checks.mk
@@ -290,8 +291,56 @@ check-utilization:
 	NETLIST=$(UTILIZATION_NETLIST) CHECK_DEF=$(UTILIZATION_DEF) \
 	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
 
+# Timing views against flat timing of the same layout, each interface group at each corner and mode
+# The flat runs read the netlist, parasitics and LEF of VIEWS_DIR. MODEL_VIEWS holds the Liberty
+# views and hand-off constraints under judgment. MODELS_CSV=runs/timing_models.csv records a run.
+MODEL_VIEWS ?= $(VIEWS_DIR)
+MODELS_DIR = $(CHECKS_DIR)/models
+MODELS_CSV ?= $(MODELS_DIR)/timing_models.csv
+MODEL_RUNS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),flat_$(corner)_$(mode) handoff_$(corner)_$(mode) model_$(corner)_$(mode)))
+VIEW_LIBS_slow = $(VIEW_SLOW_LIBS)
+VIEW_LIBS_fast = $(VIEW_FAST_LIBS)
+
+check-models:
+	@mkdir -p $(MODELS_DIR)
+	python3 scripts/compare_models.py wrapper $(VIEWS_DIR)/$(DESIGN).v $(DESIGN) $(MODELS_DIR)/wrapper.v
+	@$(MAKE) --no-print-directory -j $(CHECK_THREADS) $(addprefix time-,$(MODEL_RUNS)) \
+	    || { echo "MODELS FAIL: a timing session failed, see the logs in $(MODELS_DIR)"; exit 1; }
+	python3 scripts/compare_models.py compare $(MODELS_DIR) $(MODELS_CSV) --corners $(VIEW_CORNERS) \
+	    --modes $(VIEW_MODES) 2>&1 | tee $(MODELS_DIR)/compare.log
+
+# One timing session of the comparison: flat with the project's or the hand-off constraints, or the
+# Liberty view in a wrapper
+time_name = $(patsubst time-%,%,$@)
+time_corner = $(word 2,$(subst _, ,$(time_name)))
+time_mode = $(word 3,$(subst _, ,$(time_name)))
+time-flat_% time-handoff_%: TIMING_FILES = TIMING_KIND=flat TIMING_NETLIST=$(VIEWS_DIR)/$(DESIGN).v TIMING_TOP=$(DESIGN) \
+    TIMING_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" TIMING_LIBS="$(VIEW_LIBS_$(time_corner))" \
+    TIMING_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(time_corner).spef
+time-flat_%: TIMING_CONSTRAINTS = $(VIEW_SDC_$(time_mode))
+time-handoff_%: TIMING_CONSTRAINTS = $(MODEL_VIEWS)/$(DESIGN)_$(time_mode).sdc
+time-model_%: TIMING_FILES = TIMING_KIND=wrapper TIMING_NETLIST=$(MODELS_DIR)/wrapper.v TIMING_TOP=$(DESIGN)_wrapper \
+    TIMING_MODEL_CELL=$(DESIGN) TIMING_LEFS="$(KIT_TECH_LEF) $(VIEWS_DIR)/$(DESIGN).lef" \
+    TIMING_LIBS="$(firstword $(VIEW_LIBS_$(time_corner))) $(MODEL_VIEWS)/$(DESIGN)_$(time_corner)_$(time_mode).lib"
+time-model_%: TIMING_CONSTRAINTS = $(MODEL_VIEWS)/$(DESIGN)_$(time_mode).sdc
+define time_session
+	env $(TIMING_FILES) TIMING_SDC=$(TIMING_CONSTRAINTS) TIMING_CORNER=$(time_corner) TIMING_OUT=$(MODELS_DIR)/$(time_name).tsv \
+	    openroad -no_splash -no_init -threads 1 -exit scripts/time_interface.tcl > $(MODELS_DIR)/$(time_name).log 2>&1 \
+	    || { tail -3 $(MODELS_DIR)/$(time_name).log; exit 1; }
+	@tail -1 $(MODELS_DIR)/$(time_name).log
+endef
+
+time-flat_%:
+	$(time_session)
+
+time-handoff_%:
+	$(time_session)
+
+time-model_%:
+	$(time_session)
+
 # Run every own check on the final views, and fail if any fails
-own-checks: $(ROUTED_DEF) $(FINAL_GDS)
+own-checks: $(ROUTED_DEF) $(FINAL_GDS) $(VIEWS)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
