@@ -347,7 +347,7 @@ own-checks: $(ROUTED_DEF) $(FINAL_GDS) $(VIEWS)
 	echo "own checks PASS: $(OWN_CHECKS)"
 
 # Plant faults in copies of the final views, and see every own check fail on them
-own-checks-faults: $(ROUTED_DEF) $(FINAL_GDS)
+own-checks-faults: $(ROUTED_DEF) $(FINAL_GDS) $(VIEWS)
 	klayout -zz -r tests/plant_check_faults.py -rd netlist=$(FINAL_NETLIST) -rd def_file=$(ROUTED_DEF) \
-	    -rd gds_file=$(FINAL_GDS) -rd layer_map=$(KIT_LAYER_MAP) -rd out_dir=$(FAULTS_DIR)
+	    -rd gds_file=$(FINAL_GDS) -rd layer_map=$(KIT_LAYER_MAP) -rd out_dir=$(FAULTS_DIR) -rd views_dir=$(VIEWS_DIR)
 	tests/run_check_faults.sh $(FAULTS_DIR) $(FINAL_NETLIST)

@@ -1,12 +1,14 @@
 # Faulty copies of the final views for the own checks
 
+import glob
 import os
 import re
+import shutil
 import sys
 
 import pya
 
-names = ["netlist", "def_file", "gds_file", "layer_map", "out_dir"]
+names = ["netlist", "def_file", "gds_file", "layer_map", "out_dir", "views_dir"]
 missing = [name for name in names if name not in globals()]
 if missing:
     print(f"plant_check_faults: missing settings {' '.join(missing)}")
@@ -123,3 +125,71 @@ for shape in gone:
 layout.write(os.path.join(out_dir, "missing_strap.gds"))
 write("missing_strap.def", def_text, f"VDD strap with its west edge at x {strap_left:g} um taken out of it")
 print(f"{out_dir}/missing_strap.gds: the same strap taken out, {len(gone)} pin shapes")
+
+
+def group_end(text, start):
+    depth = 0
+    for at in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[at], 0)
+        if depth == 0:
+            return at + 1
+    print("plant_check_faults: unbalanced Liberty group")
+    sys.exit(1)
+
+
+def copy_views(name):
+    folder = os.path.join(out_dir, name)
+    os.makedirs(folder, exist_ok=True)
+    views = glob.glob(os.path.join(views_dir, "sea_*.lib")) + glob.glob(os.path.join(views_dir, "sea_*.sdc"))
+    if len(views) < 6:
+        print(f"plant_check_faults: only {len(views)} timing views in {views_dir}")
+        sys.exit(1)
+    for view in views:
+        shutil.copy(view, folder)
+    return folder
+
+
+def pin_group(text, pattern):
+    match = re.search(pattern, text)
+    if not match:
+        print(f"plant_check_faults: no Liberty group {pattern}")
+        sys.exit(1)
+    return match.start(), group_end(text, match.start())
+
+
+# Take the setup check of res_ready out of the slow functional view
+folder = copy_views("models_arc_removed")
+path = os.path.join(folder, "sea_slow_func.lib")
+with open(path) as channel:
+    text = channel.read()
+start, end = pin_group(text, r'pin\("res_ready"\) \{')
+pin = text[start:end]
+check = re.search(r"timing\(\) \{[^{}]*timing_type : setup_rising;", pin)
+if not check:
+    print("plant_check_faults: res_ready has no setup check")
+    sys.exit(1)
+pin = pin[:check.start()] + pin[group_end(pin, check.start()):]
+with open(path, "w") as channel:
+    channel.write(text[:start] + pin + text[end:])
+print(f"{path}: setup check of res_ready taken out")
+
+# Delay every clock-to-output arc of res_data by 40 ps in the fast shift view
+folder = copy_views("models_delay_changed")
+path = os.path.join(folder, "sea_fast_shift.lib")
+with open(path) as channel:
+    text = channel.read()
+start, end = pin_group(text, r'bus\("res_data"\) \{')
+
+
+def later(table):
+    values = re.sub(r"-?\d+\.?\d*(?:[eE]-?\d+)?", lambda number: f"{float(number.group(0)) + 0.04:.5f}", table.group(2))
+    return table.group(1) + values + ");"
+
+
+bus, count = re.subn(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()(.*?)\);", later, text[start:end], flags=re.S)
+if count < 96:
+    print(f"plant_check_faults: only {count} delay tables of res_data")
+    sys.exit(1)
+with open(path, "w") as channel:
+    channel.write(text[:start] + bus + text[end:])
+print(f"{path}: {count} delay tables of res_data 40 ps later")

@@ -38,6 +38,9 @@ expect_failure top_metal2_box "TOP METAL FAIL" check-top-metal TOP_METAL_GDS=$fa
 expect_failure missing_strap "TOP METAL FAIL" check-top-metal TOP_METAL_GDS=$faults/missing_strap.gds \
     TOP_METAL_DEF=$faults/missing_strap.def
 
+expect_failure models_arc_removed "MODELS FAIL" check-models MODEL_VIEWS=$faults/models_arc_removed
+expect_failure models_delay_changed "MODELS FAIL" check-models MODEL_VIEWS=$faults/models_delay_changed
+
 # Hold the configuration reset inactive, so that reg_ack stays unknown after reset
 expect_failure xcheck_no_cfg_reset "XCHECK FAIL" xcheck XCHECK_PLUSARGS=+skip_cfg_reset
 
