@@ -6,25 +6,40 @@ Gladewater-SEA is delivered as one flat hard macro for the chip's top level. It 
 Views
 -----
 
-``make views`` builds every view from one clean checkout, in one run. Every view comes from the same routed database.
+``make views`` builds every view from one clean checkout, in one run, into ``build/views``. Every view comes from the same routed database, and a rebuild gives the same files byte for byte.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Use
    * - GDS
+     - ``sea.gds``
      - Layout of the block, merged with the kit's cells and SRAM macros
    * - LEF abstract
+     - ``sea.lef``
      - Outline, pins, supply pins and obstructions for placement and routing at the top level
-   * - Liberty, slow corner (1.08 V, 125 C) and fast corner (1.32 V, -40 C)
-     - Timing models for setup and hold at the top level
    * - Netlist
+     - ``sea.v``
      - The final gate-level netlist, with the scan chains stitched
-   * - SPEF
-     - Parasitics extracted from the final layout
-   * - SDC
-     - The block's constraints for the functional and the scan shift mode
+   * - SPEF, slow and fast corner
+     - ``sea_slow.spef``, ``sea_fast.spef``
+     - Parasitics of the final layout, extracted as the block's sign-off extracts them, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner
+   * - SDC, functional and shift mode
+     - ``sea_func.sdc``, ``sea_shift.sdc``
+     - The block's constraints of each mode, with the port budgets, drivers and loads, and with no reference to a file outside them
+   * - Liberty, slow corner (1.08 V, 125 C) and fast corner (1.32 V, -40 C), each mode
+     - ``sea_slow_func.lib``, ``sea_fast_func.lib``, ``sea_slow_shift.lib``, ``sea_fast_shift.lib``
+     - Timing models for setup and hold at the top level, each written from its own corner's libraries and parasitics alone
+
+The port budgets of the block count from the mean clock arrival at its registers. In the SDC each budget counts from the clock at one named register, the one nearest that mean at both corners, so that the file reads the same budgets with the netlist and SPEF at either corner. The Liberty views have no inner pins, so with them you count each budget from the clock edge plus that register's clock arrival, which the SDC gives in its heading for each clock and corner. Take the late arrival for a ``-max`` delay and the early one for a ``-min`` delay, as flat timing does. The arrival includes the ``sg13g2_buf_8`` that the budgets assume ahead of each clock pin.
+
+The Liberty views were written from the constraints without their driving cells, so that no driver is counted into their arcs. Their setup and hold checks hold the block's 5% derates already, but their clock-to-output arcs carry none. Apply the top level's derates to the block's instance as to any cell. Without them the outputs showed up to 0.17 ns more slack than flat timing at the slow corner, at setup and at hold alike, in the run record Timing views against flat timing.
+
+The resets are bounded in the block's constraints by one clock period, counted without clock latency, and a Liberty view cannot hold such a bound. The views give their recovery check at the clock instead. The shift views time the 25 MHz shift through the block as setup and hold checks at ``scan_in`` and clock-to-output arcs at ``scan_out``. They time ``scan_en`` only where the shift constraints give it a budget. While those hold it at 1, the shift views have no arc at ``scan_en``, and you must keep its setup to the shift clocks at the top level on your own.
+
+``make check-models`` times each Liberty view in a wrapper with one ``sea`` instance under these budgets, and the SDC on the netlist, and compares every interface group's worst setup and hold slack with flat timing of the same layout. A difference beyond 20 ps, or a group that only one side times, fails it. The run record Timing views against flat timing gives the table.
 
 Outline and pins
 ----------------
