@@ -153,7 +153,7 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) &: $(ROU
 # The timing views read a copy without set_driving_cell, because a driving cell at the clock port
 # would be counted into every arc of the view.
 define view_mode_rule
-$(VIEWS_DIR)/$(DESIGN)_$(1).sdc: $(VIEW_SDC_$(1)) $(FLOW_DIR)/12_finish.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/write_view_sdc.tcl
+$(VIEWS_DIR)/$(DESIGN)_$(1).sdc: $(VIEW_SDC_$(1)) $(FLOW_DIR)/12_finish.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/write_view_sdc.tcl $(FLOW_COMMON)
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(1) VIEW_MODE_SDC=$(VIEW_SDC_$(1)) \
 	    $$(call run_layout,flow/write_view_sdc.tcl,$(VIEW_WORK)/write_view_sdc_$(1).log)
 
@@ -165,7 +165,7 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode_rule,$(mode))))
 
 # Timing view of each corner and mode, each in a session with only that corner loaded
 define view_timing_rule
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(FLOW_DIR)/12_finish.odb $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc flow/write_timing_view.tcl
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(FLOW_DIR)/12_finish.odb $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc flow/write_timing_view.tcl $(FLOW_COMMON)
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc \
 	    $$(call run_layout,flow/write_timing_view.tcl,$(VIEW_WORK)/write_timing_view_$(1)_$(2).log)
 	$$(call strip_stamp,$$@)
