@@ -110,25 +110,67 @@ runs/layout.png: $(FINAL_GDS) flow/layout_image.py
 picture: runs/layout.png
 
 # Hand-off views
-# The timing views read a copy of the constraints without set_driving_cell, because a driving cell
-# at the clock port would be counted into every arc of the view.
 VIEWS_DIR := build/views
-VIEW_SDC := $(VIEWS_DIR)/$(DESIGN)_views.sdc
-VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_SDC_func := $(FUNCTION_SDC)
+VIEW_SDC_shift := $(SHIFT_SDC)
+VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v
+VIEWS += $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEWS += $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEWS += $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(corner)_$(mode).lib))
 
-$(VIEW_SDC): $(FUNCTION_SDC)
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell/d' $< > $@
+# Cell Liberty of the timing views
+# These are the kit's flow copies, which the sign-off times with. The copies in libs.ref give the
+# pins capacitance ranges, which made input paths up to 0.13 ns slower at the slow corner.
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export VIEW_SLOW_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(filter-out %/sg13g2_stdcell_slow_1p08V_125C.lib,$(KIT_SLOW_LIBS))
+export VIEW_FAST_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter-out %/sg13g2_stdcell_fast_1p32V_m40C.lib,$(KIT_FAST_LIBS))
+
+# Capacitance scale of each corner's parasitics, as the sign-off's maximum and minimum RC
+export VIEW_RC_SCALES := slow 1.12 fast 0.88
+
+# Drop the writer's stamp, so that a rebuild gives the same file
+strip_stamp = sed -i '/generated-by:/d' $(1)
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(FLOW_DIR)/12_finish.odb $(VIEW_SDC) flow/write_views.tcl $(FLOW_COMMON)
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) $(call run_layout,flow/write_views.tcl,$(VIEWS_DIR)/write_views.log)
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(FLOW_DIR)/12_finish.odb flow/write_views.tcl $(FLOW_COMMON)
+	@mkdir -p $(VIEW_WORK)
+	VIEWS_DIR=$(VIEWS_DIR) $(call run_layout,flow/write_views.tcl,$(VIEW_WORK)/write_views.log)
+	$(call strip_stamp,$(VIEWS_DIR)/$(DESIGN).lef)
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef flow/write_timing_view.tcl
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$* $(call run_layout,flow/write_timing_view.tcl,$(VIEWS_DIR)/write_timing_view_$*.log)
+# Parasitics of both corners from one extraction, with the sign-off's extractor
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) &: $(ROUTED_DEF) flow/write_parasitics.tcl
+	@mkdir -p $(VIEW_WORK)
+	VIEWS_DIR=$(VIEWS_DIR) openroad -no_splash -no_init -threads $(THREADS) -exit flow/write_parasitics.tcl 2>&1 \
+	    | tee $(VIEW_WORK)/write_parasitics.log
+
+# Hand-off constraints and the constraints of the timing views, for each mode
+# The timing views read a copy without set_driving_cell, because a driving cell at the clock port
+# would be counted into every arc of the view.
+define view_mode_rule
+$(VIEWS_DIR)/$(DESIGN)_$(1).sdc: $(VIEW_SDC_$(1)) $(FLOW_DIR)/12_finish.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/write_view_sdc.tcl $(FLOW_COMMON)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(1) VIEW_MODE_SDC=$(VIEW_SDC_$(1)) \
+	    $$(call run_layout,flow/write_view_sdc.tcl,$(VIEW_WORK)/write_view_sdc_$(1).log)
+
+$(VIEW_WORK)/$(DESIGN)_$(1)_model.sdc: $(VIEW_SDC_$(1))
+	@mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' $$< > $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_mode_rule,$(mode))))
+
+# Timing view of each corner and mode, each in a session with only that corner loaded
+define view_timing_rule
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(FLOW_DIR)/12_finish.odb $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc flow/write_timing_view.tcl $(FLOW_COMMON)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc \
+	    $$(call run_layout,flow/write_timing_view.tcl,$(VIEW_WORK)/write_timing_view_$(1)_$(2).log)
+	$$(call strip_stamp,$$@)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_timing_rule,$(corner),$(mode)))))
 
 views: $(VIEWS)
 
@@ -216,6 +258,7 @@ UTILIZATION_DEF ?= $(ROUTED_DEF)
 UTILIZATION_NETLIST ?= $(NETLIST)
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 OWN_CHECKS := check-scan check-setpoint check-top-metal check-utilization
+OWN_CHECKS += check-models
 FAULTS_DIR := $(CHECKS_DIR)/faults
 
 include tools/checks.mk
@@ -248,15 +291,63 @@ check-utilization:
 	NETLIST=$(UTILIZATION_NETLIST) CHECK_DEF=$(UTILIZATION_DEF) \
 	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
 
+# Timing views against flat timing of the same layout, each interface group at each corner and mode
+# The flat runs read the netlist, parasitics and LEF of VIEWS_DIR. MODEL_VIEWS holds the Liberty
+# views and hand-off constraints under judgment. MODELS_CSV=runs/timing_models.csv records a run.
+MODEL_VIEWS ?= $(VIEWS_DIR)
+MODELS_DIR = $(CHECKS_DIR)/models
+MODELS_CSV ?= $(MODELS_DIR)/timing_models.csv
+MODEL_RUNS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),flat_$(corner)_$(mode) handoff_$(corner)_$(mode) model_$(corner)_$(mode)))
+VIEW_LIBS_slow = $(VIEW_SLOW_LIBS)
+VIEW_LIBS_fast = $(VIEW_FAST_LIBS)
+
+check-models:
+	@mkdir -p $(MODELS_DIR)
+	python3 scripts/compare_models.py wrapper $(VIEWS_DIR)/$(DESIGN).v $(DESIGN) $(MODELS_DIR)/wrapper.v
+	@$(MAKE) --no-print-directory -j $(CHECK_THREADS) $(addprefix time-,$(MODEL_RUNS)) \
+	    || { echo "MODELS FAIL: a timing session failed, see the logs in $(MODELS_DIR)"; exit 1; }
+	python3 scripts/compare_models.py compare $(MODELS_DIR) $(MODELS_CSV) --corners $(VIEW_CORNERS) \
+	    --modes $(VIEW_MODES) 2>&1 | tee $(MODELS_DIR)/compare.log
+
+# One timing session of the comparison: flat with the project's or the hand-off constraints, or the
+# Liberty view in a wrapper
+time_name = $(patsubst time-%,%,$@)
+time_corner = $(word 2,$(subst _, ,$(time_name)))
+time_mode = $(word 3,$(subst _, ,$(time_name)))
+time-flat_% time-handoff_%: TIMING_FILES = TIMING_KIND=flat TIMING_NETLIST=$(VIEWS_DIR)/$(DESIGN).v TIMING_TOP=$(DESIGN) \
+    TIMING_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" TIMING_LIBS="$(VIEW_LIBS_$(time_corner))" \
+    TIMING_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(time_corner).spef
+time-flat_%: TIMING_CONSTRAINTS = $(VIEW_SDC_$(time_mode))
+time-handoff_%: TIMING_CONSTRAINTS = $(MODEL_VIEWS)/$(DESIGN)_$(time_mode).sdc
+time-model_%: TIMING_FILES = TIMING_KIND=wrapper TIMING_NETLIST=$(MODELS_DIR)/wrapper.v TIMING_TOP=$(DESIGN)_wrapper \
+    TIMING_MODEL_CELL=$(DESIGN) TIMING_LEFS="$(KIT_TECH_LEF) $(VIEWS_DIR)/$(DESIGN).lef" \
+    TIMING_LIBS="$(firstword $(VIEW_LIBS_$(time_corner))) $(MODEL_VIEWS)/$(DESIGN)_$(time_corner)_$(time_mode).lib"
+time-model_%: TIMING_CONSTRAINTS = $(MODEL_VIEWS)/$(DESIGN)_$(time_mode).sdc
+define time_session
+	env $(TIMING_FILES) TIMING_SDC=$(TIMING_CONSTRAINTS) TIMING_CORNER=$(time_corner) TIMING_OUT=$(MODELS_DIR)/$(time_name).tsv \
+	    openroad -no_splash -no_init -threads 1 -exit scripts/time_interface.tcl > $(MODELS_DIR)/$(time_name).log 2>&1 \
+	    || { tail -3 $(MODELS_DIR)/$(time_name).log; exit 1; }
+	@tail -1 $(MODELS_DIR)/$(time_name).log
+endef
+
+time-flat_%:
+	$(time_session)
+
+time-handoff_%:
+	$(time_session)
+
+time-model_%:
+	$(time_session)
+
 # Run every own check on the final views, and fail if any fails
-own-checks: $(ROUTED_DEF) $(FINAL_GDS)
+own-checks: $(ROUTED_DEF) $(FINAL_GDS) $(VIEWS)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS: $(OWN_CHECKS)"
 
 # Plant faults in copies of the final views, and see every own check fail on them
-own-checks-faults: $(ROUTED_DEF) $(FINAL_GDS)
+own-checks-faults: $(ROUTED_DEF) $(FINAL_GDS) $(VIEWS)
 	klayout -zz -r tests/plant_check_faults.py -rd netlist=$(FINAL_NETLIST) -rd def_file=$(ROUTED_DEF) \
-	    -rd gds_file=$(FINAL_GDS) -rd layer_map=$(KIT_LAYER_MAP) -rd out_dir=$(FAULTS_DIR)
+	    -rd gds_file=$(FINAL_GDS) -rd layer_map=$(KIT_LAYER_MAP) -rd out_dir=$(FAULTS_DIR) -rd views_dir=$(VIEWS_DIR)
 	tests/run_check_faults.sh $(FAULTS_DIR) $(FINAL_NETLIST)
