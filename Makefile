@@ -114,7 +114,8 @@ picture: runs/layout.png
 # at the clock port would be counted into every arc of the view.
 VIEWS_DIR := build/views
 VIEW_SDC := $(VIEWS_DIR)/$(DESIGN)_views.sdc
-VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib
+VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_DIR)/$(DESIGN)_fast.lib \
+    $(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv
 
 $(VIEW_SDC): $(FUNCTION_SDC)
 	@mkdir -p $(@D)
@@ -131,6 +132,20 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN).lef flow/write_timing_view.
 	VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) VIEW_CORNER=$* $(call run_layout,flow/write_timing_view.tcl,$(VIEWS_DIR)/write_timing_view_$*.log)
 
 views: $(VIEWS)
+
+# Setpoint bus pin order, as a view and as the table of the integration notes
+# pin-order writes them from another DEF, for example: make pin-order PIN_ORDER_DEF=copy.def
+# PIN_ORDER_CSV=copy.csv PIN_ORDER_RST=copy.rst
+PIN_ORDER_DEF ?= $(ROUTED_DEF)
+PIN_ORDER_CSV ?= $(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv
+PIN_ORDER_RST ?= doc/setpoint_pins.rst
+
+$(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv: $(ROUTED_DEF) scripts/write_pin_order.py
+	python3 scripts/write_pin_order.py $(ROUTED_DEF) $@ doc/setpoint_pins.rst
+
+.PHONY: pin-order
+pin-order:
+	python3 scripts/write_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_CSV) $(PIN_ORDER_RST)
 
 # Whole sign-off from a clean build, then the project's own checks
 # Every part runs even when an earlier one fails, and the target fails if any did.

@@ -57,24 +57,9 @@ Setpoint bus
 
 The setpoint bus passes through the block from west to east, so that the servo DSP can stand to the west and the actuator drive to the east. ``sp_in[k]`` and ``sp_out[k]`` stand at the same height, so the bus keeps its bit order across the block and no bit crosses another.
 
-.. list-table:: Setpoint pin order
-   :header-rows: 1
+The table below is generated from the final layout, and the hand-off carries the same pins as a CSV view (``sea_setpoint_pins.csv``). Positions are in um from the lower left corner of the outline.
 
-   * - Position
-     - West edge
-     - East edge
-   * - Southmost
-     - ``sp_in[0]``
-     - ``sp_out[0]``
-   * - Next, one pitch north
-     - ``sp_in[1]``
-     - ``sp_out[1]``
-   * - Each further bit, one pitch north
-     - ``sp_in[k]``
-     - ``sp_out[k]``
-   * - Northmost
-     - ``sp_in[127]``
-     - ``sp_out[127]``
+.. include:: setpoint_pins.rst
 
 ``sp_out`` is ``sp_in`` delayed by exactly two rising edges of ``clk``. The two stages have no reset, no enable and no stall, so the bus runs on through either reset of the block. Each side has a budget of 3.4 ns outside the block, counted from the mean clock arrival at the block's registers.
 
