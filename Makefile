@@ -230,7 +230,9 @@ TOP_METAL_DEF ?= $(ROUTED_DEF)
 UTILIZATION_DEF ?= $(ROUTED_DEF)
 UTILIZATION_NETLIST ?= $(NETLIST)
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-OWN_CHECKS := check-scan check-setpoint check-top-metal check-utilization
+ABSTRACT_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+ABSTRACT_DEF ?= $(ROUTED_DEF)
+OWN_CHECKS := check-scan check-setpoint check-top-metal check-utilization check-abstract
 FAULTS_DIR := $(CHECKS_DIR)/faults
 
 include tools/checks.mk
@@ -263,15 +265,22 @@ check-utilization:
 	NETLIST=$(UTILIZATION_NETLIST) CHECK_DEF=$(UTILIZATION_DEF) \
 	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
 
+# LEF abstract against the final DEF
+check-abstract:
+	@mkdir -p $(CHECKS_DIR)
+	klayout -zz -r scripts/check_abstract.py -rd lef_file=$(ABSTRACT_LEF) -rd def_file=$(ABSTRACT_DEF) \
+	    -rd tech_lef=$(KIT_TECH_LEF) 2>&1 | tee $(CHECKS_DIR)/abstract.log
+
 # Run every own check on the final views, and fail if any fails
-own-checks: $(ROUTED_DEF) $(FINAL_GDS)
+own-checks: $(ROUTED_DEF) $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).lef
 	@failed=""; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
 	echo "own checks PASS: $(OWN_CHECKS)"
 
 # Plant faults in copies of the final views, and see every own check fail on them
-own-checks-faults: $(ROUTED_DEF) $(FINAL_GDS)
+own-checks-faults: $(ROUTED_DEF) $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).lef
 	klayout -zz -r tests/plant_check_faults.py -rd netlist=$(FINAL_NETLIST) -rd def_file=$(ROUTED_DEF) \
-	    -rd gds_file=$(FINAL_GDS) -rd layer_map=$(KIT_LAYER_MAP) -rd out_dir=$(FAULTS_DIR)
+	    -rd gds_file=$(FINAL_GDS) -rd layer_map=$(KIT_LAYER_MAP) -rd out_dir=$(FAULTS_DIR) \
+	    -rd lef_file=$(VIEWS_DIR)/$(DESIGN).lef
 	tests/run_check_faults.sh $(FAULTS_DIR) $(FINAL_NETLIST)

@@ -6,7 +6,7 @@ import sys
 
 import pya
 
-names = ["netlist", "def_file", "gds_file", "layer_map", "out_dir"]
+names = ["netlist", "def_file", "gds_file", "layer_map", "out_dir", "lef_file"]
 missing = [name for name in names if name not in globals()]
 if missing:
     print(f"plant_check_faults: missing settings {' '.join(missing)}")
@@ -123,3 +123,13 @@ for shape in gone:
 layout.write(os.path.join(out_dir, "missing_strap.gds"))
 write("missing_strap.def", def_text, f"VDD strap with its west edge at x {strap_left:g} um taken out of it")
 print(f"{out_dir}/missing_strap.gds: the same strap taken out, {len(gone)} pin shapes")
+
+# Faulty copies of the LEF abstract and of the setpoint pins
+sys.path.insert(0, "tests")
+import plant_view_faults
+
+try:
+    plant_view_faults.plant(lef_file, def_file, out_dir)
+except plant_view_faults.PlantError as error:
+    print(f"plant_check_faults: {error}")
+    sys.exit(1)

@@ -44,6 +44,29 @@ expect_failure xcheck_no_cfg_reset "XCHECK FAIL" xcheck XCHECK_PLUSARGS=+skip_cf
 # Count the fill of the final netlist as synthesized cells, so that the core looks too small
 expect_failure utilization_netlist "check_floorplan: 1 checks failed" check-utilization UTILIZATION_NETLIST=$final_netlist
 
+# The LEF abstract, on copies of the final one with the obstruction over the whole outline
+if make --no-print-directory CHECKS_DIR="$faults/abstract_covered" check-abstract \
+        ABSTRACT_LEF=$faults/abstract_covered.lef > "$faults/abstract_covered.log" 2>&1; then
+    echo "passed  abstract_covered, the copy that the abstract faults start from"
+else
+    echo "MISSED  abstract_covered: the copy without a fault fails, see $faults/abstract_covered.log"
+    missed=$((missed + 1))
+fi
+# Each copy holds one fault, so its verdict must name that kind alone
+for fault in moved_pin:"pin position" wrong_layer:"pin layer" missing_pin:"pin set" outline:"outline" \
+        no_metal4:"obstruction" hole:"obstruction" top_metal2:"top metal" supply_strap:"supply"; do
+    name=abstract_${fault%%:*}
+    expect_failure $name "ABSTRACT FAIL: ${fault#*:} [0-9]*\$" check-abstract ABSTRACT_LEF=$faults/$name.lef
+done
+expect_failure abstract_north_pin "ABSTRACT FAIL: pin edge [0-9]*\$" check-abstract ABSTRACT_LEF=$faults/abstract_north_pin.lef \
+    ABSTRACT_DEF=$faults/abstract_north_pin.def
+
+# The setpoint pin order, which the generator checks itself
+for name in pin_order_swapped pin_order_offset; do
+    expect_failure $name "PIN ORDER FAIL" pin-order PIN_ORDER_DEF=$faults/$name.def PIN_ORDER_CSV=$faults/$name.csv \
+        PIN_ORDER_RST=$faults/$name.rst
+done
+
 if [ "$missed" -gt 0 ]; then
     echo "CHECK FAULTS FAIL: $missed of $((missed + caught)) faults missed"
     exit 1
