@@ -428,9 +428,11 @@ for layer in covered_layers:
     if not obstruction.get(layer):
         fail("obstruction", f"no obstruction on {layer}")
     elif not open_area.is_empty():
-        boxes = sorted(open_area.each(), key=lambda polygon: -polygon.area())
-        fail("obstruction", f"{layer} is open outside pin access on {open_area.area() / units ** 2:.3f} um2 in "
-             f"{open_area.count()} areas, the largest at {box_text(boxes[0].bbox())}")
+        largest = max(open_area.each(), key=lambda polygon: polygon.area())
+        share = 100.0 * open_area.area() / outline.area()
+        fail("obstruction", f"{layer} is open outside pin access on {open_area.area() / units ** 2:.3f} um2 "
+             f"({share:.1f}% of the outline) in {open_area.count()} areas, the largest of "
+             f"{largest.area() / units ** 2:.3f} um2 within {box_text(largest.bbox())}")
     else:
         print(f"PASS  obstruction covers {layer} but for {len(pin_boxes)} pin shapes and {spacing[layer]:g} um around them")
     if not outside.is_empty():
