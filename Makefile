@@ -120,6 +120,7 @@ VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DE
 VIEWS += $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS += $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 VIEWS += $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(corner)_$(mode).lib))
+VIEWS += $(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv
 
 # Cell Liberty of the timing views
 # These are the kit's flow copies, which the sign-off times with. The copies in libs.ref give the
@@ -173,6 +174,20 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view_timing_rule,$(corner),$(mode)))))
 
 views: $(VIEWS)
+
+# Setpoint bus pin order, as a view and as the table of the integration notes
+# pin-order writes them from another DEF, for example: make pin-order PIN_ORDER_DEF=copy.def
+# PIN_ORDER_CSV=copy.csv PIN_ORDER_RST=copy.rst
+PIN_ORDER_DEF ?= $(ROUTED_DEF)
+PIN_ORDER_CSV ?= $(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv
+PIN_ORDER_RST ?= doc/setpoint_pins.rst
+
+$(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv: $(ROUTED_DEF) scripts/write_pin_order.py
+	python3 scripts/write_pin_order.py $(ROUTED_DEF) $@ doc/setpoint_pins.rst
+
+.PHONY: pin-order
+pin-order:
+	python3 scripts/write_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_CSV) $(PIN_ORDER_RST)
 
 # Whole sign-off from a clean build, then the project's own checks
 # Every part runs even when an earlier one fails, and the target fails if any did.
@@ -257,7 +272,9 @@ TOP_METAL_DEF ?= $(ROUTED_DEF)
 UTILIZATION_DEF ?= $(ROUTED_DEF)
 UTILIZATION_NETLIST ?= $(NETLIST)
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
-OWN_CHECKS := check-scan check-setpoint check-top-metal check-utilization
+ABSTRACT_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+ABSTRACT_DEF ?= $(ROUTED_DEF)
+OWN_CHECKS := check-scan check-setpoint check-top-metal check-utilization check-abstract
 OWN_CHECKS += check-models
 FAULTS_DIR := $(CHECKS_DIR)/faults
 
@@ -339,6 +356,12 @@ time-handoff_%:
 time-model_%:
 	$(time_session)
 
+# LEF abstract against the final DEF
+check-abstract:
+	@mkdir -p $(CHECKS_DIR)
+	klayout -zz -r scripts/check_abstract.py -rd lef_file=$(ABSTRACT_LEF) -rd def_file=$(ABSTRACT_DEF) \
+	    -rd tech_lef=$(KIT_TECH_LEF) 2>&1 | tee $(CHECKS_DIR)/abstract.log
+
 # Run every own check on the final views, and fail if any fails
 own-checks: $(ROUTED_DEF) $(FINAL_GDS) $(VIEWS)
 	@failed=""; \
@@ -349,5 +372,6 @@ own-checks: $(ROUTED_DEF) $(FINAL_GDS) $(VIEWS)
 # Plant faults in copies of the final views, and see every own check fail on them
 own-checks-faults: $(ROUTED_DEF) $(FINAL_GDS) $(VIEWS)
 	klayout -zz -r tests/plant_check_faults.py -rd netlist=$(FINAL_NETLIST) -rd def_file=$(ROUTED_DEF) \
-	    -rd gds_file=$(FINAL_GDS) -rd layer_map=$(KIT_LAYER_MAP) -rd out_dir=$(FAULTS_DIR) -rd views_dir=$(VIEWS_DIR)
+	    -rd gds_file=$(FINAL_GDS) -rd layer_map=$(KIT_LAYER_MAP) -rd out_dir=$(FAULTS_DIR) -rd views_dir=$(VIEWS_DIR) \
+	    -rd lef_file=$(VIEWS_DIR)/$(DESIGN).lef
 	tests/run_check_faults.sh $(FAULTS_DIR) $(FINAL_NETLIST)

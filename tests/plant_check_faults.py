@@ -8,7 +8,7 @@ import sys
 
 import pya
 
-names = ["netlist", "def_file", "gds_file", "layer_map", "out_dir", "views_dir"]
+names = ["netlist", "def_file", "gds_file", "layer_map", "out_dir", "views_dir", "lef_file"]
 missing = [name for name in names if name not in globals()]
 if missing:
     print(f"plant_check_faults: missing settings {' '.join(missing)}")
@@ -204,3 +204,13 @@ if count < 96:
 with open(path, "w") as channel:
     channel.write(text[:start] + bus + text[end:])
 print(f"{path}: {count} delay tables of res_data 40 ps later")
+
+# Faulty copies of the LEF abstract and of the setpoint pins
+sys.path.insert(0, "tests")
+import plant_view_faults
+
+try:
+    plant_view_faults.plant(lef_file, def_file, out_dir)
+except plant_view_faults.PlantError as error:
+    print(f"plant_check_faults: {error}")
+    sys.exit(1)
