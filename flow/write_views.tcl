@@ -7,6 +7,6 @@ read_db $flow_dir/12_finish.odb
 set_thread_count $thread_count
 file mkdir $views_dir
 
-write_abstract_lef $views_dir/$design_top.lef
+write_abstract_lef -bloat_occupied_layers $views_dir/$design_top.lef
 write_verilog $views_dir/$design_top.v
 puts "wrote the abstract and the netlist to $views_dir"
