@@ -8,8 +8,11 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route and stop on any overflow
+# Route
+# The router writes a congestion report only when some edge is over its capacity, so old
+# reports go first.
 file mkdir $flow_dir/reports
+file delete {*}[glob -nocomplain $flow_dir/reports/10_congestion*.rpt]
 global_route -congestion_report_file $flow_dir/reports/10_congestion.rpt -verbose
 set ::clock_tree_built 1
 read_sdc $function_sdc
@@ -35,6 +38,21 @@ global_connect
 check_supply_pins
 set antenna_count [check_antennas -report_file $flow_dir/reports/10_antennas.rpt]
 puts "antenna violations after repair: $antenna_count"
+
+# Stop on any gcell edge over its adjusted capacity
+# The router goes on where an edge still has free tracks, but such a route leaves the detailed
+# router and any later change no room there.
+set final_report $flow_dir/reports/10_congestion_final.rpt
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $final_report
+if {[file exists $final_report]} {
+    set channel [open $final_report]
+    set overflow_edges [regexp -all {violation type:} [read $channel]]
+    close $channel
+    write_db $flow_dir/10_global_route_overflow.odb
+    flow_error "global routing leaves $overflow_edges gcell edges over their adjusted capacity, see $final_report"
+}
+puts "global routing: no gcell edge over its adjusted capacity, so the router wrote no congestion report"
 
 # Report timing on the global routes
 estimate_parasitics -global_routing

@@ -66,8 +66,7 @@ if {$arrangement eq "strips"} {
     put_macro [dict get $history o1] $east_x $south_y MX
 
     set middle_left $core_left
-    set middle_bottom [expr {$south_y + $macro_height}]
-    set middle_top $north_y
+    set middle_y [expr {($south_y + $macro_height + $north_y) / 2}]
 } else {
     # Stack the banks in a west column of two facing pairs
     set y [put_macro [dict get $history e0] $core_left [snap_y [expr {$core_top - $macro_height}]] R0]
@@ -75,14 +74,20 @@ if {$arrangement eq "strips"} {
     set y [put_macro [dict get $history e1] $core_left [snap_y [expr {$y - $column_pair_gap_um - $macro_height}]] R0]
     put_macro [dict get $history o1] $core_left [snap_y [expr {$y - $facing_channel_um - $macro_height}]] MX
 
+    # Level the profile pair's channel between the two history channels
+    # The MAC takes its operands from both history channels and its weights from the profile pair.
+    # With the profile channel level with the lower history channel, the MAC crowded that
+    # channel's mouth, and global routing overflowed there.
     set middle_left [expr {$core_left + $history_width + $macro_halo_um}]
-    set middle_bottom [expr {$core_bottom + $south_band_height_um}]
-    set middle_top $core_top
+    set channels {}
+    foreach {lower upper} {o0 e0 o1 e1} {
+        lappend channels [expr {([to_um [[[dict get $history $lower] getBBox] yMax]] + [to_um [[[dict get $history $upper] getBBox] yMin]]) / 2}]
+    }
+    set middle_y [expr {([lindex $channels 0] + [lindex $channels 1]) / 2}]
 }
 
 # Face the profile pair across the middle of the logic
 set profile_x [expr {($middle_left + $core_right - $profile_width) / 2}]
-set middle_y [expr {($middle_bottom + $middle_top) / 2}]
 set lower_y [put_macro [lindex $profile 1] $profile_x [snap_y [expr {$middle_y - $facing_channel_um / 2 - $macro_height}]] MX]
 put_macro [lindex $profile 0] $profile_x [snap_y [expr {$lower_y + $macro_height + $facing_channel_um}] up] R0
 
@@ -98,6 +103,20 @@ foreach inst [macro_instances] {
     set right [expr {min($core_right, [to_um [$box xMax]] + $macro_halo_um)}]
     set top [expr {min($core_top, [to_um [$box yMax]] + $macro_halo_um)}]
     create_blockage -region [list $left $bottom $right $top] -inst [$inst getName]
+}
+
+# Keep vertical wires out of the die margin beside the history column
+# Nets between the band under the column and its channels crowded into that margin on Metal2 and
+# Metal4, where global routing overflowed. They cross over the macros on TopMetal1 instead.
+if {$arrangement eq "column"} {
+    set column_bottom $core_top
+    foreach inst [instances_of $history_master] {
+        set column_bottom [expr {min($column_bottom, [to_um [[$inst getBBox] yMin]])}]
+    }
+    foreach layer {Metal2 Metal4} {
+        odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $layer] 0 [to_dbu $column_bottom] \
+            [to_dbu $core_left] [to_dbu $core_top]
+    }
 }
 
 save_stage 2_macros

@@ -17,7 +17,7 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core_grid -layer $rail_layer -width $rail_width_um -followpins
 add_pdn_stripe -grid core_grid -layer $supply_pin_layer -width $supply_strap_width_um \
     -pitch $supply_strap_pitch_um -offset $supply_strap_offset_um -extend_to_boundary
-add_pdn_connect -grid core_grid -layers [list $rail_layer $supply_pin_layer]
+add_pdn_connect -grid core_grid -layers [list $rail_layer $supply_pin_layer] -max_columns $rail_via_columns
 
 # Cross the SRAMs' Metal4 supply pins with Metal5 straps
 define_pdn_grid -name sram_grid -macro -cells [list $history_master $profile_master] \

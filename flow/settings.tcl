@@ -37,9 +37,9 @@ set profile_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set strips_min_core_width_um 1620.0
 set macro_arrangement auto
 set history_bank_pattern {hist_([eo])([01])}
-set macro_halo_um 10.0
+set macro_halo_um 15.12
 set south_band_height_um 60.48
-set facing_channel_um 64.26
+set facing_channel_um 90.72
 set column_pair_gap_um 41.58
 
 # Pins
@@ -59,6 +59,9 @@ set supply_pin_layer TopMetal1
 set supply_strap_width_um 4.0
 set supply_strap_pitch_um 75.6
 set supply_strap_offset_um 7.36
+# Two columns of cuts are plenty for a rail, and a stack as wide as the strap would wall off
+# Metal2 and Metal4 under every strap.
+set rail_via_columns 2
 
 # Scan
 set core_chain_count 7
@@ -83,6 +86,7 @@ set place_density 0.60
 set place_timing_driven 1
 set sram_data_out_pattern {A_DOUT*}
 set capture_rows 3
+set port_buffer sg13g2_buf_1
 set report_path_count 20
 set stall_register_pattern {u_seq.stall*_q*}
 set broadcast_register_pattern {u_mac.*.weight_*_q*}
@@ -117,7 +121,9 @@ set repair_cap_margin 20
 
 # Global route
 # Metal2 and Metal3 lose most capacity to pin access, so the router keeps them free for it.
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# TopMetal1 has no pin access, and the router counts only two of its tracks in a gcell, which any
+# reduction rounds down to one.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 
