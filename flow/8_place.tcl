@@ -105,6 +105,12 @@ foreach inst $held_registers {
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports
+
+# Buffer scan_en at its port as well
+# The port buffers leave out inputs under case analysis, and scan_en switches in the shift mode.
+set scan_enable_net [[[block] findBTerm $scan_enable_port] getNet]
+insert_buffer -net [$scan_enable_net getName] -buffer_cell $port_buffer -buffer_name scan_enable_port \
+    -net_name scan_enable_buffered
 repair_design
 global_connect
 check_supply_pins
