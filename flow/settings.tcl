@@ -86,7 +86,10 @@ set place_density 0.60
 set place_timing_driven 1
 set sram_data_out_pattern {A_DOUT*}
 set capture_rows 3
-set port_buffer sg13g2_buf_1
+set scan_enable_tree_cells {sg13g2_buf_* sg13g2_inv_*}
+set scan_enable_leaf_size 8
+set scan_enable_leaf_buffer sg13g2_buf_4
+set scan_enable_trunk_buffer sg13g2_buf_8
 set report_path_count 20
 set stall_register_pattern {u_seq.stall*_q*}
 set broadcast_register_pattern {u_mac.*.weight_*_q*}
@@ -125,6 +128,7 @@ set repair_cap_margin 20
 # reduction rounds down to one.
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 set antenna_diode sg13g2_antennanp
+set congestion_rounds 3
 set antenna_ratio_margin 30
 
 # Detailed route and finish
