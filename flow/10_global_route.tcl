@@ -39,20 +39,54 @@ check_supply_pins
 set antenna_count [check_antennas -report_file $flow_dir/reports/10_antennas.rpt]
 puts "antenna violations after repair: $antenna_count"
 
+# Spread the cells around gcells whose edges stay over capacity
+# The router marks each gcell edge over its adjusted capacity, and marks nothing on a route
+# without one, so the old marks go before each route. Each round keeps cells out of the marked
+# gcells and their neighbours, legalizes and routes the moved cells' nets again.
+proc clear_route_marks {} {
+    set category [[block] findMarkerCategory "Global route"]
+    if {$category ne "NULL"} {
+        odb::dbMarkerCategory_destroy $category
+    }
+}
+
+proc route_marks {} {
+    set category [[block] findMarkerCategory "Global route"]
+    if {$category eq "NULL"} {
+        return {}
+    }
+    return [lmap marker [$category getAllMarkers] {$marker getBBox}]
+}
+
+lassign [core_box_um] core_left core_bottom core_right core_top
+for {set round 0} {1} {incr round} {
+    clear_route_marks
+    global_route -start_incremental
+    global_route -end_incremental
+    set marks [route_marks]
+    puts "congestion round $round: [llength $marks] gcell edges over their adjusted capacity"
+    if {![llength $marks] || $round == $congestion_rounds} break
+    global_route -start_incremental
+    foreach box $marks {
+        set reach [expr {[to_um [$box xMax]] - [to_um [$box xMin]]}]
+        create_blockage -region [list [expr {max($core_left, [to_um [$box xMin]] - $reach)}] \
+            [expr {max($core_bottom, [to_um [$box yMin]] - $reach)}] [expr {min($core_right, [to_um [$box xMax]] + $reach)}] \
+            [expr {min($core_top, [to_um [$box yMax]] + $reach)}]]
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+}
+
 # Stop on any gcell edge over its adjusted capacity
 # The router goes on where an edge still has free tracks, but such a route leaves the detailed
 # router and any later change no room there.
-set final_report $flow_dir/reports/10_congestion_final.rpt
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $final_report
-if {[file exists $final_report]} {
-    set channel [open $final_report]
-    set overflow_edges [regexp -all {violation type:} [read $channel]]
-    close $channel
+if {[llength $marks]} {
     write_db $flow_dir/10_global_route_overflow.odb
-    flow_error "global routing leaves $overflow_edges gcell edges over their adjusted capacity, see $final_report"
+    set places [lmap box $marks {format "(%.1f %.1f)" [to_um [$box xMin]] [to_um [$box yMin]]}]
+    flow_error "global routing leaves [llength $marks] gcell edges over their adjusted capacity, at [join $places {, }]"
 }
-puts "global routing: no gcell edge over its adjusted capacity, so the router wrote no congestion report"
+puts "global routing: no gcell edge over its adjusted capacity"
 
 # Report timing on the global routes
 estimate_parasitics -global_routing
