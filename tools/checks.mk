@@ -10,3 +10,10 @@ define run_scan_shift
 	poppy sim +define+FUNCTIONAL -nospecify --threads $(CHECK_THREADS) --top scan_shift_tb \
 	    $(KIT_SRAM_MODELS) $(KIT_CELL_MODELS) $(1) tests/scan_shift_tb.sv -f $(2) 2>&1 | tee $(3)
 endef
+
+# Scan capture against a functional reference: $(1) netlist, $(2) folder of the traced scan_flops.svh,
+# $(3) plusargs, $(4) log
+define run_scan_capture
+	poppy sim +define+FUNCTIONAL -nospecify --threads $(CHECK_THREADS) --top scan_capture_tb +incdir+$(2) \
+	    $(KIT_SRAM_MODELS) $(KIT_CELL_MODELS) $(1) tests/scan_capture_tb.sv $(3) 2>&1 | tee $(4)
+endef
