@@ -222,13 +222,17 @@ include tools/checks.mk
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS)
 
-# Scan shift through every chain, with the lengths traced in the netlist
+# Scan shift through every chain, with the lengths traced in the netlist, then capture patterns
+# compared with a functional copy of the same netlist
+CAPTURE_SEED ?= 1
+CAPTURE_PATTERNS ?= 32
 check-scan:
 	@mkdir -p $(CHECKS_DIR)/scan
-	CHECK_NETLIST=$(SCAN_NETLIST) CHAIN_ARGUMENTS=$(CHECKS_DIR)/scan/chains.args \
+	CHECK_NETLIST=$(SCAN_NETLIST) CHAIN_ARGUMENTS=$(CHECKS_DIR)/scan/chains.args CHAIN_FLOPS=$(CHECKS_DIR)/scan/scan_flops.svh \
 	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/trace_scan_chains.tcl 2>&1 | tee $(CHECKS_DIR)/scan/trace.log
 	$(call run_scan_shift,$(SCAN_NETLIST),$(CHECKS_DIR)/scan/chains.args,$(CHECKS_DIR)/scan/shift.log)
-	@grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan/shift.log
+	$(call run_scan_capture,$(SCAN_NETLIST),$(CHECKS_DIR)/scan,+capture_seed=$(CAPTURE_SEED) +capture_patterns=$(CAPTURE_PATTERNS),$(CHECKS_DIR)/scan/capture.log)
+	@grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan/shift.log && grep -q '^SCAN CAPTURE PASS' $(CHECKS_DIR)/scan/capture.log
 
 # Setpoint bus through exactly two stages
 check-setpoint:

@@ -3,7 +3,8 @@
 source flow/settings.tcl
 set netlist_file $::env(CHECK_NETLIST)
 set arguments_file $::env(CHAIN_ARGUMENTS)
-file delete -force $arguments_file
+set flops_file $::env(CHAIN_FLOPS)
+file delete -force $arguments_file $flops_file
 
 # Read the layout views and the netlist or DEF
 read_lef $tech_lef
@@ -61,6 +62,8 @@ proc scan_loads {net} {
 set failures 0
 set arguments {}
 set total 0
+set chain_flops [dict create]
+set chain_inversions [dict create]
 for {set chain 0} {$chain <= $config_chain} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -75,6 +78,7 @@ for {set chain 0} {$chain <= $config_chain} {incr chain} {
     set last "scan_in\[$chain\]"
     set visited [dict create]
     set broken ""
+    set flops {}
     while {1} {
         set loads [scan_loads $net]
         if {[llength $loads] != 1} {
@@ -96,6 +100,7 @@ for {set chain 0} {$chain <= $config_chain} {incr chain} {
             break
         }
         dict set visited $last 1
+        lappend flops [list $last $inverted]
         if {$first eq ""} { set first $last }
         incr length
         set net [[$inst findITerm Q] getNet]
@@ -112,6 +117,8 @@ for {set chain 0} {$chain <= $config_chain} {incr chain} {
     puts [format "chain %d: %d flops, %s, from %s to %s" $chain $length \
         [expr {$inverted ? "inverted" : "not inverted"}] $first $last]
     lappend arguments "+chain_length_$chain=$length" "+chain_inverted_$chain=$inverted"
+    dict set chain_flops $chain $flops
+    dict set chain_inversions $chain $inverted
     incr total $length
 }
 
@@ -122,4 +129,66 @@ if {$failures} {
 set channel [open $arguments_file w]
 puts $channel [join $arguments \n]
 close $channel
+
+# Write the flip-flops in chain order as testbench tasks for the capture simulation
+# The tasks reach into the kit's simulation models: each scan flip-flop's multiplexer output
+# int_fwire_d, and the SRAM model's array memory and read register dr_r.
+proc escaped {name} {
+    return "\\$name "
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        lappend macros [string map {\\ ""} [$inst getName]]
+    }
+}
+set sections [dict create describe {} force {} release {} read {} sample {}]
+set index 0
+dict for {chain flops} $chain_flops {
+    dict lappend sections describe "    add_chain($chain, [dict get $chain_inversions $chain]);"
+    foreach flop $flops {
+        lassign $flop name inverted
+        set cell [escaped $name]
+        dict lappend sections describe "    add_flop($chain, \"$name\", $inverted);"
+        dict lappend sections force "    if (loaded\[$index\]) force reference.${cell}.int_fwire_d = 1'b1;\
+            else force reference.${cell}.int_fwire_d = 1'b0;"
+        dict lappend sections release "    release reference.${cell}.int_fwire_d;"
+        dict lappend sections read "    reference_state\[$index\] = reference.${cell}.Q;"
+        dict lappend sections read "    capture_state\[$index\] = capture.${cell}.Q;"
+        dict lappend sections sample "    reference_data\[$index\] = reference.${cell}.int_fwire_d;"
+        incr index
+    }
+}
+set fill {}
+set compare {}
+foreach name $macros {
+    set model "[escaped $name].i_SRAM_1P_behavioral_bm_bist"
+    lappend fill "    for (int address = 0; address < \$size(capture.${model}.memory); address++) begin" \
+        "      word = next_random();" \
+        "      capture.${model}.memory\[address\] = word;" \
+        "      reference.${model}.memory\[address\] = word;" \
+        "    end" \
+        "    word = next_random();" \
+        "    capture.${model}.dr_r = word;" \
+        "    reference.${model}.dr_r = word;"
+    lappend compare "    differences = 0;" \
+        "    for (int address = 0; address < \$size(capture.${model}.memory); address++) begin" \
+        "      if (capture.${model}.memory\[address\] !== reference.${model}.memory\[address\]) differences++;" \
+        "    end" \
+        "    if (capture.${model}.dr_r !== reference.${model}.dr_r) differences++;" \
+        "    report_memory(\"$name\", differences);"
+}
+set channel [open $flops_file w]
+puts $channel "// Scan flip-flops and SRAM macros of $netlist_file, written by scripts/trace_scan_chains.tcl\n"
+foreach {task body} [list describe_chains [dict get $sections describe] \
+                         force_reference_state [dict get $sections force] \
+                         release_reference_state [dict get $sections release] \
+                         read_state [dict get $sections read] \
+                         sample_reference_data [dict get $sections sample]] {
+    puts $channel "task automatic ${task}();\n[join $body \n]\nendtask\n"
+}
+puts $channel "task automatic fill_memories();\n    logic \[63:0\] word;\n[join $fill \n]\nendtask\n"
+puts $channel "task automatic compare_memories();\n    int differences;\n[join $compare \n]\nendtask"
+close $channel
+puts "wrote [llength $macros] SRAM macros and $index flops in chain order to $flops_file"
 puts "traced [expr {$config_chain + 1}] chains, $total flops, lengths written to $arguments_file"
