@@ -65,6 +65,13 @@ write("scan_enable_low.v", connect(original, flop, "SCE", "1'b0"), f"SCE of {flo
 gate = "\\u_mac.g_bank[0].g_axis[0].u_gate_operand_error.u_cell"
 write("scan_gate_closed.v", connect(original, gate, "SCE", "1'b0"), f"SCE of {gate} tied low")
 
+# Feed the scan enable of one setpoint flop from scan_mode, so that it shifts in the capture cycle
+stage = "\\u_setpoint.sp_west_q[4]$_DFF_P_"
+write("scan_enable_from_mode.v", connect(original, stage, "SCE", "scan_mode"), f"SCE of {stage} on scan_mode")
+
+# Feed the test enable of one clock gate from scan_mode, so that it stays open in the capture cycle
+write("scan_gate_from_mode.v", connect(original, gate, "SCE", "scan_mode"), f"SCE of {gate} on scan_mode")
+
 # Swap the scan outputs of chains 2 and 3
 text = original.replace(".X(scan_out[2])", ".X(scan_out[@])").replace(".X(scan_out[3])", ".X(scan_out[2])")
 write("scan_swapped_outputs.v", text.replace(".X(scan_out[@])", ".X(scan_out[3])"), "scan_out[2] and [3] swapped")
