@@ -17,10 +17,11 @@ set ground_net VSS
 # The outline is frozen at the RTL freeze and is a contract with the chip's top level, so the
 # floorplan stage takes these figures and only checks the netlist against them. There synthesis
 # gave 350,976 um2 of cells and 471,699 um2 of macros. At 53% they ask for 1,552,217 um2 of core,
-# which 270 rows and 3,179 sites give at 1.495 to 1 (52.83%). The die is 1.5 to 1 around it, and
-# its margins of 38 sites and 25 Metal3 tracks keep the core on the track grid.
+# which 269 rows and 3,179 sites give at 1.501 to 1 (53.02%). The die is 1.5 to 1 around it. The
+# core starts 38 sites and 3 rows from its corner, so that the rows and tracks of the core lie on
+# the die's grid.
 set frozen_die_um {1562.40 1041.60}
-set frozen_core_um {18.24 10.50 1544.16 1031.10}
+set frozen_core_um {18.24 11.34 1544.16 1028.16}
 set target_utilization 0.53
 set utilization_band {0.52 0.54}
 set aspect_ratio 1.5
