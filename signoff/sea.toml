@@ -146,6 +146,13 @@ from = ["cfg_rst_n"]
 to = ["u_config_reset.stage1_q", "u_config_reset.stage2_q"]
 reason = "asynchronous configuration reset, released through a two-flop reset synchronizer on cfg_clk"
 
+# Resets in the shift mode
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "cfg_rst_n"]
+reason = "under scan_mode each reset bypasses its synchronizer and reaches every flip-flop of its domain from the port; the tester holds both resets inactive through shift and capture"
+
 # Unused write-data bits
 [[allow]]
 what = "unread_input"
