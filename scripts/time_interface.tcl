@@ -159,14 +159,17 @@ foreach port [get_ports *] {
 }
 
 # Worst slack of a group at one side, with the kind of check that bounds it
-proc worst_slack {ports direction side} {
+# With clocked_only, ends under a maximum delay are passed over, so the worst clocked check shows.
+proc worst_slack {ports direction side {clocked_only 0}} {
+    set count [expr {$clocked_only ? 100000 : 1}]
     if {$direction eq "input"} {
-        set ends [find_timing_paths -from $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        set ends [find_timing_paths -from $ports -path_delay $side -group_path_count $count -endpoint_path_count 1]
     } else {
-        set ends [find_timing_paths -to $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+        set ends [find_timing_paths -to $ports -path_delay $side -group_path_count $count -endpoint_path_count 1]
     }
     set worst {}
     foreach end $ends {
+        if {$clocked_only && [$end is_path_delay]} continue
         set slack [expr {[$end slack] * 1e9}]
         if {![llength $worst] || $slack < [lindex $worst 0]} {
             set worst [list $slack [expr {[$end is_path_delay] ? "max_delay" : [$end check_role]}] \
@@ -222,8 +225,8 @@ dict for {group patterns} $port_groups {
 
 # Time the groups under a maximum delay again as checks at the clock
 # A Liberty view counts the clock latency inside the block into its checks, so it cannot hold a
-# bound that ignores clock latency, such as that of the resets. Their recovery at the clock is
-# what the view holds, and what is compared.
+# bound that ignores clock latency, such as that of the resets or of scan_en into the other
+# clock's flip-flops. Their checks at the clock are what the view holds, and what is compared.
 dict for {group found} $bounded {
     lassign $found ports direction constant
     if {$direction eq "input"} {
@@ -231,7 +234,7 @@ dict for {group found} $bounded {
     } else {
         unset_path_exceptions -setup -to $ports
     }
-    set worst [worst_slack $ports $direction max]
+    set worst [worst_slack $ports $direction max 1]
     set reason [expr {[llength $worst] ? "" : [untimed $ports $direction max $constant]}]
     incr timed [write_row $channel $group max_clocked $worst $reason]
 }
