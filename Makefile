@@ -49,7 +49,7 @@ STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_global_place 7_scan_s
     9_clock_tree 10_global_route 11_detail_route 12_finish
 PLACED_DEF := $(FLOW_DIR)/8_place.def
 
-.PHONY: all synth floorplan place clock-tree route gds picture views signoff ci-flow early check-floorplan equivalence clean-flow FORCE
+.PHONY: all synth floorplan place clock-tree route gds picture congestion-picture views signoff ci-flow early check-floorplan equivalence clean-flow FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs changes, so that dates alone redo nothing
@@ -108,6 +108,14 @@ runs/layout.png: $(FINAL_GDS) flow/layout_image.py
 	    -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
 picture: runs/layout.png
+
+# Global-route usage picture for the run records, a generated file that is committed with this rule
+runs/congestion.png: $(FLOW_DIR)/10_global_route.odb flow/congestion_map.tcl flow/congestion_image.py
+	CONGESTION_DB=$< CONGESTION_CSV=$(FLOW_DIR)/reports/10_congestion_map.csv \
+	    $(call run_layout,flow/congestion_map.tcl,$(FLOW_DIR)/congestion_map.log)
+	python3 flow/congestion_image.py $(FLOW_DIR)/reports/10_congestion_map.csv $@
+
+congestion-picture: runs/congestion.png
 
 # Hand-off views
 VIEWS_DIR := build/views
@@ -199,6 +207,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) gds
+	$(MAKE) views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR) \
 	    --out $(SIGNOFF_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
@@ -206,6 +215,29 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	exit $$status
+
+# Release from a clean checkout and an empty build folder
+# The whole sign-off, the own checks and the views, then a manifest of the views. The small text
+# views stand committed in views/, and the sign-off's rebuilt check proves them equal to the ones
+# built here. RELEASE_FLAGS=--record also writes the run's figures to runs/signoff.csv.
+RELEASE_FLAGS ?=
+RELEASE_VIEWS := $(VIEWS)
+COMMITTED_VIEWS := $(filter %.lef %.lib %.sdc %.csv,$(VIEWS))
+
+.PHONY: release committed-views
+release:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
+	find build/ -mindepth 1 -delete
+	status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
+	python3 scripts/write_manifest.py $(SIGNOFF_DIR)/report.json $(VIEWS_DIR)/manifest.txt $(RELEASE_VIEWS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "RELEASE FAIL"; exit 1; fi; \
+	echo "RELEASE PASS: views and manifest in $(VIEWS_DIR)"
+
+# Copy the small text views into views/, to be committed
+committed-views: $(COMMITTED_VIEWS)
+	@mkdir -p views
+	cp $(COMMITTED_VIEWS) views/
 
 # Equivalence of the stitched netlist with the RTL
 $(EQUIV_DIR)/inputs.hash: $(FLOW_DIR)/7_scan_stitch.odb $(RTL_FILES) tools/equivalence.yaml FORCE

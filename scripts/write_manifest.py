@@ -1,0 +1,47 @@
+# Release manifest
+
+import hashlib
+import json
+import os
+import subprocess
+import sys
+
+if len(sys.argv) < 4:
+    sys.exit("usage: write_manifest.py REPORT_JSON MANIFEST VIEW...")
+report_file, manifest_file, views = sys.argv[1], sys.argv[2], sys.argv[3:]
+
+# Read the verdict of the whole sign-off run
+try:
+    with open(report_file) as channel:
+        report = json.load(channel)
+except (OSError, ValueError) as error:
+    sys.exit(f"MANIFEST FAIL: cannot read the sign-off report {report_file}: {error}")
+verdict = report.get("verdict")
+if not verdict:
+    sys.exit(f"MANIFEST FAIL: {report_file} holds no verdict")
+
+# Name the commit, which must be clean
+commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
+                         check=True).stdout.strip()
+
+# List each view with its size and digest
+rows = []
+for view in views:
+    if not os.path.isfile(view):
+        sys.exit(f"MANIFEST FAIL: view {view} is missing")
+    with open(view, "rb") as channel:
+        digest = hashlib.sha256(channel.read()).hexdigest()
+    rows.append((os.path.basename(view), os.path.getsize(view), digest))
+
+with open(manifest_file, "w") as channel:
+    channel.write("Gladewater-SEA release manifest\n\n")
+    channel.write(f"commit: {commit}{' (with uncommitted changes)' if changes else ''}\n")
+    channel.write(f"sign-off: {verdict} ({report_file})\n\n")
+    channel.write(f"{'view':32s} {'bytes':>12s}  sha256\n")
+    for name, size, digest in rows:
+        channel.write(f"{name:32s} {size:12d}  {digest}\n")
+print(f"manifest: {len(rows)} views, commit {commit[:7]}, {verdict}, written to {manifest_file}")
+if changes:
+    print("MANIFEST FAIL: the checkout has uncommitted changes")
+    sys.exit(1)
