@@ -80,6 +80,23 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Hand-off views committed in views/, which the release build writes anew
+[[rebuilt]]
+committed = "views/sea.lef"
+built = "build/views/sea.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/sea_setpoint_pins.csv"
+built = "build/views/sea_setpoint_pins.csv"
+
 # Layout
 # The build folders are variables, so that a run can judge a copy of the build made elsewhere
 # (signoff run -D flow_dir=build/other -D synth_dir=build/other).
