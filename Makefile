@@ -128,7 +128,7 @@ VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DE
 VIEWS += $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS += $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 VIEWS += $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(corner)_$(mode).lib))
-VIEWS += $(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv
+VIEWS += $(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv $(VIEWS_DIR)/$(DESIGN)_scan_chains.csv
 
 # Cell Liberty of the timing views
 # These are the kit's flow copies, which the sign-off times with. The copies in libs.ref give the
@@ -192,6 +192,13 @@ PIN_ORDER_RST ?= doc/setpoint_pins.rst
 
 $(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv: $(ROUTED_DEF) scripts/write_pin_order.py
 	python3 scripts/write_pin_order.py $(ROUTED_DEF) $@ doc/setpoint_pins.rst
+
+# Scan chain order, traced in the final netlist
+$(VIEWS_DIR)/$(DESIGN)_scan_chains.csv: $(VIEWS_DIR)/$(DESIGN).v scripts/trace_scan_chains.tcl scripts/write_scan_chains.py
+	@mkdir -p $(VIEW_WORK)
+	CHECK_NETLIST=$< CHAIN_ARGUMENTS=$(VIEW_WORK)/chains.args CHAIN_FLOPS=$(VIEW_WORK)/scan_flops.svh \
+	    openroad -exit -no_init -threads $(THREADS) scripts/trace_scan_chains.tcl > $(VIEW_WORK)/trace_scan_chains.log 2>&1
+	python3 scripts/write_scan_chains.py $(VIEW_WORK)/scan_flops.svh $@
 
 .PHONY: pin-order
 pin-order:

@@ -97,6 +97,10 @@ built = "build/views/*.sdc"
 committed = "views/sea_setpoint_pins.csv"
 built = "build/views/sea_setpoint_pins.csv"
 
+[[rebuilt]]
+committed = "views/sea_scan_chains.csv"
+built = "build/views/sea_scan_chains.csv"
+
 # Layout
 # The build folders are variables, so that a run can judge a copy of the build made elsewhere
 # (signoff run -D flow_dir=build/other -D synth_dir=build/other).
