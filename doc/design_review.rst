@@ -1,7 +1,9 @@
 Gladewater-SEA design review
 ============================
 
-The architecture was reviewed before design work from the requirements and the plan alone, and a second time after the plan had been fixed for the first findings. Each review worked concrete cases through the plan step by step, recomputed its budgets and kept only the faults that it could show with a failing case. The plan was fixed for every finding below, and each fix has a testbench run that covers it.
+The architecture was reviewed before design work from the requirements and the plan alone, and a second time after the plan had been fixed for the first findings. Each review worked concrete cases through the plan step by step, recomputed its budgets and kept only the faults that it could show with a failing case. The plan was fixed for every finding R1 to S3, and each fix has a testbench run that covers it.
+
+After the first passing sign-off run, a reading of the layout and of the hand-off views raised the cases L1 to L6 and V1 to V6. Each was shown with a run or a check before it was fixed, and the last column names the run that covers the fix.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +59,66 @@ The architecture was reviewed before design work from the requirements and the p
      - High (hang)
      - Only the bridge waits for a low level. After a core reset the core serves a request that it sees high, and every register is safe to repeat.
      - ``test=regreset,seed=7``, with requests raised before and inside a core reset, and ``test=resets,seed=6``
+   * - L1
+     - The floorplan rounded its margins separately (12.0 um in x, 15.12 um in y), so the die, the outline that the chip reserves, was 1,549.92 x 1,050.84 um, 1.475 to 1. The floorplan check tested only the core's ratio.
+     - Medium (outline)
+     - The die is 1,562.40 x 1,041.60 um, exactly 1.5 to 1, with the core inside it on the row and track grid. The floorplan check tests the die's ratio, its long side from west to east, and the frozen die and core.
+     - ``check-utilization`` in the release run, and ``make own-checks-faults``, where a die stretched by 10 um fails it
+   * - L2
+     - The floorplan stage sized die and core from the synthesized area on every run, so any netlist change moved the outline, the pins and the straps, which are a contract with the chip's top level.
+     - Medium (outline)
+     - The die and core are fixed figures in the flow settings, with their derivation beside them. The stage stops when the netlist's area puts the starting utilization outside 52% to 54% (53.02% at the freeze).
+     - The floorplan log of the release run; a trial with the band set to 54% to 56% stopped the stage
+   * - L3
+     - Both constraint files held ``scan_en`` by case analysis, so the net that reaches 3,424 scan flip-flops and 74 clock gates was timed in no mode. Once timed, the placer's own repair had strung it into chains of 653 small buffers, 6.6 ns from the port to the last flip-flop, and shift setup failed by 2.94 ns against the bound of the clock crossing.
+     - High (test)
+     - The shift constraints hold only ``scan_mode``, and time ``scan_en`` as a port with the scan budget of 3.0 ns against each clock. The flow takes the placer's buffers off it and builds a fan-out tree of 584 buffers in three levels behind a port buffer.
+     - The release run's ``slack`` in the shift mode. At the slow corner the tree puts 0.98 to 1.98 ns between the port and the flip-flops, with a worst slew of 0.43 ns, and ``make check-models`` reads 1.51 ns of setup slack into the other clock's flip-flops and 0.93 ns of hold slack (0.33 ns at the fast corner)
+   * - L4
+     - Placement fell back to wire-length placement when timing-driven placement failed, and the clock tree stage kept an SRAM clock lead outside 0.3 to 0.5 ns, each with only a printed line.
+     - Medium (flow)
+     - Placement stops when timing-driven placement fails, and places by wire length only when the settings ask for it. The clock tree stage stops on a lead outside the window or an SRAM clock edge over 0.12 ns.
+     - The release run's placement log ("global placement: timing-driven"); a trial with a lead window of 3.0 to 3.2 ns stopped the clock tree stage. No run has made timing-driven placement fail
+   * - L5
+     - Global routing ended with 449 gcell edges over the adjusted capacity by 574 tracks, mostly where nets crossed the history column on TopMetal1 and in the die margin beside it, and the stage went on.
+     - Medium (routing margin)
+     - TopMetal1 counted at its full capacity, the die margin beside the column obstructed on Metal2 and Metal4, narrow rail via stacks, wider history channels, the profile pair level between the history channels, and rounds that spread cells out of gcells still over capacity. The stage stops on any edge over its adjusted capacity.
+     - The release run's global route, with no edge over the adjusted capacity; a trial with the old TopMetal1 adjustment stopped the stage with 23 edges. Run record Global route over the history column
+   * - L6
+     - ``clk`` had 887 buffers on 14 to 17 levels and 2.05 to 2.15 ns of latency for 3,344 sinks. Buffers every 200 um made most levels plain repeaters.
+     - Medium (integration)
+     - Buffers up to 500 um apart, a spacing derived from the slew at the next buffer, with ``sg13g2_buf_16`` on the trunk. The tree has 631 buffers on 6 to 9 levels.
+     - Run record Clock tree depth and the SRAM clock check, and the release run's ``clocks``. The latency per clock and corner is in Gladewater-SEA integration notes, Clocks and resets
+   * - V1
+     - ``make views`` built its constraints from the functional mode alone, and both timing models held ``scan_en`` and ``scan_mode`` at 0, though the integration notes said that the constraints held both modes.
+     - Medium (hand-off)
+     - The views hold constraints for both modes, with no reference to a file outside them, and a timing model for each mode and corner.
+     - The release run's views, listed in the manifest
+   * - V2
+     - Both timing models read one nominal extraction, so the slow model was optimistic and the fast one pessimistic for hold.
+     - Medium (hand-off)
+     - Each corner is extracted as the sign-off extracts it and handed over as its own SPEF. Each model is written from its own corner's parasitics and libraries in a session of its own.
+     - The release run's views; ``make check-models``
+   * - V3
+     - Nothing showed that the models agreed with the flat timing of the layout.
+     - Medium (hand-off)
+     - ``make check-models`` times each model in a wrapper with one instance under the block's budgets, and the hand-off constraints on the flat netlist, at each corner and mode, and fails on a group more than 20 ps off the flat timing or timed on one side only.
+     - ``make check-models`` in the release run (92 group checks, the largest difference 16.1 ps), and ``make own-checks-faults``, where a removed setup check and a clock-to-output delayed by 40 ps fail it. Run record Timing views against flat timing
+   * - V4
+     - Nothing checked the LEF abstract against the layout. Once checked, its obstruction left Metal1 to TopMetal1 open between the block's shapes, up to 31% of the outline on Metal5, which a top-level router would take for free tracks.
+     - High (hand-off)
+     - The abstract covers every layer from Metal1 to TopMetal1 but for the pins' access. ``make check-abstract`` compares each pin's name, layer, edge and rectangle, the outline, the obstruction, the supply straps and the absence of TopMetal2 with the layout.
+     - ``check-abstract`` in the release run, and ``make own-checks-faults`` with nine planted abstract faults. Run record LEF abstract and setpoint pin order
+   * - V5
+     - The setpoint pin order in the integration notes was typed by hand.
+     - Low (hand-off)
+     - The table and a CSV view are generated from the final layout, and the generator fails on a missing bit, a bit off its edge or level, or bits out of order.
+     - The release run's views; two planted pin-order faults in ``make own-checks-faults``
+   * - V6
+     - The scan check shifted every chain but never captured, so a scan enable or a clock gate's test enable wired to ``scan_mode`` passed it.
+     - Medium (test)
+     - ``check-scan`` also loads every chain, pulses one ``clk`` and one ``cfg_clk`` edge with ``scan_en`` low, unloads, and compares all 3,424 flip-flops with a directly loaded copy of the same netlist in functional operation.
+     - ``check-scan`` in the release run (32 patterns, seed 1), and ``make own-checks-faults``, where both planted faults fail it. Run record Scan capture on the final netlist
 
 The first review also recomputed these figures and found them right: the macro area of 0.472 mm\ :sup:`2`, a core of about 1,640 x 1,095 um, 123-bit history words with 27-bit squares, the 33-bit and 45-bit accumulators, a window of at least 65 taps, 249 cycles per point at N = 496 and 277 cycles per sample at 480 kS/s, the port budgets of 4.3, 3.5 and 3.9 ns, about 1.6 ns on the SRAM read path, the SRAM outputs holding during a stall, the pin counts per edge and the kit's fanout limit of 8.
 

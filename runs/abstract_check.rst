@@ -13,7 +13,7 @@ The obstruction fails. The abstract lists the block's own metal shape by shape, 
 
 The check allows a layer to be open only inside a pin shape of that layer grown by the layer's largest spacing in the technology LEF (0.6 um on Metal1 to Metal5, 1.64 um on TopMetal1). An obstruction over a pin is allowed.
 
-A trial session outside the flow read the same database and wrote the abstract with ``write_abstract_lef -bloat_occupied_layers``. That abstract has one obstruction rectangle over the whole outline on each of Metal1 to TopMetal1, with the same pins, and it passes the check. The views script still writes the abstract without that option, so ``check-abstract`` stays on the pending list of the sign-off configuration until the script changes.
+A trial session outside the flow read the same database and wrote the abstract with ``write_abstract_lef -bloat_occupied_layers``. That abstract has one obstruction rectangle over the whole outline on each of Metal1 to TopMetal1, with the same pins, and it passes the check. The views script now writes the abstract with that option (8b678b0), and the check passes on the released layout, as Gladewater-SEA release notes give.
 
 .. list-table::
    :header-rows: 1
