@@ -6,7 +6,7 @@ Gladewater-SEA is delivered as one flat hard macro for the chip's top level. It 
 Views
 -----
 
-``make views`` builds every view from one clean checkout, in one run, into ``build/views``. Every view comes from the same routed database, and a rebuild gives the same files byte for byte.
+``make release`` builds every view from a clean checkout and an empty build folder, in one run, into ``build/views``, and runs the whole sign-off and the project's own checks on them. Every view comes from the same routed database, and a rebuild gives the same files byte for byte. The text views (LEF, Liberty, SDC and the two CSV files) and the manifest of the release also stand in ``views/`` of the repository, and the sign-off proves the committed ones equal to the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -32,19 +32,28 @@ Views
    * - Liberty, slow corner (1.08 V, 125 C) and fast corner (1.32 V, -40 C), each mode
      - ``sea_slow_func.lib``, ``sea_fast_func.lib``, ``sea_slow_shift.lib``, ``sea_fast_shift.lib``
      - Timing models for setup and hold at the top level, each written from its own corner's libraries and parasitics alone
+   * - Setpoint pin order
+     - ``sea_setpoint_pins.csv``
+     - Edge, layer and rectangle of every ``sp_in`` and ``sp_out`` bit, as in Setpoint bus below
+   * - Scan chain order
+     - ``sea_scan_chains.csv``
+     - Every scan flip-flop of each chain in shift order, the one next to ``scan_in`` first
+   * - Manifest
+     - ``manifest.txt``
+     - The commit, the sign-off verdict and the size and SHA-256 of every view of the build
 
 The port budgets of the block count from the mean clock arrival at its registers. In the SDC each budget counts from the clock at one named register, the one nearest that mean at both corners, so that the file reads the same budgets with the netlist and SPEF at either corner. The Liberty views have no inner pins, so with them you count each budget from the clock edge plus that register's clock arrival, which the SDC gives in its heading for each clock and corner. Take the late arrival for a ``-max`` delay and the early one for a ``-min`` delay, as flat timing does. The arrival includes the ``sg13g2_buf_8`` that the budgets assume ahead of each clock pin.
 
 The Liberty views were written from the constraints without their driving cells, so that no driver is counted into their arcs. Their setup and hold checks hold the block's 5% derates already, but their clock-to-output arcs carry none. Apply the top level's derates to the block's instance as to any cell. Without them the outputs showed up to 0.17 ns more slack than flat timing at the slow corner, at setup and at hold alike, in the run record Timing views against flat timing.
 
-The resets are bounded in the block's constraints by one clock period, counted without clock latency, and a Liberty view cannot hold such a bound. The views give their recovery check at the clock instead. The shift views time the 25 MHz shift through the block as setup and hold checks at ``scan_in`` and clock-to-output arcs at ``scan_out``. They time ``scan_en`` only where the shift constraints give it a budget. While those hold it at 1, the shift views have no arc at ``scan_en``, and you must keep its setup to the shift clocks at the top level on your own.
+The resets are bounded in the block's constraints by one clock period, counted without clock latency, and a Liberty view cannot hold such a bound. The views give their recovery check at the clock instead. The shift views time the 25 MHz shift through the block as setup and hold checks at ``scan_in`` and ``scan_en`` and clock-to-output arcs at ``scan_out``. ``scan_en`` has a budget of 3.0 ns against each clock. Into the other clock's flip-flops the shift constraints also bound it by one functional ``clk`` period (7.52 ns) from the port, counted without clock latency, which the views cannot hold either, so keep that bound at the top level. The block has 1.51 ns of slack under it at the slow corner.
 
 ``make check-models`` times each Liberty view in a wrapper with one ``sea`` instance under these budgets, and the SDC on the netlist, and compares every interface group's worst setup and hold slack with flat timing of the same layout. A difference beyond 20 ps, or a group that only one side times, fails it. The run record Timing views against flat timing gives the table.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle with a ratio of 1.5 to 1, its long side running from west to east. Its size follows the synthesized cell area, as Gladewater-SEA specification derives, and the LEF gives the exact figure. The block routes signals on Metal2 to TopMetal1, and the macros inside it block Metal1 to Metal4, so you should not route over it below TopMetal2.
+The outline is a rectangle of 1,562.40 x 1,041.60 um, 1.5 to 1, with its long side from west to east and its origin at the lower left corner. The core, where the rows stand, runs from (18.24, 11.34) to (1,544.16, 1,028.16) um. The outline is frozen: a change of the netlist that moves the starting utilization outside 52% to 54% stops the floorplan, and a new outline would come with new pins and straps. The block routes signals on Metal2 to TopMetal1, and the LEF abstract covers Metal1 to TopMetal1 over the whole outline but for the pins, so you must not route over it below TopMetal2.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +74,7 @@ The outline is a rectangle with a ratio of 1.5 to 1, its long side running from 
      - None
      -
 
-The west and east pins stand in the stretch of the side edges that no macro covers on either side, centered on it. They are spaced 2.52 um apart, or less when the stretch cannot hold them all. When the history is placed as a column at the west end, that stretch lies below the column and the pins are closer together. From south to north, the east edge carries ``res_valid``, ``res_ready`` and ``res_data[0]`` to ``res_data[95]``, and then the setpoint bus. The west edge starts at the same height with ``err_valid``, ``err_ready``, ``err_field_end``, ``err_field_start``, ``err_x[0]`` to ``err_x[13]``, ``err_y[0]`` to ``err_y[13]`` and ``err_focus[0]`` to ``err_focus[13]``, and it leaves the rest of that stretch empty.
+Every pin is 1 um long from the edge and 0.2 um wide. The west and east pins stand under the history column, from y = 15.54 to 301.98 um at a pitch of 1.26 um. From south to north, the east edge carries ``res_valid``, ``res_ready`` and ``res_data[0]`` to ``res_data[95]``, and then the setpoint bus. The west edge starts at the same height with ``err_valid``, ``err_ready``, ``err_field_end``, ``err_field_start``, ``err_x[0]`` to ``err_x[13]``, ``err_y[0]`` to ``err_y[13]`` and ``err_focus[0]`` to ``err_focus[13]``, and it leaves the rest of that stretch empty up to the setpoint bus. The LEF gives every pin's rectangle.
 
 Setpoint bus
 ------------
@@ -86,11 +95,9 @@ The register port, clocks, resets and scan controls stand in one group in the mi
 Supply
 ------
 
-The block's supply pins are ``VDD`` and ``VSS`` on TopMetal1. They are vertical straps, 4.0 um wide at a pitch of 75.6 um, that run over the whole height of the block. The block draws nothing on TopMetal2. The chip grid feeds the block where its own TopMetal2 straps, which run west to east, cross these pins, through TopVia2.
+The block's supply pins are ``VDD`` and ``VSS`` on TopMetal1. They are vertical straps, 4.0 um wide, that run over the whole height of the outline, ``VSS`` centred at x = 25.6 + 75.6k um (k = 0 to 20) and ``VDD`` at x = 63.4 + 75.6k um (k = 0 to 19). The block draws nothing on TopMetal2.
 
-The block's static drop is held to 3% of the supply on each rail at its sign-off, which feeds the block over the whole length of its TopMetal1 pins. At the top level the current enters only at the TopMetal2 crossings, and the drop along TopMetal1 between two crossings and the drop in the chip grid add to the block's own. The chip's drop limit must therefore be shared between the chip grid and the block. You should choose the pitch of the TopMetal2 straps over the block so that the extra drop along TopMetal1 stays within the share that the chip leaves to the block. No run has measured that pitch yet.
-
-TopMetal2 lines that are wider than 5 um and run side by side for more than 50 um need 5 um between them (the kit's rule TM2.bR). Because the block has no TopMetal2, that spacing depends on the chip grid alone.
+The block's IR drop figure assumes that the chip grid feeds it through TopVia2 where its own TopMetal2 straps cross these pins. Those straps run from west to east, ``VSS`` and ``VDD`` in turn every 75.6 um, so each net repeats every 151.2 um: ``VSS`` at y = 25.6 + 151.2k um and ``VDD`` at y = 101.2 + 151.2k um (k = 0 to 6). With current entering at those 287 crossings alone, the release run's static drop was 0.19% of the supply. The figure does not depend on the straps' width. TopMetal2 lines that are wider than 5 um and run side by side for more than 50 um need 5 um between them (the kit's rule TM2.bR), straps and rings included. At a pitch of 75.6 um any strap width up to 70 um keeps that space. If your grid has another pitch or net order over the block, the figure does not hold, and you must judge the drop along TopMetal1 between your crossings against the share of the chip's drop limit that you leave to the block.
 
 Clocks and resets
 -----------------
@@ -114,7 +121,27 @@ Clocks and resets
      - Configuration reset, active low, asynchronous, at least 200 ns
      - From the port, bypassing its synchronizer
 
-Each clock has its own tree inside the block, and the ``clk`` tree clocks the SRAM macros ahead of their capture registers. The block's timing assumes that each clock port is driven as by a ``sg13g2_buf_8``, every other input as by a ``sg13g2_buf_4``, and that every output drives 10 fF. Both clocks must run while either reset is asserted, and the resets can be asserted in any order and alone. A reset of either domain leaves the setpoint bus running and does not disturb the other domain.
+Each clock has its own tree inside the block, and the ``clk`` tree clocks the SRAM macros 0.36 to 0.43 ns ahead of their capture registers. Your clock tree must balance the block's latency against the rest of the chip. The table gives the mean arrival of each clock at the block's registers, measured from the clock pin in the release run, with the 5% derates and the driving cell below.
+
+.. list-table:: Mean clock arrival at the registers
+   :header-rows: 1
+
+   * - Clock
+     - Slow (1.08 V, 125 C)
+     - Typical (1.20 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk``
+     - 1.393 ns
+     - 0.891 ns
+     - 0.607 ns
+   * - ``cfg_clk``
+     - 0.356 ns
+     - 0.228 ns
+     - 0.160 ns
+
+The arrivals at the ``clk`` registers spread by 0.234 ns at most (clock skew of the sign-off), and the registers on port paths lie within 0.134 ns of the mean. The block's timing assumes that each clock pin is driven as by a ``sg13g2_buf_8``, every other input as by a ``sg13g2_buf_4``, and that every output drives 10 fF. The budgets outside the block are those of the constraints, counted from the mean arrival above: 3.0 ns on the error stream, 3.4 ns on the setpoint bus, 3.8 ns on the results, 9.0 ns on the register port and 3.0 ns on the scan pins.
+
+Each reset must stay asserted for at least 200 ns, and both clocks must run while either reset is asserted. The resets can be asserted in any order and alone, and each is released through a two-flop synchronizer on its own clock. A reset of either domain leaves the setpoint bus running and does not disturb the other domain.
 
 Register port
 -------------
@@ -126,4 +153,53 @@ An access to ``PROFILE`` right after a profile swap can wait for as long as ``re
 Test
 ----
 
-The block has eight scan chains. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``cfg_clk``, and none mixes the two. In the shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 40 ns. In functional mode you must tie both low at the top level or drive them low from the test controller.
+The block has eight scan chains, stitched in the layout. Each chain runs from ``scan_in[k]`` to ``scan_out[k]``, with no inversion along it. The view ``sea_scan_chains.csv`` lists every flip-flop of each chain in shift order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 and 3
+     - ``clk``
+     - 477 flip-flops
+   * - 1, 2, 4, 5 and 6
+     - ``clk``
+     - 478 flip-flops
+   * - 7
+     - ``cfg_clk``
+     - 80 flip-flops
+
+.. list-table:: Settings of each mode
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``clk`` 7.52 ns, ``cfg_clk`` 20 ns
+   * - Shift
+     - 1
+     - 1
+     - both 40 ns
+   * - Capture
+     - 1
+     - 0
+     - one edge of each clock, one clock after the other
+
+In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,424 flip-flops and 74 clock gates through a fan-out tree of its own, with 0.98 to 1.98 ns between the port and the flip-flops at the slow corner. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
+
+Open points
+-----------
+
+These weaknesses of the block stand at release 1.0, each with the run that showed it:
+
+- The Liberty views hold neither the resets' bound nor the bound of ``scan_en`` into the other clock's flip-flops, since both ignore clock latency. Keep them at the top level from the constraints.
+- The views' clock-to-output arcs carry no derate, so apply the top level's derates to the block's instance.
+- The scan check simulates without delays, so it shows that the chains shift and capture, not that they do so at speed with the routed skew.
+- An access to ``PROFILE`` right after a profile swap can wait as long as ``res_ready`` holds the result link back, as Register port above says.
+- The IR figure rests on the TopMetal2 straps of Supply above.

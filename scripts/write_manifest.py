@@ -22,8 +22,11 @@ if not verdict:
 
 # Name the commit, which must be clean
 commit = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+# The sign-off's --record rewrites runs/signoff.csv, which the release commits afterwards
 changes = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True,
-                         check=True).stdout.strip()
+                         check=True).stdout.splitlines()
+recorded = [line for line in changes if line[3:] == "runs/signoff.csv"]
+changes = [line for line in changes if line not in recorded]
 
 # List each view with its size and digest
 rows = []
@@ -37,6 +40,8 @@ for view in views:
 with open(manifest_file, "w") as channel:
     channel.write("Gladewater-SEA release manifest\n\n")
     channel.write(f"commit: {commit}{' (with uncommitted changes)' if changes else ''}\n")
+    if recorded:
+        channel.write("record: runs/signoff.csv rewritten by this run\n")
     channel.write(f"sign-off: {verdict} ({report_file})\n\n")
     channel.write(f"{'view':32s} {'bytes':>12s}  sha256\n")
     for name, size, digest in rows:
