@@ -16,3 +16,7 @@ designed tree,clock_tree.rst,clock tree,slow,1.023,0,0.060,not routed,not routed
 designed tree,clock_tree.rst,global route,slow,0.381,0,0.175,240 gcell edges (242 tracks) over adjusted capacity,not routed,915668,
 designed tree,clock_tree.rst,final database,slow,0.375,0,0.341,0 after detailed route,0,916209,slack as sign-off read it; electrical fails on 3 pins of an SRAM address net
 designed tree,clock_tree.rst,final database,fast,2.670,0,0.099,0 after detailed route,0,916209,slack as sign-off read it
+b640c77 rebuilt,global_route.rst,global route,slow,0.357,0,0.179,449 gcell edges (574 tracks) over adjusted capacity,not routed,,rebuilt in a scratch checkout for the congestion map
+released layout,global_route.rst,global route,slow,0.437,0,0.194,none after two rounds that spread cells,not routed,,a1cee28
+release 1.0,signoff_record.rst,final database,slow,0.466,0,0.231,none at global route,0,922086,SIGNOFF PASS at a1cee28; slack as sign-off read it
+release 1.0,signoff_record.rst,final database,fast,2.724,0,0.049,none at global route,0,922086,SIGNOFF PASS at a1cee28; slack as sign-off read it

@@ -3,10 +3,132 @@ Gladewater-SEA sign-off record
 
 This record holds the whole sign-off runs of the routed block and the RTL freeze. Every figure below was read from the run's own report (``build/signoff-full/report.json`` and the printed verdict) or from the log of the make target named with it.
 
-Runs
-----
+Release 1.0
+-----------
 
-Both runs were made with ``make signoff SIGNOFF_CORES=8``, which removes ``build/synth`` and ``build/flow``, rebuilds the block from synthesis to GDS on 8 threads, runs ``signoff run signoff/sea.toml`` whole on 8 cores, and then the flow checks, the own checks and the four-state check.
+Release 1.0 was built with ``make release RELEASE_FLAGS=--record SIGNOFF_CORES=8 THREADS=8`` on commit a1cee28, from a clean checkout and an empty build folder. It synthesized the block, took it to GDS on 8 threads, wrote every view, ran ``signoff run signoff/sea.toml --record`` whole on 8 cores, and then the flow checks, the own checks and the four-state check, and wrote the manifest. The whole command took 16 minutes. The run wrote its 14 figures to ``runs/signoff.csv``, so its ``record`` check compared nothing.
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      9 of 9 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 24 s
+    PASS  equiv        6 of 6 items passed, 37 s
+    PASS  antenna      1 of 1 items passed, 40 s
+    PASS  crossings    10 of 10 items passed, 41 s
+    PASS  placement    3 of 3 items passed, 42 s
+    PASS  parasitics   3 of 3 items passed, 46 s
+    PASS  corners      12 of 12 items passed, 47 s
+    PASS  electrical   19 of 19 items passed, 47 s
+    PASS  slack        39 of 39 items passed, 47 s
+    PASS  grid         7 of 7 items passed, 55 s
+    PASS  coverage     3 of 3 items passed, 57 s
+    PASS  clocks       16 of 16 items passed, 103 s
+    PASS  constrained  19 of 19 items passed, 107 s
+    PASS  exceptions   3 of 3 items passed, 112 s
+    PASS  sdc          21 of 21 items passed, 112 s
+    PASS  macros       11 of 11 items passed, 124 s
+    PASS  power        4 of 4 items passed, 147 s
+    PASS  routing      6 of 6 items passed, 157 s
+    PASS  gatesim      24 of 24 items passed, 177 s
+    PASS  ir           2 of 2 items passed, 236 s
+    PASS  lvs          11 of 11 items passed, 254 s
+    PASS  rtl          7 of 7 items passed, 265 s
+    PASS  mutants      2 of 2 items passed, 268 s
+    PASS  drc          3 of 3 items passed, 650 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_cycles_per_point=249 synth_cells=22808 die_area_um2=1.6274e+06 core_area_um2=1.5516e+06
+      cell_area_um2=4.5039e+05 wire_length_um=1.765e+06 power_mw=54.089 period_ns=7.52 setup_slack_ns=0.46644
+      hold_slack_ns=0.048801 timed_endpoints=19248 exceptions=19 excepted_endpoints=7972 max_delays_ns=67.52
+    SIGNOFF PASS sea: 30 passed; not applicable: frozen, levels, faults, record
+
+Short excerpts of the report's items, as the run printed them:
+
+.. code-block:: text
+
+    goals     bench_cycles_per_point : 249 (at most 256); die_area_um2 : 1.6274e+06 (at most 1.64e+06)
+    size      cells : 22316 cells (at most 90000), buffers and ties aside; 60000 planned
+    slack     setup/func/slow_1p08V_125C : 0.46644 ns, u_mac.g_bank[1].g_axis[0].operand_error_q[1]$_DFF_P_/Q
+              to u_mac.g_bank[1].g_axis[0].product_error_q[23]$_DFF_P_/D
+    slack     hold/func/fast_1p32V_m40C : 0.048801 ns, scan_in[0] to u_input.slot0_q[10]$_DFFE_PP_/SCD
+    slack     setup/shift/slow_1p08V_125C : 1.5139 ns, scan_en to u_reg_bridge.held_address_q[6]$_DFFE_PP_/SCE
+    clocks    port_skew/func/slow_1p08V_125C/clk : 0.1007 ns (at most 0.5)
+    clocks    slew/func/typ_1p20V_25C : 67.497 ps (at most 150); 0 of 3424 pins over
+    electrical slew/func/slow_1p08V_125C : 0 pins over; worst u_history.hist_e0.u_macro/A_DIN[47] 0.5229 ns (at most 0.5952)
+    power     total : 54.09 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    ir        drop/VDD : 0.19183 % (at most 3); drop/VSS : 0.16275 % (at most 3)
+    routing   opens : 0 of 28678 signal nets open; rules : 0 violations; top_layer : 0 nets above TopMetal1
+    drc       deck : ran 862 KLayout rules (no marker)
+    lvs       top/sea : compared 75458 instances, 28089 nets and 503 ports
+    equiv     registers : 3424 of 3424 registers' next states proved equal to the synthesised netlist
+    rtl       registers : 3032 of 3424 registers' next states proved equal to the RTL
+    coverage  lines : 99.109 % (at least 90); branches : 98.577 % (at least 90)
+    mutants   all : 100 %, 30 of 30 caught (2 others proved equivalent); control : 100 %, 20 of 20 caught
+    rebuilt   views/sea.lef : equals build/views/sea.lef; views/sea_*.lib : 0 entries differ; views/*.sdc,
+              views/*.csv : equal
+
+The notes that the run printed with these checks, which say what it left out:
+
+- ``rtl``: not a full proof. 392 of 11,967 compare points (the squarer and product registers, such as ``u_input.square_focus_q[10]``) rest on 20,000 random cycles. The equivalence tool of ``make equivalence`` gave EQUIVALENT for the stitched netlist against the RTL, with ``scan_en`` held at 0.
+- ``equiv`` and ``rtl``: compared only with ``scan_en`` and ``scan_mode`` at 0, and the ``scan_out`` outputs not compared. The scan check stands in for the shift and capture paths.
+- ``crossings``: the resets of the shift mode are listed with a reason and not verified.
+- ``drc`` and ``lvs``: the SRAM macros are black boxes, not checked inside, and density was not checked.
+- ``routing``: the router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing; the KLayout deck of ``drc`` found no marker.
+- ``power``: the activity comes from a run without cell delays, so glitch power is left out.
+- ``ir``: static, with ideal supplies at the 140 VDD and 147 VSS feed points of ``signoff/sea.toml``, which assume the chip's TopMetal2 straps of Gladewater-SEA integration notes, Supply.
+
+The same command ran the own checks on the views of the release:
+
+.. code-block:: text
+
+    SCAN SHIFT PASS: 8 chains, 3424 flops, 16216 bits compared over 2454 cycles
+    SCAN CAPTURE PASS: 8 chains, 3424 flops compared in each of 32 patterns, seed 1
+    SETPOINT PASS: 128 bits through exactly two flops on clk (256 flops), 256 buffers and inverters, nothing else on the paths
+    TOP METAL PASS: no TopMetal2 or TopVia2 shape, 20 VDD straps at 75.6 um from x 63.4 um, 21 VSS straps at 75.6 um from x 25.6 um
+    check_floorplan: all checks passed, utilization 53.02% from synthesis (53% wanted), 59.43% placed, in build/flow/12_finish.def
+    ABSTRACT PASS: 501 signal pins and 2 supply pins equal the layout's, outline 1562.4 x 1041.6 um, Metal1 to TopMetal1 covered, nothing above TopMetal1
+    MODELS PASS: 92 group checks agree within 20 ps
+    PIN ORDER PASS: 128 bits, sp_in on the west and sp_out on the east edge at equal heights, from y 140.7 to 300.72 um
+    own checks PASS: check-scan check-setpoint check-top-metal check-utilization check-abstract check-models
+    XCHECK PASS
+    equivalence of the stitched netlist with the RTL: EQUIVALENT
+
+``make own-checks-faults CHECK_THREADS=4`` then planted 27 faults in copies of the release's views, and every own check failed on its own (12 minutes, beside the run with the release bars):
+
+.. code-block:: text
+
+    caught  scan_enable_from_mode: SCAN CAPTURE FAIL: 1 of 8 chains and 0 SRAM macros differ from the reference, seed 1
+    caught  models_arc_removed: MODELS FAIL: 1 group checks disagree or are missing, tolerance 20 ps
+    caught  stretched_die: FAIL  die is 1562.40 x 1051.60 um, ratio 1.4857, long side west to east
+    caught  abstract_hole: ABSTRACT FAIL: obstruction 1
+    caught  pin_order_swapped: PIN ORDER FAIL: 2 problems in the setpoint pins of build/checks/faults/pin_order_swapped.def
+    CHECK FAULTS PASS: all 27 faults caught
+
+The scan check's faults are a scan enable and a clock gate's test enable fed from ``scan_mode``, which pass the shift part and fail the capture part. A flip-flop whose functional input is cut passes both, because the capture check's reference is a copy of the same netlist; sign-off's ``equiv`` stands in for that fault.
+
+Sign-off with the release bars
+------------------------------
+
+After the release run, ``signoff run signoff/sea.toml --release --out build/signoff-release -j 8`` judged the same build against the release bars, with the figures that the release run had recorded in ``runs/signoff.csv``. It found nothing open:
+
+.. code-block:: text
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sea: 31 passed; not applicable: frozen, levels, faults
+
+An earlier run with the release bars, on the same layout before the figures were recorded again, had failed only on ``record`` (timed and excepted endpoints and exceptions, which the freed ``scan_en`` changes).
+
+Earlier runs
+------------
+
+These runs were made with ``make signoff SIGNOFF_CORES=8`` on the layout before the closure of the outline, the global route and the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -22,102 +144,11 @@ Both runs were made with ``make signoff SIGNOFF_CORES=8``, which removes ``build
    * - Whole run
      - b640c77
      - SIGNOFF PASS, 30 passed; not applicable: ``frozen``, ``rebuilt``, ``levels``, ``faults``
-     - The block is signed off. ``record`` passed its 16 items: the run's figures lie within 2% of the 14 in ``runs/signoff.csv``; the rebuilt layout gave the same figures as the recording run.
-
-The verdict lines of the whole run on b640c77:
-
-.. code-block:: text
-
-    PASS  lock         2 of 2 items passed, 0 s
-    N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  design       14 of 14 items passed, 1 s
-    PASS  size         2 of 2 items passed, 4 s
-    PASS  structure    7 of 7 items passed, 13 s
-    PASS  bench        16 of 16 items passed, 14 s
-    PASS  antenna      1 of 1 items passed, 39 s
-    PASS  crossings    7 of 7 items passed, 44 s
-    PASS  placement    3 of 3 items passed, 50 s
-    PASS  equiv        6 of 6 items passed, 50 s
-    PASS  coverage     3 of 3 items passed, 55 s
-    PASS  parasitics   3 of 3 items passed, 58 s
-    PASS  electrical   19 of 19 items passed, 59 s
-    PASS  slack        39 of 39 items passed, 60 s
-    PASS  corners      12 of 12 items passed, 60 s
-    PASS  grid         7 of 7 items passed, 63 s
-    PASS  clocks       16 of 16 items passed, 112 s
-    PASS  constrained  19 of 19 items passed, 112 s
-    PASS  exceptions   3 of 3 items passed, 112 s
-    PASS  sdc          21 of 21 items passed, 113 s
-    PASS  macros       11 of 11 items passed, 158 s
-    PASS  power        4 of 4 items passed, 191 s
-    PASS  gatesim      24 of 24 items passed, 192 s
-    PASS  routing      6 of 6 items passed, 219 s
-    PASS  rtl          7 of 7 items passed, 280 s
-    PASS  ir           2 of 2 items passed, 288 s
-    PASS  mutants      2 of 2 items passed, 304 s
-    PASS  lvs          11 of 11 items passed, 328 s
-    PASS  drc          3 of 3 items passed, 819 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        1 of 1 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
-    PASS  record       16 of 16 items passed, 0 s
-    figures: bench_cycles_per_point=249 synth_cells=22808 die_area_um2=1.6287e+06 core_area_um2=1.5574e+06
-      cell_area_um2=4.4951e+05 wire_length_um=1.7523e+06 power_mw=55.119 period_ns=7.52 setup_slack_ns=0.39266
-      hold_slack_ns=0.10611 timed_endpoints=15750 exceptions=20 excepted_endpoints=976 max_delays_ns=67.52
-    SIGNOFF PASS sea: 30 passed; not applicable: frozen, rebuilt, levels, faults
-
-Items of the whole run
-----------------------
-
-Short excerpts of the report's items, as the run printed them:
-
-.. code-block:: text
-
-    size      cells : 22316 cells (at most 90000), buffers and ties aside; 60000 planned
-    slack     setup/func/slow_1p08V_125C : 0.39266 ns, u_mac.g_bank[0].g_axis[1].operand_square_q[21]$_DFF_P_/Q
-              to u_mac.g_bank[0].g_axis[1].product_square_q[36]$_DFF_P_/D
-    slack     hold/func/fast_1p32V_m40C : 0.10611 ns, scan_in[7] to u_reg_bridge.reg_rdata_q[31]$_DFFE_PN0P_/SCD
-    slack     setup/shift/slow_1p08V_125C : 6.119 ns
-    clocks    port_skew/func/slow_1p08V_125C/clk : 0.054413 ns (at most 0.5)
-    clocks    slew/func/typ_1p20V_25C : 57.428 ps (at most 150); 0 of 3424 pins over
-    electrical slew/func/slow_1p08V_125C : 0 pins over; worst u_profile.prof_1.u_macro/A_ADDR[5] 0.5363 ns (at most 0.5952)
-    power     total : 55.12 mW on the run test=workload, mode func, corner typ_1p20V_25C
-    ir        drop/VDD : 0.083583 % (at most 3); drop/VSS : 0.06325 % (at most 3)
-    routing   opens : 0 of 28409 signal nets open; rules : 0 violations; top_layer : 0 nets above TopMetal1
-    drc       deck : ran 862 KLayout rules (no marker)
-    lvs       top/sea : compared 78586 instances, 28411 nets and 503 ports
-    equiv     registers : 3424 of 3424 registers' next states proved equal to the synthesised netlist
-    rtl       registers : 3032 of 3424 registers' next states proved equal to the RTL
-    rtl       random : 0 differences from the RTL in 64 random runs of 20000 cycles
-    coverage  lines : 99.109 % (at least 90); branches : 98.577 % (at least 90)
-    mutants   all : 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
-    mutants   control : 100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 1 set aside)
-    gatesim   synth/... and final/...: each of the 12 bench runs passes from seed1, seed2, seed3, ones
-
-The notes that the run printed with these checks, which say what it left out:
-
-- ``rtl``: not a full proof. 392 of 11,967 compare points (the squarer and product registers, such as ``u_input.square_focus_q[10]``) rest on 20,000 random cycles. The equivalence tool of ``make equivalence`` gave EQUIVALENT for the stitched netlist against the RTL, with ``scan_en`` held at 0.
-- ``equiv`` and ``rtl``: compared only with ``scan_en`` and ``scan_mode`` at 0, and the ``scan_out`` outputs not compared. The scan shift check stands in for the shift path.
-- ``drc`` and ``lvs``: the SRAM macros are black boxes, not checked inside, and density was not checked.
-- ``routing``: the router's checker skips some LEF58_ENCLOSURE rules, and nets with a non-default rule were held to the LEF's spacing; the KLayout deck of ``drc`` found no marker.
-- ``power``: the activity comes from a run without cell delays, so glitch power is left out.
-- ``ir``: static, with ideal supplies at the 140 VDD and 147 VSS feed points of ``signoff/sea.toml``, which assume the chip's TopMetal2 straps of Gladewater-SEA integration notes.
-
-Own checks on this layout
--------------------------
-
-``make signoff`` ran the own checks on the final views of the run on b640c77, and ``make own-checks-faults`` then ran them on eleven planted faults:
-
-.. code-block:: text
-
-    check_floorplan: all checks passed, utilization 52.83% from synthesis (53% wanted), 59.15% placed, in build/flow/12_finish.def
-    own checks PASS: check-scan check-setpoint check-top-metal check-utilization
-    XCHECK PASS
-    equivalence of the stitched netlist with the RTL: EQUIVALENT
-    CHECK FAULTS PASS: all 11 faults caught
-
-The eleventh fault, new in this run, holds ``cfg_rst_n`` inactive at power-up in the four-state check, which then fails with ``XCHECK FAIL: 1 of 604 samples had an unknown control output``. That check now also asserts each reset alone for 200 ns after the first release and watches 200 ``clk`` cycles after each; the fault run above was repeated with it. The SDC sets no limit on clock-path slew, so there is no own clock-slew check; sign-off's ``clocks`` check held the clock slew to 150 ps.
+     - The first signed-off layout: setup slack 0.393 ns, hold slack 0.106 ns, 55.12 mW, die 1,549.92 x 1,050.84 um. Its global route ended with 449 gcell edges over the adjusted capacity.
+   * - Whole run
+     - 357a12d
+     - SIGNOFF FAIL, 28 passed; ``crossings`` and ``record`` failed
+     - The first run of the closed layout. With ``scan_en`` free in the shift mode, the resets' bypass under ``scan_mode`` showed as unlisted crossings, which are now listed for that mode. ``record`` failed on the figures that the changed constraints move (timed and excepted endpoints, exceptions), which the release run recorded again. The own checks then found the frozen core one row off the snapped one, and the timing views unable to hold the bound of ``scan_en`` into the other clock's flip-flops; both were fixed before the release.
 
 RTL freeze
 ----------
@@ -140,8 +171,8 @@ The RTL is frozen at commit 7c54908, the last commit that changed ``rtl/``. Ever
      - 471,699 um\ :sup:`2` (4 x 784.48 x 118.78 and 2 x 416.64 x 118.78)
      - ``check-utilization``
    * - Core
-     - 1,525.92 x 1,020.60 um, 52.83% starting utilization against the 53% wanted, ratio 1.495 against the 1.5 wanted
-     - ``check-utilization`` and the LEF of ``make views``
+     - 1,525.92 x 1,016.82 um (269 rows), 53.02% starting utilization against the 53% wanted; it was 1,525.92 x 1,020.60 um before the outline was frozen
+     - ``check-utilization`` and sign-off's ``core_area_um2`` (1.5516e+06)
    * - Die
-     - 1,549.92 x 1,050.84 um
-     - the LEF of ``make views``; sign-off's ``die_area_um2`` is 1.6287e+06
+     - 1,562.40 x 1,041.60 um, exactly 1.5 to 1; it was 1,549.92 x 1,050.84 um (1.475 to 1) before
+     - the LEF of ``make release`` and sign-off's ``die_area_um2`` (1.6274e+06)
