@@ -488,11 +488,13 @@ No chain mixes the two clocks, and no chain ends on the first stage of a synchro
 Floorplan
 ---------
 
-The outline is a rectangle with a ratio of 1.5 to 1, its long side running from west to east, and a margin of 12 um between core and die edge. The core area is the synthesized cell area plus the macro area, divided by the starting utilization of 53%:
+The outline is a rectangle with a ratio of 1.5 to 1, its long side running from west to east. The core area is the synthesized cell area plus the macro area, divided by the starting utilization of 53%:
 
   core area = (cell area + 0.472 mm\ :sup:`2`) / 0.53
 
 The macro area is 4 x 784.48 x 118.78 um\ :sup:`2` for the history and 2 x 416.64 x 118.78 um\ :sup:`2` for the profile, 471,699 um\ :sup:`2` in all. The planned 0.48 mm\ :sup:`2` of cells would give a core of about 1,641 x 1,094 um.
+
+The outline was derived once, at the RTL freeze, and is frozen, because the outline, the pins and the straps are a contract with the chip's top level. There synthesis gave 350,976 um\ :sup:`2` of cells, which ask for 1,552,217 um\ :sup:`2` of core. 269 rows of 3.78 um and 3,179 sites of 0.48 um give a core of 1,525.92 x 1,016.82 um (53.02%). The die is exactly 1.5 to 1 around it, 1,562.40 x 1,041.60 um, and the core starts at (18.24, 11.34) um, on the die's row and track grid. The floorplan stage stops when a netlist's area puts the starting utilization outside 52% to 54%.
 
 .. code-block:: text
 
@@ -509,9 +511,11 @@ The macro area is 4 x 784.48 x 118.78 um\ :sup:`2` for the history and 2 x 416.6
     +------------------------------------------------------------------+
                 south: register port, clocks, resets, scan
 
-Bank E lies along the north edge in R0 with its pins facing south. Bank O lies above a band of 16 rows (60.48 um) along the south edge, in MX with its pins facing north. Macro 0 of each bank lies at the west end and macro 1 at the east end. The macros' data bits run from west to east and the bank word is packed by axis, so each axis's multipliers sit under the bits they use. The profile macros form a facing pair (upper R0, lower MX) across a channel of 17 rows (64.26 um) in the middle of the logic, so that each weight is broadcast at most about 800 um. Every macro has a keep-out of 10 um.
+Bank E lies along the north edge in R0 with its pins facing south. Bank O lies above a band of 16 rows (60.48 um) along the south edge, in MX with its pins facing north. Macro 0 of each bank lies at the west end and macro 1 at the east end. The macros' data bits run from west to east and the bank word is packed by axis, so each axis's multipliers sit under the bits they use. The profile macros form a facing pair (upper R0, lower MX) across a channel of 17 rows (64.26 um) in the middle of the logic, so that each weight is broadcast at most about 800 um. Every macro has a keep-out of four rows (15.12 um).
 
-Two history macros side by side take 1,568.96 um, and this arrangement needs a core at least 1,620 um wide, which leaves 51 um between them for keep-outs and a channel. At 53% and 1.5 to 1 that width needs 0.456 mm\ :sup:`2` of cells. When synthesis gives less, the history is placed instead as a column of two facing pairs at the west end: ``hist_e0`` (R0) over ``hist_o0`` (MX) across a 64.26 um channel, a gap of 41.58 um, then ``hist_e1`` (R0) over ``hist_o1`` (MX). The column is 645.22 um high. The MAC array and the rest of the logic lie east of it, with the profile pair in the middle of that area and the south band below it. The floorplan script chooses the arrangement from the synthesized cell area and reports it.
+Two history macros side by side take 1,568.96 um, and this arrangement needs a core at least 1,620 um wide, which leaves 51 um between them for keep-outs and a channel. At 53% and 1.5 to 1 that width needs 0.456 mm\ :sup:`2` of cells. When synthesis gives less, the history is placed instead as a column of two facing pairs at the west end: ``hist_e0`` (R0) over ``hist_o0`` (MX) across a channel, a gap, then ``hist_e1`` (R0) over ``hist_o1`` (MX). The channels are set to 90.72 um (24 rows) and come to 92.90 um once the macros snap to the rows, and the gap to 43.76 um, so the column is 704.68 um high. The MAC array and the rest of the logic lie east of it, with a band of rows below it. The profile pair stands in the middle of the logic east of the column, with its channel level midway between the two history channels, because the MAC takes operands from both. The floorplan script chooses the arrangement from the synthesized cell area and reports it.
+
+The keep-outs of four rows leave each history channel about as many rows for cells as a 64 um channel with 10 um keep-outs did, and more room for its wires. The die margin beside the column is obstructed on Metal2 and Metal4, so that the nets between the band and the channels cross the lowest macro on TopMetal1 rather than crowd into the margin. The run record Global route over the history column gives the reasons.
 
 The error-stream and result pins stand on the west and east edges in the stretch that no macro covers, and the setpoint pins above them, each ``sp_in`` bit level with its ``sp_out`` bit. In the column arrangement that stretch lies below the column, so the side pins are closer together. The register port, clocks, resets and scan controls stand in the middle of the south edge, and each core chain's scan pins under its own stripe. Gladewater-SEA integration notes give the pin order.
 
@@ -528,7 +532,7 @@ Power grid
    * - Metal5
      - Straps over the macros, 2.0 um wide at a pitch of 20 um, crossing the macros' Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``)
    * - TopMetal1
-     - Vertical straps, 4.0 um wide at a pitch of 75.6 um, which are the block's supply pins ``VDD`` and ``VSS``
+     - Vertical straps, 4.0 um wide at a pitch of 75.6 um for each net, which are the block's supply pins ``VDD`` and ``VSS``. Each joins the rails through via stacks two cuts wide, so that it blocks little of Metal2 to Metal5 below it.
    * - TopMetal2
      - Not used. It belongs to the chip grid.
 
@@ -539,6 +543,6 @@ Planned size
 
 The estimate is about 30,000 placed cells, most of them in the datapath: twelve multipliers, six accumulators of 33 and 45 bits, the operand and capture registers, and the post-processor lane. Two taps per cycle set the size. The history gives 2 x 128 bits per cycle and a sample needs 123, and a profile word holds two weights, so the memories feed exactly two taps. Three taps would need six history macros and a three-weight profile word, which the memory list does not have. The synthesized count is kept in the run record, and a count far from the estimate corrects this section rather than the architecture.
 
-Synthesis of the full RTL gives 22,808 standard cells besides the six macros: 3,424 flip-flops, 74 clock gates and 19,310 other cells, with 350,976 um\ :sup:`2` of standard cells by their LEF sizes (``make synth`` and ``make check-utilization``; the first synthesis gave 22,723). Sign-off's size check counts 22,316 of them, buffers and ties aside. That is about a quarter under the estimate, which was made from the unit list before any netlist existed. The units are all at their planned sizes, so the difference lies in the estimate and not in the design, and this section is corrected rather than the architecture. The final layout holds 27,855 standard cells besides the fill, because the scan enable tree, the clock trees, timing and electrical repair and the antenna diodes add about 5,000 cells to the synthesized netlist. The planned size is therefore about 23,000 synthesized cells and about 28,000 placed cells.
+Synthesis of the full RTL gives 22,808 standard cells besides the six macros: 3,424 flip-flops, 74 clock gates and 19,310 other cells, with 350,976 um\ :sup:`2` of standard cells by their LEF sizes (``make synth`` and ``make check-utilization``; the first synthesis gave 22,723). Sign-off's size check counts 22,316 of them, buffers and ties aside. That is about a quarter under the estimate, which was made from the unit list before any netlist existed. The units are all at their planned sizes, so the difference lies in the estimate and not in the design, and this section is corrected rather than the architecture. The released layout holds 27,535 standard cells besides the fill, because the scan enable tree, the clock trees, timing and electrical repair and the antenna diodes add about 5,000 cells to the synthesized netlist. The planned size is therefore about 23,000 synthesized cells and about 28,000 placed cells.
 
 At 53% utilization this cell area gives a core narrower than the 1,620 um that two history macros side by side need, so the history stands as the west column of two facing pairs (see Floorplan).
