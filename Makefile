@@ -200,6 +200,11 @@ $(VIEWS_DIR)/$(DESIGN)_scan_chains.csv: $(VIEWS_DIR)/$(DESIGN).v scripts/trace_s
 	    openroad -exit -no_init -threads $(THREADS) scripts/trace_scan_chains.tcl > $(VIEW_WORK)/trace_scan_chains.log 2>&1
 	python3 scripts/write_scan_chains.py $(VIEW_WORK)/scan_flops.svh $@
 
+# Scan enable tree of the final layout: insertion delay and slew at the slow corner
+.PHONY: scan-enable-report
+scan-enable-report: $(FLOW_DIR)/12_finish.odb
+	$(call run_layout,scripts/report_scan_enable.tcl,$(FLOW_DIR)/reports/scan_enable.log)
+
 .PHONY: pin-order
 pin-order:
 	python3 scripts/write_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_CSV) $(PIN_ORDER_RST)

@@ -73,7 +73,7 @@ After the first passing sign-off run, a reading of the layout and of the hand-of
      - Both constraint files held ``scan_en`` by case analysis, so the net that reaches 3,424 scan flip-flops and 74 clock gates was timed in no mode. Once timed, the placer's own repair had strung it into chains of 653 small buffers, 6.6 ns from the port to the last flip-flop, and shift setup failed by 2.94 ns against the bound of the clock crossing.
      - High (test)
      - The shift constraints hold only ``scan_mode``, and time ``scan_en`` as a port with the scan budget of 3.0 ns against each clock. The flow takes the placer's buffers off it and builds a fan-out tree of 584 buffers in three levels behind a port buffer.
-     - The release run's ``slack`` in the shift mode. At the slow corner the tree puts 0.98 to 1.98 ns between the port and the flip-flops, with a worst slew of 0.43 ns, and ``make check-models`` reads 1.51 ns of setup slack into the other clock's flip-flops and 0.93 ns of hold slack (0.33 ns at the fast corner)
+     - The release run's ``slack`` in the shift mode (1.51 ns of setup slack, into the other clock's flip-flops, at the slow corner). ``make scan-enable-report`` on the release build reads 0.90 to 1.98 ns between the port and the 3,498 scan enable pins at the slow corner, with a worst slew of 0.43 ns, and ``make check-models`` 0.93 ns of hold slack (0.33 ns at the fast corner)
    * - L4
      - Placement fell back to wire-length placement when timing-driven placement failed, and the clock tree stage kept an SRAM clock lead outside 0.3 to 0.5 ns, each with only a printed line.
      - Medium (flow)

@@ -191,7 +191,7 @@ The block has eight scan chains, stitched in the layout. Each chain runs from ``
      - 0
      - one edge of each clock, one clock after the other
 
-In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,424 flip-flops and 74 clock gates through a fan-out tree of its own, with 0.98 to 1.98 ns between the port and the flip-flops at the slow corner. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
+In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,424 flip-flops and 74 clock gates through a fan-out tree of its own, with 0.90 to 1.98 ns between the port and the flip-flops at the slow corner. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
 
 Open points
 -----------
