@@ -8,6 +8,25 @@ Release 1.0
 
 Release 1.0 was built with ``make release RELEASE_FLAGS=--record SIGNOFF_CORES=8 THREADS=8`` on commit a1cee28, from a clean checkout and an empty build folder. It synthesized the block, took it to GDS on 8 threads, wrote every view, ran ``signoff run signoff/sea.toml --record`` whole on 8 cores, and then the flow checks, the own checks and the four-state check, and wrote the manifest. The whole command took 16 minutes. The run wrote its 14 figures to ``runs/signoff.csv``, so its ``record`` check compared nothing.
 
+The flow's logs of the release say how the layout was made:
+
+.. code-block:: text
+
+    global placement: timing-driven
+    scan enable: 653 placement buffers taken off 3498 loads
+    scan enable tree level 0: 512 buffers
+    scan enable tree level 1: 64 buffers
+    scan enable tree level 2: 8 buffers
+    clk tree: 631 buffers, 3350 sinks on 6 to 9 levels
+    u_history.hist_e0.u_macro: clocked 0.357 ns before its capture registers at the slow corner, slew 0.099 ns
+    u_profile.prof_0.u_macro: clocked 0.431 ns before its capture registers at the slow corner, slew 0.069 ns
+    congestion round 0: 1 gcell edges over their adjusted capacity
+    congestion round 1: 1 gcell edges over their adjusted capacity
+    congestion round 2: 0 gcell edges over their adjusted capacity
+    global routing: no gcell edge over its adjusted capacity
+
+The six SRAM clock leads lie from 0.357 to 0.431 ns, inside the planned 0.3 to 0.5 ns.
+
 .. code-block:: text
 
     PASS  lock         2 of 2 items passed, 0 s
