@@ -88,6 +88,21 @@ puts "held [llength $held_registers] SRAM capture registers beside their pins"
 
 # Place again, timing-driven unless the settings ask for wire length alone
 # The pins are fixed, so the placer gets no -skip_io, which would also switch off its timing weights.
+# Stop on a timing setup without both clocks or without slack
+# The placer drops its timing weights without an error when it finds no slack, and without the
+# clocks it weights only the bounded reset and crossing paths.
+if {$place_timing_driven} {
+    foreach clock_name [list $core_clock_port $config_clock_port] {
+        if {[llength [get_clocks -quiet $clock_name]] != 1} {
+            flow_error "the timing setup has no clock $clock_name, so timing-driven placement cannot weight its paths"
+        }
+    }
+    set worst_setup [worst_slack -max]
+    if {![string is double -strict $worst_setup] || abs($worst_setup) > 1e6} {
+        flow_error "the timing setup gives no setup slack ($worst_setup), so timing-driven placement cannot weight its paths"
+    }
+    puts [format "timing setup before placement: clocks %s, worst setup slack %.3f ns" [lmap clock [all_clocks] {get_full_name $clock}] $worst_setup]
+}
 if {$place_timing_driven} {
     if {[catch {global_placement -timing_driven -density $place_density} message]} {
         flow_error "timing-driven global placement failed: $message"
