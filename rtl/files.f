@@ -1,5 +1,6 @@
 rtl/sea_sync.sv
 rtl/sea_reset_sync.sv
+rtl/sea_revision_bit.sv
 rtl/sea_clock_gate.sv
 rtl/sea_sram_256x64.sv
 rtl/sea_sram_256x32.sv

@@ -1,6 +1,8 @@
 // Gladewater-SEA synchronization error analyzer
 
-module sea (
+module sea #(
+  parameter logic [15:0] REVISION = 16'h0101
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cfg_clk,
@@ -299,6 +301,17 @@ module sea (
     .limit_event (limit_event)
   );
 
+  // Revision bits, one pair of tie cells each
+  logic [15:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_revision
+    sea_revision_bit #(
+      .VALUE (REVISION[bit_index])
+    ) u_bit (
+      .value (revision[bit_index])
+    );
+  end
+
   sea_reg_file u_reg_file (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -333,7 +346,8 @@ module sea (
     .ma_low            (ma_low),
     .ma_high           (ma_high),
     .msd_high          (msd_high),
-    .profile_active    (profile_active)
+    .profile_active    (profile_active),
+    .revision          (revision)
   );
 
   sea_reg_bridge u_reg_bridge (

@@ -42,7 +42,10 @@ module sea_reg_file (
   output logic [47:0] ma_low,
   output logic [47:0] ma_high,
   output logic [47:0] msd_high,
-  output logic        profile_active
+  output logic        profile_active,
+
+  // Revision, from tie cells
+  input  logic [15:0] revision
 );
 
   localparam logic [2:0] ACCESS_IDLE = 3'd0;
@@ -56,6 +59,7 @@ module sea_reg_file (
   localparam logic [11:0] ADDRESS_SWAP = 12'h002;
   localparam logic [11:0] ADDRESS_PROFILE_SUM = 12'h003;
   localparam logic [11:0] ADDRESS_STATUS = 12'h004;
+  localparam logic [11:0] ADDRESS_REVISION = 12'h005;
   localparam logic [11:0] ADDRESS_LIMIT_FIRST = 12'h008;
   localparam logic [11:0] ADDRESS_LIMIT_LAST = 12'h010;
 
@@ -200,6 +204,7 @@ module sea_reg_file (
         ADDRESS_WINDOW_ACTIVE: register_value = {23'd0, window_active_q};
         ADDRESS_PROFILE_SUM:   register_value = {13'd0, profile_sum_q};
         ADDRESS_STATUS:        register_value = {18'd0, sticky_q, 4'd0, field_open, next_loaded_q, swap_busy, profile_active_q};
+        ADDRESS_REVISION:      register_value = {16'd0, revision};
         default:               register_value = 32'd0;
       endcase
     end
