@@ -34,6 +34,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Keep the instantiated clock gates
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
+# Keep both tie cells of every revision bit and the bit's net
+# The read logic must read the net rather than fold the constant, so that a metal change of the
+# tie sets the bit.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo" *]
+set_dont_touch [get_nets revision*]
+
 # Build and report
 synthesize -stages $out_dir/stages
 report_results
