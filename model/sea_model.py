@@ -8,11 +8,13 @@ WINDOW_ACTIVE = 0x001
 SWAP = 0x002
 PROFILE_SUM = 0x003
 STATUS = 0x004
+REVISION = 0x005
 LIMIT_BASE = 0x008
 PROFILE_BASE = 0x100
 PROFILE_WORDS = 256
 
 LIMIT_RESET = [0x8000, 0x7FFF, 0xFFFF] * 3
+RELEASE = 0x0101
 
 # STATUS bits
 ACTIVE = 1 << 0
@@ -186,6 +188,8 @@ class SeaModel:
             return self.profile_sum
         if address == STATUS:
             return self.status()
+        if address == REVISION:
+            return RELEASE
         if LIMIT_BASE <= address < LIMIT_BASE + 9:
             return self.limits[address - LIMIT_BASE]
         if PROFILE_BASE <= address < PROFILE_BASE + PROFILE_WORDS:

@@ -2,7 +2,9 @@
 
 `timescale 1ns / 1ps
 
-module sea_tb;
+module sea_tb #(
+  parameter logic [15:0] REVISION = 16'h0101
+);
 
   // Case commands
   localparam logic [7:0] CMD_HEADER = 8'h00;
@@ -39,6 +41,14 @@ module sea_tb;
   localparam int ACCESS_CYCLES = 40;
   localparam int PROFILE_ACCESS_CYCLES = 140;
   localparam int RESET_CYCLES = 10;
+
+  // Registers that the bench checks itself
+  localparam logic [11:0] ADDRESS_WINDOW_NEXT = 12'h000;
+  localparam logic [11:0] ADDRESS_SWAP = 12'h002;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h004;
+  localparam logic [11:0] ADDRESS_REVISION = 12'h005;
+  localparam logic [31:0] SWAP_REFUSED = 32'h100;
+  localparam int NEIGHBOUR_COUNT = 24;
 
   // Gap and ready modes
   localparam int GAPS_NONE = 0;
@@ -80,6 +90,7 @@ module sea_tb;
   logic [7:0] scan_in;
   logic [7:0] scan_out;
 
+  // The DUT keeps its own REVISION, because the netlists that the gate-level runs use have no parameter.
   sea dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -485,7 +496,24 @@ module sea_tb;
     register_access(1'b0, address, 32'h0, data);
   endtask
 
+  // Read REVISION
+  task automatic check_revision(input string when);
+    logic [31:0] value;
+    register_read(ADDRESS_REVISION, value);
+    expect_value($sformatf("REVISION %s", when), value, {16'h0, REVISION}, 32'hFFFFFFFF);
+  endtask
+
+  // Expected value of a case read
+  // Cases are generated for the default release, so a read of REVISION is held to the parameter instead.
+  function automatic logic [31:0] case_expected(input logic [11:0] address, input logic [31:0] value);
+    return address == ADDRESS_REVISION ? {16'h0, REVISION} : value;
+  endfunction
+
   // Resets
+  function automatic string reset_name(input int which);
+    return which == 1 ? "rst_n" : which == 2 ? "cfg_rst_n" : "both resets";
+  endfunction
+
   task automatic drive_reset(input int which, input bit level);
     if (which[0]) begin
       rst_n = level;
@@ -507,6 +535,7 @@ module sea_tb;
              length_ns);
     #(length_ns * 1ns);
     drive_reset(which, 1'b1);
+    check_revision($sformatf("after %s", reset_name(which)));
   endtask
 
   // Access with a reset in a chosen cycle
@@ -580,6 +609,7 @@ module sea_tb;
 
     // Judge from when the acknowledge was seen
     register_read(address, final_value);
+    check_revision($sformatf("after %s in cycle %0d", reset_name(which), reset_cycle));
     acked_before = ack_cycle < reset_cycle;
     acked_after = ack_cycle >= reset_cycle + RESET_CYCLES;
     check_count++;
@@ -614,6 +644,92 @@ module sea_tb;
         expect_value($sformatf("%03h after cfg_rst_n", address), final_value, {16'h0, old_value}, 32'hFFFF);
       end
     end
+  endtask
+
+  // Named registers and profile words
+  function automatic bit named_address(input logic [11:0] address);
+    return address <= ADDRESS_REVISION || (address >= 12'h008 && address <= 12'h010) || address[11:8] == 4'h1;
+  endfunction
+
+  // REVISION in the register map
+  task automatic check_revision_map();
+    logic [11:0] neighbours [0:NEIGHBOUR_COUNT-1];
+    logic [31:0] first_read [0:NEIGHBOUR_COUNT-1];
+    logic [31:0] patterns [0:35];
+    logic [31:0] value;
+    logic [31:0] status;
+    int count;
+    int tries;
+    $display("[%0t] %s: REVISION reads %04h, writes to it and its neighbours", $time, test_name, REVISION);
+
+    // List the map around 0x005 and its aliases under one more address bit
+    count = 0;
+    for (int address = 0; address <= 16; address++) begin
+      if (address != 5) begin
+        neighbours[count] = address[11:0];
+        count++;
+      end
+    end
+    for (int bit_index = 4; bit_index < 12; bit_index++) begin
+      neighbours[count] = ADDRESS_REVISION | (12'h1 << bit_index);
+      count++;
+    end
+
+    // Load profile word 5, which 0x005 meets under address bit 8
+    register_write(12'h105, 32'h02A5015A);
+
+    // Raise SWAP_REFUSED, so that a write reaching STATUS would clear it
+    register_write(ADDRESS_WINDOW_NEXT, 32'd64);
+    register_write(ADDRESS_SWAP, 32'd1);
+    tries = 0;
+    do begin
+      register_read(ADDRESS_STATUS, status);
+      tries++;
+    end while ((status & SWAP_REFUSED) == 0 && tries < 4);
+    expect_value("STATUS after a refused swap", status, SWAP_REFUSED, SWAP_REFUSED);
+
+    // Read the neighbours
+    for (int index = 0; index < NEIGHBOUR_COUNT; index++) begin
+      register_read(neighbours[index], first_read[index]);
+      if (!named_address(neighbours[index])) begin
+        expect_value($sformatf("unnamed %03h", neighbours[index]), first_read[index], 32'h0, 32'hFFFFFFFF);
+      end
+    end
+    check_revision("before writes");
+
+    // Write all ones, zeros, the inverse and a walking one
+    patterns[0] = 32'hFFFFFFFF;
+    patterns[1] = 32'h0;
+    patterns[2] = ~{16'h0, REVISION};
+    patterns[3] = {16'h0, ~REVISION};
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      patterns[4 + bit_index] = 32'h1 << bit_index;
+    end
+    foreach (patterns[index]) begin
+      register_write(ADDRESS_REVISION, patterns[index]);
+      check_revision($sformatf("after a write of %08h", patterns[index]));
+    end
+
+    // Compare the neighbours
+    for (int index = 0; index < NEIGHBOUR_COUNT; index++) begin
+      register_read(neighbours[index], value);
+      expect_value($sformatf("register %03h after writes to REVISION", neighbours[index]), value, first_read[index],
+                   32'hFFFFFFFF);
+      if (!named_address(neighbours[index])) begin
+        expect_value($sformatf("unnamed %03h after writes to REVISION", neighbours[index]), value, 32'h0,
+                     32'hFFFFFFFF);
+      end
+    end
+
+    // Clear the sticky bits, so that a write reaching SWAP would raise SWAP_REFUSED again
+    register_write(ADDRESS_STATUS, 32'hFFFFFFFF);
+    register_read(ADDRESS_STATUS, status);
+    expect_value("STATUS after clearing", status, 32'h0, SWAP_REFUSED);
+    register_write(ADDRESS_REVISION, 32'hFFFFFFFF);
+    register_write(ADDRESS_REVISION, 32'h1);
+    register_read(ADDRESS_STATUS, value);
+    expect_value("STATUS after writes to REVISION", value, status, 32'hFFFFFFFF);
+    check_revision("at the end");
   endtask
 
   // Wait on the result and sample counters
@@ -663,7 +779,8 @@ module sea_tb;
 
         CMD_READ: begin
           register_read(a[11:0], value);
-          expect_value($sformatf("register %03h (command %0d)", a[11:0], index - 1), value, b, c);
+          expect_value($sformatf("register %03h (command %0d)", a[11:0], index - 1), value,
+                       case_expected(a[11:0], b), c);
         end
 
         CMD_POLL: begin
@@ -758,7 +875,8 @@ module sea_tb;
         CMD_READ_IF_SECOND: begin
           if (either_second) begin
             register_read(a[11:0], value);
-            expect_value($sformatf("register %03h (command %0d)", a[11:0], index - 1), value, b, c);
+            expect_value($sformatf("register %03h (command %0d)", a[11:0], index - 1), value,
+                         case_expected(a[11:0], b), c);
           end
         end
 
@@ -932,8 +1050,12 @@ module sea_tb;
     @(negedge cfg_clk);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+    check_revision("after power-up reset");
 
     run_commands();
+    if (test_name == "fields") begin
+      check_revision_map();
+    end
     finish_bench();
   end
 
