@@ -79,6 +79,8 @@ $(FLOW_DIR)/$(2).hash: $(FLOW_DIR)/$(1).odb $(FUNCTION_SDC) flow/$(2).tcl $(FLOW
 endef
 $(foreach index,2 3 4 5 6 7 8 9 10 11 12,$(eval $(call stage_rule,$(word $(index),0 $(STAGES)),$(word $(index),$(STAGES)))))
 
+$(FLOW_DIR)/6_global_place.hash: flow/spare_cells.tcl
+
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.hash
 	$(call run_layout,flow/$*.tcl,$(FLOW_DIR)/$*.log)
 

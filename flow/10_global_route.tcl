@@ -42,7 +42,10 @@ puts "antenna violations after repair: $antenna_count"
 # Spread the cells around gcells whose edges stay over capacity
 # The router marks each gcell edge over its adjusted capacity, and marks nothing on a route
 # without one, so the old marks go before each route. Each round keeps cells out of the marked
-# gcells and their neighbours, legalizes and routes the moved cells' nets again.
+# gcells and a ring of neighbours, one gcell wider in each round, because an edge that stays over
+# after a round is crowded by wires that pass through more than by the cells beside it. It then
+# legalizes and routes the moved cells' nets again. The fixed spare
+# and revision cells are cut out of the blockages.
 proc clear_route_marks {} {
     set category [[block] findMarkerCategory "Global route"]
     if {$category ne "NULL"} {
@@ -58,6 +61,8 @@ proc route_marks {} {
     return [lmap marker [$category getAllMarkers] {$marker getBBox}]
 }
 
+set fixed_cells [fixed_cell_boxes]
+
 lassign [core_box_um] core_left core_bottom core_right core_top
 for {set round 0} {1} {incr round} {
     clear_route_marks
@@ -68,10 +73,13 @@ for {set round 0} {1} {incr round} {
     if {![llength $marks] || $round == $congestion_rounds} break
     global_route -start_incremental
     foreach box $marks {
-        set reach [expr {[to_um [$box xMax]] - [to_um [$box xMin]]}]
-        create_blockage -region [list [expr {max($core_left, [to_um [$box xMin]] - $reach)}] \
+        set reach [expr {($round + 1) * ([to_um [$box xMax]] - [to_um [$box xMin]])}]
+        set region [list [expr {max($core_left, [to_um [$box xMin]] - $reach)}] \
             [expr {max($core_bottom, [to_um [$box yMin]] - $reach)}] [expr {min($core_right, [to_um [$box xMax]] + $reach)}] \
             [expr {min($core_top, [to_um [$box yMax]] + $reach)}]]
+        foreach piece [cut_fixed_cells $region $fixed_cells] {
+            create_blockage -region $piece
+        }
     }
     detailed_placement
     check_placement -verbose

@@ -25,7 +25,9 @@ foreach inst [[block] getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-puts [format "synthesized cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
+set spare_area [spare_area_um2]
+puts [format "synthesized cell area %.0f um2, spare cells %.0f um2, macro area %.0f um2" $cell_area $spare_area $macro_area]
+set cell_area [expr {$cell_area + $spare_area}]
 
 # Check the netlist against the frozen outline
 # A netlist whose area moves the starting utilization out of the band needs a new outline, and

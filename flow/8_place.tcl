@@ -88,6 +88,91 @@ puts "held [llength $held_registers] SRAM capture registers beside their pins"
 
 # Place again, timing-driven unless the settings ask for wire length alone
 # The pins are fixed, so the placer gets no -skip_io, which would also switch off its timing weights.
+# Hold the revision tie cells in a block beside the register file
+# Both tie cells of a bit stand side by side, so that a metal change of the bit stays local, and
+# the block is fixed where the first placement put the register file.
+set centre_x 0.0
+set centre_y 0.0
+set register_cells 0
+foreach inst [[block] getInsts] {
+    if {![string match $register_file_pattern [$inst getName]] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set centre_x [expr {$centre_x + [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+    set centre_y [expr {$centre_y + [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]}]
+    incr register_cells
+}
+if {!$register_cells} {
+    flow_error "no placed cell matches $register_file_pattern"
+}
+set centre_x [expr {$centre_x / $register_cells}]
+set centre_y [expr {$centre_y / $register_cells}]
+set revision_pairs {}
+for {set bit 0} {$bit < $revision_bits} {incr bit} {
+    set pair {}
+    foreach side {high low} {
+        set inst [[block] findInst [format $revision_tie_pattern $bit $side]]
+        if {$inst eq "NULL"} {
+            flow_error "no revision tie cell [format $revision_tie_pattern $bit $side]"
+        }
+        lappend pair $inst
+    }
+    lappend revision_pairs $pair
+}
+set taken {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend taken [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+free_row_segments
+set pairs_per_row [expr {($revision_bits + $revision_block_rows - 1) / $revision_block_rows}]
+set pair_width [to_um [expr {[[[lindex $revision_pairs 0 0] getMaster] getWidth] + [[[lindex $revision_pairs 0 1] getMaster] getWidth]}]]
+set place [find_free_block $centre_x $centre_y [expr {$pairs_per_row * $pair_width}] $revision_block_rows $taken 500]
+if {$place eq ""} {
+    flow_error "no room for the revision tie cells near the register file"
+}
+lassign $place block_x block_rows block_distance
+foreach pair $revision_pairs index [lsearch -all $revision_pairs *] {
+    lassign [lindex $block_rows [expr {$index / $pairs_per_row}]] y orient
+    set x [expr {$block_x + ($index % $pairs_per_row) * $pair_width}]
+    foreach inst $pair {
+        $inst setOrient $orient
+        $inst setLocation [to_dbu $x] [to_dbu $y]
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        set x [expr {$x + [to_um [[$inst getMaster] getWidth]]}]
+    }
+}
+puts [format "revision tie cells: %d pairs at (%.2f, %.2f) um, %.1f um from the register file's centre" \
+    [llength $revision_pairs] $block_x [lindex $block_rows 0 0] $block_distance]
+
+# Keep the cell density low at the south-east corner of the history column
+# Every net between the band of rows below the column and the channels or the east half turns
+# there and runs north beside the lowest macro, and global routing overflowed at that corner and
+# in that corridor when the placer packed them.
+set column_right 0.0
+set column_bottom 1e9
+foreach macro [macro_instances] {
+    if {[[$macro getMaster] getName] ne $history_master} continue
+    set box [$macro getBBox]
+    set column_right [expr {max($column_right, [to_um [$box xMax]] + $macro_halo_um)}]
+    if {[to_um [$box yMin]] - $macro_halo_um < $column_bottom} {
+        set column_bottom [expr {[to_um [$box yMin]] - $macro_halo_um}]
+        set lowest_top [expr {[to_um [$box yMax]] + $macro_halo_um}]
+    }
+}
+set corner_left [expr {$column_right - $column_corner_box_um}]
+set corner_bottom [expr {$column_bottom - $column_corner_box_um}]
+set fixed_cells [fixed_cell_boxes]
+foreach region [list [list $corner_left $corner_bottom $column_right $column_bottom] \
+        [list $column_right $corner_bottom [expr {$column_right + $column_corridor_um}] $lowest_top]] {
+    foreach piece [cut_fixed_cells $region $fixed_cells] {
+        create_blockage -region $piece -max_density $column_corner_density
+    }
+}
+puts [format "column corner: cells held to %d%% from (%.2f, %.2f) to (%.2f, %.2f) um and beside the lowest macro to (%.2f, %.2f) um" \
+    $column_corner_density $corner_left $corner_bottom $column_right $column_bottom [expr {$column_right + $column_corridor_um}] $lowest_top]
+
 # Stop on a timing setup without both clocks or without slack
 # The placer drops its timing weights without an error when it finds no slack, and without the
 # clocks it weights only the bounded reset and crossing paths.

@@ -106,7 +106,6 @@ proc sram_lead {inst} {
 # by a guard, because repair and legalization still move the capture registers' clock a little.
 lassign $sram_clock_lead_ns lead_low lead_high
 set lead_wanted [expr {($lead_low + $lead_high) / 2}]
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set buffer_delay_ns 0.12
 set wire_delay_ns_per_um 2e-4
 foreach inst [macro_instances] {
@@ -131,35 +130,41 @@ foreach inst [macro_instances] {
         lappend candidates [list [expr {abs($guess - $target) + $distance * $wire_delay_ns_per_um}] $net $point]
     }
 
-    set buffer [odb::dbInst_create [block] $buffer_master "sram_clock_buffer_[string map {. _} $name]"]
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster [lindex $sram_clock_buffers 0]] \
+        "sram_clock_buffer_[string map {. _} $name]"]
     set sram_net [odb::dbNet_create [block] "sram_clock_[string map {. _} $name]"]
     $sram_net setSigType CLOCK
     [$buffer findITerm X] connect $sram_net
     $clock_iterm connect $sram_net
     set best {}
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_clock_tries - 1}]] {
-        lassign $candidate score net point
-        [$buffer findITerm A] connect $net
-        $buffer setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
-        $buffer setPlacementStatus PLACED
-        estimate_parasitics -placement
-        set lead [expr {$capture - [late_arrival $clock_iterm]}]
-        set slew [late_slew $clock_iterm]
-        set miss [expr {max(0.0, $lead_low + $sram_clock_lead_guard_ns - $lead, $lead - $lead_high + $sram_clock_lead_guard_ns) \
-            + max(0.0, $slew - $sram_clock_max_slew_ns)}]
-        if {![llength $best] || $miss < [lindex $best 0]} {
-            set best [list $miss $net $point]
+    foreach master_name $sram_clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master_name]
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$sram_clock_tries - 1}]] {
+            lassign $candidate score net point
+            [$buffer findITerm A] connect $net
+            $buffer setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
+            $buffer setPlacementStatus PLACED
+            estimate_parasitics -placement
+            set lead [expr {$capture - [late_arrival $clock_iterm]}]
+            set slew [late_slew $clock_iterm]
+            set miss [expr {max(0.0, $lead_low + $sram_clock_lead_guard_ns - $lead, $lead - $lead_high + $sram_clock_lead_guard_ns) \
+                + max(0.0, $slew - $sram_clock_max_slew_ns)}]
+            if {![llength $best] || $miss < [lindex $best 0]} {
+                set best [list $miss $net $point $master_name]
+            }
+            [$buffer findITerm A] disconnect
+            if {$miss == 0} break
         }
-        if {$miss == 0} break
-        [$buffer findITerm A] disconnect
+        if {[lindex $best 0] == 0} break
     }
-    lassign $best miss net point
+    lassign $best miss net point master_name
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
     [$buffer findITerm A] connect $net
     $buffer setLocation [to_dbu [lindex $point 0]] [to_dbu [lindex $point 1]]
     estimate_parasitics -placement
     set lead [expr {$capture - [late_arrival $clock_iterm]}]
-    puts [format "%s: clocked %.3f ns before its capture registers, slew %.3f ns, from %s" $name $lead \
-        [late_slew $clock_iterm] [$net getName]]
+    puts [format "%s: clocked %.3f ns before its capture registers, slew %.3f ns, from %s through %s" $name $lead \
+        [late_slew $clock_iterm] [$net getName] $master_name]
 }
 
 # Check that cfg_clk got a tree of its own

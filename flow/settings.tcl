@@ -79,12 +79,42 @@ set flop_scan_pairs {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# Spare cells
+# A spare gate joined into a path 300 um away costs up to 1.5 ns at the slow corner, derate
+# included (scripts/spare_reach.py), and a grid of 6 x 4 tiles puts every point within 254 um of
+# a tile's centre.
+set spare_prefix spare_
+set spare_recipe {
+    sg13g2_inv_1 2 sg13g2_inv_4 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_and2_1 1 sg13g2_or2_1 1
+    sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_xnor2_1 1
+    sg13g2_mux2_1 1 sg13g2_buf_2 2 sg13g2_buf_8 1 sg13g2_sdfrbp_1 2 sg13g2_tiehi 1 sg13g2_tielo 1
+    sg13g2_antennanp 2
+}
+set spare_hold_cell sg13g2_tielo
+set spare_hold_fanout 8
+set spare_reset_driver u_core_reset.u_bypass
+set spare_grid {6 4}
+set spare_rows 3
+set spare_reach_um 300
+set spare_reach_step_um 7.56
+
+# Revision register
+set revision_bits 16
+set revision_tie_pattern {g_revision[%d].u_bit.u_%s}
+set revision_block_rows 2
+set register_file_pattern u_reg_file.*
+
 # Placement
 set signal_layers Metal2-TopMetal1
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set first_place_density 0.60
 set place_density 0.60
 set place_timing_driven 1
+# Thin out the cells at the south-east corner of the history column, where the nets between the
+# band of rows below it and the east half turn, to the cell density that routed in release 1.0
+set column_corner_box_um 120.0
+set column_corridor_um 90.0
+set column_corner_density 40
 set sram_data_out_pattern {A_DOUT*}
 set capture_rows 3
 set scan_enable_tree_cells {sg13g2_buf_* sg13g2_inv_*}
@@ -111,7 +141,9 @@ set sram_clock_lead_ns {0.3 0.5}
 set sram_clock_lead_guard_ns 0.03
 # Hold the SRAM clock edge to the register leaves' slew at the slow corner, under the 150 ps limit
 set sram_clock_max_slew_ns 0.12
-set sram_clock_buffer sg13g2_buf_8
+# A far tree net can meet the lead with a long wire, which sg13g2_buf_16 drives when sg13g2_buf_8
+# leaves a slow edge.
+set sram_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_tries 12
 set config_tree_min_buffers 2
 

@@ -1,6 +1,6 @@
 # Floorplan and scan check of the placed design
 
-source flow/settings.tcl
+source flow/common.tcl
 set placed_def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$flow_dir/8_place.def"}]
 set failures 0
 
@@ -86,9 +86,15 @@ foreach {line master_name} [regexp -all -inline -line {^\s*(sg13g2_\w+)\s+\S+\s*
 }
 set macro_area 0.0
 set placed_area 0.0
+set spare_area 0.0
 set macros {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        set spare_area [expr {$spare_area + [area_um2 $master]}]
+        lappend spares $inst
+    }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + [area_um2 $master]}]
         lappend macros $inst
@@ -97,13 +103,137 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {$core_width * $core_height}]
-set starting [expr {($cell_area + $macro_area) / $core_area}]
+set starting [expr {($cell_area + $spare_area + $macro_area) / $core_area}]
 lassign $utilization_band utilization_low utilization_high
 expect {$starting >= $utilization_low && $starting <= $utilization_high} \
-    [format "starting utilization %.2f%% within %.0f%% to %.0f%% (%d synthesized cells, %.0f um2, macros %.0f um2)" \
-    [expr {100 * $starting}] [expr {100 * $utilization_low}] [expr {100 * $utilization_high}] $cell_count $cell_area $macro_area]
+    [format "starting utilization %.2f%% within %.0f%% to %.0f%% (%d synthesized cells, %.0f um2, spare cells %.0f um2, macros %.0f um2)" \
+    [expr {100 * $starting}] [expr {100 * $utilization_low}] [expr {100 * $utilization_high}] $cell_count $cell_area $spare_area $macro_area]
 set placed [expr {($placed_area + $macro_area) / $core_area}]
 puts [format "INFO  placed utilization %.2f%% (cells %.0f um2 and macros over the core)" [expr {100 * $placed}] $placed_area]
+
+# Spare clusters: count, places, held inputs and open outputs
+set wanted_spares 0
+set wanted_holders 0
+set spare_inputs 0
+foreach {master_name count} $spare_recipe {
+    incr wanted_spares $count
+    incr spare_inputs [expr {$count * [llength [spare_held_pins [[ord::get_db] findMaster $master_name]]]}]
+}
+set cluster_count [expr {[lindex $spare_grid 0] * [lindex $spare_grid 1]}]
+set wanted_holders [expr {$cluster_count * (($spare_inputs + $spare_hold_fanout - 1) / $spare_hold_fanout)}]
+set wanted_spares [expr {$cluster_count * $wanted_spares}]
+set spare_cells 0
+set holders 0
+set spare_faults {}
+set centres [dict create]
+foreach inst $spares {
+    set name [$inst getName]
+    if {![regexp "^${spare_prefix}(c\\d+r\\d+)_" $name -> cluster]} {
+        lappend spare_faults "$name names no cluster"
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend centres $cluster [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend spare_faults "$name is [$inst getPlacementStatus], not fixed"
+    }
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set keepout [$macro getBBox]
+        set halo [expr {round($macro_halo_um * $units)}]
+        if {[$box xMin] < [$keepout xMax] + $halo && [$box xMax] > [$keepout xMin] - $halo \
+                && [$box yMin] < [$keepout yMax] + $halo && [$box yMax] > [$keepout yMin] - $halo} {
+            lappend spare_faults "$name lies in the keep-out of [$macro getName]"
+        }
+    }
+    set is_holder [string match *_hold_* $name]
+    if {$is_holder} { incr holders } else { incr spare_cells }
+    set is_flop [expr {[$inst findITerm CLK] ne "NULL"}]
+    set held_pins {}
+    if {!$is_holder} {
+        set held_pins [expr {$is_flop ? "D" : [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]}}]}]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal] && !$is_holder && !$is_flop && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend spare_faults "[$inst getName]/$pin drives [$net getName]"
+        }
+        if {$is_flop && $pin in {CLK RESET_B SCE SCD} && $net eq "NULL"} {
+            lappend spare_faults "[$inst getName]/$pin is open"
+        }
+        if {$pin in $held_pins} {
+            set held 0
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [string match ${spare_prefix}*_hold_* [[$other getInst] getName]]} { set held 1 }
+                }
+            }
+            if {!$held} {
+                lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] is not held low by a spare holder"
+            }
+        }
+    }
+}
+expect {$spare_cells == $wanted_spares && $holders == $wanted_holders} \
+    "spare cells: $spare_cells of $wanted_spares and $holders of $wanted_holders input holders in [dict size $centres] clusters"
+expect {[llength $spare_faults] == 0} "spare cells fixed, out of the keep-outs, inputs held and gate outputs open, flip-flops clocked, reset and stitched [lrange $spare_faults 0 4]"
+expect {$spare_cells >= 0.01 * $cell_count} \
+    [format "spare cells are %.2f%% of the %d synthesized cells (at least 1%%)" [expr {100.0 * $spare_cells / max($cell_count, 1)}] $cell_count]
+
+# Reach of the spare clusters from every row site, around the macros
+set cluster_points {}
+foreach {cluster points} $centres {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    lappend cluster_points [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+set farthest [lindex [farthest_from_clusters $cluster_points] 0]
+expect {[llength $cluster_points] > 0 && $farthest <= $spare_reach_um} \
+    [format "every row site within %.0f um of a spare cluster around the macros (farthest %.1f um)" $spare_reach_um $farthest]
+
+# Revision bits: each from a tie cell of its own pair, read by logic, the pair side by side
+set revision_faults {}
+for {set bit 0} {$bit < $revision_bits} {incr bit} {
+    set pair {}
+    foreach side {high low} {
+        # A DEF escapes the brackets of the generated names
+        set name [format $revision_tie_pattern $bit $side]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} {
+            lappend revision_faults "bit $bit has no $side tie cell"
+            continue
+        }
+        lappend pair $inst
+    }
+    if {[llength $pair] != 2} continue
+    set driving 0
+    foreach inst $pair {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set loads 0
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isInputSignal]} { incr loads }
+            }
+            if {$loads} { incr driving }
+        }
+    }
+    if {$driving != 1} {
+        lappend revision_faults "bit $bit is read from $driving of its tie cells"
+    }
+    lassign $pair high low
+    set high_box [$high getBBox]
+    set low_box [$low getBBox]
+    if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+        lappend revision_faults "the tie cells of bit $bit do not abut"
+    }
+}
+expect {[llength $revision_faults] == 0} "revision bits: each read from one tie cell of its own abutting pair [lrange $revision_faults 0 4]"
 
 # Macro orientation, bank E in R0 and bank O in MX, with the profile pair R0 over MX
 expect {[llength $macros] == 6} "six macros ([llength $macros])"
