@@ -18,9 +18,10 @@ define run_layout
 	LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT_TOOL) -exit $(1) 2>&1 | tee $(2)
 endef
 
-# Reference for equivalence: $(1) output, $(2) RTL files, $(3) log
+# Reference for equivalence: $(1) output, $(2) RTL files, $(3) log, $(4) top parameters as NAME=VALUE
 define run_reference
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach library,$(KIT_SLOW_LIBS),--lib $(library)) \
+	    $(foreach parameter,$(4),-G '$(parameter)') \
 	    --remove-port scan_out --findings $(1).findings -o $(1) $(2) 2>&1 | tee $(3)
 endef
 
