@@ -21,7 +21,7 @@ endef
 # Reference for equivalence: $(1) output, $(2) RTL files, $(3) log, $(4) top parameters as NAME=VALUE
 define run_reference
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(foreach library,$(KIT_SLOW_LIBS),--lib $(library)) \
-	    $(foreach parameter,$(4),-G '$(parameter)') \
+	    $(foreach parameter,$(4),-G "$(parameter)") \
 	    --remove-port scan_out --findings $(1).findings -o $(1) $(2) 2>&1 | tee $(3)
 endef
 
