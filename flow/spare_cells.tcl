@@ -62,7 +62,7 @@ for {set row 0} {$row < $grid_rows} {incr row} {
         set cluster c${column}r${row}
         set hold_nets {}
         for {set index 0} {$index < $hold_count} {incr index} {
-            lappend hold_nets [odb::dbNet_create [block] ${spare_prefix}${cluster}_hold_$index]
+            lappend hold_nets [odb::dbNet_create [block] ${spare_prefix}${cluster}_low_$index]
         }
         set next_input 0
         foreach cells $row_cells placement $rows {

@@ -53,5 +53,9 @@ extra_tops = [cell.name for cell in output.top_cells() if cell.name != top]
 if extra_tops:
     print(f"stream_gds: unexpected top cells {' '.join(extra_tops)}")
     sys.exit(1)
-output.write(gds_file)
+# Leave out the time stamps, so that the digest of a rebuilt GDS equals the released one's
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+output.write(gds_file, save_options)
 print(f"stream_gds: wrote {gds_file} with {output.cells()} cells")
