@@ -44,6 +44,17 @@ export NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 include tools/tools.mk
 
+# Run-time copies of the SRAM views for the layout flow
+# Their pins' slew limits are divided by 1.12, the capacitance scale of the sign-off's slow corner
+# over the extraction that the flow repairs with, so that repair keeps the margin that it needs.
+FLOW_LIB_DIR := $(FLOW_DIR)/lib
+SIGNOFF_SLOW_RC_SCALE := 1.12
+FLOW_SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(FLOW_LIB_DIR)/$(sram)_slow_1p08V_125C.lib)
+export FLOW_SLOW_LIBS := $(firstword $(KIT_SLOW_LIBS)) $(FLOW_SRAM_SLOW_LIBS)
+
+$(FLOW_LIB_DIR)/%_slow_1p08V_125C.lib: $(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib scripts/tighten_sram_slew.py
+	python3 scripts/tighten_sram_slew.py $< $@ $(SIGNOFF_SLOW_RC_SCALE)
+
 FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl
 STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_global_place 7_scan_stitch 8_place \
     9_clock_tree 10_global_route 11_detail_route 12_finish
@@ -70,7 +81,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.hash
 synth: $(NETLIST)
 
 # Layout stages, each from the database of the one before
-$(FLOW_DIR)/1_floorplan.hash: $(NETLIST) $(FUNCTION_SDC) flow/1_floorplan.tcl $(FLOW_COMMON) $(KIT_TECH_LEF) FORCE
+$(FLOW_DIR)/1_floorplan.hash: $(NETLIST) $(FUNCTION_SDC) flow/1_floorplan.tcl $(FLOW_COMMON) $(KIT_TECH_LEF) $(FLOW_SRAM_SLOW_LIBS) FORCE
 	$(hash_inputs)
 
 define stage_rule

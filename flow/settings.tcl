@@ -7,7 +7,8 @@ set function_sdc constraints/sea_func.sdc
 set tech_lef $::env(KIT_TECH_LEF)
 set cell_lef $::env(KIT_CELL_LEF)
 set sram_lefs $::env(KIT_SRAM_LEFS)
-set slow_libs $::env(KIT_SLOW_LIBS)
+# The layout reads run-time copies of the SRAM views with tighter slew limits, when the build gives them
+set slow_libs [expr {[info exists ::env(FLOW_SLOW_LIBS)] ? $::env(FLOW_SLOW_LIBS) : $::env(KIT_SLOW_LIBS)}]
 set fast_libs $::env(KIT_FAST_LIBS)
 set thread_count $::env(THREADS)
 set power_net VDD
