@@ -196,6 +196,58 @@ $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(eval $(call view
 
 views: $(VIEWS)
 
+# Metal-only change on the final database
+# ECO_CASE names a change list tests/cases/eco_CASE.txt, whose line "# parameters: NAME=VALUE"
+# gives the RTL parameters of the change. ECO_MODE=all_layers lets a list add or move cells.
+ECO_CASE ?= revision_0102
+ECO_MODE ?= metal
+ECO_ROOT := build/eco
+ECO_DIR = $(ECO_ROOT)/$(ECO_CASE)_$(ECO_MODE)
+ECO_CHANGES = tests/cases/eco_$(ECO_CASE).txt
+ECO_PARAMETERS = $(shell sed -n 's/^# parameters: *//p' $(ECO_CHANGES))
+ECO_SIGNOFF_CHECKS ?= timing,routing,antenna
+
+.PHONY: eco eco-base-layers eco-equivalence eco-timing eco-checks eco-tests
+eco: $(FLOW_DIR)/12_finish.odb
+	@test -f $(ECO_CHANGES) || { echo "ECO FAIL: no change list $(ECO_CHANGES)"; exit 1; }
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	ECO_CHANGES=$(ECO_CHANGES) ECO_DIR=$(ECO_DIR) ECO_MODE=$(ECO_MODE) \
+	    $(call run_layout,flow/13_eco.tcl,$(ECO_DIR)/13_eco.log)
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(ECO_DIR)/13_eco.def -rd gds_file=$(ECO_DIR)/$(DESIGN).gds \
+	    -rd top=$(DESIGN) -rd tech_file=$(KIT_LAYER_TECH) -rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" \
+	    -rd gds_files="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" 2>&1 | tee $(ECO_DIR)/stream_gds.log
+
+# Every layer below Metal1 of the changed GDS against the release's
+eco-base-layers: $(FINAL_GDS)
+	klayout -zz -r scripts/compare_base_layers.py -rd base_gds=$(FINAL_GDS) -rd changed_gds=$(ECO_DIR)/$(DESIGN).gds \
+	    -rd tech_lef=$(KIT_TECH_LEF) -rd layer_map=$(KIT_LAYER_MAP) -rd report=$(ECO_DIR)/base_layers.rpt 2>&1 \
+	    | tee $(ECO_DIR)/base_layers.log
+
+# The changed netlist against the RTL with the parameters of the change
+eco-equivalence:
+	rm -rf $(ECO_DIR)/equivalence && mkdir -p $(ECO_DIR)/equivalence/in
+	cp -r $(SYNTH_DIR)/stages $(ECO_DIR)/equivalence/in/stages
+	$(call run_reference,$(ECO_DIR)/equivalence/in/ref.v,$(RTL_FILES),$(ECO_DIR)/equivalence/reference.log,$(ECO_PARAMETERS))
+	$(call strip_scan_outputs,$(ECO_DIR)/13_eco.v,$(ECO_DIR)/equivalence/in/net.v)
+	$(call run_equivalence,$(ECO_DIR)/equivalence,$(ECO_DIR)/equivalence/run.log)
+
+# Timing in both modes and corners, and the router's rules, on the changed layout
+eco-timing:
+	signoff run signoff/$(DESIGN).toml --only $(ECO_SIGNOFF_CHECKS) -D flow_dir=$(ECO_DIR) -D layout=13_eco \
+	    --out $(ECO_DIR)/signoff -j $(SIGNOFF_CORES) 2>&1 | tee $(ECO_DIR)/signoff.log
+	@grep -q '^SIGNOFF PARTIAL' $(ECO_DIR)/signoff.log && ! grep -q '^ *FAIL ' $(ECO_DIR)/signoff.log
+
+# All three checks of one change, each run even when another fails
+eco-checks:
+	@failed=""; \
+	for check in eco-base-layers eco-equivalence eco-timing; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "ECO CHECKS FAIL ($(ECO_CASE), $(ECO_MODE)):$$failed"; exit 1; fi; \
+	echo "ECO CHECKS PASS ($(ECO_CASE), $(ECO_MODE))"
+
+# The change lists of tests/cases, each with the outcome it must have
+eco-tests: $(FLOW_DIR)/12_finish.odb $(FINAL_GDS)
+	tests/run_eco_cases.sh $(ECO_ROOT)
+
 # Setpoint bus pin order, as a view and as the table of the integration notes
 # pin-order writes them from another DEF, for example: make pin-order PIN_ORDER_DEF=copy.def
 # PIN_ORDER_CSV=copy.csv PIN_ORDER_RST=copy.rst
@@ -239,6 +291,7 @@ signoff:
 	$(MAKE) ci-flow || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) eco-tests || status=1; \
 	exit $$status
 
 # Release from a clean checkout and an empty build folder

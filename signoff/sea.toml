@@ -104,13 +104,15 @@ built = "build/views/sea_scan_chains.csv"
 # Layout
 # The build folders are variables, so that a run can judge a copy of the build made elsewhere
 # (signoff run -D flow_dir=build/other -D synth_dir=build/other).
+# A metal-only change is judged with -D flow_dir=build/eco/CASE -D layout=13_eco.
 [vars]
 flow_dir = "build/flow"
 synth_dir = "build/synth"
+layout = "12_finish"
 
 [files]
 synth = "$synth_dir/sea.v"
-def = "$flow_dir/12_finish.def"
+def = "$flow_dir/$layout.def"
 gds = "$flow_dir/sea.gds"
 
 # Supply feed points
