@@ -145,6 +145,40 @@ def_text = def_text[:die.start()] + f"DIEAREA ( 0 0 ) ( {die.group(1)} {taller} 
 write("stretched_die.def", def_text, f"die made {taller / units:g} um tall")
 
 
+# Take the tie cell of revision bit 3 off the bit's net, as if synthesis had folded the constant
+with open(def_file) as channel:
+    def_text = channel.read()
+nets_start = def_text.index("\nNETS ")
+tie_pin = re.compile(r" \( g_revision\\\[3\\\]\.u_bit\.u_(high|low) L_(HI|LO) \)")
+folded = None
+for net in re.finditer(r"^ *- \S+.*?;\s*$", def_text[nets_start:], re.M | re.S):
+    body = net.group(0)
+    if tie_pin.search(body) and re.search(r"\( (?!g_revision)\S+ \w+ \)", body):
+        folded = (nets_start + net.start(), nets_start + net.end(), tie_pin.sub("", body, count=1))
+        break
+if folded is None:
+    print("plant_check_faults: no net from a tie cell of revision bit 3 to logic")
+    sys.exit(1)
+write("revision_folded.def", def_text[:folded[0]] + folded[2] + def_text[folded[1]:],
+      "revision bit 3 taken off its tie cell")
+
+# Release one spare cell from its fixed place
+spare, count = re.subn(r"^( *- spare_c0r0_nand2_1_0 \S+ .*?)\+ FIXED", r"\1+ PLACED", def_text, count=1, flags=re.M)
+if count != 1:
+    print("plant_check_faults: no fixed spare_c0r0_nand2_1_0")
+    sys.exit(1)
+write("spare_unfixed.def", spare, "spare_c0r0_nand2_1_0 placed, not fixed")
+
+# Move the clusters of column 5, rows 1 and 2, 700 um west, which leaves the east edge out of reach
+def move_west(found):
+    return f"{found.group(1)}( {int(found.group(2)) - 700 * units} {found.group(3)} )"
+moved, count = re.subn(r"^( *- spare_c5r[12]_\S+ \S+ .*?\+ FIXED )\( (\d+) (\d+) \)", move_west, def_text, flags=re.M)
+if count == 0:
+    print("plant_check_faults: no cells of the spare clusters c5r1 and c5r2")
+    sys.exit(1)
+write("spare_reach.def", moved, f"{count} cells of clusters c5r1 and c5r2 moved 700 um west")
+
+
 def group_end(text, start):
     depth = 0
     for at in range(text.index("{", start), len(text)):

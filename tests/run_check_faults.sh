@@ -52,6 +52,11 @@ expect_failure utilization_netlist "check_floorplan: 1 checks failed" check-util
 # Stretch the die, so that the outline is neither 1.5 to 1 nor the frozen one
 expect_failure stretched_die "FAIL  die is" check-utilization UTILIZATION_DEF=$faults/stretched_die.def
 
+# A revision bit without its tie cell, a spare that is not fixed, and two clusters out of place
+expect_failure revision_folded "FAIL  revision bits" check-utilization UTILIZATION_DEF=$faults/revision_folded.def
+expect_failure spare_unfixed "FAIL  spare cells fixed" check-utilization UTILIZATION_DEF=$faults/spare_unfixed.def
+expect_failure spare_reach "FAIL  every row site within" check-utilization UTILIZATION_DEF=$faults/spare_reach.def
+
 # The LEF abstract, on copies of the final one with the obstruction over the whole outline
 if make --no-print-directory CHECKS_DIR="$faults/abstract_covered" check-abstract \
         ABSTRACT_LEF=$faults/abstract_covered.lef > "$faults/abstract_covered.log" 2>&1; then
