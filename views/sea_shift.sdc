@@ -8,10 +8,10 @@
 # a -min delay the early one.
 #
 #           corner clock    reference pin, early and late arrival
-#   arrival slow  clk      u_mac.g_sum[2].error_sum_q[25]$_DFF_P_/CLK 1.323 1.462
-#   arrival fast  clk      u_mac.g_sum[2].error_sum_q[25]$_DFF_P_/CLK 0.577 0.638
-#   arrival slow  cfg_clk  u_reg_bridge.held_address_q[7]$_DFFE_PP_/CLK 0.338 0.373
-#   arrival fast  cfg_clk  u_reg_bridge.held_address_q[7]$_DFFE_PP_/CLK 0.153 0.169
+#   arrival slow  clk      u_post.root_q[5]$_DFF_P_/CLK 1.300 1.436
+#   arrival fast  clk      u_post.root_q[5]$_DFF_P_/CLK 0.567 0.627
+#   arrival slow  cfg_clk  u_reg_bridge.held_address_q[5]$_DFFE_PP_/CLK 0.357 0.395
+#   arrival fast  cfg_clk  u_reg_bridge.held_address_q[5]$_DFFE_PP_/CLK 0.157 0.174
 
 # Core clock
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -42,8 +42,8 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Count port delays from the mean clock arrival at the registers
-set core_reference [list -clock clk -reference_pin [get_pins {u_mac.g_sum[2].error_sum_q[25]$_DFF_P_/CLK}]]
-set config_reference [list -clock cfg_clk -reference_pin [get_pins {u_reg_bridge.held_address_q[7]$_DFFE_PP_/CLK}]]
+set core_reference [list -clock clk -reference_pin [get_pins {u_post.root_q[5]$_DFF_P_/CLK}]]
+set config_reference [list -clock cfg_clk -reference_pin [get_pins {u_reg_bridge.held_address_q[5]$_DFFE_PP_/CLK}]]
 
 # Scan ports
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
