@@ -47,7 +47,7 @@ expect_failure models_delay_changed "MODELS FAIL" check-models MODEL_VIEWS=$faul
 expect_failure xcheck_no_cfg_reset "XCHECK FAIL" xcheck XCHECK_PLUSARGS=+skip_cfg_reset
 
 # Count the fill of the final netlist as synthesized cells, so that the core looks too small
-expect_failure utilization_netlist "check_floorplan: 1 checks failed" check-utilization UTILIZATION_NETLIST=$final_netlist
+expect_failure utilization_netlist "FAIL  starting utilization" check-utilization UTILIZATION_NETLIST=$final_netlist
 
 # Stretch the die, so that the outline is neither 1.5 to 1 nor the frozen one
 expect_failure stretched_die "FAIL  die is" check-utilization UTILIZATION_DEF=$faults/stretched_die.def
