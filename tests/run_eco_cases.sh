@@ -40,6 +40,14 @@ expect revision_0102_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=revision_
 expect revision_fefe_change pass "saved stage 13_eco" eco ECO_CASE=revision_fefe
 expect revision_fefe_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=revision_fefe
 
+# Two spare inverters in series on one load: new nets, spares taken and pins moved, no change of function
+expect spare_inverters_change pass "saved stage 13_eco" eco ECO_CASE=spare_inverters
+expect spare_inverters_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=spare_inverters
+
+# One spare inverter on the same load, which the RTL of the release does not have
+expect spare_single_inverter_change pass "saved stage 13_eco" eco ECO_CASE=spare_single_inverter
+expect spare_single_inverter_equivalence fail "Found difference" eco-equivalence ECO_CASE=spare_single_inverter
+
 # An added cell: refused in the metal-only mode, and seen by the base layer check otherwise
 expect add_cell_metal fail "FLOW FAIL: .*adding a cell changes the base layers" eco ECO_CASE=add_cell
 expect add_cell_all_layers pass "saved stage 13_eco" eco ECO_CASE=add_cell ECO_MODE=all_layers
