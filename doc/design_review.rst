@@ -5,6 +5,8 @@ The architecture was reviewed before design work from the requirements and the p
 
 After the first passing sign-off run, a reading of the layout and of the hand-off views raised the cases L1 to L6 and V1 to V6. Each was shown with a run or a check before it was fixed, and the last column names the run that covers the fix.
 
+Release 1.1 adds spare cells, the ``REVISION`` register and the metal-only change stage. The plan for it (Gladewater-SEA specification, Spare cells, Revision register and Metal-only changes) was reviewed before design work in the same way, by a review that had no part in it and worked concrete cases: the reach of a spare at the slow corner, utilization and the frozen outline, the revision bits under a metal change, spares against scan, LVS, equivalence, power and the size check. Its findings are E1 to E11. A clean-checkout sign-off of release 1.0 and a reading of its documents raised C1 to C4.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 10 30 20
@@ -119,7 +121,84 @@ After the first passing sign-off run, a reading of the layout and of the hand-of
      - Medium (test)
      - ``check-scan`` also loads every chain, pulses one ``clk`` and one ``cfg_clk`` edge with ``scan_en`` low, unloads, and compares all 3,424 flip-flops with a directly loaded copy of the same netlist in functional operation.
      - ``check-scan`` in the release run (32 patterns, seed 1), and ``make own-checks-faults``, where both planted faults fail it. Run record Scan capture on the final netlist
+   * - E1
+     - The plan held every spare flip-flop input low, ``CLK`` included. Scan stitching then stopped (a flip-flop clocked from nothing), the constraint check and sign-off's ``constrained`` check would report unclocked register pins, and the floorplan check would find 3,424 of 3,448 scan flip-flops in chains.
+     - High (flow)
+     - The spare flip-flops are clocked from ``clk``, reset by the core reset, take ``scan_en`` and are stitched like any other, with only ``D`` held low. A fix rewires ``D`` and ``Q`` alone.
+     - The release 1.1 run: 3,472 flip-flops in eight chains of 484 to 485 and 80, ``constrained`` and ``crossings`` pass; ``check-utilization`` holds the spare flip-flops clocked, reset and stitched
+   * - E2
+     - The plan costed a spare at 400 um as 1.5 ns, leaving out the slow edges at the spare and at the next gate and the derate. Recomputed, ``sg13g2_o21ai_1`` at 400 um costs 1.92 ns, more than the slack of 20% of the register data pins, not the 5% claimed. The plan's count of paths could not be reproduced from the sign-off table.
+     - Medium (fix reach)
+     - ``scripts/spare_reach.py`` computes the cost with both edges and the derate. At 1.5 ns, which 77 of the 3,421 register data pins of the release 1.0 sign-off table do not have, the reach is 300 um, and the grid became 6 x 4 tiles.
+     - ``scripts/spare_reach.py`` on the kit's slow Liberty; the placement stage's reach check (294.8 um) in the release 1.1 run
+   * - E3
+     - The reach was measured as Manhattan distance, through the macros. The 286 cells in the gap between the two pairs of history macros, with the worst setup endpoint of release 1.0, lay up to 719 um from a cluster by any route around the macros.
+     - Medium (fix reach)
+     - The reach is measured on a grid around the macros. The clusters that fall on the history column move into its channels and the gap, three in each.
+     - The placement stage and ``check-utilization`` in the release 1.1 run; ``make own-checks-faults``, where two clusters moved away fail it
+   * - E4
+     - The change list could not create a net, so a gate could not be inserted on one load of a net and a spare flip-flop's output could not reach new logic.
+     - Medium (ECO)
+     - The ``net NAME`` edit creates a net.
+     - ``make eco-tests`` at d2698ad on the release 1.1 database: ``eco_spare_inverters`` creates two nets and puts two spare inverters on one load, and passes all three checks
+   * - E5
+     - The rule for using a spare flip-flop put its clock on any leaf within the reach, which at 400 um raised a ``sg13g2_buf_2`` leaf's slew to 0.29 ns and its other loads' arrival by 137 ps. ``RESET_B`` had no fanout rule, and joining a chain would unbalance the chains.
+     - Medium (ECO)
+     - With E1 the spare flip-flops are on the ``clk`` tree, the reset net and the chains from the start. A fix in the ``cfg_clk`` domain takes a leaf within 100 um with fewer than eight loads and not through ``sg13g2_buf_2``, and shows the hold of its other loads.
+     - The release 1.1 run (clock slew, fanout and hold at both corners); ``check-utilization`` (chains balanced within one flip-flop)
+   * - E6
+     - A change from 0x0101 to 0x0102 moves two of the sixteen revision bits, and equivalence cannot see a constant that synthesis folded or two bits that share a tie cell.
+     - Medium (revision)
+     - A second test moves all sixteen bits to 0xFEFE, and the floorplan check holds each bit to one driving tie cell of its own abutting pair.
+     - ``make eco-tests`` (``eco_revision_fefe``) in the release 1.1 run; ``make own-checks-faults``, where bit 3 taken off its tie cell fails ``check-utilization``
+   * - E7
+     - A cluster was 101.28 um of cells, not 96.48 um, and the CI floorplan check left the spares out of the starting utilization that the floorplan stage counted.
+     - Low (area)
+     - The specification gives the sizes that the flow reports, and the floorplan check counts the spares. The start is 53.58%, inside the band.
+     - ``check-utilization`` in CI and in the release 1.1 run
+   * - E8
+     - A spare input at the far end of 242 um of new wire reaches the kit's antenna ratio, and the metal-only mode can add no diode.
+     - Low (ECO)
+     - Each cluster holds two ``sg13g2_antennanp``, and the ECO stage stops on any antenna violation.
+     - ``flow/13_eco.tcl``; the antenna check of ``make eco-checks``
+   * - E9
+     - The ECO's base is a rebuild, and nothing tied it to the released GDS, whose digest changed with its time stamp at every build.
+     - Low (ECO)
+     - The GDS is written without time stamps, so the manifest's digest identifies the released GDS. Two builds of the same database gave the same digest.
+     - ``flow/stream_gds.py``; the manifest of the release 1.1 run
+   * - E10
+     - The table of how sign-off reads an ECO layout left out ``structure``, ``crossings``, ``clocks``, ``lock``, ``design``, ``goals`` and ``faults``.
+     - Low (ECO)
+     - The table names a reference for every check.
+     - Gladewater-SEA specification, Metal-only changes
+   * - E11
+     - The revision tie cells were placed after the first placement but not fixed, so the placement stage could move the unused cell of a pair far from its partner.
+     - Low (revision)
+     - Each pair abuts in a fixed block beside the register file, and the floorplan check holds the pairs together.
+     - ``check-utilization`` in the release 1.1 run
+   * - C1
+     - The README's list of what is closed named work items rather than parts of the design.
+     - Low (documents)
+     - The README states what is closed in the design's terms.
+     - README, What is closed
+   * - C2
+     - In a clean-checkout sign-off of release 1.0 the ``mutants`` check caught 29 of 30, where the release run had caught 30 of 30: mutant 18 (``u_post.g_input[1].error_input_q[3]`` stuck at 0) was proved equivalent in one run and left undecided within the check's time in the other.
+     - Low (record)
+     - The mutant is equivalent by arithmetic, and the record gives the argument and both outcomes. Neither the design nor the draw was changed.
+     - Gladewater-SEA sign-off record, Mutants
+   * - C3
+     - The README gave the port skew of the shift mode (0.134 ns) against the functional limit of 0.5 ns.
+     - Low (documents)
+     - The README gives each mode's port skew against its own limit.
+     - README, Results, from the release 1.1 run
+   * - C4
+     - The placement stage's stop had never been seen to act. Once tried, a timing setup with every clock deleted did not stop it: the placer weighted the nets by the bounded reset and crossing paths and the stage saved the placement.
+     - Medium (flow)
+     - The placement stage checks before it places that both clocks exist and that the worst setup slack is a finite number.
+     - Run record Placement stop on a broken timing setup
 
 The first review also recomputed these figures and found them right: the macro area of 0.472 mm\ :sup:`2`, a core of about 1,640 x 1,095 um, 123-bit history words with 27-bit squares, the 33-bit and 45-bit accumulators, a window of at least 65 taps, 249 cycles per point at N = 496 and 277 cycles per sample at 480 kS/s, the port budgets of 4.3, 3.5 and 3.9 ns, about 1.6 ns on the SRAM read path, the SRAM outputs holding during a stall, the pin counts per edge and the kit's fanout limit of 8.
+
+The review of release 1.1 also found these right: the 6 x 4 grid's geometry and the cluster moves, the starting utilization with the spares and revision cells inside the band and the die goal held, more than 1% of the synthesized cells as spares, two tie cells per revision bit (the kit's two differ below Metal1), and the revision register's read timing and crossing, which the tie cells do not touch.
 
 Every run named in the last column passes on the RTL, and on the synthesized and final netlists from four power-up states each, in the whole sign-off run recorded in Gladewater-SEA sign-off record.

@@ -1,7 +1,7 @@
 Gladewater-SEA integration notes
 ================================
 
-Gladewater-SEA is delivered as one flat hard macro for the chip's top level. These notes describe release 1.0, built from commit a1cee28, as Gladewater-SEA release notes give it. It uses the IHP SG13G2 layers Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. Its function, ports and registers are given in Gladewater-SEA interface, and its design, budgets and floorplan in Gladewater-SEA specification.
+Gladewater-SEA is delivered as one flat hard macro for the chip's top level. These notes describe release 1.1, built from commit 84ef065, as Gladewater-SEA release notes give it. It uses the IHP SG13G2 layers Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. Its function, ports and registers are given in Gladewater-SEA interface, and its design, budgets and floorplan in Gladewater-SEA specification.
 
 Views
 -----
@@ -46,7 +46,7 @@ The port budgets of the block count from the mean clock arrival at its registers
 
 The Liberty views were written from the constraints without their driving cells, so that no driver is counted into their arcs. Their setup and hold checks hold the block's 5% derates already, but their clock-to-output arcs carry none. Apply the top level's derates to the block's instance as to any cell. Without them the outputs showed up to 0.17 ns more slack than flat timing at the slow corner, at setup and at hold alike, in the run record Timing views against flat timing.
 
-The resets are bounded in the block's constraints by one clock period, counted without clock latency, and a Liberty view cannot hold such a bound. The views give their recovery check at the clock instead. The shift views time the 25 MHz shift through the block as setup and hold checks at ``scan_in`` and ``scan_en`` and clock-to-output arcs at ``scan_out``. ``scan_en`` has a budget of 3.0 ns against each clock. Into the other clock's flip-flops the shift constraints also bound it by one functional ``clk`` period (7.52 ns) from the port, counted without clock latency, which the views cannot hold either, so keep that bound at the top level. The block has 1.51 ns of slack under it at the slow corner.
+The resets are bounded in the block's constraints by one clock period, counted without clock latency, and a Liberty view cannot hold such a bound. The views give their recovery check at the clock instead. The shift views time the 25 MHz shift through the block as setup and hold checks at ``scan_in`` and ``scan_en`` and clock-to-output arcs at ``scan_out``. ``scan_en`` has a budget of 3.0 ns against each clock. Into the other clock's flip-flops the shift constraints also bound it by one functional ``clk`` period (7.52 ns) from the port, counted without clock latency, which the views cannot hold either, so keep that bound at the top level. The block has 0.90 ns of slack under it at the slow corner.
 
 ``make check-models`` times each Liberty view in a wrapper with one ``sea`` instance under these budgets, and the SDC on the netlist, and compares every interface group's worst setup and hold slack with flat timing of the same layout. A difference beyond 20 ps, or a group that only one side times, fails it. The run record Timing views against flat timing gives the table.
 
@@ -97,7 +97,7 @@ Supply
 
 The block's supply pins are ``VDD`` and ``VSS`` on TopMetal1. They are vertical straps, 4.0 um wide, that run over the whole height of the outline, ``VSS`` centred at x = 25.6 + 75.6k um (k = 0 to 20) and ``VDD`` at x = 63.4 + 75.6k um (k = 0 to 19). The block draws nothing on TopMetal2.
 
-The block's IR drop figure assumes that the chip grid feeds it through TopVia2 where its own TopMetal2 straps cross these pins. Those straps run from west to east, ``VSS`` and ``VDD`` in turn every 75.6 um, so each net repeats every 151.2 um: ``VSS`` at y = 25.6 + 151.2k um and ``VDD`` at y = 101.2 + 151.2k um (k = 0 to 6). With current entering at those 287 crossings alone, the release run's static drop was 0.19% of the supply. The figure does not depend on the straps' width. TopMetal2 lines that are wider than 5 um and run side by side for more than 50 um need 5 um between them (the kit's rule TM2.bR), straps and rings included. At a pitch of 75.6 um any strap width up to 70 um keeps that space. If your grid has another pitch or net order over the block, the figure does not hold, and you must judge the drop along TopMetal1 between your crossings against the share of the chip's drop limit that you leave to the block.
+The block's IR drop figure assumes that the chip grid feeds it through TopVia2 where its own TopMetal2 straps cross these pins. Those straps run from west to east, ``VSS`` and ``VDD`` in turn every 75.6 um, so each net repeats every 151.2 um: ``VSS`` at y = 25.6 + 151.2k um and ``VDD`` at y = 101.2 + 151.2k um (k = 0 to 6). With current entering at those 287 crossings alone, the release run's static drop was 0.20% of the supply. The figure does not depend on the straps' width. TopMetal2 lines that are wider than 5 um and run side by side for more than 50 um need 5 um between them (the kit's rule TM2.bR), straps and rings included. At a pitch of 75.6 um any strap width up to 70 um keeps that space. If your grid has another pitch or net order over the block, the figure does not hold, and you must judge the drop along TopMetal1 between your crossings against the share of the chip's drop limit that you leave to the block.
 
 Clocks and resets
 -----------------
@@ -121,7 +121,7 @@ Clocks and resets
      - Configuration reset, active low, asynchronous, at least 200 ns
      - From the port, bypassing its synchronizer
 
-Each clock has its own tree inside the block, and the ``clk`` tree clocks the SRAM macros 0.36 to 0.43 ns ahead of their capture registers. Your clock tree must balance the block's latency against the rest of the chip. The table gives the mean arrival of each clock at the block's registers, measured from the clock pin in the release run, with the 5% derates and the driving cell below.
+Each clock has its own tree inside the block, and the ``clk`` tree clocks the SRAM macros 0.34 to 0.46 ns ahead of their capture registers. Your clock tree must balance the block's latency against the rest of the chip. The table gives the mean arrival of each clock at the block's registers, measured from the clock pin in the release run, with the 5% derates and the driving cell below.
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
@@ -131,15 +131,15 @@ Each clock has its own tree inside the block, and the ``clk`` tree clocks the SR
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 1.393 ns
-     - 0.891 ns
-     - 0.607 ns
+     - 1.369 ns
+     - 0.876 ns
+     - 0.597 ns
    * - ``cfg_clk``
-     - 0.356 ns
-     - 0.228 ns
-     - 0.160 ns
+     - 0.375 ns
+     - 0.239 ns
+     - 0.166 ns
 
-The arrivals at the ``clk`` registers spread by 0.234 ns at most (clock skew of the sign-off), and the registers on port paths lie within 0.134 ns of the mean. The block's timing assumes that each clock pin is driven as by a ``sg13g2_buf_8``, every other input as by a ``sg13g2_buf_4``, and that every output drives 10 fF. The budgets outside the block are those of the constraints, counted from the mean arrival above: 3.0 ns on the error stream, 3.4 ns on the setpoint bus, 3.8 ns on the results, 9.0 ns on the register port and 3.0 ns on the scan pins.
+The arrivals at the ``clk`` registers spread by 0.229 ns at most (clock skew of the sign-off), and the registers on port paths lie within 0.110 ns of the mean in the functional mode and within 0.154 ns in the shift mode, at the slow corner. The block's timing assumes that each clock pin is driven as by a ``sg13g2_buf_8``, every other input as by a ``sg13g2_buf_4``, and that every output drives 10 fF. The budgets outside the block are those of the constraints, counted from the mean arrival above: 3.0 ns on the error stream, 3.4 ns on the setpoint bus, 3.8 ns on the results, 9.0 ns on the register port and 3.0 ns on the scan pins.
 
 Each reset must stay asserted for at least 200 ns, and both clocks must run while either reset is asserted. The resets can be asserted in any order and alone, and each is released through a two-flop synchronizer on its own clock. A reset of either domain leaves the setpoint bus running and does not disturb the other domain.
 
@@ -148,12 +148,14 @@ Register port
 
 The register port runs on ``cfg_clk`` with a four-phase handshake of ``reg_req`` and ``reg_ack``, and a 9 ns budget outside the block on every pin. Gladewater-SEA interface gives the map, the handshake, its duration and what happens when an access meets a reset. An access can be performed twice around a reset of either side, which every register of the map allows.
 
+``REVISION`` at 0x005 reads the release of the block's layout, 0x0101 for release 1.1, with the major release in bits 15:8 and the minor one in bits 7:0. Software should read it at start-up to tell one metal revision of the block from another. Each bit comes from a tie cell that a change of metal and vias can move, so a metal-only revision reads a new value without new base layers.
+
 An access to ``PROFILE`` right after a profile swap can wait for as long as ``res_ready`` holds the result link back. At the top level, the master of the register port must therefore not wait for such an access before it serves the result link. If one controller drives both, it should keep taking results while the access is pending.
 
 Test
 ----
 
-The block has eight scan chains, stitched in the layout. Each chain runs from ``scan_in[k]`` to ``scan_out[k]``, with no inversion along it. The view ``sea_scan_chains.csv`` lists every flip-flop of each chain in shift order.
+The block has eight scan chains, stitched in the layout. Each chain runs from ``scan_in[k]`` to ``scan_out[k]``, with no inversion along it. The view ``sea_scan_chains.csv`` lists every flip-flop of each chain in shift order. The 48 spare flip-flops are in the ``clk`` chains like any other.
 
 .. list-table::
    :header-rows: 1
@@ -161,12 +163,12 @@ The block has eight scan chains, stitched in the layout. Each chain runs from ``
    * - Chains
      - Clock
      - Length
-   * - 0 and 3
+   * - 0, 2 and 4
      - ``clk``
-     - 477 flip-flops
-   * - 1, 2, 4, 5 and 6
+     - 484 flip-flops
+   * - 1, 3, 5 and 6
      - ``clk``
-     - 478 flip-flops
+     - 485 flip-flops
    * - 7
      - ``cfg_clk``
      - 80 flip-flops
@@ -191,15 +193,23 @@ The block has eight scan chains, stitched in the layout. Each chain runs from ``
      - 0
      - one edge of each clock, one clock after the other
 
-In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,424 flip-flops and 74 clock gates through a fan-out tree of its own, with 0.90 to 1.98 ns between the port and the flip-flops at the slow corner. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
+In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,472 flip-flops and 74 clock gates through a fan-out tree of its own, with 0.97 to 2.45 ns between the port and their scan enable pins at the slow corner (``make scan-enable-report`` on the release 1.1 layout). Two of those pins lie on one leaf net of 933 um whose edge is 0.98 ns, and all others are reached within 1.88 ns with edges of at most 0.48 ns; Open points below gives the cause. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
+
+Metal-only changes
+------------------
+
+The block is prepared for a fix after tape-out that needs new metal masks only. It holds 24 clusters of spare gates, flip-flops, tie cells and antenna diodes, and the ECO stage of the flow (Gladewater-SEA specification, Metal-only changes) applies a change list to the released routed database without moving, adding or removing any placed cell. Its checks prove the new GDS equal to the released one on every layer below Metal1, the new netlist equal to the RTL of the change, and timing, routing and antennas in both modes at both corners.
+
+Such a change can alter, inside the block's outline, the wires and vias of Metal1 to TopMetal1 and the text of the block's netlist, and with them the values of ``REVISION``. It leaves the outline, the pins and their order, the supply straps on TopMetal1, the LEF abstract, the constraints and every layer below Metal1 as they are, so the chip's floorplan, its TopMetal2 grid and its base masks need no change. The block's timing views, SPEF, netlist and GDS are delivered again with the change, and the chip's timing must be run again with them. A spare flip-flop that a change uses stays in its scan chain, so the test patterns of the chip must be generated again when the change touches its chains, and the scan chain view is delivered again.
 
 Open points
 -----------
 
-These weaknesses of the block stand at release 1.0, each with the run that showed it:
+These weaknesses of the block stand at release 1.1, each with the run that showed it:
 
 - The Liberty views hold neither the resets' bound nor the bound of ``scan_en`` into the other clock's flip-flops, since both ignore clock latency. Keep them at the top level from the constraints.
 - The views' clock-to-output arcs carry no derate, so apply the top level's derates to the block's instance.
 - The scan check simulates without delays, so it shows that the chains shift and capture, not that they do so at speed with the routed skew.
 - An access to ``PROFILE`` right after a profile swap can wait as long as ``res_ready`` holds the result link back, as Register port above says.
 - The IR figure rests on the TopMetal2 straps of Supply above.
+- One leaf net of the ``scan_en`` tree runs 933 um, from a ``sg13g2_buf_1`` beside ``u_mac.g_bank[0].g_axis[1].operand_error_q[1]`` to the clock gate ``u_history.g_bank[1].u_gate_square_y``, which the clock tree stage moved about 600 um west to its registers after the ``scan_en`` tree had been built. Its edge is 0.98 ns and its pins are the latest of the tree (2.45 ns). It sets the shift mode's worst setup slack (0.90 ns under the bound of one ``clk`` period) and passes every sign-off check. The flow does not yet reconnect a moved clock gate to a nearer leaf of the tree.

@@ -1,17 +1,108 @@
 Gladewater-SEA release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 is the hard macro built from commit 84ef065 by ``make release RELEASE_FLAGS=--record``, run from a clean checkout and an empty build folder. The run took 43 minutes. The sign-off verdict was SIGNOFF PASS with 30 checks passed, both goals were met, every own check passed on the views and the metal-only change tests passed and failed as they must. ``views/manifest.txt`` names the commit, the verdict, and the size and SHA-256 of every view of that build. After the release run, ``signoff run signoff/sea.toml --release`` judged the same build against the release bars, with the figures that the run had recorded, and gave SIGNOFF PASS with 31 checks passed and nothing open.
+
+What changed
+~~~~~~~~~~~~
+
+- ``REVISION``, a read-only register at 0x005, reads 0x0101. Each bit comes from its own pair of tie cells, so a change of metal and vias sets any value. This is the one RTL change of the release, at commit 31dbd03, and the testbench reads the register after every reset and in the register-map test.
+- 24 clusters of spare cells (528 gates, ties and flip-flops and 48 antenna diodes) stand within 300 um of every row site, fixed before the first placement. The spare flip-flops are clocked, reset and in the scan chains, so the chains hold 3,472 flip-flops.
+- The ECO stage (``make eco``) applies a change list to the final database by metal and vias alone, and its checks compare the GDS below Metal1 with the release's, prove the changed netlist equal to the RTL of the change and run the sign-off's timing, routing and antenna checks. ``make eco-tests`` runs the change lists of ``tests/cases``: in the release run, ``REVISION`` to 0x0102 and to 0xFEFE and an added cell that must be refused, and from commit d2698ad on also two spare inverters in series on a signal and one spare inverter that must fail equivalence, which were run on the release's database afterwards (Gladewater-SEA sign-off record, Release 1.1).
+- The placement stage stops on a timing setup without both clocks, the cells at the history column's south-east corner are held to 40% density, a far SRAM clock net can take ``sg13g2_buf_16``, the layout repairs against SRAM slew limits divided by the sign-off's capacitance scale, and the GDS carries no time stamp.
+
+The outline, the pins and their order, the supply straps and the constraints are those of release 1.0.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - Setup slack, functional mode, slow corner
+     - +0.800 ns at 7.52 ns
+     - +0.466 ns
+   * - Setup slack, shift mode, slow corner
+     - +0.900 ns
+     - +1.514 ns
+   * - Hold slack, fast corner
+     - +0.035 ns
+     - +0.049 ns
+   * - Cycles per point at N = 496
+     - 249, at most 256
+     - 249
+   * - Die
+     - 1,562.40 x 1,041.60 um (1,627,396 um\ :sup:`2`, at most 1,640,000)
+     - the same
+   * - Cells
+     - 22,782 synthesized, 28,145 placed besides fill, 576 of them spare cells
+     - 22,808 synthesized, 27,535 placed besides fill
+   * - Utilization
+     - 53.58% at the start (spares included), 60.15% final
+     - 53.02% at the start, 59.43% final
+   * - Power, typical corner, workload
+     - 54.74 mW
+     - 54.09 mW
+   * - IR drop
+     - 0.201% on VDD, 0.169% on VSS
+     - 0.192% on VDD, 0.163% on VSS
+   * - Port skew of ``clk`` at the slow corner
+     - 0.110 ns in the functional mode (at most 0.5), 0.154 ns in shift (at most 1.2)
+     - 0.134 ns in shift; the release run recorded no functional figure
+   * - Global route
+     - no gcell edge over its adjusted capacity
+     - the same
+   * - Routing, DRC and LVS
+     - no violation, no marker, clean
+     - the same
+   * - Mutants
+     - 30 of 30 and 19 of 20 in control logic (mutant 102 undecided, Gladewater-SEA sign-off record, Mutants)
+     - 30 of 30 and 20 of 20
+   * - Timing views against flat timing
+     - 92 group checks within 20 ps, the largest difference 12.8 ps
+     - the largest difference 16.1 ps
+
+Gladewater-SEA sign-off record, Release 1.1, gives the run's verdict lines and items, and the README the full table.
+
+What is open
+~~~~~~~~~~~~
+
+Nothing that the sign-off judges is open. The weaknesses of release 1.0 below still stand, with these of release 1.1:
+
+- The hold slack at the fast corner is 0.035 ns, smaller than release 1.0's 0.049 ns.
+- One leaf net of the ``scan_en`` tree is 933 um long with a 0.98 ns edge, since the clock tree stage moved a clock gate after the tree was built. It sets the shift mode's worst setup slack (+0.900 ns) and passes sign-off (Gladewater-SEA integration notes, Open points).
+- The metal-only change stage has been run on the project's own change lists only: two that set ``REVISION``, two that take spare inverters and one that adds a cell. A change that needs new RTL needs that RTL patched into a copy before its equivalence check, as Gladewater-SEA specification, Metal-only changes, states, and a spare flip-flop used in the ``cfg_clk`` domain needs its clock and reset moved by hand in the change list.
+- The first released metal-only change needs a sign-off configuration of its own, which Gladewater-SEA specification, Metal-only changes, describes and which has not been written.
+- Mutant 102 ends undecided within the check's time, and the ``mutants`` figure for control logic is 19 of 20. It changes no output with ``scan_en`` low (Gladewater-SEA sign-off record, Mutants), so no bench run can catch it.
+- The global route stays sensitive to the placement. The spare clusters moved the overflow to the history column's south-east corner until the cell density there was held to 40% (run record Spare clusters in the layout).
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Check out 84ef065 in a clean clone, make ``build/`` empty and run ``make release``. The GDS is written without a time stamp: streamed a second time from the release's final DEF, it gave the manifest's SHA-256 (171bd109be97) again, so a rebuilt GDS can be compared byte for byte before a metal-only change is made on it.
+
+Rebuilding release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 stays buildable from its commit: check out a1cee28 in a clean clone, make ``build/`` empty and run ``make release``. A rebuild of its layout with ``make route`` at a1cee28 gave a final DEF with the same SHA-256 as the release 1.0 build (a8604709b638). Its GDS carried a time stamp, so only its DEF and text views can be compared byte for byte.
+
 Release 1.0
 -----------
 
-Release 1.0 is the hard macro built from commit a1cee28 by ``make release RELEASE_FLAGS=--record``, run from a clean checkout and an empty build folder. That one command synthesized the block, took it to GDS, ran the whole sign-off, wrote every view and ran the project's own checks on them. The sign-off verdict was SIGNOFF PASS, with 30 checks passed and both goals met, and every own check passed on the views. ``views/manifest.txt`` names the commit, the verdict, and the size and SHA-256 of every view of that build.
+Release 1.0 is the hard macro built from commit a1cee28 by ``make release RELEASE_FLAGS=--record``, run from a clean checkout and an empty build folder. That one command synthesized the block, took it to GDS, ran the whole sign-off, wrote every view and ran the project's own checks on them. The sign-off verdict was SIGNOFF PASS, with 30 checks passed and both goals met, and every own check passed on the views. Its manifest, which names the commit, the verdict, and the size and SHA-256 of every view of that build, is ``views/manifest.txt`` as committed in 6f6ce81; the file now holds release 1.1's.
 
 After the release run, ``signoff run signoff/sea.toml --release`` judged the same build against the release bars, with the figures that the run had recorded, and gave SIGNOFF PASS with 31 checks passed and nothing open.
 
 The RTL has been frozen since commit 7c54908, and this release changed no RTL. The outline is 1,562.40 x 1,041.60 um, frozen at the RTL freeze, as Gladewater-SEA integration notes, Outline and pins, gives it.
 
 Views
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -44,10 +135,10 @@ Views
      - ``sea_scan_chains.csv``
      - ``check-scan``, and ``rebuilt``
 
-The text views and the manifest stand in ``views/``. The GDS, the netlist and the SPEF are not committed, and ``make release`` builds them again.
+The text views and the manifest of the latest release stand in ``views/``, those of release 1.0 at commit 6f6ce81. The GDS, the netlist and the SPEF are not committed, and ``make release`` builds them again.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +169,7 @@ Results
 Gladewater-SEA sign-off record gives the run's verdict lines and items, and the README the full table.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 Nothing that the sign-off judges is open. The weaknesses below stand, each written down where it was found:
 

@@ -33,7 +33,7 @@ Units and data flow
    * - ``sea_setpoint``
      - The two register stages of the setpoint bus
 
-Every macro and library cell that the RTL uses stands behind a wrapper: ``sea_sram_256x64``, ``sea_sram_256x32``, ``sea_clock_gate`` (on ``sg13g2_slgcp_1``), ``sea_sync`` (two-flop synchronizer) and ``sea_reset_sync``.
+Every macro and library cell that the RTL uses stands behind a wrapper: ``sea_sram_256x64``, ``sea_sram_256x32``, ``sea_clock_gate`` (on ``sg13g2_slgcp_1``), ``sea_sync`` (two-flop synchronizer), ``sea_reset_sync`` and ``sea_revision_bit`` (on ``sg13g2_tiehi`` and ``sg13g2_tielo``).
 
 A sample accepted on the error stream waits in the skid buffer until the input stage is free. The input stage then squares its three errors in turn and packs errors and squares into a 123-bit history word. When the word is complete, the sequencer writes it into the history in one cycle (the W cycle) and then reads the window back, two taps per cycle, together with their weights. The MAC array multiplies every tap's error and square by its weight and adds them up per axis. After the last read of a point, the six sums pass to the post-processor, which rounds them, takes the square root and pushes the point result into the output FIFO. The last point of a field is followed by its two summary words.
 
@@ -494,7 +494,7 @@ The outline is a rectangle with a ratio of 1.5 to 1, its long side running from 
 
 The macro area is 4 x 784.48 x 118.78 um\ :sup:`2` for the history and 2 x 416.64 x 118.78 um\ :sup:`2` for the profile, 471,699 um\ :sup:`2` in all. The planned 0.48 mm\ :sup:`2` of cells would give a core of about 1,641 x 1,094 um.
 
-The outline was derived once, at the RTL freeze, and is frozen, because the outline, the pins and the straps are a contract with the chip's top level. There synthesis gave 350,976 um\ :sup:`2` of cells, which ask for 1,552,217 um\ :sup:`2` of core. 269 rows of 3.78 um and 3,179 sites of 0.48 um give a core of 1,525.92 x 1,016.82 um (53.02%). The die is exactly 1.5 to 1 around it, 1,562.40 x 1,041.60 um, and the core starts at (18.24, 11.34) um, on the die's row and track grid. The floorplan stage stops when a netlist's area puts the starting utilization outside 52% to 54%.
+The outline was derived once, at the RTL freeze, and is frozen, because the outline, the pins and the straps are a contract with the chip's top level. There synthesis gave 350,976 um\ :sup:`2` of cells, which ask for 1,552,217 um\ :sup:`2` of core. 269 rows of 3.78 um and 3,179 sites of 0.48 um give a core of 1,525.92 x 1,016.82 um (53.02%). The die is exactly 1.5 to 1 around it, 1,562.40 x 1,041.60 um, and the core starts at (18.24, 11.34) um, on the die's row and track grid. The floorplan stage stops when a netlist's area, with the spare cells, puts the starting utilization outside 52% to 54%. Release 1.1, with the revision register and 24 spare clusters, starts at 53.58% in the same outline.
 
 .. code-block:: text
 
@@ -537,6 +537,132 @@ Power grid
      - Not used. It belongs to the chip grid.
 
 The static drop is held to 3% of the supply on each rail. The chip grid feeds the block only where its TopMetal2 straps cross the TopMetal1 pins. Signals are routed on Metal2 to TopMetal1. The macros block Metal1 to Metal4, so the nets that leave them, the setpoint bus and the grid share Metal5 and TopMetal1 above them.
+
+Spare cells
+-----------
+
+The layout holds clusters of unused cells, so that a logic fix found after tape-out can be made by a change of metal and vias alone. Each cluster holds the cells that a fix in this logic would need.
+
+.. list-table:: Cluster contents
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_4``
+     - 2, 1
+     - Inversion of a bit or an enable
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2, 2
+     - Gating and qualifying terms
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1, 1
+     - Gating without inversion
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - 1, 1, 1
+     - And-or and or-and terms
+   * - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - 1, 1
+     - Parity, comparison and sign fixes
+   * - ``sg13g2_mux2_1``
+     - 1
+     - Selecting between an old and a new value
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 2, 1
+     - Repeaters, and driving a long wire back from a spare
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - A new register, a delayed enable or a state bit
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1, 1
+     - Constants for a fix
+   * - ``sg13g2_antennanp``
+     - 2
+     - A diode for a long net that a fix adds, because the metal-only mode can add no cell
+
+Five more ``sg13g2_tielo`` hold the 39 held inputs low, at most eight each, as the kit's fanout limit requires. A cluster is three rows of at most 34.56 um. Every cell of a cluster is named ``spare_`` followed by the cluster's column and row and the cell's role (for example ``spare_c2r1_nand2_1_0`` and the input holder ``spare_c2r1_hold_3``, whose net is ``spare_c2r1_low_3``), so that a query for ``spare_*`` finds all of them.
+
+The gates, ties and diodes have every input held low and their outputs open. They are marked ``dont_touch``, so that timing and electrical repair leave them alone. The two flip-flops are not left idle. Each is clocked from ``clk``, reset by the core reset (the output of ``u_core_reset``), takes ``scan_en`` and is stitched into a scan chain like any other flip-flop, with only ``D`` held low. A spare register is then timed, tested and on the clock tree from the start, and a fix needs only ``D`` and ``Q`` rewired. The flip-flops are not ``dont_touch``, because the clock tree builder must be free to read them.
+
+Reach of a spare
+~~~~~~~~~~~~~~~~
+
+A spare that joins a path puts a detour into it, out to the spare and back. ``scripts/spare_reach.py`` gives its cost at the slow corner from the kit's Liberty: the extra delay of a single-drive gate (``sg13g2_nand2_1``) that now drives the first leg, the spare's delay with the slow edge at the end of that leg, both wires (0.173 fF and 2.07 ohm per um, the kit's estimate for signal wires), and the extra delay of the next gate from the slow edge at the end of the second leg, all times the late derate of 1.05. The weakest spare is ``sg13g2_o21ai_1``, which costs 1.47 ns at 300 um each way and 1.92 ns at 400 um. ``sg13g2_buf_8`` on the long leg costs 0.75 ns at 300 um.
+
+In the slow-corner table of the release 1.0 sign-off run, 77 of the 3,421 register data pins had less than 1.5 ns of setup slack. The reach is therefore 300 um: a fix with one spare gate at that distance fits the other 97.7% of the register paths, and a fix on the rest takes ``sg13g2_buf_8`` on the long leg or a spare nearer than the reach.
+
+The reach is measured around the macros, which block Metal1 to Metal4, on a grid of 7.56 um, so a cell in a history channel is never counted as near a cluster across a macro. The clusters stand on a grid of six columns and four rows over the core, at the centres of tiles of 254.32 x 254.21 um, whose points lie within 254.3 um of the centre. A cluster whose centre falls on a macro, its keep-out or the three rows beside its pins, which the capture registers take, moves to the nearest free place. The history channels and the gap between the two pairs of history macros each get three clusters that way. The stage that places the clusters stops when any row site is more than 300 um from every cluster. In release 1.1 the farthest row site is 294.8 um away.
+
+Placement and checks
+~~~~~~~~~~~~~~~~~~~~
+
+The 24 clusters hold 576 spare cells (528 gates, ties and flip-flops and 48 diodes), 2.5% of the 22,782 synthesized cells, and 120 input holders. They are placed after the power grid and before the first global placement, and are fixed, so the placer works around them. None stands under a macro or in its keep-out. Their 9,275 um\ :sup:`2` are counted in the starting utilization: the floorplan stage adds them to the netlist's area before it checks the 52% to 54% band, which gives 53.58%, and the outline stays frozen. The floorplan check of ``make check-utilization`` and CI counts them too, and checks their number, fixed places, held inputs, open outputs, flip-flop connections and reach.
+
+Revision register
+-----------------
+
+``REVISION`` (Gladewater-SEA interface, Register port) reads the major release in bits 15:8 and the minor release in bits 7:0, 0x0101 in release 1.1. The value is the parameter ``REVISION`` of ``sea``. Each of its 16 bits comes from its own ``sea_revision_bit``, a wrapper that holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` and connects the bit to one of them. Two cells are needed, because the kit's two tie cells differ below Metal1. Synthesis keeps both cells and the bit's net, so the read logic reads the net and never folds the constant.
+
+The placement stage puts the 16 pairs, each pair's two cells abutting, in a fixed block of two rows at the register file's centre after the first placement. A change of metal and vias then moves a bit's net to the other cell of its own pair, so any value can be set without new base layers. The floorplan check holds every bit to one driving tie cell of its own abutting pair, which an equivalence check could not see, because a folded or shared constant reads the same.
+
+Metal-only changes
+------------------
+
+A fix after tape-out is made on the released routed database by ``flow/13_eco.tcl`` (``make eco ECO_CASE=NAME``). It reads a change list, ``tests/cases/eco_NAME.txt`` for the tests, one edit per line:
+
+.. list-table:: Change list
+   :header-rows: 1
+
+   * - Edit
+     - Meaning
+   * - ``net NAME``
+     - Create a net, for a new gate's output
+   * - ``disconnect INSTANCE/PIN``
+     - Take the pin off its net
+   * - ``connect INSTANCE/PIN NET``
+     - Put the pin on a net, which must exist and must not be driven twice
+   * - ``use SPARE``
+     - Release a spare cell's inputs from their holders, ready for ``connect``
+   * - ``tie BIT high|low``
+     - Move bit BIT of ``REVISION`` to the other tie cell of its pair
+   * - ``add MASTER INSTANCE X Y``, ``move INSTANCE X Y``
+     - Refused in the metal-only mode, taken only in the all-layer mode (``ECO_MODE=all_layers``)
+
+Lines starting with ``#`` are comments, and a line ``# parameters: NAME=VALUE`` gives the RTL parameters of the change for its equivalence check. ``dont_touch`` is lifted for the edits and set again after them, and a net that the edits leave without pins is removed. In the metal-only mode the stage moves, adds and removes no placed instance, and stops if any instance's master, place or orientation differs from the release's after the edits. It routes the changed nets again, incrementally in global routing and then in detailed routing, repairs nothing else, stops on any antenna violation, and writes the database, the DEF, the netlist and the GDS. A fix that adds a long net connects a spare diode to it in the change list. A fix that uses a spare flip-flop in the ``cfg_clk`` domain also moves its ``CLK`` and ``RESET_B`` to that domain: take a leaf net within 100 um that drives fewer than eight loads and not through ``sg13g2_buf_2``, and show the hold of that leaf's other loads.
+
+Three checks judge an ECO layout (``make eco-checks ECO_CASE=NAME``):
+
+- The GDS is compared with the release's GDS on every layer below Metal1, contacts included. The layers from Metal1 upward are taken from the kit's technology LEF (its routing and cut layers from Metal1 on) and layer map, and every other layer of either GDS must be equal, shape for shape, after flattening. This reads the mask data that leaves for the fab, with the kit's cell layouts merged in, where sign-off's ``frozen`` check reads the database.
+- The ECO netlist is proved equal to the RTL of the change by the equivalence tool, with the parameters of the change (for the revision tests, ``REVISION`` set to the new value).
+- Timing in both modes at the slow and fast corners, the router's rules and antennas are judged on the ECO layout by ``signoff run --only timing,routing,antenna``.
+
+``make eco-tests`` runs the change lists of ``tests/cases``. ``eco_revision_0102`` sets ``REVISION`` to 0x0102 by metal alone and passes all three checks, and its netlist must fail equivalence against the RTL of 0x0101. ``eco_revision_fefe`` moves all 16 bits to 0xFEFE and passes all three. ``eco_add_cell`` adds a buffer: the metal-only mode refuses it, and in the all-layer mode the base layer check fails on it. ``eco_spare_inverters`` takes the two ``sg13g2_inv_1`` of cluster ``spare_c3r0`` and puts them in series between bit 21 of the y axis's square sum and the lane's input register beside them, with two new nets: no function changes, and all three checks pass. ``eco_spare_single_inverter`` puts one of them there, which inverts the bit, and its equivalence check must fail.
+
+The GDS is written without time stamps, so the manifest's digest identifies the released GDS, and a rebuild of the release can be compared with it before a change is judged.
+
+The first released metal-only change is signed off by a configuration of its own beside ``signoff/sea.toml``, with the same locked limits, the ECO's DEF and GDS as its files and a ``[frozen]`` table whose start is the release's routed DEF, rebuilt by ``make`` from the release commit and held to the manifest's digest. It keeps the ports, pins, pin order, outline, placement and base layers. Its checks read the ECO layout as follows:
+
+.. list-table:: Sign-off of a metal-only change
+   :header-rows: 1
+
+   * - Check
+     - Reference
+   * - ``lock``, ``design``
+     - The locked limits, and the RTL of the change, patched into a copy by ``make``
+   * - ``bench``, ``coverage``, ``mutants``
+     - The RTL of the change
+   * - ``size``, ``equiv``
+     - The netlist synthesized from the RTL of the change. ``size`` counts it against the planned cells, and ``equiv`` proves the ECO netlist equal to it register by register
+   * - ``rtl``, ``gatesim``
+     - The RTL of the change and the ECO netlist
+   * - ``structure``, ``crossings``
+     - The ECO netlist, so that a used spare with a released input left open, or a new register in the other clock domain, is judged
+   * - ``frozen``
+     - The release's routed DEF
+   * - Timing, ``clocks``, layout and deck checks, ``power``, ``ir``
+     - The ECO's DEF, parasitics and GDS, at the same limits
+   * - ``goals``, ``faults``, ``rebuilt``, ``record``
+     - The same goals and planted faults, and the views and figures of the change, written anew
 
 Planned size
 ------------

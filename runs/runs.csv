@@ -20,3 +20,9 @@ b640c77 rebuilt,global_route.rst,global route,slow,0.357,0,0.179,449 gcell edges
 released layout,global_route.rst,global route,slow,0.437,0,0.194,none after two rounds that spread cells,not routed,,a1cee28
 release 1.0,signoff_record.rst,final database,slow,0.466,0,0.231,none at global route,0,922086,SIGNOFF PASS at a1cee28; slack as sign-off read it
 release 1.0,signoff_record.rst,final database,fast,2.724,0,0.049,none at global route,0,922086,SIGNOFF PASS at a1cee28; slack as sign-off read it
+spare clusters run 11,spare_layout.rst,final database,slow,0.957,0,,none in the first round,,,setup by the flow's own timing; 6 x 4 clusters and 40% density at the column's south-east corner and corridor
+spare clusters run 11,spare_layout.rst,final database,fast,,,0.051,none in the first round,,,hold by the flow's own timing
+spare clusters run 14,spare_layout.rst,final database,slow,0.800,0,,not recorded,,,slack as sign-off read it; SRAM slew limits of the flow divided by 1.12
+spare clusters run 14,spare_layout.rst,final database,fast,,,0.035,not recorded,,,slack as sign-off read it
+release 1.1,signoff_record.rst,final database,slow,0.800,0,0.293,none at global route,0,933262,SIGNOFF PASS at 84ef065; slack as sign-off read it
+release 1.1,signoff_record.rst,final database,fast,2.687,0,0.035,none at global route,0,933262,SIGNOFF PASS at 84ef065; slack as sign-off read it
