@@ -219,6 +219,92 @@ check_macros
 global_connect
 check_supply_pins
 
+# Find the scan enable leaves as net, polarity, driver and loads
+proc scan_enable_leaves {} {
+    set leaves {}
+    set pending [list [list [[[block] findBTerm $::scan_enable_port] getNet] 0]]
+    while {[llength $pending]} {
+        set pending [lassign $pending entry]
+        lassign $entry net inverted
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            set tree_cell 0
+            foreach pattern $::scan_enable_tree_cells {
+                if {[string match $pattern $master]} {
+                    set tree_cell 1
+                }
+            }
+            if {!$tree_cell} {
+                lappend loads $iterm
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$inverted ^ [string match *inv* $master]}]]
+                }
+            }
+        }
+        if {![llength $loads]} continue
+        set driver [driver_pin $net]
+        if {$driver eq "NULL"} {
+            flow_error "scan enable net [$net getName] drives [llength $loads] loads without a buffer"
+        }
+        lappend leaves [list $net $inverted $driver $loads]
+    }
+    return $leaves
+}
+
+proc pin_distance {first second} {
+    lassign [pin_point $first] first_x first_y
+    lassign [pin_point $second] second_x second_y
+    return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
+}
+
+# Reconnect scan enable loads that the tree moved away from their leaf
+# The tree builder moves clock gates toward their registers after the scan enable tree is built, so
+# a gate can end up hundreds of um from its leaf. A load farther than the limit from its leaf driver
+# goes to the nearest leaf of the same polarity that has room under the leaf size.
+set leaves [scan_enable_leaves]
+set moved_count 0
+foreach leaf $leaves {
+    lassign $leaf net inverted driver loads
+    foreach iterm $loads {
+        set distance [pin_distance $iterm $driver]
+        if {$distance <= $scan_enable_max_distance_um} continue
+        set best {}
+        foreach other $leaves {
+            lassign $other other_net other_inverted other_driver
+            if {$other_net eq $net || $other_inverted != $inverted || [input_count $other_net] >= $scan_enable_leaf_size} continue
+            set other_distance [pin_distance $iterm $other_driver]
+            if {$other_distance < $distance && (![llength $best] || $other_distance < [lindex $best 0])} {
+                set best [list $other_distance $other_net]
+            }
+        }
+        if {![llength $best]} {
+            puts [format "scan enable: no nearer leaf with room for %s, %.0f um from %s" [pin_name $iterm] $distance [pin_name $driver]]
+            continue
+        }
+        lassign $best new_distance new_net
+        $iterm disconnect
+        $iterm connect $new_net
+        incr moved_count
+        puts [format "scan enable: %s moved from %s (%.0f um) to %s (%.0f um)" [pin_name $iterm] [$net getName] \
+            $distance [$new_net getName] $new_distance]
+    }
+}
+
+# Remove leaf buffers left without loads
+foreach leaf $leaves {
+    lassign $leaf net inverted driver
+    if {[input_count $net]} continue
+    puts "scan enable: removed [[$driver getInst] getName], which lost all its loads"
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+}
+puts "scan enable: $moved_count loads reconnected to a nearer leaf"
+
 # Report timing at both corners
 estimate_parasitics -placement
 file mkdir $flow_dir/reports
@@ -294,5 +380,30 @@ foreach inst [macro_instances] {
 if {[llength $sram_misses]} {
     flow_error "SRAM clock: [join $sram_misses {, }]"
 }
+
+# Stop on a scan enable pin far from its leaf driver
+set far_pins {}
+set pin_count 0
+foreach leaf [scan_enable_leaves] {
+    lassign $leaf net inverted driver loads
+    foreach iterm $loads {
+        incr pin_count
+        set distance [pin_distance $iterm $driver]
+        if {$distance > $scan_enable_max_distance_um} {
+            lappend far_pins [list $distance [pin_name $iterm] [pin_name $driver]]
+        }
+    }
+}
+set far_pins [lsort -real -decreasing -index 0 $far_pins]
+foreach far_pin $far_pins {
+    lassign $far_pin distance pin driver
+    puts [format "scan enable pin %s is %.0f um from its leaf driver %s" $pin $distance $driver]
+}
+if {[llength $far_pins]} {
+    lassign [lindex $far_pins 0] distance pin driver
+    flow_error [format "%d of %d scan enable pins lie over %s um from their leaf driver, the farthest %s at %.0f um from %s" \
+        [llength $far_pins] $pin_count $scan_enable_max_distance_um $pin $distance $driver]
+}
+puts "scan enable: $pin_count pins, each within $scan_enable_max_distance_um um of its leaf driver"
 
 save_stage 9_clock_tree

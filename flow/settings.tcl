@@ -147,6 +147,9 @@ set sram_clock_max_slew_ns 0.12
 set sram_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set sram_clock_tries 12
 set config_tree_min_buffers 2
+# Repair can shrink a scan enable leaf buffer to sg13g2_buf_1, which gives a 0.5 ns edge at 78 fF at
+# the slow corner. Eight pins take 35 fF, which leaves 43 fF, or about 200 um of wire at 0.2 fF/um.
+set scan_enable_max_distance_um 200
 
 # Timing repair
 # The hold uncertainty is the one of the constraints. The SRAM inputs ask for a larger hold margin.
