@@ -246,6 +246,14 @@ module sea_post (
     end
   end
 
+  // Check that no sums arrive at lane step 2 out of reset
+  // The sums and the lane both stand still in a stall, so stalled cycles are checked too.
+  always @(negedge clk) begin
+    assert (!rst_n || !(sums_ready && lane_busy_q && (step_q == 5'd2)))
+    else $error("SUMS AT LANE STEP 2: sums_ready high while lane_busy_q is high and step_q is 2, stall_post %b",
+                stall_post);
+  end
+
   always_ff @(posedge clock_control) begin
     if (take) begin
       point_q <= input_point_q;

@@ -220,6 +220,15 @@ module sea_seq (
   assign stall_east = stall_copy_east_q;
   assign stall_post = stall_copy_post_q;
 
+  // Check that the five stall registers agree out of reset
+  // Sample at the falling edge, where every register of the cycle has settled.
+  always @(negedge clk) begin
+    assert (!rst_n || ((stall_copy_west_q == stall_q) && (stall_copy_middle_q == stall_q)
+                       && (stall_copy_east_q == stall_q) && (stall_copy_post_q == stall_q)))
+    else $error("STALL COPIES DISAGREE: stall_q %b, west %b, middle %b, east %b, post %b", stall_q,
+                stall_copy_west_q, stall_copy_middle_q, stall_copy_east_q, stall_copy_post_q);
+  end
+
   // Decide at the point boundary
   assign advance = read_request_q & ~stall_q;
   assign read_last = (remaining_q == 9'd0);
