@@ -30,6 +30,10 @@ export KIT_FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C
 KIT_CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 KIT_SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
 
+# Kit files whose digests a release manifest records
+KIT_FILES = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(KIT_CELL_GDS) $(KIT_SRAM_GDS) \
+    $(KIT_LAYER_TECH) $(KIT_LAYER_MAP) $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
 # Sources
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
     || ls rtl/*.sv)
@@ -104,14 +108,16 @@ clock-tree: $(FLOW_DIR)/9_clock_tree.odb
 route: $(FLOW_DIR)/12_finish.odb
 
 # GDS from the final DEF, with the kit's cell and SRAM layouts merged in
-ROUTED_DEF := $(FLOW_DIR)/12_finish.def
-FINAL_GDS := $(FLOW_DIR)/$(DESIGN).gds
+# The final database, DEF, GDS and netlist can be another layout's, for example a metal-only change's.
+FINAL_DB ?= $(FLOW_DIR)/12_finish.odb
+ROUTED_DEF ?= $(FLOW_DIR)/12_finish.def
+FINAL_GDS ?= $(FLOW_DIR)/$(DESIGN).gds
 KIT_LAYER_TECH := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
 
 $(FINAL_GDS): $(ROUTED_DEF) flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def_file=$(ROUTED_DEF) -rd gds_file=$@ -rd top=$(DESIGN) \
 	    -rd tech_file=$(KIT_LAYER_TECH) -rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" \
-	    -rd gds_files="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" 2>&1 | tee $(FLOW_DIR)/stream_gds.log
+	    -rd gds_files="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" 2>&1 | tee $(@D)/stream_gds.log
 
 gds: $(FINAL_GDS)
 
@@ -131,7 +137,7 @@ runs/congestion.png: $(FLOW_DIR)/10_global_route.odb flow/congestion_map.tcl flo
 congestion-picture: runs/congestion.png
 
 # Hand-off views
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
@@ -160,23 +166,23 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(FLOW_DIR)/12_finish.odb flow/write_views.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v &: $(FINAL_DB) flow/write_views.tcl $(FLOW_COMMON)
 	@mkdir -p $(VIEW_WORK)
-	VIEWS_DIR=$(VIEWS_DIR) $(call run_layout,flow/write_views.tcl,$(VIEW_WORK)/write_views.log)
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) $(call run_layout,flow/write_views.tcl,$(VIEW_WORK)/write_views.log)
 	$(call strip_stamp,$(VIEWS_DIR)/$(DESIGN).lef)
 
 # Parasitics of both corners from one extraction, with the sign-off's extractor
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) &: $(ROUTED_DEF) flow/write_parasitics.tcl
 	@mkdir -p $(VIEW_WORK)
-	VIEWS_DIR=$(VIEWS_DIR) openroad -no_splash -no_init -threads $(THREADS) -exit flow/write_parasitics.tcl 2>&1 \
+	VIEWS_DIR=$(VIEWS_DIR) ROUTED_DEF=$(ROUTED_DEF) openroad -no_splash -no_init -threads $(THREADS) -exit flow/write_parasitics.tcl 2>&1 \
 	    | tee $(VIEW_WORK)/write_parasitics.log
 
 # Hand-off constraints and the constraints of the timing views, for each mode
 # The timing views read a copy without set_driving_cell, because a driving cell at the clock port
 # would be counted into every arc of the view.
 define view_mode_rule
-$(VIEWS_DIR)/$(DESIGN)_$(1).sdc: $(VIEW_SDC_$(1)) $(FLOW_DIR)/12_finish.odb $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/write_view_sdc.tcl $(FLOW_COMMON)
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_MODE=$(1) VIEW_MODE_SDC=$(VIEW_SDC_$(1)) \
+$(VIEWS_DIR)/$(DESIGN)_$(1).sdc: $(VIEW_SDC_$(1)) $(FINAL_DB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/write_view_sdc.tcl $(FLOW_COMMON)
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) VIEW_MODE=$(1) VIEW_MODE_SDC=$(VIEW_SDC_$(1)) \
 	    $$(call run_layout,flow/write_view_sdc.tcl,$(VIEW_WORK)/write_view_sdc_$(1).log)
 
 $(VIEW_WORK)/$(DESIGN)_$(1)_model.sdc: $(VIEW_SDC_$(1))
@@ -187,8 +193,8 @@ $(foreach mode,$(VIEW_MODES),$(eval $(call view_mode_rule,$(mode))))
 
 # Timing view of each corner and mode, each in a session with only that corner loaded
 define view_timing_rule
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(FLOW_DIR)/12_finish.odb $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc flow/write_timing_view.tcl $(FLOW_COMMON)
-	VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc \
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc flow/write_timing_view.tcl $(FLOW_COMMON)
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEW_WORK)/$(DESIGN)_$(2)_model.sdc \
 	    $$(call run_layout,flow/write_timing_view.tcl,$(VIEW_WORK)/write_timing_view_$(1)_$(2).log)
 	$$(call strip_stamp,$$@)
 endef
@@ -266,9 +272,17 @@ $(VIEWS_DIR)/$(DESIGN)_scan_chains.csv: $(VIEWS_DIR)/$(DESIGN).v scripts/trace_s
 	python3 scripts/write_scan_chains.py $(VIEW_WORK)/scan_flops.svh $@
 
 # Scan enable tree of the final layout: insertion delay and slew at the slow corner
+# It fails on an edge over the limit. SCAN_ENABLE_SPEF can name the parasitics of the views.
+export SCAN_ENABLE_MAX_SLEW_NS := 0.5
+SCAN_ENABLE_DB ?= $(FINAL_DB)
+SCAN_ENABLE_SPEF ?= $(FLOW_DIR)/12_finish.spef
+SCAN_ENABLE_LOG ?= $(FLOW_DIR)/reports/scan_enable.log
+
 .PHONY: scan-enable-report
-scan-enable-report: $(FLOW_DIR)/12_finish.odb
-	$(call run_layout,scripts/report_scan_enable.tcl,$(FLOW_DIR)/reports/scan_enable.log)
+scan-enable-report:
+	@mkdir -p $(dir $(SCAN_ENABLE_LOG))
+	SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) \
+	    $(call run_layout,scripts/report_scan_enable.tcl,$(SCAN_ENABLE_LOG))
 
 .PHONY: pin-order
 pin-order:
@@ -294,25 +308,147 @@ signoff:
 	$(MAKE) eco-tests || status=1; \
 	exit $$status
 
-# Release from a clean checkout and an empty build folder
-# The whole sign-off, the own checks and the views, then a manifest of the views. The small text
-# views stand committed in views/, and the sign-off's rebuilt check proves them equal to the ones
-# built here. RELEASE_FLAGS=--record also writes the run's figures to runs/signoff.csv.
+# Release 1.2 from a clean checkout and an empty build folder
+# Release 1.2 is a metal-only change on the release 1.1 layout. The release 1.1 commit is rebuilt
+# by its own Makefile in a folder of its own and held to the release 1.1 manifest, and only then
+# does the change list touch its routed database. The RTL and testbench of the change are this
+# checkout's, with eco/release_1_2.patch applied to a copy. This checkout's RTL adds only assertions
+# to the release 1.1 RTL, and the change's equivalence proofs hold the changed layout to it.
+# RELEASE_FLAGS=--record also writes the run's figures to runs/signoff.csv.
 RELEASE_FLAGS ?=
-RELEASE_VIEWS := $(VIEWS)
-COMMITTED_VIEWS := $(filter %.lef %.lib %.sdc %.csv,$(VIEWS))
+RELEASE_1_1_COMMIT := 84ef065cb6cc8b1768f0eaad35896739268e055b
+RELEASE_1_1_MANIFEST := views/manifest_1.1.txt
+BASE_THREADS := 8
+R12_DIR := build/release-1.2
+R12_BASE := $(R12_DIR)/base
+R12_BASE_FLOW := $(R12_BASE)/build/flow
+R12_BASE_VIEWS := $(R12_BASE)/build/views
+R12_SOURCE := $(R12_DIR)/source
+R12_SYNTH := $(R12_DIR)/synth
+R12_ECO := $(R12_DIR)/eco
+R12_VIEWS := $(R12_DIR)/views
+R12_CHECKS := $(R12_DIR)/checks
+R12_SIGNOFF := $(R12_DIR)/signoff
+R12_CHANGES := eco/release_1_2.txt
+R12_PATCH := eco/release_1_2.patch
+R12_RTL_FILES := $(addprefix $(R12_SOURCE)/,$(RTL_FILES))
+R12_BASE_LIBS := $(firstword $(KIT_SLOW_LIBS)) $(foreach sram,$(SRAMS),$(R12_BASE_FLOW)/lib/$(sram)_slow_1p08V_125C.lib)
+R12_RELEASE_VIEWS := $(subst $(VIEWS_DIR)/,$(R12_VIEWS)/,$(VIEWS))
+COMMITTED_VIEWS := $(filter %.lef %.lib %.sdc %.csv,$(subst $(VIEWS_DIR)/,$(R12_VIEWS)/,$(VIEWS)))
 
-.PHONY: release committed-views
-release:
-	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
+# The layout of the change, for the views and the own checks
+# FLOW_DIR names a folder with nothing to build, so that no stage rule can touch the base.
+R12_LAYOUT := FLOW_DIR=$(R12_DIR)/flow FLOW_SLOW_LIBS="$(R12_BASE_LIBS)" SYNTH_DIR=$(R12_SYNTH) \
+    FINAL_DB=$(R12_ECO)/13_eco.odb ROUTED_DEF=$(R12_ECO)/13_eco.def FINAL_GDS=$(R12_ECO)/$(DESIGN).gds \
+    FINAL_NETLIST=$(R12_ECO)/13_eco.v VIEWS_DIR=$(R12_VIEWS) THREADS=$(BASE_THREADS)
+
+.PHONY: release release-1.2 release-1.2-base release-1.2-source release-1.2-synth release-1.2-eco release-1.2-views
+.PHONY: release-1.2-checks release-1.2-faults committed-views
+release: release-1.2
+
+release-1.2:
+	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
+	chmod -R u+w build/.
 	find build/ -mindepth 1 -delete
+	$(MAKE) release-1.2-base
+	$(MAKE) release-1.2-source
+	$(MAKE) release-1.2-synth
+	$(MAKE) release-1.2-eco
+	$(MAKE) release-1.2-views
 	status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS="$(RELEASE_FLAGS)" || status=1; \
-	python3 scripts/write_manifest.py $(SIGNOFF_DIR)/report.json $(VIEWS_DIR)/manifest.txt $(RELEASE_VIEWS) || status=1; \
+	signoff run signoff/$(DESIGN)_1_2.toml --out $(R12_SIGNOFF) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) || status=1; \
+	$(MAKE) release-1.2-checks || status=1; \
+	python3 scripts/write_manifest.py $(R12_SIGNOFF)/report.json $(R12_VIEWS)/manifest.txt $(R12_RELEASE_VIEWS) \
+	    --kit $(KIT_FILES) || status=1; \
 	if [ $$status -ne 0 ]; then echo "RELEASE FAIL"; exit 1; fi; \
-	echo "RELEASE PASS: views and manifest in $(VIEWS_DIR)"
+	echo "RELEASE PASS: release 1.2 views and manifest in $(R12_VIEWS)"
 
-# Copy the small text views into views/, to be committed
+# Rebuild release 1.1 from its commit, in a clean environment, and prove it against its manifest
+release-1.2-base:
+	if [ -d $(R12_BASE) ]; then chmod -R u+w $(R12_BASE); fi
+	rm -rf $(R12_BASE) && mkdir -p $(R12_BASE)
+	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(R12_BASE)
+	cd $(R12_BASE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory gds views THREADS=$(BASE_THREADS) \
+	    PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) 2>&1 | tee ../base.log
+	python3 scripts/check_manifest.py $(RELEASE_1_1_MANIFEST) $(R12_BASE_VIEWS) $(RELEASE_1_1_COMMIT) 2>&1 \
+	    | tee $(R12_DIR)/base_manifest.log
+	chmod -R a-w $(R12_BASE)/build
+
+# Copy the RTL and the testbench, and apply the change's patch
+release-1.2-source:
+	rm -rf $(R12_SOURCE) && mkdir -p $(R12_SOURCE)
+	cp -r rtl $(R12_SOURCE)/rtl
+	cp -r tb $(R12_SOURCE)/tb
+	patch -d $(R12_SOURCE) -p1 --no-backup-if-mismatch < $(R12_PATCH)
+	python3 scripts/write_change_design.py design.json $(R12_SOURCE)
+
+release-1.2-synth:
+	rm -rf $(R12_SYNTH) && mkdir -p $(R12_SYNTH)
+	$(call run_synthesis,$(R12_SYNTH),$(FUNCTION_SDC),$(R12_RTL_FILES),$(R12_SYNTH)/synth.log)
+
+# Apply the change list to the rebuilt release 1.1 database
+release-1.2-eco:
+	rm -rf $(R12_ECO) && mkdir -p $(R12_ECO)
+	FLOW_DIR=$(R12_BASE_FLOW) FLOW_SLOW_LIBS="$(R12_BASE_LIBS)" THREADS=$(BASE_THREADS) ECO_CHANGES=$(R12_CHANGES) \
+	    ECO_DIR=$(R12_ECO) ECO_MODE=metal $(call run_layout,flow/13_eco.tcl,$(R12_ECO)/13_eco.log)
+
+release-1.2-views:
+	$(MAKE) views $(R12_LAYOUT)
+
+# Own checks of the change, each run even when another fails
+# The base layer check compares the GDS with the rebuilt release 1.1 GDS. The scan enable report
+# reads each layout with its own final extraction, and must fail on the base with the far leaf net's
+# pins. On the change it must also pass with the parasitics of the views, which carry the
+# sign-off's slow-corner capacitance, and every pin must arrive within the 1.88 ns that the rest of
+# the tree took in release 1.1. The abstract, the pin
+# order, the scan chains and both hand-off constraints must equal those of release 1.1, which the
+# chip team keeps. The input hold table of the integration notes is written anew from the views.
+R12_BASE_SCAN_ENABLE_MISS := FLOW FAIL: 2 scan enable pins have an edge over 0.5 ns: {u_history.g_bank[1].u_gate_square_y.u_cell/SCE}
+R12_BASE_SCAN_ENABLE_PIN := {u_mac.g_bank[0].g_axis[1].operand_error_q[1]
+R12_SCAN_ENABLE_LATEST_NS := 1.88
+R12_KEPT_VIEWS := $(DESIGN).lef $(DESIGN)_setpoint_pins.csv $(DESIGN)_scan_chains.csv $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
+
+release-1.2-checks:
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks $(R12_LAYOUT) CHECKS_DIR=$(R12_CHECKS) \
+	    UTILIZATION_NETLIST=$(R12_BASE)/build/synth/$(DESIGN).v || failed="$$failed own-checks"; \
+	klayout -zz -r scripts/compare_base_layers.py -rd base_gds=$(R12_BASE_FLOW)/$(DESIGN).gds \
+	    -rd changed_gds=$(R12_ECO)/$(DESIGN).gds -rd tech_lef=$(KIT_TECH_LEF) -rd layer_map=$(KIT_LAYER_MAP) \
+	    -rd report=$(R12_CHECKS)/base_layers.rpt 2>&1 | tee $(R12_CHECKS)/base_layers.log || failed="$$failed base-layers"; \
+	$(MAKE) --no-print-directory eco-equivalence ECO_DIR=$(R12_ECO) ECO_CHANGES=$(R12_CHANGES) ECO_PARAMETERS= \
+	    SYNTH_DIR=$(R12_SYNTH) RTL_FILES="$(R12_RTL_FILES)" || failed="$$failed equivalence"; \
+	$(MAKE) --no-print-directory scan-enable-report $(R12_LAYOUT) SCAN_ENABLE_DB=$(R12_BASE_FLOW)/12_finish.odb \
+	    SCAN_ENABLE_SPEF=$(R12_BASE_FLOW)/12_finish.spef SCAN_ENABLE_LOG=$(R12_CHECKS)/scan_enable_base.log; \
+	grep -F "$(R12_BASE_SCAN_ENABLE_MISS)" $(R12_CHECKS)/scan_enable_base.log | grep -qF "$(R12_BASE_SCAN_ENABLE_PIN)" \
+	    && echo "scan enable report fails on the release 1.1 base, as it must" || failed="$$failed scan-enable-base"; \
+	$(MAKE) --no-print-directory scan-enable-report $(R12_LAYOUT) SCAN_ENABLE_DB=$(R12_ECO)/13_eco.odb \
+	    SCAN_ENABLE_SPEF=$(R12_ECO)/13_eco.spef SCAN_ENABLE_MAX_INSERTION_NS=$(R12_SCAN_ENABLE_LATEST_NS) \
+	    SCAN_ENABLE_LOG=$(R12_CHECKS)/scan_enable.log || failed="$$failed scan-enable"; \
+	$(MAKE) --no-print-directory scan-enable-report $(R12_LAYOUT) SCAN_ENABLE_DB=$(R12_ECO)/13_eco.odb \
+	    SCAN_ENABLE_SPEF=$(R12_VIEWS)/$(DESIGN)_slow.spef SCAN_ENABLE_LOG=$(R12_CHECKS)/scan_enable_signoff_rc.log \
+	    || failed="$$failed scan-enable-signoff-rc"; \
+	tools/xcheck.sh $(R12_SOURCE)/files.f || failed="$$failed xcheck"; \
+	for view in $(R12_KEPT_VIEWS); do \
+	    if cmp -s $(R12_VIEWS)/$$view $(R12_BASE_VIEWS)/$$view; then echo "$$view equal to release 1.1"; \
+	    else echo "$$view differs from release 1.1"; failed="$$failed $$view"; fi; \
+	done; \
+	diff -r constraints $(R12_BASE)/constraints && echo "constraints equal to release 1.1" || failed="$$failed constraints"; \
+	python3 scripts/input_hold_table.py --views $(R12_VIEWS) $(INPUT_HOLD_TABLE) || failed="$$failed input-hold"; \
+	if [ -n "$$failed" ]; then echo "RELEASE 1.2 CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "RELEASE 1.2 CHECKS PASS"
+
+# Hold that the timing views ask for at the input ports, a generated table of the integration notes
+INPUT_HOLD_TABLE := doc/input_hold_table.rst
+
+.PHONY: input-hold-table
+input-hold-table:
+	python3 scripts/input_hold_table.py --views $(VIEWS_DIR) $(INPUT_HOLD_TABLE)
+
+# Plant faults in copies of the release 1.2 views, and see every own check fail on them
+release-1.2-faults:
+	$(MAKE) own-checks-faults $(R12_LAYOUT) CHECKS_DIR=$(R12_CHECKS)
+
+# Copy the small text views of the release into views/, to be committed
 committed-views: $(COMMITTED_VIEWS)
 	@mkdir -p views
 	cp $(COMMITTED_VIEWS) views/
@@ -374,7 +510,7 @@ ci: ci-function xcheck early
 # make check-scan SCAN_NETLIST=build/flow/7_scan_stitch.v
 CHECK_THREADS ?= 4
 CHECKS_DIR ?= build/checks
-FINAL_NETLIST := $(FLOW_DIR)/12_finish.v
+FINAL_NETLIST ?= $(FLOW_DIR)/12_finish.v
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(FLOW_DIR)/7_scan_stitch.v)
 SETPOINT_LAYOUT ?= $(ROUTED_DEF)
 TOP_METAL_GDS ?= $(FINAL_GDS)

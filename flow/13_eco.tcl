@@ -1,7 +1,7 @@
 # Metal-only change on the final database
 
 source flow/common.tcl
-open_stage 12_finish
+open_stage 12_finish both
 source $rc_file
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_layer_adjustments {
@@ -288,4 +288,18 @@ if {$antenna_count > 0} {
 write_db $eco_dir/13_eco.odb
 write_def $eco_dir/13_eco.def
 write_verilog $eco_dir/13_eco.v
+
+# Report timing on the extracted wires at both corners, as the final stage does
+set ::clock_tree_built 1
+read_sdc $function_sdc
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $eco_dir/13_eco.spef
+read_spef $eco_dir/13_eco.spef
+foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count $report_path_count \
+        -format full_clock_expanded -fields {slew cap fanout} > $eco_dir/reports/13_eco_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count $report_path_count \
+        -format full_clock_expanded > $eco_dir/reports/13_eco_hold_$corner.rpt
+}
+report_corners 13_eco
 puts "saved stage 13_eco in $eco_dir"

@@ -8,7 +8,7 @@ set views_dir $::env(VIEWS_DIR)
 foreach lef [concat $::env(KIT_TECH_LEF) $::env(KIT_CELL_LEF) $::env(KIT_SRAM_LEFS)] {
     read_lef $lef
 }
-read_def $::env(FLOW_DIR)/12_finish.def
+read_def $::env(ROUTED_DEF)
 set_thread_count $::env(THREADS)
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

@@ -12,7 +12,7 @@ set parasitics $views_dir/${design_top}_$corner.spef
 foreach library $::env(VIEW_[string toupper $corner]_LIBS) {
     read_liberty $library
 }
-read_db $flow_dir/12_finish.odb
+read_db $::env(FINAL_DB)
 read_spef $parasitics
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)

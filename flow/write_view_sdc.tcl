@@ -14,7 +14,7 @@ foreach corner $corners {
         read_liberty -corner $corner $library
     }
 }
-read_db $flow_dir/12_finish.odb
+read_db $::env(FINAL_DB)
 foreach corner $corners {
     read_spef -corner $corner $views_dir/${design_top}_$corner.spef
 }

@@ -3,7 +3,7 @@
 source flow/common.tcl
 set views_dir $::env(VIEWS_DIR)
 read_libraries
-read_db $flow_dir/12_finish.odb
+read_db $::env(FINAL_DB)
 set_thread_count $thread_count
 file mkdir $views_dir
 
