@@ -288,7 +288,8 @@ scan-enable-report:
 pin-order:
 	python3 scripts/write_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_CSV) $(PIN_ORDER_RST)
 
-# Whole sign-off from a clean build, then the project's own checks
+# Whole sign-off from a clean build, then the project's own checks, the change list tests and the
+# metal-only change of release 1.2 with its own sign-off
 # Every part runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_DIR ?= build/signoff-full
 SIGNOFF_CORES ?= 6
@@ -306,6 +307,7 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) eco-tests || status=1; \
+	$(MAKE) release-1.2-build || status=1; \
 	exit $$status
 
 # Release 1.2 from a clean checkout and an empty build folder
@@ -342,7 +344,7 @@ R12_LAYOUT := FLOW_DIR=$(R12_DIR)/flow FLOW_SLOW_LIBS="$(R12_BASE_LIBS)" SYNTH_D
     FINAL_DB=$(R12_ECO)/13_eco.odb ROUTED_DEF=$(R12_ECO)/13_eco.def FINAL_GDS=$(R12_ECO)/$(DESIGN).gds \
     FINAL_NETLIST=$(R12_ECO)/13_eco.v VIEWS_DIR=$(R12_VIEWS) THREADS=$(BASE_THREADS)
 
-.PHONY: release release-1.2 release-1.2-base release-1.2-source release-1.2-synth release-1.2-eco release-1.2-views
+.PHONY: release release-1.2 release-1.2-build release-1.2-base release-1.2-source release-1.2-synth release-1.2-eco release-1.2-views
 .PHONY: release-1.2-checks release-1.2-faults committed-views
 release: release-1.2
 
@@ -350,6 +352,15 @@ release-1.2:
 	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
 	chmod -R u+w build/.
 	find build/ -mindepth 1 -delete
+	status=0; \
+	$(MAKE) release-1.2-build || status=1; \
+	python3 scripts/write_manifest.py $(R12_SIGNOFF)/report.json $(R12_VIEWS)/manifest.txt $(R12_RELEASE_VIEWS) \
+	    --kit $(KIT_FILES) || status=1; \
+	if [ $$status -ne 0 ]; then echo "RELEASE FAIL"; exit 1; fi; \
+	echo "RELEASE PASS: release 1.2 views and manifest in $(R12_VIEWS)"
+
+# Build and sign off the change, then run its own checks, each run even when the other fails
+release-1.2-build:
 	$(MAKE) release-1.2-base
 	$(MAKE) release-1.2-source
 	$(MAKE) release-1.2-synth
@@ -358,10 +369,7 @@ release-1.2:
 	status=0; \
 	signoff run signoff/$(DESIGN)_1_2.toml --out $(R12_SIGNOFF) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) || status=1; \
 	$(MAKE) release-1.2-checks || status=1; \
-	python3 scripts/write_manifest.py $(R12_SIGNOFF)/report.json $(R12_VIEWS)/manifest.txt $(R12_RELEASE_VIEWS) \
-	    --kit $(KIT_FILES) || status=1; \
-	if [ $$status -ne 0 ]; then echo "RELEASE FAIL"; exit 1; fi; \
-	echo "RELEASE PASS: release 1.2 views and manifest in $(R12_VIEWS)"
+	exit $$status
 
 # Rebuild release 1.1 from its commit, in a clean environment, and prove it against its manifest
 release-1.2-base:

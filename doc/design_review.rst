@@ -7,6 +7,8 @@ After the first passing sign-off run, a reading of the layout and of the hand-of
 
 Release 1.1 adds spare cells, the ``REVISION`` register and the metal-only change stage. The plan for it (Gladewater-SEA specification, Spare cells, Revision register and Metal-only changes) was reviewed before design work in the same way, by a review that had no part in it and worked concrete cases: the reach of a spare at the slow corner, utilization and the frozen outline, the revision bits under a metal change, spares against scan, LVS, equivalence, power and the size check. Its findings are E1 to E11. A clean-checkout sign-off of release 1.0 and a reading of its documents raised C1 to C4.
 
+Release 1.2 is the first released metal-only change. The change (Gladewater-SEA specification, Metal-only changes, and its change list and configuration) was reviewed before its release run by a review that had no part in it. It worked the base digest after a tool or kit change, the freed buffers, the receiving leaves' load and edge, hold on the moved pins in the shift mode, fill and antennas on the new wires, the ``frozen`` keep list against the ``REVISION`` ties, ``equiv`` and ``size`` against the resynthesized RTL of the change, and the views that the chip team must take again. Its findings are G1 to G11. A reading of release 1.1 raised F1 and F2.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 10 30 20
@@ -196,8 +198,75 @@ Release 1.1 adds spare cells, the ``REVISION`` register and the metal-only chang
      - Medium (flow)
      - The placement stage checks before it places that both clocks exist and that the worst setup slack is a finite number.
      - Run record Placement stop on a broken timing setup
+   * - G1
+     - A rebuild of release 1.1 with another tool version or kit gives other digests, and the release 1.2 build then stops with no way forward. The manifest named no tool version and no kit file.
+     - Medium (release)
+     - The stop is kept: a change is made only on the released database. The release 1.2 manifest also lists the size and SHA-256 of every kit file that the build reads, and the tools notes give the versions that built releases 1.1 and 1.2. Gladewater-SEA specification, Building a metal-only release, says what to do after a stop.
+     - A SPEF of the rebuilt base with one capacitance scaled by 1.0001 stopped ``scripts/check_manifest.py``, as did a copy with one changed byte in ``sea_func.sdc``
+   * - G2
+     - ``fanout7037`` (and, after G3, ``fanout7036``) keeps its input on its leaf with its output open. It is not a spare cell: no ``spare_`` name and no ``dont_touch``. The sign-off accepts it (``structure`` 7 of 7, ``lvs`` 11 of 11, antenna ratio 9 of 200).
+     - Low (documents)
+     - Gladewater-SEA specification, Building a metal-only release, describes both buffers.
+     - Release 1.2 run: ``structure``, ``lvs``, ``antenna``
+   * - G3
+     - The scan enable report read the layout tool's extraction. With the sign-off's slow-corner capacitance (x 1.12) five pins of two more leaf nets were over 0.5 ns: ``net7028`` (``fanout7036``, 0.512 ns) and ``scan_enable_0_65_net`` (0.535 ns). The report never checked the insertion delay, and a pin read 2.099 ns.
+     - Medium (target)
+     - The change list also moves the pins of those two nets. The release run reports the tree with both extractions, each must stay within 0.5 ns, and the report fails on a pin later than 1.88 ns, the latest of the rest of the tree in release 1.1.
+     - Release 1.2 run: ``release-1.2-checks``, run record Scan enable tree after the clock tree
+   * - G4
+     - Fill and density around the rerouted wires: the change adds no fill, and density is checked in neither release.
+     - Low (open)
+     - Listed among the open points. The change routed 10 nets again and removed four, ``net7029`` and ``net7028`` among them, and the sign-off's ``antenna`` check finds no net over its rule.
+     - Release 1.2 run: ``routing``, ``antenna``, ``drc``
+   * - G5
+     - ``signoff/sea_1_2.toml`` had no target of its own, which the requirements ask of an ECO's configuration. The ``frozen`` figure ``cells_removed`` reads 2 while its placement item shows no change, so it cannot serve as a target.
+     - Low (configuration)
+     - Goals hold ``cells_added``, ``cells_moved`` and ``cells_resized`` at 0. No keep item fails with the ``REVISION`` edits, and ``logic`` and ``netlist`` are left out because a tie edit changes a constant.
+     - Release 1.2 run: ``goals``, ``frozen``
+   * - G6
+     - The resynthesized RTL of the change differs from release 1.1's synthesis throughout (22,829 against 22,782 cells), only because ``REVISION`` differs. ``size`` counts it, and the utilization check counted a netlist that was never placed.
+     - Low (figures)
+     - ``equiv`` keeps the resynthesized netlist, as the specification plans. The utilization check of the release run counts the release 1.1 synthesized netlist, which the layout holds.
+     - Release 1.2 run: ``equiv``, ``size``, ``check-utilization``
+   * - G7
+     - The views step rewrote the committed ``doc/setpoint_pins.rst`` with the change's DEF, so a clean run from a commit that did not hold the rewritten file would end with uncommitted changes and fail.
+     - Medium (release)
+     - The committed file and the input hold table are those written from the release 1.2 layout, and the release run writes both anew: any difference fails the manifest step.
+     - Release 1.2 run: manifest step
+   * - G8
+     - The expected failure of the scan enable report on the base counted any non-zero exit, so a crash would have passed it.
+     - Medium (check)
+     - The release checks look for the failing line that names both pins of ``net7029``.
+     - Release 1.2 run: ``release-1.2-checks``
+   * - G9
+     - The testbench of the change held a checker bound into the RTL, which the ``design`` check refuses as a reach inside the design.
+     - Medium (release)
+     - The invariants stand as assertions in the RTL (F1), and the bench holds no bind.
+     - Release 1.2 run: ``design``
+   * - G10
+     - The clean-checkout test of the release ignored untracked files, so a commit without new files could pass it.
+     - Low (release)
+     - The release target and the manifest step count untracked files too.
+     - Release 1.2 run
+   * - G11
+     - No release target rebuilds the base, but a stage rule with ``FLOW_DIR`` set to the base's folder would redo its stages with this checkout's scripts. ``rebuilt`` and ``record`` also fail on a first run by design, and emptying ``build/`` removes every build under the link.
+     - Low (release)
+     - The base's build folder is made read-only once its manifest check passes. The release notes give the two runs of a release, and emptying ``build/`` is kept, since a release starts from an empty build folder.
+     - Release 1.2 run and the release notes
+   * - F1
+     - The argument for control mutant 102 rests on two invariants that no run checked: the five stall registers agree, and ``sums_ready`` never meets lane step 2.
+     - Medium (verification)
+     - Both are assertions in every bench run, each seen to fail on a scratch change of the RTL. Neither the design nor the draw changed. The mutant figures now read 29 of 30 (mutant 18 undecided) and 20 of 20 (102 set aside), and the record keeps both outcomes.
+     - Run record Stall and lane invariants in every bench run
+   * - F2
+     - The worst hold path is at a port, ``scan_in[0]`` to ``u_input.slot0_q[15]``, with +0.035 ns at a minimum input delay of 0 ns, and the integration notes gave the chip team no hold requirement at the inputs.
+     - Medium (integration)
+     - Gladewater-SEA integration notes, Hold at the input ports, gives each input group's requirement from the block's own views, generated by a script that stops on a missing check.
+     - ``make input-hold-table`` in the release 1.2 run, against flat timing in the release 1.1 run of ``check-models``
 
 The first review also recomputed these figures and found them right: the macro area of 0.472 mm\ :sup:`2`, a core of about 1,640 x 1,095 um, 123-bit history words with 27-bit squares, the 33-bit and 45-bit accumulators, a window of at least 65 taps, 249 cycles per point at N = 496 and 277 cycles per sample at 480 kS/s, the port budgets of 4.3, 3.5 and 3.9 ns, about 1.6 ns on the SRAM read path, the SRAM outputs holding during a stall, the pin counts per edge and the kit's fanout limit of 8.
+
+The review of release 1.2 also found these right: both receiving leaves of the first list within the leaf size of eight and with edges of 0.100 and 0.309 ns, hold on the moved pins in the shift mode at the fast corner (0.935 ns at the clock gate, 0.665 ns at ``operand_error_q[1]``), no fill cell touched by the change, and the LEF, both SDC files and both CSV views equal to release 1.1's, while the GDS, the netlist, both SPEF files and all four Liberty views must be taken again.
 
 The review of release 1.1 also found these right: the 6 x 4 grid's geometry and the cluster moves, the starting utilization with the spares and revision cells inside the band and the die goal held, more than 1% of the synthesized cells as spares, two tie cells per revision bit (the kit's two differ below Metal1), and the revision register's read timing and crossing, which the tie cells do not touch.
 

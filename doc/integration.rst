@@ -1,12 +1,14 @@
 Gladewater-SEA integration notes
 ================================
 
-Gladewater-SEA is delivered as one flat hard macro for the chip's top level. These notes describe release 1.1, built from commit 84ef065, as Gladewater-SEA release notes give it. It uses the IHP SG13G2 layers Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. Its function, ports and registers are given in Gladewater-SEA interface, and its design, budgets and floorplan in Gladewater-SEA specification.
+Gladewater-SEA is delivered as one flat hard macro for the chip's top level. These notes describe release 1.2, built from the commit that its manifest (``views/manifest.txt``) names, as Gladewater-SEA release notes give it. Release 1.2 is a change of metal and vias alone on the layout of release 1.1 (commit 84ef065), so its base layers, outline, pins and pin order are those of release 1.1. It uses the IHP SG13G2 layers Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. Its function, ports and registers are given in Gladewater-SEA interface, and its design, budgets and floorplan in Gladewater-SEA specification.
 
 Views
 -----
 
-``make release`` builds every view from a clean checkout and an empty build folder, in one run, into ``build/views``, and runs the whole sign-off and the project's own checks on them. Every view comes from the same routed database, and a rebuild gives the same files byte for byte. The text views (LEF, Liberty, SDC and the two CSV files) and the manifest of the release also stand in ``views/`` of the repository, and the sign-off proves the committed ones equal to the ones just built.
+``make release`` builds every view from a clean checkout and an empty build folder, in one run, into ``build/release-1.2/views``, and runs the whole sign-off of the change and the project's own checks on them. Every view comes from the same routed database, and a rebuild gives the same files byte for byte. The text views (LEF, Liberty, SDC and the two CSV files) and the manifest of the release also stand in ``views/`` of the repository, and the sign-off proves the committed ones equal to the ones just built. ``views/manifest_1.1.txt`` keeps the manifest of release 1.1.
+
+Release 1.2 changes the GDS, the netlist, both SPEF files and all four Liberty views, so take all of them again. The shift views' setup check at ``scan_en`` falls from 2.536 ns to 1.310 ns at the slow corner, and the functional views differ in small figures. The LEF abstract, both SDC files, the setpoint pin order and the scan chain order are byte for byte those of release 1.1, and the release run compares each of them with the rebuilt release 1.1 views.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +48,7 @@ The port budgets of the block count from the mean clock arrival at its registers
 
 The Liberty views were written from the constraints without their driving cells, so that no driver is counted into their arcs. Their setup and hold checks hold the block's 5% derates already, but their clock-to-output arcs carry none. Apply the top level's derates to the block's instance as to any cell. Without them the outputs showed up to 0.17 ns more slack than flat timing at the slow corner, at setup and at hold alike, in the run record Timing views against flat timing.
 
-The resets are bounded in the block's constraints by one clock period, counted without clock latency, and a Liberty view cannot hold such a bound. The views give their recovery check at the clock instead. The shift views time the 25 MHz shift through the block as setup and hold checks at ``scan_in`` and ``scan_en`` and clock-to-output arcs at ``scan_out``. ``scan_en`` has a budget of 3.0 ns against each clock. Into the other clock's flip-flops the shift constraints also bound it by one functional ``clk`` period (7.52 ns) from the port, counted without clock latency, which the views cannot hold either, so keep that bound at the top level. The block has 0.90 ns of slack under it at the slow corner.
+The resets are bounded in the block's constraints by one clock period, counted without clock latency, and a Liberty view cannot hold such a bound. The views give their recovery check at the clock instead. The shift views time the 25 MHz shift through the block as setup and hold checks at ``scan_in`` and ``scan_en`` and clock-to-output arcs at ``scan_out``. ``scan_en`` has a budget of 3.0 ns against each clock. Into the other clock's flip-flops the shift constraints also bound it by one functional ``clk`` period (7.52 ns) from the port, counted without clock latency, which the views cannot hold either, so keep that bound at the top level. The block has 1.34 ns of slack under it at the slow corner.
 
 ``make check-models`` times each Liberty view in a wrapper with one ``sea`` instance under these budgets, and the SDC on the netlist, and compares every interface group's worst setup and hold slack with flat timing of the same layout. A difference beyond 20 ps, or a group that only one side times, fails it. The run record Timing views against flat timing gives the table.
 
@@ -193,23 +195,48 @@ The block has eight scan chains, stitched in the layout. Each chain runs from ``
      - 0
      - one edge of each clock, one clock after the other
 
-In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,472 flip-flops and 74 clock gates through a fan-out tree of its own, with 0.97 to 2.45 ns between the port and their scan enable pins at the slow corner (``make scan-enable-report`` on the release 1.1 layout). Two of those pins lie on one leaf net of 933 um whose edge is 0.98 ns, and all others are reached within 1.88 ns with edges of at most 0.48 ns; Open points below gives the cause. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
+In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,472 flip-flops and 74 clock gates through a fan-out tree of its own, with 0.967 to 1.785 ns between the port and their scan enable pins at the slow corner and edges of at most 0.323 ns (``make scan-enable-report`` on the release 1.2 layout, with its final extraction). With the sign-off's slow-corner capacitance the pins are reached in 1.004 to 1.927 ns with edges of at most 0.354 ns. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
+
+Hold at the input ports
+-----------------------
+
+Each Liberty view gives every data input a hold check against ``clk`` or ``cfg_clk``, and your top-level timing runs these checks when it reads the views. The tables below give the same requirements as figures, so that you can budget the paths that drive the block before the chip is timed, for example the scan paths from the test controller.
+
+A view's hold check counts from the clock edge at the block's clock pin. It holds the late clock latency inside the block to the capturing register, that register's hold time and the early delay from the input pin to the register, all with the block's 5% derates, and it takes the worst register of each pin. The block's clock latency is therefore counted already, so do not add it again, for example as a clock latency on the block's clock pin. The check holds no clock uncertainty, so your constraints add their own. The block's constraints set 0.05 ns for hold on both clocks, and the tables use that value.
+
+For each port group and mode the tables give the worst bit:
+
+- View hold is the view's hold check, looked up at the slews that the hand-off drivers give at the pins (``sg13g2_buf_4`` on data inputs and ``sg13g2_buf_8`` on the clocks, each driving the pin alone). The slews are listed below each table.
+- Earliest arrival is the view hold plus the 0.05 ns hold uncertainty: the earliest time after the clock edge reaches the block's clock pin at which the data at the input pin may change. Your chip must give this at each corner.
+- Least ``-min`` delay is the same requirement counted as the hand-off SDC counts its budgets, from the early clock arrival at the reference register that the SDC's heading gives, with the ``sg13g2_buf_4`` ahead of the input. Every figure is below the SDC's ``-min`` budget of 0.0 ns, and the difference is the hold slack that the block keeps at that budget.
+
+The tightest input is ``scan_in[0]`` at the fast corner. Its first scan flip-flop, ``u_input.slot0_q[15]``, is clocked 0.69 ns after the clock edge at the ``clk`` pin, about 0.14 ns after the reference register of the budgets, and only three buffers lie between the pin and its scan data input. Data at ``scan_in[0]`` must therefore not change earlier than 0.527 ns after the clock edge at the ``clk`` pin, which leaves 0.028 ns of slack at the 0.0 ns budget; the sign-off's flat timing gives that path 0.035 ns. The error stream follows with 0.040 to 0.066 ns. At the slow corner every requirement is larger in nanoseconds (0.985 ns at ``scan_in[0]``), because the block's clock latency grows more than its input paths, but every input keeps at least 0.28 ns against the budgets. Time hold at both corners.
+
+The views give each requirement as a table over the slew at the clock pin and the slew at the input pin. A slower clock edge raises the requirement and a slower data edge lowers it. At the fast corner, ``scan_in[0]`` needs 0.028 ns more when the ``clk`` slew grows from 0.025 ns to 0.1 ns, and 0.027 ns less when its own slew grows from 0.011 ns to 0.1 ns. If your clock reaches the block with a slower edge than the hand-off driver gives, take the requirement from your own timing of the views rather than from the tables.
+
+Some inputs have no hold check, and the tables say why. ``rst_n`` and ``cfg_rst_n`` are asynchronous resets, whose hold and removal checks the constraints drop, and Clocks and resets above gives what they need. ``scan_en`` and ``scan_mode`` are held low in the functional mode, and ``scan_mode`` is held high in the shift mode, where ``scan_en`` has a check against each clock. ``reg_wdata[31:26]`` are not connected inside the block, because no register of the map takes those bits.
+
+.. include:: input_hold_table.rst
+
+``scripts/input_hold_table.py`` writes these tables from the four Liberty views, the hand-off SDC of each mode, the LEF abstract and the netlist of the release (``make input-hold-table``, which the release run repeats on its own views). It takes the slews of the driving cells from the kit's cell Liberty of each corner, the copy that the sign-off reads. It stops with an error when a view has no hold check on an input that the constraints time, when it cannot read a table or a constraint, when the LEF has a port that a view lacks, or when a port has no load in one view but checks in another, or no load in the views but a connection in the netlist. It was seen to stop on a copy of the fast functional view with the hold check of ``scan_in[0]`` deleted.
+
+The figures agree with timing of the same layout. In the release 1.1 run of ``make check-models``, each interface group's worst hold slack with a view in a wrapper under the hand-off SDC equalled the slack that the tables give at the ``-min`` budget, for example 0.0284 ns for ``scan_in`` at the fast corner, and flat timing gave those groups 3.8 to 11.1 ps more slack than the views. The release 1.2 tables differ from release 1.1's by at most 1 ps.
 
 Metal-only changes
 ------------------
 
 The block is prepared for a fix after tape-out that needs new metal masks only. It holds 24 clusters of spare gates, flip-flops, tie cells and antenna diodes, and the ECO stage of the flow (Gladewater-SEA specification, Metal-only changes) applies a change list to the released routed database without moving, adding or removing any placed cell. Its checks prove the new GDS equal to the released one on every layer below Metal1, the new netlist equal to the RTL of the change, and timing, routing and antennas in both modes at both corners.
 
-Such a change can alter, inside the block's outline, the wires and vias of Metal1 to TopMetal1 and the text of the block's netlist, and with them the values of ``REVISION``. It leaves the outline, the pins and their order, the supply straps on TopMetal1, the LEF abstract, the constraints and every layer below Metal1 as they are, so the chip's floorplan, its TopMetal2 grid and its base masks need no change. The block's timing views, SPEF, netlist and GDS are delivered again with the change, and the chip's timing must be run again with them. A spare flip-flop that a change uses stays in its scan chain, so the test patterns of the chip must be generated again when the change touches its chains, and the scan chain view is delivered again.
+Such a change can alter, inside the block's outline, the wires and vias of Metal1 to TopMetal1 and the text of the block's netlist, and with them the values of ``REVISION``. It leaves the outline, the pins and their order, the supply straps on TopMetal1, the LEF abstract, the constraints and every layer below Metal1 as they are, so the chip's floorplan, its TopMetal2 grid and its base masks need no change. The block's timing views, SPEF, netlist and GDS are delivered again with the change, and the chip's timing must be run again with them. A spare flip-flop that a change uses stays in its scan chain, so the test patterns of the chip must be generated again when the change touches its chains, and the scan chain view is delivered again. Release 1.2 is the first such change: it moves the scan enable pins of three leaf nets of the ``scan_en`` tree to nearer leaves and sets ``REVISION`` to 0x0102. It touches no scan chain, so the chain order and the test patterns of release 1.1 stand.
 
 Open points
 -----------
 
-These weaknesses of the block stand at release 1.1, each with the run that showed it:
+These weaknesses of the block stand at release 1.2, each with the run that showed it:
 
 - The Liberty views hold neither the resets' bound nor the bound of ``scan_en`` into the other clock's flip-flops, since both ignore clock latency. Keep them at the top level from the constraints.
 - The views' clock-to-output arcs carry no derate, so apply the top level's derates to the block's instance.
 - The scan check simulates without delays, so it shows that the chains shift and capture, not that they do so at speed with the routed skew.
 - An access to ``PROFILE`` right after a profile swap can wait as long as ``res_ready`` holds the result link back, as Register port above says.
 - The IR figure rests on the TopMetal2 straps of Supply above.
-- One leaf net of the ``scan_en`` tree runs 933 um, from a ``sg13g2_buf_1`` beside ``u_mac.g_bank[0].g_axis[1].operand_error_q[1]`` to the clock gate ``u_history.g_bank[1].u_gate_square_y``, which the clock tree stage moved about 600 um west to its registers after the ``scan_en`` tree had been built. Its edge is 0.98 ns and its pins are the latest of the tree (2.45 ns). It sets the shift mode's worst setup slack (0.90 ns under the bound of one ``clk`` period) and passes every sign-off check. The flow does not yet reconnect a moved clock gate to a nearer leaf of the tree.
+- The ``scan_en`` tree of release 1.2 keeps 30 scan enable pins more than 200 um from their leaf drivers, the farthest 627 um (the clock gate ``u_history.g_bank[0].u_gate_square_y``), and their edges stay within 0.354 ns at the sign-off's slow corner. Only the three leaf nets whose edges exceeded 0.5 ns were changed, and the flow's fix of the cause takes effect only in a new all-layer build.

@@ -485,6 +485,8 @@ The block has full scan. Every flip-flop is a scan flip-flop, swapped in after t
 
 No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. ``scan_en`` opens every clock gate. ``scan_mode`` bypasses both reset synchronizers, so that the resets come straight from the ports during test. The RTL ties ``scan_out`` low, and the layout flow replaces each tie with the last flip-flop of its chain. In functional mode ``scan_en`` and ``scan_mode`` must be low.
 
+``scan_en`` reaches the 3,472 scan flip-flops and 74 clock gates through a fan-out tree of its own, built in the placement stage with leaves of at most eight loads on ``sg13g2_buf_4``. The clock tree stage then moves clock gates towards their registers, so it reconnects every scan enable load that has ended up more than 200 um from its leaf driver to the nearest leaf that has room, and stops if any load stays farther. 200 um is the wire that a leaf can add when repair has shrunk its buffer to ``sg13g2_buf_1``: that cell gives a 0.5 ns edge at 78 fF at the slow corner, eight scan enable pins take 35 fF, and the remaining 43 fF are about 200 um of wire. ``make scan-enable-report`` reads the edge and the insertion delay at every scan enable pin of the final layout at the slow corner, and fails when an edge exceeds 0.5 ns.
+
 Floorplan
 ---------
 
@@ -601,14 +603,14 @@ The 24 clusters hold 576 spare cells (528 gates, ties and flip-flops and 48 diod
 Revision register
 -----------------
 
-``REVISION`` (Gladewater-SEA interface, Register port) reads the major release in bits 15:8 and the minor release in bits 7:0, 0x0101 in release 1.1. The value is the parameter ``REVISION`` of ``sea``. Each of its 16 bits comes from its own ``sea_revision_bit``, a wrapper that holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` and connects the bit to one of them. Two cells are needed, because the kit's two tie cells differ below Metal1. Synthesis keeps both cells and the bit's net, so the read logic reads the net and never folds the constant.
+``REVISION`` (Gladewater-SEA interface, Register port) reads the major release in bits 15:8 and the minor release in bits 7:0: 0x0101 in release 1.1 and 0x0102 in release 1.2. The value is the parameter ``REVISION`` of ``sea``. The RTL in ``rtl/`` keeps 0x0101, the value of the layout that release 1.2 changes, and ``eco/release_1_2.patch`` sets 0x0102 in a copy of the RTL and testbench for the change. Each of its 16 bits comes from its own ``sea_revision_bit``, a wrapper that holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` and connects the bit to one of them. Two cells are needed, because the kit's two tie cells differ below Metal1. Synthesis keeps both cells and the bit's net, so the read logic reads the net and never folds the constant.
 
 The placement stage puts the 16 pairs, each pair's two cells abutting, in a fixed block of two rows at the register file's centre after the first placement. A change of metal and vias then moves a bit's net to the other cell of its own pair, so any value can be set without new base layers. The floorplan check holds every bit to one driving tie cell of its own abutting pair, which an equivalence check could not see, because a folded or shared constant reads the same.
 
 Metal-only changes
 ------------------
 
-A fix after tape-out is made on the released routed database by ``flow/13_eco.tcl`` (``make eco ECO_CASE=NAME``). It reads a change list, ``tests/cases/eco_NAME.txt`` for the tests, one edit per line:
+A fix after tape-out is made on the released routed database by ``flow/13_eco.tcl``. It reads a change list, one edit per line: ``eco/release_1_2.txt`` for release 1.2, and ``tests/cases/eco_NAME.txt`` for the tests (``make eco ECO_CASE=NAME``).
 
 .. list-table:: Change list
    :header-rows: 1
@@ -628,7 +630,7 @@ A fix after tape-out is made on the released routed database by ``flow/13_eco.tc
    * - ``add MASTER INSTANCE X Y``, ``move INSTANCE X Y``
      - Refused in the metal-only mode, taken only in the all-layer mode (``ECO_MODE=all_layers``)
 
-Lines starting with ``#`` are comments, and a line ``# parameters: NAME=VALUE`` gives the RTL parameters of the change for its equivalence check. ``dont_touch`` is lifted for the edits and set again after them, and a net that the edits leave without pins is removed. In the metal-only mode the stage moves, adds and removes no placed instance, and stops if any instance's master, place or orientation differs from the release's after the edits. It routes the changed nets again, incrementally in global routing and then in detailed routing, repairs nothing else, stops on any antenna violation, and writes the database, the DEF, the netlist and the GDS. A fix that adds a long net connects a spare diode to it in the change list. A fix that uses a spare flip-flop in the ``cfg_clk`` domain also moves its ``CLK`` and ``RESET_B`` to that domain: take a leaf net within 100 um that drives fewer than eight loads and not through ``sg13g2_buf_2``, and show the hold of that leaf's other loads.
+Lines starting with ``#`` are comments, and a line ``# parameters: NAME=VALUE`` gives the RTL parameters of the change for its equivalence check. ``dont_touch`` is lifted for the edits and set again after them, and a net that the edits leave without pins is removed. In the metal-only mode the stage moves, adds and removes no placed instance, and stops if any instance's master, place or orientation differs from the release's after the edits. It routes the changed nets again, incrementally in global routing and then in detailed routing, repairs nothing else, stops on any antenna violation, and writes the database, the DEF, the netlist and the GDS. It then extracts the changed layout as the final stage does and reports timing at both corners. A fix that adds a long net connects a spare diode to it in the change list. A fix that uses a spare flip-flop in the ``cfg_clk`` domain also moves its ``CLK`` and ``RESET_B`` to that domain: take a leaf net within 100 um that drives fewer than eight loads and not through ``sg13g2_buf_2``, and show the hold of that leaf's other loads.
 
 Three checks judge an ECO layout (``make eco-checks ECO_CASE=NAME``):
 
@@ -640,7 +642,7 @@ Three checks judge an ECO layout (``make eco-checks ECO_CASE=NAME``):
 
 The GDS is written without time stamps, so the manifest's digest identifies the released GDS, and a rebuild of the release can be compared with it before a change is judged.
 
-The first released metal-only change is signed off by a configuration of its own beside ``signoff/sea.toml``, with the same locked limits, the ECO's DEF and GDS as its files and a ``[frozen]`` table whose start is the release's routed DEF, rebuilt by ``make`` from the release commit and held to the manifest's digest. It keeps the ports, pins, pin order, outline, placement and base layers. Its checks read the ECO layout as follows:
+A released metal-only change is signed off by a configuration of its own beside ``signoff/sea.toml``, ``signoff/sea_1_2.toml`` for release 1.2, with the same locked limits and the settings of ``signoff/sea_common.toml``. Its files are the change's DEF, GDS and resynthesized netlist, and its ``[frozen]`` table starts from the release's routed DEF, rebuilt by ``make`` from the release commit and held to the release manifest. It keeps the ports, pins, pin order, outline, placement, base layers and clock tree. It cannot keep the logic, because a ``REVISION`` edit changes a constant. Its checks read the change as follows:
 
 .. list-table:: Sign-off of a metal-only change
    :header-rows: 1
@@ -663,6 +665,22 @@ The first released metal-only change is signed off by a configuration of its own
      - The ECO's DEF, parasitics and GDS, at the same limits
    * - ``goals``, ``faults``, ``rebuilt``, ``record``
      - The same goals and planted faults, and the views and figures of the change, written anew
+
+Building a metal-only release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release-1.2`` (also ``make release``) builds release 1.2 from a clean checkout and an empty build folder in these steps:
+
+1. It extracts commit 84ef065 of release 1.1 into ``build/release-1.2/base`` and runs that commit's own ``make gds views`` there, at the thread count of the release run (8), in an environment that holds only the search path and the home folder, so that nothing of this checkout's settings reaches it.
+2. ``scripts/check_manifest.py`` holds all 13 rebuilt views to the size and SHA-256 of the release 1.1 manifest (``views/manifest_1.1.txt``). Any difference stops the build before an edit. The GDS is streamed from the routed DEF and the netlist is written from the database, so equal digests show that the rebuilt database is the released one.
+3. It copies ``rtl/`` and ``tb/``, applies ``eco/release_1_2.patch`` to the copy, writes the copy's ``design.json``, and synthesizes it. This synthesized netlist is the reference of ``size`` and ``equiv``.
+4. ``flow/13_eco.tcl`` applies ``eco/release_1_2.txt`` to the rebuilt routed database in the metal-only mode, and the views are written from the changed layout as ``make views`` writes them.
+5. ``signoff run signoff/sea_1_2.toml`` runs every check, and ``make release-1.2-checks`` runs the own checks on the changed layout, the base layer check against the rebuilt release 1.1 GDS, the equivalence of the changed netlist with the RTL of the change, the scan enable report on the rebuilt base (where it must fail) and on the change, the four-state check on the RTL of the change, and a comparison of the LEF, the two CSV views, both hand-off SDCs and ``constraints/`` with release 1.1's. It also writes the input hold table of Gladewater-SEA integration notes anew from the change's views.
+6. A manifest of the change's views is written to ``build/release-1.2/views/manifest.txt``.
+
+The change list of release 1.2 moves the scan enable pins of three leaf nets of the ``scan_en`` tree to leaves of the tree beside them, each of which keeps at most eight loads, and sets ``REVISION`` by its tie cells. Two ``sg13g2_buf_1`` that repair had put into the tree, ``fanout7036`` and ``fanout7037``, lose all their loads. Each keeps its input on its leaf, so that no input floats, and its output is left open. They are not spare cells: they carry no ``spare_`` name and are not ``dont_touch``, and a later change can use either as a buffer of its leaf.
+
+If a tool or the kit has changed since release 1.1, step 2 finds other digests and the build stops. The released database cannot then be rebuilt on this machine, and a change must wait for the tools of release 1.1 or be made as a new all-layer release.
 
 Planned size
 ------------
