@@ -350,7 +350,7 @@ release: release-1.2
 
 release-1.2:
 	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
-	chmod -R u+w build/.
+	mkdir -p build && chmod -R u+w build/.
 	find build/ -mindepth 1 -delete
 	status=0; \
 	$(MAKE) release-1.2-build || status=1; \
