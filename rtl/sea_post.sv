@@ -248,8 +248,9 @@ module sea_post (
 
   // Check that no sums arrive at lane step 2 out of reset
   // The sums and the lane both stand still in a stall, so stalled cycles are checked too.
+  // A reset that is not known to be released, as at power-up in a four-state simulation, skips the check.
   always @(negedge clk) begin
-    assert (!rst_n || !(sums_ready && lane_busy_q && (step_q == 5'd2)))
+    assert ((rst_n !== 1'b1) || !(sums_ready && lane_busy_q && (step_q == 5'd2)))
     else $error("SUMS AT LANE STEP 2: sums_ready high while lane_busy_q is high and step_q is 2, stall_post %b",
                 stall_post);
   end

@@ -222,8 +222,9 @@ module sea_seq (
 
   // Check that the five stall registers agree out of reset
   // Sample at the falling edge, where every register of the cycle has settled.
+  // A reset that is not known to be released, as at power-up in a four-state simulation, skips the check.
   always @(negedge clk) begin
-    assert (!rst_n || ((stall_copy_west_q == stall_q) && (stall_copy_middle_q == stall_q)
+    assert ((rst_n !== 1'b1) || ((stall_copy_west_q == stall_q) && (stall_copy_middle_q == stall_q)
                        && (stall_copy_east_q == stall_q) && (stall_copy_post_q == stall_q)))
     else $error("STALL COPIES DISAGREE: stall_q %b, west %b, middle %b, east %b, post %b", stall_q,
                 stall_copy_west_q, stall_copy_middle_q, stall_copy_east_q, stall_copy_post_q);

@@ -19,12 +19,12 @@ A checker bound into ``sea_seq`` and ``sea_post`` from a bench file passed the b
     FAIL  design       13 of 14 items passed, 1 s
             fail bench/inside: 2 places where the bench reaches inside the design: tb/sea_invariants.sv:77 bind sea_seq, tb/sea_invariants.sv:87 bind sea_post
 
-The sign-off allows assertions in the RTL, so each invariant is an immediate assertion in an ``always @(negedge clk)`` process of its module (commit 8c03e8e). The function of the design is unchanged: synthesis of the RTL with the assertions gave the release 1.1 netlist byte for byte, and synthesis of the release 1.2 copy gave the same netlist with and without them. A concurrent assertion was also tried. It kept the mutant figures, but the simulator then dropped the coverage points of every ``?:`` in a continuous assignment of both modules, 28 branch points in all, so the coverage check would have measured less without saying so.
+The sign-off allows assertions in the RTL, so each invariant is an immediate assertion in an ``always @(negedge clk)`` process of its module (commit 8c03e8e). The first release 1.2 run then failed its four-state check: with ``rst_n`` unknown at power-up, ``!rst_n || ...`` is unknown and both assertions fired at 0 ns (``STALL COPIES DISAGREE: stall_q x, west x, middle x, east x, post x``), although the check itself saw no unknown control output. Each assertion now skips a cycle whose reset is not known to be released (``rst_n !== 1'b1``), which reads the same as ``!rst_n`` in the two-state bench, and the four-state check passes. The function of the design is unchanged: synthesis of the RTL with the assertions gave the release 1.1 netlist byte for byte, and synthesis of the release 1.2 copy gave the same netlist with and without them. A concurrent assertion was also tried. It kept the mutant figures, but the simulator then dropped the coverage points of every ``?:`` in a continuous assignment of both modules, 28 branch points in all, so the coverage check would have measured less without saying so.
 
 Seen to fail
 ------------
 
-Each scratch change was made in ``sea_seq.sv`` of a copy of the project and run with ``--only bench``. The first drops the starve term from the post-processor's stall copy:
+Each scratch change was made in ``sea_seq.sv`` of a copy of the project and run with ``--only bench``, first with the assertions' earlier guard and again with the final one, with the same outcome. The first drops the starve term from the post-processor's stall copy:
 
 .. code-block:: diff
 
@@ -33,7 +33,7 @@ Each scratch change was made in ``sea_seq.sv`` of a copy of the project and run 
 
 All 12 runs failed at the first idle cycle::
 
-    [30 ns] %Error: sea_seq.sv:228: Assertion failed in sea_tb.dut.u_seq: STALL COPIES DISAGREE: stall_q 1, west 1, middle 1, east 1, post 0
+    [30 ns] %Error: sea_seq.sv:229: Assertion failed in sea_tb.dut.u_seq: STALL COPIES DISAGREE: stall_q 1, west 1, middle 1, east 1, post 0
 
 The same change without the assertions passes all 12 runs, because the lane is empty whenever the starve term is set, so only the assertion catches it. The second change marks the read four before a point's last read as a last read too, so that partial sums reach the lane and the real sums come four free cycles later, at lane step 2:
 
@@ -44,7 +44,7 @@ The same change without the assertions passes all 12 runs, because the lane is e
 
 All 12 runs failed, the workload run at 49,782 ns::
 
-    [49782 ns] %Error: sea_post.sv:253: Assertion failed in sea_tb.dut.u_post: SUMS AT LANE STEP 2: sums_ready high while lane_busy_q is high and step_q is 2, stall_post 0
+    [49782 ns] %Error: sea_post.sv:254: Assertion failed in sea_tb.dut.u_post: SUMS AT LANE STEP 2: sums_ready high while lane_busy_q is high and step_q is 2, stall_post 0
 
 Without the assertions this change also fails every run, later and on the results. On the clean design the bound checker saw the sums arrive no nearer than the 29th free cycle after lane step 2.
 
@@ -66,4 +66,4 @@ With the assertions, ``design``, ``bench`` and ``coverage`` pass with the same c
      - 29 of 30 in each, mutant 18 undecided
      - 20 of 20 in each, mutant 102 set aside by the check's rule for a change that shows only when a clock gate's test pin rises
 
-The assertions act only in RTL simulation. The netlists of ``gatesim`` and of the mutant check carry none, so they cannot help the check decide mutant 102, and nothing is checked with ``scan_en`` high. Only ``rst_n`` guards them, so from a random RTL start they could fire before the first reset, which the sign-off's RTL runs, all started from zeros, never meet.
+The assertions act only in RTL simulation. The netlists of ``gatesim`` and of the mutant check carry none, so they cannot help the check decide mutant 102, and nothing is checked with ``scan_en`` high. Only ``rst_n`` guards them, so from a random RTL start with the reset already high they could fire before the first reset, which the sign-off's RTL runs, all started from zeros, never meet.
