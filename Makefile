@@ -456,6 +456,12 @@ input-hold-table:
 release-1.2-faults:
 	$(MAKE) own-checks-faults $(R12_LAYOUT) CHECKS_DIR=$(R12_CHECKS)
 
+# Layout picture of release 1.2, drawn from the GDS of its views with nothing built first
+.PHONY: release-1.2-picture
+release-1.2-picture:
+	klayout -zz -r flow/layout_image.py -rd gds_file=$(R12_VIEWS)/$(DESIGN).gds -rd image_file=runs/layout.png -rd width=900 \
+	    -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
 # Copy the small text views of the release into views/, to be committed
 committed-views: $(COMMITTED_VIEWS)
 	@mkdir -p views

@@ -1,7 +1,7 @@
 Gladewater-SEA integration notes
 ================================
 
-Gladewater-SEA is delivered as one flat hard macro for the chip's top level. These notes describe release 1.2, built from the commit that its manifest (``views/manifest.txt``) names, as Gladewater-SEA release notes give it. Release 1.2 is a change of metal and vias alone on the layout of release 1.1 (commit 84ef065), so its base layers, outline, pins and pin order are those of release 1.1. It uses the IHP SG13G2 layers Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. Its function, ports and registers are given in Gladewater-SEA interface, and its design, budgets and floorplan in Gladewater-SEA specification.
+Gladewater-SEA is delivered as one flat hard macro for the chip's top level. These notes describe release 1.2, built from commit 3678132, as Gladewater-SEA release notes give it. Release 1.2 is a change of metal and vias alone on the layout of release 1.1 (commit 84ef065), so its base layers, outline, pins and pin order are those of release 1.1. It uses the IHP SG13G2 layers Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. Its function, ports and registers are given in Gladewater-SEA interface, and its design, budgets and floorplan in Gladewater-SEA specification.
 
 Views
 -----
@@ -150,7 +150,7 @@ Register port
 
 The register port runs on ``cfg_clk`` with a four-phase handshake of ``reg_req`` and ``reg_ack``, and a 9 ns budget outside the block on every pin. Gladewater-SEA interface gives the map, the handshake, its duration and what happens when an access meets a reset. An access can be performed twice around a reset of either side, which every register of the map allows.
 
-``REVISION`` at 0x005 reads the release of the block's layout, 0x0101 for release 1.1, with the major release in bits 15:8 and the minor one in bits 7:0. Software should read it at start-up to tell one metal revision of the block from another. Each bit comes from a tie cell that a change of metal and vias can move, so a metal-only revision reads a new value without new base layers.
+``REVISION`` at 0x005 reads the release of the block's layout, 0x0102 for release 1.2 and 0x0101 for release 1.1, with the major release in bits 15:8 and the minor one in bits 7:0. Software should read it at start-up to tell one metal revision of the block from another. Each bit comes from a tie cell that a change of metal and vias can move, so a metal-only revision reads a new value without new base layers.
 
 An access to ``PROFILE`` right after a profile swap can wait for as long as ``res_ready`` holds the result link back. At the top level, the master of the register port must therefore not wait for such an access before it serves the result link. If one controller drives both, it should keep taking results while the access is pending.
 

@@ -348,7 +348,7 @@ An access takes about ten ``cfg_clk`` cycles. An access to a profile word can wa
    * - 0x005
      - ``REVISION``
      - read
-     - 0x0101
+     - 0x0102 (0x0101 in release 1.1)
      - 15:8 major release, 7:0 minor release, constant; writes are ignored
    * - 0x008 to 0x00A
      - ``X_MA_LOW``, ``X_MA_HIGH``, ``X_MSD_HIGH``

@@ -1,6 +1,92 @@
 Gladewater-SEA release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is a change of metal and vias alone on the layout of release 1.1, the first released metal-only change. It was built from commit 3678132 by ``make release RELEASE_FLAGS=--record``, run from a clean checkout and an empty build folder, in 27 minutes. The run rebuilt release 1.1 from its commit 84ef065 and found all 13 views equal to the release 1.1 manifest, applied the change list ``eco/release_1_2.txt`` to the rebuilt routed database, wrote the views and ran ``signoff run signoff/sea_1_2.toml``, the change's own configuration with the same locked limits. The verdict was SIGNOFF PASS with 31 checks passed and both goals met, the change's own targets met, and every own check, the base layer check and the four-state check passed. ``views/manifest.txt`` names the commit, the verdict, and the size and SHA-256 of every view and of every kit file that the build read. A second run, ``signoff run signoff/sea_1_2.toml --release``, judged the same build against the release bars with the figures that the first had recorded, and gave SIGNOFF PASS with 32 checks passed and nothing open.
+
+What changed
+~~~~~~~~~~~~
+
+- Three leaf nets of the ``scan_en`` tree had edges over 0.5 ns at the slow corner: ``net7029``, which reached the clock gate ``u_history.g_bank[1].u_gate_square_y`` 933 um away after the clock tree stage had moved it, and with the sign-off's slow-corner capacitance also ``net7028`` and ``scan_enable_0_65_net``. Their eight scan enable pins now hang on leaves of the tree beside them, each of which keeps at most eight loads. ``fanout7036`` and ``fanout7037``, the two ``sg13g2_buf_1`` that drove the first two nets, keep their inputs on their leaves and have their outputs open. Every scan enable pin now has an edge of at most 0.323 ns (0.354 ns with the sign-off's capacitance), against 0.985 ns in release 1.1, and is reached 0.967 to 1.785 ns after the port.
+- ``REVISION`` reads 0x0102, set by moving bits 0 and 1 to the other tie cell of their pairs. ``eco/release_1_2.patch`` sets the same value in a copy of the RTL and testbench, which is the RTL of the change. ``rtl/`` keeps 0x0101, the value of the layout that the change starts from.
+- The RTL holds two assertions that every bench run checks (Gladewater-SEA sign-off record, Mutants). Synthesis of the RTL gives the release 1.1 netlist byte for byte.
+- The integration notes give the hold that the chip must give at every input port, from the block's own views.
+
+No cell was added, moved, removed or resized, and the outline, pins, pin order, supply straps, clock tree and every layer below Metal1 are those of release 1.1, as ``frozen`` and the base layer check show. The flow of this checkout also reconnects scan enable loads that the clock tree stage moves (Gladewater-SEA specification, Test), but that fix changes no released layout. It takes effect in the next all-layer build.
+
+What the chip team takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take the GDS, the netlist, both SPEF files and all four Liberty views again, and run the chip's timing with them. The shift views' setup check at ``scan_en`` falls from 2.536 ns to 1.310 ns at the slow corner, and the other arcs moved by at most a few picoseconds. The LEF abstract, both SDC files, the setpoint pin order and the scan chain order are byte for byte those of release 1.1, which the release run compares with the rebuilt release 1.1 views, so the chip's floorplan, routing, constraints and test patterns stand.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Setup slack, functional mode, slow corner
+     - +0.801 ns at 7.52 ns
+     - +0.800 ns
+   * - Setup slack, shift mode, slow corner
+     - +1.343 ns
+     - +0.900 ns
+   * - Worst hold slack of each mode, fast corner
+     - +0.035 ns in both, ``scan_in[0]`` to ``u_input.slot0_q[15]``
+     - +0.035 ns
+   * - Worst scan enable edge, slow corner
+     - 0.323 ns (0.354 ns with the sign-off's capacitance)
+     - 0.985 ns (1.099 ns)
+   * - Scan enable insertion delay, slow corner
+     - 0.967 to 1.785 ns (1.004 to 1.927 ns)
+     - 0.967 to 2.449 ns (1.004 to 2.718 ns)
+   * - Cycles per point at N = 496
+     - 249, at most 256
+     - 249
+   * - Die
+     - 1,562.40 x 1,041.60 um (1,627,396 um\ :sup:`2`, at most 1,640,000)
+     - the same
+   * - Cells
+     - 28,145 placed besides fill, as in release 1.1; the RTL of the change synthesizes to 22,829 cells
+     - 22,782 synthesized, 28,145 placed
+   * - Power, typical corner, workload
+     - 54.74 mW
+     - 54.74 mW
+   * - IR drop
+     - 0.201% on VDD, 0.169% on VSS
+     - 0.201% on VDD, 0.169% on VSS
+   * - Routing, DRC and LVS
+     - no violation, no marker, clean
+     - the same
+   * - Mutants
+     - 29 of 30 (mutant 18 undecided) and 20 of 20 (mutant 102 set aside)
+     - 30 of 30 and 19 of 20
+
+Gladewater-SEA sign-off record, Release 1.2, gives the run's verdict lines and items, and the README the full table.
+
+What is open
+~~~~~~~~~~~~
+
+Nothing that the sign-off judges is open. The weaknesses of releases 1.1 and 1.0 below still stand, except the long ``scan_en`` leaf net, with these of release 1.2:
+
+- 30 scan enable pins lie more than 200 um from their leaf drivers, the farthest 627 um. Their edges are within 0.354 ns, and only the flow's fix, in a new all-layer build, brings every pin within 200 um.
+- The release 1.2 build stops if a tool or the kit no longer rebuilds release 1.1 with the manifest's digests. The routed database of release 1.1 is not kept anywhere but in a rebuild (Gladewater-SEA specification, Building a metal-only release).
+- The ``size`` check counts the resynthesized RTL of the change, which has 47 more cells than the release 1.1 synthesis that the layout holds, because a changed constant moves synthesis throughout. ``equiv`` proves the changed layout equal to it.
+- Fill and metal density around the rerouted wires are not checked, as in the earlier releases.
+- The mutant figures depend on proofs that the check's time bound decides (Gladewater-SEA sign-off record, Mutants).
+
+Building the releases
+~~~~~~~~~~~~~~~~~~~~~
+
+At this checkout, ``make release`` (the same as ``make release-1.2``) builds release 1.2 from a clean checkout and an empty build folder, as Gladewater-SEA specification, Building a metal-only release, gives its steps. A release takes two runs: the first writes the figures with ``RELEASE_FLAGS=--record`` and its ``rebuilt`` check needs the committed views of the same layout, and after the figures are committed, ``signoff run signoff/sea_1_2.toml --release`` on the same build judges them. ``make signoff`` builds the all-layer layout of this checkout's RTL and flow and signs it off with ``signoff/sea.toml``, then builds release 1.2 as well. That all-layer layout is not a release: it carries the flow's scan enable fix, and its ``REVISION`` reads 0x0101 although its layout differs from release 1.1's.
+
+Releases 1.1 and 1.0 are built from their own commits: check out 84ef065 or a1cee28 in a clean clone, make ``build/`` empty and run ``make release``. The release 1.2 build does exactly that for release 1.1 every time it runs, and it found all 13 views of release 1.1 equal to its manifest.
+
 Release 1.1
 -----------
 
@@ -76,10 +162,10 @@ What is open
 Nothing that the sign-off judges is open. The weaknesses of release 1.0 below still stand, with these of release 1.1:
 
 - The hold slack at the fast corner is 0.035 ns, smaller than release 1.0's 0.049 ns.
-- One leaf net of the ``scan_en`` tree is 933 um long with a 0.98 ns edge, since the clock tree stage moved a clock gate after the tree was built. It sets the shift mode's worst setup slack (+0.900 ns) and passes sign-off (Gladewater-SEA integration notes, Open points).
+- One leaf net of the ``scan_en`` tree is 933 um long with a 0.98 ns edge, since the clock tree stage moved a clock gate after the tree was built. It sets the shift mode's worst setup slack (+0.900 ns) and passes sign-off. Release 1.2 fixes it.
 - The metal-only change stage has been run on the project's own change lists only: two that set ``REVISION``, two that take spare inverters and one that adds a cell. A change that needs new RTL needs that RTL patched into a copy before its equivalence check, as Gladewater-SEA specification, Metal-only changes, states, and a spare flip-flop used in the ``cfg_clk`` domain needs its clock and reset moved by hand in the change list.
-- The first released metal-only change needs a sign-off configuration of its own, which Gladewater-SEA specification, Metal-only changes, describes and which has not been written.
-- Mutant 102 ends undecided within the check's time, and the ``mutants`` figure for control logic is 19 of 20. It changes no output with ``scan_en`` low (Gladewater-SEA sign-off record, Mutants), so no bench run can catch it.
+- The first released metal-only change needs a sign-off configuration of its own, which Gladewater-SEA specification, Metal-only changes, describes and which has not been written. Release 1.2 adds it.
+- Mutant 102 ends undecided within the check's time, and the ``mutants`` figure for control logic is 19 of 20. It changes no output with ``scan_en`` low (Gladewater-SEA sign-off record, Mutants), so no bench run can catch it. From release 1.2 on, the two statements that this rests on are assertions in every bench run.
 - The global route stays sensitive to the placement. The spare clusters moved the overflow to the history column's south-east corner until the cell density there was held to 40% (run record Spare clusters in the layout).
 
 Rebuilding release 1.1

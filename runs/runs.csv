@@ -26,3 +26,7 @@ spare clusters run 14,spare_layout.rst,final database,slow,0.800,0,,not recorded
 spare clusters run 14,spare_layout.rst,final database,fast,,,0.035,not recorded,,,slack as sign-off read it
 release 1.1,signoff_record.rst,final database,slow,0.800,0,0.293,none at global route,0,933262,SIGNOFF PASS at 84ef065; slack as sign-off read it
 release 1.1,signoff_record.rst,final database,fast,2.687,0,0.035,none at global route,0,933262,SIGNOFF PASS at 84ef065; slack as sign-off read it
+scratch all-layer with the scan enable fix,scan_enable_tree.rst,final database,slow,0.911,0,0.250,none at global route,0,933270,flow's own timing at the final stage; not signed off
+scratch all-layer with the scan enable fix,scan_enable_tree.rst,final database,fast,2.631,0,0.062,none at global route,0,933270,flow's own timing at the final stage; not signed off
+release 1.2,signoff_record.rst,metal-only change,slow,0.801,0,0.294,incremental route of 10 nets,0,933262,SIGNOFF PASS at 3678132; slack as sign-off read it
+release 1.2,signoff_record.rst,metal-only change,fast,2.687,0,0.035,incremental route of 10 nets,0,933262,SIGNOFF PASS at 3678132; slack as sign-off read it

@@ -3,6 +3,146 @@ Gladewater-SEA sign-off record
 
 This record holds the whole sign-off runs of the routed block and the RTL freeze. Every figure below was read from the run's own report (``build/signoff-full/report.json`` and the printed verdict) or from the log of the make target named with it.
 
+Release 1.2
+-----------
+
+Release 1.2 was built with ``make release RELEASE_FLAGS=--record SIGNOFF_CORES=6`` on commit 3678132, from a clean checkout and an empty build folder. It extracted commit 84ef065, ran that commit's ``make gds views`` at 8 threads, held the 13 rebuilt views to the release 1.1 manifest, made the patched copy of the RTL and testbench and synthesized it, applied ``eco/release_1_2.txt`` to the rebuilt routed database, wrote the views, ran ``signoff run signoff/sea_1_2.toml --record`` whole on 6 cores and ``make release-1.2-checks``, and wrote the manifest. The whole command took 27 minutes (1,620 s). The run wrote its figures to ``runs/signoff.csv`` under ``sea_1_2``, so its ``record`` check compared nothing. An earlier run of the same steps, at commit ce2b38f, had passed sign-off but failed its four-state check on the two new assertions at power-up, which commit 3678132 fixed (run record Stall and lane invariants in every bench run).
+
+The base and the change, from the run's logs:
+
+.. code-block:: text
+
+    MANIFEST PASS: 13 views equal to the release's
+    change list eco/release_1_2.txt in the metal mode
+    0 instances added, removed or moved
+    removed the empty net net7029
+    removed the empty net net7028
+    10 nets to route again: scan_enable_0_77_net scan_enable_0_243_net scan_enable_0_67_net scan_enable_0_15_net
+        scan_enable_0_65_net scan_enable_0_64_net scan_enable_0_10_net scan_enable_0_13_net {revision\[0\]} {revision\[1\]}
+    antenna violations after the change: 0
+    timing 13_eco slow: setup WNS 0.762 ns TNS 0.00 ns, hold WNS 0.237 ns TNS 0.00 ns
+    timing 13_eco fast: setup WNS 2.633 ns TNS 0.00 ns, hold WNS 0.054 ns TNS 0.00 ns
+
+The sign-off run:
+
+.. code-block:: text
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 5 s
+    PASS  size         2 of 2 items passed, 6 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  antenna      1 of 1 items passed, 38 s
+    PASS  placement    3 of 3 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 61 s
+    PASS  bench        16 of 16 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 77 s
+    PASS  crossings    10 of 10 items passed, 78 s
+    PASS  parasitics   3 of 3 items passed, 81 s
+    PASS  corners      12 of 12 items passed, 83 s
+    PASS  electrical   19 of 19 items passed, 83 s
+    PASS  slack        39 of 39 items passed, 85 s
+    PASS  macros       11 of 11 items passed, 102 s
+    PASS  design       14 of 14 items passed, 113 s
+    PASS  frozen       7 of 7 items passed, 130 s
+    PASS  coverage     3 of 3 items passed, 141 s
+    PASS  clocks       16 of 16 items passed, 169 s
+    PASS  exceptions   3 of 3 items passed, 172 s
+    PASS  constrained  19 of 19 items passed, 172 s
+    PASS  sdc          21 of 21 items passed, 174 s
+    PASS  routing      6 of 6 items passed, 220 s
+    PASS  lvs          11 of 11 items passed, 341 s
+    PASS  power        4 of 4 items passed, 369 s
+    PASS  rtl          7 of 7 items passed, 401 s
+    PASS  ir           2 of 2 items passed, 492 s
+    PASS  gatesim      24 of 24 items passed, 509 s
+    PASS  mutants      2 of 2 items passed, 711 s
+    PASS  drc          3 of 3 items passed, 884 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sea_1_2: 31 passed; not applicable: levels, faults, record
+
+Short excerpts of the report's items, as the run printed them:
+
+.. code-block:: text
+
+    goals     bench_cycles_per_point : 249 (at most 256); die_area_um2 : 1.6274e+06 (at most 1.64e+06)
+    goals     cells_added : 0 (at most 0); cells_moved : 0 (at most 0); cells_resized : 0 (at most 0)
+    frozen    ports, pins, pin_order, outline, placement, base_layers, clock_tree : 0 changes each
+    size      cells : 22322 cells (at most 90000), buffers and ties aside; 60000 planned
+    slack     setup/func/slow_1p08V_125C : 0.80057 ns, u_input.error_x_q[10]$_DFFE_PP_/Q to u_input.square_x_q[26]$_DFFE_PP_/D
+    slack     hold/func/fast_1p32V_m40C : 0.034711 ns, scan_in[0] to u_input.slot0_q[15]$_DFFE_PP_/SCD
+    slack     setup/shift/slow_1p08V_125C : 1.3431 ns, scan_en to u_reg_bridge.reg_rdata_q[8]$_DFFE_PN0P_/SCE
+    slack     hold/shift/fast_1p32V_m40C : 0.034711 ns, scan_in[0] to u_input.slot0_q[15]$_DFFE_PP_/SCD
+    clocks    port_skew/func/slow_1p08V_125C/clk : 0.11101 ns (at most 0.5); 0 of 460 port registers over
+    clocks    port_skew/shift/slow_1p08V_125C/clk : 0.15391 ns (at most 1.2); 0 of 3392 port registers over
+    clocks    slew/func/typ_1p20V_25C : 57.757 ps (at most 150); 0 of 3472 pins over
+    electrical slew/func/slow_1p08V_125C : 0 pins over; worst u_history.hist_o0.u_macro/A_DIN[42] 0.57 ns (at most 0.5952)
+    power     total : 54.74 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    ir        drop/VDD : 0.2005 % (at most 3); drop/VSS : 0.16908 % (at most 3)
+    routing   opens : 0 of 28772 signal nets open; rules : 0 violations; top_layer : 0 nets above TopMetal1
+    drc       deck : ran 862 KLayout rules (no marker); note: density was not checked
+    lvs       top/sea : compared 71906 instances, 28699 nets and 503 ports
+    equiv     registers : 3424 of 3424 registers' next states proved equal to the synthesised netlist
+    rtl       registers : 3031 of 3424 registers' next states proved equal to the RTL
+    coverage  lines : 99.112 % (at least 90); branches : 98.592 % (at least 90)
+    mutants   all : 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+    mutants   control : 100 % (at least 70), 20 of 20 caught (2 others proved equivalent, 1 set aside)
+    rebuilt   views/sea.lef : equals build/release-1.2/views/sea.lef; views/sea_*.lib : 0 entries differ;
+              views/*.sdc, views/*.csv : equal
+
+``size`` and ``equiv`` read the netlist synthesized from the RTL of the change, which has 22,829 cells against the 22,782 of release 1.1's synthesis: the changed constant of ``REVISION`` moves synthesis throughout, and ``equiv`` proves the changed layout equal to it register by register. ``rtl`` rests 393 of 11,967 compare points on 20,000 random cycles, one more than in release 1.1. The survivor of ``mutants`` is mutant 18, undecided within the check's time, and mutant 102 was set aside (Mutants below). ``frozen`` gives the figures ``cells_removed`` 2 and ``nets_rerouted`` 12, while its placement and base layer items show no change and the two DEFs hold the same 71,906 instances.
+
+The same command ran the checks of the change on its views and layout:
+
+.. code-block:: text
+
+    own checks PASS: check-scan check-setpoint check-top-metal check-utilization check-abstract check-models
+    SCAN SHIFT PASS: 8 chains, 3472 flops, 16448 bits compared over 2489 cycles
+    SCAN CAPTURE PASS: 8 chains, 3472 flops compared in each of 32 patterns, seed 1
+    PASS  starting utilization 53.58% within 52% to 54% (22782 synthesized cells, 350430 um2, spare cells 9275 um2, macros 471699 um2)
+    MODELS PASS: 92 group checks agree within 20 ps
+    BASE LAYERS PASS: 10 layers below Metal1 equal
+    Verdict: EQUIVALENT (exit 0)
+    scan_en tree at the slow corner: 3546 pins, 0.967 to 2.449 ns from the port, worst slew 0.985 ns
+    scan enable report fails on the release 1.1 base, as it must
+    scan_en tree at the slow corner: 3546 pins, 0.967 to 1.785 ns from the port, worst slew 0.323 ns
+    SCAN ENABLE PASS: every edge within 0.5 ns, every pin within 1.88 ns
+    scan_en tree at the slow corner: 3546 pins, 1.004 to 1.927 ns from the port, worst slew 0.354 ns
+    SCAN ENABLE PASS: every edge within 0.5 ns
+    XCHECK PASS
+    sea.lef equal to release 1.1
+    sea_setpoint_pins.csv equal to release 1.1
+    sea_scan_chains.csv equal to release 1.1
+    sea_func.sdc equal to release 1.1
+    sea_shift.sdc equal to release 1.1
+    constraints equal to release 1.1
+    INPUT HOLD PASS: wrote doc/input_hold_table.rst
+    RELEASE 1.2 CHECKS PASS
+    manifest: 13 views, commit 3678132, PASS, written to build/release-1.2/views/manifest.txt
+    RELEASE PASS: release 1.2 views and manifest in build/release-1.2/views
+
+The largest difference between a timing view and flat timing was 12.9 ps (``err_ready`` setup, slow corner, functional mode). The release run rewrote ``doc/setpoint_pins.rst`` and ``doc/input_hold_table.rst`` and found them equal to the committed files.
+
+After the release run, ``signoff run signoff/sea_1_2.toml --release --out build/release-1.2/signoff-release -j 6`` judged the same build against the release bars, with the figures that the release run had recorded in ``runs/signoff.csv``. It found nothing open (about 470 s), with the same mutant outcome as the release run:
+
+.. code-block:: text
+
+    PASS  lvs          11 of 11 items passed, 355 s
+    PASS  drc          3 of 3 items passed, 451 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+            note: density was not checked
+    PASS  mutants      2 of 2 items passed, 465 s
+            note: survivor 18 (all): ...sea_post.sv:211: u_post.g_input[1].error_input_q[3] stuck at 0
+            note: control: set aside by rule, without proof, and redrawn: 102
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sea_1_2: 32 passed; not applicable: levels, faults
+
+``make release-1.2-faults`` then planted the project's 30 faults in copies of the release 1.2 views and layout and ran the own check of each on them (25 minutes). It ended ``CHECK FAULTS PASS: all 30 faults caught``, among them a planted ``REVISION`` bit off its tie cell, a spare cell not fixed and an arc removed from a timing view.
+
+A first run with the release bars on that build failed ``lvs`` with 971 opens and 411 shorts. A ``make picture`` in another checkout, pointed at the release's GDS, had rebuilt that checkout's own layout and streamed it over the release's ``eco/sea.gds``. ``lvs`` found the mismatch, as it must. The GDS was put back from the release's views, where it had kept the manifest's SHA-256 (cd5816998b25), and the run above was made on it. ``make release-1.2-picture`` now draws the picture from the views' GDS and builds nothing first.
+
 Release 1.1
 -----------
 
@@ -331,7 +471,7 @@ The ``mutants`` check draws the same 30 mutants over all modules and 20 in contr
      - Proved equivalent in the release 1.0 run (30 of 30 caught). Undecided, and so a survivor, in a later clean-checkout run of the same commit (29 of 30)
    * - 102 (control)
      - ``~stall_post`` stuck at 1 in the enable of ``u_post.g_input[2].u_gate_square_input`` (``rtl/sea_post.sv``, line 206)
-     - Set aside by the check's rule for a change that shows only when a clock gate's test pin rises, in the release 1.0 run (20 of 20). In the release 1.1 run both its proof (20 s of CPU) and the analysis behind that rule (10 s) ended undecided, so it counted as a survivor (19 of 20)
+     - Set aside by the check's rule for a change that shows only when a clock gate's test pin rises, in the release 1.0 run (20 of 20). In the release 1.1 run both its proof (20 s of CPU) and the analysis behind that rule (10 s) ended undecided, so it counted as a survivor (19 of 20). Set aside again in the release 1.2 runs (20 of 20), in which mutant 18 was left undecided (29 of 30)
 
 Mutant 18 is equivalent by arithmetic. The register holds a weighted error sum S, and MA = (S + 2\ :sup:`15`) >> 16. Adding 2\ :sup:`15` leaves bits 14:0 of S unchanged and carries nothing out of them, so the result depends only on bits 15 and up of S, and bit 3 cannot change it. Synthesis reaches the same conclusion: the synthesized netlist keeps only bits 29:15 of that register.
 
@@ -340,6 +480,8 @@ Mutant 102 lets the focus axis's square input register of the lane load while ``
 - All five stall registers of the sequencer take the same next value and reset to the same value, so ``stall_post`` equals the stall copy that gates the MAC array's tag and sum registers. While it holds, ``sums_ready`` and the focus square sum stand still, so the mutant's early load takes the value that the unchanged design loads at the end of the stall's first free cycle.
 - The two designs therefore differ only from the first stalled edge with ``sums_ready`` high to the end of the first free cycle after it. The register feeds only the lane's rounding register, whose clock gate opens at lane step 2 outside a stall.
 - ``sums_ready`` never meets lane step 2: a point's sums set the lane's input register full, the register empties at the end of step 2, and the sequencer holds a point's last read while it is full, so the next sums come at least the MAC array's depth after step 2 (Gladewater-SEA specification, Post-processor).
+
+The two statements of the first and third points are assertions in the RTL from release 1.2 on, checked in every bench run, and each was seen to fail on a scratch change of the RTL that breaks it (run record Stall and lane invariants in every bench run). They hold in every bench run of the sign-off.
 
 When ``scan_en`` rises every clock gate opens, the lane steps during a stall, and the mutant can show. That is the class that the check sets aside when the design's configuration holds the test pin at 0. No bench run can catch the mutant with ``scan_en`` low, so no better test was written for it. Neither the design nor the draw was changed for either mutant, and each run gives its own figure, which the README gives with this note.
 
