@@ -266,7 +266,7 @@ Release 1.2 is the first released metal-only change. The change (Gladewater-SEA 
 
 The first review also recomputed these figures and found them right: the macro area of 0.472 mm\ :sup:`2`, a core of about 1,640 x 1,095 um, 123-bit history words with 27-bit squares, the 33-bit and 45-bit accumulators, a window of at least 65 taps, 249 cycles per point at N = 496 and 277 cycles per sample at 480 kS/s, the port budgets of 4.3, 3.5 and 3.9 ns, about 1.6 ns on the SRAM read path, the SRAM outputs holding during a stall, the pin counts per edge and the kit's fanout limit of 8.
 
-The review of release 1.2 also found these right: both receiving leaves of the first list within the leaf size of eight and with edges of 0.100 and 0.309 ns, hold on the moved pins in the shift mode at the fast corner (0.935 ns at the clock gate, 0.665 ns at ``operand_error_q[1]``), no fill cell touched by the change, and the LEF, both SDC files and both CSV views equal to release 1.1's, while the GDS, the netlist, both SPEF files and all four Liberty views must be taken again.
+The review of release 1.2 also found these right: both receiving leaves of the first list within the leaf size of eight and with edges of 0.100 and 0.309 ns, hold on the moved pins in the shift mode at the fast corner (0.935 ns at the clock gate, 0.665 ns at ``operand_error_q[1]``, measured on the first version of the list, whose edits of those two pins the final list keeps), no fill cell touched by the change, and the LEF, both SDC files and both CSV views equal to release 1.1's, while the GDS, the netlist, both SPEF files and all four Liberty views must be taken again.
 
 The review of release 1.1 also found these right: the 6 x 4 grid's geometry and the cluster moves, the starting utilization with the spares and revision cells inside the band and the die goal held, more than 1% of the synthesized cells as spares, two tie cells per revision bit (the kit's two differ below Metal1), and the revision register's read timing and crossing, which the tie cells do not touch.
 
