@@ -74,7 +74,7 @@ What is open
 
 Nothing that the sign-off judges is open. The weaknesses of releases 1.1 and 1.0 below still stand, except the long ``scan_en`` leaf net, with these of release 1.2:
 
-- 30 scan enable pins lie more than 200 um from their leaf drivers, the farthest 627 um. Their edges are within 0.354 ns, and only the flow's fix, in a new all-layer build, brings every pin within 200 um.
+- 30 scan enable pins lie more than 200 um from their leaf drivers, the farthest 627 um. Their edges are within 0.354 ns, and only the flow's fix, in a new all-layer build, brings every pin within 200 um. ``make signoff`` signed such a build off at commit 8c103d3 (Gladewater-SEA sign-off record, All-layer build of this checkout).
 - The release 1.2 build stops if a tool or the kit no longer rebuilds release 1.1 with the manifest's digests. The routed database of release 1.1 is not kept anywhere but in a rebuild (Gladewater-SEA specification, Building a metal-only release).
 - The ``size`` check counts the resynthesized RTL of the change, which has 47 more cells than the release 1.1 synthesis that the layout holds, because a changed constant moves synthesis throughout. ``equiv`` proves the changed layout equal to it.
 - Fill and metal density around the rerouted wires are not checked, as in the earlier releases.

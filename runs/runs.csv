@@ -30,3 +30,5 @@ scratch all-layer with the scan enable fix,scan_enable_tree.rst,final database,s
 scratch all-layer with the scan enable fix,scan_enable_tree.rst,final database,fast,2.631,0,0.062,none at global route,0,933270,flow's own timing at the final stage; not signed off
 release 1.2,signoff_record.rst,metal-only change,slow,0.801,0,0.294,incremental route of 10 nets,0,933262,SIGNOFF PASS at 3678132; slack as sign-off read it
 release 1.2,signoff_record.rst,metal-only change,fast,2.687,0,0.035,incremental route of 10 nets,0,933262,SIGNOFF PASS at 3678132; slack as sign-off read it
+all-layer build at 8c103d3,signoff_record.rst,final database,slow,0.966,0,0.279,none at global route,0,933270,SIGNOFF PASS with --record after a run that failed record only; not a release
+all-layer build at 8c103d3,signoff_record.rst,final database,fast,2.689,0,0.077,none at global route,0,933270,SIGNOFF PASS with --record after a run that failed record only; not a release

@@ -53,7 +53,7 @@ The placement of the scratch build equals release 1.1's. The functional constrai
      - 0
      - 0
 
-The scratch build was not signed off. Shift timing with the sign-off's parasitics, equivalence, DRC and LVS of its reconnected netlist were not run. The limit bounds the distance from a pin to its leaf driver and not the leaf's wire, so only the scan enable report on the final layout measures the edge. The removal of an emptied leaf buffer did not occur in the build, and the polarity match is unused, because the tree has no inverters.
+The scratch build was not signed off by itself. ``make signoff`` at commit 8c103d3 later built the same layout (the same final DEF) and signed it off with ``signoff/sea.toml`` (Gladewater-SEA sign-off record, All-layer build of this checkout). The limit bounds the distance from a pin to its leaf driver and not the leaf's wire, so only the scan enable report on the final layout measures the edge. The removal of an emptied leaf buffer did not occur in the build, and the polarity match is unused, because the tree has no inverters.
 
 Metal-only change of release 1.2
 --------------------------------

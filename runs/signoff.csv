@@ -1,18 +1,18 @@
 name,figure,value
 sea,bench_cycles_per_point,249
-sea,cell_area_um2,461563
+sea,cell_area_um2,461571
 sea,core_area_um2,1.55159e+06
 sea,die_area_um2,1.6274e+06
 sea,excepted_endpoints,8164
 sea,exceptions,19
-sea,hold_slack_ns,0.034686
+sea,hold_slack_ns,0.076636
 sea,max_delays_ns,67.52
 sea,period_ns,7.52
-sea,power_mw,54.7396
-sea,setup_slack_ns,0.800444
+sea,power_mw,54.7369
+sea,setup_slack_ns,0.965834
 sea,synth_cells,22782
 sea,timed_endpoints,19488
-sea,wire_length_um,1.83267e+06
+sea,wire_length_um,1.82672e+06
 sea_1_2,bench_cycles_per_point,249
 sea_1_2,cell_area_um2,461563
 sea_1_2,core_area_um2,1.55159e+06

@@ -143,6 +143,30 @@ After the release run, ``signoff run signoff/sea_1_2.toml --release --out build/
 
 A first run with the release bars on that build failed ``lvs`` with 971 opens and 411 shorts. A ``make picture`` in another checkout, pointed at the release's GDS, had rebuilt that checkout's own layout and streamed it over the release's ``eco/sea.gds``. ``lvs`` found the mismatch, as it must. The GDS was put back from the release's views, where it had kept the manifest's SHA-256 (cd5816998b25), and the run above was made on it. ``make release-1.2-picture`` now draws the picture from the views' GDS and builds nothing first.
 
+All-layer build of this checkout
+--------------------------------
+
+``make signoff SIGNOFF_CORES=6`` at commit 8c103d3, in a clean clone, built the all-layer layout of this checkout's RTL and flow, which carries the clock tree stage's reconnection of moved scan enable loads, and signed it off with ``signoff/sea.toml``. Its final DEF equals the scratch build of run record Scan enable tree after the clock tree (SHA-256 c38914bbba2e). Every check passed but ``record``, since the figures of ``runs/signoff.csv`` under ``sea`` were release 1.1's:
+
+.. code-block:: text
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail setup_slack_ns: 0.96583, recorded as 0.80044 (within 0.15)
+    SIGNOFF FAIL sea (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+A second run on the same build, ``signoff run signoff/sea.toml --record``, passed and wrote that layout's figures under ``sea``, so the ``sea`` rows now describe this all-layer build and no longer release 1.1's, whose figures this record keeps below:
+
+.. code-block:: text
+
+    SIGNOFF PASS sea: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    slack     setup/func/slow_1p08V_125C : 0.96583 ns, u_input.error_x_q[6]$_DFFE_PP_/Q to u_input.square_focus_q[22]$_DFFE_PP_/D
+    slack     hold/func/fast_1p32V_m40C : 0.076636 ns, scan_in[7] to u_reg_bridge.reg_rdata_q[30]$_DFFE_PN0P_/SCD
+    slack     setup/shift/slow_1p08V_125C : 1.3864 ns, scan_en to u_reg_bridge.held_wdata_q[11]$_DFFE_PP_/SCE
+    scan_en tree at the slow corner: 3546 pins, 1.009 to 1.705 ns from the port, worst slew 0.281 ns
+    SCAN ENABLE PASS: every edge within 0.5 ns
+
+The same ``make signoff`` then ran the flow checks, the own checks (``own checks PASS``), the four-state check (``XCHECK PASS``), the twelve change list expectations on this layout (``ECO TESTS PASS``) and release 1.2 again, whose rebuilt base matched the release 1.1 manifest and whose sign-off with the release 1.2 figures gave ``SIGNOFF PASS sea_1_2: 32 passed``. This layout is not a release: its ``REVISION`` reads 0x0101 like release 1.1's.
+
 Release 1.1
 -----------
 
