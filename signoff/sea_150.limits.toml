@@ -1,0 +1,72 @@
+# Gladewater-SEA sign-off limits of the 150 MHz grade
+# The requirements' limits with the core clock at 150 MHz: the same corners, uncertainty, port
+# budgets in ns, scan shift clock, outline and throughput in cycles
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 60000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# Clocks by mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 6.667
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+# Port budgets in functional mode
+[[timing.port]]
+name = "err_*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "sp_in*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "sp_out*"
+modes = ["func"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "res_*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# Throughput at the full window
+[[goal]]
+figure = "bench_cycles_per_point"
+max = 256
+
+# Outline of the 133 MHz block, so that the chip can take either grade in the same place
+[[goal]]
+figure = "die_area_um2"
+max = 1640000
