@@ -7,7 +7,6 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-
 # Route
 # The router writes a congestion report only when some edge is over its capacity, so old
 # reports go first.
@@ -78,6 +77,8 @@ for {set round 0} {1} {incr round} {
             [expr {max($core_bottom, [to_um [$box yMin]] - $reach)}] [expr {min($core_right, [to_um [$box xMax]] + $reach)}] \
             [expr {min($core_top, [to_um [$box yMax]] + $reach)}]]
         foreach piece [cut_fixed_cells $region $fixed_cells] {
+            lassign $piece left bottom right top
+            if {$right - $left < 0.01 || $top - $bottom < 0.01} continue
             create_blockage -region $piece
         }
     }

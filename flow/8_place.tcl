@@ -204,108 +204,12 @@ foreach inst $held_registers {
 
 # Take the placer's buffers off scan_en
 # The placer's own repair strung the scan enable, which is held by case analysis here, into
-# chains of small buffers and inverters some 6 ns deep. Those go, and repair_design below builds
-# a fan-out tree in their place.
-proc tree_cell {inst} {
-    foreach pattern $::scan_enable_tree_cells {
-        if {[string match $pattern [[$inst getMaster] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
+# chains of small buffers and inverters some 6 ns deep. Those go, and a fan-out tree takes their
+# place. The clock tree stage builds it again once the clock gates have their final places.
+source flow/scan_enable_tree.tcl
 set scan_enable_net [[[block] findBTerm $scan_enable_port] getNet]
-set pending [list [list $scan_enable_net 0]]
-set tree_cells {}
-set loads {}
-while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net inverted
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[tree_cell $inst]} {
-            lappend tree_cells $inst
-            set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-            set flips [string match *inv* [[$inst getMaster] getName]]
-            lappend pending [list [$output getNet] [expr {$inverted ^ $flips}]]
-        } else {
-            lappend loads [list $iterm $inverted]
-        }
-    }
-}
-set inverted_loads [llength [lsearch -all -index 1 $loads 1]]
-if {$inverted_loads} {
-    flow_error "$inverted_loads scan enable loads sit behind an odd number of inverters"
-}
-foreach inst $tree_cells {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        $iterm disconnect
-        if {$net ne "NULL" && $net ne $scan_enable_net && ![llength [$net getITerms]]} {
-            odb::dbNet_destroy $net
-        }
-    }
-    odb::dbInst_destroy $inst
-}
-foreach entry $loads {
-    set iterm [lindex $entry 0]
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $scan_enable_net
-}
-puts "scan enable: [llength $tree_cells] placement buffers taken off [llength $loads] loads"
-
-# Build a fan-out tree for scan_en
-# Loads are split in two along the longer side of their spread until at most a leaf's worth is
-# left, and each group gets a buffer at its centre. The levels repeat up to the port, whose own
-# buffer drives the last few.
-proc pin_point {iterm} {
-    set box [expr {[$iterm getInst] ne "NULL" ? [[$iterm getInst] getBBox] : ""}]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc split_groups {items size} {
-    if {[llength $items] <= $size} {
-        return [list $items]
-    }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]]
-}
-
-set items [lmap entry $loads {concat [list [lindex $entry 0]] [pin_point [lindex $entry 0]]}]
-set level 0
-while {[llength $items] > $scan_enable_leaf_size} {
-    set master [[ord::get_db] findMaster [expr {$level ? $scan_enable_trunk_buffer : $scan_enable_leaf_buffer}]]
-    set next {}
-    set index 0
-    foreach group [split_groups $items $scan_enable_leaf_size] {
-        set name "scan_enable_${level}_$index"
-        set buffer [odb::dbInst_create [block] $master $name]
-        set net [odb::dbNet_create [block] "${name}_net"]
-        set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm X] connect $net
-        foreach item $group {
-            set iterm [lindex $item 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        [$buffer findITerm A] connect $scan_enable_net
-        lappend next [list [$buffer findITerm A] $x $y]
-        incr index
-    }
-    puts "scan enable tree level $level: [llength $next] buffers"
-    set items $next
-    incr level
-}
+set scan_enable_loads [scan_enable_take_off $scan_enable_net]
+scan_enable_build $scan_enable_net $scan_enable_loads scan_enable
 
 # Buffer the ports and repair slew, capacitance and fanout
 # The port buffers leave out inputs under case analysis, so scan_en gets its own.

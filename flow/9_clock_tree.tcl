@@ -196,6 +196,22 @@ if {$config_buffers < $config_tree_min_buffers} {
 }
 puts "cfg_clk tree: $config_buffers cells"
 
+# Build the scan enable tree again for the clock gates' final places
+# The tree builder moves clock gates toward their registers, so the tree of the placement stage no
+# longer fits them. Everything below the port buffer is taken off and built anew from the gates'
+# and flip-flops' places now, ahead of repair and legalization, which move cells only a little.
+source flow/scan_enable_tree.tcl
+set scan_enable_port_loads [lmap iterm [[[[block] findBTerm $scan_enable_port] getNet] getITerms] \
+    {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $scan_enable_port_loads] != 1 || ![scan_enable_tree_cell [[lindex $scan_enable_port_loads 0] getInst]]} {
+    flow_error "$scan_enable_port drives [llength $scan_enable_port_loads] pins, where the placement stage left one port buffer"
+}
+set scan_enable_port_buffer [[lindex $scan_enable_port_loads 0] getInst]
+set scan_enable_root_net [[$scan_enable_port_buffer findITerm X] getNet]
+set scan_enable_loads [scan_enable_take_off $scan_enable_root_net]
+set scan_enable_buffers [scan_enable_build $scan_enable_root_net $scan_enable_loads scan_enable_cts]
+puts "scan enable: tree built again after the clock tree, $scan_enable_buffers buffers for [llength $scan_enable_loads] loads"
+
 # Time the ports from the built tree
 set ::clock_tree_built 1
 read_sdc $function_sdc
@@ -206,8 +222,13 @@ report_corners 9_clock_tree_built
 # Repair slew and setup, then hold
 # Slew and load keep a margin, because detours in detailed routing took one address net 8%
 # over its slew limit.
+# The scan enable nets are held by case analysis and carry no setup path, so setup repair keeps off
+# them; it would otherwise rebuffer leaves that the tree has just fitted to their loads.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set scan_enable_tree_nets [scan_enable_tree_nets $scan_enable_root_net]
+set_dont_touch $scan_enable_tree_nets
 repair_timing -setup -skip_pin_swap
+unset_dont_touch $scan_enable_tree_nets
 prepare_hold_repair
 repair_timing -hold -hold_margin $hold_margin_ns -skip_pin_swap
 read_sdc $function_sdc
@@ -261,49 +282,6 @@ proc pin_distance {first second} {
     lassign [pin_point $second] second_x second_y
     return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
 }
-
-# Reconnect scan enable loads that the tree moved away from their leaf
-# The tree builder moves clock gates toward their registers after the scan enable tree is built, so
-# a gate can end up hundreds of um from its leaf. A load farther than the limit from its leaf driver
-# goes to the nearest leaf of the same polarity that has room under the leaf size.
-set leaves [scan_enable_leaves]
-set moved_count 0
-foreach leaf $leaves {
-    lassign $leaf net inverted driver loads
-    foreach iterm $loads {
-        set distance [pin_distance $iterm $driver]
-        if {$distance <= $scan_enable_max_distance_um} continue
-        set best {}
-        foreach other $leaves {
-            lassign $other other_net other_inverted other_driver
-            if {$other_net eq $net || $other_inverted != $inverted || [input_count $other_net] >= $scan_enable_leaf_size} continue
-            set other_distance [pin_distance $iterm $other_driver]
-            if {$other_distance < $distance && (![llength $best] || $other_distance < [lindex $best 0])} {
-                set best [list $other_distance $other_net]
-            }
-        }
-        if {![llength $best]} {
-            puts [format "scan enable: no nearer leaf with room for %s, %.0f um from %s" [pin_name $iterm] $distance [pin_name $driver]]
-            continue
-        }
-        lassign $best new_distance new_net
-        $iterm disconnect
-        $iterm connect $new_net
-        incr moved_count
-        puts [format "scan enable: %s moved from %s (%.0f um) to %s (%.0f um)" [pin_name $iterm] [$net getName] \
-            $distance [$new_net getName] $new_distance]
-    }
-}
-
-# Remove leaf buffers left without loads
-foreach leaf $leaves {
-    lassign $leaf net inverted driver
-    if {[input_count $net]} continue
-    puts "scan enable: removed [[$driver getInst] getName], which lost all its loads"
-    odb::dbInst_destroy [$driver getInst]
-    odb::dbNet_destroy $net
-}
-puts "scan enable: $moved_count loads reconnected to a nearer leaf"
 
 # Report timing at both corners
 estimate_parasitics -placement
