@@ -9,6 +9,10 @@ export THREADS ?= 8
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+# Core clock period that the flow closes at: the 150 MHz grade's 6.667 ns. The constraints take it
+# from SEA_CLK_PERIOD_NS and fall back on the requirements' 7.52 ns without it.
+export SEA_CLK_PERIOD_NS ?= 6.667
+
 # Kit views, slow corner
 # The technology and cell LEF are the kit's flow copies, which the sign-off reads too. They differ
 # from libs.ref in the TopMetal1 pitch and the names of the generated via rules.
@@ -74,8 +78,15 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
+# The core period as a file, rewritten only when it changes, so that a stage whose constraints read
+# it is redone when the period alone moves
+%/period.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "SEA_CLK_PERIOD_NS=$(SEA_CLK_PERIOD_NS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis
-$(SYNTH_DIR)/inputs.hash: $(RTL_FILES) $(FUNCTION_SDC) tools/synth.tcl $(KIT_TECH_LEF) FORCE
+$(SYNTH_DIR)/inputs.hash: $(RTL_FILES) $(FUNCTION_SDC) $(SYNTH_DIR)/period.txt tools/synth.tcl $(KIT_TECH_LEF) FORCE
 	$(hash_inputs)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.hash
@@ -85,11 +96,11 @@ $(NETLIST): $(SYNTH_DIR)/inputs.hash
 synth: $(NETLIST)
 
 # Layout stages, each from the database of the one before
-$(FLOW_DIR)/1_floorplan.hash: $(NETLIST) $(FUNCTION_SDC) flow/1_floorplan.tcl $(FLOW_COMMON) $(KIT_TECH_LEF) $(FLOW_SRAM_SLOW_LIBS) FORCE
+$(FLOW_DIR)/1_floorplan.hash: $(NETLIST) $(FUNCTION_SDC) $(FLOW_DIR)/period.txt flow/1_floorplan.tcl $(FLOW_COMMON) $(KIT_TECH_LEF) $(FLOW_SRAM_SLOW_LIBS) FORCE
 	$(hash_inputs)
 
 define stage_rule
-$(FLOW_DIR)/$(2).hash: $(FLOW_DIR)/$(1).odb $(FUNCTION_SDC) flow/$(2).tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/$(2).hash: $(FLOW_DIR)/$(1).odb $(FUNCTION_SDC) $(FLOW_DIR)/period.txt flow/$(2).tcl $(FLOW_COMMON) FORCE
 	$$(hash_inputs)
 endef
 $(foreach index,2 3 4 5 6 7 8 9 10 11 12,$(eval $(call stage_rule,$(word $(index),0 $(STAGES)),$(word $(index),$(STAGES)))))
@@ -145,7 +156,14 @@ VIEW_SDC_func := $(FUNCTION_SDC)
 VIEW_SDC_shift := $(SHIFT_SDC)
 VIEWS := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v
 VIEWS += $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-VIEWS += $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+# Hand-off constraints for each mode at each clock: DESIGN_MODE.sdc at the requirements' 7.52 ns and
+# DESIGN_150_MODE.sdc at the 150 MHz grade's 6.667 ns
+VIEW_GRADES := 133 150
+VIEW_PERIOD_133 := 7.52
+VIEW_PERIOD_150 := 6.667
+VIEW_GRADE_NAME_133 :=
+VIEW_GRADE_NAME_150 := 150_
+VIEWS += $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(VIEW_GRADE_NAME_$(grade))$(mode).sdc))
 VIEWS += $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(corner)_$(mode).lib))
 VIEWS += $(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv $(VIEWS_DIR)/$(DESIGN)_scan_chains.csv
 
@@ -180,11 +198,16 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) &: $(ROU
 # Hand-off constraints and the constraints of the timing views, for each mode
 # The timing views read a copy without set_driving_cell, because a driving cell at the clock port
 # would be counted into every arc of the view.
-define view_mode_rule
-$(VIEWS_DIR)/$(DESIGN)_$(1).sdc: $(VIEW_SDC_$(1)) $(FINAL_DB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/write_view_sdc.tcl $(FLOW_COMMON)
-	VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) VIEW_MODE=$(1) VIEW_MODE_SDC=$(VIEW_SDC_$(1)) \
-	    $$(call run_layout,flow/write_view_sdc.tcl,$(VIEW_WORK)/write_view_sdc_$(1).log)
+# The timing views read the grade's constraints, since the core period enters none of their arcs.
+define view_handoff_rule
+$(VIEWS_DIR)/$(DESIGN)_$(VIEW_GRADE_NAME_$(2))$(1).sdc: $(VIEW_SDC_$(1)) $(FINAL_DB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/write_view_sdc.tcl $(FLOW_COMMON)
+	VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) VIEW_MODE=$(1) VIEW_MODE_SDC=$(VIEW_SDC_$(1)) VIEW_SDC_OUT=$$@ \
+	    SEA_CLK_PERIOD_NS=$(VIEW_PERIOD_$(2)) \
+	    $$(call run_layout,flow/write_view_sdc.tcl,$(VIEW_WORK)/write_view_sdc_$(2)_$(1).log)
+endef
+$(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(eval $(call view_handoff_rule,$(mode),$(grade)))))
 
+define view_mode_rule
 $(VIEW_WORK)/$(DESIGN)_$(1)_model.sdc: $(VIEW_SDC_$(1))
 	@mkdir -p $$(@D)
 	sed '/^set_driving_cell/d' $$< > $$@
@@ -238,8 +261,12 @@ eco-equivalence:
 	$(call run_equivalence,$(ECO_DIR)/equivalence,$(ECO_DIR)/equivalence/run.log)
 
 # Timing in both modes and corners, and the router's rules, on the changed layout
-eco-timing:
-	signoff run signoff/$(DESIGN).toml --only $(ECO_SIGNOFF_CHECKS) -D flow_dir=$(ECO_DIR) -D layout=13_eco \
+# The layout is judged at the 150 MHz grade's constraints, with the description of ECO_SOURCE_DIR.
+ECO_SOURCE_DIR ?= $(CI_SOURCE)
+
+eco-timing: $(ECO_SOURCE_DIR)/design_150.json
+	signoff run signoff/$(DESIGN)_150.toml --only $(ECO_SIGNOFF_CHECKS) -D flow_dir=$(ECO_DIR) -D layout=13_eco \
+	    -D source_dir=$(ECO_SOURCE_DIR) -D synth_dir=$(SYNTH_DIR) \
 	    --out $(ECO_DIR)/signoff -j $(SIGNOFF_CORES) 2>&1 | tee $(ECO_DIR)/signoff.log
 	@grep -q '^SIGNOFF PARTIAL' $(ECO_DIR)/signoff.log && ! grep -q '^ *FAIL ' $(ECO_DIR)/signoff.log
 
@@ -284,166 +311,207 @@ scan-enable-report:
 	SCAN_ENABLE_DB=$(SCAN_ENABLE_DB) SCAN_ENABLE_SPEF=$(SCAN_ENABLE_SPEF) \
 	    $(call run_layout,scripts/report_scan_enable.tcl,$(SCAN_ENABLE_LOG))
 
+# Worst slack of each path class at each corner and mode, one corner to a session
+# CLASS_SPEF_DIR names a folder of parasitics in the sign-off's corner names (by default those that
+# the last sign-off run of the grade extracted), and CLASS_PERIOD_NS the core period.
+CLASS_DB ?= $(FINAL_DB)
+CLASS_PERIOD_NS ?= $(SEA_CLK_PERIOD_NS)
+CLASS_SPEF_DIR ?= build/signoff-150/parasitics
+CLASS_DIR ?= $(FLOW_DIR)/reports/classes_$(CLASS_PERIOD_NS)
+CLASS_SPEF_slow := slow_1p08V_125C.spef
+CLASS_SPEF_fast := fast_1p32V_m40C.spef
+CLASS_RUNS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),class-$(corner)-$(mode)))
+
+.PHONY: timing-classes
+timing-classes:
+	@mkdir -p $(CLASS_DIR)
+	@$(MAKE) --no-print-directory -j 4 $(CLASS_RUNS) || { echo "CLASSES FAIL: a session failed, see $(CLASS_DIR)"; exit 1; }
+	cat $(foreach run,$(CLASS_RUNS),$(CLASS_DIR)/$(run).txt) > $(CLASS_DIR)/classes.txt
+	@echo "timing classes at $(CLASS_PERIOD_NS) ns in $(CLASS_DIR)/classes.txt"
+
+class-%:
+	CLASS_DB=$(CLASS_DB) CLASS_CORNER=$(word 1,$(subst -, ,$*)) CLASS_MODE=$(word 2,$(subst -, ,$*)) \
+	    CLASS_SPEF=$(CLASS_SPEF_DIR)/$(CLASS_SPEF_$(word 1,$(subst -, ,$*))) CLASS_LIBS="$(VIEW_LIBS_$(word 1,$(subst -, ,$*)))" \
+	    CLASS_SDC=$(VIEW_SDC_$(word 2,$(subst -, ,$*))) SEA_CLK_PERIOD_NS=$(CLASS_PERIOD_NS) THREADS=2 \
+	    CLASS_OUT=$(CLASS_DIR)/class-$*.txt $(call run_layout,scripts/report_timing_classes.tcl,$(CLASS_DIR)/class-$*.log) > /dev/null
+	@grep -q '^CLASSES DONE' $(CLASS_DIR)/class-$*.log || { tail -5 $(CLASS_DIR)/class-$*.log; exit 1; }
+
 .PHONY: pin-order
 pin-order:
 	python3 scripts/write_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_CSV) $(PIN_ORDER_RST)
 
-# Whole sign-off from a clean build, then the project's own checks, the change list tests and the
-# metal-only change of release 1.2 with its own sign-off
-# Every part runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_DIR ?= build/signoff-full
+# Sign-off of the all-layer block: release 2.0's build in this checkout
+# It builds the all-layer layout from a clean build folder, makes release 2.0 from it, writes the
+# views and runs both whole sign-off runs and every own check, as make release-2.0 does, but without
+# the clean checkout and the manifest. Every part runs even when an earlier one fails.
 SIGNOFF_CORES ?= 6
-# --record writes the run's figures to runs/signoff.csv
-SIGNOFF_FLAGS ?=
+# --record writes the runs' figures to runs/signoff.csv
+RELEASE_FLAGS ?=
 
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) gds
-	$(MAKE) views
-	status=0; \
-	signoff run signoff/$(DESIGN).toml -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR) \
-	    --out $(SIGNOFF_DIR) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) ci-flow || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) xcheck || status=1; \
-	$(MAKE) eco-tests || status=1; \
-	$(MAKE) release-1.2-build || status=1; \
-	exit $$status
+	rm -rf $(R20_DIR)
+	$(MAKE) release-2.0-build
 
-# Release 1.2 from a clean checkout and an empty build folder
-# Release 1.2 is a metal-only change on the release 1.1 layout. The release 1.1 commit is rebuilt
-# by its own Makefile in a folder of its own and held to the release 1.1 manifest, and only then
-# does the change list touch its routed database. The RTL and testbench of the change are this
-# checkout's, with eco/release_1_2.patch applied to a copy. This checkout's RTL adds only assertions
-# to the release 1.1 RTL, and the change's equivalence proofs hold the changed layout to it.
-# RELEASE_FLAGS=--record also writes the run's figures to runs/signoff.csv.
-RELEASE_FLAGS ?=
-RELEASE_1_1_COMMIT := 84ef065cb6cc8b1768f0eaad35896739268e055b
-RELEASE_1_1_MANIFEST := views/manifest_1.1.txt
-BASE_THREADS := 8
-R12_DIR := build/release-1.2
-R12_BASE := $(R12_DIR)/base
-R12_BASE_FLOW := $(R12_BASE)/build/flow
-R12_BASE_VIEWS := $(R12_BASE)/build/views
-R12_SOURCE := $(R12_DIR)/source
-R12_SYNTH := $(R12_DIR)/synth
-R12_ECO := $(R12_DIR)/eco
-R12_VIEWS := $(R12_DIR)/views
-R12_CHECKS := $(R12_DIR)/checks
-R12_SIGNOFF := $(R12_DIR)/signoff
-R12_CHANGES := eco/release_1_2.txt
-R12_PATCH := eco/release_1_2.patch
-R12_RTL_FILES := $(addprefix $(R12_SOURCE)/,$(RTL_FILES))
-R12_BASE_LIBS := $(firstword $(KIT_SLOW_LIBS)) $(foreach sram,$(SRAMS),$(R12_BASE_FLOW)/lib/$(sram)_slow_1p08V_125C.lib)
-R12_RELEASE_VIEWS := $(subst $(VIEWS_DIR)/,$(R12_VIEWS)/,$(VIEWS))
-COMMITTED_VIEWS := $(filter %.lef %.lib %.sdc %.csv,$(subst $(VIEWS_DIR)/,$(R12_VIEWS)/,$(VIEWS)))
+# Release 2.0 from a clean checkout and an empty build folder
+# Release 2.0 is the 150 MHz grade. The layout flow closes this checkout's RTL at 6.667 ns in
+# build/flow, and release 2.0 sets REVISION to 0x0200 on that routed database by metal and vias
+# alone (eco/release_2_0.txt), as release 1.2 set 0x0102. Its RTL is this checkout's with
+# eco/release_2_0.patch applied to a copy, which release-2.0-source writes to
+# build/release-2.0/source with the bench and two design descriptions, one at each clock. It is
+# signed off with signoff/sea_150.toml at 6.667 ns and with signoff/sea.toml at the requirements'
+# 7.52 ns on the same build.
+R20_DIR := build/release-2.0
+R20_SOURCE := $(R20_DIR)/source
+R20_SYNTH := $(R20_DIR)/synth
+R20_ECO := $(R20_DIR)/eco
+R20_VIEWS := $(R20_DIR)/views
+R20_CHECKS := $(R20_DIR)/checks
+R20_SIGNOFF_150 := $(R20_DIR)/signoff-150
+R20_SIGNOFF_133 := $(R20_DIR)/signoff-133
+R20_PATCH := eco/release_2_0.patch
+R20_CHANGES := eco/release_2_0.txt
+R20_RTL_FILES := $(addprefix $(R20_SOURCE)/,$(RTL_FILES))
+R20_RELEASE_VIEWS := $(subst $(VIEWS_DIR)/,$(R20_VIEWS)/,$(VIEWS))
+COMMITTED_VIEWS := $(filter %.lef %.lib %.sdc %.csv,$(R20_RELEASE_VIEWS))
+# The release's layout, for the views and the own checks
+# FLOW_DIR names a folder with nothing to build, so that no stage rule can touch the base build.
+R20_LAYOUT := FLOW_DIR=$(R20_DIR)/flow FLOW_SLOW_LIBS="$(FLOW_SLOW_LIBS)" SYNTH_DIR=$(R20_SYNTH) \
+    FINAL_DB=$(R20_ECO)/13_eco.odb ROUTED_DEF=$(R20_ECO)/13_eco.def FINAL_GDS=$(R20_ECO)/$(DESIGN).gds \
+    FINAL_NETLIST=$(R20_ECO)/13_eco.v VIEWS_DIR=$(R20_VIEWS) CHECKS_DIR=$(R20_CHECKS)
+R20_SIGNOFF_VARS := -D flow_dir=$(R20_ECO) -D layout=13_eco -D synth_dir=$(R20_SYNTH) -D source_dir=$(R20_SOURCE) \
+    -D views_dir=$(R20_VIEWS)
+# Views that the chip keeps from release 1.2, committed in views/release_1.2 and proven by the
+# digests of its manifest
+R12_KEPT_DIR := views/release_1.2
+R12_MANIFEST := views/manifest_1.2.txt
 
-# The layout of the change, for the views and the own checks
-# FLOW_DIR names a folder with nothing to build, so that no stage rule can touch the base.
-R12_LAYOUT := FLOW_DIR=$(R12_DIR)/flow FLOW_SLOW_LIBS="$(R12_BASE_LIBS)" SYNTH_DIR=$(R12_SYNTH) \
-    FINAL_DB=$(R12_ECO)/13_eco.odb ROUTED_DEF=$(R12_ECO)/13_eco.def FINAL_GDS=$(R12_ECO)/$(DESIGN).gds \
-    FINAL_NETLIST=$(R12_ECO)/13_eco.v VIEWS_DIR=$(R12_VIEWS) THREADS=$(BASE_THREADS)
+.PHONY: release release-2.0 release-2.0-build release-2.0-source release-2.0-synth release-2.0-eco release-2.0-signoff
+.PHONY: release-2.0-checks release-2.0-faults release-2.0-picture release-1.2 committed-views
+release: release-2.0
 
-.PHONY: release release-1.2 release-1.2-build release-1.2-base release-1.2-source release-1.2-synth release-1.2-eco release-1.2-views
-.PHONY: release-1.2-checks release-1.2-faults committed-views
-release: release-1.2
-
-release-1.2:
+release-2.0:
 	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
 	mkdir -p build && chmod -R u+w build/.
 	find build/ -mindepth 1 -delete
 	status=0; \
-	$(MAKE) release-1.2-build || status=1; \
-	python3 scripts/write_manifest.py $(R12_SIGNOFF)/report.json $(R12_VIEWS)/manifest.txt $(R12_RELEASE_VIEWS) \
+	$(MAKE) release-2.0-build || status=1; \
+	python3 scripts/write_manifest.py $(R20_SIGNOFF_150)/report.json $(R20_VIEWS)/manifest.txt $(R20_RELEASE_VIEWS) \
 	    --kit $(KIT_FILES) || status=1; \
 	if [ $$status -ne 0 ]; then echo "RELEASE FAIL"; exit 1; fi; \
-	echo "RELEASE PASS: release 1.2 views and manifest in $(R12_VIEWS)"
+	echo "RELEASE PASS: release 2.0 views and manifest in $(R20_VIEWS)"
 
-# Build and sign off the change, then run its own checks, each run even when the other fails
-release-1.2-build:
-	$(MAKE) release-1.2-base
-	$(MAKE) release-1.2-source
-	$(MAKE) release-1.2-synth
-	$(MAKE) release-1.2-eco
-	$(MAKE) release-1.2-views
+# Build, change, sign off at both clocks, then the own checks, each run even when another fails
+release-2.0-build:
+	$(MAKE) gds
+	$(MAKE) release-2.0-source
+	$(MAKE) release-2.0-synth
+	$(MAKE) release-2.0-eco
+	$(MAKE) views $(R20_LAYOUT)
 	status=0; \
-	signoff run signoff/$(DESIGN)_1_2.toml --out $(R12_SIGNOFF) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) || status=1; \
-	$(MAKE) release-1.2-checks || status=1; \
+	$(MAKE) release-2.0-signoff || status=1; \
+	$(MAKE) release-2.0-checks || status=1; \
 	exit $$status
 
-# Rebuild release 1.1 from its commit, in a clean environment, and prove it against its manifest
-release-1.2-base:
-	if [ -d $(R12_BASE) ]; then chmod -R u+w $(R12_BASE); fi
-	rm -rf $(R12_BASE) && mkdir -p $(R12_BASE)
-	git archive $(RELEASE_1_1_COMMIT) | tar -x -C $(R12_BASE)
-	cd $(R12_BASE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory gds views THREADS=$(BASE_THREADS) \
-	    PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) 2>&1 | tee ../base.log
-	python3 scripts/check_manifest.py $(RELEASE_1_1_MANIFEST) $(R12_BASE_VIEWS) $(RELEASE_1_1_COMMIT) 2>&1 \
-	    | tee $(R12_DIR)/base_manifest.log
-	chmod -R a-w $(R12_BASE)/build
+# Copy the RTL and the testbench, apply the release's patch, and describe the copy at each clock
+release-2.0-source:
+	rm -rf $(R20_SOURCE) && mkdir -p $(R20_SOURCE)
+	cp -r rtl $(R20_SOURCE)/rtl
+	cp -r tb $(R20_SOURCE)/tb
+	patch -d $(R20_SOURCE) -p1 --no-backup-if-mismatch < $(R20_PATCH)
+	python3 scripts/write_change_design.py design.json $(R20_SOURCE)
+	python3 scripts/write_change_design.py design.json $(R20_SOURCE) --clock clk=$(VIEW_PERIOD_150) --name design_150.json
 
-# Copy the RTL and the testbench, and apply the change's patch
-release-1.2-source:
-	rm -rf $(R12_SOURCE) && mkdir -p $(R12_SOURCE)
-	cp -r rtl $(R12_SOURCE)/rtl
-	cp -r tb $(R12_SOURCE)/tb
-	patch -d $(R12_SOURCE) -p1 --no-backup-if-mismatch < $(R12_PATCH)
-	python3 scripts/write_change_design.py design.json $(R12_SOURCE)
+# The synthesized RTL of the release, the reference of the sign-off's size and equivalence checks
+release-2.0-synth:
+	rm -rf $(R20_SYNTH) && mkdir -p $(R20_SYNTH)
+	$(call run_synthesis,$(R20_SYNTH),$(FUNCTION_SDC),$(R20_RTL_FILES),$(R20_SYNTH)/synth.log)
 
-release-1.2-synth:
-	rm -rf $(R12_SYNTH) && mkdir -p $(R12_SYNTH)
-	$(call run_synthesis,$(R12_SYNTH),$(FUNCTION_SDC),$(R12_RTL_FILES),$(R12_SYNTH)/synth.log)
+# Set REVISION on the routed database of this checkout's build, by metal alone
+release-2.0-eco: $(FLOW_DIR)/12_finish.odb
+	rm -rf $(R20_ECO) && mkdir -p $(R20_ECO)
+	ECO_CHANGES=$(R20_CHANGES) ECO_DIR=$(R20_ECO) ECO_MODE=metal $(call run_layout,flow/13_eco.tcl,$(R20_ECO)/13_eco.log)
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(R20_ECO)/13_eco.def -rd gds_file=$(R20_ECO)/$(DESIGN).gds \
+	    -rd top=$(DESIGN) -rd tech_file=$(KIT_LAYER_TECH) -rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" \
+	    -rd gds_files="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" 2>&1 | tee $(R20_ECO)/stream_gds.log
 
-# Apply the change list to the rebuilt release 1.1 database
-release-1.2-eco:
-	rm -rf $(R12_ECO) && mkdir -p $(R12_ECO)
-	FLOW_DIR=$(R12_BASE_FLOW) FLOW_SLOW_LIBS="$(R12_BASE_LIBS)" THREADS=$(BASE_THREADS) ECO_CHANGES=$(R12_CHANGES) \
-	    ECO_DIR=$(R12_ECO) ECO_MODE=metal $(call run_layout,flow/13_eco.tcl,$(R12_ECO)/13_eco.log)
+# Both whole sign-off runs on the same build, side by side, then the release bars for both
+release-2.0-signoff:
+	status=0; \
+	signoff run signoff/$(DESIGN)_150.toml $(R20_SIGNOFF_VARS) --out $(R20_SIGNOFF_150) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) \
+	    > $(R20_DIR)/signoff-150.log 2>&1 & first=$$!; \
+	signoff run signoff/$(DESIGN).toml $(R20_SIGNOFF_VARS) --out $(R20_SIGNOFF_133) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) \
+	    > $(R20_DIR)/signoff-133.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -3 $(R20_DIR)/signoff-150.log $(R20_DIR)/signoff-133.log; \
+	signoff run signoff/$(DESIGN)_150.toml $(R20_SIGNOFF_VARS) --out $(R20_SIGNOFF_150)-release -j $(SIGNOFF_CORES) --release \
+	    > $(R20_DIR)/signoff-150-release.log 2>&1 & first=$$!; \
+	signoff run signoff/$(DESIGN).toml $(R20_SIGNOFF_VARS) --out $(R20_SIGNOFF_133)-release -j $(SIGNOFF_CORES) --release \
+	    > $(R20_DIR)/signoff-133-release.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -3 $(R20_DIR)/signoff-150-release.log $(R20_DIR)/signoff-133-release.log; \
+	exit $$status
 
-release-1.2-views:
-	$(MAKE) views $(R12_LAYOUT)
-
-# Own checks of the change, each run even when another fails
-# The base layer check compares the GDS with the rebuilt release 1.1 GDS. The scan enable report
-# reads each layout with its own final extraction, and must fail on the base with the far leaf net's
-# pins. On the change it must also pass with the parasitics of the views, which carry the
-# sign-off's slow-corner capacitance, and every pin must arrive within the 1.88 ns that the rest of
-# the tree took in release 1.1. The abstract, the pin
-# order, the scan chains and both hand-off constraints must equal those of release 1.1, which the
-# chip team keeps. The input hold table of the integration notes is written anew from the views.
-R12_BASE_SCAN_ENABLE_MISS := FLOW FAIL: 2 scan enable pins have an edge over 0.5 ns: {u_history.g_bank[1].u_gate_square_y.u_cell/SCE}
-R12_BASE_SCAN_ENABLE_PIN := {u_mac.g_bank[0].g_axis[1].operand_error_q[1]
-R12_SCAN_ENABLE_LATEST_NS := 1.88
-R12_KEPT_VIEWS := $(DESIGN).lef $(DESIGN)_setpoint_pins.csv $(DESIGN)_scan_chains.csv $(DESIGN)_func.sdc $(DESIGN)_shift.sdc
-
-release-1.2-checks:
+# Own checks of the release, each run even when another fails
+# The flow checks of this checkout's build (constraints in both modes, equivalence of the stitched
+# netlist, floorplan), the own checks on the views, the layers below Metal1 against the build's GDS,
+# the equivalence of the changed netlist with the release's RTL, the four-state check of the copy,
+# the scan enable report, the path classes at both clocks, the metal-only change tests (on this
+# checkout's build, whose REVISION 0x0101 the change lists start from), the LEF outline and pins and the setpoint pin order
+# against release 1.2's, and the input hold table of the integration notes from the views.
+release-2.0-checks:
+	@mkdir -p $(R20_CHECKS)
 	@failed=""; \
-	$(MAKE) --no-print-directory own-checks $(R12_LAYOUT) CHECKS_DIR=$(R12_CHECKS) \
-	    UTILIZATION_NETLIST=$(R12_BASE)/build/synth/$(DESIGN).v || failed="$$failed own-checks"; \
-	klayout -zz -r scripts/compare_base_layers.py -rd base_gds=$(R12_BASE_FLOW)/$(DESIGN).gds \
-	    -rd changed_gds=$(R12_ECO)/$(DESIGN).gds -rd tech_lef=$(KIT_TECH_LEF) -rd layer_map=$(KIT_LAYER_MAP) \
-	    -rd report=$(R12_CHECKS)/base_layers.rpt 2>&1 | tee $(R12_CHECKS)/base_layers.log || failed="$$failed base-layers"; \
-	$(MAKE) --no-print-directory eco-equivalence ECO_DIR=$(R12_ECO) ECO_CHANGES=$(R12_CHANGES) ECO_PARAMETERS= \
-	    SYNTH_DIR=$(R12_SYNTH) RTL_FILES="$(R12_RTL_FILES)" || failed="$$failed equivalence"; \
-	$(MAKE) --no-print-directory scan-enable-report $(R12_LAYOUT) SCAN_ENABLE_DB=$(R12_BASE_FLOW)/12_finish.odb \
-	    SCAN_ENABLE_SPEF=$(R12_BASE_FLOW)/12_finish.spef SCAN_ENABLE_LOG=$(R12_CHECKS)/scan_enable_base.log; \
-	grep -F "$(R12_BASE_SCAN_ENABLE_MISS)" $(R12_CHECKS)/scan_enable_base.log | grep -qF "$(R12_BASE_SCAN_ENABLE_PIN)" \
-	    && echo "scan enable report fails on the release 1.1 base, as it must" || failed="$$failed scan-enable-base"; \
-	$(MAKE) --no-print-directory scan-enable-report $(R12_LAYOUT) SCAN_ENABLE_DB=$(R12_ECO)/13_eco.odb \
-	    SCAN_ENABLE_SPEF=$(R12_ECO)/13_eco.spef SCAN_ENABLE_MAX_INSERTION_NS=$(R12_SCAN_ENABLE_LATEST_NS) \
-	    SCAN_ENABLE_LOG=$(R12_CHECKS)/scan_enable.log || failed="$$failed scan-enable"; \
-	$(MAKE) --no-print-directory scan-enable-report $(R12_LAYOUT) SCAN_ENABLE_DB=$(R12_ECO)/13_eco.odb \
-	    SCAN_ENABLE_SPEF=$(R12_VIEWS)/$(DESIGN)_slow.spef SCAN_ENABLE_LOG=$(R12_CHECKS)/scan_enable_signoff_rc.log \
-	    || failed="$$failed scan-enable-signoff-rc"; \
-	tools/xcheck.sh $(R12_SOURCE)/files.f || failed="$$failed xcheck"; \
-	for view in $(R12_KEPT_VIEWS); do \
-	    if cmp -s $(R12_VIEWS)/$$view $(R12_BASE_VIEWS)/$$view; then echo "$$view equal to release 1.1"; \
-	    else echo "$$view differs from release 1.1"; failed="$$failed $$view"; fi; \
+	$(MAKE) --no-print-directory ci-flow || failed="$$failed flow-checks"; \
+	$(MAKE) --no-print-directory own-checks $(R20_LAYOUT) || failed="$$failed own-checks"; \
+	klayout -zz -r scripts/compare_base_layers.py -rd base_gds=$(FINAL_GDS) -rd changed_gds=$(R20_ECO)/$(DESIGN).gds \
+	    -rd tech_lef=$(KIT_TECH_LEF) -rd layer_map=$(KIT_LAYER_MAP) -rd report=$(R20_CHECKS)/base_layers.rpt 2>&1 \
+	    | tee $(R20_CHECKS)/base_layers.log || failed="$$failed base-layers"; \
+	$(MAKE) --no-print-directory eco-equivalence ECO_DIR=$(R20_ECO) ECO_CHANGES=$(R20_CHANGES) ECO_PARAMETERS= \
+	    SYNTH_DIR=$(R20_SYNTH) RTL_FILES="$(R20_RTL_FILES)" || failed="$$failed equivalence"; \
+	tools/xcheck.sh $(R20_SOURCE)/files.f || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory scan-enable-report $(R20_LAYOUT) SCAN_ENABLE_SPEF=$(R20_ECO)/13_eco.spef \
+	    SCAN_ENABLE_LOG=$(R20_CHECKS)/scan_enable.log || failed="$$failed scan-enable"; \
+	$(MAKE) --no-print-directory scan-enable-report $(R20_LAYOUT) SCAN_ENABLE_SPEF=$(R20_VIEWS)/$(DESIGN)_slow.spef \
+	    SCAN_ENABLE_LOG=$(R20_CHECKS)/scan_enable_signoff_rc.log || failed="$$failed scan-enable-signoff-rc"; \
+	$(MAKE) --no-print-directory eco-tests || failed="$$failed eco-tests"; \
+	for grade in 150 133; do \
+	    $(MAKE) --no-print-directory timing-classes $(R20_LAYOUT) CLASS_PERIOD_NS=$$( [ $$grade = 150 ] && echo $(VIEW_PERIOD_150) || echo $(VIEW_PERIOD_133)) \
+	        CLASS_SPEF_DIR=$(R20_SIGNOFF_150)/parasitics CLASS_DIR=$(R20_CHECKS)/classes_$$grade || failed="$$failed classes-$$grade"; \
 	done; \
-	diff -r constraints $(R12_BASE)/constraints && echo "constraints equal to release 1.1" || failed="$$failed constraints"; \
-	python3 scripts/input_hold_table.py --views $(R12_VIEWS) $(INPUT_HOLD_TABLE) || failed="$$failed input-hold"; \
-	if [ -n "$$failed" ]; then echo "RELEASE 1.2 CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "RELEASE 1.2 CHECKS PASS"
+	python3 scripts/check_manifest.py $(R12_MANIFEST) $(R12_KEPT_DIR) $(RELEASE_1_2_COMMIT) --only $(DESIGN).lef $(DESIGN)_setpoint_pins.csv \
+	    || failed="$$failed release-1.2-copies"; \
+	python3 scripts/compare_lef_pins.py $(R12_KEPT_DIR)/$(DESIGN).lef $(R20_VIEWS)/$(DESIGN).lef 2>&1 | tee $(R20_CHECKS)/lef_pins.log \
+	    || failed="$$failed lef-pins"; \
+	cmp $(R12_KEPT_DIR)/$(DESIGN)_setpoint_pins.csv $(R20_VIEWS)/$(DESIGN)_setpoint_pins.csv \
+	    && echo "setpoint pin order equal to release 1.2" || failed="$$failed pin-order"; \
+	python3 scripts/input_hold_table.py --views $(R20_VIEWS) $(INPUT_HOLD_TABLE) || failed="$$failed input-hold"; \
+	if [ -n "$$failed" ]; then echo "RELEASE 2.0 CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "RELEASE 2.0 CHECKS PASS"
+
+# Plant faults in copies of the release 2.0 views, and see every own check fail on them
+release-2.0-faults:
+	$(MAKE) own-checks-faults $(R20_LAYOUT)
+
+# Layout picture of release 2.0, drawn from the GDS of its views with nothing built first
+release-2.0-picture:
+	klayout -zz -r flow/layout_image.py -rd gds_file=$(R20_VIEWS)/$(DESIGN).gds -rd image_file=runs/layout.png -rd width=900 \
+	    -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+# Release 1.2 from its own commit
+# Release 1.2 patches the RTL of the checkout that builds it, and its change is proven against the
+# release 1.1 layout, so it is built by the Makefile of its release commit in a clone of this
+# repository at that commit, with RELEASE_FLAGS passed on. Its views, reports and manifest stand in
+# build/release-1.2/commit/build/release-1.2.
+RELEASE_1_2_COMMIT := 3678132d9f07090233188843c7827080dd8194d3
+R12_CLONE := build/release-1.2/commit
+
+release-1.2:
+	rm -rf $(R12_CLONE) && mkdir -p $(dir $(R12_CLONE))
+	git clone -q --no-checkout . $(R12_CLONE)
+	git -C $(R12_CLONE) checkout -q $(RELEASE_1_2_COMMIT)
+	cd $(R12_CLONE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory release \
+	    RELEASE_FLAGS="$(RELEASE_FLAGS)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
 # Hold that the timing views ask for at the input ports, a generated table of the integration notes
 INPUT_HOLD_TABLE := doc/input_hold_table.rst
@@ -452,20 +520,20 @@ INPUT_HOLD_TABLE := doc/input_hold_table.rst
 input-hold-table:
 	python3 scripts/input_hold_table.py --views $(VIEWS_DIR) $(INPUT_HOLD_TABLE)
 
-# Plant faults in copies of the release 1.2 views, and see every own check fail on them
-release-1.2-faults:
-	$(MAKE) own-checks-faults $(R12_LAYOUT) CHECKS_DIR=$(R12_CHECKS)
-
-# Layout picture of release 1.2, drawn from the GDS of its views with nothing built first
-.PHONY: release-1.2-picture
-release-1.2-picture:
-	klayout -zz -r flow/layout_image.py -rd gds_file=$(R12_VIEWS)/$(DESIGN).gds -rd image_file=runs/layout.png -rd width=900 \
-	    -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
-
 # Copy the small text views of the release into views/, to be committed
 committed-views: $(COMMITTED_VIEWS)
 	@mkdir -p views
 	cp $(COMMITTED_VIEWS) views/
+
+# A copy of this checkout's RTL and bench, described at both clocks, for runs of the grade's
+# configuration on a build of this checkout
+CI_SOURCE := build/ci-source
+
+$(CI_SOURCE)/design_150.json: $(wildcard rtl/*.sv) tb/sea_tb.sv design.json scripts/write_change_design.py
+	rm -rf $(CI_SOURCE) && mkdir -p $(CI_SOURCE)
+	cp -r rtl tb $(CI_SOURCE)/
+	python3 scripts/write_change_design.py design.json $(CI_SOURCE)
+	python3 scripts/write_change_design.py design.json $(CI_SOURCE) --clock clk=$(VIEW_PERIOD_150) --name design_150.json
 
 # Equivalence of the stitched netlist with the RTL
 $(EQUIV_DIR)/inputs.hash: $(FLOW_DIR)/7_scan_stitch.odb $(RTL_FILES) tools/equivalence.yaml FORCE
@@ -482,7 +550,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.hash
 equivalence: $(EQUIV_DIR)/passed
 
 # Constraints against the stitched netlist, mode by mode
-$(FLOW_DIR)/constraints.hash: $(FLOW_DIR)/7_scan_stitch.odb $(FUNCTION_SDC) $(SHIFT_SDC) flow/check_constraints.tcl $(FLOW_COMMON) FORCE
+$(FLOW_DIR)/constraints.hash: $(FLOW_DIR)/7_scan_stitch.odb $(FUNCTION_SDC) $(SHIFT_SDC) $(FLOW_DIR)/period.txt flow/check_constraints.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 
 $(FLOW_DIR)/constraints.passed: $(FLOW_DIR)/constraints.hash
@@ -493,8 +561,10 @@ $(FLOW_DIR)/constraints.passed: $(FLOW_DIR)/constraints.hash
 ci-flow: $(FLOW_DIR)/constraints.passed $(EQUIV_DIR)/passed check-floorplan
 	@echo "placed DEF for the early sign-off: $(PLACED_DEF)"
 
-early: ci-flow
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+# The early sign-off of the 150 MHz grade, with a description of this checkout's RTL at 6.667 ns
+early: ci-flow $(CI_SOURCE)/design_150.json
+	signoff run signoff/$(DESIGN)_150.toml -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR) -D source_dir=$(CI_SOURCE) \
+	    --early $(PLACED_DEF)
 
 # Floorplan and scan targets on a placed DEF, by default the one that CI places
 CHECK_DEF ?= $(PLACED_DEF)
@@ -513,7 +583,7 @@ xcheck:
 
 # Testbench, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
+	signoff run signoff/$(DESIGN).toml -D source_dir=. --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
 
 # Continuous integration, as the README's test command
 ci: ci-function xcheck early
@@ -576,6 +646,8 @@ check-utilization:
 # The flat runs read the netlist, parasitics and LEF of VIEWS_DIR. MODEL_VIEWS holds the Liberty
 # views and hand-off constraints under judgment. MODELS_CSV=runs/timing_models.csv records a run.
 MODEL_VIEWS ?= $(VIEWS_DIR)
+# The flat runs take the period of SEA_CLK_PERIOD_NS, and the hand-off constraints of the same grade
+MODEL_GRADE_NAME := $(if $(filter 7.52,$(SEA_CLK_PERIOD_NS)),,150_)
 MODELS_DIR = $(CHECKS_DIR)/models
 MODELS_CSV ?= $(MODELS_DIR)/timing_models.csv
 MODEL_RUNS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),flat_$(corner)_$(mode) handoff_$(corner)_$(mode) model_$(corner)_$(mode)))
@@ -599,11 +671,11 @@ time-flat_% time-handoff_%: TIMING_FILES = TIMING_KIND=flat TIMING_NETLIST=$(VIE
     TIMING_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" TIMING_LIBS="$(VIEW_LIBS_$(time_corner))" \
     TIMING_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(time_corner).spef
 time-flat_%: TIMING_CONSTRAINTS = $(VIEW_SDC_$(time_mode))
-time-handoff_%: TIMING_CONSTRAINTS = $(MODEL_VIEWS)/$(DESIGN)_$(time_mode).sdc
+time-handoff_%: TIMING_CONSTRAINTS = $(MODEL_VIEWS)/$(DESIGN)_$(MODEL_GRADE_NAME)$(time_mode).sdc
 time-model_%: TIMING_FILES = TIMING_KIND=wrapper TIMING_NETLIST=$(MODELS_DIR)/wrapper.v TIMING_TOP=$(DESIGN)_wrapper \
     TIMING_MODEL_CELL=$(DESIGN) TIMING_LEFS="$(KIT_TECH_LEF) $(VIEWS_DIR)/$(DESIGN).lef" \
     TIMING_LIBS="$(firstword $(VIEW_LIBS_$(time_corner))) $(MODEL_VIEWS)/$(DESIGN)_$(time_corner)_$(time_mode).lib"
-time-model_%: TIMING_CONSTRAINTS = $(MODEL_VIEWS)/$(DESIGN)_$(time_mode).sdc
+time-model_%: TIMING_CONSTRAINTS = $(MODEL_VIEWS)/$(DESIGN)_$(MODEL_GRADE_NAME)$(time_mode).sdc
 define time_session
 	env $(TIMING_FILES) TIMING_SDC=$(TIMING_CONSTRAINTS) TIMING_CORNER=$(time_corner) TIMING_OUT=$(MODELS_DIR)/$(time_name).tsv \
 	    openroad -no_splash -no_init -threads 1 -exit scripts/time_interface.tcl > $(MODELS_DIR)/$(time_name).log 2>&1 \

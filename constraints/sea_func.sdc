@@ -1,7 +1,14 @@
 # Gladewater-SEA functional mode
 
 # Core clock
-create_clock -name clk -period 7.52 [get_ports clk]
+# The grade sets the period: 7.52 ns (133 MHz), as the requirements set it, unless the run gives
+# SEA_CLK_PERIOD_NS, which is 6.667 ns for the 150 MHz grade. Every bound of one core period below
+# takes the same figure.
+set clk_period 7.52
+if {[info exists ::env(SEA_CLK_PERIOD_NS)]} {
+    set clk_period $::env(SEA_CLK_PERIOD_NS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -78,7 +85,7 @@ set_output_delay {*}$config_reference -min 0.0 [get_ports {scan_out[7]}]
 # constrained. The bound that counts is one period of that clock up to the first synchronizer
 # stage, and the removal check is dropped because the synchronizer times the release.
 set_input_delay {*}$core_reference 0.0 [get_ports rst_n]
-set_max_delay 7.52 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$config_reference 0.0 [get_ports cfg_rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports cfg_rst_n]
@@ -88,7 +95,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # The register port crosses through two-flop synchronizers and qualified held words. Bound every
 # crossing to one core period so that held words settle well before the synchronized request
 # samples them, and drop hold, which has no meaning between asynchronous clocks.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

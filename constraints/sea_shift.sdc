@@ -1,6 +1,12 @@
 # Gladewater-SEA scan shift mode
 
 # Core clock
+# The functional core period of the grade, which bounds the crossings below: 7.52 ns (133 MHz)
+# unless the run gives SEA_CLK_PERIOD_NS, which is 6.667 ns for the 150 MHz grade
+set clk_period 7.52
+if {[info exists ::env(SEA_CLK_PERIOD_NS)]} {
+    set clk_period $::env(SEA_CLK_PERIOD_NS)
+}
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -95,7 +101,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # Shift paths never cross, since no chain mixes the two clocks. Keep the functional crossings
 # bounded to one functional core period, as in the functional mode, and drop their hold check,
 # as the two clocks stay asynchronous.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

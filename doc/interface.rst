@@ -22,7 +22,7 @@ All ports are synchronous to ``clk`` unless the table says otherwise. Every outp
      - 1
      -
      - south
-     - Core clock, 133 MHz (7.52 ns)
+     - Core clock, 133 MHz (7.52 ns), or up to 150 MHz (6.667 ns) from release 2.0 on; every latency below is in ``clk`` cycles at either clock
    * - ``rst_n``
      - in
      - 1
@@ -348,7 +348,7 @@ An access takes about ten ``cfg_clk`` cycles. An access to a profile word can wa
    * - 0x005
      - ``REVISION``
      - read
-     - 0x0102 (0x0101 in release 1.1)
+     - 0x0200 (0x0102 in release 1.2, 0x0101 in release 1.1)
      - 15:8 major release, 7:0 minor release, constant; writes are ignored
    * - 0x008 to 0x00A
      - ``X_MA_LOW``, ``X_MA_HIGH``, ``X_MSD_HIGH``

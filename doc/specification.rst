@@ -327,7 +327,7 @@ Clocks and clock gates
      - Shift mode
      - Loads
    * - ``clk``
-     - 7.52 ns (133 MHz)
+     - 7.52 ns (133 MHz) by the requirements; 6.667 ns (150 MHz) in the 150 MHz grade, at which the layout is closed
      - 40 ns
      - Every core register, the clock gates and the six SRAM clock pins
    * - ``cfg_clk``
@@ -335,7 +335,7 @@ Clocks and clock gates
      - 40 ns
      - The register bridge, its acknowledge synchronizer and ``u_config_reset``
 
-The ``clk`` tree is built for the flip-flops and clock gates first, and the SRAM clock pins are then hung on an earlier level, as the read path needs. Every leaf drives at most eight loads. Its buffers stand at most 500 um apart, and every one that drives a longer clock wire than 400 um is a ``sg13g2_buf_16``. That spacing follows from the slew at the next buffer at the slow corner. A ``sg13g2_buf_16`` gives an edge of 25 ps plus 0.37 ps for each fF that it drives, so 500 um of clock wire (0.145 fF and 2.49 ohm per um, 72 fF in all) and the next buffer's 16 fF give 58 ps at the driver. The wire's resistance adds ln 4 x 1.24 kohm x (36 + 16) fF = 90 ps at the far end, and the two together (root of the sum of squares) give about 107 ps, which leaves room under the 150 ps limit for routing. A ``sg13g2_buf_8`` would give 127 ps over the same wire. Closer spacing only adds levels, each of which costs at least 0.13 ns at the slow corner. Each SRAM clock pin must also see an edge of at most 0.12 ns at the slow corner, and the clock tree stage stops when a lead or an edge misses. The ``cfg_clk`` tree is small and roots at the south edge, near the bridge. Every crossing between the two clocks is bounded to one core period (7.52 ns) and has no hold check. The held words are stable for at least two cycles of the receiving clock before the synchronized level lets them be sampled, so the bound only keeps their wires short.
+The ``clk`` tree is built for the flip-flops and clock gates first, and the SRAM clock pins are then hung on an earlier level, as the read path needs. Every leaf drives at most eight loads. Its buffers stand at most 500 um apart, and every one that drives a longer clock wire than 400 um is a ``sg13g2_buf_16``. That spacing follows from the slew at the next buffer at the slow corner. A ``sg13g2_buf_16`` gives an edge of 25 ps plus 0.37 ps for each fF that it drives, so 500 um of clock wire (0.145 fF and 2.49 ohm per um, 72 fF in all) and the next buffer's 16 fF give 58 ps at the driver. The wire's resistance adds ln 4 x 1.24 kohm x (36 + 16) fF = 90 ps at the far end, and the two together (root of the sum of squares) give about 107 ps, which leaves room under the 150 ps limit for routing. A ``sg13g2_buf_8`` would give 127 ps over the same wire. Closer spacing only adds levels, each of which costs at least 0.13 ns at the slow corner. Each SRAM clock pin must also see an edge of at most 0.12 ns at the slow corner, and the clock tree stage stops when a lead or an edge misses. The ``cfg_clk`` tree is small and roots at the south edge, near the bridge. Every crossing between the two clocks is bounded to one core period (7.52 ns, or 6.667 ns in the 150 MHz grade) and has no hold check. The held words are stable for at least two cycles of the receiving clock before the synchronized level lets them be sampled, so the bound only keeps their wires short.
 
 The datapath registers are clocked through 74 instances of ``sea_clock_gate``, the kit's latch-based gate ``sg13g2_slgcp_1``. The stall reaches 71 of them. The other three are the gate of the output register, which loads on a pop, and the two gates of the next-bank capture registers. Each gate's enable is its stall copy combined with the valid bit or schedule step of its stage, and ``scan_en`` drives its test enable, so that every gated register shifts.
 
@@ -465,6 +465,70 @@ The resets are asynchronous inputs. In functional mode each is bounded to one pe
 
 In the shift mode both clocks run at 40 ns (25 MHz), ``scan_en`` and ``scan_mode`` are high, and the port delays stay as in the table. A scan port then has 40 - 3.0 - 0.225 = 36.8 ns inside the block, and every other port keeps its functional delay against the slower clock. Both resets are bounded to 40 ns.
 
+The 150 MHz grade
+-----------------
+
+Release 2.0 offers the block at a core clock of 6.667 ns (150 MHz) at the slow corner, in the outline, pins and pin order of release 1.2, so that a chip can run one layout at 133 or 150 MHz. Only the period of ``clk`` in the functional mode changes. The uncertainties, derates, corners, the shift clock, ``cfg_clk``, every port budget in ns, the routing layers, the IR drop limit, the outline and the 256 cycles per point stay as the requirements set them, and the limits of the grade are those of the requirements with that one period. The constraints take the period from ``SEA_CLK_PERIOD_NS`` (7.52 ns without it), and every bound of one core period follows it. The layout flow closes the layout at 6.667 ns, and sign-off judges the same build at both periods (``signoff/sea_150.toml`` and ``signoff/sea.toml``).
+
+Before any change, main's all-layer layout of commit c844cb8 was timed at 6.667 ns (run record The 150 MHz grade, First timing at 6.667 ns). No endpoint failed in either mode. The worst setup slack was +0.113 ns at the slow corner, in the input stage's shared squarer, against +0.966 ns at 7.52 ns, and the worst hold slack +0.077 ns at the fast corner, the same at both periods. The budgets of the grade follow from the same derivations as those of Timing budgets and Port budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 7.52 ns
+     - Budget at 6.667 ns
+     - First timing at 6.667 ns (slow corner)
+   * - Register to register on ``clk``
+     - about 6.2 ns of logic
+     - (6.667 - 0.225) / 1.05 = 6.14 ns, about 5.4 ns of logic
+     - +0.245 ns, and +0.113 ns in the squarer (7 endpoints within 0.2 ns)
+   * - SRAM output to capture register
+     - 1.6 ns plus the SRAM clock lead
+     - 6.667 - 0.225 - 1.05 x 5.4 = 0.77 ns plus the lead
+     - +0.870 ns
+   * - Stall register to the clock-gate and memory enables
+     - about 6 ns
+     - about 5.2 ns
+     - +2.248 ns over all 71 gate enables and 6 memory enables
+   * - Weight and history broadcast
+     - the register budget
+     - the register budget
+     - weights +2.910 ns, history operands +3.925 ns
+   * - Error stream inputs, ``err_ready`` out
+     - 4.3 ns
+     - 6.667 - 3.0 - 0.225 = 3.44 ns
+     - +1.336 ns in, +2.410 ns out
+   * - Output register to ``res_valid`` and ``res_data``
+     - 3.5 ns
+     - 6.667 - 3.8 - 0.225 = 2.64 ns
+     - +1.318 ns
+   * - ``res_ready`` to the FIFO pop and output register
+     - 3.5 ns
+     - 2.64 ns, of which about 1.5 ns lie inside the block, since the output register's gate is clocked about 0.8 ns before the reference register
+     - +0.548 ns
+   * - ``sp_in`` to stage 1, stage 2 to ``sp_out``
+     - 3.9 ns each
+     - 6.667 - 3.4 - 0.225 = 3.04 ns each
+     - +1.041 ns in, +1.689 ns out
+   * - Register port
+     - 10.8 ns
+     - 10.8 ns
+     - +9.528 ns
+   * - Crossings between ``clk`` and ``cfg_clk``
+     - 7.52 ns
+     - 6.667 ns
+     - +5.279 ns; in the shift mode ``scan_en`` to the ``cfg_clk`` flip-flops +0.535 ns
+
+The stall and broadcast rows time the whole path set from its own start points, since a class by worst path hides a stall path to a gate whose worst path starts elsewhere. The lead that a read path gains can be smaller than the 0.3 to 0.5 ns that the clock tree stage sets against the capture registers' mean, where the capture register sits behind a clock gate; the SRAM row above is the timed slack, which counts the lead as built. The SRAM input hold at the fast corner does not depend on the period. No path failed, so no RTL change is made for the grade: the squarer keeps its three cycles, and the latency at every port stays as Gladewater-SEA interface gives it in cycles.
+
+The two reset cases of Resets need less at 150 MHz: the first 13.3 ns (8 x 6.667 ns against the synchronizer's 40 ns) and the second 6.7 ns (40 ns against 5 x 6.667 ns), both far under the 200 ns that Gladewater-SEA interface asks for.
+
+Verification at both clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench and its cases are the same at both clocks. The grade's sign-off runs them with ``clk`` at 6.667 ns (the design description ``design_150.json`` of the release's source copy), and the 133 MHz sign-off at 7.52 ns. The bench counts in cycles: its ``rate480k`` case offers a sample every 277 cycles, which is 480 kS/s at 133 MHz and 541 kS/s at 150 MHz, above the requirements' 480 kS/s. At 150 MHz that case therefore tests a higher rate than the requirement, and no run offers exactly 480 kS/s (312.5 cycles) at 150 MHz. Throughput in cycles is unchanged: 249 cycles per point at N = 496 are 602 k points per second at 150 MHz.
+
 Test
 ----
 
@@ -485,7 +549,7 @@ The block has full scan. Every flip-flop is a scan flip-flop, swapped in after t
 
 No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. ``scan_en`` opens every clock gate. ``scan_mode`` bypasses both reset synchronizers, so that the resets come straight from the ports during test. The RTL ties ``scan_out`` low, and the layout flow replaces each tie with the last flip-flop of its chain. In functional mode ``scan_en`` and ``scan_mode`` must be low.
 
-``scan_en`` reaches the 3,472 scan flip-flops and 74 clock gates through a fan-out tree of its own, built in the placement stage with leaves of at most eight loads on ``sg13g2_buf_4``. The clock tree stage then moves clock gates towards their registers, so it reconnects every scan enable load that has ended up more than 200 um from its leaf driver to the nearest leaf that has room, and stops if any load stays farther. 200 um is the wire that a leaf can add when repair has shrunk its buffer to ``sg13g2_buf_1``: that cell gives a 0.5 ns edge at 78 fF at the slow corner, eight scan enable pins take 35 fF, and the remaining 43 fF are about 200 um of wire. ``make scan-enable-report`` reads the edge and the insertion delay at every scan enable pin of the final layout at the slow corner, and fails when an edge exceeds 0.5 ns.
+``scan_en`` reaches the 3,472 scan flip-flops and 74 clock gates through a fan-out tree of its own, with leaves of at most eight loads on ``sg13g2_buf_4``. The placement stage builds it for timing there. The clock tree stage then moves clock gates towards their registers, so it takes the whole tree below the port buffer off and builds it again from the final places of the gates and flip-flops, before repair and legalization. Each leaf keeps its loads within 120 um of its centre, and a group is cut at a gap of more than 40 um between its loads, so that an isolated group such as a spare cluster gets a leaf of its own. Setup repair keeps off the tree's nets, which case analysis holds. The stage stops if any load ends more than 200 um from its leaf driver. Releases 1.1 and 1.2 instead reconnected the moved loads to a nearer leaf, which left uneven leaves. 200 um is the wire that a leaf can add when repair has shrunk its buffer to ``sg13g2_buf_1``: that cell gives a 0.5 ns edge at 78 fF at the slow corner, eight scan enable pins take 35 fF, and the remaining 43 fF are about 200 um of wire. ``make scan-enable-report`` reads the edge and the insertion delay at every scan enable pin of the final layout at the slow corner, and fails when an edge exceeds 0.5 ns.
 
 Floorplan
 ---------
@@ -603,7 +667,7 @@ The 24 clusters hold 576 spare cells (528 gates, ties and flip-flops and 48 diod
 Revision register
 -----------------
 
-``REVISION`` (Gladewater-SEA interface, Register port) reads the major release in bits 15:8 and the minor release in bits 7:0: 0x0101 in release 1.1 and 0x0102 in release 1.2. The value is the parameter ``REVISION`` of ``sea``. The RTL in ``rtl/`` keeps 0x0101, the value of the layout that release 1.2 changes, and ``eco/release_1_2.patch`` sets 0x0102 in a copy of the RTL and testbench for the change. Each of its 16 bits comes from its own ``sea_revision_bit``, a wrapper that holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` and connects the bit to one of them. Two cells are needed, because the kit's two tie cells differ below Metal1. Synthesis keeps both cells and the bit's net, so the read logic reads the net and never folds the constant.
+``REVISION`` (Gladewater-SEA interface, Register port) reads the major release in bits 15:8 and the minor release in bits 7:0: 0x0101 in release 1.1, 0x0102 in release 1.2 and 0x0200 in release 2.0. The value is the parameter ``REVISION`` of ``sea``. The RTL in ``rtl/`` keeps 0x0101, the value of the all-layer build that each release changes by its tie cells: ``eco/release_1_2.patch`` set 0x0102 in a copy of the RTL and testbench for release 1.2, and ``eco/release_2_0.patch`` sets 0x0200 for release 2.0. Each of its 16 bits comes from its own ``sea_revision_bit``, a wrapper that holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` and connects the bit to one of them. Two cells are needed, because the kit's two tie cells differ below Metal1. Synthesis keeps both cells and the bit's net, so the read logic reads the net and never folds the constant.
 
 The placement stage puts the 16 pairs, each pair's two cells abutting, in a fixed block of two rows at the register file's centre after the first placement. A change of metal and vias then moves a bit's net to the other cell of its own pair, so any value can be set without new base layers. The floorplan check holds every bit to one driving tie cell of its own abutting pair, which an equivalence check could not see, because a folded or shared constant reads the same.
 
@@ -669,7 +733,7 @@ A released metal-only change is signed off by a configuration of its own beside 
 Building a metal-only release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make release-1.2`` (also ``make release``) builds release 1.2 from a clean checkout and an empty build folder in these steps:
+Release 1.2 is built by its own commit, 3678132: ``make release-1.2`` at a later commit clones this repository at 3678132 into ``build/release-1.2/commit`` and runs that commit's ``make release`` there, since its change patches the RTL of the checkout that builds it and is proven against the release 1.1 layout. At its commit, ``make release-1.2`` builds release 1.2 from a clean checkout and an empty build folder in these steps:
 
 1. It extracts commit 84ef065 of release 1.1 into ``build/release-1.2/base`` and runs that commit's own ``make gds views`` there, at the thread count of the release run (8), in an environment that holds only the search path and the home folder, so that nothing of this checkout's settings reaches it.
 2. ``scripts/check_manifest.py`` holds all 13 rebuilt views to the size and SHA-256 of the release 1.1 manifest (``views/manifest_1.1.txt``). Any difference stops the build before an edit. The GDS is streamed from the routed DEF and the netlist is written from the database, so equal digests show that the rebuilt database is the released one.
@@ -681,6 +745,19 @@ Building a metal-only release
 The change list of release 1.2 moves the scan enable pins of three leaf nets of the ``scan_en`` tree to leaves of the tree beside them, each of which keeps at most eight loads, and sets ``REVISION`` by its tie cells. Two ``sg13g2_buf_1`` that repair had put into the tree, ``fanout7036`` and ``fanout7037``, lose all their loads. Each keeps its input on its leaf, so that no input floats, and its output is left open. They are not spare cells: they carry no ``spare_`` name and are not ``dont_touch``, and a later change can use either as a buffer of its leaf.
 
 If a tool or the kit has changed since release 1.1, step 2 finds other digests and the build stops. The released database cannot then be rebuilt on this machine, and a change must wait for the tools of release 1.1 or be made as a new all-layer release.
+
+Building release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make release-2.0`` (also ``make release``) builds release 2.0 from a clean checkout and an empty build folder:
+
+1. It copies ``rtl/`` and ``tb/`` to ``build/release-2.0/source``, applies ``eco/release_2_0.patch``, which sets ``REVISION`` to 0x0200 and changes nothing else, and writes two design descriptions of the copy, ``design.json`` with ``clk`` at 7.52 ns and ``design_150.json`` at 6.667 ns. This patched copy is the RTL of release 2.0; ``rtl/`` keeps 0x0101.
+2. It synthesizes the copy and runs the layout flow at 6.667 ns to GDS in ``build/release-2.0``, and writes the views: GDS, LEF, netlist, SPEF at the slow and fast corners, the Liberty views at both corners in both modes (each in a session of its own), the hand-off constraints of each mode at each clock (``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns), and the setpoint pin order and scan chain order.
+3. ``signoff run signoff/sea_150.toml`` and ``signoff run signoff/sea.toml`` judge the same build side by side, each whole, and then each again with ``--release``.
+4. ``make release-2.0-checks`` runs the flow checks, the own checks on the views, the four-state check of the copy, the scan enable report with the flow's and with the views' parasitics, the path classes at both clocks, the metal-only change tests, the comparison of the LEF's outline and pin shapes and of the setpoint pin order with release 1.2's (committed in ``views/release_1.2`` and held to the release 1.2 manifest first), and writes the input hold table of Gladewater-SEA integration notes from the views.
+5. A manifest of the views is written to ``build/release-2.0/views/manifest.txt``.
+
+The metal-only change tests start from ``REVISION`` 0x0101, so they run on this checkout's own all-layer build in ``build/flow``, which the same flow and constraints make from ``rtl/``. ``make signoff`` runs steps 1 to 4 in the current checkout.
 
 Planned size
 ------------

@@ -102,8 +102,9 @@ proc sram_lead {inst} {
 # A buffer beside the chosen net's driver carries the long wire, so that the net's own
 # registers see only one more input. Candidates are ranked by a guess of the buffer and wire
 # delay and tried from the best one on, until one meets both the lead window and the slew limit
-# at the macro's clock pin. A far driver can meet the lead with a slow edge. The window is narrowed
-# by a guard, because repair and legalization still move the capture registers' clock a little.
+# at the macro's clock pin. A far driver can meet the lead with a slow edge. The window and the slew
+# limit are narrowed by guards, because repair and legalization still move the capture registers'
+# clock and the buffer a little.
 lassign $sram_clock_lead_ns lead_low lead_high
 set lead_wanted [expr {($lead_low + $lead_high) / 2}]
 set buffer_delay_ns 0.12
@@ -148,7 +149,7 @@ foreach inst [macro_instances] {
             set lead [expr {$capture - [late_arrival $clock_iterm]}]
             set slew [late_slew $clock_iterm]
             set miss [expr {max(0.0, $lead_low + $sram_clock_lead_guard_ns - $lead, $lead - $lead_high + $sram_clock_lead_guard_ns) \
-                + max(0.0, $slew - $sram_clock_max_slew_ns)}]
+                + max(0.0, $slew - $sram_clock_max_slew_ns + $sram_clock_slew_guard_ns)}]
             if {![llength $best] || $miss < [lindex $best 0]} {
                 set best [list $miss $net $point $master_name]
             }

@@ -112,16 +112,23 @@ set first_place_density 0.60
 set place_density 0.60
 set place_timing_driven 1
 # Thin out the cells at the south-east corner of the history column, where the nets between the
-# band of rows below it and the east half turn, to the cell density that routed in release 1.0
+# band of rows below it and the east half turn. Release 1.0 routed with 40% in a corridor of 90 um.
+# At the 150 MHz grade the repair packs more cells there, and the detailed router left 203
+# violations over the lowest history macro; 30% in a corridor of 120 um routed clean (run record
+# The 150 MHz grade, Routing at 6.667 ns).
 set column_corner_box_um 120.0
-set column_corridor_um 90.0
-set column_corner_density 40
+set column_corridor_um 120.0
+set column_corner_density 30
 set sram_data_out_pattern {A_DOUT*}
 set capture_rows 3
 set scan_enable_tree_cells {sg13g2_buf_* sg13g2_inv_*}
 set scan_enable_leaf_size 8
 set scan_enable_leaf_buffer sg13g2_buf_4
 set scan_enable_trunk_buffer sg13g2_buf_8
+# A gap this wide between loads along the cut axis splits a group there rather than at its middle
+set scan_enable_split_gap_um 40
+# Largest distance from a leaf's centre to one of its loads when the tree is built
+set scan_enable_leaf_radius_um 120
 set report_path_count 20
 set stall_register_pattern {u_seq.stall*_q*}
 set broadcast_register_pattern {u_mac.*.weight_*_q*}
@@ -142,6 +149,8 @@ set sram_clock_lead_ns {0.3 0.5}
 set sram_clock_lead_guard_ns 0.03
 # Hold the SRAM clock edge to the register leaves' slew at the slow corner, under the 150 ps limit
 set sram_clock_max_slew_ns 0.12
+# A release 2.0 trial met 0.12 ns when the buffer was chosen and ended at 0.121 ns after legalization
+set sram_clock_slew_guard_ns 0.01
 # A far tree net can meet the lead with a long wire, which sg13g2_buf_16 drives when sg13g2_buf_8
 # leaves a slow edge.
 set sram_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}

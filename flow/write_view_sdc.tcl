@@ -57,6 +57,15 @@ dict for {clock pin} $references {
 }
 
 # Replace the helper and its calls by the named registers
+# Give the copy the core period of this run in place of the choice by SEA_CLK_PERIOD_NS
+set period_block "set clk_period 7.52\nif {\[info exists ::env(SEA_CLK_PERIOD_NS)\]} {\n    set clk_period \$::env(SEA_CLK_PERIOD_NS)\n}\n"
+if {[string first $period_block $text] < 0} {
+    flow_error "$mode_sdc has no core period block in the form that this copy resolves"
+}
+set period [expr {[info exists ::env(SEA_CLK_PERIOD_NS)] ? $::env(SEA_CLK_PERIOD_NS) : 7.52}]
+set text [string map [list $period_block "set clk_period $period\n"] $text]
+puts "core period of the copy: $period ns"
+
 set lines {}
 foreach line [split [string trimright $text \n] \n] {
     if {[regexp {^\s*source\s+\S*sdc\.tcl\s*$} $line]} continue
@@ -74,7 +83,7 @@ foreach word {at_mean_arrival mean_clock_arrival /opt/ ::env} {
 }
 
 # Write the file with its reason and the arrivals in front
-set output $views_dir/${design_top}_$mode.sdc
+set output $::env(VIEW_SDC_OUT)
 set channel [open $output w]
 puts $channel "[lindex $lines 0], hand-off copy"
 puts $channel ""

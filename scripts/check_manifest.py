@@ -13,9 +13,18 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: check_manifest.py MANIFEST VIEWS_DIR COMMIT")
-    manifest, views_dir, commit = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2]), sys.argv[3]
+    # --only NAME... holds only the named views, for a folder that keeps a few of them
+    arguments = sys.argv[1:]
+    only = None
+    if "--only" in arguments:
+        at = arguments.index("--only")
+        only = arguments[at + 1:]
+        arguments = arguments[:at]
+        if not only:
+            fail("--only names no view")
+    if len(arguments) != 3:
+        fail("usage: check_manifest.py MANIFEST VIEWS_DIR COMMIT [--only NAME...]")
+    manifest, views_dir, commit = pathlib.Path(arguments[0]), pathlib.Path(arguments[1]), arguments[2]
     if not manifest.is_file():
         fail(f"no manifest {manifest}")
 
@@ -29,6 +38,11 @@ def main():
         match = re.fullmatch(r"(\S+)\s+(\d+)\s+([0-9a-f]{64})", line.strip())
         if match:
             rows.append((match.group(1), int(match.group(2)), match.group(3)))
+    if only is not None:
+        unknown = sorted(set(only) - {name for name, _, _ in rows})
+        if unknown:
+            fail(f"{manifest} lists no view {', '.join(unknown)}")
+        rows = [row for row in rows if row[0] in only]
     if not rows:
         fail(f"{manifest} lists no view")
     print(f"checking {len(rows)} views in {views_dir} against {manifest} (commit {commit[:12]})")

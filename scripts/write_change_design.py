@@ -5,10 +5,33 @@ import json
 import pathlib
 import sys
 
-if len(sys.argv) != 3:
-    sys.exit("usage: write_change_design.py DESIGN_JSON COPY_DIR")
-design_file, copy_dir = pathlib.Path(sys.argv[1]), pathlib.Path(sys.argv[2])
+# --clock PORT=NS gives that clock another period and target, for example the 150 MHz grade's
+# clk=6.667, and --name another file name than design.json, so that one copy can be described at
+# each clock. The bench's runs stay as they are.
+arguments = sys.argv[1:]
+clocks = {}
+out_name = "design.json"
+while len(arguments) > 2 and arguments[-2] in ("--clock", "--name"):
+    option, value = arguments[-2:]
+    arguments = arguments[:-2]
+    if option == "--name":
+        out_name = value
+    else:
+        port, _, period = value.partition("=")
+        try:
+            clocks[port] = float(period)
+        except ValueError:
+            sys.exit(f"CHANGE FAIL: --clock {value} is no PORT=NS")
+if len(arguments) != 2:
+    sys.exit("usage: write_change_design.py DESIGN_JSON COPY_DIR [--clock PORT=NS] [--name FILE]")
+design_file, copy_dir = pathlib.Path(arguments[0]), pathlib.Path(arguments[1])
 design = json.loads(design_file.read_text())
+for port, period in clocks.items():
+    entries = [clock for clock in design["clocks"] if clock["port"] == port]
+    if len(entries) != 1:
+        sys.exit(f"CHANGE FAIL: {design_file} has {len(entries)} clocks on {port}")
+    entries[0]["period_ns"] = period
+    entries[0]["target_ns"] = period
 
 # Point the RTL and the bench at the copy, and keep the cases, specification and model
 moved = []
@@ -20,6 +43,7 @@ for files in (design["files"], design["bench"]["files"]):
         files[index] = str(copied)
         moved.append(name)
 
-(copy_dir / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-(copy_dir / "files.f").write_text("".join(f"{name}\n" for name in design["files"]))
-print(f"design.json and files.f of {copy_dir}: {len(moved)} files point to the copy")
+(copy_dir / out_name).write_text(json.dumps(design, indent=2) + "\n")
+(copy_dir / "files.f").write_text("".join(f"{file}\n" for file in design["files"]))
+periods = ", ".join(f"{clock['port']} {clock['period_ns']} ns" for clock in design["clocks"])
+print(f"{out_name} and files.f of {copy_dir}: {len(moved)} files point to the copy; clocks {periods}")

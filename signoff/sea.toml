@@ -1,20 +1,37 @@
 include = ["signoff/sea.limits.toml", "signoff/sea_common.toml"]
-design = "design.json"
+design = "$source_dir/design.json"
 
-# All-layer build from this checkout
-# The committed views in views/ are those of the current release, a metal-only change on an earlier
-# layout, so they are held to that change's build by signoff/sea_1_2.toml and not to this one.
+# The requirements' 133 MHz constraints on the all-layer build
+# The flow closes one layout at the 150 MHz grade's period, and this configuration judges the same
+# build at the requirements' 7.52 ns; signoff/sea_150.toml judges it at 6.667 ns.
 
 # Layout
-# The build folders are variables, so that a run can judge a copy of the build made elsewhere
-# (signoff run -D flow_dir=build/other -D synth_dir=build/other).
-# A metal-only change is judged with -D flow_dir=build/eco/CASE -D layout=13_eco.
+# By default the run judges release 2.0, which make release-2.0 (or make signoff) writes to
+# build/release-2.0: the patched RTL copy and its design descriptions in source/, one at each clock,
+# its synthesis in synth/, the routed layout with REVISION set by metal in eco/ (from this
+# checkout's all-layer build in build/flow) and the views in views/. The variables let a run judge
+# another build, for example this checkout's own (-D flow_dir=build/flow -D layout=12_finish
+# -D synth_dir=build/synth -D source_dir=build/ci-source, which make writes with
+# make build/ci-source/design_150.json).
 [vars]
-flow_dir = "build/flow"
-synth_dir = "build/synth"
-layout = "12_finish"
+flow_dir = "build/release-2.0/eco"
+synth_dir = "build/release-2.0/synth"
+source_dir = "build/release-2.0/source"
+views_dir = "build/release-2.0/views"
+layout = "13_eco"
 
 [files]
 synth = "$synth_dir/sea.v"
 def = "$flow_dir/$layout.def"
 gds = "$flow_dir/sea.gds"
+
+# Modes, with the core period of the requirements
+[[mode]]
+name = "func"
+sdc = ["constraints/sea_func.sdc"]
+vars = { SEA_CLK_PERIOD_NS = "7.52" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sea_shift.sdc"]
+vars = { SEA_CLK_PERIOD_NS = "7.52" }

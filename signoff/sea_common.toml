@@ -6,20 +6,32 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Hand-off views committed in views/, which the release build writes anew
+[[rebuilt]]
+committed = "views/sea.lef"
+built = "$views_dir/sea.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$views_dir/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$views_dir/*.sdc"
+
+[[rebuilt]]
+committed = "views/sea_setpoint_pins.csv"
+built = "$views_dir/sea_setpoint_pins.csv"
+
+[[rebuilt]]
+committed = "views/sea_scan_chains.csv"
+built = "$views_dir/sea_scan_chains.csv"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout, and the RTL ties scan_out low until then"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/sea_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sea_shift.sdc"]
 
 # Clock drivers
 [[timing.port]]

@@ -8,12 +8,15 @@
 # a -min delay the early one.
 #
 #           corner clock    reference pin, early and late arrival
-#   arrival slow  clk      u_post.root_q[5]$_DFF_P_/CLK 1.300 1.436
-#   arrival fast  clk      u_post.root_q[5]$_DFF_P_/CLK 0.567 0.627
-#   arrival slow  cfg_clk  u_reg_bridge.held_address_q[5]$_DFFE_PP_/CLK 0.357 0.395
-#   arrival fast  cfg_clk  u_reg_bridge.held_address_q[5]$_DFFE_PP_/CLK 0.157 0.174
+#   arrival slow  clk      u_post.res_data_q[71]$_DFF_P_/CLK 1.273 1.407
+#   arrival fast  clk      u_post.res_data_q[71]$_DFF_P_/CLK 0.555 0.613
+#   arrival slow  cfg_clk  u_reg_bridge.held_wdata_q[6]$_DFFE_PP_/CLK 0.376 0.416
+#   arrival fast  cfg_clk  u_reg_bridge.held_wdata_q[6]$_DFFE_PP_/CLK 0.168 0.186
 
 # Core clock
+# The functional core period of the grade, which bounds the crossings below: 7.52 ns (133 MHz)
+# unless the run gives SEA_CLK_PERIOD_NS, which is 6.667 ns for the 150 MHz grade
+set clk_period 7.52
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.225 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -42,8 +45,8 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Count port delays from the mean clock arrival at the registers
-set core_reference [list -clock clk -reference_pin [get_pins {u_post.root_q[5]$_DFF_P_/CLK}]]
-set config_reference [list -clock cfg_clk -reference_pin [get_pins {u_reg_bridge.held_address_q[5]$_DFFE_PP_/CLK}]]
+set core_reference [list -clock clk -reference_pin [get_pins {u_post.res_data_q[71]$_DFF_P_/CLK}]]
+set config_reference [list -clock cfg_clk -reference_pin [get_pins {u_reg_bridge.held_wdata_q[6]$_DFFE_PP_/CLK}]]
 
 # Scan ports
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -107,7 +110,7 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 # Shift paths never cross, since no chain mixes the two clocks. Keep the functional crossings
 # bounded to one functional core period, as in the functional mode, and drop their hold check,
 # as the two clocks stay asynchronous.
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 7.52 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]

@@ -1,0 +1,37 @@
+include = ["signoff/sea_150.limits.toml", "signoff/sea_common.toml"]
+design = "$source_dir/design_150.json"
+
+# The 150 MHz grade on the all-layer build
+# The flow closes the layout at the grade's 6.667 ns, and this configuration judges it there;
+# signoff/sea.toml judges the same build at the requirements' 7.52 ns.
+
+# Layout
+# By default the run judges release 2.0, which make release-2.0 (or make signoff) writes to
+# build/release-2.0: the patched RTL copy and its design descriptions in source/, one at each clock,
+# its synthesis in synth/, the routed layout with REVISION set by metal in eco/ (from this
+# checkout's all-layer build in build/flow) and the views in views/. The variables let a run judge
+# another build, for example this checkout's own (-D flow_dir=build/flow -D layout=12_finish
+# -D synth_dir=build/synth -D source_dir=build/ci-source, which make writes with
+# make build/ci-source/design_150.json).
+[vars]
+flow_dir = "build/release-2.0/eco"
+synth_dir = "build/release-2.0/synth"
+source_dir = "build/release-2.0/source"
+views_dir = "build/release-2.0/views"
+layout = "13_eco"
+
+[files]
+synth = "$synth_dir/sea.v"
+def = "$flow_dir/$layout.def"
+gds = "$flow_dir/sea.gds"
+
+# Modes, with the core period of the grade
+[[mode]]
+name = "func"
+sdc = ["constraints/sea_func.sdc"]
+vars = { SEA_CLK_PERIOD_NS = "6.667" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sea_shift.sdc"]
+vars = { SEA_CLK_PERIOD_NS = "6.667" }
