@@ -44,6 +44,10 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNCTION_SDC := constraints/sea_func.sdc
 SHIFT_SDC := constraints/sea_shift.sdc
 
+# A copy of this checkout's RTL and bench, described at both clocks, for runs of the grade's
+# configuration on a build of this checkout; rules further down write it
+CI_SOURCE := build/ci-source
+
 SYNTH_DIR ?= build/synth
 export FLOW_DIR ?= build/flow
 EQUIV_DIR := $(FLOW_DIR)/equivalence
@@ -526,8 +530,7 @@ committed-views: $(COMMITTED_VIEWS)
 	cp $(COMMITTED_VIEWS) views/
 
 # A copy of this checkout's RTL and bench, described at both clocks, for runs of the grade's
-# configuration on a build of this checkout
-CI_SOURCE := build/ci-source
+# configuration on a build of this checkout (CI_SOURCE, defined at the top)
 
 $(CI_SOURCE)/design_150.json: $(wildcard rtl/*.sv) tb/sea_tb.sv design.json scripts/write_change_design.py
 	rm -rf $(CI_SOURCE) && mkdir -p $(CI_SOURCE)

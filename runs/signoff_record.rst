@@ -94,6 +94,8 @@ Short excerpts of the report's items, as the run printed them:
 
 ``size`` and ``equiv`` read the netlist synthesized from the RTL of the change, which has 22,829 cells against the 22,782 of release 1.1's synthesis: the changed constant of ``REVISION`` moves synthesis throughout, and ``equiv`` proves the changed layout equal to it register by register. ``rtl`` rests 393 of 11,967 compare points on 20,000 random cycles, one more than in release 1.1. The survivor of ``mutants`` is mutant 18, undecided within the check's time, and mutant 102 was set aside (Mutants below). ``frozen`` gives the figures ``cells_removed`` 2 and ``nets_rerouted`` 12, while its placement and base layer items show no change and the two DEFs hold the same 71,906 instances.
 
+What ``cells_removed`` counts was read afterwards from the netlists that the check wrote of the start and of the change (``build/release-1.2/signoff/frozen/start.v`` and ``final.v``, 71,906 instances each). In the change, ``fanout7036`` and ``fanout7037`` stand with their inputs on their leaves and no output connection, where the start has them driving ``net7028`` and ``net7029``. The revision ties of bits 0 and 1 swap which cell of each pair drives its bit, and in the start the idle cell of each pair drives a net with no load, so each bit keeps one driving tie of each kind. The figure of 2 is therefore the two freed buffers, which no longer drive anything, while the ties balance. This is what was seen in the check's own files; it matches a count of cells by master that drive a load, and no check failed on it, so no pending row stands for it.
+
 The same command ran the checks of the change on its views and layout:
 
 .. code-block:: text
