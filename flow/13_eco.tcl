@@ -114,6 +114,7 @@ proc revision_ties {bit} {
 set before [instance_snapshot]
 set touched_nets {}
 set edit_count 0
+set placed_cells {}
 
 # Lift dont_touch for the edits, which may rewire the spare and revision cells, and set it again after
 set kept_instances [lmap inst [[block] getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
@@ -214,6 +215,7 @@ foreach line [split [read [open $change_file]] \n] {
             set inst [odb::dbInst_create [block] $master [lindex $words 2]]
             place_on_site $inst [lindex $words 3] [lindex $words 4]
             clear_fill_under $inst
+            lappend placed_cells $inst
             puts "added [lindex $words 2] ([lindex $words 1])"
         }
         move {
@@ -222,6 +224,7 @@ foreach line [split [read [open $change_file]] \n] {
             set inst [find_inst [lindex $words 1]]
             place_on_site $inst [lindex $words 2] [lindex $words 3]
             clear_fill_under $inst
+            lappend placed_cells $inst
             foreach iterm [$inst getITerms] {
                 touch [$iterm getNet]
             }
@@ -238,6 +241,40 @@ if {$edit_count == 0} {
 }
 foreach object [concat $kept_instances $kept_nets] {
     $object setDoNotTouch 1
+}
+
+# Legalize the added and moved cells of the all-layer mode alone
+# A requested place can hold a placed cell, and rows alternate in orientation, so the fill within
+# the window around each such cell goes, every other cell is locked for the step, and the cells
+# are legalized onto free sites in their rows' orientation. Fill then goes back into the empty sites.
+if {[llength $placed_cells]} {
+    set window [to_dbu $eco_legalize_window_um]
+    foreach inst $placed_cells {
+        set box [$inst getBBox]
+        foreach other [[block] getInsts] {
+            if {![string match sg13g2_fill_* [[$other getMaster] getName]]} continue
+            set other_box [$other getBBox]
+            if {[$other_box xMax] > [$box xMin] - $window && [$other_box xMin] < [$box xMax] + $window \
+                    && [$other_box yMax] > [$box yMin] - $window && [$other_box yMin] < [$box yMax] + $window} {
+                odb::dbInst_destroy $other
+            }
+        }
+    }
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {$inst in $placed_cells || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement $fill_cells
+    foreach inst $placed_cells {
+        puts [format "legalized %s at (%.2f, %.2f) %s" [$inst getName] [to_um [lindex [$inst getLocation] 0]] \
+            [to_um [lindex [$inst getLocation] 1]] [$inst getOrient]]
+    }
 }
 
 # Stop if any placed instance changed in the metal-only mode

@@ -181,6 +181,8 @@ set antenna_ratio_margin 30
 set route_bottom_layer Metal2
 set route_top_layer TopMetal1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Fill is taken out this far around a cell that a change adds or moves, so that the cell can be legalized
+set eco_legalize_window_um 20
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set routed_slew_margin 15
 set routed_cap_margin 15
