@@ -505,17 +505,20 @@ release-2.0-picture:
 # Release 1.2 from its own commit
 # Release 1.2 patches the RTL of the checkout that builds it, and its change is proven against the
 # release 1.1 layout, so it is built by the Makefile of its release commit in a clone of this
-# repository at that commit, with RELEASE_FLAGS passed on. Its views, reports and manifest stand in
-# build/release-1.2/commit/build/release-1.2.
+# repository at that commit. Its views, reports and manifest stand in
+# build/release-1.2/commit/build/release-1.2. The release commit predates the figures that its run
+# recorded, so the clone's run records its own (--record, into the clone's runs/signoff.csv), as
+# the release run did; without it the record check finds no row.
 RELEASE_1_2_COMMIT := 3678132d9f07090233188843c7827080dd8194d3
 R12_CLONE := build/release-1.2/commit
+RELEASE_1_2_FLAGS ?= --record
 
 release-1.2:
 	rm -rf $(R12_CLONE) && mkdir -p $(dir $(R12_CLONE))
 	git clone -q --no-checkout . $(R12_CLONE)
 	git -C $(R12_CLONE) checkout -q $(RELEASE_1_2_COMMIT)
 	cd $(R12_CLONE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory release \
-	    RELEASE_FLAGS="$(RELEASE_FLAGS)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+	    RELEASE_FLAGS="$(RELEASE_1_2_FLAGS)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 
 # Hold that the timing views ask for at the input ports, a generated table of the integration notes
 INPUT_HOLD_TABLE := doc/input_hold_table.rst
