@@ -1,14 +1,14 @@
 Gladewater-SEA integration notes
 ================================
 
-Gladewater-SEA is delivered as one flat hard macro for the chip's top level. These notes describe release 1.2, built from commit 3678132, as Gladewater-SEA release notes give it. Release 1.2 is a change of metal and vias alone on the layout of release 1.1 (commit 84ef065), so its base layers, outline, pins and pin order are those of release 1.1. It uses the IHP SG13G2 layers Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. Its function, ports and registers are given in Gladewater-SEA interface, and its design, budgets and floorplan in Gladewater-SEA specification.
+Gladewater-SEA is delivered as one flat hard macro for the chip's top level. These notes describe release 2.0, built from commit 0883a82, as Gladewater-SEA release notes give it. Release 2.0 is the 150 MHz grade: one new layout, closed with ``clk`` at 6.667 ns and signed off at 6.667 ns and at 7.52 ns, in the outline, pins and pin order of releases 1.1 and 1.2, so that a chip can take it in the same place and run it at 133 or 150 MHz. It uses the IHP SG13G2 layers Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. Its function, ports and registers are given in Gladewater-SEA interface, and its design, budgets and floorplan in Gladewater-SEA specification.
 
 Views
 -----
 
-``make release`` builds every view from a clean checkout and an empty build folder, in one run, into ``build/release-1.2/views``, and runs the whole sign-off of the change and the project's own checks on them. Every view comes from the same routed database, and a rebuild gives the same files byte for byte. The text views (LEF, Liberty, SDC and the two CSV files) and the manifest of the release also stand in ``views/`` of the repository, and the sign-off proves the committed ones equal to the ones just built. ``views/manifest_1.1.txt`` keeps the manifest of release 1.1.
+``make release`` builds every view from a clean checkout and an empty build folder, in one run, into ``build/release-2.0/views``, and runs the whole sign-off at both clocks and the project's own checks on them. Every view comes from the same routed database, and a rebuild gives the same files byte for byte. The text views (LEF, Liberty, SDC and the two CSV files) and the manifest of the release also stand in ``views/`` of the repository, and the sign-off proves the committed ones equal to the ones just built. ``views/manifest_1.2.txt`` and ``views/manifest_1.1.txt`` keep the manifests of releases 1.2 and 1.1.
 
-Release 1.2 changes the GDS, the netlist, both SPEF files and all four Liberty views, so take all of them again. The shift views' setup check at ``scan_en`` falls from 2.536 ns to 1.310 ns at the slow corner, and the functional views differ in small figures. The LEF abstract, both SDC files, the setpoint pin order and the scan chain order are byte for byte those of release 1.1, and the release run compares each of them with the rebuilt release 1.1 views.
+Release 2.0 is a new layout, so take every view again but the setpoint pin order, which is byte for byte release 1.2's. The LEF abstract keeps release 1.2's outline and the shapes of all 503 pins, which the release run compares, but its obstructions and antenna figures are the new layout's. Take the hand-off constraints of the clock that your chip runs: ``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns. The scan chains were stitched again on the new placement, so the scan chain order is new and the test patterns must be generated again.
 
 .. list-table::
    :header-rows: 1
@@ -28,12 +28,12 @@ Release 1.2 changes the GDS, the netlist, both SPEF files and all four Liberty v
    * - SPEF, slow and fast corner
      - ``sea_slow.spef``, ``sea_fast.spef``
      - Parasitics of the final layout, extracted as the block's sign-off extracts them, with the capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner
-   * - SDC, functional and shift mode
-     - ``sea_func.sdc``, ``sea_shift.sdc``
-     - The block's constraints of each mode, with the port budgets, drivers and loads, and with no reference to a file outside them
+   * - SDC, functional and shift mode, at each clock
+     - ``sea_func.sdc``, ``sea_shift.sdc`` (``clk`` 7.52 ns); ``sea_150_func.sdc``, ``sea_150_shift.sdc`` (6.667 ns)
+     - The block's constraints of each mode, with the port budgets, drivers and loads, and with no reference to a file outside them; the two files of a mode differ only in the core period and the bounds of one core period
    * - Liberty, slow corner (1.08 V, 125 C) and fast corner (1.32 V, -40 C), each mode
      - ``sea_slow_func.lib``, ``sea_fast_func.lib``, ``sea_slow_shift.lib``, ``sea_fast_shift.lib``
-     - Timing models for setup and hold at the top level, each written from its own corner's libraries and parasitics alone
+     - Timing models for setup and hold at the top level, each written from its own corner's libraries and parasitics alone, with the 6.667 ns constraints; the period enters none of their arcs, so they serve at both clocks
    * - Setpoint pin order
      - ``sea_setpoint_pins.csv``
      - Edge, layer and rectangle of every ``sp_in`` and ``sp_out`` bit, as in Setpoint bus below
@@ -48,7 +48,7 @@ The port budgets of the block count from the mean clock arrival at its registers
 
 The Liberty views were written from the constraints without their driving cells, so that no driver is counted into their arcs. Their setup and hold checks hold the block's 5% derates already, but their clock-to-output arcs carry none. Apply the top level's derates to the block's instance as to any cell. Without them the outputs showed up to 0.17 ns more slack than flat timing at the slow corner, at setup and at hold alike, in the run record Timing views against flat timing.
 
-The resets are bounded in the block's constraints by one clock period, counted without clock latency, and a Liberty view cannot hold such a bound. The views give their recovery check at the clock instead. The shift views time the 25 MHz shift through the block as setup and hold checks at ``scan_in`` and ``scan_en`` and clock-to-output arcs at ``scan_out``. ``scan_en`` has a budget of 3.0 ns against each clock. Into the other clock's flip-flops the shift constraints also bound it by one functional ``clk`` period (7.52 ns) from the port, counted without clock latency, which the views cannot hold either, so keep that bound at the top level. The block has 1.34 ns of slack under it at the slow corner.
+The resets are bounded in the block's constraints by one clock period, counted without clock latency, and a Liberty view cannot hold such a bound. The views give their recovery check at the clock instead. The shift views time the 25 MHz shift through the block as setup and hold checks at ``scan_in`` and ``scan_en`` and clock-to-output arcs at ``scan_out``. ``scan_en`` has a budget of 3.0 ns against each clock. Into the other clock's flip-flops the shift constraints also bound it by one functional ``clk`` period (7.52 ns, or 6.667 ns in the 150 MHz constraints) from the port, counted without clock latency, which the views cannot hold either, so keep that bound at the top level. The block has 1.319 ns of slack under it at 7.52 ns and 0.466 ns at 6.667 ns, at the slow corner; it is the thinnest setup path of the block at 6.667 ns.
 
 ``make check-models`` times each Liberty view in a wrapper with one ``sea`` instance under these budgets, and the SDC on the netlist, and compares every interface group's worst setup and hold slack with flat timing of the same layout. A difference beyond 20 ps, or a group that only one side times, fails it. The run record Timing views against flat timing gives the table.
 
@@ -99,7 +99,7 @@ Supply
 
 The block's supply pins are ``VDD`` and ``VSS`` on TopMetal1. They are vertical straps, 4.0 um wide, that run over the whole height of the outline, ``VSS`` centred at x = 25.6 + 75.6k um (k = 0 to 20) and ``VDD`` at x = 63.4 + 75.6k um (k = 0 to 19). The block draws nothing on TopMetal2.
 
-The block's IR drop figure assumes that the chip grid feeds it through TopVia2 where its own TopMetal2 straps cross these pins. Those straps run from west to east, ``VSS`` and ``VDD`` in turn every 75.6 um, so each net repeats every 151.2 um: ``VSS`` at y = 25.6 + 151.2k um and ``VDD`` at y = 101.2 + 151.2k um (k = 0 to 6). With current entering at those 287 crossings alone, the release run's static drop was 0.20% of the supply. The figure does not depend on the straps' width. TopMetal2 lines that are wider than 5 um and run side by side for more than 50 um need 5 um between them (the kit's rule TM2.bR), straps and rings included. At a pitch of 75.6 um any strap width up to 70 um keeps that space. If your grid has another pitch or net order over the block, the figure does not hold, and you must judge the drop along TopMetal1 between your crossings against the share of the chip's drop limit that you leave to the block.
+The block's IR drop figure assumes that the chip grid feeds it through TopVia2 where its own TopMetal2 straps cross these pins. Those straps run from west to east, ``VSS`` and ``VDD`` in turn every 75.6 um, so each net repeats every 151.2 um: ``VSS`` at y = 25.6 + 151.2k um and ``VDD`` at y = 101.2 + 151.2k um (k = 0 to 6). With current entering at those 287 crossings alone, the release 2.0 run's static drop was 0.245% of the supply at 6.667 ns and 0.217% at 7.52 ns (0.20% in release 1.2). The figure does not depend on the straps' width. TopMetal2 lines that are wider than 5 um and run side by side for more than 50 um need 5 um between them (the kit's rule TM2.bR), straps and rings included. At a pitch of 75.6 um any strap width up to 70 um keeps that space. If your grid has another pitch or net order over the block, the figure does not hold, and you must judge the drop along TopMetal1 between your crossings against the share of the chip's drop limit that you leave to the block.
 
 Clocks and resets
 -----------------
@@ -111,7 +111,7 @@ Clocks and resets
      - Functional mode
      - Shift mode
    * - ``clk``
-     - 133 MHz (7.52 ns)
+     - 133 MHz (7.52 ns), or up to 150 MHz (6.667 ns)
      - 25 MHz (40 ns)
    * - ``cfg_clk``
      - 50 MHz (20 ns), asynchronous to ``clk``
@@ -123,7 +123,7 @@ Clocks and resets
      - Configuration reset, active low, asynchronous, at least 200 ns
      - From the port, bypassing its synchronizer
 
-Each clock has its own tree inside the block, and the ``clk`` tree clocks the SRAM macros 0.34 to 0.46 ns ahead of their capture registers. Your clock tree must balance the block's latency against the rest of the chip. The table gives the mean arrival of each clock at the block's registers, measured from the clock pin in the release run, with the 5% derates and the driving cell below.
+Each clock has its own tree inside the block, and the ``clk`` tree clocks the SRAM macros 0.40 to 0.45 ns ahead of their capture registers. Your clock tree must balance the block's latency against the rest of the chip. The table gives the mean arrival of each clock at the block's registers, measured from the clock pin in the release run, with the 5% derates and the driving cell below.
 
 .. list-table:: Mean clock arrival at the registers
    :header-rows: 1
@@ -133,15 +133,15 @@ Each clock has its own tree inside the block, and the ``clk`` tree clocks the SR
      - Typical (1.20 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk``
-     - 1.369 ns
-     - 0.876 ns
-     - 0.597 ns
+     - 1.341 ns
+     - 0.858 ns
+     - 0.584 ns
    * - ``cfg_clk``
-     - 0.375 ns
-     - 0.239 ns
-     - 0.166 ns
+     - 0.396 ns
+     - 0.254 ns
+     - 0.177 ns
 
-The arrivals at the ``clk`` registers spread by 0.229 ns at most (clock skew of the sign-off), and the registers on port paths lie within 0.110 ns of the mean in the functional mode and within 0.154 ns in the shift mode, at the slow corner. The block's timing assumes that each clock pin is driven as by a ``sg13g2_buf_8``, every other input as by a ``sg13g2_buf_4``, and that every output drives 10 fF. The budgets outside the block are those of the constraints, counted from the mean arrival above: 3.0 ns on the error stream, 3.4 ns on the setpoint bus, 3.8 ns on the results, 9.0 ns on the register port and 3.0 ns on the scan pins.
+The arrivals at the ``clk`` registers spread by 0.223 ns at most (clock skew of the sign-off), and the registers on port paths lie within 0.084 ns of the mean in the functional mode and within 0.119 ns in the shift mode, at the slow corner. The block's timing assumes that each clock pin is driven as by a ``sg13g2_buf_8``, every other input as by a ``sg13g2_buf_4``, and that every output drives 10 fF. The budgets outside the block are those of the constraints, counted from the mean arrival above: 3.0 ns on the error stream, 3.4 ns on the setpoint bus, 3.8 ns on the results, 9.0 ns on the register port and 3.0 ns on the scan pins.
 
 Each reset must stay asserted for at least 200 ns, and both clocks must run while either reset is asserted. The resets can be asserted in any order and alone, and each is released through a two-flop synchronizer on its own clock. A reset of either domain leaves the setpoint bus running and does not disturb the other domain.
 
@@ -150,7 +150,7 @@ Register port
 
 The register port runs on ``cfg_clk`` with a four-phase handshake of ``reg_req`` and ``reg_ack``, and a 9 ns budget outside the block on every pin. Gladewater-SEA interface gives the map, the handshake, its duration and what happens when an access meets a reset. An access can be performed twice around a reset of either side, which every register of the map allows.
 
-``REVISION`` at 0x005 reads the release of the block's layout, 0x0102 for release 1.2 and 0x0101 for release 1.1, with the major release in bits 15:8 and the minor one in bits 7:0. Software should read it at start-up to tell one metal revision of the block from another. Each bit comes from a tie cell that a change of metal and vias can move, so a metal-only revision reads a new value without new base layers.
+``REVISION`` at 0x005 reads the release of the block's layout, 0x0200 for release 2.0, 0x0102 for release 1.2 and 0x0101 for release 1.1, with the major release in bits 15:8 and the minor one in bits 7:0. Software should read it at start-up to tell one metal revision of the block from another. Each bit comes from a tie cell that a change of metal and vias can move, so a metal-only revision reads a new value without new base layers.
 
 An access to ``PROFILE`` right after a profile swap can wait for as long as ``res_ready`` holds the result link back. At the top level, the master of the register port must therefore not wait for such an access before it serves the result link. If one controller drives both, it should keep taking results while the access is pending.
 
@@ -185,7 +185,7 @@ The block has eight scan chains, stitched in the layout. Each chain runs from ``
    * - Functional
      - 0
      - 0
-     - ``clk`` 7.52 ns, ``cfg_clk`` 20 ns
+     - ``clk`` 7.52 ns or 6.667 ns, ``cfg_clk`` 20 ns
    * - Shift
      - 1
      - 1
@@ -195,7 +195,7 @@ The block has eight scan chains, stitched in the layout. Each chain runs from ``
      - 0
      - one edge of each clock, one clock after the other
 
-In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,472 flip-flops and 74 clock gates through a fan-out tree of its own, with 0.967 to 1.785 ns between the port and their scan enable pins at the slow corner and edges of at most 0.323 ns (``make scan-enable-report`` on the release 1.2 layout, with its final extraction). With the sign-off's slow-corner capacitance the pins are reached in 1.004 to 1.927 ns with edges of at most 0.354 ns. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
+In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,472 flip-flops and 74 clock gates through a fan-out tree of its own, with 1.011 to 1.851 ns between the port and their scan enable pins at the slow corner and edges of at most 0.365 ns (``make scan-enable-report`` on the release 2.0 layout, with its final extraction). With the sign-off's slow-corner capacitance the pins are reached in 1.069 to 2.059 ns with edges of at most 0.371 ns. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
 
 Hold at the input ports
 -----------------------
@@ -210,9 +210,9 @@ For each port group and mode the tables give the worst bit:
 - Earliest arrival is the view hold plus the 0.05 ns hold uncertainty: the earliest time after the clock edge reaches the block's clock pin at which the data at the input pin may change. Your chip must give this at each corner.
 - Least ``-min`` delay is the same requirement counted as the hand-off SDC counts its budgets, from the early clock arrival at the reference register that the SDC's heading gives, with the ``sg13g2_buf_4`` ahead of the input. Every figure is below the SDC's ``-min`` budget of 0.0 ns, and the difference is the hold slack that the block keeps at that budget.
 
-The tightest input is ``scan_in[0]`` at the fast corner. Its first scan flip-flop, ``u_input.slot0_q[15]``, is clocked 0.69 ns after the clock edge at the ``clk`` pin, about 0.14 ns after the reference register of the budgets, and only three buffers lie between the pin and its scan data input. Data at ``scan_in[0]`` must therefore not change earlier than 0.527 ns after the clock edge at the ``clk`` pin, which leaves 0.028 ns of slack at the 0.0 ns budget; the sign-off's flat timing gives that path 0.035 ns. The error stream follows with 0.040 to 0.066 ns. At the slow corner every requirement is larger in nanoseconds (0.985 ns at ``scan_in[0]``), because the block's clock latency grows more than its input paths, but every input keeps at least 0.28 ns against the budgets. Time hold at both corners.
+The tightest input is ``scan_in[0]`` at the fast corner, into ``u_input.slot0_q[0]``, which is also the sign-off's worst hold path (+0.080 ns in flat timing). Data at ``scan_in[0]`` must not change earlier than 0.469 ns after the clock edge at the ``clk`` pin, which leaves 0.075 ns at the 0.0 ns budget. The error stream follows with 0.094 ns or more. At the slow corner every requirement is larger in nanoseconds (0.926 ns at ``scan_in[0]``), because the block's clock latency grows more than its input paths, but every input keeps at least 0.318 ns against the budgets. Time hold at both corners. The tables are those of the release 2.0 views; hold does not depend on the core period, so they serve at both clocks.
 
-The views give each requirement as a table over the slew at the clock pin and the slew at the input pin. A slower clock edge raises the requirement and a slower data edge lowers it. At the fast corner, ``scan_in[0]`` needs 0.028 ns more when the ``clk`` slew grows from 0.025 ns to 0.1 ns, and 0.027 ns less when its own slew grows from 0.011 ns to 0.1 ns. If your clock reaches the block with a slower edge than the hand-off driver gives, take the requirement from your own timing of the views rather than from the tables.
+The views give each requirement as a table over the slew at the clock pin and the slew at the input pin. A slower clock edge raises the requirement and a slower data edge lowers it. In the release 1.2 views, ``scan_in[0]`` needed 0.028 ns more at the fast corner when the ``clk`` slew grew from 0.025 ns to 0.1 ns, and 0.027 ns less when its own slew grew from 0.011 ns to 0.1 ns. If your clock reaches the block with a slower edge than the hand-off driver gives, take the requirement from your own timing of the views rather than from the tables.
 
 Some inputs have no hold check, and the tables say why. ``rst_n`` and ``cfg_rst_n`` are asynchronous resets, whose hold and removal checks the constraints drop, and Clocks and resets above gives what they need. ``scan_en`` and ``scan_mode`` are held low in the functional mode, and ``scan_mode`` is held high in the shift mode, where ``scan_en`` has a check against each clock. ``reg_wdata[31:26]`` are not connected inside the block, because no register of the map takes those bits.
 
@@ -220,23 +220,24 @@ Some inputs have no hold check, and the tables say why. ``rst_n`` and ``cfg_rst_
 
 ``scripts/input_hold_table.py`` writes these tables from the four Liberty views, the hand-off SDC of each mode, the LEF abstract and the netlist of the release (``make input-hold-table``, which the release run repeats on its own views). It takes the slews of the driving cells from the kit's cell Liberty of each corner, the copy that the sign-off reads. It stops with an error when a view has no hold check on an input that the constraints time, when it cannot read a table or a constraint, when the LEF has a port that a view lacks, or when a port has no load in one view but checks in another, or no load in the views but a connection in the netlist. It was seen to stop on a copy of the fast functional view with the hold check of ``scan_in[0]`` deleted.
 
-The figures agree with timing of the same layout. In the release 1.1 run of ``make check-models``, each interface group's worst hold slack with a view in a wrapper under the hand-off SDC equalled the slack that the tables give at the ``-min`` budget, for example 0.0284 ns for ``scan_in`` at the fast corner, and flat timing gave those groups 3.8 to 11.1 ps more slack than the views. The release 1.2 tables differ from release 1.1's by at most 1 ps.
+The figures agree with timing of the same layout. In the release 1.1 run of ``make check-models``, each interface group's worst hold slack with a view in a wrapper under the hand-off SDC equalled the slack that the tables give at the ``-min`` budget, for example 0.0284 ns for ``scan_in`` at the fast corner, and flat timing gave those groups 3.8 to 11.1 ps more slack than the views. The release 1.2 tables differed from release 1.1's by at most 1 ps; the release 2.0 tables are written anew from its views by the release run.
 
 Metal-only changes
 ------------------
 
 The block is prepared for a fix after tape-out that needs new metal masks only. It holds 24 clusters of spare gates, flip-flops, tie cells and antenna diodes, and the ECO stage of the flow (Gladewater-SEA specification, Metal-only changes) applies a change list to the released routed database without moving, adding or removing any placed cell. Its checks prove the new GDS equal to the released one on every layer below Metal1, the new netlist equal to the RTL of the change, and timing, routing and antennas in both modes at both corners.
 
-Such a change can alter, inside the block's outline, the wires and vias of Metal1 to TopMetal1 and the text of the block's netlist, and with them the values of ``REVISION``. It leaves the outline, the pins and their order, the supply straps on TopMetal1, the LEF abstract, the constraints and every layer below Metal1 as they are, so the chip's floorplan, its TopMetal2 grid and its base masks need no change. The block's timing views, SPEF, netlist and GDS are delivered again with the change, and the chip's timing must be run again with them. A spare flip-flop that a change uses stays in its scan chain, so the test patterns of the chip must be generated again when the change touches its chains, and the scan chain view is delivered again. Release 1.2 is the first such change: it moves the scan enable pins of three leaf nets of the ``scan_en`` tree to nearer leaves and sets ``REVISION`` to 0x0102. It touches no scan chain, so the chain order and the test patterns of release 1.1 stand.
+Such a change can alter, inside the block's outline, the wires and vias of Metal1 to TopMetal1 and the text of the block's netlist, and with them the values of ``REVISION``. It leaves the outline, the pins and their order, the supply straps on TopMetal1, the LEF abstract, the constraints and every layer below Metal1 as they are, so the chip's floorplan, its TopMetal2 grid and its base masks need no change. The block's timing views, SPEF, netlist and GDS are delivered again with the change, and the chip's timing must be run again with them. A spare flip-flop that a change uses stays in its scan chain, so the test patterns of the chip must be generated again when the change touches its chains, and the scan chain view is delivered again. Release 1.2 was the first such change: it moved the scan enable pins of three leaf nets of the ``scan_en`` tree to nearer leaves and set ``REVISION`` to 0x0102. Release 2.0 sets its ``REVISION`` of 0x0200 in the same way on its own all-layer layout.
 
 Open points
 -----------
 
-These weaknesses of the block stand at release 1.2, each with the run that showed it:
+These weaknesses of the block stand at release 2.0, each with the run that showed it:
 
 - The Liberty views hold neither the resets' bound nor the bound of ``scan_en`` into the other clock's flip-flops, since both ignore clock latency. Keep them at the top level from the constraints.
 - The views' clock-to-output arcs carry no derate, so apply the top level's derates to the block's instance.
 - The scan check simulates without delays, so it shows that the chains shift and capture, not that they do so at speed with the routed skew.
 - An access to ``PROFILE`` right after a profile swap can wait as long as ``res_ready`` holds the result link back, as Register port above says.
 - The IR figure rests on the TopMetal2 straps of Supply above.
-- The ``scan_en`` tree of release 1.2 keeps 30 scan enable pins more than 200 um from their leaf drivers, the farthest 627 um (the clock gate ``u_history.g_bank[0].u_gate_square_y``), and their edges stay within 0.354 ns at the sign-off's slow corner. Only the three leaf nets whose edges exceeded 0.5 ns were changed, and the flow's fix of the cause takes effect only in a new all-layer build.
+- At 6.667 ns the bound of ``scan_en`` into the ``cfg_clk`` flip-flops leaves 0.466 ns at the slow corner, the least of any setup path of the block. Keep ``scan_en``'s budget of 3.0 ns at the top level.
+- The bench of the block counts in cycles, so at 150 MHz its fastest sample rate case offers 541 kS/s, and no run offers exactly 480 kS/s at 150 MHz.

@@ -1,6 +1,84 @@
 Gladewater-SEA release notes
 ============================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 150 MHz grade of the block: the same function, outline, pins and pin order as release 1.2, laid out anew and closed with the core clock at 6.667 ns, so that a chip can run one layout at 133 or 150 MHz. It was built from commit 0883a82 by ``make release-2.0 RELEASE_FLAGS=--record`` (also ``make release``), run from a clean checkout and an empty build folder, in 69 minutes. The run synthesized ``rtl/``, took it to GDS with the flow at 6.667 ns, set ``REVISION`` to 0x0200 on the routed database by metal and vias alone (``eco/release_2_0.txt``), synthesized the RTL copy with ``eco/release_2_0.patch`` applied, wrote the views and ran ``signoff run signoff/sea_150.toml`` and ``signoff run signoff/sea.toml`` whole on the same build. Both gave SIGNOFF PASS with 30 checks passed and both goals met, and both again with ``--release``, with 31 checks passed and nothing open. Every own check, the base layer check, the equivalence of the changed netlist with the release's RTL, the four-state check, the scan enable report, the path classes at both clocks and the metal-only change tests passed. ``views/manifest.txt`` names the commit, the verdict, and the size and SHA-256 of every view and kit file.
+
+What changed
+~~~~~~~~~~~~
+
+- The layout is new. The flow closes it at 6.667 ns, with the same floorplan, macro places, pins, power grid, spare clusters, revision ties and scan chains' structure as before. The cell density at the history column's south-east corner is held to 30% in a corridor of 120 um (40% and 90 um before), which let the layout route at 6.667 ns (run record The 150 MHz grade).
+- The ``scan_en`` tree is built again by the clock tree stage from the final places of the clock gates, instead of reconnecting the loads that the tree builder had moved. Every scan enable pin lies within 200 um of its leaf driver.
+- ``REVISION`` reads 0x0200. The RTL of the release is ``rtl/`` with ``eco/release_2_0.patch`` applied to a copy; ``rtl/`` keeps 0x0101, the value of the all-layer build that the release's change list starts from.
+- The RTL and the testbench are those of release 1.2. No path failed at 6.667 ns on the release 1.2 flow's layout, so no pipeline stage was added, and every latency in cycles stands.
+- The hand-off constraints come at both clocks: ``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns.
+
+What the chip team takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything but the outline and the pins: the GDS, the netlist, both SPEF files, all four Liberty views, the LEF abstract (its outline and every pin's shape are release 1.2's, as ``scripts/compare_lef_pins.py`` shows in the release run, but its obstructions and antenna figures are the new layout's), the constraints of the clock that the chip runs, the scan chain order (the chains were stitched again on the new placement, and the test patterns must be generated again), and the input hold table of Gladewater-SEA integration notes. The setpoint pin order is byte for byte release 1.2's. The chip's floorplan, its TopMetal2 grid and its pin routing stand; its timing must be run again with the new views at the clock it chooses.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 at 6.667 ns
+     - Release 2.0 at 7.52 ns
+     - Release 1.2 (7.52 ns)
+   * - Setup slack, functional mode, slow corner
+     - +0.500 ns
+     - +1.353 ns
+     - +0.801 ns
+   * - Setup slack, shift mode, slow corner
+     - +0.466 ns (``scan_en`` into the ``cfg_clk`` flip-flops, bounded by one core period)
+     - +1.319 ns
+     - +1.343 ns
+   * - Worst hold slack, fast corner, both modes
+     - +0.080 ns, ``scan_in[0]`` to ``u_input.slot0_q[0]``
+     - the same
+     - +0.035 ns
+   * - Power, typical corner, workload
+     - 61.00 mW
+     - 54.53 mW
+     - 54.74 mW
+   * - IR drop, VDD and VSS
+     - 0.245% and 0.225%
+     - 0.217% and 0.200%
+     - 0.201% and 0.169%
+   * - Clock tree, ``clk``
+     - 651 buffers and 74 gates, 6 to 9 levels, mean arrival 1.341 ns (slow), port skew 0.084 ns, clock slew 57 ps
+     - the same
+     - mean arrival 1.369 ns, port skew 0.111 ns, clock slew 58 ps
+   * - Scan enable tree, slow corner
+     - edges at most 0.365 ns (0.371 ns with the sign-off's capacitance), pins at 1.011 to 1.851 ns (1.069 to 2.059 ns)
+     - the same
+     - 0.323 ns (0.354 ns), 0.967 to 1.785 ns
+   * - Cells
+     - 28,350 placed besides fill; 23,076 synthesized from the release's RTL, 22,591 counted by ``size``
+     - the same
+     - 28,145 placed, 22,829 synthesized
+   * - Utilization
+     - 53.66% starting, 60.13% placed
+     - the same
+     - 53.58% and 60.15%
+   * - Cycles per point at N = 496
+     - 249 (602 k points per second)
+     - 249
+     - 249
+
+How to build each release
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 2.0: ``make release-2.0`` (or ``make release``) at commit 0883a82 or later, from a clean checkout.
+- Release 1.2: ``make release-1.2`` at this or any later commit clones the repository at 3678132 into ``build/release-1.2/commit`` and runs that commit's ``make release RELEASE_FLAGS=--record`` there, as the release run did, since that commit predates the figures that its run recorded; or check out 3678132 and run the same command. Its change patches the RTL of the checkout that builds it, so it is always built by its own commit.
+- Release 1.1: check out 84ef065 and run ``make release``. Release 1.2's build also rebuilds it there and holds it to ``views/manifest_1.1.txt``.
+- Release 1.0: check out a1cee28 and run ``make release``.
+
 Release 1.2
 -----------
 
@@ -83,7 +161,7 @@ Nothing that the sign-off judges is open. The weaknesses of releases 1.1 and 1.0
 Building the releases
 ~~~~~~~~~~~~~~~~~~~~~
 
-At this checkout, ``make release`` (the same as ``make release-1.2``) builds release 1.2 from a clean checkout and an empty build folder, as Gladewater-SEA specification, Building a metal-only release, gives its steps. A release takes two runs: the first writes the figures with ``RELEASE_FLAGS=--record`` and its ``rebuilt`` check needs the committed views of the same layout, and after the figures are committed, ``signoff run signoff/sea_1_2.toml --release`` on the same build judges them. ``make signoff`` builds the all-layer layout of this checkout's RTL and flow and signs it off with ``signoff/sea.toml``, then builds release 1.2 as well. That all-layer layout is not a release: it carries the flow's scan enable fix, and its ``REVISION`` reads 0x0101 although its layout differs from release 1.1's.
+At commit 3678132, ``make release`` (the same as ``make release-1.2`` there) builds release 1.2 from a clean checkout and an empty build folder, as Gladewater-SEA specification, Building a metal-only release, gives its steps. A release takes two runs: the first writes the figures with ``RELEASE_FLAGS=--record`` and its ``rebuilt`` check needs the committed views of the same layout, and after the figures are committed, ``signoff run signoff/sea_1_2.toml --release`` on the same build judges them. At that commit, ``make signoff`` built the all-layer layout of its RTL and flow and signed it off with ``signoff/sea.toml``, then built release 1.2 as well. That all-layer layout was not a release.
 
 Releases 1.1 and 1.0 are built from their own commits: check out 84ef065 or a1cee28 in a clean clone, make ``build/`` empty and run ``make release``. The release 1.2 build does exactly that for release 1.1 every time it runs, and it found all 13 views of release 1.1 equal to its manifest.
 
@@ -181,7 +259,7 @@ Release 1.0 stays buildable from its commit: check out a1cee28 in a clean clone,
 Release 1.0
 -----------
 
-Release 1.0 is the hard macro built from commit a1cee28 by ``make release RELEASE_FLAGS=--record``, run from a clean checkout and an empty build folder. That one command synthesized the block, took it to GDS, ran the whole sign-off, wrote every view and ran the project's own checks on them. The sign-off verdict was SIGNOFF PASS, with 30 checks passed and both goals met, and every own check passed on the views. Its manifest, which names the commit, the verdict, and the size and SHA-256 of every view of that build, is ``views/manifest.txt`` as committed in 6f6ce81; the file now holds release 1.1's.
+Release 1.0 is the hard macro built from commit a1cee28 by ``make release RELEASE_FLAGS=--record``, run from a clean checkout and an empty build folder. That one command synthesized the block, took it to GDS, ran the whole sign-off, wrote every view and ran the project's own checks on them. The sign-off verdict was SIGNOFF PASS, with 30 checks passed and both goals met, and every own check passed on the views. Its manifest, which names the commit, the verdict, and the size and SHA-256 of every view of that build, is ``views/manifest.txt`` as committed in 6f6ce81; the file now holds release 2.0's, and release 1.2's stands in ``views/manifest_1.2.txt``.
 
 After the release run, ``signoff run signoff/sea.toml --release`` judged the same build against the release bars, with the figures that the run had recorded, and gave SIGNOFF PASS with 31 checks passed and nothing open.
 

@@ -482,7 +482,7 @@ Before any change, main's all-layer layout of commit c844cb8 was timed at 6.667 
    * - Register to register on ``clk``
      - about 6.2 ns of logic
      - (6.667 - 0.225) / 1.05 = 6.14 ns, about 5.4 ns of logic
-     - +0.245 ns, and +0.113 ns in the squarer (7 endpoints within 0.2 ns)
+     - +0.245 ns, and +0.114 ns in the squarer (7 endpoints within 0.2 ns)
    * - SRAM output to capture register
      - 1.6 ns plus the SRAM clock lead
      - 6.667 - 0.225 - 1.05 x 5.4 = 0.77 ns plus the lead
@@ -692,7 +692,7 @@ A fix after tape-out is made on the released routed database by ``flow/13_eco.tc
    * - ``tie BIT high|low``
      - Move bit BIT of ``REVISION`` to the other tie cell of its pair
    * - ``add MASTER INSTANCE X Y``, ``move INSTANCE X Y``
-     - Refused in the metal-only mode, taken only in the all-layer mode (``ECO_MODE=all_layers``)
+     - Refused in the metal-only mode, taken only in the all-layer mode (``ECO_MODE=all_layers``), where the cell is legalized onto the nearest free site in its row's orientation, with every other cell locked and the fill within 20 um taken out and put back
 
 Lines starting with ``#`` are comments, and a line ``# parameters: NAME=VALUE`` gives the RTL parameters of the change for its equivalence check. ``dont_touch`` is lifted for the edits and set again after them, and a net that the edits leave without pins is removed. In the metal-only mode the stage moves, adds and removes no placed instance, and stops if any instance's master, place or orientation differs from the release's after the edits. It routes the changed nets again, incrementally in global routing and then in detailed routing, repairs nothing else, stops on any antenna violation, and writes the database, the DEF, the netlist and the GDS. It then extracts the changed layout as the final stage does and reports timing at both corners. A fix that adds a long net connects a spare diode to it in the change list. A fix that uses a spare flip-flop in the ``cfg_clk`` domain also moves its ``CLK`` and ``RESET_B`` to that domain: take a leaf net within 100 um that drives fewer than eight loads and not through ``sg13g2_buf_2``, and show the hold of that leaf's other loads.
 
@@ -706,7 +706,7 @@ Three checks judge an ECO layout (``make eco-checks ECO_CASE=NAME``):
 
 The GDS is written without time stamps, so the manifest's digest identifies the released GDS, and a rebuild of the release can be compared with it before a change is judged.
 
-A released metal-only change is signed off by a configuration of its own beside ``signoff/sea.toml``, ``signoff/sea_1_2.toml`` for release 1.2, with the same locked limits and the settings of ``signoff/sea_common.toml``. Its files are the change's DEF, GDS and resynthesized netlist, and its ``[frozen]`` table starts from the release's routed DEF, rebuilt by ``make`` from the release commit and held to the release manifest. It keeps the ports, pins, pin order, outline, placement, base layers and clock tree. It cannot keep the logic, because a ``REVISION`` edit changes a constant. Its checks read the change as follows:
+A released metal-only change on an earlier release's layout is signed off by a configuration of its own, ``signoff/sea_1_2.toml`` for release 1.2 at its commit 3678132, with the same locked limits and the settings of ``signoff/sea_common.toml``. Its files are the change's DEF, GDS and resynthesized netlist, and its ``[frozen]`` table starts from the release's routed DEF, rebuilt by ``make`` from the release commit and held to the release manifest. It keeps the ports, pins, pin order, outline, placement, base layers and clock tree. It cannot keep the logic, because a ``REVISION`` edit changes a constant. Its checks read the change as follows:
 
 .. list-table:: Sign-off of a metal-only change
    :header-rows: 1
@@ -751,19 +751,20 @@ Building release 2.0
 
 ``make release-2.0`` (also ``make release``) builds release 2.0 from a clean checkout and an empty build folder:
 
-1. It copies ``rtl/`` and ``tb/`` to ``build/release-2.0/source``, applies ``eco/release_2_0.patch``, which sets ``REVISION`` to 0x0200 and changes nothing else, and writes two design descriptions of the copy, ``design.json`` with ``clk`` at 7.52 ns and ``design_150.json`` at 6.667 ns. This patched copy is the RTL of release 2.0; ``rtl/`` keeps 0x0101.
-2. It synthesizes the copy and runs the layout flow at 6.667 ns to GDS in ``build/release-2.0``, and writes the views: GDS, LEF, netlist, SPEF at the slow and fast corners, the Liberty views at both corners in both modes (each in a session of its own), the hand-off constraints of each mode at each clock (``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns), and the setpoint pin order and scan chain order.
-3. ``signoff run signoff/sea_150.toml`` and ``signoff run signoff/sea.toml`` judge the same build side by side, each whole, and then each again with ``--release``.
-4. ``make release-2.0-checks`` runs the flow checks, the own checks on the views, the four-state check of the copy, the scan enable report with the flow's and with the views' parasitics, the path classes at both clocks, the metal-only change tests, the comparison of the LEF's outline and pin shapes and of the setpoint pin order with release 1.2's (committed in ``views/release_1.2`` and held to the release 1.2 manifest first), and writes the input hold table of Gladewater-SEA integration notes from the views.
-5. A manifest of the views is written to ``build/release-2.0/views/manifest.txt``.
+1. It synthesizes ``rtl/`` and runs the layout flow at 6.667 ns to GDS in ``build/flow``.
+2. It copies ``rtl/`` and ``tb/`` to ``build/release-2.0/source``, applies ``eco/release_2_0.patch``, which sets ``REVISION`` to 0x0200 and changes nothing else, and writes two design descriptions of the copy, ``design.json`` with ``clk`` at 7.52 ns and ``design_150.json`` at 6.667 ns. This patched copy is the RTL of release 2.0; ``rtl/`` keeps 0x0101. It synthesizes the copy, as the reference of ``size`` and ``equiv``.
+3. ``flow/13_eco.tcl`` applies ``eco/release_2_0.txt`` to the routed database in the metal-only mode: bits 0 and 8 of ``REVISION`` move to their tie-low cells and bit 9 to its tie-high cell. The views are written from the changed layout: GDS, LEF, netlist, SPEF at the slow and fast corners, the Liberty views at both corners in both modes (each in a session of its own), the hand-off constraints of each mode at each clock (``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns), and the setpoint pin order and scan chain order.
+4. ``signoff run signoff/sea_150.toml`` and ``signoff run signoff/sea.toml`` judge the same changed layout side by side, each whole, and then each again with ``--release``.
+5. ``make release-2.0-checks`` runs the flow checks of the build, the own checks on the views, the layers below Metal1 of the changed GDS against the build's, the equivalence of the changed netlist with the release's RTL, the four-state check of the copy, the scan enable report with the flow's and with the views' parasitics, the path classes at both clocks, the metal-only change tests on the build, the comparison of the LEF's outline and pin shapes and of the setpoint pin order with release 1.2's (committed in ``views/release_1.2`` and held to the release 1.2 manifest first), and writes the input hold table of Gladewater-SEA integration notes from the views.
+6. A manifest of the views is written to ``build/release-2.0/views/manifest.txt``.
 
-The metal-only change tests start from ``REVISION`` 0x0101, so they run on this checkout's own all-layer build in ``build/flow``, which the same flow and constraints make from ``rtl/``. ``make signoff`` runs steps 1 to 4 in the current checkout.
+``REVISION`` is set by metal, as release 1.2 set it, because the RTL copy synthesized and laid out whole gave the flow a different netlist that did not route at 6.667 ns (run record The 150 MHz grade, How release 2.0 sets REVISION). The metal-only change tests start from ``REVISION`` 0x0101, so they run on the build in ``build/flow``. ``make signoff`` runs steps 1 to 5 in the current checkout.
 
 Planned size
 ------------
 
 The estimate is about 30,000 placed cells, most of them in the datapath: twelve multipliers, six accumulators of 33 and 45 bits, the operand and capture registers, and the post-processor lane. Two taps per cycle set the size. The history gives 2 x 128 bits per cycle and a sample needs 123, and a profile word holds two weights, so the memories feed exactly two taps. Three taps would need six history macros and a three-weight profile word, which the memory list does not have. The synthesized count is kept in the run record, and a count far from the estimate corrects this section rather than the architecture.
 
-Synthesis of the full RTL gives 22,808 standard cells besides the six macros: 3,424 flip-flops, 74 clock gates and 19,310 other cells, with 350,976 um\ :sup:`2` of standard cells by their LEF sizes (``make synth`` and ``make check-utilization``; the first synthesis gave 22,723). Sign-off's size check counts 22,316 of them, buffers and ties aside. That is about a quarter under the estimate, which was made from the unit list before any netlist existed. The units are all at their planned sizes, so the difference lies in the estimate and not in the design, and this section is corrected rather than the architecture. The released layout holds 27,535 standard cells besides the fill, because the scan enable tree, the clock trees, timing and electrical repair and the antenna diodes add about 5,000 cells to the synthesized netlist. The planned size is therefore about 23,000 synthesized cells and about 28,000 placed cells.
+Synthesis of the full RTL gives 22,808 standard cells besides the six macros: 3,424 flip-flops, 74 clock gates and 19,310 other cells, with 350,976 um\ :sup:`2` of standard cells by their LEF sizes (``make synth`` and ``make check-utilization``; the first synthesis gave 22,723). Sign-off's size check counts 22,316 of them, buffers and ties aside. That is about a quarter under the estimate, which was made from the unit list before any netlist existed. The units are all at their planned sizes, so the difference lies in the estimate and not in the design, and this section is corrected rather than the architecture. The released layout holds 27,535 standard cells besides the fill, because the scan enable tree, the clock trees, timing and electrical repair and the antenna diodes add about 5,000 cells to the synthesized netlist. The planned size is therefore about 23,000 synthesized cells and about 28,000 placed cells. At the 150 MHz grade's 6.667 ns, synthesis of ``rtl/`` gives 23,107 cells and release 2.0 holds 28,350 placed cells besides the fill (release 2.0 run).
 
 At 53% utilization this cell area gives a core narrower than the 1,620 um that two history macros side by side need, so the history stands as the west column of two facing pairs (see Floorplan).

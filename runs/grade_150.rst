@@ -133,3 +133,76 @@ How release 2.0 sets REVISION
 The first two release trials synthesized the RTL copy with ``REVISION`` 0x0200 and ran the whole flow on it. Synthesis of the copy differs from that of ``rtl/`` beyond the ties, and both trials read -1.95 and -2.11 ns of setup at the first global route, on a multiplier net that the router detoured around 415 and 425 gcell edges over capacity near ``hist_o1``; the first stopped in the congestion rounds on an empty blockage, which the stage now skips. The main RTL's build of the same flow routed clean with no edge over capacity. Release 2.0 therefore takes this checkout's all-layer build and sets ``REVISION`` by its tie cells on the routed database, by metal and vias alone, as release 1.2 did (``eco/release_2_0.txt``); the patched RTL copy is the RTL of the release and its synthesis the reference of ``size`` and ``equiv``.
 
 A further trial met the SRAM clock slew limit of 0.12 ns when the clock tree stage chose the macro's clock buffer, and read 0.121 ns after legalization at ``prof_1``, which stopped the stage. The choice now keeps a guard of 0.01 ns under the limit.
+
+Change tests on the new layout
+------------------------------
+
+The first release 2.0 runs found two faults of the project's own machinery, neither of the layout. The change tests' timing check named the source copy of the grade's runs before the Makefile defined it, so it had no design description (fixed in commit a2fa6ca). And ``eco_add_cell``, which adds a buffer at (600.00, 204.12) um in the all-layer mode, put it on a placed cell of the new layout in the wrong orientation for its row: the router left 22 violations, among them shorts between ``VDD`` and ``VSS`` on Metal1, and the stage's extraction refused the layout. The ECO stage now legalizes added and moved cells with every other cell locked (commit 8c00ce5); the buffer went to (600.00, 207.90) um with no router violation, and the base layer check still fails on it, as the test expects (3 of 10 layers below Metal1 differ).
+
+Release 2.0 against the first timing
+------------------------------------
+
+The path classes of the release 2.0 run at 6.667 ns (``runs/grade_150_release_classes.txt``) beside those of main's layout before any change (``runs/grade_150_first_classes.txt``), slow corner setup in the functional mode unless noted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Before (c844cb8 layout)
+     - Release 2.0
+     - Change (ns)
+   * - Register to register
+     - +0.245
+     - +0.499
+     - +0.254
+   * - Input stage squarer
+     - +0.114 (7 within 0.2 ns)
+     - +0.612 (none within 0.2 ns)
+     - +0.498
+   * - SRAM read
+     - +0.870
+     - +0.891
+     - +0.021
+   * - SRAM inputs
+     - +0.779
+     - +1.836
+     - +1.057
+   * - Stall to the 71 gate and 6 memory enables
+     - +2.248
+     - +2.084
+     - -0.164
+   * - Weight broadcast
+     - +2.910
+     - +2.393
+     - -0.517
+   * - History broadcast
+     - +3.925
+     - +3.777
+     - -0.148
+   * - ``err_*`` in
+     - +1.336
+     - +1.110
+     - -0.226
+   * - ``sp_in`` in, ``sp_out`` out
+     - +1.041, +1.689
+     - +1.242, +1.610
+     - +0.201, -0.079
+   * - ``res_ready`` in, ``res_*`` out
+     - +0.548, +1.318
+     - +0.859, +1.226
+     - +0.311, -0.092
+   * - Crossings, functional mode
+     - +5.279
+     - +5.365
+     - +0.086
+   * - Crossings, shift mode (``scan_en`` into the ``cfg_clk`` flip-flops)
+     - +0.535
+     - +0.467
+     - -0.068
+   * - Hold, fast corner: SRAM inputs, ``scan_in``, registers
+     - +0.113, +0.077, +0.106
+     - +0.105, +0.079, +0.082
+     - -0.008, +0.002, -0.024
+
+Closing the flow at 6.667 ns moved the thin classes up (the squarer by 0.50 ns) and spent margin on paths that had plenty. The sign-off of the release read +0.500 ns in the functional mode and +0.466 ns in the shift mode at 6.667 ns, +1.353 and +1.319 ns at 7.52 ns, and +0.080 ns of hold at both (Gladewater-SEA sign-off record, Release 2.0).

@@ -40,3 +40,7 @@ corner density 30% (e2),grade_150.rst,final database,slow,0.466,0,0.080,none at 
 upper layer adjustments (e3),grade_150.rst,global route,slow,,,,154 then 816 gcell edges over adjusted capacity,not routed,,rejected
 leaf radius 160 um (e1),grade_150.rst,clock tree,slow,,,,not routed,not routed,,clock tree stage stopped on a scan enable load at 201 um
 REVISION 0x0200 synthesized whole,grade_150.rst,global route,slow,-2.109,-68.08,0.064,425 gcell edges over adjusted capacity in round 0,not routed,,second trial; flow's estimate at the first global route; release sets REVISION by metal instead
+release 2.0 at 6.667 ns,signoff_record.rst,final database,slow,0.500,0,0.310,none at global route,0,933007,SIGNOFF PASS at 0883a82 with signoff/sea_150.toml; shift mode +0.466 ns; slack as sign-off read it
+release 2.0 at 6.667 ns,signoff_record.rst,final database,fast,1.905,0,0.080,none at global route,0,933007,SIGNOFF PASS at 0883a82 with signoff/sea_150.toml; slack as sign-off read it
+release 2.0 at 7.52 ns,signoff_record.rst,final database,slow,1.353,0,0.310,none at global route,0,933007,SIGNOFF PASS at 0883a82 with signoff/sea.toml; shift mode +1.319 ns; slack as sign-off read it
+release 2.0 at 7.52 ns,signoff_record.rst,final database,fast,2.758,0,0.080,none at global route,0,933007,SIGNOFF PASS at 0883a82 with signoff/sea.toml; slack as sign-off read it
