@@ -75,7 +75,7 @@ How to build each release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Release 2.0: ``make release-2.0`` (or ``make release``) at commit 0883a82 or later, from a clean checkout.
-- Release 1.2: ``make release-1.2`` at this or any later commit clones the repository at 3678132 into ``build/release-1.2/commit`` and runs that commit's ``make release RELEASE_FLAGS=--record`` there, as the release run did, since that commit predates the figures that its run recorded; or check out 3678132 and run the same command. Its change patches the RTL of the checkout that builds it, so it is always built by its own commit.
+- Release 1.2: ``make release-1.2`` at this or any later commit clones the repository at 3678132 into ``build/release-1.2/commit`` and runs that commit's ``make release RELEASE_FLAGS=--record`` there, as the release run did, since that commit predates the figures that its run recorded; or check out 3678132 and run the same command. ``make release-1.2`` at commit 3c217d8 did so in 30 minutes: it rebuilt release 1.1 and held it to its manifest, gave SIGNOFF PASS with ``signoff/sea_1_2.toml`` (30 passed; ``lock`` not applicable in the clone), passed the change's own checks, and wrote views whose sizes and SHA-256 equal every row of ``views/manifest_1.2.txt``. Its change patches the RTL of the checkout that builds it, so it is always built by its own commit.
 - Release 1.1: check out 84ef065 and run ``make release``. Release 1.2's build also rebuilds it there and holds it to ``views/manifest_1.1.txt``.
 - Release 1.0: check out a1cee28 and run ``make release``.
 
