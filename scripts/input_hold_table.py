@@ -15,6 +15,8 @@ CELL_LIBERTY = {
     "fast": f"{FLOW_HOME}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib",
 }
 HOLD_TYPES = {"hold_rising": "rise", "hold_falling": "fall", "removal_rising": "rise", "removal_falling": "fall"}
+# Words of a data edge in the table
+EDGE_WORDS = {"rise": "rising", "fall": "falling"}
 OTHER_TYPES = {"setup_rising", "setup_falling", "recovery_rising", "recovery_falling", "min_pulse_width",
                "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}
 
@@ -1111,7 +1113,7 @@ def write_table(options):
             least = max(check["least_delay"] for name, check in checks)
             setters = [name for name, check in checks if round(check["hold"], 3) == round(worst, 3)]
             setter_edges = sorted({check["data_edge"] for name, check in checks if name in setters})
-            note = f"{listed(setters)}, {' and '.join(edge + 'ing' for edge in setter_edges)}"
+            note = f"{listed(setters)}, {' and '.join(EDGE_WORDS[edge] for edge in setter_edges)}"
             least_setters = [name for name, check in checks if round(check["least_delay"], 3) == round(least, 3)]
             if not set(least_setters) & set(setters):
                 note += f" (least delay: {listed(least_setters)})"
