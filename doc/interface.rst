@@ -252,7 +252,7 @@ MSD is at most 8,192, so bits 95:94 of a point result are always 0.
    * - 57
      - The field was closed by a new field start
    * - 63:58
-     - 0
+     - Flagged points: the number of the field's points that raised at least one of the nine limit flags, saturating at 63, from release 2.2 on (``REVISION`` 0x0202); 0 in every earlier release
    * - 87:64
      - Point count of the field, saturating at 16,777,215
    * - 93:88
@@ -299,6 +299,8 @@ A field opens at a sample with ``err_field_start`` and closes at a sample with `
 Every sample gives a point result, inside a field or not.
 
 Limits are compared with each point of a field as it is finished. A limit written while points are in flight can apply to those points with either the old or the new value. Later points use the new value.
+
+From release 2.2 on, the summary also counts the field's flagged points in bits 63:58 of its second word: a point that raises at least one of the nine limit flags counts once, however many it raises, and the count saturates at 63. The count follows the limits exactly as the flags do: a point counts if and only if it sets at least one flag bit of the summary by itself, with the same limit values that its flags were compared with, also for a limit written while points are in flight. A field closed by a new start carries the count of its points so far, as it does bits 56:48, and a core reset drops the count with the field. Software that ignores bits 63:58 sees no other change: every other bit, latency and rate is as in release 2.1.
 
 Register port
 -------------
@@ -348,7 +350,7 @@ An access takes about ten ``cfg_clk`` cycles. An access to a profile word can wa
    * - 0x005
      - ``REVISION``
      - read
-     - 0x0200 (0x0102 in release 1.2, 0x0101 in release 1.1)
+     - 0x0202 in release 2.2 (0x0201 in release 2.1, 0x0200 in release 2.0, 0x0102 in release 1.2, 0x0101 in release 1.1)
      - 15:8 major release, 7:0 minor release, constant; writes are ignored
    * - 0x008 to 0x00A
      - ``X_MA_LOW``, ``X_MA_HIGH``, ``X_MSD_HIGH``

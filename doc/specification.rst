@@ -889,6 +889,29 @@ A released metal-only change on an earlier release's layout is signed off by a c
    * - ``goals``, ``faults``, ``rebuilt``, ``record``
      - The same goals and planted faults, and the views and figures of the change, written anew
 
+Release 2.2: flagged points by metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 adds the count of a field's flagged points, bits 63:58 of the second summary word (Gladewater-SEA interface, Fields), to the release 2.1 layout by metal and vias alone, and reads ``REVISION`` 0x0202. The RTL of the change is ``eco/release_2_2.patch``, applied after ``eco/release_2_1.patch`` to a copy of ``rtl/``; ``rtl/`` keeps 0x0101 and stays the source of release 2.1.
+
+**Logic.** The count cannot be taken in the cycle of the field update, lane step 24: the nine flag terms reach the flag registers with about 2.1 ns to spare at 6.667 ns, and an OR of nine terms, the saturating increment and the detours to spare cells do not fit after them. The change therefore adds a stage of two registers and updates the count one enabled edge after the flags, which no port can see, because the earliest read of the count is two enabled edges after the update (the second summary word of a closing point at step 26, or of a field closed by a new start at step 1 of the next point). All three registers are post-processor registers: they hold while ``stall_post`` is high, as every post-processor register does (Stall), and they are reset by the core reset like the spare flip-flops that hold them.
+
+.. list-table:: Registers of the change (``u_post``)
+   :header-rows: 1
+
+   * - Register
+     - Next state
+   * - ``flag_point_q``
+     - ``stall_post ? flag_point_q : point_flagged``, where ``point_flagged`` is the OR of the nine flag terms of the point on the lane (``point_flags``), the same terms and limit values that the flag registers take
+   * - ``flag_update_q``
+     - ``stall_post ? flag_update_q : update``, where ``update`` is the lane's field update of step 24 (the enable of the statistics gates without the stall term)
+   * - ``flagged_count_q[5:0]``
+     - Unchanged while ``stall_post`` is high or ``flag_update_q`` is low. Otherwise ``{5'd0, flag_point_q}`` if the point opens its field (``point_q[0]``), else ``flagged_count_q + 1`` if ``flag_point_q`` is set and the count is below 63, else unchanged
+
+``point_q`` still holds the counted point at the count's edge, since the lane takes the next point at that edge at the earliest. The three registers reset to 0. The second summary word carries ``flagged_count_q`` in bits 63:58. A field closed by a new start pushes its summary at steps 0 and 1 of the new point, before that point's update, so it carries the count of its own points; a core reset clears the count with the field.
+
+**Built from spares.** The push word's bits 63:58 are 0 in a second summary word, and bit 95 is 1 in a second summary word alone, so each bit's new value is ``push[95] ? flagged_count_q[k] : push[k]`` on the old push net, which moves the FIFO entries' data pins of that bit to a spare gate. Bits 62 and 63 share one net in release 2.1, because they are equal in every word of that release, and are split. The flagged point term is rebuilt from the terms that the flag registers' data logic takes, since synthesis folded each flag into that logic. The change list gives every edit with what it builds, and the match of the three registers to the spare flip-flops that the equivalence check uses is committed with it (``eco/release_2_2_registers.txt``).
+
 Building a metal-only release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
