@@ -21,3 +21,11 @@ proc repair_routed_layout {rules slew_margin cap_margin hold_margin} {
 # Bound the clock tree's skew
 # The tree builder spends skew on timing unless a bound holds it.
 set ::clock_tree_tool_options [list -max_skew $::clock_max_skew_ns]
+
+# Time each input of a gate alone, as the sign-off's timer does
+# The layout tool times inputs that carry one signal as switching together. At res_ready, where a
+# signal and its complement meet on one a221oi, that took 50 ps off the early path, so the timing
+# views and the path classes call this to give the sign-off's figures.
+proc time_inputs_alone {} {
+    set_joint_inputs 0
+}
