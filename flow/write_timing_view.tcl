@@ -18,6 +18,18 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_thread_count $thread_count
 
+# Check that only this corner is loaded
+set scenes [lmap scene [sta::scenes] {$scene name}]
+if {[llength $scenes] != 1} {
+    flow_error "the $corner view session has the corners $scenes, not one"
+}
+
+# Time each gate input alone, as the sign-off does
+# Inputs timed as switching together made the early path from res_ready 50 ps shorter in the view
+# than in the sign-off's flat timing.
+source $::env(LAYOUT_HOOKS)
+time_inputs_alone
+
 # Read the parasitics again after the constraints
 # Nets reduced while the constraints asked for the mean clock arrival would keep the load that
 # they had before set_load.

@@ -30,6 +30,10 @@ set ::clock_tree_built 1
 read_sdc $::env(CLASS_SDC)
 set_thread_count $thread_count
 
+# Time each gate input alone, as the sign-off does
+source $::env(LAYOUT_HOOKS)
+time_inputs_alone
+
 # Names that decide a class
 set macro_cells [lmap inst [macro_instances] {$inst getName}]
 set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
