@@ -172,17 +172,25 @@ foreach line [split [read [open $change_file]] \n] {
                 flow_error "$where: [$inst getName] is not a spare cell"
             }
             set released 0
+            set kept 0
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || ![$iterm isInputSignal]} continue
                 if {![string match ${spare_prefix}*_hold_* [net_driver_name $net]]} {
+                    # A spare flip-flop keeps its clock, reset and scan pins, which stand on the clock
+                    # tree, the core reset and its scan chain from the start
+                    if {[string match *sdfrbp* [[$inst getMaster] getName]] \
+                            && [[$iterm getMTerm] getName] in {CLK RESET_B SCD SCE}} {
+                        incr kept
+                        continue
+                    }
                     flow_error "$where: [iterm_name $iterm] is in use on [$net getName]"
                 }
                 touch $net
                 $iterm disconnect
                 incr released
             }
-            puts "took spare [$inst getName] ([[$inst getMaster] getName]), $released inputs released"
+            puts "took spare [$inst getName] ([[$inst getMaster] getName]), $released inputs released, $kept kept"
         }
         tie {
             if {[llength $words] != 3 || [lindex $words 2] ni {high low}} { flow_error "$where: tie takes BIT high|low" }
