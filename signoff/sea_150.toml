@@ -17,6 +17,8 @@ flow_dir = "build/release-2.1/flow"
 synth_dir = "build/release-2.1/synth"
 source_dir = "build/release-2.1/source"
 views_dir = "build/release-2.1/views"
+# Release 2.1's committed views, which its build must write again
+committed_dir = "views/release_2.1"
 layout = "12_finish"
 
 [files]

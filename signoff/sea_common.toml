@@ -6,25 +6,26 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Hand-off views committed in views/, which the release build writes anew
+# Hand-off views committed in $committed_dir (a top configuration sets it), which the release build
+# writes anew
 [[rebuilt]]
-committed = "views/sea.lef"
+committed = "$committed_dir/sea.lef"
 built = "$views_dir/sea.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "$committed_dir/*.lib"
 built = "$views_dir/*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "$committed_dir/*.sdc"
 built = "$views_dir/*.sdc"
 
 [[rebuilt]]
-committed = "views/sea_setpoint_pins.csv"
+committed = "$committed_dir/sea_setpoint_pins.csv"
 built = "$views_dir/sea_setpoint_pins.csv"
 
 [[rebuilt]]
-committed = "views/sea_scan_chains.csv"
+committed = "$committed_dir/sea_scan_chains.csv"
 built = "$views_dir/sea_scan_chains.csv"
 
 [[inserted]]
