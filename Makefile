@@ -358,13 +358,15 @@ signoff:
 	rm -rf $(R21_DIR)
 	$(MAKE) release-2.1-build
 
-# Release 2.1 from a clean checkout and an empty build folder
+# Release 2.1's all-layer build in this checkout
 # Release 2.1 is the 150 MHz grade with the power recovery. Its RTL is this checkout's with
 # eco/release_2_1.patch applied to a copy, which sets REVISION to 0x0201; release-2.1-source writes
 # the copy to build/release-2.1/source with the bench and two design descriptions, one at each
 # clock. The layout flow synthesizes that copy and lays it out whole in build/release-2.1, at
 # 6.667 ns. It is signed off with signoff/sea_150.toml at 6.667 ns and with signoff/sea.toml at the
-# requirements' 7.52 ns on the same build.
+# requirements' 7.52 ns on the same build. The released views and manifest of release 2.1 come from
+# its commit (make release-2.1, below); this build writes its timing views with the fix of design
+# review F8, so its Liberty views are not the released ones.
 R21_DIR := build/release-2.1
 R21_SOURCE := $(R21_DIR)/source
 R21_SYNTH := $(R21_DIR)/synth
@@ -388,20 +390,9 @@ R21_SIGNOFF_VARS := -D flow_dir=$(R21_FLOW) -D layout=12_finish -D synth_dir=$(R
 R20_KEPT_DIR := views/release_2.0
 R20_MANIFEST := views/manifest_2.0.txt
 
-.PHONY: release release-2.1 release-2.1-build release-2.1-source release-2.1-signoff release-2.1-checks
-.PHONY: release-2.1-faults release-2.1-picture release-2.0 release-1.2 committed-views
-release: release-2.1
-
-release-2.1:
-	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
-	mkdir -p build && chmod -R u+w build/.
-	find build/ -mindepth 1 -delete
-	status=0; \
-	$(MAKE) release-2.1-build || status=1; \
-	python3 scripts/write_manifest.py $(R21_SIGNOFF_150)/report.json $(R21_VIEWS)/manifest.txt $(R21_RELEASE_VIEWS) \
-	    --kit $(KIT_FILES) || status=1; \
-	if [ $$status -ne 0 ]; then echo "RELEASE FAIL"; exit 1; fi; \
-	echo "RELEASE PASS: release 2.1 views and manifest in $(R21_VIEWS)"
+.PHONY: release release-2.1-build release-2.1-source release-2.1-signoff release-2.1-checks
+.PHONY: release-2.1-faults release-2.1-picture release-2.1 release-2.0 release-1.2 committed-views
+release: release-2.2
 
 # Build, sign off at both clocks, then the own checks, each run even when another fails
 release-2.1-build:
@@ -495,6 +486,22 @@ release-2.1-picture:
 # (--record, into the clone's runs/signoff.csv), as the release run did; without them its record
 # check finds no row. Release 2.0 is judged by its own limits there: the energy goal of release 2.1
 # does not apply to it.
+# Release 2.1 lays out its commit's RTL whole with REVISION 0x0201; its run ends with
+# RELEASE 2.1 CHECKS FAIL: own-checks (check-models, design review F8), which the manifest records,
+# so this target holds its views to the manifest whatever that run's verdict.
+RELEASE_2_1_COMMIT := 409ecdb842f5959b0779994a8d711b317474a5a2
+R21_CLONE := build/release-2.1-commit/commit
+R21_MANIFEST := views/manifest_2.1.txt
+RELEASE_2_1_FLAGS ?= --record
+
+release-2.1:
+	rm -rf $(R21_CLONE) && mkdir -p $(dir $(R21_CLONE))
+	git clone -q --no-checkout . $(R21_CLONE)
+	git -C $(R21_CLONE) checkout -q $(RELEASE_2_1_COMMIT)
+	cd $(R21_CLONE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory release \
+	    RELEASE_FLAGS="$(RELEASE_2_1_FLAGS)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) || true
+	python3 scripts/check_manifest.py $(R21_MANIFEST) $(R21_CLONE)/build/release-2.1/views $(RELEASE_2_1_COMMIT)
+
 # Release 2.0 sets REVISION 0x0200 by metal on the all-layer build of its commit's RTL.
 RELEASE_2_0_COMMIT := 0883a8210b747c479f43b8130e5372fe9b110494
 R20_CLONE := build/release-2.0/commit
@@ -522,6 +529,206 @@ release-1.2:
 	cd $(R12_CLONE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory release \
 	    RELEASE_FLAGS="$(RELEASE_1_2_FLAGS)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
 	python3 scripts/check_manifest.py $(R12_MANIFEST) $(R12_CLONE)/build/release-1.2/views $(RELEASE_1_2_COMMIT)
+
+# Release 2.2: a functional change by metal alone on the release 2.1 layout
+# make release-2.2 (also make release) builds it from a clean checkout and an empty build folder:
+# release 2.1 is rebuilt by the Makefile of its commit in a clone (release-2.2-base) and held to
+# the digests of its manifest, which stops the build on any difference; the change's RTL, model and
+# cases are patched into a copy after release 2.1's patch (release-2.2-source) and synthesized
+# (release-2.2-synth); flow/13_eco.tcl applies eco/release_2_2.txt to the rebuilt routed database in
+# the metal-only mode (release-2.2-eco); the views are written from the changed layout; and
+# signoff/sea_2_2_150.toml (6.667 ns) and signoff/sea_2_2.toml (7.52 ns) judge it, each whole and
+# then with --release, before the own checks of the change (release-2.2-checks).
+R22_DIR := build/release-2.2
+R22_BASE := $(R22_DIR)/base
+R22_BASE_BUILD := $(R22_BASE)/build/release-2.1
+R22_BASE_FLOW := $(R22_BASE_BUILD)/flow
+R22_BASE_VIEWS := $(R22_BASE_BUILD)/views
+R22_SOURCE := $(R22_DIR)/source
+R22_SYNTH := $(R22_DIR)/synth
+R22_ECO := $(R22_DIR)/eco
+R22_VIEWS := $(R22_DIR)/views
+R22_CHECKS := $(R22_DIR)/checks
+R22_SIGNOFF_150 := $(R22_DIR)/signoff-150
+R22_SIGNOFF_133 := $(R22_DIR)/signoff-133
+R22_MODEL_PATCH := eco/release_2_2_model.patch
+R22_PATCH := eco/release_2_2.patch
+R22_CHANGES := eco/release_2_2.txt
+R22_REGISTERS := eco/release_2_2_registers.txt
+R22_REVISION := 0202
+R22_RTL_FILES := $(addprefix $(R22_SOURCE)/,$(RTL_FILES))
+R22_RELEASE_VIEWS := $(subst $(VIEWS_DIR)/,$(R22_VIEWS)/,$(VIEWS))
+R22_BASE_LIBS := $(firstword $(KIT_SLOW_LIBS)) $(foreach sram,$(SRAMS),$(R22_BASE_FLOW)/lib/$(sram)_slow_1p08V_125C.lib)
+# The thread count of the release 2.1 run, at which its database repeats exactly
+R22_BASE_THREADS := 8
+# The changed layout, for the views and the own checks
+R22_LAYOUT := FLOW_DIR=$(R22_DIR)/flow FLOW_SLOW_LIBS="$(R22_BASE_LIBS)" SYNTH_DIR=$(R22_SYNTH) \
+    RTL_FILES="$(R22_RTL_FILES)" FINAL_DB=$(R22_ECO)/13_eco.odb ROUTED_DEF=$(R22_ECO)/13_eco.def \
+    FINAL_GDS=$(R22_ECO)/$(DESIGN).gds FINAL_NETLIST=$(R22_ECO)/13_eco.v VIEWS_DIR=$(R22_VIEWS) CHECKS_DIR=$(R22_CHECKS) \
+    CHANGE_LIST=$(R22_CHANGES)
+# Views of release 2.1 that the change must keep, committed in views/release_2.1 and held to the
+# release 2.1 manifest first
+R21_KEPT_DIR := views/release_2.1
+
+.PHONY: release-2.2 release-2.2-build release-2.2-base release-2.2-source release-2.2-synth release-2.2-eco
+.PHONY: release-2.2-views release-2.2-signoff release-2.2-checks release-2.2-picture release-2.2-committed-views
+
+release-2.2:
+	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
+	mkdir -p build && chmod -R u+w build/.
+	find build/ -mindepth 1 -delete
+	status=0; \
+	$(MAKE) release-2.2-build || status=1; \
+	python3 scripts/write_manifest.py $(R22_SIGNOFF_150)/report.json $(R22_VIEWS)/manifest.txt $(R22_RELEASE_VIEWS) \
+	    --kit $(KIT_FILES) || status=1; \
+	if [ $$status -ne 0 ]; then echo "RELEASE FAIL"; exit 1; fi; \
+	echo "RELEASE PASS: release 2.2 views and manifest in $(R22_VIEWS)"
+
+# Base, change and views, then both sign-off runs and the own checks, each run even when the other fails
+release-2.2-build:
+	$(MAKE) release-2.2-base
+	$(MAKE) release-2.2-source
+	$(MAKE) release-2.2-synth
+	$(MAKE) release-2.2-eco
+	$(MAKE) release-2.2-views
+	status=0; \
+	$(MAKE) release-2.2-signoff || status=1; \
+	$(MAKE) release-2.2-checks || status=1; \
+	exit $$status
+
+# Release 2.1's routed database, rebuilt by the Makefile of its commit and held to its manifest
+# The clone builds the source copy, the layout and the views as its release run did, at the same
+# thread count, in an environment that holds only the search path and the home folder. Its own
+# sign-off runs and checks are not run here: the manifest's digests of the GDS, streamed from the
+# routed DEF, and of the netlist written from the database show that the database is the released one.
+release-2.2-base:
+	if [ -d $(R22_BASE) ]; then chmod -R u+w $(R22_BASE); fi
+	rm -rf $(R22_BASE) && mkdir -p $(dir $(R22_BASE))
+	git clone -q --no-checkout . $(R22_BASE)
+	git -C $(R22_BASE) checkout -q $(RELEASE_2_1_COMMIT)
+	cd $(R22_BASE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory release-2.1-source \
+	    PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
+	cd $(R22_BASE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory gds views \
+	    THREADS=$(R22_BASE_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	    FLOW_DIR=build/release-2.1/flow SYNTH_DIR=build/release-2.1/synth VIEWS_DIR=build/release-2.1/views \
+	    CHECKS_DIR=build/release-2.1/checks RTL_FILES="$(addprefix build/release-2.1/source/,$(RTL_FILES))" \
+	    > $(abspath $(R22_DIR))/base_build.log 2>&1 || { tail -n 5 $(R22_DIR)/base_build.log; exit 1; }
+	python3 scripts/check_manifest.py $(R21_MANIFEST) $(R22_BASE_VIEWS) $(RELEASE_2_1_COMMIT) 2>&1 \
+	    | tee $(R22_DIR)/base_manifest.log
+	chmod -R a-w $(R22_BASE)/build
+
+# Copy the RTL, bench, model and cases, apply release 2.1's patch, then the change's model and cases,
+# then its RTL; write the cases with the patched model, and describe the copy at each clock
+release-2.2-source:
+	rm -rf $(R22_SOURCE) && mkdir -p $(R22_SOURCE)
+	cp -r rtl tb model tests design.json $(R22_SOURCE)/
+	patch -d $(R22_SOURCE) -p1 --no-backup-if-mismatch < $(R21_PATCH)
+	patch -d $(R22_SOURCE) -p1 --no-backup-if-mismatch < $(R22_MODEL_PATCH)
+	patch -d $(R22_SOURCE) -p1 --no-backup-if-mismatch < $(R22_PATCH)
+	cd $(R22_SOURCE) && python3 tests/gen_cases.py > gen_cases.log
+	python3 scripts/write_change_design.py $(R22_SOURCE)/design.json $(R22_SOURCE)
+	python3 scripts/write_change_design.py $(R22_SOURCE)/design.json $(R22_SOURCE) --clock clk=$(VIEW_PERIOD_150) \
+	    --name design_150.json
+
+# Synthesis of the change's RTL, the reference of size and equiv
+release-2.2-synth:
+	rm -rf $(R22_SYNTH) && mkdir -p $(R22_SYNTH)
+	$(call run_synthesis,$(R22_SYNTH),$(FUNCTION_SDC),$(R22_RTL_FILES),$(R22_SYNTH)/synth.log)
+
+# The change list, checked against its mapping, on the rebuilt routed database in the metal-only mode
+release-2.2-eco:
+	python3 eco/release_2_2.py --check
+	rm -rf $(R22_ECO) && mkdir -p $(R22_ECO)
+	FLOW_DIR=$(R22_BASE_FLOW) FLOW_SLOW_LIBS="$(R22_BASE_LIBS)" THREADS=$(R22_BASE_THREADS) ECO_CHANGES=$(R22_CHANGES) \
+	    ECO_DIR=$(R22_ECO) ECO_MODE=metal $(call run_layout,flow/13_eco.tcl,$(R22_ECO)/13_eco.log)
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(R22_ECO)/13_eco.def -rd gds_file=$(R22_ECO)/$(DESIGN).gds \
+	    -rd top=$(DESIGN) -rd tech_file=$(KIT_LAYER_TECH) -rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" \
+	    -rd gds_files="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" 2>&1 | tee $(R22_ECO)/stream_gds.log
+
+release-2.2-views:
+	$(MAKE) views $(R22_LAYOUT)
+
+# Both whole sign-off runs of the change side by side, then the release bars for both
+release-2.2-signoff:
+	status=0; \
+	signoff run signoff/$(DESIGN)_2_2_150.toml --out $(R22_SIGNOFF_150) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) \
+	    > $(R22_DIR)/signoff-150.log 2>&1 & first=$$!; \
+	signoff run signoff/$(DESIGN)_2_2.toml --out $(R22_SIGNOFF_133) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) \
+	    > $(R22_DIR)/signoff-133.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 3 $(R22_DIR)/signoff-150.log $(R22_DIR)/signoff-133.log; \
+	signoff run signoff/$(DESIGN)_2_2_150.toml --out $(R22_SIGNOFF_150)-release -j $(SIGNOFF_CORES) --release \
+	    > $(R22_DIR)/signoff-150-release.log 2>&1 & first=$$!; \
+	signoff run signoff/$(DESIGN)_2_2.toml --out $(R22_SIGNOFF_133)-release -j $(SIGNOFF_CORES) --release \
+	    > $(R22_DIR)/signoff-133-release.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 3 $(R22_DIR)/signoff-150-release.log $(R22_DIR)/signoff-133-release.log; \
+	exit $$status
+
+# Own checks of the change, each run even when another fails
+# The own checks on the changed layout and views (scan shift and capture through every chain with
+# the taken spare flip-flops, the setpoint bus, TopMetal2, the floorplan with the taken spares wired
+# in, the LEF abstract, the timing views against flat timing), the base layers against the rebuilt
+# release 2.1 GDS, the equivalence of the changed netlist with the change's RTL, the four-state check
+# of the copy, the scan enable report, the slack of every path through the change, the path classes
+# and the power breakdown at both clocks, the LEF outline and pins and the setpoint pin order against
+# release 2.1's (committed in views/release_2.1 and held to its manifest first), the views that the
+# change leaves as release 2.1 wrote them, and the input hold table of the integration notes.
+release-2.2-checks:
+	@mkdir -p $(R22_CHECKS)
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks $(R22_LAYOUT) || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory eco-base-layers FINAL_GDS=$(R22_BASE_FLOW)/$(DESIGN).gds ECO_DIR=$(R22_ECO) \
+	    || failed="$$failed base-layers"; \
+	$(MAKE) --no-print-directory eco-equivalence ECO_DIR=$(R22_ECO) ECO_CHANGES=$(R22_CHANGES) SYNTH_DIR=$(R22_SYNTH) \
+	    RTL_FILES="$(R22_RTL_FILES)" || failed="$$failed equivalence"; \
+	tools/xcheck.sh $(R22_SOURCE)/files.f || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory scan-enable-report $(R22_LAYOUT) SCAN_ENABLE_SPEF=$(R22_VIEWS)/$(DESIGN)_slow.spef \
+	    SCAN_ENABLE_LOG=$(R22_CHECKS)/scan_enable_signoff_rc.log || failed="$$failed scan-enable-signoff-rc"; \
+	$(MAKE) --no-print-directory change-paths $(R22_LAYOUT) CHANGE_PATHS_SPEF=$(R22_SIGNOFF_150)/parasitics/$(CLASS_SPEF_slow) \
+	    CHANGE_PATHS_OUT=$(R22_CHECKS)/change_paths.txt || failed="$$failed change-paths"; \
+	for grade in 150 133; do \
+	    $(MAKE) --no-print-directory timing-classes $(R22_LAYOUT) CLASS_PERIOD_NS=$$( [ $$grade = 150 ] && echo $(VIEW_PERIOD_150) || echo $(VIEW_PERIOD_133)) \
+	        CLASS_SPEF_DIR=$(R22_SIGNOFF_150)/parasitics CLASS_DIR=$(R22_CHECKS)/classes_$$grade || failed="$$failed classes-$$grade"; \
+	    python3 scripts/power_breakdown.py $(R22_DIR)/signoff-$$grade --label "release 2.2 at $$grade MHz" \
+	        --history-lib $(call SRAM_TYP_LIB,$(firstword $(SRAMS))) --profile-lib $(call SRAM_TYP_LIB,$(lastword $(SRAMS))) \
+	        --csv $(R22_CHECKS)/power_$$grade.csv 2>&1 | tee $(R22_CHECKS)/power_$$grade.log || failed="$$failed power-$$grade"; \
+	done; \
+	python3 scripts/check_manifest.py $(R21_MANIFEST) $(R21_KEPT_DIR) $(RELEASE_2_1_COMMIT) --only $(DESIGN).lef \
+	    $(DESIGN)_setpoint_pins.csv || failed="$$failed release-2.1-copies"; \
+	python3 scripts/compare_lef_pins.py $(R21_KEPT_DIR)/$(DESIGN).lef $(R22_VIEWS)/$(DESIGN).lef 2>&1 | tee $(R22_CHECKS)/lef_pins.log \
+	    || failed="$$failed lef-pins"; \
+	cmp $(R21_KEPT_DIR)/$(DESIGN)_setpoint_pins.csv $(R22_VIEWS)/$(DESIGN)_setpoint_pins.csv \
+	    && echo "setpoint pin order equal to release 2.1" || failed="$$failed pin-order"; \
+	python3 scripts/compare_views.py $(R21_MANIFEST) $(R22_VIEWS) 2>&1 | tee $(R22_CHECKS)/views_kept.log \
+	    || failed="$$failed views-kept"; \
+	python3 scripts/input_hold_table.py --views $(R22_VIEWS) $(INPUT_HOLD_TABLE) || failed="$$failed input-hold"; \
+	if [ -n "$$failed" ]; then echo "RELEASE 2.2 CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "RELEASE 2.2 CHECKS PASS"
+
+# Layout picture of release 2.2, drawn from the GDS of its views
+release-2.2-picture:
+	klayout -zz -r flow/layout_image.py -rd gds_file=$(R22_VIEWS)/$(DESIGN).gds -rd image_file=runs/layout.png -rd width=900 \
+	    -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+# Copy the small text views of release 2.2 into views/, to be committed
+release-2.2-committed-views:
+	@mkdir -p views
+	cp $(filter %.lef %.lib %.sdc %.csv,$(R22_RELEASE_VIEWS)) views/
+
+# Slack of every path through the cells that a change list takes, at the slow corner
+# It lists each taken cell's worst setup path at CHANGE_PATHS_PERIOD_NS with the cells and wire of the
+# path, and fails on a negative slack or a taken cell that no timed path passes.
+CHANGE_PATHS_PERIOD_NS ?= $(VIEW_PERIOD_150)
+CHANGE_PATHS_SPEF ?= $(FLOW_DIR)/12_finish.spef
+CHANGE_PATHS_OUT ?= $(CHECKS_DIR)/change_paths.txt
+.PHONY: change-paths
+change-paths:
+	@mkdir -p $(dir $(CHANGE_PATHS_OUT))
+	CHANGE_DB=$(FINAL_DB) CHANGE_SPEF=$(CHANGE_PATHS_SPEF) CHANGE_LIST=$(CHANGE_LIST) CHANGE_OUT=$(CHANGE_PATHS_OUT) \
+	    CHANGE_LIBS="$(VIEW_SLOW_LIBS)" SEA_CLK_PERIOD_NS=$(CHANGE_PATHS_PERIOD_NS) \
+	    $(call run_layout,scripts/report_change_paths.tcl,$(dir $(CHANGE_PATHS_OUT))change_paths.log) > /dev/null
+	@grep -q '^CHANGE PATHS PASS' $(dir $(CHANGE_PATHS_OUT))change_paths.log || { tail -5 $(dir $(CHANGE_PATHS_OUT))change_paths.log; exit 1; }
 
 # The layout flow on three netlists, each in a folder of its own under build/netlists
 # One set of flow settings must take release 2.1's RTL (this checkout's with REVISION 0x0201), this
@@ -643,6 +850,8 @@ TOP_METAL_GDS ?= $(FINAL_GDS)
 TOP_METAL_DEF ?= $(ROUTED_DEF)
 UTILIZATION_DEF ?= $(ROUTED_DEF)
 UTILIZATION_NETLIST ?= $(NETLIST)
+# Change list of a metal-only layout, whose taken spares the floorplan check judges as wired in
+CHANGE_LIST ?=
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 ABSTRACT_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
 ABSTRACT_DEF ?= $(ROUTED_DEF)
@@ -681,7 +890,7 @@ check-top-metal:
 # Utilization and the floorplan targets on the final layout
 check-utilization:
 	@mkdir -p $(CHECKS_DIR)
-	NETLIST=$(UTILIZATION_NETLIST) CHECK_DEF=$(UTILIZATION_DEF) \
+	NETLIST=$(UTILIZATION_NETLIST) CHECK_DEF=$(UTILIZATION_DEF) CHANGE_LIST=$(CHANGE_LIST) \
 	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS_DIR)/utilization.log
 
 # Timing views against flat timing of the same layout, each interface group at each corner and mode

@@ -126,6 +126,19 @@ set spare_cells 0
 set holders 0
 set spare_faults {}
 set centres [dict create]
+
+# Spares that a metal-only change list takes (CHANGE_LIST, its use edits) must have every input on a
+# net of the change and their output in use; the others stay held and open
+set taken_spares {}
+if {[info exists ::env(CHANGE_LIST)] && $::env(CHANGE_LIST) ne ""} {
+    foreach line [split [read [open $::env(CHANGE_LIST)]] \n] {
+        if {[regexp {^\s*use\s+(\S+)} $line -> name]} {
+            lappend taken_spares $name
+        }
+    }
+    puts "[llength $taken_spares] spare cells taken by $::env(CHANGE_LIST)"
+}
+set taken_seen 0
 foreach inst $spares {
     set name [$inst getName]
     if {![regexp "^${spare_prefix}(c\\d+r\\d+)_" $name -> cluster]} {
@@ -149,6 +162,32 @@ foreach inst $spares {
     set is_holder [string match *_hold_* $name]
     if {$is_holder} { incr holders } else { incr spare_cells }
     set is_flop [expr {[$inst findITerm CLK] ne "NULL"}]
+    if {$name in $taken_spares} {
+        incr taken_seen
+        set drives 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL"} {
+                    lappend spare_faults "taken $name/$pin is open"
+                } else {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [string match ${spare_prefix}*_hold_* [[$other getInst] getName]]} {
+                            lappend spare_faults "taken $name/$pin is still held by a spare holder"
+                        }
+                    }
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                set drives 1
+            }
+        }
+        if {!$drives} {
+            lappend spare_faults "taken $name drives nothing"
+        }
+        continue
+    }
     set held_pins {}
     if {!$is_holder} {
         set held_pins [expr {$is_flop ? "D" : [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]}}]}]
@@ -178,7 +217,8 @@ foreach inst $spares {
 }
 expect {$spare_cells == $wanted_spares && $holders == $wanted_holders} \
     "spare cells: $spare_cells of $wanted_spares and $holders of $wanted_holders input holders in [dict size $centres] clusters"
-expect {[llength $spare_faults] == 0} "spare cells fixed, out of the keep-outs, inputs held and gate outputs open, flip-flops clocked, reset and stitched [lrange $spare_faults 0 4]"
+expect {$taken_seen == [llength $taken_spares]} "$taken_seen of the [llength $taken_spares] spare cells that the change list takes are in the layout"
+expect {[llength $spare_faults] == 0} "spare cells fixed, out of the keep-outs, inputs held and gate outputs open (taken ones wired in), flip-flops clocked, reset and stitched [lrange $spare_faults 0 4]"
 expect {$spare_cells >= 0.01 * $cell_count} \
     [format "spare cells are %.2f%% of the %d synthesized cells (at least 1%%)" [expr {100.0 * $spare_cells / max($cell_count, 1)}] $cell_count]
 

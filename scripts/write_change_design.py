@@ -7,7 +7,8 @@ import sys
 
 # --clock PORT=NS gives that clock another period and target, for example the 150 MHz grade's
 # clk=6.667, and --name another file name than design.json, so that one copy can be described at
-# each clock. The bench's runs stay as they are.
+# each clock. The bench's runs are those of DESIGN_JSON. DESIGN_JSON can be a description that
+# this script wrote for the same copy, since names that point into the copy already are kept.
 arguments = sys.argv[1:]
 clocks = {}
 out_name = "design.json"
@@ -33,15 +34,43 @@ for port, period in clocks.items():
     entries[0]["period_ns"] = period
     entries[0]["target_ns"] = period
 
-# Point the RTL and the bench at the copy, and keep the cases, specification and model
+
+def into_copy(name):
+    path = pathlib.Path(name)
+    if path.parts[:len(copy_dir.parts)] == copy_dir.parts:
+        return path
+    return copy_dir / path
+
+
+# Point the RTL and the bench at the copy, and keep the specification
 moved = []
 for files in (design["files"], design["bench"]["files"]):
     for index, name in enumerate(files):
-        copied = copy_dir / name
+        copied = into_copy(name)
         if not copied.is_file():
             sys.exit(f"CHANGE FAIL: {copied} is missing from the copy")
         files[index] = str(copied)
         moved.append(name)
+
+# Point the model and the cases at the copy too, where the release's patch changes them
+# The bench runs from the project's root, where tests/cases holds the unchanged design's cases, so
+# each run also gets +cases= with the copy's folder.
+cases = copy_dir / "tests" / "cases"
+if (copy_dir / "model").is_dir() and cases.is_dir():
+    bench = design["bench"]
+    for entries in ([design["model"]], bench["data"]):
+        for name in entries:
+            if not into_copy(name).exists():
+                sys.exit(f"CHANGE FAIL: {into_copy(name)} is missing from the copy")
+            moved.append(name)
+    design["model"] = str(into_copy(design["model"]))
+    bench["data"] = [str(into_copy(name)) for name in bench["data"]]
+    for index, plusargs in enumerate(bench["plusargs"]):
+        if f"+cases={cases}" in plusargs.split():
+            continue
+        if "+cases=" in plusargs:
+            sys.exit(f"CHANGE FAIL: the run '{plusargs}' reads cases from another folder")
+        bench["plusargs"][index] = f"{plusargs} +cases={cases}"
 
 (copy_dir / out_name).write_text(json.dumps(design, indent=2) + "\n")
 (copy_dir / "files.f").write_text("".join(f"{file}\n" for file in design["files"]))
