@@ -13,6 +13,8 @@ Release 2.0 is the 150 MHz grade (Gladewater-SEA specification, The 150 MHz grad
 
 Release 2.1 recovers power in the 150 MHz grade (Gladewater-SEA specification, Power). Its plan and the breakdown of release 2.0's power were reviewed before design work by a review that had no part in them. It worked the SRAM floor against the goal, the clock tree's share that gates can stop, each candidate gate's enable against the stall rule and scan, its setup and hold, enables that could drop a load under gaps, stalls and swaps (with probe simulations of modified copies of the RTL), the mutants that the enables draw, the workload against the block's use, IR drop, the three-netlist flow and the views that the chip must take again. Its findings are P1 to P13. A reading of release 2.0 raised F5 to F7.
 
+Release 2.2 adds the count of a field's flagged points by metal alone on the release 2.1 layout (Gladewater-SEA specification, Release 2.2: flagged points by metal). Its plan was reviewed before its RTL patch by a review that had no part in it and read the requirements, the specification, the interface and the RTL of the post-processor; it worked the cases that the change must meet and read the release 2.1 layout and timing. It found the plan's logic right in every case of the schedule: 62, 63 and 64 flagged points give 62, 63 and 63; a closing point, a field of one sample and a start that closes an open field carry their own counts; ``point_q`` cannot change before the count's edge and no second summary word is pushed before it; a core reset mid-field or after a summary, a stall in the update cycle or in the cycle after it, and a limit written while points are in flight all come out as the flags do. Its findings on building the change from spares are T1 to T11. A reading of release 2.1 raised F8 to F10.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 10 30 20
@@ -382,6 +384,76 @@ Release 2.1 recovers power in the 150 MHz grade (Gladewater-SEA specification, P
      - Medium (verification)
      - The tests take the base's ``REVISION``, and release 2.1 runs them on its own routed database.
      - Release 2.1 run: ``make eco-tests`` in ``release-2.1-checks``
+   * - T1
+     - The plan named three registers, which are eight flip-flops, and gave no spare budget; the four nearest clusters hold 44 gates that are not inverters or buffers, against an estimate of 45 to 55.
+     - High (build)
+     - The change takes 62 gates and the 8 spare flip-flops of six clusters (eco/release_2_2.py), with ``Q_N`` for inversions, spare complex gates with tied inputs standing in for NAND and NOR, and each push bit built as ``push[k] | (push[95] & count[k])``. The match of the eight registers is committed (eco/release_2_2_registers.txt).
+     - Release 2.2 run: the metal-only stage, ``frozen``, ``equiv``, ``make release-2.2-checks`` (change paths, floorplan with the taken spares)
+   * - T2
+     - No net carries a point's flag: each flag register's data logic folds the point's flag into a complex gate with the held flag, so the OR of nine flags is a sum of products.
+     - High (function)
+     - The terms are taken from the inputs of those gates (twelve terms), and ``flag_point_q`` is a matched register, so the equivalence of the changed netlist with the change's RTL proves them. A bench case raises a flag that the field already holds.
+     - Release 2.2 run: ``equiv``, equivalence of the change in ``release-2.2-checks``; the bench's flag cases
+   * - T3
+     - The FIFO's data pins of bits 61 to 63 have 2.21 to 2.26 ns of setup at 6.667 ns, a spare detour costs up to 1.47 ns, and the select ``push[95]`` drives five loads, so six more break the fanout limit of eight.
+     - High (timing)
+     - The bit gates stand in the clusters beside the FIFO (c5r0, c5r1), the positive select goes through a spare ``sg13g2_buf_2`` and the others take its complement, and far count bits go through spare repeaters. The bits' data pins keep at least 1.01 ns of setup at 6.667 ns in the first trial.
+     - Release 2.2 run: ``slack`` at both clocks, ``electrical``; the change's path table
+   * - T4
+     - A spare flip-flop's output reaches a FIFO entry's scan input with 0.130 ns of hold at the fast corner, so the new short paths could be tight.
+     - Medium (timing)
+     - Hold is judged on the changed layout in both modes at the fast corner; spare buffers stay free for padding.
+     - Release 2.2 run: ``slack`` (hold, fast corner, both modes)
+   * - T5
+     - No net carries the update without the stall term.
+     - Low (documents)
+     - The change takes the statistics gates' enable, ``~stall_post & update``, which is the same next state under the hold of ``stall_post``; the specification says so.
+     - Equivalence of the change
+   * - T6
+     - Bits 62 and 63 share two nets in release 2.1 (the ``nor3`` output and its buffer).
+     - Low (build)
+     - Both nets' FIFO pins move; the bit 61 logic keeps the ``nor3`` output, and the buffer is left with its input on its net and no load.
+     - Equivalence and ``structure`` in the release 2.2 run
+   * - T7
+     - The RTL must write the registers as built (on ``clk``, with the core reset and an explicit hold), and the plan named no files to commit.
+     - Medium (build)
+     - The RTL patch writes them so; the change list, its generator, the register match, both configurations and the make targets are committed.
+     - Release 2.2 run
+   * - T8
+     - The spare flip-flops' outputs stay on their scan chains and must keep those loads.
+     - Low (test)
+     - The change adds loads to the scan nets and takes new ones only from ``Q_N``; the chain order is unchanged.
+     - Own scan shift and capture checks and the scan chain view in the release 2.2 run
+   * - T9
+     - The plan did not say which views the chip takes again; Liberty views cannot be assumed unchanged.
+     - Medium (integration)
+     - ``scripts/compare_views.py`` holds the LEF, the four hand-off SDCs and both CSV views to release 2.1's digests and lists the others as changed or kept; the release notes give the list.
+     - ``make release-2.2-checks`` (views kept)
+   * - T10
+     - The interface's wording "sets at least one flag bit of the summary by itself" was unclear, and the stall table did not name the new registers.
+     - Low (documents)
+     - The interface says that a point counts when its own comparison raises a flag, even one that an earlier point of the field raised; the specification's stall table names the change's registers.
+     - Gladewater-SEA interface, Fields; Gladewater-SEA specification, Stall
+   * - T11
+     - The plan named no directed tests, so mutants of the count would survive.
+     - Medium (verification)
+     - The change's bench adds the flagged point cases (0, 1, several, 62, 63, 64 and more, several flags, one sample, restart, core reset, limits between fields) under random gaps and backpressure, bit-exact against the model.
+     - Release 2.2 run: ``bench``, ``coverage``, ``mutants`` of the change's configurations
+   * - F8
+     - The timing views asked 57 ps more hold at ``res_ready`` than flat timing (``MODELS FAIL: 4 group checks disagree``, -0.0568 ns slow, -0.0215 ns fast, in the release 2.1 run). The session that wrote the views timed the inputs of a gate that carry one signal as switching together, and one ``a221oi`` after ``res_ready`` takes the signal and its complement, which shortened the early path to ``u_post.fifo_count_q[1]`` by 50 ps. Flat timing, the sign-off and the view writer time the same seven setup and seven hold endpoints; the class table counts each endpoint under its worst path's class.
+     - Medium (views)
+     - The view sessions and the path classes time each gate input alone (a hook of the layout tool), and a view session stops if more than one corner is loaded. Views rewritten from the release 2.1 database pass ``check-models`` at both clocks (92 group checks within 20 ps, largest -0.0122 ns); a small netlist shows the same 50 ps.
+     - ``check-models`` in the release 2.2 run
+   * - F9
+     - Two control mutants survived release 2.1's bench: 100 (the stall term of a post-processor input gate's enable at 1) and 106 (a bit of the sum check's issue counter at 1).
+     - Medium (verification)
+     - See the run record, Mutants.
+     - Run record, Mutants; ``mutants`` in the release 2.2 run
+   * - F10
+     - The generated input hold table read "riseing" in its ``res_ready`` rows.
+     - Low (documents)
+     - The generator writes the edge as a word, and the table is written again.
+     - Gladewater-SEA integration notes, input hold table
 
 The first review also recomputed these figures and found them right: the macro area of 0.472 mm\ :sup:`2`, a core of about 1,640 x 1,095 um, 123-bit history words with 27-bit squares, the 33-bit and 45-bit accumulators, a window of at least 65 taps, 249 cycles per point at N = 496 and 277 cycles per sample at 480 kS/s, the port budgets of 4.3, 3.5 and 3.9 ns, about 1.6 ns on the SRAM read path, the SRAM outputs holding during a stall, the pin counts per edge and the kit's fanout limit of 8.
 

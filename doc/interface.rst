@@ -300,7 +300,7 @@ Every sample gives a point result, inside a field or not.
 
 Limits are compared with each point of a field as it is finished. A limit written while points are in flight can apply to those points with either the old or the new value. Later points use the new value.
 
-From release 2.2 on, the summary also counts the field's flagged points in bits 63:58 of its second word: a point that raises at least one of the nine limit flags counts once, however many it raises, and the count saturates at 63. The count follows the limits exactly as the flags do: a point counts if and only if it sets at least one flag bit of the summary by itself, with the same limit values that its flags were compared with, also for a limit written while points are in flight. A field closed by a new start carries the count of its points so far, as it does bits 56:48, and a core reset drops the count with the field. Software that ignores bits 63:58 sees no other change: every other bit, latency and rate is as in release 2.1.
+From release 2.2 on, the summary also counts the field's flagged points in bits 63:58 of its second word: a point that raises at least one of the nine limit flags counts once, however many it raises, and the count saturates at 63. The count follows the limits exactly as the flags do: a point counts when its own comparison with the limits raises at least one of the nine flags, even a flag that an earlier point of the field raised already, and it is compared with the same limit values as its flags, also for a limit written while points are in flight. A field closed by a new start carries the count of its points so far, as it does bits 56:48, and a core reset drops the count with the field. Software that ignores bits 63:58 sees no other change: every other bit, latency and rate is as in release 2.1.
 
 Register port
 -------------
