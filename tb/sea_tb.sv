@@ -41,6 +41,7 @@ module sea_tb #(
   localparam int ACCESS_CYCLES = 40;
   localparam int PROFILE_ACCESS_CYCLES = 140;
   localparam int RESET_CYCLES = 10;
+  localparam int CASE_LIMIT = 16;
 
   // Registers that the bench checks itself
   localparam logic [11:0] ADDRESS_WINDOW_NEXT = 12'h000;
@@ -128,7 +129,9 @@ module sea_tb #(
 
   // Bench state
   real period_ns;
+  string run_name;
   string test_name;
+  int case_number;
   int error_count;
   int check_count;
   longint unsigned cycle;
@@ -180,6 +183,12 @@ module sea_tb #(
   bit either_second;
   bit trace;
 
+  // Counts of the cases already run
+  int done_words;
+  int done_points;
+  int done_summaries;
+  int done_samples;
+
   // Clocks
   initial begin
     clk = 1'b0;
@@ -209,16 +218,17 @@ module sea_tb #(
     end
     finished = 1'b1;
     $display("[%0t] %0d checks, %0d errors, %0d words, %0d points, %0d summary words, %0d samples",
-             $time, check_count, error_count, result_next, point_count, summary_count, accepted_count);
+             $time, check_count, error_count, done_words + result_next, done_points + point_count,
+             done_summaries + summary_count, done_samples + accepted_count);
     if (error_count == 0 && check_count > 0) begin
       $display("BENCH PASS");
     end else begin
       if (check_count == 0) begin
-        $display("BENCH FAIL %s made no check", test_name);
+        $display("BENCH FAIL %s made no check", run_name);
       end else begin
-        $display("BENCH FAIL %s with %0d errors", test_name, error_count);
+        $display("BENCH FAIL %s with %0d errors", run_name, error_count);
       end
-      $error("%s failed", test_name);
+      $error("%s failed", run_name);
     end
     $finish;
   endtask
@@ -233,10 +243,13 @@ module sea_tb #(
   endtask
 
   // Watchdog
-  task automatic watchdog(input int unsigned limit_us);
+  // Each case starts its own, and one left over from a finished case does nothing.
+  task automatic watchdog(input int unsigned limit_us, input int number);
     #(longint'(limit_us) * 1000);
-    fail($sformatf("watchdog after %0d us at command phase", limit_us));
-    finish_bench();
+    if (number == case_number) begin
+      fail($sformatf("watchdog after %0d us at command phase", limit_us));
+      finish_bench();
+    end
   endtask
 
   // Setpoint bus: sp_out repeats sp_in two clk edges later, in reset too
@@ -935,19 +948,10 @@ module sea_tb #(
     end
   endtask
 
-  // Run
-  initial begin
-    string cases_dir;
-    string prefix;
-    int seed;
-    logic [7:0] op;
-    logic [23:0] magic;
-
-    error_count = 0;
-    check_count = 0;
+  // Bench state at the start of a case
+  task automatic clear_case_state();
     cycle = 0;
     started = 1'b0;
-    finished = 1'b0;
     sample_next = 0;
     sample_released = 0;
     sample_total = 0;
@@ -983,6 +987,90 @@ module sea_tb #(
     sp_warmup = 0;
     host_busy = 1'b0;
     either_second = 1'b0;
+  endtask
+
+  // Split the +test list at its commas
+  function automatic int split_names(input string list, output string names [0:CASE_LIMIT-1]);
+    int count;
+    int first;
+    count = 0;
+    first = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list.getc(position) == ",") begin
+        if (count < CASE_LIMIT) begin
+          names[count] = list.substr(first, position - 1);
+        end
+        count++;
+        first = position + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // One case from its files to its last check
+  task automatic run_case(input string cases_dir);
+    string prefix;
+    logic [7:0] op;
+    logic [23:0] magic;
+
+    // Read the case
+    prefix = {cases_dir, "/", test_name};
+    commands[0] = '0;
+    $readmemh({prefix, "_commands.hex"}, commands);
+    $readmemh({prefix, "_samples.hex"}, samples);
+    $readmemh({prefix, "_results.hex"}, results);
+    $readmemh({cases_dir, "/profiles.hex"}, profiles);
+    {op, magic} = commands[0][127:96];
+    if (op !== CMD_HEADER || magic !== HEADER_MAGIC) begin
+      fail($sformatf("%s_commands.hex is missing or has no header", prefix));
+      finish_bench();
+    end
+    sample_total = commands[0][95:64];
+    result_total = commands[0][63:32];
+    $display("[%0t] %s: %0d samples, %0d result words, clk %.3f ns, cfg_clk 20 ns", $time, test_name,
+             sample_total, result_total, period_ns);
+    fork
+      watchdog(commands[0][31:0], case_number);
+    join_none
+
+    // Assert both resets a few edges after power-up
+    // A simulator clears an asynchronous-reset flip-flop only on an edge, and the gated clocks stay off in
+    // reset, so the resets must fall after the start rather than start low.
+    #60;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+
+    // Hold both resets for their minimum length
+    started = 1'b1;
+    core_flushing = 1'b1;
+    #200;
+    @(negedge cfg_clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    check_revision(case_number == 0 ? "after power-up reset" : "after the reset before the case");
+
+    run_commands();
+    if (test_name == "fields") begin
+      check_revision_map();
+    end
+  endtask
+
+  // Run
+  initial begin
+    string cases_dir;
+    string names [0:CASE_LIMIT-1];
+    int case_count;
+    int seed;
+
+    error_count = 0;
+    check_count = 0;
+    finished = 1'b0;
+    case_number = 0;
+    done_words = 0;
+    done_points = 0;
+    done_summaries = 0;
+    done_samples = 0;
+    clear_case_state();
 
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -1004,10 +1092,17 @@ module sea_tb #(
 
     $timeformat(-9, 0, " ns", 12);
 
-    // Read the case
-    if (!$value$plusargs("test=%s", test_name)) begin
+    // Read the run's cases and seed
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "none";
       test_name = "none";
       fail("no +test= given");
+      finish_bench();
+    end
+    case_count = split_names(run_name, names);
+    if (case_count > CASE_LIMIT) begin
+      test_name = run_name;
+      fail($sformatf("%0d cases in +test, at most %0d", case_count, CASE_LIMIT));
       finish_bench();
     end
     if ($value$plusargs("seed=%d", seed)) begin
@@ -1017,44 +1112,35 @@ module sea_tb #(
     if (!$value$plusargs("cases=%s", cases_dir)) begin
       cases_dir = "tests/cases";
     end
-    prefix = {cases_dir, "/", test_name};
-    commands[0] = '0;
-    $readmemh({prefix, "_commands.hex"}, commands);
-    $readmemh({prefix, "_samples.hex"}, samples);
-    $readmemh({prefix, "_results.hex"}, results);
-    $readmemh({cases_dir, "/profiles.hex"}, profiles);
-    {op, magic} = commands[0][127:96];
-    if (op !== CMD_HEADER || magic !== HEADER_MAGIC) begin
-      fail($sformatf("%s_commands.hex is missing or has no header", prefix));
-      finish_bench();
-    end
-    sample_total = commands[0][95:64];
-    result_total = commands[0][63:32];
-    $display("[%0t] %s: %0d samples, %0d result words, clk %.3f ns, cfg_clk 20 ns", $time, test_name,
-             sample_total, result_total, period_ns);
-    fork
-      watchdog(commands[0][31:0]);
-    join_none
 
-    // Assert both resets a few edges after power-up
-    // A simulator clears an asynchronous-reset flip-flop only on an edge, and the gated clocks stay off in
-    // reset, so the resets must fall after the start rather than start low.
-    #60;
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-
-    // Hold both resets for their minimum length
-    started = 1'b1;
-    core_flushing = 1'b1;
-    #200;
-    @(negedge cfg_clk);
-    rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    check_revision("after power-up reset");
-
-    run_commands();
-    if (test_name == "fields") begin
-      check_revision_map();
+    // Run the cases in turn, each from reset
+    // A later case starts 1 ns after a falling clk edge, where no process of the bench runs. Its case data
+    // is cleared to unknown first, so that a short file never leaves the last case's words in place.
+    for (int index = 0; index < case_count; index++) begin
+      if (index > 0) begin
+        done_words += result_next;
+        done_points += point_count;
+        done_summaries += summary_count;
+        done_samples += accepted_count;
+        @(negedge clk);
+        #1;
+        clear_case_state();
+        foreach (commands[word]) begin
+          commands[word] = 'x;
+        end
+        foreach (samples[word]) begin
+          samples[word] = 'x;
+        end
+        foreach (results[word]) begin
+          results[word] = 'x;
+        end
+      end
+      case_number = index;
+      test_name = names[index];
+      if (case_count > 1) begin
+        $display("[%0t] case %0d of %0d: %s", $time, index + 1, case_count, test_name);
+      end
+      run_case(cases_dir);
     end
     finish_bench();
   end
