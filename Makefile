@@ -824,7 +824,7 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 # Four-state check after reset
-.PHONY: xcheck ci ci-function
+.PHONY: xcheck ci ci-function ci-change
 # XCHECK_PLUSARGS=+skip_cfg_reset is the bad input on which the check must fail
 XCHECK_PLUSARGS ?=
 xcheck:
@@ -834,8 +834,14 @@ xcheck:
 ci-function:
 	signoff run signoff/$(DESIGN).toml -D source_dir=. --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
 
+# Testbench of release 2.2 on its RTL copy: the change's model, cases and RTL patched after release
+# 2.1's, at the requirements' 7.52 ns
+ci-change:
+	$(MAKE) --no-print-directory release-2.2-source
+	signoff run signoff/$(DESIGN)_2_2.toml --only lock,design,bench -j $(THREADS) --out build/signoff-change
+
 # Continuous integration, as the README's test command
-ci: ci-function xcheck early
+ci: ci-function ci-change xcheck early
 
 # Own checks on the final layout
 # A check judges the file that it is given and builds nothing, so that a faulty copy never starts the

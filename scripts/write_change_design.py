@@ -53,8 +53,8 @@ for files in (design["files"], design["bench"]["files"]):
         moved.append(name)
 
 # Point the model and the cases at the copy too, where the release's patch changes them
-# The bench runs from the project's root, where tests/cases holds the unchanged design's cases, so
-# each run also gets +cases= with the copy's folder.
+# The bench reads the cases beside its own copy (tests/cases next to the copy's tb/), so the runs keep
+# their plusargs and their names.
 cases = copy_dir / "tests" / "cases"
 if (copy_dir / "model").is_dir() and cases.is_dir():
     bench = design["bench"]
@@ -65,12 +65,8 @@ if (copy_dir / "model").is_dir() and cases.is_dir():
             moved.append(name)
     design["model"] = str(into_copy(design["model"]))
     bench["data"] = [str(into_copy(name)) for name in bench["data"]]
-    for index, plusargs in enumerate(bench["plusargs"]):
-        if f"+cases={cases}" in plusargs.split():
-            continue
-        if "+cases=" in plusargs:
-            sys.exit(f"CHANGE FAIL: the run '{plusargs}' reads cases from another folder")
-        bench["plusargs"][index] = f"{plusargs} +cases={cases}"
+    if any("+cases=" in plusargs for plusargs in bench["plusargs"]):
+        sys.exit("CHANGE FAIL: a run names its cases folder, which would not be the copy's")
 
 (copy_dir / out_name).write_text(json.dumps(design, indent=2) + "\n")
 (copy_dir / "files.f").write_text("".join(f"{file}\n" for file in design["files"]))

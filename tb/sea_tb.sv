@@ -990,6 +990,29 @@ module sea_tb #(
   endtask
 
   // Split the +test list at its commas
+  // Cases folder of the bench's own copy: tests/cases beside the tb folder that holds this file, so that
+  // a patched copy of the bench reads its own cases when the sign-off runs it from the project's root.
+  // A copy without its own cases (one that changes only the RTL) reads the project's tests/cases.
+  function automatic string beside_bench_cases();
+    string source;
+    string folder;
+    int handle;
+    source = `__FILE__;
+    folder = "tests/cases";
+    for (int at = source.len() - 1; at >= 2; at--) begin
+      if (source.substr(at - 2, at) == "tb/" && (at == 2 || source[at - 3] == "/")) begin
+        folder = {source.substr(0, at - 3), "tests/cases"};
+        break;
+      end
+    end
+    handle = $fopen({folder, "/profiles.hex"}, "r");
+    if (handle == 0) begin
+      return "tests/cases";
+    end
+    $fclose(handle);
+    return folder;
+  endfunction
+
   function automatic int split_names(input string list, output string names [0:CASE_LIMIT-1]);
     int count;
     int first;
@@ -1110,7 +1133,7 @@ module sea_tb #(
     end
     trace = $test$plusargs("trace");
     if (!$value$plusargs("cases=%s", cases_dir)) begin
-      cases_dir = "tests/cases";
+      cases_dir = beside_bench_cases();
     end
 
     // Run the cases in turn, each from reset
