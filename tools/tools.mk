@@ -36,6 +36,6 @@ endef
 
 # Netlist copy without the scan outputs, which the reference lacks: $(1) input, $(2) output
 define strip_scan_outputs
-	sed -e '/^module $(DESIGN)/,/);/s/\<scan_out\>,\? *//' \
+	sed -e '/^module $(DESIGN)/,/);/s/, *\<scan_out\>);/);/' -e '/^module $(DESIGN)/,/);/s/\<scan_out\>,\? *//' \
 	    -e 's/^\( *\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' $(1) > $(2)
 endef
