@@ -630,10 +630,28 @@ release-2.2-source:
 	python3 scripts/write_change_design.py $(R22_SOURCE)/design.json $(R22_SOURCE) --clock clk=$(VIEW_PERIOD_150) \
 	    --name design_150.json
 
-# Synthesis of the change's RTL, the reference of size and equiv
+# Synthesized netlist of the change, the reference of size and equiv
+# A synthesis of the change's whole RTL (in synth/full) moves synthesis throughout, and the sign-off's
+# equivalence left 38 multiplier registers undecided against it. The change's netlist is therefore
+# release 2.1's synthesized netlist with the fan-in of the change's registers and of the FIFO data
+# pins of bits 58 to 63 copied from that synthesis (scripts/patch_synthesis.py), and it is proved
+# equal to the change's RTL before anything is judged against it. Its equivalence checks take release
+# 2.1's synthesis stages as hints, which its unchanged logic follows.
+R22_SINKS := 'u_post.flag_point_q$$*/D' 'u_post.flag_update_q$$*/D' 'u_post.flagged_count_q*/D' \
+    'u_post.g_fifo*.entry_q?5[89]?$$*/D' 'u_post.g_fifo*.entry_q?6[0-3]?$$*/D'
+R22_SYNTH_CHECK := $(R22_SYNTH)/equivalence
+
 release-2.2-synth:
-	rm -rf $(R22_SYNTH) && mkdir -p $(R22_SYNTH)
-	$(call run_synthesis,$(R22_SYNTH),$(FUNCTION_SDC),$(R22_RTL_FILES),$(R22_SYNTH)/synth.log)
+	rm -rf $(R22_SYNTH) && mkdir -p $(R22_SYNTH)/full
+	$(call run_synthesis,$(R22_SYNTH)/full,$(FUNCTION_SDC),$(R22_RTL_FILES),$(R22_SYNTH)/full/synth.log)
+	python3 scripts/patch_synthesis.py $(R22_BASE_BUILD)/synth/$(DESIGN).v $(R22_SYNTH)/full/$(DESIGN).v \
+	    $(R22_SYNTH)/$(DESIGN).v --sinks $(R22_SINKS) --report $(R22_SYNTH)/patch.rpt
+	cp -r $(R22_BASE_BUILD)/synth/stages $(R22_SYNTH)/stages && chmod -R u+w $(R22_SYNTH)/stages
+	rm -rf $(R22_SYNTH_CHECK) && mkdir -p $(R22_SYNTH_CHECK)/in
+	cp -r $(R22_SYNTH)/stages $(R22_SYNTH_CHECK)/in/stages
+	$(call run_reference,$(R22_SYNTH_CHECK)/in/ref.v,$(R22_RTL_FILES),$(R22_SYNTH_CHECK)/reference.log)
+	$(call strip_scan_outputs,$(R22_SYNTH)/$(DESIGN).v,$(R22_SYNTH_CHECK)/in/net.v)
+	$(call run_equivalence,$(R22_SYNTH_CHECK),$(R22_SYNTH_CHECK)/run.log)
 
 # The change list, checked against its mapping, on the rebuilt routed database in the metal-only mode
 release-2.2-eco:
@@ -683,6 +701,8 @@ release-2.2-checks:
 	$(MAKE) --no-print-directory eco-equivalence ECO_DIR=$(R22_ECO) ECO_CHANGES=$(R22_CHANGES) SYNTH_DIR=$(R22_SYNTH) \
 	    RTL_FILES="$(R22_RTL_FILES)" || failed="$$failed equivalence"; \
 	tools/xcheck.sh $(R22_SOURCE)/files.f || failed="$$failed xcheck"; \
+	tests/formal/run_mutant_proofs.sh $(R22_SOURCE)/rtl $(R22_CHECKS)/mutant_proofs 2>&1 | tee $(R22_CHECKS)/mutant_proofs.log \
+	    || failed="$$failed mutant-proofs"; \
 	$(MAKE) --no-print-directory scan-enable-report $(R22_LAYOUT) SCAN_ENABLE_SPEF=$(R22_VIEWS)/$(DESIGN)_slow.spef \
 	    SCAN_ENABLE_LOG=$(R22_CHECKS)/scan_enable_signoff_rc.log || failed="$$failed scan-enable-signoff-rc"; \
 	$(MAKE) --no-print-directory change-paths $(R22_LAYOUT) CHANGE_PATHS_SPEF=$(R22_SIGNOFF_150)/parasitics/$(CLASS_SPEF_slow) \
@@ -824,7 +844,7 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 # Four-state check after reset
-.PHONY: xcheck ci ci-function ci-change
+.PHONY: xcheck ci ci-function ci-change mutant-proofs
 # XCHECK_PLUSARGS=+skip_cfg_reset is the bad input on which the check must fail
 XCHECK_PLUSARGS ?=
 xcheck:
@@ -840,8 +860,14 @@ ci-change:
 	$(MAKE) --no-print-directory release-2.2-source
 	signoff run signoff/$(DESIGN)_2_2.toml --only lock,design,bench -j $(THREADS) --out build/signoff-change
 
+# Formal runs behind the equivalence of control mutants 100 and 106 (run record, Mutants), on the RTL
+# of MUTANT_RTL_DIR
+MUTANT_RTL_DIR ?= rtl
+mutant-proofs:
+	tests/formal/run_mutant_proofs.sh $(MUTANT_RTL_DIR) build/mutant-proofs
+
 # Continuous integration, as the README's test command
-ci: ci-function ci-change xcheck early
+ci: ci-function ci-change mutant-proofs xcheck early
 
 # Own checks on the final layout
 # A check judges the file that it is given and builds nothing, so that a faulty copy never starts the
