@@ -447,8 +447,8 @@ Release 2.2 adds the count of a field's flagged points by metal alone on the rel
    * - F9
      - Two control mutants survived release 2.1's bench: 100 (the stall term of a post-processor input gate's enable at 1) and 106 (a bit of the sum check's issue counter at 1).
      - Medium (verification)
-     - See the run record, Mutants.
-     - Run record, Mutants; ``mutants`` in the release 2.2 run
+     - Neither shows at a port of a block that keeps the specification's rules, so each is proved equivalent: a harness puts the registers in which the mutant differs beside the unchanged RTL and k-induction shows that they agree wherever the RTL reads them (mutant 100 with the lane step rule that the RTL asserts, mutant 106 with no assumption). Runs that drop the rule, or model a worse mutant, must fail, and do. The harnesses are in ``tests/formal``.
+     - ``make mutant-proofs`` in ``make ci`` and in the release 2.2 checks; run record, Control survivors of release 2.1
    * - F10
      - The generated input hold table read "riseing" in its ``res_ready`` rows.
      - Low (documents)
