@@ -865,7 +865,7 @@ Three checks judge an ECO layout (``make eco-checks ECO_CASE=NAME``):
 
 The GDS is written without time stamps, so the manifest's digest identifies the released GDS, and a rebuild of the release can be compared with it before a change is judged.
 
-A released metal-only change on an earlier release's layout is signed off by a configuration of its own, ``signoff/sea_1_2.toml`` for release 1.2 at its commit 3678132, with the same locked limits and the settings of ``signoff/sea_common.toml``. Its files are the change's DEF, GDS and resynthesized netlist, and its ``[frozen]`` table starts from the release's routed DEF, rebuilt by ``make`` from the release commit and held to the release manifest. It keeps the ports, pins, pin order, outline, placement, base layers and clock tree. It cannot keep the logic, because a ``REVISION`` edit changes a constant. Its checks read the change as follows:
+A released metal-only change on an earlier release's layout is signed off by a configuration of its own, with the same locked limits and the settings of ``signoff/sea_common.toml``: ``signoff/sea_1_2.toml`` for release 1.2 at its commit 3678132, and ``signoff/sea_2_2_150.toml`` (6.667 ns, ``signoff/sea_150.limits.toml``) and ``signoff/sea_2_2.toml`` (7.52 ns, ``signoff/sea.limits.toml``) for release 2.2, whose ``equiv`` reference is the change's netlist of Building release 2.2, step 3. Its files are the change's DEF, GDS and resynthesized netlist, and its ``[frozen]`` table starts from the release's routed DEF, rebuilt by ``make`` from the release commit and held to the release manifest. It keeps the ports, pins, pin order, outline, placement, base layers and clock tree. It cannot keep the logic, because a ``REVISION`` edit changes a constant. Its checks read the change as follows:
 
 .. list-table:: Sign-off of a metal-only change
    :header-rows: 1
@@ -957,24 +957,41 @@ The change list of release 1.2 moves the scan enable pins of three leaf nets of 
 
 If a tool or the kit has changed since release 1.1, step 2 finds other digests and the build stops. The released database cannot then be rebuilt on this machine, and a change must wait for the tools of release 1.1 or be made as a new all-layer release.
 
+Building release 2.2
+~~~~~~~~~~~~~~~~~~~~
+
+``make release-2.2`` (also ``make release``) builds release 2.2 from a clean checkout and an empty build folder:
+
+1. It clones this repository at release 2.1's commit, 409ecdb, into ``build/release-2.2/base`` and runs that commit's own ``make release-2.1-source`` and ``make gds views`` there, into that commit's release 2.1 folders, at the release run's thread count (8), in an environment that holds only the search path and the home folder. ``scripts/check_manifest.py`` holds all 15 rebuilt views and the 16 kit files to the sizes and SHA-256 of the release 2.1 manifest (``views/manifest_2.1.txt``); any difference stops the build before an edit. The GDS is streamed from the routed DEF and the netlist is written from the database, so equal digests show that the rebuilt database is the released one. Release 2.1's own ``check-models`` miss (design review F8) belongs to its views and does not stop the base.
+2. It copies ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``design.json`` to ``build/release-2.2/source``, applies ``eco/release_2_1.patch``, then ``eco/release_2_2_model.patch`` (the model, the bench's ``REVISION`` and the new cases), then ``eco/release_2_2.patch`` (the RTL), runs ``tests/gen_cases.py`` in the copy, and writes the copy's two design descriptions. The copy's bench reads the cases beside it.
+3. It synthesizes the copy (``build/release-2.2/synth/full``) and writes the change's netlist, release 2.1's synthesized netlist with the fan-in of the change's registers and of the FIFO's bits 58 to 63 copied from that synthesis (``scripts/patch_synthesis.py``). The equivalence checker must prove that netlist equal to the change's RTL, or the build stops. It is the reference of ``size`` and ``equiv``, because a synthesis of the whole RTL moves synthesis throughout and left 38 multiplier registers undecided in ``equiv``.
+4. ``eco/release_2_2.py --check`` holds the change list and the register match to the mapping, and ``flow/13_eco.tcl`` applies ``eco/release_2_2.txt`` to the rebuilt routed database in the metal-only mode, in ``build/release-2.2/eco``.
+5. It writes the views from the changed layout, as ``make views`` writes them.
+6. ``signoff run signoff/sea_2_2_150.toml`` (6.667 ns) and ``signoff run signoff/sea_2_2.toml`` (7.52 ns) judge the changed layout side by side, each whole, and then each again with ``--release``.
+7. ``make release-2.2-checks`` runs the own checks on the changed layout and views, with the taken spares judged as wired in; the base layer check against the rebuilt release 2.1 GDS; the equivalence of the changed netlist with the change's RTL; the four-state check of the copy; the formal runs of control mutants 100 and 106 on the copy; the scan enable report with the views' parasitics; the slack of every path through the taken spares at 6.667 ns with its legs (``make change-paths``); the path classes and the power breakdown at both clocks; the LEF's outline and pin shapes and the setpoint pin order against release 2.1's (committed in ``views/release_2.1`` and held to the release 2.1 manifest first); the views that must stay as release 2.1 wrote them (``scripts/compare_views.py``: the LEF and both CSV views); and writes the input hold table of Gladewater-SEA integration notes from the views.
+8. A manifest of the views is written to ``build/release-2.2/views/manifest.txt``.
+
+``make ci-change`` writes the source copy of step 2 and runs the lock, design and bench checks of ``signoff/sea_2_2.toml`` on it; ``make ci`` runs it.
+
 Building release 2.1
 ~~~~~~~~~~~~~~~~~~~~
 
-``make release-2.1`` (also ``make release``) builds release 2.1 from a clean checkout and an empty build folder:
+``make signoff`` builds release 2.1's RTL whole in the current checkout, as release 2.1's commit did:
 
 1. It copies ``rtl/`` and ``tb/`` to ``build/release-2.1/source``, applies ``eco/release_2_1.patch``, which sets ``REVISION`` to 0x0201 and changes nothing else, and writes two design descriptions of the copy, ``design.json`` with ``clk`` at 7.52 ns and ``design_150.json`` at 6.667 ns. This patched copy is the RTL of release 2.1. ``rtl/`` and the bench keep 0x0101.
 2. It synthesizes the copy and runs the layout flow on it at 6.667 ns to GDS in ``build/release-2.1``.
 3. It writes the views from the routed layout: GDS, LEF, netlist, SPEF at the slow and fast corners, the Liberty views at both corners in both modes (each in a session of its own), the hand-off constraints of each mode at each clock (``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns), and the setpoint pin order and scan chain order.
-4. ``signoff run signoff/sea_150.toml`` and ``signoff run signoff/sea.toml`` judge the same layout side by side, each whole, and then each again with ``--release``.
+4. ``signoff run signoff/sea_150.toml`` and ``signoff run signoff/sea.toml`` judge the same layout side by side, each whole, and then each again with ``--release``; their ``rebuilt`` check compares the views with release 2.1's in ``views/release_2.1``, and so fails on the four Liberty views, which this checkout writes with the fix of design review F8 (not run since that fix).
 5. ``make release-2.1-checks`` runs the flow checks of the build, the own checks on the views, the four-state check of the copy, the scan enable report with the flow's and with the views' parasitics, the metal-only change tests on the release's routed database, the path classes and the power breakdown at both clocks, the open time of the control registers' clock gates on the workload (``scripts/check_gate_duty.py``), the comparison of the LEF's outline and pin shapes and of the setpoint pin order with release 2.0's (committed in ``views/release_2.0`` and held to the release 2.0 manifest first), and writes the input hold table of Gladewater-SEA integration notes from the views.
-6. A manifest of the views is written to ``build/release-2.1/views/manifest.txt``.
 
-The change tests start from the release's ``REVISION``: their lists for 0x0201 (``tests/cases/eco_revision_0202.txt`` and ``eco_revision_fdfe.txt``) run on release 2.1's routed database, while ``make eco-tests`` on this checkout's build uses the lists for 0x0101. ``make signoff`` runs steps 1 to 5 in the current checkout.
+This checkout writes the Liberty views with the fix of design review F8, so they are not the released ones. The released views of release 2.1 come from its commit: ``make release-2.1`` clones the repository at 409ecdb, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``. That run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1.
+
+The change tests start from the release's ``REVISION``: their lists for 0x0201 (``tests/cases/eco_revision_0202.txt`` and ``eco_revision_fdfe.txt``) run on release 2.1's routed database, while ``make eco-tests`` on this checkout's build uses the lists for 0x0101.
 
 Earlier releases
 ~~~~~~~~~~~~~~~~
 
-Release 2.0 set ``REVISION`` to 0x0200 by metal alone on the all-layer build of its commit's RTL, because its RTL copy, laid out whole, did not route at 6.667 ns (run record The 150 MHz grade, How release 2.0 sets REVISION). ``make release-2.0`` builds it from its release commit in a clone, with that commit's Makefile, limits and configurations, and holds its views to ``views/manifest_2.0.txt``. ``make release-1.2`` does the same for release 1.2 with ``views/manifest_1.2.txt``.
+Release 2.0 set ``REVISION`` to 0x0200 by metal alone on the all-layer build of its commit's RTL, because its RTL copy, laid out whole, did not route at 6.667 ns (run record The 150 MHz grade, How release 2.0 sets REVISION). ``make release-2.0`` builds it from its release commit in a clone, with that commit's Makefile, limits and configurations, and holds its views to ``views/manifest_2.0.txt``. ``make release-1.2`` does the same for release 1.2 with ``views/manifest_1.2.txt``, and ``make release-2.1`` for release 2.1 with ``views/manifest_2.1.txt``.
 
 Planned size
 ------------

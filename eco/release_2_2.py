@@ -7,8 +7,9 @@ cell of the release 2.1 layout; this script holds the mapping of the change's lo
 writes eco/release_2_2.txt (the edits that flow/13_eco.tcl applies) and eco/release_2_2_registers.txt
 (the change's registers and the spare flip-flops that hold them).
 
-Usage: python3 eco/release_2_2.py [--check]
---check writes nothing and fails if either committed file differs from what the mapping gives.
+Usage: python3 eco/release_2_2.py [--check | --table]
+--check writes nothing and fails if either committed file differs from what the mapping gives;
+--table prints the mapping as a table for the run record.
 """
 
 import pathlib
@@ -166,7 +167,22 @@ def flop_name(label):
     raise SystemExit(f"CHANGE LIST FAIL: no register {label}")
 
 
+def table():
+    """The mapping as a table of the run record: each register and gate, its spare cell and its inputs."""
+    print(".. list-table:: Mapping of release 2.2 onto spare cells (written by eco/release_2_2.py --table)")
+    print("   :header-rows: 1\n")
+    print("   * - Net or register\n     - Spare cell\n     - Function of the inputs")
+    for register, cluster, index, label in FLOPS:
+        print(f"   * - ``{register}``\n     - ``{spare(cluster, 'sdfrbp_1', index)}``\n     - data ``{FLOP_D[label]}``")
+    for group, out, cell, cluster, index, pins in GATES:
+        inputs = ", ".join(f"{pin} ``{net}``" for pin, net in pins.items())
+        print(f"   * - ``{out}``\n     - ``{spare(cluster, cell, index)}``\n     - {cell.split('_')[0]}: {inputs}")
+
+
 def main():
+    if sys.argv[1:] == ["--table"]:
+        table()
+        return
     check = sys.argv[1:] == ["--check"]
     if sys.argv[1:] not in ([], ["--check"]):
         raise SystemExit(__doc__)
