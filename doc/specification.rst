@@ -912,7 +912,7 @@ Release 2.2 adds the count of a field's flagged points, bits 63:58 of the second
 
 **Built from spares.** The push word's bits 63:58 are 0 in a second summary word, and bit 95 is 1 in a second summary word alone, so each bit's new value is ``push[95] ? flagged_count_q[k] : push[k]`` on the old push net, which moves the FIFO entries' data pins of that bit to a spare gate. Bits 62 and 63 share one net in release 2.1, because they are equal in every word of that release, and are split. The flagged point term is rebuilt from the terms that the flag registers' data logic takes, since synthesis folded each flag into that logic. The change list gives every edit with what it builds, and the match of the three registers' eight flip-flops to the spare flip-flops is committed with it (``eco/release_2_2_registers.txt``). Both are written by ``eco/release_2_2.py``, which holds the mapping; the release build checks that they are current.
 
-The OR of the nine flags takes twelve terms from the inputs of the flag registers' data gates, in the two clusters on either side of the flag registers (``c4r0`` and ``c5r0``), four gate levels deep, and ``flag_point_q`` stands in ``c5r0``. The bit gates of the push word stand beside the FIFO, in ``c5r0`` and ``c5r1``. The count and its control take ``c5r1``, ``c5r2``, ``c4r1`` and ``c4r2``, where the spare flip-flops of the count bits stand. Spare complex gates with inputs on the clusters' spare tie cells stand in for NAND and NOR gates where a cluster has run out of them, so that no net takes a gate twice and the fanout limit of eight holds, ``Q_N`` of the spare flip-flops gives the complements, and three spare buffers drive the nets that fan out across clusters. The spare diodes were not needed: the stage found no antenna violation.
+The OR of the nine flags takes twelve terms from the inputs of the flag registers' data gates, in the two clusters on either side of the flag registers (``c4r0`` and ``c5r0``), four gate levels deep, and ``flag_point_q`` stands in ``c5r0``. The bit gates of the push word stand beside the FIFO, in ``c5r0`` and ``c5r1``. The count and its control take ``c5r1``, ``c5r2``, ``c4r1`` and ``c4r2``, where the spare flip-flops of the count bits stand. Spare complex gates with two inputs on one net stand in for NAND and NOR gates where a cluster has run out of them, ``Q_N`` of the spare flip-flops gives the complements, and five spare buffers drive the nets that fan out across clusters, so that no net has more than the kit's eight loads. The spare diodes were not needed: the stage found no antenna violation.
 
 .. list-table:: Spares taken by release 2.2 (from ``eco/release_2_2.py``)
    :header-rows: 1
@@ -930,16 +930,16 @@ The OR of the nine flags takes twelve terms from the inputs of the flag register
      - 17: every logic gate but one ``inv_1`` and ``inv_4``, one ``buf_2``, ``buf_8``, 2 flip-flops
      - ``inv_1``, ``inv_4``, ``buf_2``, ties, 2 diodes
    * - ``c4r1``
-     - 19: every logic gate but one ``inv_1`` and ``inv_4``, one ``buf_2``, ``buf_8``, 2 flip-flops, both ties
-     - ``inv_1``, ``inv_4``, ``buf_2``, 2 diodes
+     - 17: every logic gate but one ``inv_1`` and ``inv_4``, one ``buf_2``, ``buf_8``, 2 flip-flops
+     - ``inv_1``, ``inv_4``, ``buf_2``, ties, 2 diodes
    * - ``c5r2``
-     - 15: ``mux2``, 2 ``nand2``, ``inv_1``, 2 ``nor2``, ``buf_8``, ``o21ai``, ``xor2``, ``a22oi``, ``a21oi``, 2 flip-flops, both ties
-     - ``inv_1``, ``inv_4``, ``and2``, ``or2``, ``xnor2``, 2 ``buf_2``, 2 diodes
+     - 15: ``mux2``, 2 ``nand2``, ``inv_1``, 2 ``nor2``, ``buf_8``, 2 ``buf_2``, ``o21ai``, ``xor2``, ``a22oi``, ``a21oi``, 2 flip-flops
+     - ``inv_1``, ``inv_4``, ``and2``, ``or2``, ``xnor2``, ties, 2 diodes
    * - ``c4r2``
      - 6: ``and2``, ``nand2``, ``xor2``, ``nor2``, ``buf_2``, 1 flip-flop
      - 2 ``inv_1``, ``inv_4``, ``nand2``, ``nor2``, ``or2``, ``a21oi``, ``a22oi``, ``o21ai``, ``xnor2``, ``mux2``, ``buf_2``, ``buf_8``, 1 flip-flop, ties, 2 diodes
 
-The other 18 clusters are untouched. Of the 528 gates, ties and flip-flops, release 2.2 takes 74 (62 gates, 4 ties and 8 flip-flops) and leaves 454.
+The other 18 clusters are untouched. Of the 528 gates, ties and flip-flops, release 2.2 takes 72 (64 gates and 8 flip-flops) and leaves 456.
 
 Building a metal-only release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

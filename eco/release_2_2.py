@@ -13,7 +13,6 @@ Usage: python3 eco/release_2_2.py [--check | --table]
 """
 
 import pathlib
-import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -93,6 +92,7 @@ GATES = [
     ("update", "eco22_start_n", "inv_1", "E", 0, {"A": START}),
     ("update", "eco22_l_raw", "nor2_1", "E", 0, {"A": "eco22_w_n", "B": "eco22_start_n"}),
     ("update", "eco22_l", "buf_8", "E", 0, {"A": "eco22_l_raw"}),
+    ("update", "eco22_l_east", "buf_2", "E", 1, {"A": "eco22_l"}),
     # count: saturation, step and bits
     ("count", "eco22_e1", "nand2_1", "D", 0, {"A": "C0.Q", "B": "C1.Q"}),
     ("count", "eco22_e2", "nand2_1", "D", 1, {"A": "C2.Q", "B": "C3.Q"}),
@@ -103,31 +103,32 @@ GATES = [
     ("count", "eco22_h2", "a21oi_1", "C", 0, {"A1": "eco22_f", "A2": "eco22_e3", "B1": START}),
     ("count", "eco22_a_raw", "and2_1", "C", 0, {"A": "eco22_h1", "B": "eco22_h2"}),
     ("count", "eco22_a", "buf_8", "C", 0, {"A": "eco22_a_raw"}),
+    ("count", "eco22_a_east", "buf_2", "E", 0, {"A": "eco22_a"}),
     # bit 0
     ("count", "eco22_x0", "xor2_1", "C", 0, {"A": "C0.Q", "B": "eco22_a"}),
     ("count", "eco22_d0", "mux2_1", "D", 0, {"A0": "eco22_x0", "A1": "F.Q", "S": "eco22_l"}),
     # bit 1
-    ("count", "eco22_p1_n", "o21ai_1", "E", 0, {"A1": "eco22_a", "A2": "E.LOW", "B1": "C0.Q"}),
+    ("count", "eco22_p1_n", "o21ai_1", "E", 0, {"A1": "eco22_a_east", "A2": "eco22_a_east", "B1": "C0.Q"}),
     ("count", "eco22_y1", "xor2_1", "E", 0, {"A": "C1.Q", "B": "eco22_p1_n"}),
-    ("count", "eco22_d1", "a22oi_1", "E", 0, {"A1": "eco22_l", "A2": "E.HIGH", "B1": "eco22_y1", "B2": "E.HIGH"}),
+    ("count", "eco22_d1", "a22oi_1", "E", 0, {"A1": "eco22_l_east", "A2": "eco22_l_east", "B1": "eco22_y1", "B2": "eco22_y1"}),
     # bit 2
     ("count", "eco22_q2", "nor2_1", "E", 1, {"A": "C0.QN", "B": "C1.QN"}),
     ("count", "eco22_p2_n", "nand2_1", "E", 1, {"A": "eco22_a", "B": "eco22_q2"}),
     ("count", "eco22_y2", "xnor2_1", "C", 0, {"A": "C2.QN", "B": "eco22_p2_n"}),
-    ("count", "eco22_d2", "a21oi_1", "E", 0, {"A1": "eco22_l", "A2": "E.HIGH", "B1": "eco22_y2"}),
+    ("count", "eco22_d2", "a21oi_1", "E", 0, {"A1": "eco22_l_east", "A2": "eco22_l_east", "B1": "eco22_y2"}),
     # bit 3
     ("count", "eco22_q3", "nor2_1", "D", 1, {"A": "eco22_e1", "B": "C2.QN"}),
-    ("count", "eco22_p3_n", "o21ai_1", "D", 0, {"A1": "eco22_a", "A2": "D.LOW", "B1": "eco22_q3"}),
+    ("count", "eco22_p3_n", "o21ai_1", "D", 0, {"A1": "eco22_a", "A2": "eco22_a", "B1": "eco22_q3"}),
     ("count", "eco22_y3", "xor2_1", "D", 0, {"A": "C3.Q", "B": "eco22_p3_n"}),
     ("count", "eco22_d3_n", "or2_1", "D", 0, {"A": "eco22_l", "B": "eco22_y3"}),
     ("count", "eco22_d3", "inv_1", "D", 0, {"A": "eco22_d3_n"}),
     # bit 4
-    ("count", "eco22_p4_n", "a22oi_1", "D", 0, {"A1": "eco22_a", "A2": "eco22_f", "B1": "D.LOW", "B2": "D.LOW"}),
+    ("count", "eco22_p4_n", "a22oi_1", "D", 0, {"A1": "eco22_a", "A2": "eco22_f", "B1": "eco22_a", "B2": "eco22_f"}),
     ("count", "eco22_y4", "xnor2_1", "D", 0, {"A": "C4.QN", "B": "eco22_p4_n"}),
-    ("count", "eco22_d4", "a21oi_1", "D", 0, {"A1": "eco22_l", "A2": "D.HIGH", "B1": "eco22_y4"}),
+    ("count", "eco22_d4", "a21oi_1", "D", 0, {"A1": "eco22_l", "A2": "eco22_l", "B1": "eco22_y4"}),
     # bit 5
     ("count", "eco22_q5", "and2_1", "G", 0, {"A": "eco22_f", "B": "C4.Q"}),
-    ("count", "eco22_p5_n", "nand2_1", "G", 0, {"A": "eco22_a", "B": "eco22_q5"}),
+    ("count", "eco22_p5_n", "nand2_1", "G", 0, {"A": "eco22_a_east", "B": "eco22_q5"}),
     ("count", "eco22_y5", "xor2_1", "G", 0, {"A": "C5.Q", "B": "eco22_p5_n"}),
     ("count", "eco22_d5", "nor2_1", "G", 0, {"A": "eco22_l", "B": "eco22_y5"}),
     # repeaters of the count bits that reach the push word from far clusters
@@ -199,16 +200,6 @@ def main():
         q_nets[f"{label}.Q"] = f"{name}_scan_q"
         q_nets[f"{label}.QN"] = f"eco22_{label.lower()}_n"
 
-    # Constants from the clusters' spare tie cells, for gate inputs that a smaller gate would not have
-    ties = {}
-    for group, out, cell, cluster, index, pins in GATES:
-        for net in pins.values():
-            match = re.fullmatch(r"([A-Z])\.(HIGH|LOW)", net)
-            if match:
-                ties[net] = (match.group(1), match.group(2))
-    for net, (cluster, level) in sorted(ties.items()):
-        q_nets[net] = f"eco22_{CLUSTERS[cluster]}_{level.lower()}"
-
     def net_of(net):
         return q_nets.get(net, net)
 
@@ -221,15 +212,6 @@ def main():
         group = "flag" if label == "F" else "update" if label == "U" else "count"
         group_lines[group] += [f"# {register} in {name}", f"use {name}",
                                f"net eco22_{label.lower()}_n", f"connect {name}/Q_N eco22_{label.lower()}_n"]
-    for net, (cluster, level) in sorted(ties.items()):
-        cell = "tiehi" if level == "HIGH" else "tielo"
-        name = spare(cluster, cell, 0)
-        if name in used:
-            raise SystemExit(f"CHANGE LIST FAIL: {name} is taken twice")
-        used[name] = net
-        pin = "L_HI" if level == "HIGH" else "L_LO"
-        group_lines["count"] += [f"# {q_nets[net]}: a constant {level.lower()} for tied inputs", f"use {name}",
-                                 f"net {q_nets[net]}", f"connect {name}/{pin} {q_nets[net]}"]
     for group, out, cell, cluster, index, pins in GATES:
         name = spare(cluster, cell, index)
         if name in used:
@@ -276,7 +258,7 @@ def main():
             print(f"wrote {path.relative_to(ROOT)}")
     if failed:
         sys.exit(1)
-    print(f"{len(GATES)} gates, {len(ties)} tie cells and {len(FLOPS)} flip-flops of {len(CLUSTERS)} clusters")
+    print(f"{len(GATES)} gates and {len(FLOPS)} flip-flops of {len(CLUSTERS)} clusters")
 
 
 if __name__ == "__main__":

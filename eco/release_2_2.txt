@@ -142,6 +142,11 @@ use spare_c5r2_buf_8_0
 net eco22_l
 connect spare_c5r2_buf_8_0/X eco22_l
 connect spare_c5r2_buf_8_0/A eco22_l_raw
+# eco22_l_east = buf(A=eco22_l)
+use spare_c5r2_buf_2_1
+net eco22_l_east
+connect spare_c5r2_buf_2_1/X eco22_l_east
+connect spare_c5r2_buf_2_1/A eco22_l
 connect spare_c5r2_sdfrbp_1_0/D eco22_u_next
 
 # The count: A = W & flag_point_q & ~point_q[0] & count < 63 steps it by one; bit k toggles when A
@@ -170,22 +175,6 @@ connect spare_c4r1_sdfrbp_1_1/Q_N eco22_c4_n
 use spare_c4r2_sdfrbp_1_0
 net eco22_c5_n
 connect spare_c4r2_sdfrbp_1_0/Q_N eco22_c5_n
-# eco22_c4r1_high: a constant high for tied inputs
-use spare_c4r1_tiehi_0
-net eco22_c4r1_high
-connect spare_c4r1_tiehi_0/L_HI eco22_c4r1_high
-# eco22_c4r1_low: a constant low for tied inputs
-use spare_c4r1_tielo_0
-net eco22_c4r1_low
-connect spare_c4r1_tielo_0/L_LO eco22_c4r1_low
-# eco22_c5r2_high: a constant high for tied inputs
-use spare_c5r2_tiehi_0
-net eco22_c5r2_high
-connect spare_c5r2_tiehi_0/L_HI eco22_c5r2_high
-# eco22_c5r2_low: a constant low for tied inputs
-use spare_c5r2_tielo_0
-net eco22_c5r2_low
-connect spare_c5r2_tielo_0/L_LO eco22_c5r2_low
 # eco22_e1 = nand2(A=C0.Q B=C1.Q)
 use spare_c4r1_nand2_1_0
 net eco22_e1
@@ -239,6 +228,11 @@ use spare_c5r1_buf_8_0
 net eco22_a
 connect spare_c5r1_buf_8_0/X eco22_a
 connect spare_c5r1_buf_8_0/A eco22_a_raw
+# eco22_a_east = buf(A=eco22_a)
+use spare_c5r2_buf_2_0
+net eco22_a_east
+connect spare_c5r2_buf_2_0/X eco22_a_east
+connect spare_c5r2_buf_2_0/A eco22_a
 # eco22_x0 = xor2(A=C0.Q B=eco22_a)
 use spare_c5r1_xor2_1_0
 net eco22_x0
@@ -252,12 +246,12 @@ connect spare_c4r1_mux2_1_0/X eco22_d0
 connect spare_c4r1_mux2_1_0/A0 eco22_x0
 connect spare_c4r1_mux2_1_0/A1 spare_c5r0_sdfrbp_1_0_scan_q
 connect spare_c4r1_mux2_1_0/S eco22_l
-# eco22_p1_n = o21ai(A1=eco22_a A2=E.LOW B1=C0.Q)
+# eco22_p1_n = o21ai(A1=eco22_a_east A2=eco22_a_east B1=C0.Q)
 use spare_c5r2_o21ai_1_0
 net eco22_p1_n
 connect spare_c5r2_o21ai_1_0/Y eco22_p1_n
-connect spare_c5r2_o21ai_1_0/A1 eco22_a
-connect spare_c5r2_o21ai_1_0/A2 eco22_c5r2_low
+connect spare_c5r2_o21ai_1_0/A1 eco22_a_east
+connect spare_c5r2_o21ai_1_0/A2 eco22_a_east
 connect spare_c5r2_o21ai_1_0/B1 spare_c5r1_sdfrbp_1_0_scan_q
 # eco22_y1 = xor2(A=C1.Q B=eco22_p1_n)
 use spare_c5r2_xor2_1_0
@@ -265,14 +259,14 @@ net eco22_y1
 connect spare_c5r2_xor2_1_0/X eco22_y1
 connect spare_c5r2_xor2_1_0/A spare_c5r2_sdfrbp_1_1_scan_q
 connect spare_c5r2_xor2_1_0/B eco22_p1_n
-# eco22_d1 = a22oi(A1=eco22_l A2=E.HIGH B1=eco22_y1 B2=E.HIGH)
+# eco22_d1 = a22oi(A1=eco22_l_east A2=eco22_l_east B1=eco22_y1 B2=eco22_y1)
 use spare_c5r2_a22oi_1_0
 net eco22_d1
 connect spare_c5r2_a22oi_1_0/Y eco22_d1
-connect spare_c5r2_a22oi_1_0/A1 eco22_l
-connect spare_c5r2_a22oi_1_0/A2 eco22_c5r2_high
+connect spare_c5r2_a22oi_1_0/A1 eco22_l_east
+connect spare_c5r2_a22oi_1_0/A2 eco22_l_east
 connect spare_c5r2_a22oi_1_0/B1 eco22_y1
-connect spare_c5r2_a22oi_1_0/B2 eco22_c5r2_high
+connect spare_c5r2_a22oi_1_0/B2 eco22_y1
 # eco22_q2 = nor2(A=C0.QN B=C1.QN)
 use spare_c5r2_nor2_1_1
 net eco22_q2
@@ -291,12 +285,12 @@ net eco22_y2
 connect spare_c5r1_xnor2_1_0/Y eco22_y2
 connect spare_c5r1_xnor2_1_0/A eco22_c2_n
 connect spare_c5r1_xnor2_1_0/B eco22_p2_n
-# eco22_d2 = a21oi(A1=eco22_l A2=E.HIGH B1=eco22_y2)
+# eco22_d2 = a21oi(A1=eco22_l_east A2=eco22_l_east B1=eco22_y2)
 use spare_c5r2_a21oi_1_0
 net eco22_d2
 connect spare_c5r2_a21oi_1_0/Y eco22_d2
-connect spare_c5r2_a21oi_1_0/A1 eco22_l
-connect spare_c5r2_a21oi_1_0/A2 eco22_c5r2_high
+connect spare_c5r2_a21oi_1_0/A1 eco22_l_east
+connect spare_c5r2_a21oi_1_0/A2 eco22_l_east
 connect spare_c5r2_a21oi_1_0/B1 eco22_y2
 # eco22_q3 = nor2(A=eco22_e1 B=C2.QN)
 use spare_c4r1_nor2_1_1
@@ -304,12 +298,12 @@ net eco22_q3
 connect spare_c4r1_nor2_1_1/Y eco22_q3
 connect spare_c4r1_nor2_1_1/A eco22_e1
 connect spare_c4r1_nor2_1_1/B eco22_c2_n
-# eco22_p3_n = o21ai(A1=eco22_a A2=D.LOW B1=eco22_q3)
+# eco22_p3_n = o21ai(A1=eco22_a A2=eco22_a B1=eco22_q3)
 use spare_c4r1_o21ai_1_0
 net eco22_p3_n
 connect spare_c4r1_o21ai_1_0/Y eco22_p3_n
 connect spare_c4r1_o21ai_1_0/A1 eco22_a
-connect spare_c4r1_o21ai_1_0/A2 eco22_c4r1_low
+connect spare_c4r1_o21ai_1_0/A2 eco22_a
 connect spare_c4r1_o21ai_1_0/B1 eco22_q3
 # eco22_y3 = xor2(A=C3.Q B=eco22_p3_n)
 use spare_c4r1_xor2_1_0
@@ -328,26 +322,26 @@ use spare_c4r1_inv_1_0
 net eco22_d3
 connect spare_c4r1_inv_1_0/Y eco22_d3
 connect spare_c4r1_inv_1_0/A eco22_d3_n
-# eco22_p4_n = a22oi(A1=eco22_a A2=eco22_f B1=D.LOW B2=D.LOW)
+# eco22_p4_n = a22oi(A1=eco22_a A2=eco22_f B1=eco22_a B2=eco22_f)
 use spare_c4r1_a22oi_1_0
 net eco22_p4_n
 connect spare_c4r1_a22oi_1_0/Y eco22_p4_n
 connect spare_c4r1_a22oi_1_0/A1 eco22_a
 connect spare_c4r1_a22oi_1_0/A2 eco22_f
-connect spare_c4r1_a22oi_1_0/B1 eco22_c4r1_low
-connect spare_c4r1_a22oi_1_0/B2 eco22_c4r1_low
+connect spare_c4r1_a22oi_1_0/B1 eco22_a
+connect spare_c4r1_a22oi_1_0/B2 eco22_f
 # eco22_y4 = xnor2(A=C4.QN B=eco22_p4_n)
 use spare_c4r1_xnor2_1_0
 net eco22_y4
 connect spare_c4r1_xnor2_1_0/Y eco22_y4
 connect spare_c4r1_xnor2_1_0/A eco22_c4_n
 connect spare_c4r1_xnor2_1_0/B eco22_p4_n
-# eco22_d4 = a21oi(A1=eco22_l A2=D.HIGH B1=eco22_y4)
+# eco22_d4 = a21oi(A1=eco22_l A2=eco22_l B1=eco22_y4)
 use spare_c4r1_a21oi_1_0
 net eco22_d4
 connect spare_c4r1_a21oi_1_0/Y eco22_d4
 connect spare_c4r1_a21oi_1_0/A1 eco22_l
-connect spare_c4r1_a21oi_1_0/A2 eco22_c4r1_high
+connect spare_c4r1_a21oi_1_0/A2 eco22_l
 connect spare_c4r1_a21oi_1_0/B1 eco22_y4
 # eco22_q5 = and2(A=eco22_f B=C4.Q)
 use spare_c4r2_and2_1_0
@@ -355,11 +349,11 @@ net eco22_q5
 connect spare_c4r2_and2_1_0/X eco22_q5
 connect spare_c4r2_and2_1_0/A eco22_f
 connect spare_c4r2_and2_1_0/B spare_c4r1_sdfrbp_1_1_scan_q
-# eco22_p5_n = nand2(A=eco22_a B=eco22_q5)
+# eco22_p5_n = nand2(A=eco22_a_east B=eco22_q5)
 use spare_c4r2_nand2_1_0
 net eco22_p5_n
 connect spare_c4r2_nand2_1_0/Y eco22_p5_n
-connect spare_c4r2_nand2_1_0/A eco22_a
+connect spare_c4r2_nand2_1_0/A eco22_a_east
 connect spare_c4r2_nand2_1_0/B eco22_q5
 # eco22_y5 = xor2(A=C5.Q B=eco22_p5_n)
 use spare_c4r2_xor2_1_0
