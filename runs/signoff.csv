@@ -42,3 +42,32 @@ sea_1_2,setup_slack_ns,0.800568
 sea_1_2,synth_cells,22829
 sea_1_2,timed_endpoints,19488
 sea_1_2,wire_length_um,1.82973e+06
+sea_2_2,bench_cycles_per_point,249
+sea_2_2,cell_area_um2,454021
+sea_2_2,core_area_um2,1.55159e+06
+sea_2_2,die_area_um2,1.6274e+06
+sea_2_2,excepted_endpoints,4645
+sea_2_2,exceptions,19
+sea_2_2,hold_slack_ns,0.080856
+sea_2_2,max_delays_ns,67.52
+sea_2_2,period_ns,7.52
+sea_2_2,power_mw,49.2354
+sea_2_2,setup_slack_ns,1.49575
+sea_2_2,synth_cells,22434
+sea_2_2,timed_endpoints,19563
+sea_2_2,wire_length_um,1.91693e+06
+sea_2_2_150,bench_cycles_per_point,249
+sea_2_2_150,cell_area_um2,454021
+sea_2_2_150,core_area_um2,1.55159e+06
+sea_2_2_150,die_area_um2,1.6274e+06
+sea_2_2_150,energy_per_point_nj,91.4256
+sea_2_2_150,excepted_endpoints,4645
+sea_2_2_150,exceptions,19
+sea_2_2_150,hold_slack_ns,0.080856
+sea_2_2_150,max_delays_ns,66.667
+sea_2_2_150,period_ns,6.667
+sea_2_2_150,power_mw,55.0729
+sea_2_2_150,setup_slack_ns,0.642749
+sea_2_2_150,synth_cells,22434
+sea_2_2_150,timed_endpoints,19563
+sea_2_2_150,wire_length_um,1.91693e+06
