@@ -696,8 +696,8 @@ release-2.2-checks:
 	@mkdir -p $(R22_CHECKS)
 	@failed=""; \
 	$(MAKE) --no-print-directory own-checks $(R22_LAYOUT) || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory eco-base-layers FINAL_GDS=$(R22_BASE_FLOW)/$(DESIGN).gds ECO_DIR=$(R22_ECO) \
-	    || failed="$$failed base-layers"; \
+	$(MAKE) --no-print-directory eco-base-layers FINAL_GDS=$(R22_BASE_FLOW)/$(DESIGN).gds ROUTED_DEF=$(R22_BASE_FLOW)/12_finish.def \
+	    ECO_DIR=$(R22_ECO) -o $(R22_BASE_FLOW)/$(DESIGN).gds || failed="$$failed base-layers"; \
 	$(MAKE) --no-print-directory eco-equivalence ECO_DIR=$(R22_ECO) ECO_CHANGES=$(R22_CHANGES) SYNTH_DIR=$(R22_SYNTH) \
 	    RTL_FILES="$(R22_RTL_FILES)" || failed="$$failed equivalence"; \
 	tools/xcheck.sh $(R22_SOURCE)/files.f || failed="$$failed xcheck"; \
