@@ -174,7 +174,7 @@ def table():
     print("   :header-rows: 1\n")
     print("   * - Net or register\n     - Spare cell\n     - Function of the inputs")
     for register, cluster, index, label in FLOPS:
-        print(f"   * - ``{register}``\n     - ``{spare(cluster, 'sdfrbp_1', index)}``\n     - data ``{FLOP_D[label]}``")
+        print(f"   * - ``{register}`` ({label})\n     - ``{spare(cluster, 'sdfrbp_1', index)}``\n     - data ``{FLOP_D[label]}``")
     for group, out, cell, cluster, index, pins in GATES:
         inputs = ", ".join(f"{pin} ``{net}``" for pin, net in pins.items())
         print(f"   * - ``{out}``\n     - ``{spare(cluster, cell, index)}``\n     - {cell.split('_')[0]}: {inputs}")
@@ -242,8 +242,8 @@ def main():
     lines += ["# Set REVISION to 0x0202", "# Bit 0 moves to its tie-low cell and bit 1 to its tie-high cell.",
               "tie 0 low", "tie 1 high", ""]
     registers = ["# Registers of release 2.2 and the spare flip-flops that hold them",
-                 "# Written by eco/release_2_2.py from its mapping. The equivalence check of the change renames",
-                 "# each spare flip-flop of the changed netlist to its register's name before it compares.",
+                 "# Written by eco/release_2_2.py from its mapping. The equivalence checks of the change leave",
+                 "# registers free and pair them by their own search, so they do not read this list.",
                  "# register  spare_flip_flop"]
     registers += [f"{register} {spare(cluster, 'sdfrbp_1', index)}" for register, cluster, index, label in FLOPS]
     outputs = {CHANGES: "\n".join(lines), REGISTERS: "\n".join(registers) + "\n"}

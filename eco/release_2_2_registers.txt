@@ -1,6 +1,6 @@
 # Registers of release 2.2 and the spare flip-flops that hold them
-# Written by eco/release_2_2.py from its mapping. The equivalence check of the change renames
-# each spare flip-flop of the changed netlist to its register's name before it compares.
+# Written by eco/release_2_2.py from its mapping. The equivalence checks of the change leave
+# registers free and pair them by their own search, so they do not read this list.
 # register  spare_flip_flop
 u_post.flag_point_q spare_c5r0_sdfrbp_1_0
 u_post.flag_update_q spare_c5r2_sdfrbp_1_0
