@@ -387,7 +387,7 @@ Release 2.2 adds the count of a field's flagged points by metal alone on the rel
    * - T1
      - The plan named three registers, which are eight flip-flops, and gave no spare budget; the four nearest clusters hold 44 gates that are not inverters or buffers, against an estimate of 45 to 55.
      - High (build)
-     - The change takes 64 gates and 8 spare flip-flops of six clusters (eco/release_2_2.py), with ``Q_N`` for inversions, spare complex gates with two inputs on one net standing in for NAND and NOR, spare buffers where a net would pass the fanout limit of eight, and each push bit built as ``push[k] | (push[95] & count[k])``. The match of the eight registers is committed (eco/release_2_2_registers.txt).
+     - The change takes 64 gates and 8 spare flip-flops of six clusters (eco/release_2_2.py), with ``Q_N`` for inversions, spare complex gates with two inputs on one net standing in for NAND and NOR, spare buffers where a net would pass the fanout limit of eight, and each push bit built as ``push[k] | (push[95] & count[k])``. The match of the eight registers is committed (eco/release_2_2_registers.txt); the equivalence checks pair registers by their own search and do not read it.
      - Release 2.2 run: the metal-only stage, ``frozen``, ``equiv``, ``make release-2.2-checks`` (change paths, floorplan with the taken spares)
    * - T2
      - No net carries a point's flag: each flag register's data logic folds the point's flag into a complex gate with the held flag, so the OR of nine flags is a sum of products.

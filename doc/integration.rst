@@ -1,14 +1,14 @@
 Gladewater-SEA integration notes
 ================================
 
-Gladewater-SEA is delivered as one flat hard macro for the chip's top level. These notes describe release 2.1, as Gladewater-SEA release notes give it. Release 2.1 is the 150 MHz grade with its power recovered: one new layout, closed with ``clk`` at 6.667 ns and signed off at 6.667 ns and at 7.52 ns, in the outline, pins and pin order of releases 1.1 to 2.0, so that a chip can take it in the same place and run it at 133 or 150 MHz. It takes 55.06 mW on the workload at 150 MHz and 49.22 mW at 133 MHz at the typical corner. It uses the IHP SG13G2 layers Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. Its function, ports and registers are given in Gladewater-SEA interface, and its design, budgets and floorplan in Gladewater-SEA specification.
+Gladewater-SEA is delivered as one flat hard macro for the chip's top level. These notes describe release 2.2, as Gladewater-SEA release notes give it (its release run at commit dfc931b). Release 2.2 is release 2.1's layout, the 150 MHz grade with its power recovered, with one record field added by metal and vias alone: bits 63:58 of the second summary word count the field's flagged points (Gladewater-SEA interface, Fields). It is signed off at 6.667 ns and at 7.52 ns in the outline, pins and pin order of releases 1.1 to 2.1, so that a chip can take it in the same place and run it at 133 or 150 MHz. It takes 55.07 mW on the workload at 150 MHz and 49.24 mW at 133 MHz at the typical corner. It uses the IHP SG13G2 layers Metal1 to TopMetal1 and leaves TopMetal2 to the chip grid. Its function, ports and registers are given in Gladewater-SEA interface, and its design, budgets and floorplan in Gladewater-SEA specification.
 
 Views
 -----
 
-``make release`` builds every view from a clean checkout and an empty build folder, in one run, into ``build/release-2.1/views``, and runs the whole sign-off at both clocks and the project's own checks on them. Every view comes from the same routed database, and a rebuild gives the same files byte for byte. The text views (LEF, Liberty, SDC and the two CSV files) and the manifest of the release also stand in ``views/`` of the repository, and the sign-off proves the committed ones equal to the ones just built. ``views/manifest_2.0.txt``, ``views/manifest_1.2.txt`` and ``views/manifest_1.1.txt`` keep the manifests of releases 2.0, 1.2 and 1.1.
+``make release`` builds every view from a clean checkout and an empty build folder, in one run, into ``build/release-2.2/views``, and runs the whole sign-off at both clocks and the project's own checks on them. Every view comes from the same routed database, and a rebuild gives the same files byte for byte. The text views (LEF, Liberty, SDC and the two CSV files) and the manifest of the release also stand in ``views/`` of the repository, and the sign-off proves the committed ones equal to the ones just built. ``views/manifest_2.1.txt``, ``views/manifest_2.0.txt``, ``views/manifest_1.2.txt`` and ``views/manifest_1.1.txt`` keep the manifests of releases 2.1, 2.0, 1.2 and 1.1, and ``views/release_2.1`` the text views of release 2.1.
 
-Release 2.1 is a new layout, so take every view again but the setpoint pin order, which is byte for byte release 2.0's. The LEF abstract keeps release 2.0's outline and the shapes of all 503 pins, which the release run compares, but its obstructions and antenna figures are the new layout's. Take the hand-off constraints of the clock that your chip runs: ``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns. The scan chains were stitched again on the new placement, so the scan chain order is new and the test patterns must be generated again. The shift constraints bound the crossings between the clocks from the block's own registers (``all_registers``), so those two lines bind only in timing of the block's netlist, in its own scope, and are left out with the Liberty views, which have no inner registers.
+Release 2.2 changes metal and vias alone. Keep the LEF abstract, the setpoint pin order and the scan chain order, each byte for byte release 2.1's. Take again the GDS, the netlist, both SPEF files, the four Liberty views and the hand-off constraints of the clock that your chip runs: ``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns. The constraints differ from release 2.1's only in their clock reference, which moved to another flip-flop with the mean clock arrival (about 5 ps later at the slow corner). The Liberty views change in the tables that the change's wires reach and in the ``res_ready`` hold arcs, which release 2.1's views had 50 ps too tight (Gladewater-SEA design review, F8). The spare flip-flops that the change takes keep their places in the scan chains, so the chains shift as in release 2.1, but the test patterns must be generated again for the changed logic. The shift constraints bound the crossings between the clocks from the block's own registers (``all_registers``), so those two lines bind only in timing of the block's netlist, in its own scope, and are left out with the Liberty views, which have no inner registers.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ Register port
 
 The register port runs on ``cfg_clk`` with a four-phase handshake of ``reg_req`` and ``reg_ack``, and a 9 ns budget outside the block on every pin. Gladewater-SEA interface gives the map, the handshake, its duration and what happens when an access meets a reset. An access can be performed twice around a reset of either side, which every register of the map allows.
 
-``REVISION`` at 0x005 reads the release of the block's layout, 0x0201 for release 2.1, 0x0200 for release 2.0, 0x0102 for release 1.2 and 0x0101 for release 1.1, with the major release in bits 15:8 and the minor one in bits 7:0. Software should read it at start-up to tell one metal revision of the block from another. Each bit comes from a tie cell that a change of metal and vias can move, so a metal-only revision reads a new value without new base layers.
+``REVISION`` at 0x005 reads the release of the block's layout, 0x0202 for release 2.2, 0x0201 for release 2.1, 0x0200 for release 2.0, 0x0102 for release 1.2 and 0x0101 for release 1.1, with the major release in bits 15:8 and the minor one in bits 7:0. Software should read it at start-up to tell one metal revision of the block from another. Each bit comes from a tie cell that a change of metal and vias can move, so a metal-only revision reads a new value without new base layers.
 
 An access to ``PROFILE`` right after a profile swap can wait for as long as ``res_ready`` holds the result link back. At the top level, the master of the register port must therefore not wait for such an access before it serves the result link. If one controller drives both, it should keep taking results while the access is pending.
 
@@ -195,7 +195,7 @@ The block has eight scan chains, stitched in the layout. Each chain runs from ``
      - 0
      - one edge of each clock, one clock after the other
 
-In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,472 flip-flops and 101 clock gates through a fan-out tree of its own, with 0.901 to 1.639 ns between the port and their scan enable pins at the slow corner and edges of at most 0.332 ns (``make scan-enable-report`` on the release 2.1 layout, with its final extraction). With the sign-off's slow-corner capacitance the pins are reached in 0.947 to 1.783 ns with edges of at most 0.340 ns. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
+In the functional mode you must tie ``scan_en`` and ``scan_mode`` low at the top level or drive them low from the test controller. With ``scan_mode`` high each reset comes straight from its port, bypassing its synchronizer, and every clock gate can be opened, so the tester must hold both resets inactive through shift and capture. ``scan_en`` has a budget of 3.0 ns against each clock and reaches 3,472 flip-flops and 101 clock gates through a fan-out tree of its own, with 0.901 to 1.639 ns between the port and their scan enable pins at the slow corner and edges of at most 0.332 ns (``make scan-enable-report`` on the release 2.1 layout, with its final extraction). With the sign-off's slow-corner capacitance the pins are reached in 0.947 to 1.783 ns with edges of at most 0.340 ns in release 2.1, and in 0.954 to 1.783 ns with the same edges in release 2.2. The two clocks are asynchronous in every mode, so pulse them one after the other in capture, as the project's capture check does.
 
 Hold at the input ports
 -----------------------
@@ -210,7 +210,7 @@ For each port group and mode the tables give the worst bit:
 - Earliest arrival is the view hold plus the 0.05 ns hold uncertainty: the earliest time after the clock edge reaches the block's clock pin at which the data at the input pin may change. Your chip must give this at each corner.
 - Least ``-min`` delay is the same requirement counted as the hand-off SDC counts its budgets, from the early clock arrival at the reference register that the SDC's heading gives, with the ``sg13g2_buf_4`` ahead of the input. Every figure is below the SDC's ``-min`` budget of 0.0 ns, and the difference is the hold slack that the block keeps at that budget.
 
-The tightest input is ``scan_in[7]`` at the fast corner, into ``u_reg_bridge.reg_rdata_q[30]`` on ``cfg_clk``, which is also the sign-off's worst hold path (+0.081 ns in flat timing). Data at ``scan_in[7]`` must not change earlier than 0.154 ns after the clock edge at the ``cfg_clk`` pin, which leaves 0.080 ns at the 0.0 ns budget. The core scan inputs need 0.469 ns after the ``clk`` edge and keep 0.117 ns, and the error stream keeps 0.127 ns or more. At the slow corner every input keeps at least 0.295 ns against the budgets. Time hold at both corners. The tables are those of the release 2.1 views; hold does not depend on the core period, so they serve at both clocks.
+The tightest input is ``scan_in[7]`` at the fast corner, into ``u_reg_bridge.reg_rdata_q[30]`` on ``cfg_clk``, which is also the sign-off's worst hold path (+0.081 ns in flat timing). Data at ``scan_in[7]`` must not change earlier than 0.154 ns after the clock edge at the ``cfg_clk`` pin, which leaves 0.080 ns at the 0.0 ns budget. The core scan inputs need 0.469 ns after the ``clk`` edge and keep 0.117 ns, and the error stream keeps 0.128 ns or more. At the slow corner every input keeps at least 0.295 ns against the budgets. Time hold at both corners. The tables are those of the release 2.2 views; hold does not depend on the core period, so they serve at both clocks.
 
 The views give each requirement as a table over the slew at the clock pin and the slew at the input pin. A slower clock edge raises the requirement and a slower data edge lowers it. In the release 1.2 views, ``scan_in[0]`` needed 0.028 ns more at the fast corner when the ``clk`` slew grew from 0.025 ns to 0.1 ns, and 0.027 ns less when its own slew grew from 0.011 ns to 0.1 ns. If your clock reaches the block with a slower edge than the hand-off driver gives, take the requirement from your own timing of the views rather than from the tables.
 
@@ -227,12 +227,12 @@ Metal-only changes
 
 The block is prepared for a fix after tape-out that needs new metal masks only. It holds 24 clusters of spare gates, flip-flops, tie cells and antenna diodes, and the ECO stage of the flow (Gladewater-SEA specification, Metal-only changes) applies a change list to the released routed database without moving, adding or removing any placed cell. Its checks prove the new GDS equal to the released one on every layer below Metal1, the new netlist equal to the RTL of the change, and timing, routing and antennas in both modes at both corners.
 
-Such a change can alter, inside the block's outline, the wires and vias of Metal1 to TopMetal1 and the text of the block's netlist, and with them the values of ``REVISION``. It leaves the outline, the pins and their order, the supply straps on TopMetal1, the LEF abstract, the constraints and every layer below Metal1 as they are, so the chip's floorplan, its TopMetal2 grid and its base masks need no change. The block's timing views, SPEF, netlist and GDS are delivered again with the change, and the chip's timing must be run again with them. A spare flip-flop that a change uses stays in its scan chain, so the test patterns of the chip must be generated again when the change touches its chains, and the scan chain view is delivered again. Release 1.2 was the first such change: it moved the scan enable pins of three leaf nets of the ``scan_en`` tree to nearer leaves and set ``REVISION`` to 0x0102. Release 2.0 set its ``REVISION`` of 0x0200 in the same way on its own all-layer layout. Release 2.1 is a new all-layer layout with ``REVISION`` 0x0201 in its RTL, and its change tests run on its own routed database.
+Such a change can alter, inside the block's outline, the wires and vias of Metal1 to TopMetal1 and the text of the block's netlist, and with them the values of ``REVISION``. It leaves the outline, the pins and their order, the supply straps on TopMetal1, the LEF abstract and every layer below Metal1 as they are, so the chip's floorplan, its TopMetal2 grid and its base masks need no change. The block's timing views, SPEF, netlist, GDS and hand-off constraints are delivered again with the change, and the chip's timing must be run again with them: the constraints' clock reference follows the mean clock arrival, which rerouted nets can move. A spare flip-flop that a change uses stays in its scan chain, so the test patterns of the chip must be generated again when the change touches its chains, and the scan chain view is delivered again. Release 1.2 was the first such change: it moved the scan enable pins of three leaf nets of the ``scan_en`` tree to nearer leaves and set ``REVISION`` to 0x0102. Release 2.0 set its ``REVISION`` of 0x0200 in the same way on its own all-layer layout. Release 2.1 is a new all-layer layout with ``REVISION`` 0x0201 in its RTL, and its change tests run on its own routed database. Release 2.2 is the first change of function by metal: on release 2.1's database, rebuilt from its commit and held to its manifest, it takes 64 spare gates and 8 spare flip-flops of six clusters and sets ``REVISION`` to 0x0202 (Gladewater-SEA specification, Release 2.2: flagged points by metal). 456 of the 528 spare gates, ties and flip-flops are left for a later change.
 
 Open points
 -----------
 
-These weaknesses of the block stand at release 2.1, each with the run that showed it:
+These weaknesses of the block stand at release 2.2, each with the run that showed it:
 
 - The Liberty views hold neither the resets' bound nor the crossings' bound, since both ignore clock latency. Keep them at the top level from the constraints.
 - The views' clock-to-output arcs carry no derate, so apply the top level's derates to the block's instance.

@@ -1,6 +1,88 @@
 Gladewater-SEA release notes
 ============================
 
+Release 2.2
+-----------
+
+Release 2.2 adds one record field by metal and vias alone on release 2.1's layout: bits 63:58 of the second word of a field summary count the field's points that raised at least one of the nine limit flags, saturating at 63 (Gladewater-SEA interface, Fields). ``REVISION`` reads 0x0202. Ports, pins and pin order, outline, placement, every layer below Metal1, the clock tree, latency, 249 cycles per point, the stall rule, scan in both modes and every other record bit are release 2.1's. It was built by ``make release-2.2 RELEASE_FLAGS=--record`` at commit dfc931b from a clean checkout and an empty build folder (Gladewater-SEA sign-off record, Release 2.2): the rebuilt release 2.1 base was held to its manifest first, and ``signoff/sea_2_2_150.toml`` at 6.667 ns and ``signoff/sea_2_2.toml`` at 7.52 ns gave SIGNOFF PASS, with ``--release`` too, and every release check passed.
+
+What changed
+~~~~~~~~~~~~
+
+- The post-processor counts each field's flagged points (RTL: ``eco/release_2_2.patch``, after ``eco/release_2_1.patch``). A point's nine flag terms go into ``flag_point_q`` at the field update and the count takes them one enabled edge later, which no port sees, because the count is first read two enabled edges after the update. The three new registers (eight flip-flops) hold while ``stall_post`` is high and reset with the core reset.
+- The change list ``eco/release_2_2.txt``, written by ``eco/release_2_2.py`` from its mapping, takes 64 spare gates and 8 spare flip-flops of the clusters ``c4r0``, ``c5r0``, ``c5r1``, ``c4r1``, ``c5r2`` and ``c4r2``, and moves the FIFO's data pins of bits 58 to 63 to the new push logic. 456 of the 528 spare gates, ties and flip-flops are left (Gladewater-SEA specification, Release 2.2: flagged points by metal). No cell was added, moved or resized; the router added 16,862 um of wire on the new nets and the 193 nets that it routed again.
+- The timing views are written with each gate input timed alone, as the sign-off times them (design review F8), and now agree with flat timing within 20 ps in all 92 group checks, ``res_ready`` hold included.
+- ``REVISION`` reads 0x0202, set by the revision tie cells of bits 0 and 1.
+
+What the chip team takes again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take again: the GDS, the netlist, both SPEF files, all four Liberty views, and the hand-off constraints of the clock that the chip runs. The constraints differ from release 2.1's only in their clock reference: the rerouted nets move the mean clock arrival by about 5 ps, and another flip-flop is nearest to it (for example ``u_mac.g_bank[1].g_axis[1].product_square_q[22]`` in place of ``u_reg_file.g_limit[4].limit_value_q[3]`` in ``sea_150_func.sdc``, 1.433 ns against 1.429 ns at the slow corner). The Liberty views change in every table that the change's wires reach and in the ``res_ready`` hold arcs (F8). Keep: the LEF abstract, the setpoint pin order and the scan chain order, each byte for byte release 2.1's, as ``scripts/compare_views.py`` and ``scripts/compare_lef_pins.py`` show in the release run; the spare flip-flops that the change takes stay in their chains at their places, so the test patterns of release 2.1 still shift, but the capture of the changed logic differs and the patterns must be generated again for the new function. Software reads bits 63:58 of the second summary word from release 2.2 on (``REVISION`` 0x0202); those bits read 0 in every earlier release.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 at 6.667 ns
+     - Release 2.2 at 7.52 ns
+     - Release 2.1 at 6.667 ns
+   * - Verdict
+     - SIGNOFF PASS, 31 passed; with ``--release`` 32 passed
+     - SIGNOFF PASS, 31 passed; with ``--release`` 32 passed
+     - SIGNOFF PASS, 30 passed; with ``--release`` 31 passed
+   * - Energy per point (power x 6.667 ns x 249 cycles)
+     - 91.43 nJ, 55.07 mW (goal at most 93.5 nJ)
+     - 49.24 mW
+     - 91.40 nJ, 55.06 mW
+   * - Setup slack, functional mode, slow corner
+     - +0.643 ns
+     - +1.496 ns
+     - +0.643 ns
+   * - Setup slack, shift mode, slow corner
+     - +5.635 ns
+     - +6.488 ns
+     - +5.635 ns
+   * - Worst hold slack, fast corner, both modes
+     - +0.081 ns, ``scan_in[7]`` to ``u_reg_bridge.reg_rdata_q[30]``
+     - the same
+     - the same
+   * - Worst setup slack through a taken spare, slow corner
+     - +0.687 ns (count bit 2)
+     - not timed at 7.52 ns
+     - no change
+   * - Cells
+     - 27,590 placed, none added, moved or resized (2 revision tie cells left with no net, counted as removed)
+     - the same
+     - 27,590 placed
+   * - Spare cells
+     - 72 taken, 456 left
+     - the same
+     - 528
+   * - Wire
+     - 1.917 m, 16,862 um more than release 2.1
+     - the same
+     - 1.900 m
+   * - IR drop, VDD and VSS
+     - 0.184% and 0.180%
+     - 0.164% and 0.161%
+     - 0.184% and 0.180%
+   * - Timing views against flat timing
+     - 92 group checks within 20 ps
+     - not run at 7.52 ns
+     - 4 group checks over 20 ps (F8)
+   * - Mutants (all, control)
+     - 30 of 30, 19 of 20 caught (106 survives; 90 and 100 set aside by the check's rule, one more proved equivalent in each draw)
+     - the same
+     - 30 of 30, 18 of 20
+
+What is open
+~~~~~~~~~~~~
+
+Nothing that the sign-off judges is open, and every release check passed. Control mutant 106 survives the bench in the sign-off's draw; it and mutant 100 are proved equivalent by formal runs that ``make ci`` repeats (Gladewater-SEA sign-off record, Control survivors of release 2.1). The count's reset cannot be seen at the ports, since every field loads the count at its first point. The change's netlist that ``equiv`` reads is release 2.1's synthesis with the change's cones copied in, proved equal to the change's RTL by the equivalence checker, not a synthesis of the whole RTL (Gladewater-SEA specification, Building release 2.2). The weaknesses of release 2.1 stand.
+
 Release 2.1
 -----------
 
@@ -80,7 +162,8 @@ Nothing that the sign-off judges is open. The timing view check (``make check-mo
 How to build each release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 2.1: ``make release-2.1`` (or ``make release``) at commit 409ecdb or later, from a clean checkout.
+- Release 2.2: ``make release-2.2`` (or ``make release``) at commit dfc931b or later, from a clean checkout. It rebuilds release 2.1 from its commit in ``build/release-2.2/base`` and holds it to ``views/manifest_2.1.txt`` before the change.
+- Release 2.1: ``make release-2.1`` clones the repository at 409ecdb into ``build/release-2.1-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``; that run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1. ``make signoff`` builds release 2.1's RTL whole in the current checkout, with the timing views of the fix of F8.
 - Release 2.0: ``make release-2.0`` clones the repository at 0883a82 into ``build/release-2.0/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.0.txt``. At commit 6cfc8a5 it did so in 73 minutes: SIGNOFF PASS with both configurations and with ``--release`` (29 or 30 passed; ``lock`` not applicable in the clone), every release check passed, and all 31 rows of the manifest, views and kit files, were equal. Release 2.0 is judged there by its own limits, which have no energy goal.
 - Release 1.2: ``make release-1.2`` builds it from commit 3678132 in ``build/release-1.2/commit`` in the same way and holds its views to ``views/manifest_1.2.txt``.
 - Release 1.1: check out 84ef065 and run ``make release``. Release 1.2's build also rebuilds it there and holds it to ``views/manifest_1.1.txt``.

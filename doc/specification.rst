@@ -826,7 +826,7 @@ The 24 clusters hold 576 spare cells (528 gates, ties and flip-flops and 48 diod
 Revision register
 -----------------
 
-``REVISION`` (Gladewater-SEA interface, Register port) reads the major release in bits 15:8 and the minor release in bits 7:0: 0x0101 in release 1.1, 0x0102 in release 1.2, 0x0200 in release 2.0 and 0x0201 in release 2.1. The value is the parameter ``REVISION`` of ``sea``. The RTL in ``rtl/`` and the bench keep 0x0101, and each release sets its value in a copy of the RTL and bench by a patch: ``eco/release_1_2.patch`` (0x0102) and ``eco/release_2_0.patch`` (0x0200) for the metal changes of releases 1.2 and 2.0, and ``eco/release_2_1.patch`` (0x0201) for release 2.1, whose copy is synthesized and laid out whole. Each of its 16 bits comes from its own ``sea_revision_bit``, a wrapper that holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` and connects the bit to one of them. Two cells are needed, because the kit's two tie cells differ below Metal1. Synthesis keeps both cells and the bit's net, so the read logic reads the net and never folds the constant.
+``REVISION`` (Gladewater-SEA interface, Register port) reads the major release in bits 15:8 and the minor release in bits 7:0: 0x0101 in release 1.1, 0x0102 in release 1.2, 0x0200 in release 2.0, 0x0201 in release 2.1 and 0x0202 in release 2.2. The value is the parameter ``REVISION`` of ``sea``. The RTL in ``rtl/`` and the bench keep 0x0101, and each release sets its value in a copy of the RTL and bench by a patch: ``eco/release_1_2.patch`` (0x0102) and ``eco/release_2_0.patch`` (0x0200) for the metal changes of releases 1.2 and 2.0, and ``eco/release_2_1.patch`` (0x0201) for release 2.1, whose copy is synthesized and laid out whole. Release 2.2's RTL patch sets 0x0202 on top of release 2.1's, and its change list moves bits 0 and 1 to their other tie cells. Each of its 16 bits comes from its own ``sea_revision_bit``, a wrapper that holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` and connects the bit to one of them. Two cells are needed, because the kit's two tie cells differ below Metal1. Synthesis keeps both cells and the bit's net, so the read logic reads the net and never folds the constant.
 
 The placement stage puts the 16 pairs, each pair's two cells abutting, in a fixed block of two rows at the register file's centre after the first placement. A change of metal and vias then moves a bit's net to the other cell of its own pair, so any value can be set without new base layers. The floorplan check holds every bit to one driving tie cell of its own abutting pair, which an equivalence check could not see, because a folded or shared constant reads the same.
 
@@ -910,7 +910,7 @@ Release 2.2 adds the count of a field's flagged points, bits 63:58 of the second
 
 ``update`` has no net of its own in the release 2.1 netlist, so the change takes the statistics gates' enable, ``~stall_post & update``, which gives ``flag_update_q`` the same next state under its hold. ``point_q`` still holds the counted point at the count's edge, since the lane takes the next point at that edge at the earliest. The three registers reset to 0. The second summary word carries ``flagged_count_q`` in bits 63:58. A field closed by a new start pushes its summary at steps 0 and 1 of the new point, before that point's update, so it carries the count of its own points; a core reset clears the count with the field.
 
-**Built from spares.** The push word's bits 63:58 are 0 in a second summary word, and bit 95 is 1 in a second summary word alone, so each bit's new value is ``push[95] ? flagged_count_q[k] : push[k]`` on the old push net, which moves the FIFO entries' data pins of that bit to a spare gate. Bits 62 and 63 share one net in release 2.1, because they are equal in every word of that release, and are split. The flagged point term is rebuilt from the terms that the flag registers' data logic takes, since synthesis folded each flag into that logic. The change list gives every edit with what it builds, and the match of the three registers' eight flip-flops to the spare flip-flops is committed with it (``eco/release_2_2_registers.txt``). Both are written by ``eco/release_2_2.py``, which holds the mapping; the release build checks that they are current.
+**Built from spares.** The push word's bits 63:58 are 0 in a second summary word, and bit 95 is 1 in a second summary word alone, so each bit's new value is ``push[95] ? flagged_count_q[k] : push[k]`` on the old push net, which moves the FIFO entries' data pins of that bit to a spare gate. Bits 62 and 63 share one net in release 2.1, because they are equal in every word of that release, and are split. The flagged point term is rebuilt from the terms that the flag registers' data logic takes, since synthesis folded each flag into that logic. The change list gives every edit with what it builds, and the match of the three registers' eight flip-flops to the spare flip-flops is committed with it (``eco/release_2_2_registers.txt``). The equivalence checks of the change leave registers free and find the pairing themselves, so they prove the changed netlist equal to the change's RTL without reading the match, and a wrong match would not fail them. Both are written by ``eco/release_2_2.py``, which holds the mapping; the release build checks that they are current.
 
 The OR of the nine flags takes twelve terms from the inputs of the flag registers' data gates, in the two clusters on either side of the flag registers (``c4r0`` and ``c5r0``), four gate levels deep, and ``flag_point_q`` stands in ``c5r0``. The bit gates of the push word stand beside the FIFO, in ``c5r0`` and ``c5r1``. The count and its control take ``c5r1``, ``c5r2``, ``c4r1`` and ``c4r2``, where the spare flip-flops of the count bits stand. Spare complex gates with two inputs on one net stand in for NAND and NOR gates where a cluster has run out of them, ``Q_N`` of the spare flip-flops gives the complements, and five spare buffers drive the nets that fan out across clusters, so that no net has more than the kit's eight loads. The spare diodes were not needed: the stage found no antenna violation.
 

@@ -79,3 +79,11 @@ release 2.1 at 6.667 ns,signoff_record.rst,final database,slow,0.643,0,0.296,non
 release 2.1 at 6.667 ns,signoff_record.rst,final database,fast,1.861,0,0.081,none at global route,0,925720,make release-2.1 at 409ecdb
 release 2.1 at 7.52 ns,signoff_record.rst,final database,slow,1.496,0,0.296,none at global route,0,925720,make release-2.1 at 409ecdb
 release 2.1 at 7.52 ns,signoff_record.rst,final database,fast,2.714,0,0.081,none at global route,0,925720,make release-2.1 at 409ecdb
+release 2.2 change run 1,release_2_2.rst,metal-only change,slow,-0.994,-0.99,0.268,not read,not read,925720,flow's own timing of the changed layout; count bit 1's gates 511 um from its flip-flop
+release 2.2 change run 1,release_2_2.rst,metal-only change,fast,1.798,0,0.074,not read,not read,925720,flow's own timing of the changed layout
+release 2.2 change run 2,release_2_2.rst,metal-only change,slow,0.452,0,0.268,not read,0,925720,flow's own timing; new registers +0.99 ns or more
+release 2.2 change run 2,release_2_2.rst,metal-only change,fast,1.795,0,0.074,not read,0,925720,flow's own timing
+release 2.2 at 6.667 ns,signoff_record.rst,metal-only change,slow,0.643,0,0.296,not read,0,925720,make release-2.2 at dfc931b
+release 2.2 at 6.667 ns,signoff_record.rst,metal-only change,fast,1.859,0,0.081,not read,0,925720,make release-2.2 at dfc931b
+release 2.2 at 7.52 ns,signoff_record.rst,metal-only change,slow,1.496,0,0.296,not read,0,925720,make release-2.2 at dfc931b
+release 2.2 at 7.52 ns,signoff_record.rst,metal-only change,fast,2.712,0,0.081,not read,0,925720,make release-2.2 at dfc931b
