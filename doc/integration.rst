@@ -8,7 +8,7 @@ Views
 
 ``make release`` builds every view from a clean checkout and an empty build folder, in one run, into ``build/release-2.2/views``, and runs the whole sign-off at both clocks and the project's own checks on them. Every view comes from the same routed database, and a rebuild gives the same files byte for byte. The text views (LEF, Liberty, SDC and the two CSV files) and the manifest of the release also stand in ``views/`` of the repository, and the sign-off proves the committed ones equal to the ones just built. ``views/manifest_2.1.txt``, ``views/manifest_2.0.txt``, ``views/manifest_1.2.txt`` and ``views/manifest_1.1.txt`` keep the manifests of releases 2.1, 2.0, 1.2 and 1.1, and ``views/release_2.1`` the text views of release 2.1.
 
-Release 2.2 changes metal and vias alone. Keep the LEF abstract, the setpoint pin order and the scan chain order, each byte for byte release 2.1's. Take again the GDS, the netlist, both SPEF files, the four Liberty views and the hand-off constraints of the clock that your chip runs: ``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns. The constraints differ from release 2.1's only in their clock reference, which moved to another flip-flop with the mean clock arrival (about 5 ps later at the slow corner). The Liberty views change in the tables that the change's wires reach and in the ``res_ready`` hold arcs, which release 2.1's views had 50 ps too tight (Gladewater-SEA design review, F8). The spare flip-flops that the change takes keep their places in the scan chains, so the chains shift as in release 2.1, but the test patterns must be generated again for the changed logic. The shift constraints bound the crossings between the clocks from the block's own registers (``all_registers``), so those two lines bind only in timing of the block's netlist, in its own scope, and are left out with the Liberty views, which have no inner registers.
+Release 2.2 changes metal and vias alone. Keep the LEF abstract, the setpoint pin order and the scan chain order, each byte for byte release 2.1's. Take again the GDS, the netlist, both SPEF files, the four Liberty views and the hand-off constraints of the clock that your chip runs: ``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns. The constraints differ from release 2.1's only in their clock reference, which moved to another flip-flop with the mean clock arrival (about 6 ps later at the slow corner). The Liberty views change in the tables that the change's wires reach and in the ``res_ready`` hold arcs, which release 2.1's views had 50 ps too tight (Gladewater-SEA design review, F8). The spare flip-flops that the change takes keep their places in the scan chains, so the chains shift as in release 2.1, but the test patterns must be generated again for the changed logic. The shift constraints bound the crossings between the clocks from the block's own registers (``all_registers``), so those two lines bind only in timing of the block's netlist, in its own scope, and are left out with the Liberty views, which have no inner registers.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@ What changed
 What the chip team takes again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Take again: the GDS, the netlist, both SPEF files, all four Liberty views, and the hand-off constraints of the clock that the chip runs. The constraints differ from release 2.1's only in their clock reference: the rerouted nets move the mean clock arrival by about 5 ps, and another flip-flop is nearest to it (for example ``u_mac.g_bank[1].g_axis[1].product_square_q[22]`` in place of ``u_reg_file.g_limit[4].limit_value_q[3]`` in ``sea_150_func.sdc``, 1.433 ns against 1.429 ns at the slow corner). The Liberty views change in every table that the change's wires reach and in the ``res_ready`` hold arcs (F8). Keep: the LEF abstract, the setpoint pin order and the scan chain order, each byte for byte release 2.1's, as ``scripts/compare_views.py`` and ``scripts/compare_lef_pins.py`` show in the release run; the spare flip-flops that the change takes stay in their chains at their places, so the test patterns of release 2.1 still shift, but the capture of the changed logic differs and the patterns must be generated again for the new function. Software reads bits 63:58 of the second summary word from release 2.2 on (``REVISION`` 0x0202); those bits read 0 in every earlier release.
+Take again: the GDS, the netlist, both SPEF files, all four Liberty views, and the hand-off constraints of the clock that the chip runs. The constraints differ from release 2.1's only in their clock reference: the rerouted nets move the mean clock arrival by about 6 ps, and another flip-flop is nearest to it (for example ``u_seq.check_address_q[0]`` in place of ``u_reg_file.g_limit[4].limit_value_q[3]`` in ``sea_150_func.sdc``, 1.435 ns against 1.429 ns at the slow corner). The Liberty views change in every table that the change's wires reach and in the ``res_ready`` hold arcs (F8). Keep: the LEF abstract, the setpoint pin order and the scan chain order, each byte for byte release 2.1's, as ``scripts/compare_views.py`` and ``scripts/compare_lef_pins.py`` show in the release run; the spare flip-flops that the change takes stay in their chains at their places, so the test patterns of release 2.1 still shift, but the capture of the changed logic differs and the patterns must be generated again for the new function. Software reads bits 63:58 of the second summary word from release 2.2 on (``REVISION`` 0x0202); those bits read 0 in every earlier release.
 
 Results
 ~~~~~~~
