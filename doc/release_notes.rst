@@ -81,7 +81,7 @@ Results
 What is open
 ~~~~~~~~~~~~
 
-Nothing that the sign-off judges is open, and every release check passed. Control mutant 106 survives the bench in the sign-off's draw; it and mutant 100 are proved equivalent by formal runs that ``make ci`` repeats (Gladewater-SEA sign-off record, Control survivors of release 2.1). The count's reset cannot be seen at the ports, since every field loads the count at its first point. The change's netlist that ``equiv`` reads is release 2.1's synthesis with the change's cones copied in, proved equal to the change's RTL by the equivalence checker, not a synthesis of the whole RTL (Gladewater-SEA specification, Building release 2.2). The weaknesses of release 2.1 stand.
+Nothing that the sign-off judges is open, and every release check passed. Control mutant 106 survives the bench in the sign-off's draw; it and mutant 100 are proved equivalent by formal runs that ``make ci`` repeats (Gladewater-SEA sign-off record, Control survivors of release 2.1). The count's reset cannot be seen at the ports, since every field loads the count at its first point. No spare diode was connected: eight new nets are longer than the 300 um reach (up to 549 um), but no antenna check found a violation, so the specification's rule of a diode on each long new net was not followed. The change's netlist that ``equiv`` reads is release 2.1's synthesis with the change's cones copied in, proved equal to the change's RTL by the equivalence checker, not a synthesis of the whole RTL (Gladewater-SEA specification, Building release 2.2). The weaknesses of release 2.1 stand.
 
 Release 2.1
 -----------

@@ -912,7 +912,7 @@ Release 2.2 adds the count of a field's flagged points, bits 63:58 of the second
 
 **Built from spares.** The push word's bits 63:58 are 0 in a second summary word, and bit 95 is 1 in a second summary word alone, so each bit's new value is ``push[95] ? flagged_count_q[k] : push[k]`` on the old push net, which moves the FIFO entries' data pins of that bit to a spare gate. Bits 62 and 63 share one net in release 2.1, because they are equal in every word of that release, and are split. The flagged point term is rebuilt from the terms that the flag registers' data logic takes, since synthesis folded each flag into that logic. The change list gives every edit with what it builds, and the match of the three registers' eight flip-flops to the spare flip-flops is committed with it (``eco/release_2_2_registers.txt``). The equivalence checks of the change leave registers free and find the pairing themselves, so they prove the changed netlist equal to the change's RTL without reading the match, and a wrong match would not fail them. Both are written by ``eco/release_2_2.py``, which holds the mapping; the release build checks that they are current.
 
-The OR of the nine flags takes twelve terms from the inputs of the flag registers' data gates, in the two clusters on either side of the flag registers (``c4r0`` and ``c5r0``), four or five gate levels deep, and ``flag_point_q`` stands in ``c5r0``. The bit gates of the push word stand beside the FIFO, in ``c5r0`` and ``c5r1``. The count and its control take ``c5r1``, ``c5r2``, ``c4r1`` and ``c4r2``, where the spare flip-flops of the count bits stand. Spare complex gates with two inputs on one net stand in for NAND and NOR gates where a cluster has run out of them, ``Q_N`` of the spare flip-flops gives the complements, and five spare buffers drive the nets that fan out across clusters, so that no net has more than the kit's eight loads. The spare diodes were not needed: the stage found no antenna violation.
+The OR of the nine flags takes twelve terms from the inputs of the flag registers' data gates, in the two clusters on either side of the flag registers (``c4r0`` and ``c5r0``), four or five gate levels deep, and ``flag_point_q`` stands in ``c5r0``. The bit gates of the push word stand beside the FIFO, in ``c5r0`` and ``c5r1``. The count and its control take ``c5r1``, ``c5r2``, ``c4r1`` and ``c4r2``, where the spare flip-flops of the count bits stand. Spare complex gates with two inputs on one net stand in for NAND and NOR gates where a cluster has run out of them, ``Q_N`` of the spare flip-flops gives the complements, and five spare buffers drive the nets that fan out across clusters, so that no net has more than the kit's eight loads. No spare diode was connected, against the rule above that a long new net takes one: eight new nets span more than the 300 um reach (up to 549 um) and four spare flip-flop outputs reach 518 to 749 um with their new loads, but the stage's and the sign-off's antenna checks found no violation.
 
 .. list-table:: Spares taken by release 2.2 (from ``eco/release_2_2.py``)
    :header-rows: 1
