@@ -163,7 +163,7 @@ How to build each release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Release 2.2: ``make release-2.2`` (or ``make release``) at commit dfc931b or later, from a clean checkout. It rebuilds release 2.1 from its commit in ``build/release-2.2/base`` and holds it to ``views/manifest_2.1.txt`` before the change.
-- Release 2.1: ``make release-2.1`` clones the repository at 409ecdb into ``build/release-2.1-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``; that run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1. Started at 64c3616, it gave SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``) and passed its first change tests, and had not reached its manifest comparison when these notes were written; every release 2.2 run rebuilds release 2.1's layout and views from the same commit and holds all 31 rows of its manifest. ``make signoff`` builds release 2.1's RTL whole in the current checkout, with the timing views of the fix of F8.
+- Release 2.1: ``make release-2.1`` clones the repository at 409ecdb into ``build/release-2.1-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``; that run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1. At commit 64c3616 it did so in 82 minutes: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``), ``ECO TESTS PASS``, ``RELEASE 2.1 CHECKS FAIL: own-checks`` on ``check-models`` alone, and all 31 rows equal to ``views/manifest_2.1.txt``. Every release 2.2 run also rebuilds release 2.1's layout and views from that commit and holds all 31 rows. ``make signoff`` builds release 2.1's RTL whole in the current checkout, with the timing views of the fix of F8.
 - Release 2.0: ``make release-2.0`` clones the repository at 0883a82 into ``build/release-2.0/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.0.txt``. At commit 6cfc8a5 it did so in 73 minutes: SIGNOFF PASS with both configurations and with ``--release`` (29 or 30 passed; ``lock`` not applicable in the clone), every release check passed, and all 31 rows of the manifest, views and kit files, were equal. Release 2.0 is judged there by its own limits, which have no energy goal.
 - Release 1.2: ``make release-1.2`` builds it from commit 3678132 in ``build/release-1.2/commit`` in the same way and holds its views to ``views/manifest_1.2.txt``.
 - Release 1.1: check out 84ef065 and run ``make release``. Release 1.2's build also rebuilds it there and holds it to ``views/manifest_1.1.txt``.
