@@ -57,16 +57,16 @@
     "plusargs": [
       "+test=workload",
       "+test=rate480k",
-      "+test=stall65 +seed=1",
-      "+test=stall65 +seed=2",
+      "+test=stall65,flagcount +seed=1",
+      "+test=stall65,flagreset +seed=2",
       "+test=stall496 +seed=3",
       "+test=bringup",
-      "+test=swaps +seed=4",
-      "+test=boundary +seed=5",
-      "+test=resets +seed=6",
-      "+test=regreset +seed=7",
+      "+test=swaps,flagrestart +seed=4",
+      "+test=boundary,flaglimits +seed=5",
+      "+test=resets,flagrestart +seed=6",
+      "+test=regreset,flagcount +seed=7",
       "+test=extremes +seed=8",
-      "+test=fields +seed=9"
+      "+test=fields,flagsat +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,7 +14,7 @@ PROFILE_BASE = 0x100
 PROFILE_WORDS = 256
 
 LIMIT_RESET = [0x8000, 0x7FFF, 0xFFFF] * 3
-RELEASE = 0x0101
+RELEASE = 0x0300
 
 # STATUS bits
 ACTIVE = 1 << 0
@@ -41,6 +41,7 @@ PROFILE_TOTAL = 65536
 ERROR_MIN = -8192
 ERROR_MAX = 8191
 COUNT_MAX = (1 << 24) - 1
+FLAGGED_MAX = 63
 
 
 class ModelError(Exception):
@@ -93,8 +94,10 @@ class FieldStats:
         self.ma_max = [0, 0, 0]
         self.msd_max = [0, 0, 0]
         self.flags = 0
+        self.flagged = 0
 
     def add(self, averages, deviations, limits):
+        point_flags = 0
         for axis in range(3):
             average = averages[axis]
             deviation = deviations[axis]
@@ -110,11 +113,16 @@ class FieldStats:
             high = signed16(limits[3 * axis + 1])
             msd_high = limits[3 * axis + 2] & 0xFFFF
             if average < low:
-                self.flags |= 1 << (3 * axis)
+                point_flags |= 1 << (3 * axis)
             if average > high:
-                self.flags |= 2 << (3 * axis)
+                point_flags |= 2 << (3 * axis)
             if deviation > msd_high:
-                self.flags |= 4 << (3 * axis)
+                point_flags |= 4 << (3 * axis)
+
+        # Count the point from the same flags that the summary takes, so both see one set of limits
+        self.flags |= point_flags
+        if point_flags:
+            self.flagged = min(self.flagged + 1, FLAGGED_MAX)
         self.count = min(self.count + 1, COUNT_MAX)
 
     def words(self, restart):
@@ -131,6 +139,7 @@ class FieldStats:
         second |= self.flags << 48
         if restart:
             second |= 1 << 57
+        second |= self.flagged << 58
         second |= self.count << 64
         second |= KIND_SUMMARY_SECOND << 94
         return [first, second]

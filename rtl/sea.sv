@@ -1,7 +1,7 @@
 // Gladewater-SEA synchronization error analyzer
 
 module sea #(
-  parameter logic [15:0] REVISION = 16'h0101
+  parameter logic [15:0] REVISION = 16'h0300
 ) (
   input  logic         clk,
   input  logic         rst_n,

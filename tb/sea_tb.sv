@@ -3,7 +3,7 @@
 `timescale 1ns / 1ps
 
 module sea_tb #(
-  parameter logic [15:0] REVISION = 16'h0101
+  parameter logic [15:0] REVISION = 16'h0300
 );
 
   // Case commands
