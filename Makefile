@@ -13,6 +13,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 # from SEA_CLK_PERIOD_NS and fall back on the requirements' 7.52 ns without it.
 export SEA_CLK_PERIOD_NS ?= 6.667
 
+# Outline of the layout: west_east, the requirements' block, or north_south, the derivative of
+# release 3.0 for the second chip (Gladewater-SEA specification, Release 3.0: the north-south derivative)
+export SEA_OUTLINE ?= west_east
+
 # Kit views, slow corner
 # The technology and cell LEF are the kit's flow copies, which the sign-off reads too. They differ
 # from libs.ref in the TopMetal1 pitch and the names of the generated via rules.
@@ -89,6 +93,13 @@ endef
 	@echo "SEA_CLK_PERIOD_NS=$(SEA_CLK_PERIOD_NS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The outline as a file, rewritten only when it changes, so that the floorplan is redone when the
+# outline alone moves
+%/outline.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "SEA_OUTLINE=$(SEA_OUTLINE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis
 $(SYNTH_DIR)/inputs.hash: $(RTL_FILES) $(FUNCTION_SDC) $(SYNTH_DIR)/period.txt tools/synth.tcl $(KIT_TECH_LEF) FORCE
 	$(hash_inputs)
@@ -100,7 +111,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.hash
 synth: $(NETLIST)
 
 # Layout stages, each from the database of the one before
-$(FLOW_DIR)/1_floorplan.hash: $(NETLIST) $(FUNCTION_SDC) $(FLOW_DIR)/period.txt flow/1_floorplan.tcl $(FLOW_COMMON) $(KIT_TECH_LEF) $(FLOW_SRAM_SLOW_LIBS) FORCE
+$(FLOW_DIR)/1_floorplan.hash: $(NETLIST) $(FUNCTION_SDC) $(FLOW_DIR)/period.txt $(FLOW_DIR)/outline.txt flow/1_floorplan.tcl $(FLOW_COMMON) $(KIT_TECH_LEF) $(FLOW_SRAM_SLOW_LIBS) FORCE
 	$(hash_inputs)
 
 define stage_rule
@@ -144,12 +155,14 @@ runs/layout.png: $(FINAL_GDS) flow/layout_image.py
 picture: runs/layout.png
 
 # Global-route usage picture for the run records, a generated file that is committed with this rule
-runs/congestion.png: $(FLOW_DIR)/10_global_route.odb flow/congestion_map.tcl flow/congestion_image.py
+# CONGESTION_PICTURE names another picture, for example that of a trial of the derivative.
+CONGESTION_PICTURE ?= runs/congestion.png
+$(CONGESTION_PICTURE): $(FLOW_DIR)/10_global_route.odb flow/congestion_map.tcl flow/congestion_image.py
 	CONGESTION_DB=$< CONGESTION_CSV=$(FLOW_DIR)/reports/10_congestion_map.csv \
 	    $(call run_layout,flow/congestion_map.tcl,$(FLOW_DIR)/congestion_map.log)
 	python3 flow/congestion_image.py $(FLOW_DIR)/reports/10_congestion_map.csv $@
 
-congestion-picture: runs/congestion.png
+congestion-picture: $(CONGESTION_PICTURE)
 
 # Hand-off views
 VIEWS_DIR ?= build/views
@@ -295,7 +308,7 @@ PIN_ORDER_CSV ?= $(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv
 PIN_ORDER_RST ?= doc/setpoint_pins.rst
 
 $(VIEWS_DIR)/$(DESIGN)_setpoint_pins.csv: $(ROUTED_DEF) scripts/write_pin_order.py
-	python3 scripts/write_pin_order.py $(ROUTED_DEF) $@ doc/setpoint_pins.rst
+	python3 scripts/write_pin_order.py $(ROUTED_DEF) $@ $(PIN_ORDER_RST)
 
 # Scan chain order, traced in the final netlist
 $(VIEWS_DIR)/$(DESIGN)_scan_chains.csv: $(VIEWS_DIR)/$(DESIGN).v scripts/trace_scan_chains.tcl scripts/write_scan_chains.py
@@ -346,395 +359,207 @@ class-%:
 pin-order:
 	python3 scripts/write_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_CSV) $(PIN_ORDER_RST)
 
-# Sign-off of the all-layer block: release 2.1's build in this checkout
-# It builds release 2.1 from a clean build folder, writes the views and runs both whole sign-off
-# runs and every own check, as make release-2.1 does, but without the clean checkout and the
-# manifest. Every part runs even when an earlier one fails.
+# Whole builds: this checkout's RTL laid out whole and signed off at both clocks
+# make signoff lays the RTL out in the requirements' outline (west to east) in build/sea, and
+# make release-3.0 in the derivative's outline (north to south) in build/release-3.0. Each copies
+# the RTL, the bench and the cases to WHOLE_DIR/source with two design descriptions, one at each
+# clock, takes the copy to GDS at 6.667 ns, writes the views, runs both whole sign-off runs and
+# their --release runs, and every own check. Every part runs even when an earlier one fails.
 SIGNOFF_CORES ?= 6
 # --record writes the runs' figures to runs/signoff.csv
 RELEASE_FLAGS ?=
+SRAM_TYP_LIB = $(KIT)/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib
+# REVISION of the RTL, which the change tests start from
+RTL_REVISION := 0300
+
+WHOLE_DIR ?= build/sea
+WHOLE_CONFIG ?= $(DESIGN)
+WHOLE_LABEL ?= this checkout
+WHOLE_SOURCE = $(WHOLE_DIR)/source
+WHOLE_SIGNOFF_150 = $(WHOLE_DIR)/signoff-150
+WHOLE_SIGNOFF_133 = $(WHOLE_DIR)/signoff-133
+WHOLE_CHECKS = $(WHOLE_DIR)/checks
+WHOLE_VIEWS = $(WHOLE_DIR)/views
+WHOLE_RTL_FILES = $(addprefix $(WHOLE_SOURCE)/,$(RTL_FILES))
+# The build's flow, views and own checks
+WHOLE_LAYOUT = SEA_OUTLINE=$(SEA_OUTLINE) FLOW_DIR=$(WHOLE_DIR)/flow SYNTH_DIR=$(WHOLE_DIR)/synth \
+    RTL_FILES="$(WHOLE_RTL_FILES)" VIEWS_DIR=$(WHOLE_VIEWS) CHECKS_DIR=$(WHOLE_CHECKS) PIN_ORDER_RST=$(PIN_ORDER_RST) \
+    INPUT_HOLD_TABLE=$(INPUT_HOLD_TABLE)
+WHOLE_SIGNOFF_VARS = -D flow_dir=$(WHOLE_DIR)/flow -D layout=12_finish -D synth_dir=$(WHOLE_DIR)/synth \
+    -D source_dir=$(WHOLE_SOURCE) -D views_dir=$(WHOLE_VIEWS)
+WHOLE_RELEASE_VIEWS = $(subst $(VIEWS_DIR)/,$(WHOLE_VIEWS)/,$(VIEWS))
+# The requirements' block keeps its generated pin table and input hold table in its build folder,
+# since doc/ holds those of the released blocks.
+SEA_BUILD := WHOLE_DIR=build/sea WHOLE_CONFIG=$(DESIGN) SEA_OUTLINE=west_east WHOLE_LABEL="this checkout" \
+    PIN_ORDER_RST=build/sea/checks/setpoint_pins.rst INPUT_HOLD_TABLE=build/sea/checks/input_hold_table.rst
+
+.PHONY: signoff whole-build whole-source whole-signoff whole-checks whole-faults whole-committed-views
 
 signoff:
-	rm -rf $(R21_DIR)
-	$(MAKE) release-2.1-build
+	rm -rf build/sea
+	$(MAKE) whole-build $(SEA_BUILD)
 
-# Release 2.1's all-layer build in this checkout
-# Release 2.1 is the 150 MHz grade with the power recovery. Its RTL is this checkout's with
-# eco/release_2_1.patch applied to a copy, which sets REVISION to 0x0201; release-2.1-source writes
-# the copy to build/release-2.1/source with the bench and two design descriptions, one at each
-# clock. The layout flow synthesizes that copy and lays it out whole in build/release-2.1, at
-# 6.667 ns. It is signed off with signoff/sea_150.toml at 6.667 ns and with signoff/sea.toml at the
-# requirements' 7.52 ns on the same build. The released views and manifest of release 2.1 come from
-# its commit (make release-2.1, below); this build writes its timing views with the fix of design
-# review F8, so its Liberty views are not the released ones.
-R21_DIR := build/release-2.1
-R21_SOURCE := $(R21_DIR)/source
-R21_SYNTH := $(R21_DIR)/synth
-R21_FLOW := $(R21_DIR)/flow
-R21_VIEWS := $(R21_DIR)/views
-R21_CHECKS := $(R21_DIR)/checks
-R21_SIGNOFF_150 := $(R21_DIR)/signoff-150
-R21_SIGNOFF_133 := $(R21_DIR)/signoff-133
-R21_PATCH := eco/release_2_1.patch
-R21_REVISION := 0201
-R21_RTL_FILES := $(addprefix $(R21_SOURCE)/,$(RTL_FILES))
-R21_RELEASE_VIEWS := $(subst $(VIEWS_DIR)/,$(R21_VIEWS)/,$(VIEWS))
-COMMITTED_VIEWS := $(filter %.lef %.lib %.sdc %.csv,$(R21_RELEASE_VIEWS))
-# The release's build, for the flow, the views and the own checks
-R21_LAYOUT := FLOW_DIR=$(R21_FLOW) SYNTH_DIR=$(R21_SYNTH) RTL_FILES="$(R21_RTL_FILES)" VIEWS_DIR=$(R21_VIEWS) \
-    CHECKS_DIR=$(R21_CHECKS)
-R21_SIGNOFF_VARS := -D flow_dir=$(R21_FLOW) -D layout=12_finish -D synth_dir=$(R21_SYNTH) -D source_dir=$(R21_SOURCE) \
-    -D views_dir=$(R21_VIEWS)
-# Views that the chip keeps from release 2.0, committed in views/release_2.0 and proven by the
-# digests of its manifest
-R20_KEPT_DIR := views/release_2.0
-R20_MANIFEST := views/manifest_2.0.txt
-
-.PHONY: release release-2.1-build release-2.1-source release-2.1-signoff release-2.1-checks
-.PHONY: release-2.1-faults release-2.1-picture release-2.1 release-2.0 release-1.2 committed-views
-release: release-2.2
-
-# Build, sign off at both clocks, then the own checks, each run even when another fails
-release-2.1-build:
-	$(MAKE) release-2.1-source
-	$(MAKE) gds $(R21_LAYOUT)
-	$(MAKE) views $(R21_LAYOUT)
+whole-build:
+	$(MAKE) whole-source
+	$(MAKE) gds $(WHOLE_LAYOUT)
+	$(MAKE) views $(WHOLE_LAYOUT)
 	status=0; \
-	$(MAKE) release-2.1-signoff || status=1; \
-	$(MAKE) release-2.1-checks || status=1; \
+	$(MAKE) whole-signoff || status=1; \
+	$(MAKE) whole-checks || status=1; \
 	exit $$status
 
-# Copy the RTL and the testbench, apply the release's patch, and describe the copy at each clock
-release-2.1-source:
-	rm -rf $(R21_SOURCE) && mkdir -p $(R21_SOURCE)
-	cp -r rtl $(R21_SOURCE)/rtl
-	cp -r tb $(R21_SOURCE)/tb
-	patch -d $(R21_SOURCE) -p1 --no-backup-if-mismatch < $(R21_PATCH)
-	python3 scripts/write_change_design.py design.json $(R21_SOURCE)
-	python3 scripts/write_change_design.py design.json $(R21_SOURCE) --clock clk=$(VIEW_PERIOD_150) --name design_150.json
+# Copy the RTL, the bench and its cases, and describe the copy at each clock
+whole-source:
+	rm -rf $(WHOLE_SOURCE) && mkdir -p $(WHOLE_SOURCE)/tests
+	cp -r rtl tb $(WHOLE_SOURCE)/
+	cp -r tests/cases $(WHOLE_SOURCE)/tests/
+	python3 scripts/write_change_design.py design.json $(WHOLE_SOURCE)
+	python3 scripts/write_change_design.py design.json $(WHOLE_SOURCE) --clock clk=$(VIEW_PERIOD_150) --name design_150.json
 
 # Both whole sign-off runs on the same build, side by side, then the release bars for both
-release-2.1-signoff:
+whole-signoff:
 	status=0; \
-	signoff run signoff/$(DESIGN)_150.toml $(R21_SIGNOFF_VARS) --out $(R21_SIGNOFF_150) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) \
-	    > $(R21_DIR)/signoff-150.log 2>&1 & first=$$!; \
-	signoff run signoff/$(DESIGN).toml $(R21_SIGNOFF_VARS) --out $(R21_SIGNOFF_133) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) \
-	    > $(R21_DIR)/signoff-133.log 2>&1 & second=$$!; \
+	signoff run signoff/$(WHOLE_CONFIG)_150.toml $(WHOLE_SIGNOFF_VARS) --out $(WHOLE_SIGNOFF_150) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) \
+	    > $(WHOLE_DIR)/signoff-150.log 2>&1 & first=$$!; \
+	signoff run signoff/$(WHOLE_CONFIG).toml $(WHOLE_SIGNOFF_VARS) --out $(WHOLE_SIGNOFF_133) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) \
+	    > $(WHOLE_DIR)/signoff-133.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	tail -n 3 $(R21_DIR)/signoff-150.log $(R21_DIR)/signoff-133.log; \
-	signoff run signoff/$(DESIGN)_150.toml $(R21_SIGNOFF_VARS) --out $(R21_SIGNOFF_150)-release -j $(SIGNOFF_CORES) --release \
-	    > $(R21_DIR)/signoff-150-release.log 2>&1 & first=$$!; \
-	signoff run signoff/$(DESIGN).toml $(R21_SIGNOFF_VARS) --out $(R21_SIGNOFF_133)-release -j $(SIGNOFF_CORES) --release \
-	    > $(R21_DIR)/signoff-133-release.log 2>&1 & second=$$!; \
+	tail -n 3 $(WHOLE_DIR)/signoff-150.log $(WHOLE_DIR)/signoff-133.log; \
+	signoff run signoff/$(WHOLE_CONFIG)_150.toml $(WHOLE_SIGNOFF_VARS) --out $(WHOLE_SIGNOFF_150)-release -j $(SIGNOFF_CORES) --release \
+	    > $(WHOLE_DIR)/signoff-150-release.log 2>&1 & first=$$!; \
+	signoff run signoff/$(WHOLE_CONFIG).toml $(WHOLE_SIGNOFF_VARS) --out $(WHOLE_SIGNOFF_133)-release -j $(SIGNOFF_CORES) --release \
+	    > $(WHOLE_DIR)/signoff-133-release.log 2>&1 & second=$$!; \
 	wait $$first || status=1; wait $$second || status=1; \
-	tail -n 3 $(R21_DIR)/signoff-150-release.log $(R21_DIR)/signoff-133-release.log; \
+	tail -n 3 $(WHOLE_DIR)/signoff-150-release.log $(WHOLE_DIR)/signoff-133-release.log; \
 	exit $$status
 
-# Own checks of the release, each run even when another fails
-# The flow checks of the release's build (constraints in both modes, equivalence of the stitched
-# netlist with the release's RTL, floorplan), the own checks on the views, the four-state check of
-# the copy, the scan enable report, the metal-only change tests on the release's routed database
-# (REVISION 0x0201), the path classes at both clocks, the power breakdown at both clocks, the open
-# time of the control registers' clock gates on the workload, the LEF
-# outline and pins and the setpoint pin order against release 2.0's, and the input hold table of
-# the integration notes from the views.
-SRAM_TYP_LIB = $(KIT)/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib
-
-release-2.1-checks:
-	@mkdir -p $(R21_CHECKS)
+# Own checks of the build, each run even when another fails
+# The flow checks (constraints in both modes, equivalence of the stitched netlist with the RTL, the
+# floorplan on the placed DEF), the own checks on the views, the four-state check and the formal
+# runs of control mutants 100 and 106 on the copy, the scan enable report with the flow's and the
+# views' parasitics, the metal-only change tests on the routed database (REVISION 0x0300), the path
+# classes and the power breakdown at both clocks, the open time of the control registers' clock
+# gates on the workload, and the input hold table from the views.
+whole-checks:
+	@mkdir -p $(WHOLE_CHECKS)
 	@failed=""; \
-	$(MAKE) --no-print-directory ci-flow $(R21_LAYOUT) || failed="$$failed flow-checks"; \
-	$(MAKE) --no-print-directory own-checks $(R21_LAYOUT) || failed="$$failed own-checks"; \
-	tools/xcheck.sh $(R21_SOURCE)/files.f || failed="$$failed xcheck"; \
-	$(MAKE) --no-print-directory scan-enable-report $(R21_LAYOUT) SCAN_ENABLE_LOG=$(R21_CHECKS)/scan_enable.log \
+	$(MAKE) --no-print-directory ci-flow $(WHOLE_LAYOUT) || failed="$$failed flow-checks"; \
+	$(MAKE) --no-print-directory own-checks $(WHOLE_LAYOUT) || failed="$$failed own-checks"; \
+	tools/xcheck.sh $(WHOLE_SOURCE)/files.f || failed="$$failed xcheck"; \
+	tests/formal/run_mutant_proofs.sh $(WHOLE_SOURCE)/rtl $(WHOLE_CHECKS)/mutant_proofs 2>&1 | tee $(WHOLE_CHECKS)/mutant_proofs.log \
+	    || failed="$$failed mutant-proofs"; \
+	$(MAKE) --no-print-directory scan-enable-report $(WHOLE_LAYOUT) SCAN_ENABLE_LOG=$(WHOLE_CHECKS)/scan_enable.log \
 	    || failed="$$failed scan-enable"; \
-	$(MAKE) --no-print-directory scan-enable-report $(R21_LAYOUT) SCAN_ENABLE_SPEF=$(R21_VIEWS)/$(DESIGN)_slow.spef \
-	    SCAN_ENABLE_LOG=$(R21_CHECKS)/scan_enable_signoff_rc.log || failed="$$failed scan-enable-signoff-rc"; \
-	$(MAKE) --no-print-directory eco-tests $(R21_LAYOUT) ECO_ROOT=$(R21_DIR)/eco ECO_BASE_REVISION=$(R21_REVISION) \
-	    ECO_SOURCE_DIR=$(R21_SOURCE) FINAL_GDS=$(R21_FLOW)/$(DESIGN).gds || failed="$$failed eco-tests"; \
+	$(MAKE) --no-print-directory scan-enable-report $(WHOLE_LAYOUT) SCAN_ENABLE_SPEF=$(WHOLE_VIEWS)/$(DESIGN)_slow.spef \
+	    SCAN_ENABLE_LOG=$(WHOLE_CHECKS)/scan_enable_signoff_rc.log || failed="$$failed scan-enable-signoff-rc"; \
+	$(MAKE) --no-print-directory eco-tests $(WHOLE_LAYOUT) ECO_ROOT=$(WHOLE_DIR)/eco ECO_BASE_REVISION=$(RTL_REVISION) \
+	    ECO_SOURCE_DIR=$(WHOLE_SOURCE) FINAL_GDS=$(WHOLE_DIR)/flow/$(DESIGN).gds || failed="$$failed eco-tests"; \
 	for grade in 150 133; do \
-	    $(MAKE) --no-print-directory timing-classes $(R21_LAYOUT) CLASS_PERIOD_NS=$$( [ $$grade = 150 ] && echo $(VIEW_PERIOD_150) || echo $(VIEW_PERIOD_133)) \
-	        CLASS_SPEF_DIR=$(R21_SIGNOFF_150)/parasitics CLASS_DIR=$(R21_CHECKS)/classes_$$grade || failed="$$failed classes-$$grade"; \
-	    python3 scripts/power_breakdown.py $(R21_DIR)/signoff-$$grade --label "release 2.1 at $$grade MHz" \
+	    $(MAKE) --no-print-directory timing-classes $(WHOLE_LAYOUT) CLASS_PERIOD_NS=$$( [ $$grade = 150 ] && echo $(VIEW_PERIOD_150) || echo $(VIEW_PERIOD_133)) \
+	        CLASS_SPEF_DIR=$(WHOLE_SIGNOFF_150)/parasitics CLASS_DIR=$(WHOLE_CHECKS)/classes_$$grade || failed="$$failed classes-$$grade"; \
+	    python3 scripts/power_breakdown.py $(WHOLE_DIR)/signoff-$$grade --label "$(WHOLE_LABEL) at $$grade MHz" \
 	        --history-lib $(call SRAM_TYP_LIB,$(firstword $(SRAMS))) --profile-lib $(call SRAM_TYP_LIB,$(lastword $(SRAMS))) \
-	        --csv $(R21_CHECKS)/power_$$grade.csv 2>&1 | tee $(R21_CHECKS)/power_$$grade.log || failed="$$failed power-$$grade"; \
+	        --csv $(WHOLE_CHECKS)/power_$$grade.csv 2>&1 | tee $(WHOLE_CHECKS)/power_$$grade.log || failed="$$failed power-$$grade"; \
 	done; \
-	python3 scripts/check_gate_duty.py $(R21_SIGNOFF_150) 2>&1 | tee $(R21_CHECKS)/gate_duty.log || failed="$$failed gate-duty"; \
-	python3 scripts/check_manifest.py $(R20_MANIFEST) $(R20_KEPT_DIR) $(RELEASE_2_0_COMMIT) --only $(DESIGN).lef $(DESIGN)_setpoint_pins.csv \
-	    || failed="$$failed release-2.0-copies"; \
-	python3 scripts/compare_lef_pins.py $(R20_KEPT_DIR)/$(DESIGN).lef $(R21_VIEWS)/$(DESIGN).lef 2>&1 | tee $(R21_CHECKS)/lef_pins.log \
-	    || failed="$$failed lef-pins"; \
-	cmp $(R20_KEPT_DIR)/$(DESIGN)_setpoint_pins.csv $(R21_VIEWS)/$(DESIGN)_setpoint_pins.csv \
-	    && echo "setpoint pin order equal to release 2.0" || failed="$$failed pin-order"; \
-	python3 scripts/input_hold_table.py --views $(R21_VIEWS) $(INPUT_HOLD_TABLE) || failed="$$failed input-hold"; \
-	if [ -n "$$failed" ]; then echo "RELEASE 2.1 CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "RELEASE 2.1 CHECKS PASS"
+	python3 scripts/check_gate_duty.py $(WHOLE_SIGNOFF_150) 2>&1 | tee $(WHOLE_CHECKS)/gate_duty.log || failed="$$failed gate-duty"; \
+	python3 scripts/input_hold_table.py --views $(WHOLE_VIEWS) $(INPUT_HOLD_TABLE) || failed="$$failed input-hold"; \
+	if [ -n "$$failed" ]; then echo "WHOLE BUILD CHECKS FAIL ($(WHOLE_LABEL)):$$failed"; exit 1; fi; \
+	echo "WHOLE BUILD CHECKS PASS ($(WHOLE_LABEL))"
 
-# Plant faults in copies of the release 2.1 views, and see every own check fail on them
-release-2.1-faults:
-	$(MAKE) own-checks-faults $(R21_LAYOUT)
+# Plant faults in copies of the build's views, and see every own check fail on them
+whole-faults:
+	$(MAKE) own-checks-faults $(WHOLE_LAYOUT)
 
-# Layout picture of release 2.1, drawn from the GDS of its views with nothing built first
-release-2.1-picture:
-	klayout -zz -r flow/layout_image.py -rd gds_file=$(R21_VIEWS)/$(DESIGN).gds -rd image_file=runs/layout.png -rd width=900 \
-	    -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+# Copy the small text views of the requirements' block into views/, to be committed
+whole-committed-views:
+	@mkdir -p views
+	cp $(filter %.lef %.lib %.sdc %.csv,$(subst $(VIEWS_DIR)/,build/sea/views/,$(VIEWS))) views/
 
-# Earlier releases, each from its own commit
-# An earlier release is built by the Makefile of its release commit in a clone of this repository
-# at that commit, and its views are then held to the manifest that its release run wrote. Each
-# release commit predates the figures that its run recorded, so the clone's run records its own
-# (--record, into the clone's runs/signoff.csv), as the release run did; without them its record
-# check finds no row. Release 2.0 is judged by its own limits there: the energy goal of release 2.1
-# does not apply to it.
-# Release 2.1 lays out its commit's RTL whole with REVISION 0x0201; its run ends with
-# RELEASE 2.1 CHECKS FAIL: own-checks (check-models, design review F8), which the manifest records,
-# so this target holds its views to the manifest whatever that run's verdict.
-RELEASE_2_1_COMMIT := 409ecdb842f5959b0779994a8d711b317474a5a2
-R21_CLONE := build/release-2.1-commit/commit
-R21_MANIFEST := views/manifest_2.1.txt
-RELEASE_2_1_FLAGS ?= --record
+# Release 3.0: the derivative for the second chip, in the north-south outline
+# make release-3.0 builds it from a clean checkout and an empty build folder as a whole build of
+# this checkout's RTL with SEA_OUTLINE=north_south, judged by signoff/sea_ns_150.toml (6.667 ns)
+# and signoff/sea_ns.toml (7.52 ns), and writes a manifest of its views.
+R30_DIR := build/release-3.0
+R30_BUILD := WHOLE_DIR=$(R30_DIR) WHOLE_CONFIG=$(DESIGN)_ns SEA_OUTLINE=north_south WHOLE_LABEL="release 3.0" \
+    PIN_ORDER_RST=doc/setpoint_pins_3_0.rst INPUT_HOLD_TABLE=doc/input_hold_table_3_0.rst
 
-release-2.1:
-	rm -rf $(R21_CLONE) && mkdir -p $(dir $(R21_CLONE))
-	git clone -q --no-checkout . $(R21_CLONE)
-	git -C $(R21_CLONE) checkout -q $(RELEASE_2_1_COMMIT)
-	cd $(R21_CLONE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory release \
-	    RELEASE_FLAGS="$(RELEASE_2_1_FLAGS)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) || true
-	python3 scripts/check_manifest.py $(R21_MANIFEST) $(R21_CLONE)/build/release-2.1/views $(RELEASE_2_1_COMMIT)
+.PHONY: release-3.0 release-3.0-build release-3.0-faults release-3.0-picture release-3.0-committed-views
 
-# Release 2.0 sets REVISION 0x0200 by metal on the all-layer build of its commit's RTL.
-RELEASE_2_0_COMMIT := 0883a8210b747c479f43b8130e5372fe9b110494
-R20_CLONE := build/release-2.0/commit
-RELEASE_2_0_FLAGS ?= --record
-
-release-2.0:
-	rm -rf $(R20_CLONE) && mkdir -p $(dir $(R20_CLONE))
-	git clone -q --no-checkout . $(R20_CLONE)
-	git -C $(R20_CLONE) checkout -q $(RELEASE_2_0_COMMIT)
-	cd $(R20_CLONE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory release \
-	    RELEASE_FLAGS="$(RELEASE_2_0_FLAGS)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
-	python3 scripts/check_manifest.py $(R20_MANIFEST) $(R20_CLONE)/build/release-2.0/views $(RELEASE_2_0_COMMIT)
-
-# Release 1.2 patches the RTL of the checkout that builds it, and its change is proven against the
-# release 1.1 layout.
-RELEASE_1_2_COMMIT := 3678132d9f07090233188843c7827080dd8194d3
-R12_CLONE := build/release-1.2/commit
-R12_MANIFEST := views/manifest_1.2.txt
-RELEASE_1_2_FLAGS ?= --record
-
-release-1.2:
-	rm -rf $(R12_CLONE) && mkdir -p $(dir $(R12_CLONE))
-	git clone -q --no-checkout . $(R12_CLONE)
-	git -C $(R12_CLONE) checkout -q $(RELEASE_1_2_COMMIT)
-	cd $(R12_CLONE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory release \
-	    RELEASE_FLAGS="$(RELEASE_1_2_FLAGS)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
-	python3 scripts/check_manifest.py $(R12_MANIFEST) $(R12_CLONE)/build/release-1.2/views $(RELEASE_1_2_COMMIT)
-
-# Release 2.2: a functional change by metal alone on the release 2.1 layout
-# make release-2.2 (also make release) builds it from a clean checkout and an empty build folder:
-# release 2.1 is rebuilt by the Makefile of its commit in a clone (release-2.2-base) and held to
-# the digests of its manifest, which stops the build on any difference; the change's RTL, model and
-# cases are patched into a copy after release 2.1's patch (release-2.2-source) and synthesized
-# (release-2.2-synth); flow/13_eco.tcl applies eco/release_2_2.txt to the rebuilt routed database in
-# the metal-only mode (release-2.2-eco); the views are written from the changed layout; and
-# signoff/sea_2_2_150.toml (6.667 ns) and signoff/sea_2_2.toml (7.52 ns) judge it, each whole and
-# then with --release, before the own checks of the change (release-2.2-checks).
-R22_DIR := build/release-2.2
-R22_BASE := $(R22_DIR)/base
-R22_BASE_BUILD := $(R22_BASE)/build/release-2.1
-R22_BASE_FLOW := $(R22_BASE_BUILD)/flow
-R22_BASE_VIEWS := $(R22_BASE_BUILD)/views
-R22_SOURCE := $(R22_DIR)/source
-R22_SYNTH := $(R22_DIR)/synth
-R22_ECO := $(R22_DIR)/eco
-R22_VIEWS := $(R22_DIR)/views
-R22_CHECKS := $(R22_DIR)/checks
-R22_SIGNOFF_150 := $(R22_DIR)/signoff-150
-R22_SIGNOFF_133 := $(R22_DIR)/signoff-133
-R22_MODEL_PATCH := eco/release_2_2_model.patch
-R22_PATCH := eco/release_2_2.patch
-R22_CHANGES := eco/release_2_2.txt
-R22_REGISTERS := eco/release_2_2_registers.txt
-R22_REVISION := 0202
-R22_RTL_FILES := $(addprefix $(R22_SOURCE)/,$(RTL_FILES))
-R22_RELEASE_VIEWS := $(subst $(VIEWS_DIR)/,$(R22_VIEWS)/,$(VIEWS))
-R22_BASE_LIBS := $(firstword $(KIT_SLOW_LIBS)) $(foreach sram,$(SRAMS),$(R22_BASE_FLOW)/lib/$(sram)_slow_1p08V_125C.lib)
-# The thread count of the release 2.1 run, at which its database repeats exactly
-R22_BASE_THREADS := 8
-# The changed layout, for the views and the own checks
-R22_LAYOUT := FLOW_DIR=$(R22_DIR)/flow FLOW_SLOW_LIBS="$(R22_BASE_LIBS)" SYNTH_DIR=$(R22_SYNTH) \
-    RTL_FILES="$(R22_RTL_FILES)" FINAL_DB=$(R22_ECO)/13_eco.odb ROUTED_DEF=$(R22_ECO)/13_eco.def \
-    FINAL_GDS=$(R22_ECO)/$(DESIGN).gds FINAL_NETLIST=$(R22_ECO)/13_eco.v VIEWS_DIR=$(R22_VIEWS) CHECKS_DIR=$(R22_CHECKS) \
-    CHANGE_LIST=$(R22_CHANGES)
-# Views of release 2.1 that the change must keep, committed in views/release_2.1 and held to the
-# release 2.1 manifest first
-R21_KEPT_DIR := views/release_2.1
-
-.PHONY: release-2.2 release-2.2-build release-2.2-base release-2.2-source release-2.2-synth release-2.2-eco
-.PHONY: release-2.2-views release-2.2-signoff release-2.2-checks release-2.2-picture release-2.2-committed-views
-
-release-2.2:
+release-3.0:
 	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
 	mkdir -p build && chmod -R u+w build/.
 	find build/ -mindepth 1 -delete
 	status=0; \
-	$(MAKE) release-2.2-build || status=1; \
-	python3 scripts/write_manifest.py $(R22_SIGNOFF_150)/report.json $(R22_VIEWS)/manifest.txt $(R22_RELEASE_VIEWS) \
-	    --kit $(KIT_FILES) || status=1; \
+	$(MAKE) whole-build $(R30_BUILD) || status=1; \
+	python3 scripts/write_manifest.py $(R30_DIR)/signoff-150/report.json $(R30_DIR)/views/manifest.txt \
+	    $(subst $(VIEWS_DIR)/,$(R30_DIR)/views/,$(VIEWS)) --kit $(KIT_FILES) || status=1; \
 	if [ $$status -ne 0 ]; then echo "RELEASE FAIL"; exit 1; fi; \
-	echo "RELEASE PASS: release 2.2 views and manifest in $(R22_VIEWS)"
+	echo "RELEASE PASS: release 3.0 views and manifest in $(R30_DIR)/views"
 
-# Base, change and views, then both sign-off runs and the own checks, each run even when the other fails
-release-2.2-build:
-	$(MAKE) release-2.2-base
-	$(MAKE) release-2.2-source
-	$(MAKE) release-2.2-synth
-	$(MAKE) release-2.2-eco
-	$(MAKE) release-2.2-views
-	status=0; \
-	$(MAKE) release-2.2-signoff || status=1; \
-	$(MAKE) release-2.2-checks || status=1; \
-	exit $$status
+# The derivative's build without the clean checkout and the manifest
+release-3.0-build:
+	rm -rf $(R30_DIR)
+	$(MAKE) whole-build $(R30_BUILD)
 
-# Release 2.1's routed database, rebuilt by the Makefile of its commit and held to its manifest
-# The clone builds the source copy, the layout and the views as its release run did, at the same
-# thread count, in an environment that holds only the search path and the home folder. Its own
-# sign-off runs and checks are not run here: the manifest's digests of the GDS, streamed from the
-# routed DEF, and of the netlist written from the database show that the database is the released one.
-release-2.2-base:
-	if [ -d $(R22_BASE) ]; then chmod -R u+w $(R22_BASE); fi
-	rm -rf $(R22_BASE) && mkdir -p $(dir $(R22_BASE))
-	git clone -q --no-checkout . $(R22_BASE)
-	git -C $(R22_BASE) checkout -q $(RELEASE_2_1_COMMIT)
-	cd $(R22_BASE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory release-2.1-source \
-	    PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME)
-	cd $(R22_BASE) && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory gds views \
-	    THREADS=$(R22_BASE_THREADS) PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
-	    FLOW_DIR=build/release-2.1/flow SYNTH_DIR=build/release-2.1/synth VIEWS_DIR=build/release-2.1/views \
-	    CHECKS_DIR=build/release-2.1/checks RTL_FILES="$(addprefix build/release-2.1/source/,$(RTL_FILES))" \
-	    > $(abspath $(R22_DIR))/base_build.log 2>&1 || { tail -n 5 $(R22_DIR)/base_build.log; exit 1; }
-	python3 scripts/check_manifest.py $(R21_MANIFEST) $(R22_BASE_VIEWS) $(RELEASE_2_1_COMMIT) 2>&1 \
-	    | tee $(R22_DIR)/base_manifest.log
-	chmod -R a-w $(R22_BASE)/build
+release-3.0-faults:
+	$(MAKE) whole-faults $(R30_BUILD)
 
-# Copy the RTL, bench, model and cases, apply release 2.1's patch, then the change's model and cases,
-# then its RTL; write the cases with the patched model, and describe the copy at each clock
-release-2.2-source:
-	rm -rf $(R22_SOURCE) && mkdir -p $(R22_SOURCE)
-	cp -r rtl tb model tests design.json $(R22_SOURCE)/
-	patch -d $(R22_SOURCE) -p1 --no-backup-if-mismatch < $(R21_PATCH)
-	patch -d $(R22_SOURCE) -p1 --no-backup-if-mismatch < $(R22_MODEL_PATCH)
-	patch -d $(R22_SOURCE) -p1 --no-backup-if-mismatch < $(R22_PATCH)
-	cd $(R22_SOURCE) && python3 tests/gen_cases.py > gen_cases.log
-	python3 scripts/write_change_design.py $(R22_SOURCE)/design.json $(R22_SOURCE)
-	python3 scripts/write_change_design.py $(R22_SOURCE)/design.json $(R22_SOURCE) --clock clk=$(VIEW_PERIOD_150) \
-	    --name design_150.json
+# Layout picture of release 3.0, drawn from the GDS of its views with nothing built first
+release-3.0-picture:
+	klayout -zz -r flow/layout_image.py -rd gds_file=$(R30_DIR)/views/$(DESIGN).gds -rd image_file=runs/layout_3_0.png \
+	    -rd width=600 -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
-# Synthesized netlist of the change, the reference of size and equiv
-# A synthesis of the change's whole RTL (in synth/full) moves synthesis throughout, and the sign-off's
-# equivalence left 38 multiplier registers undecided against it. The change's netlist is therefore
-# release 2.1's synthesized netlist with the fan-in of the change's registers and of the FIFO data
-# pins of bits 58 to 63 copied from that synthesis (scripts/patch_synthesis.py), and it is proved
-# equal to the change's RTL before anything is judged against it. Its equivalence checks take release
-# 2.1's synthesis stages as hints, which its unchanged logic follows.
-R22_SINKS := 'u_post.flag_point_q$$*/D' 'u_post.flag_update_q$$*/D' 'u_post.flagged_count_q*/D' \
-    'u_post.g_fifo*.entry_q?5[89]?$$*/D' 'u_post.g_fifo*.entry_q?6[0-3]?$$*/D'
-R22_SYNTH_CHECK := $(R22_SYNTH)/equivalence
+# Copy the small text views of release 3.0 and its manifest into views/release_3.0, to be committed
+release-3.0-committed-views:
+	@mkdir -p views/release_3.0
+	cp $(filter %.lef %.lib %.sdc %.csv,$(subst $(VIEWS_DIR)/,$(R30_DIR)/views/,$(VIEWS))) views/release_3.0/
+	if [ -f $(R30_DIR)/views/manifest.txt ]; then cp $(R30_DIR)/views/manifest.txt views/manifest_3.0.txt; fi
 
-release-2.2-synth:
-	rm -rf $(R22_SYNTH) && mkdir -p $(R22_SYNTH)/full
-	$(call run_synthesis,$(R22_SYNTH)/full,$(FUNCTION_SDC),$(R22_RTL_FILES),$(R22_SYNTH)/full/synth.log)
-	python3 scripts/patch_synthesis.py $(R22_BASE_BUILD)/synth/$(DESIGN).v $(R22_SYNTH)/full/$(DESIGN).v \
-	    $(R22_SYNTH)/$(DESIGN).v --sinks $(R22_SINKS) --report $(R22_SYNTH)/patch.rpt
-	cp -r $(R22_BASE_BUILD)/synth/stages $(R22_SYNTH)/stages && chmod -R u+w $(R22_SYNTH)/stages
-	rm -rf $(R22_SYNTH_CHECK) && mkdir -p $(R22_SYNTH_CHECK)/in
-	cp -r $(R22_SYNTH)/stages $(R22_SYNTH_CHECK)/in/stages
-	$(call run_reference,$(R22_SYNTH_CHECK)/in/ref.v,$(R22_RTL_FILES),$(R22_SYNTH_CHECK)/reference.log)
-	$(call strip_scan_outputs,$(R22_SYNTH)/$(DESIGN).v,$(R22_SYNTH_CHECK)/in/net.v)
-	$(call run_equivalence,$(R22_SYNTH_CHECK),$(R22_SYNTH_CHECK)/run.log)
+# Released blocks of the requirements' outline, each from its own commit
+# A release is built by the Makefile of its release commit in a clone of this repository at that
+# commit, and its views are then held to the manifest that its release run wrote. Each release
+# commit predates the figures that its run recorded, so the clone's run records its own (--record,
+# into the clone's runs/signoff.csv), as the release run did; without them its record check finds
+# no row. Each release is judged by its own limits and configurations there.
+# Release 2.2 changed release 2.1's layout by metal alone; its run rebuilds release 2.1 from that
+# commit first and holds it to its manifest.
+# Release 2.1 lays out its commit's RTL whole with REVISION 0x0201; its run ends with
+# RELEASE 2.1 CHECKS FAIL: own-checks (check-models, design review F8), which its manifest records,
+# so this target holds its views to the manifest whatever that run's verdict.
+# Release 2.0 sets REVISION 0x0200 by metal on the all-layer build of its commit's RTL.
+# Release 1.2 patches the RTL of the checkout that builds it, and its change is proven against the
+# release 1.1 layout.
+RELEASE_2_2_COMMIT := dfc931bce044ffc1d5a7df4e8acc369fac0f1291
+RELEASE_2_1_COMMIT := 409ecdb842f5959b0779994a8d711b317474a5a2
+RELEASE_2_0_COMMIT := 0883a8210b747c479f43b8130e5372fe9b110494
+RELEASE_1_2_COMMIT := 3678132d9f07090233188843c7827080dd8194d3
+RELEASE_FROM_COMMIT_FLAGS ?= --record
 
-# The change list, checked against its mapping, on the rebuilt routed database in the metal-only mode
-release-2.2-eco:
-	python3 eco/release_2_2.py --check
-	rm -rf $(R22_ECO) && mkdir -p $(R22_ECO)
-	FLOW_DIR=$(R22_BASE_FLOW) FLOW_SLOW_LIBS="$(R22_BASE_LIBS)" THREADS=$(R22_BASE_THREADS) ECO_CHANGES=$(R22_CHANGES) \
-	    ECO_DIR=$(R22_ECO) ECO_MODE=metal $(call run_layout,flow/13_eco.tcl,$(R22_ECO)/13_eco.log)
-	klayout -zz -r flow/stream_gds.py -rd def_file=$(R22_ECO)/13_eco.def -rd gds_file=$(R22_ECO)/$(DESIGN).gds \
-	    -rd top=$(DESIGN) -rd tech_file=$(KIT_LAYER_TECH) -rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" \
-	    -rd gds_files="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" 2>&1 | tee $(R22_ECO)/stream_gds.log
+.PHONY: release release-2.2 release-2.1 release-2.0 release-1.2
+release: release-2.2
 
-release-2.2-views:
-	$(MAKE) views $(R22_LAYOUT)
+# $(1) release, $(2) commit, $(3) the commit's target, $(4) its views folder, $(5) whether its own
+# verdict may fail
+define release_from_commit
+	rm -rf build/release-$(1)-commit && mkdir -p build/release-$(1)-commit
+	git clone -q --no-checkout . build/release-$(1)-commit/commit
+	git -C build/release-$(1)-commit/commit checkout -q $(2)
+	cd build/release-$(1)-commit/commit && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory $(3) \
+	    RELEASE_FLAGS="$(RELEASE_FROM_COMMIT_FLAGS)" PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(if $(5),|| true)
+	python3 scripts/check_manifest.py views/manifest_$(1).txt build/release-$(1)-commit/commit/$(4) $(2)
+endef
 
-# Both whole sign-off runs of the change side by side, then the release bars for both
-release-2.2-signoff:
-	status=0; \
-	signoff run signoff/$(DESIGN)_2_2_150.toml --out $(R22_SIGNOFF_150) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) \
-	    > $(R22_DIR)/signoff-150.log 2>&1 & first=$$!; \
-	signoff run signoff/$(DESIGN)_2_2.toml --out $(R22_SIGNOFF_133) -j $(SIGNOFF_CORES) $(RELEASE_FLAGS) \
-	    > $(R22_DIR)/signoff-133.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	tail -n 3 $(R22_DIR)/signoff-150.log $(R22_DIR)/signoff-133.log; \
-	signoff run signoff/$(DESIGN)_2_2_150.toml --out $(R22_SIGNOFF_150)-release -j $(SIGNOFF_CORES) --release \
-	    > $(R22_DIR)/signoff-150-release.log 2>&1 & first=$$!; \
-	signoff run signoff/$(DESIGN)_2_2.toml --out $(R22_SIGNOFF_133)-release -j $(SIGNOFF_CORES) --release \
-	    > $(R22_DIR)/signoff-133-release.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	tail -n 3 $(R22_DIR)/signoff-150-release.log $(R22_DIR)/signoff-133-release.log; \
-	exit $$status
+release-2.2:
+	$(call release_from_commit,2.2,$(RELEASE_2_2_COMMIT),release-2.2,build/release-2.2/views)
 
-# Own checks of the change, each run even when another fails
-# The own checks on the changed layout and views (scan shift and capture through every chain with
-# the taken spare flip-flops, the setpoint bus, TopMetal2, the floorplan with the taken spares wired
-# in, the LEF abstract, the timing views against flat timing), the base layers against the rebuilt
-# release 2.1 GDS, the equivalence of the changed netlist with the change's RTL, the four-state check
-# of the copy, the scan enable report, the slack of every path through the change, the path classes
-# and the power breakdown at both clocks, the LEF outline and pins and the setpoint pin order against
-# release 2.1's (committed in views/release_2.1 and held to its manifest first), the views that the
-# change leaves as release 2.1 wrote them, and the input hold table of the integration notes.
-release-2.2-checks:
-	@mkdir -p $(R22_CHECKS)
-	@failed=""; \
-	$(MAKE) --no-print-directory own-checks $(R22_LAYOUT) || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory eco-base-layers FINAL_GDS=$(R22_BASE_FLOW)/$(DESIGN).gds ROUTED_DEF=$(R22_BASE_FLOW)/12_finish.def \
-	    ECO_DIR=$(R22_ECO) -o $(R22_BASE_FLOW)/$(DESIGN).gds || failed="$$failed base-layers"; \
-	$(MAKE) --no-print-directory eco-equivalence ECO_DIR=$(R22_ECO) ECO_CHANGES=$(R22_CHANGES) SYNTH_DIR=$(R22_SYNTH) \
-	    RTL_FILES="$(R22_RTL_FILES)" || failed="$$failed equivalence"; \
-	tools/xcheck.sh $(R22_SOURCE)/files.f || failed="$$failed xcheck"; \
-	tests/formal/run_mutant_proofs.sh $(R22_SOURCE)/rtl $(R22_CHECKS)/mutant_proofs 2>&1 | tee $(R22_CHECKS)/mutant_proofs.log \
-	    || failed="$$failed mutant-proofs"; \
-	$(MAKE) --no-print-directory scan-enable-report $(R22_LAYOUT) SCAN_ENABLE_SPEF=$(R22_VIEWS)/$(DESIGN)_slow.spef \
-	    SCAN_ENABLE_LOG=$(R22_CHECKS)/scan_enable_signoff_rc.log || failed="$$failed scan-enable-signoff-rc"; \
-	$(MAKE) --no-print-directory change-paths $(R22_LAYOUT) CHANGE_PATHS_SPEF=$(R22_SIGNOFF_150)/parasitics/$(CLASS_SPEF_slow) \
-	    CHANGE_PATHS_OUT=$(R22_CHECKS)/change_paths.txt || failed="$$failed change-paths"; \
-	for grade in 150 133; do \
-	    $(MAKE) --no-print-directory timing-classes $(R22_LAYOUT) CLASS_PERIOD_NS=$$( [ $$grade = 150 ] && echo $(VIEW_PERIOD_150) || echo $(VIEW_PERIOD_133)) \
-	        CLASS_SPEF_DIR=$(R22_SIGNOFF_150)/parasitics CLASS_DIR=$(R22_CHECKS)/classes_$$grade || failed="$$failed classes-$$grade"; \
-	    python3 scripts/power_breakdown.py $(R22_DIR)/signoff-$$grade --label "release 2.2 at $$grade MHz" \
-	        --history-lib $(call SRAM_TYP_LIB,$(firstword $(SRAMS))) --profile-lib $(call SRAM_TYP_LIB,$(lastword $(SRAMS))) \
-	        --csv $(R22_CHECKS)/power_$$grade.csv 2>&1 | tee $(R22_CHECKS)/power_$$grade.log || failed="$$failed power-$$grade"; \
-	done; \
-	python3 scripts/check_manifest.py $(R21_MANIFEST) $(R21_KEPT_DIR) $(RELEASE_2_1_COMMIT) --only $(DESIGN).lef \
-	    $(DESIGN)_setpoint_pins.csv || failed="$$failed release-2.1-copies"; \
-	python3 scripts/compare_lef_pins.py $(R21_KEPT_DIR)/$(DESIGN).lef $(R22_VIEWS)/$(DESIGN).lef 2>&1 | tee $(R22_CHECKS)/lef_pins.log \
-	    || failed="$$failed lef-pins"; \
-	cmp $(R21_KEPT_DIR)/$(DESIGN)_setpoint_pins.csv $(R22_VIEWS)/$(DESIGN)_setpoint_pins.csv \
-	    && echo "setpoint pin order equal to release 2.1" || failed="$$failed pin-order"; \
-	python3 scripts/compare_views.py $(R21_MANIFEST) $(R22_VIEWS) 2>&1 | tee $(R22_CHECKS)/views_kept.log \
-	    || failed="$$failed views-kept"; \
-	python3 scripts/input_hold_table.py --views $(R22_VIEWS) $(INPUT_HOLD_TABLE) || failed="$$failed input-hold"; \
-	if [ -n "$$failed" ]; then echo "RELEASE 2.2 CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "RELEASE 2.2 CHECKS PASS"
+release-2.1:
+	$(call release_from_commit,2.1,$(RELEASE_2_1_COMMIT),release,build/release-2.1/views,may fail)
 
-# Layout picture of release 2.2, drawn from the GDS of its views
-release-2.2-picture:
-	klayout -zz -r flow/layout_image.py -rd gds_file=$(R22_VIEWS)/$(DESIGN).gds -rd image_file=runs/layout.png -rd width=900 \
-	    -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+release-2.0:
+	$(call release_from_commit,2.0,$(RELEASE_2_0_COMMIT),release,build/release-2.0/views)
 
-# Copy the small text views of release 2.2 into views/, to be committed
-release-2.2-committed-views:
-	@mkdir -p views
-	cp $(filter %.lef %.lib %.sdc %.csv,$(R22_RELEASE_VIEWS)) views/
+release-1.2:
+	$(call release_from_commit,1.2,$(RELEASE_1_2_COMMIT),release,build/release-1.2/views)
 
 # Slack of every path through the cells that a change list takes, at the slow corner
 # It lists each taken cell's worst setup path at CHANGE_PATHS_PERIOD_NS with the cells and wire of the
@@ -750,50 +575,12 @@ change-paths:
 	    $(call run_layout,scripts/report_change_paths.tcl,$(dir $(CHANGE_PATHS_OUT))change_paths.log) > /dev/null
 	@grep -q '^CHANGE PATHS PASS' $(dir $(CHANGE_PATHS_OUT))change_paths.log || { tail -5 $(dir $(CHANGE_PATHS_OUT))change_paths.log; exit 1; }
 
-# The layout flow on three netlists, each in a folder of its own under build/netlists
-# One set of flow settings must take release 2.1's RTL (this checkout's with REVISION 0x0201), this
-# checkout's RTL and release 2.0's RTL (its commit's with REVISION 0x0200) to a routed layout with
-# no router violation and positive setup at 6.667 ns. Each flow runs at NETLIST_THREADS threads.
-NETLISTS_DIR := build/netlists
-NETLIST_THREADS ?= 4
-NETLIST_NAMES := release-2.1 main release-2.0
-NETLIST_PATCH_release-2.1 := $(R21_PATCH)
-NETLIST_PATCH_release-2.0 := eco/release_2_0.patch
-NETLIST_COMMIT_release-2.0 := $(RELEASE_2_0_COMMIT)
-
-.PHONY: netlists
-netlists:
-	@$(MAKE) --no-print-directory -k -j 3 $(addprefix netlist-,$(NETLIST_NAMES)); \
-	status=$$?; \
-	for name in $(NETLIST_NAMES); do \
-	    grep -h "^timing 12_finish" $(NETLISTS_DIR)/$$name/flow/12_finish.log 2>/dev/null | sed "s/^/$$name: /" \
-	        || echo "$$name: no routed layout"; \
-	done; \
-	exit $$status
-
-define netlist_rule
-.PHONY: netlist-$(1)
-netlist-$(1):
-	rm -rf $(NETLISTS_DIR)/$(1) && mkdir -p $(NETLISTS_DIR)/$(1)/source/eco
-	$(if $(NETLIST_COMMIT_$(1)),git archive $(NETLIST_COMMIT_$(1)) rtl tb $(NETLIST_PATCH_$(1)) | tar -x -C $(NETLISTS_DIR)/$(1)/source,cp -r rtl tb $(NETLISTS_DIR)/$(1)/source/)
-	$(if $(NETLIST_PATCH_$(1)),patch -d $(NETLISTS_DIR)/$(1)/source -p1 --no-backup-if-mismatch < $(NETLIST_PATCH_$(1)))
-	$$(MAKE) --no-print-directory gds THREADS=$(NETLIST_THREADS) FLOW_DIR=$(NETLISTS_DIR)/$(1)/flow SYNTH_DIR=$(NETLISTS_DIR)/$(1)/synth \
-	    RTL_FILES="$(addprefix $(NETLISTS_DIR)/$(1)/source/,$(RTL_FILES))" > $(NETLISTS_DIR)/$(1)/flow.log 2>&1 \
-	    || { tail -n 3 $(NETLISTS_DIR)/$(1)/flow.log; exit 1; }
-endef
-$(foreach name,$(NETLIST_NAMES),$(eval $(call netlist_rule,$(name))))
-
 # Hold that the timing views ask for at the input ports, a generated table of the integration notes
-INPUT_HOLD_TABLE := doc/input_hold_table.rst
+INPUT_HOLD_TABLE ?= doc/input_hold_table.rst
 
 .PHONY: input-hold-table
 input-hold-table:
 	python3 scripts/input_hold_table.py --views $(VIEWS_DIR) $(INPUT_HOLD_TABLE)
-
-# Copy the small text views of the release into views/, to be committed
-committed-views: $(COMMITTED_VIEWS)
-	@mkdir -p views
-	cp $(COMMITTED_VIEWS) views/
 
 # A copy of this checkout's RTL and bench, described at both clocks, for runs of the grade's
 # configuration on a build of this checkout (CI_SOURCE, defined at the top)
@@ -844,7 +631,7 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 # Four-state check after reset
-.PHONY: xcheck ci ci-function ci-change mutant-proofs
+.PHONY: xcheck ci ci-function mutant-proofs early-north-south
 # XCHECK_PLUSARGS=+skip_cfg_reset is the bad input on which the check must fail
 XCHECK_PLUSARGS ?=
 xcheck:
@@ -854,12 +641,6 @@ xcheck:
 ci-function:
 	signoff run signoff/$(DESIGN).toml -D source_dir=. --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
 
-# Testbench of release 2.2 on its RTL copy: the change's model, cases and RTL patched after release
-# 2.1's, at the requirements' 7.52 ns
-ci-change:
-	$(MAKE) --no-print-directory release-2.2-source
-	signoff run signoff/$(DESIGN)_2_2.toml --only lock,design,bench -j $(THREADS) --out build/signoff-change
-
 # Formal runs behind the equivalence of control mutants 100 and 106 (run record, Mutants), on the RTL
 # of MUTANT_RTL_DIR
 MUTANT_RTL_DIR ?= rtl
@@ -867,7 +648,15 @@ mutant-proofs:
 	tests/formal/run_mutant_proofs.sh $(MUTANT_RTL_DIR) build/mutant-proofs
 
 # Continuous integration, as the README's test command
-ci: ci-function ci-change mutant-proofs xcheck early
+# The derivative's flow through placement on the same synthesis, with its floorplan check and the
+# early sign-off of signoff/sea_ns_150.toml
+NORTH_SOUTH_CI := SEA_OUTLINE=north_south FLOW_DIR=build/north-south/flow
+early-north-south: $(CI_SOURCE)/design_150.json
+	$(MAKE) --no-print-directory ci-flow $(NORTH_SOUTH_CI)
+	signoff run signoff/$(DESIGN)_ns_150.toml -D flow_dir=build/north-south/flow -D synth_dir=$(SYNTH_DIR) \
+	    -D source_dir=$(CI_SOURCE) --early build/north-south/flow/8_place.def
+
+ci: ci-function mutant-proofs xcheck early early-north-south
 
 # Own checks on the final layout
 # A check judges the file that it is given and builds nothing, so that a faulty copy never starts the

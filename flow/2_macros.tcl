@@ -67,6 +67,16 @@ if {$arrangement eq "strips"} {
 
     set middle_left $core_left
     set middle_y [expr {($south_y + $macro_height + $north_y) / 2}]
+} elseif {$arrangement eq "east_column"} {
+    # Stack the banks in a column of two facing pairs in the north-east corner
+    set y [put_macro [dict get $history e0] $east_x [snap_y [expr {$core_top - $macro_height}]] R0]
+    set y [put_macro [dict get $history o0] $east_x [snap_y [expr {$y - $facing_channel_um - $macro_height}]] MX]
+    set y [put_macro [dict get $history e1] $east_x [snap_y [expr {$y - $column_pair_gap_um - $macro_height}]] R0]
+    set column_bottom [put_macro [dict get $history o1] $east_x [snap_y [expr {$y - $facing_channel_um - $macro_height}]] MX]
+
+    # Face the profile pair across the middle of the logic below the column
+    set profile_x [expr {($core_left + $core_right - $profile_width) / 2}]
+    set middle_y [expr {($core_bottom + $column_bottom - $macro_halo_um) / 2}]
 } else {
     # Stack the banks in a west column of two facing pairs
     set y [put_macro [dict get $history e0] $core_left [snap_y [expr {$core_top - $macro_height}]] R0]
@@ -87,7 +97,9 @@ if {$arrangement eq "strips"} {
 }
 
 # Face the profile pair across the middle of the logic
-set profile_x [expr {($middle_left + $core_right - $profile_width) / 2}]
+if {$arrangement ne "east_column"} {
+    set profile_x [expr {($middle_left + $core_right - $profile_width) / 2}]
+}
 set lower_y [put_macro [lindex $profile 1] $profile_x [snap_y [expr {$middle_y - $facing_channel_um / 2 - $macro_height}]] MX]
 put_macro [lindex $profile 0] $profile_x [snap_y [expr {$lower_y + $macro_height + $facing_channel_um}] up] R0
 
@@ -108,14 +120,20 @@ foreach inst [macro_instances] {
 # Keep vertical wires out of the die margin beside the history column
 # Nets between the band under the column and its channels crowded into that margin on Metal2 and
 # Metal4, where global routing overflowed. They cross over the macros on TopMetal1 instead.
-if {$arrangement eq "column"} {
+if {$arrangement in {column east_column}} {
     set column_bottom $core_top
     foreach inst [instances_of $history_master] {
         set column_bottom [expr {min($column_bottom, [to_um [[$inst getBBox] yMin]])}]
     }
+    set die_box [[block] getDieArea]
+    if {$arrangement eq "column"} {
+        set margin [list 0 $core_left]
+    } else {
+        set margin [list $core_right [to_um [$die_box xMax]]]
+    }
     foreach layer {Metal2 Metal4} {
-        odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $layer] 0 [to_dbu $column_bottom] \
-            [to_dbu $core_left] [to_dbu $core_top]
+        odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $layer] [to_dbu [lindex $margin 0]] \
+            [to_dbu $column_bottom] [to_dbu [lindex $margin 1]] [to_dbu $core_top]
     }
 }
 

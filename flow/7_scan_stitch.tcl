@@ -111,8 +111,14 @@ foreach inst [concat $core_flops $config_flops] {
 }
 puts "synchronizer first stages: [dict size $first_stages]"
 
+# Location along the stripes first, across them second
+# Stripes run from the edge that holds the scan pins, so on the derivative, whose scan pins are on
+# the west edge, the two axes trade places.
 proc location {inst} {
     lassign [$inst getLocation] x y
+    if {$::scan_pin_edge eq "west"} {
+        return [list [to_um $y] [to_um $x]]
+    }
     return [list [to_um $x] [to_um $y]]
 }
 
@@ -193,7 +199,7 @@ proc safe_end {chain} {
     return $chain
 }
 
-# Split the core flops into balanced stripes from west to east
+# Split the core flops into balanced stripes along the scan pins' edge
 set by_x [sort_by_x $core_flops]
 set chains {}
 set total [llength $by_x]
@@ -204,7 +210,11 @@ for {set chain 0} {$chain < $core_chain_count} {incr chain} {
     set start $end
 }
 set config_pin [[[block] findBTerm "scan_in\[$config_chain\]"] getBBox]
-lappend chains [safe_end [nearest_chain $config_flops [to_um [$config_pin xMin]] [to_um [$config_pin yMin]]]]
+set config_at [list [to_um [$config_pin xMin]] [to_um [$config_pin yMin]]]
+if {$scan_pin_edge eq "west"} {
+    set config_at [lreverse $config_at]
+}
+lappend chains [safe_end [nearest_chain $config_flops {*}$config_at]]
 
 proc port_net {name} {
     set bterm [[block] findBTerm $name]

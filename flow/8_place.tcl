@@ -37,7 +37,7 @@ proc row_at {y} {
 # pin in the nearest row outside the halo that still has room there, and is held while the rest
 # is placed.
 set held_registers {}
-lassign [core_box_um] core_left core_bottom
+lassign [core_box_um] core_left core_bottom core_right core_top
 foreach macro [macro_instances] {
     set box [$macro getBBox]
     set left [to_um [$box xMin]]
@@ -159,13 +159,24 @@ foreach macro [macro_instances] {
     lappend history_boxes [list [to_um [$box yMin]] [to_um [$box yMax]] [to_um [$box xMin]] [to_um [$box xMax]] [$macro getOrient]]
 }
 set history_boxes [lsort -real -index 0 $history_boxes]
+set column_left [expr {[tcl::mathfunc::min {*}[lmap box $history_boxes {lindex $box 2}]] - $macro_halo_um}]
 set column_right [expr {[tcl::mathfunc::max {*}[lmap box $history_boxes {lindex $box 3}]] + $macro_halo_um}]
-set density_regions [list [list "band below the column" $column_band_density \
-    [list $core_left $core_bottom $column_right [expr {[lindex $history_boxes 0 0] - $macro_halo_um}]]]]
+set column_bottom [expr {[lindex $history_boxes 0 0] - $macro_halo_um}]
+if {$outline eq "west_east"} {
+    set density_regions [list [list "band below the column" $column_band_density \
+        [list $core_left $core_bottom $column_right $column_bottom]]]
+    set channel_span [list [lindex $history_boxes 0 2] $column_right]
+} else {
+    # Keep the corridor beside the column to about the density of the channels
+    # It carries the setpoint bus and every net between the channels and the logic below.
+    set density_regions [list [list "corridor beside the column" $corridor_density \
+        [list $core_left $column_bottom $column_left $core_top]]]
+    set channel_span [list $column_left $core_right]
+}
 foreach lower [lrange $history_boxes 0 end-1] upper [lrange $history_boxes 1 end] {
     if {[lindex $lower 4] ne "MX" || [lindex $upper 4] ne "R0"} continue
-    lappend density_regions [list "history channel" $history_channel_density [list [lindex $lower 2] \
-        [expr {[lindex $lower 1] + $macro_halo_um}] $column_right [expr {[lindex $upper 0] - $macro_halo_um}]]]
+    lappend density_regions [list "history channel" $history_channel_density [list [lindex $channel_span 0] \
+        [expr {[lindex $lower 1] + $macro_halo_um}] [lindex $channel_span 1] [expr {[lindex $upper 0] - $macro_halo_um}]]]
 }
 set fixed_cells [fixed_cell_boxes]
 set density_blockages {}

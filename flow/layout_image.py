@@ -25,6 +25,8 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties)
     layer.next()
 
-height = int(int(width) * 0.68)
+# Keep the outline's proportions, with a little room for the frame
+outline = view.cellview(0).cell.dbbox()
+height = int(int(width) * outline.height() / outline.width() * 1.02)
 view.save_image(image_file, int(width), height)
 print(f"layout_image: wrote {image_file}")

@@ -14,6 +14,14 @@ set thread_count $::env(THREADS)
 set power_net VDD
 set ground_net VSS
 
+# Outline
+# SEA_OUTLINE picks one of two outlines of the same netlist: west_east, the requirements' block,
+# or north_south, the derivative of release 3.0 for the second chip.
+set outline [expr {[info exists ::env(SEA_OUTLINE)] ? $::env(SEA_OUTLINE) : "west_east"}]
+if {$outline ni {west_east north_south}} {
+    error "unknown outline '$outline', expected west_east or north_south"
+}
+
 # Floorplan
 # The outline is frozen at the RTL freeze and is a contract with the chip's top level, so the
 # floorplan stage takes these figures and only checks the netlist against them. There synthesis
@@ -21,11 +29,19 @@ set ground_net VSS
 # which 269 rows and 3,179 sites give at 1.501 to 1 (53.02%). The die is 1.5 to 1 around it. The
 # core starts 38 sites and 3 rows from its corner, so that the rows and tracks of the core lie on
 # the die's grid.
-set frozen_die_um {1562.40 1041.60}
-set frozen_core_um {18.24 11.34 1544.16 1028.16}
+# The derivative turns the same die on end: 2,170 sites wide and 1.5 times as tall. Its core of
+# 2,118 sites and 405 rows (1,556,375 um2) starts 26 sites and 4 rows from the corner.
+if {$outline eq "west_east"} {
+    set frozen_die_um {1562.40 1041.60}
+    set frozen_core_um {18.24 11.34 1544.16 1028.16}
+    set aspect_ratio 1.5
+} else {
+    set frozen_die_um {1041.60 1562.40}
+    set frozen_core_um {12.48 15.12 1029.12 1546.02}
+    set aspect_ratio [expr {1 / 1.5}]
+}
 set target_utilization 0.53
 set utilization_band {0.52 0.54}
-set aspect_ratio 1.5
 set site_name CoreSite
 set row_height_um 3.78
 set site_width_um 0.48
@@ -37,7 +53,9 @@ set track_pitch_y_um 0.42
 set history_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set profile_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set strips_min_core_width_um 1620.0
-set macro_arrangement auto
+# The derivative stands the history column in the north-east corner, with its channels open to a
+# corridor along the west edge
+set macro_arrangement [expr {$outline eq "west_east" ? "auto" : "east_column"}]
 set history_bank_pattern {hist_([eo])([01])}
 set macro_halo_um 15.12
 set south_band_height_um 60.48
@@ -75,6 +93,7 @@ set config_clock_port cfg_clk
 set scan_enable_port scan_en
 set scan_mode_port scan_mode
 set scan_bin_height_um 15.12
+set scan_pin_edge [expr {$outline eq "west_east" ? "south" : "west"}]
 set flop_scan_pairs {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -96,7 +115,7 @@ set spare_recipe {
 set spare_hold_cell sg13g2_tielo
 set spare_hold_fanout 8
 set spare_reset_driver u_core_reset.u_bypass
-set spare_grid {6 4}
+set spare_grid [expr {$outline eq "west_east" ? {6 4} : {4 6}}]
 set spare_rows 3
 set spare_reach_um 300
 set spare_reach_step_um 7.56
@@ -121,6 +140,7 @@ set place_timing_driven 1
 # Three netlists on one flow).
 set column_band_density 30
 set history_channel_density 40
+set corridor_density 40
 set sram_data_out_pattern {A_DOUT*}
 set capture_rows 3
 set scan_enable_tree_cells {sg13g2_buf_* sg13g2_inv_*}

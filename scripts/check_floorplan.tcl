@@ -40,8 +40,13 @@ proc area_um2 {master} {
 }
 
 # Flow settings
+# The requirements' block is 1.5 to 1 with its long side west to east, and the derivative of
+# release 3.0 is 1 to 1.5 with its long side north to south.
+expect {$outline in {west_east north_south}} "outline is $outline"
+set wide [expr {$outline eq "west_east"}]
+set wanted_ratio [expr {$wide ? 1.5 : 1 / 1.5}]
 expect {$target_utilization == 0.53} "starting utilization setting is 53% ($target_utilization)"
-expect {$aspect_ratio == 1.5} "aspect ratio setting is 1.5 ($aspect_ratio)"
+expect {abs($aspect_ratio - $wanted_ratio) < 1e-9} [format "aspect ratio setting is %.4f (%.4f)" $wanted_ratio $aspect_ratio]
 expect {[lindex [split $signal_layers -] end] eq "TopMetal1"} "top signal layer is TopMetal1 ($signal_layers)"
 expect {$supply_pin_layer eq "TopMetal1"} "supply pins are on TopMetal1"
 expect {"TopMetal2" ni $track_layers} "no tracks are asked for on TopMetal2"
@@ -52,8 +57,9 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set ratio [expr {$die_width / $die_height}]
 expect {[$die xMin] == 0 && [$die yMin] == 0} "die starts at the origin"
-expect {abs($ratio - $aspect_ratio) < 1e-4 && $die_width > $die_height} \
-    [format "die is %.2f x %.2f um, ratio %.4f, long side west to east" $die_width $die_height $ratio]
+expect {abs($ratio - $wanted_ratio) < 1e-4 && ($die_width > $die_height) == $wide} \
+    [format "die is %.2f x %.2f um, ratio %.4f, long side %s" $die_width $die_height $ratio \
+    [expr {$wide ? "west to east" : "north to south"}]]
 lassign $frozen_die_um frozen_width frozen_height
 expect {abs($die_width - $frozen_width) < 1e-3 && abs($die_height - $frozen_height) < 1e-3} \
     [format "die is the frozen outline of %.2f x %.2f um" $frozen_width $frozen_height]
@@ -68,6 +74,21 @@ set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 expect {[$core xMin] > [$die xMin] && [$core yMin] > [$die yMin] && [$core xMax] < [$die xMax] && [$core yMax] < [$die yMax]} \
     "core lies inside the die"
+
+# Row and site grid
+# The die lies on the routing grid, and the core holds whole sites and whole rows from its corner.
+set off_grid {}
+foreach {name value pitch} [list "die width" $die_width $track_pitch_x_um "die height" $die_height $track_pitch_y_um \
+    "core width" $core_width $site_width_um "core height" $core_height $row_height_um \
+    "core left" [um [$core xMin]] $site_width_um "core bottom" [um [$core yMin]] $row_height_um] {
+    set steps [expr {$value / $pitch}]
+    if {abs($steps - round($steps)) > 1e-6} {
+        lappend off_grid [format "%s %.2f um is %.3f steps of %.2f um" $name $value $steps $pitch]
+    }
+}
+expect {![llength $off_grid]} "die on the track grid, core of whole sites and rows ([join [expr {[llength $off_grid] ? $off_grid : {none off}}] {, }])"
+set rows_found [llength [$block getRows]]
+expect {$rows_found > 0} "the core has $rows_found rows"
 
 # Utilization from the synthesized cells and the macros
 set netlist_channel [open $::env(NETLIST)]
@@ -345,10 +366,18 @@ foreach bterm [$block getBTerms] {
         incr unplaced
         continue
     }
-    switch -glob -- $name {
-        err_* - sp_in* { set wanted west }
-        res_* - sp_out* { set wanted east }
-        default { set wanted south }
+    if {$wide} {
+        switch -glob -- $name {
+            err_* - sp_in* { set wanted west }
+            res_* - sp_out* { set wanted east }
+            default { set wanted south }
+        }
+    } else {
+        switch -glob -- $name {
+            err_* - sp_in* { set wanted north }
+            res_* - sp_out* { set wanted south }
+            default { set wanted west }
+        }
     }
     set side [pin_side $bterm]
     if {$side ne $wanted} {
@@ -356,15 +385,20 @@ foreach bterm [$block getBTerms] {
     }
 }
 expect {!$unplaced && ![llength $wrong]} "every signal pin on its edge ([llength $wrong] wrong[expr {[llength $wrong] ? ", such as [lindex $wrong 0]" : ""}], $unplaced without a pin)"
+# Each setpoint bit leaves across the block from where it enters, so both edges keep one bit order
 set uneven 0
 for {set bit 0} {$bit < 128} {incr bit} {
-    set west [$block findBTerm "sp_in\[$bit\]"]
-    set east [$block findBTerm "sp_out\[$bit\]"]
-    if {$west eq "NULL" || $east eq "NULL" || [[$west getBBox] yMin] != [[$east getBBox] yMin]} {
+    set input [$block findBTerm "sp_in\[$bit\]"]
+    set output [$block findBTerm "sp_out\[$bit\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        incr uneven
+    } elseif {$wide && [[$input getBBox] yMin] != [[$output getBBox] yMin]} {
+        incr uneven
+    } elseif {!$wide && [[$input getBBox] xMin] != [[$output getBBox] xMin]} {
         incr uneven
     }
 }
-expect {!$uneven} "each sp_in bit level with its sp_out bit ($uneven not)"
+expect {!$uneven} [format "each sp_in bit %s its sp_out bit (%d not)" [expr {$wide ? "level with" : "above"}] $uneven]
 
 # Supply pins and layers
 set top_two 0

@@ -1,4 +1,4 @@
-include = ["signoff/sea.limits.toml", "signoff/sea_common.toml"]
+include = ["signoff/sea.limits.toml", "signoff/sea_common.toml", "signoff/sea_power.toml"]
 design = "$source_dir/design.json"
 
 # The requirements' 133 MHz constraints on the all-layer build
@@ -6,19 +6,19 @@ design = "$source_dir/design.json"
 # build at the requirements' 7.52 ns; signoff/sea_150.toml judges it at 6.667 ns.
 
 # Layout
-# By default the run judges release 2.1, which make release-2.1 (or make signoff) writes to
-# build/release-2.1: the patched RTL copy and its design descriptions in source/, one at each clock,
-# its synthesis in synth/, its routed layout in flow/ and the views in views/. The variables let a
-# run judge another build, for example this checkout's own (-D flow_dir=build/flow
-# -D synth_dir=build/synth -D source_dir=build/ci-source, which make writes with
-# make build/ci-source/design_150.json).
+# By default the run judges this checkout's whole build in the requirements' outline, which
+# make signoff writes to build/sea: the RTL copy and its design descriptions in source/, one at
+# each clock, its synthesis in synth/, its routed layout in flow/ and the views in views/. The
+# variables let a run judge another build, for example the flow's own
+# (-D flow_dir=build/flow -D synth_dir=build/synth -D source_dir=build/ci-source, which make
+# writes with make build/ci-source/design_150.json).
 [vars]
-flow_dir = "build/release-2.1/flow"
-synth_dir = "build/release-2.1/synth"
-source_dir = "build/release-2.1/source"
-views_dir = "build/release-2.1/views"
-# Release 2.1's committed views, which its build must write again
-committed_dir = "views/release_2.1"
+flow_dir = "build/sea/flow"
+synth_dir = "build/sea/synth"
+source_dir = "build/sea/source"
+views_dir = "build/sea/views"
+# The views of this build committed in views/, which the build must write again
+committed_dir = "views"
 layout = "12_finish"
 
 [files]
