@@ -552,9 +552,12 @@ module sea_tb #(
   endtask
 
   // Access with a reset in a chosen cycle
+  // With forget set, the host drops a request that is still waiting when the reset starts, as the
+  // configuration side does, and the next command makes the first access after the reset.
   task automatic access_across_reset(input int which, input int request_cycle, input int reset_cycle,
-                                     input bit write, input logic [11:0] address, input logic [31:0] data,
-                                     input logic [15:0] old_value, input logic [15:0] reset_value);
+                                     input bit write, input bit forget, input logic [11:0] address,
+                                     input logic [31:0] data, input logic [15:0] old_value,
+                                     input logic [15:0] reset_value);
     int phase;
     int step;
     int ack_cycle;
@@ -601,6 +604,10 @@ module sea_tb #(
 
       // Reset side
       if (step == reset_cycle) begin
+        if (forget && phase == 1) begin
+          reg_req = 1'b0;
+          phase = 3;
+        end
         if (which[0]) begin
           core_flushing = 1'b1;
           expect_blocked = 1'b1;
@@ -619,6 +626,18 @@ module sea_tb #(
       end
     end
     host_busy = 1'b0;
+
+    // Check that the forgotten access was still waiting at the reset
+    if (forget) begin
+      check_count++;
+      if (ack_cycle >= 0) begin
+        fail($sformatf("access to %03h acknowledged in cycle %0d, before the reset in cycle %0d that should cut it",
+                       address, ack_cycle, reset_cycle));
+      end else begin
+        $display("[%0t] access to %03h forgotten at the reset in cycle %0d", $time, address, reset_cycle);
+      end
+      return;
+    end
 
     // Judge from when the acknowledge was seen
     register_read(address, final_value);
@@ -861,7 +880,8 @@ module sea_tb #(
           core_flushing = 1'b0;
         end
 
-        CMD_ACCESS_RESET: access_across_reset(a[23:20], a[15:8], a[7:0], b[31], b[11:0], c, d[31:16], d[15:0]);
+        CMD_ACCESS_RESET: access_across_reset(a[23:20], a[15:8], a[7:0], b[31], b[30], b[11:0], c, d[31:16],
+                                              d[15:0]);
 
         CMD_BLOCK: expect_blocked = a[0];
 

@@ -182,6 +182,37 @@ def edge_samples(case, rng, count):
     return rows
 
 
+def clamp_samples(case, rng, count, minimum_hits):
+    """Samples of one field, at most two LSB off a level, that put M2 under MA^2 after rounding."""
+    weights = case.model.active_weights
+    levels = [rng.choice((-1, 1)) * rng.randint(1000, 3000) for _ in range(3)]
+    history = []
+    rows = []
+    hits = [0, 0, 0]
+    for _ in range(count):
+        # Step one LSB away from zero for about three quarters of the weight, so that MA rounds away from the level
+        values = [level + (1 if level > 0 else -1) * int(rng.random() < 0.75) for level in levels]
+        for axis in range(3):
+            rest1 = sum(weight * sample[axis] for weight, sample in zip(weights[1:], history))
+            rest2 = sum(weight * sample[axis] ** 2 for weight, sample in zip(weights[1:], history))
+            found = []
+            for error in range(levels[axis] - 2, levels[axis] + 3):
+                sum1 = rest1 + weights[0] * error
+                sum2 = rest2 + weights[0] * error * error
+                average = (sum1 + 32768) >> 16
+                if ((sum2 + 32768) >> 16) < average * average:
+                    found.append(error)
+            if found:
+                values[axis] = rng.choice(found)
+                hits[axis] += 1
+        history.insert(0, values)
+        rows.append(values)
+
+    # Fail here rather than ship a case that misses the clamp
+    assert min(hits) >= minimum_hits, "clamp reached on %s points per axis, %d wanted" % (hits, minimum_hits)
+    return rows
+
+
 class Case:
     def __init__(self, name, seed, limit_us):
         self.name = name
@@ -281,11 +312,14 @@ class Case:
             self.model.reset_core()
             self.segment()
 
-    def access_reset(self, which, request_cycle, reset_cycle, write, address, data, old, reset_value):
+    def access_reset(self, which, request_cycle, reset_cycle, write, address, data, old, reset_value, forget=False):
+        # A forgotten write may or may not have been performed, so only reads are forgotten
+        assert not (write and forget), "forgotten write to %03x" % address
         a = (which << 20) | (request_cycle << 8) | reset_cycle
-        b = (int(write) << 31) | address
+        b = (int(write) << 31) | (int(forget) << 30) | address
         self.command(CMD_ACCESS_RESET, a, b, data, (old << 16) | reset_value,
-                     "%s %03x, reset %d in cycle %d" % ("write" if write else "read", address, which, reset_cycle))
+                     "%s %03x, reset %d in cycle %d%s" % ("write" if write else "read", address, which, reset_cycle,
+                                                          ", forgotten" if forget else ""))
         if which & RESET_CORE:
             self.model.reset_core()
             self.segment()
@@ -844,6 +878,20 @@ def case_register_resets():
     case.read_status()
     for index in range(9):
         case.read(LIMIT_BASE + index)
+
+    # A profile read that waits for a sum check, cut by cfg_rst_n and forgotten by the host
+    # The core must drop the waiting read, so that the write after the reset is the access it performs.
+    case.note("cfg in a check")
+    case.load("slit496")
+    case.write(WINDOW_NEXT, 496)
+    case.write(SWAP, 1)
+    case.access_reset(RESET_CFG, 0, 8, False, PROFILE_BASE + 7, 0, 0, 0, forget=True)
+    case.write(LIMIT_BASE + 1, 0x1234, "first access after the reset")
+    case.read(LIMIT_BASE + 1)
+    case.model.end_check()
+    case.poll(STATUS, ACTIVE, STATE_BITS)
+    case.read(WINDOW_ACTIVE)
+    case.read(PROFILE_BASE + 7, note="old profile in the next bank")
     return case
 
 
@@ -891,6 +939,12 @@ def case_extremes():
     case.note("rounding edges")
     set_limits(case, LIMIT_RESET)
     case.stream(field(edge_samples(case, rng, 36)))
+    case.drain()
+
+    # M2 under MA^2 after rounding, so that MSD takes the clamp at zero
+    # Draw from a generator of its own, so that the later parts of the case stay as they were.
+    case.note("clamp at zero")
+    case.stream(field(clamp_samples(case, random.Random(27), 100, 20)))
     case.drain()
 
     # Heavy taps and an odd window, both filled past N

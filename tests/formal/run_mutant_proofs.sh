@@ -17,6 +17,16 @@ rm -rf "$work" && mkdir -p "$work"
 failures=0
 passes=0
 
+# Check that the RTL still holds the lines from which each harness models its mutant by hand
+if ! grep -A 2 "sea_clock_gate u_gate_square_input (" "$rtl/sea_post.sv" | grep -q "\.enable    (~stall_post & sums_ready),"; then
+    echo "MUTANT PROOFS FAIL: the enable of u_gate_square_input in $rtl/sea_post.sv is not the one that mutant 100 changes"
+    exit 1
+fi
+if ! grep -q "assign check_request = (swap_state_q == SWAP_CHECK) & (check_issue_left_q != 9'd0);" "$rtl/sea_seq.sv"; then
+    echo "MUTANT PROOFS FAIL: check_request in $rtl/sea_seq.sv is not the one that mutant 106 changes"
+    exit 1
+fi
+
 # The src attribute of the lane step assertion in this copy of sea_post.sv, which mutant 100's
 # harness takes as an assumption
 line=$(grep -n "assert ((rst_n !== 1'b1) || !(sums_ready && lane_busy_q" "$rtl/sea_post.sv" | cut -d: -f1)
@@ -25,13 +35,14 @@ if [ -z "$line" ]; then
     exit 1
 fi
 source_range="sea_post.sv:${line}.5-$((line + 2)).29"
+echo "mutant proofs: lane step assertion at $source_range"
 
 prepare() {
     local name=$1
     mkdir -p "$work/$name"
     cp "$here/$name"/*.sv "$work/$name/"
     sed -e "s#^RTL_DIR/#$rtl/#" -e "s#^COMMON_DIR/#$here/common/#" \
-        -e "s#sea_post\.sv:253\.5-255\.29#$source_range#g" "$here/$name"/*.sby > "$work/$name/proof.sby"
+        -e "s#LANE_STEP_RULE#$source_range#g" "$here/$name"/*.sby > "$work/$name/proof.sby"
 }
 
 # Run one task, which must end as expected
