@@ -216,10 +216,16 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) &: $(ROU
 # The timing views read a copy without set_driving_cell, because a driving cell at the clock port
 # would be counted into every arc of the view.
 # The timing views read the grade's constraints, since the core period enters none of their arcs.
+# The hand-off constraints of a metal-only change keep the reference registers of the release that
+# it changes: VIEW_REFERENCE_DIR names that release's views (for example views/release_2.1), and
+# each file keeps the registers of the same mode and grade there. Without it the registers nearest
+# the mean clock arrival of the layout are taken.
+VIEW_REFERENCE_DIR ?=
+view_reference_sdc = $(if $(VIEW_REFERENCE_DIR),$(VIEW_REFERENCE_DIR)/$(DESIGN)_$(VIEW_GRADE_NAME_$(2))$(1).sdc)
 define view_handoff_rule
-$(VIEWS_DIR)/$(DESIGN)_$(VIEW_GRADE_NAME_$(2))$(1).sdc: $(VIEW_SDC_$(1)) $(FINAL_DB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/write_view_sdc.tcl $(FLOW_COMMON)
+$(VIEWS_DIR)/$(DESIGN)_$(VIEW_GRADE_NAME_$(2))$(1).sdc: $(VIEW_SDC_$(1)) $(FINAL_DB) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) flow/write_view_sdc.tcl $(FLOW_COMMON) $(call view_reference_sdc,$(1),$(2))
 	VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) VIEW_MODE=$(1) VIEW_MODE_SDC=$(VIEW_SDC_$(1)) VIEW_SDC_OUT=$$@ \
-	    SEA_CLK_PERIOD_NS=$(VIEW_PERIOD_$(2)) \
+	    SEA_CLK_PERIOD_NS=$(VIEW_PERIOD_$(2)) VIEW_REFERENCE_SDC=$(call view_reference_sdc,$(1),$(2)) \
 	    $$(call run_layout,flow/write_view_sdc.tcl,$(VIEW_WORK)/write_view_sdc_$(2)_$(1).log)
 endef
 $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(eval $(call view_handoff_rule,$(mode),$(grade)))))
