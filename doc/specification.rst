@@ -335,7 +335,7 @@ Clocks and clock gates
      - 40 ns
      - The register bridge with its two clock gates, its acknowledge synchronizer and ``u_config_reset``
 
-The ``clk`` tree is built for the flip-flops and clock gates first, and the SRAM clock pins are then hung on an earlier level, as the read path needs. Every leaf drives at most eight loads. Its buffers stand at most 500 um apart, and each is sized by its load. That spacing follows from the slew at the next buffer at the slow corner. A ``sg13g2_buf_16`` gives an edge of 25 ps plus 0.37 ps for each fF that it drives, so 500 um of clock wire (0.145 fF and 2.49 ohm per um, 72 fF in all) and the next buffer's 16 fF give 58 ps at the driver. The wire's resistance adds ln 4 x 1.24 kohm x (36 + 16) fF = 90 ps at the far end, and the two together (root of the sum of squares) give about 107 ps, which leaves room under the 150 ps limit for routing. A ``sg13g2_buf_8`` gives 127 ps over the same wire. Closer spacing only adds levels, each of which costs at least 0.13 ns at the slow corner. The root of the tree, and of the branch behind each clock gate, is a ``sg13g2_buf_8``. A ``sg13g2_buf_16`` there would take twice the energy for each edge, and most branches behind a gate drive about 200 um of wire and three to six leaves. The gate itself has the drive of a size 1 cell (an edge of 143 ps into 20 fF at the slow corner), so a gate that would drive more than one load drives a ``sg13g2_buf_8`` beside it instead. Every pin of both trees, the buffers' and gates' included, must see an edge of at most 150 ps at the slow corner, and each SRAM clock pin one of at most 0.12 ns. The tree builder sizes a buffer from its own estimate of the load, and on long branches of the gated netlist it left edges of up to 0.164 ns, so the stage gives the driver of each net with a slower edge than 140 ps the next larger buffer, in up to four rounds, before timing repair. It stops when an edge, read on placement estimates after repair and legalization, or an SRAM lead misses. The ``cfg_clk`` tree is small and roots at the south edge, near the bridge. Every crossing between the two clocks is bounded to one core period (7.52 ns, or 6.667 ns in the 150 MHz grade) and has no hold check. The held words are stable for at least two cycles of the receiving clock before the synchronized level lets them be sampled, so the bound only keeps their wires short.
+The ``clk`` tree is built for the flip-flops and clock gates first, and the SRAM clock pins are then hung on an earlier level, as the read path needs. Every leaf drives at most eight loads. Its buffers stand at most 500 um apart, and each is sized by its load. That spacing follows from the slew at the next buffer at the slow corner. A ``sg13g2_buf_16`` gives an edge of 25 ps plus 0.37 ps for each fF that it drives, so 500 um of clock wire (0.145 fF and 2.49 ohm per um, 72 fF in all) and the next buffer's 16 fF give 58 ps at the driver. The wire's resistance adds ln 4 x 1.24 kohm x (36 + 16) fF = 90 ps at the far end, and the two together (root of the sum of squares) give about 107 ps, which leaves room under the 150 ps limit for routing. A ``sg13g2_buf_8`` gives 127 ps over the same wire. Closer spacing only adds levels, each of which costs at least 0.13 ns at the slow corner. The root of the tree, and of the branch behind each clock gate, is a ``sg13g2_buf_8``. A ``sg13g2_buf_16`` there would take twice the energy for each edge, and most branches behind a gate drive about 200 um of wire and three to six leaves. The gate itself has the drive of a size 1 cell (an edge of 143 ps into 20 fF at the slow corner), so a gate that would drive more than one load drives a ``sg13g2_buf_8`` beside it instead. Every pin of both trees, the buffers' and gates' included, must see an edge of at most 150 ps at the slow corner, and each SRAM clock pin one of at most 0.12 ns. The tree builder sizes a buffer from its own estimate of the load, and on long branches of the gated netlist it left edges of up to 0.164 ns, so the stage gives the driver of each net with a slower edge than 140 ps the next larger buffer, in up to four rounds, before timing repair. It stops when an edge, read on placement estimates after repair and legalization, or an SRAM lead misses. The ``cfg_clk`` tree is small and roots at its pin near the bridge, on the south edge in the requirements' outline and on the west edge in the derivative. Every crossing between the two clocks is bounded to one core period (7.52 ns, or 6.667 ns in the 150 MHz grade) and has no hold check. The held words are stable for at least two cycles of the receiving clock before the synchronized level lets them be sampled, so the bound only keeps their wires short.
 
 Most registers are clocked through one of 101 instances of ``sea_clock_gate``, the kit's latch-based gate ``sg13g2_slgcp_1``. Of these, 74 clock the point datapath, and the stall reaches 71 of those. The other three datapath gates are the gate of the output register, which loads on a pop, and the two gates of the next-bank capture registers. Each datapath gate's enable is its stall copy combined with the valid bit or schedule step of its stage. The remaining 27 gates clock control and configuration registers that load rarely (Gates of the control registers). ``scan_en`` drives the test enable of every gate, so that every gated register shifts.
 
@@ -826,7 +826,7 @@ The 24 clusters hold 576 spare cells (528 gates, ties and flip-flops and 48 diod
 Revision register
 -----------------
 
-``REVISION`` (Gladewater-SEA interface, Register port) reads the major release in bits 15:8 and the minor release in bits 7:0: 0x0101 in release 1.1, 0x0102 in release 1.2, 0x0200 in release 2.0, 0x0201 in release 2.1 and 0x0202 in release 2.2. The value is the parameter ``REVISION`` of ``sea``. The RTL in ``rtl/`` and the bench keep 0x0101, and each release sets its value in a copy of the RTL and bench by a patch: ``eco/release_1_2.patch`` (0x0102) and ``eco/release_2_0.patch`` (0x0200) for the metal changes of releases 1.2 and 2.0, and ``eco/release_2_1.patch`` (0x0201) for release 2.1, whose copy is synthesized and laid out whole. Release 2.2's RTL patch sets 0x0202 on top of release 2.1's, and its change list moves bits 0 and 1 to their other tie cells. Each of its 16 bits comes from its own ``sea_revision_bit``, a wrapper that holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` and connects the bit to one of them. Two cells are needed, because the kit's two tie cells differ below Metal1. Synthesis keeps both cells and the bit's net, so the read logic reads the net and never folds the constant.
+``REVISION`` (Gladewater-SEA interface, Register port) reads the major release in bits 15:8 and the minor release in bits 7:0: 0x0101 in release 1.1, 0x0102 in release 1.2, 0x0200 in release 2.0, 0x0201 in release 2.1, 0x0202 in release 2.2 and 0x0300 in release 3.0. The value is the parameter ``REVISION`` of ``sea``. The RTL in ``rtl/`` and the bench hold 0x0300, which the requirements' block of this checkout (``make signoff``) reads too, although it is not released. Releases 1.2 to 2.2 set their values in a copy of the RTL and bench of their commits by a patch, kept in ``eco/`` as their record: ``eco/release_1_2.patch`` (0x0102) and ``eco/release_2_0.patch`` (0x0200) for the metal changes of releases 1.2 and 2.0, ``eco/release_2_1.patch`` (0x0201) for release 2.1, whose copy was synthesized and laid out whole, and release 2.2's RTL patch, which set 0x0202 on top of release 2.1's while its change list moved bits 0 and 1 to their other tie cells. Each of its 16 bits comes from its own ``sea_revision_bit``, a wrapper that holds one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` and connects the bit to one of them. Two cells are needed, because the kit's two tie cells differ below Metal1. Synthesis keeps both cells and the bit's net, so the read logic reads the net and never folds the constant.
 
 The placement stage puts the 16 pairs, each pair's two cells abutting, in a fixed block of two rows at the register file's centre after the first placement. A change of metal and vias then moves a bit's net to the other cell of its own pair, so any value can be set without new base layers. The floorplan check holds every bit to one driving tie cell of its own abutting pair, which an equivalence check could not see, because a folded or shared constant reads the same.
 
@@ -960,7 +960,7 @@ If a tool or the kit has changed since release 1.1, step 2 finds other digests a
 Building release 2.2
 ~~~~~~~~~~~~~~~~~~~~
 
-``make release-2.2`` (also ``make release``) builds release 2.2 from a clean checkout and an empty build folder:
+Release 2.2 is built by its own commit, dfc931b: ``make release-2.2`` (also ``make release``) clones this repository at dfc931b into ``build/release-2.2-commit/commit``, runs that commit's ``make release-2.2 RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.2.txt``. Its committed text views are kept in ``views/release_2.2``. At its commit, ``make release-2.2`` builds the release from a clean checkout and an empty build folder in these steps:
 
 1. It clones this repository at release 2.1's commit, 409ecdb, into ``build/release-2.2/base`` and runs that commit's own ``make release-2.1-source`` and ``make gds views`` there, into that commit's release 2.1 folders, at the release run's thread count (8), in an environment that holds only the search path and the home folder. ``scripts/check_manifest.py`` holds all 15 rebuilt views and the 16 kit files to the sizes and SHA-256 of the release 2.1 manifest (``views/manifest_2.1.txt``); any difference stops the build before an edit. The GDS is streamed from the routed DEF and the netlist is written from the database, so equal digests show that the rebuilt database is the released one. Release 2.1's own ``check-models`` miss (design review F8) belongs to its views and does not stop the base.
 2. It copies ``rtl/``, ``tb/``, ``model/``, ``tests/`` and ``design.json`` to ``build/release-2.2/source``, applies ``eco/release_2_1.patch``, then ``eco/release_2_2_model.patch`` (the model, the bench's ``REVISION`` and the new cases), then ``eco/release_2_2.patch`` (the RTL), runs ``tests/gen_cases.py`` in the copy, and writes the copy's two design descriptions. The copy's bench reads the cases beside it.
@@ -971,27 +971,101 @@ Building release 2.2
 7. ``make release-2.2-checks`` runs the own checks on the changed layout and views, with the taken spares judged as wired in; the base layer check against the rebuilt release 2.1 GDS; the equivalence of the changed netlist with the change's RTL; the four-state check of the copy; the formal runs of control mutants 100 and 106 on the copy; the scan enable report with the views' parasitics; the slack of every path through the taken spares at 6.667 ns with its legs (``make change-paths``); the path classes and the power breakdown at both clocks; the LEF's outline and pin shapes and the setpoint pin order against release 2.1's (committed in ``views/release_2.1`` and held to the release 2.1 manifest first); the views that must stay as release 2.1 wrote them (``scripts/compare_views.py``: the LEF and both CSV views); and writes the input hold table of Gladewater-SEA integration notes from the views.
 8. A manifest of the views is written to ``build/release-2.2/views/manifest.txt``.
 
-``make ci-change`` writes the source copy of step 2 and runs the lock, design and bench checks of ``signoff/sea_2_2.toml`` on it; ``make ci`` runs it.
+The function of release 2.2 is now part of ``rtl/`` (with ``REVISION`` 0x0300), so its patches in ``eco/`` are the record of how the release was made and are no longer applied by this checkout.
 
 Building release 2.1
 ~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` builds release 2.1's RTL whole in the current checkout, as release 2.1's commit did:
-
-1. It copies ``rtl/`` and ``tb/`` to ``build/release-2.1/source``, applies ``eco/release_2_1.patch``, which sets ``REVISION`` to 0x0201 and changes nothing else, and writes two design descriptions of the copy, ``design.json`` with ``clk`` at 7.52 ns and ``design_150.json`` at 6.667 ns. This patched copy is the RTL of release 2.1. ``rtl/`` and the bench keep 0x0101.
-2. It synthesizes the copy and runs the layout flow on it at 6.667 ns to GDS in ``build/release-2.1``.
-3. It writes the views from the routed layout: GDS, LEF, netlist, SPEF at the slow and fast corners, the Liberty views at both corners in both modes (each in a session of its own), the hand-off constraints of each mode at each clock (``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns), and the setpoint pin order and scan chain order.
-4. ``signoff run signoff/sea_150.toml`` and ``signoff run signoff/sea.toml`` judge the same layout side by side, each whole, and then each again with ``--release``; their ``rebuilt`` check compares the views with release 2.1's in ``views/release_2.1``, and so fails on the four Liberty views, which this checkout writes with the fix of design review F8 (not run since that fix).
-5. ``make release-2.1-checks`` runs the flow checks of the build, the own checks on the views, the four-state check of the copy, the scan enable report with the flow's and with the views' parasitics, the metal-only change tests on the release's routed database, the path classes and the power breakdown at both clocks, the open time of the control registers' clock gates on the workload (``scripts/check_gate_duty.py``), the comparison of the LEF's outline and pin shapes and of the setpoint pin order with release 2.0's (committed in ``views/release_2.0`` and held to the release 2.0 manifest first), and writes the input hold table of Gladewater-SEA integration notes from the views.
-
-This checkout writes the Liberty views with the fix of design review F8, so they are not the released ones. The released views of release 2.1 come from its commit: ``make release-2.1`` clones the repository at 409ecdb, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``. That run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1.
-
-The change tests start from the release's ``REVISION``: their lists for 0x0201 (``tests/cases/eco_revision_0202.txt`` and ``eco_revision_fdfe.txt``) run on release 2.1's routed database, while ``make eco-tests`` on this checkout's build uses the lists for 0x0101.
+Release 2.1 is built by its own commit, 409ecdb: ``make release-2.1`` clones this repository at 409ecdb, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``. At its commit that target copies ``rtl/`` and ``tb/`` to ``build/release-2.1/source``, applies ``eco/release_2_1.patch`` (``REVISION`` 0x0201), lays the copy out whole at 6.667 ns, writes the views, runs ``signoff/sea_150.toml`` and ``signoff/sea.toml`` whole and with ``--release``, and runs its own checks and change tests. That run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` on ``check-models`` (design review F8), which belongs to release 2.1's views, and the target holds the views to the manifest whatever that verdict.
 
 Earlier releases
 ~~~~~~~~~~~~~~~~
 
 Release 2.0 set ``REVISION`` to 0x0200 by metal alone on the all-layer build of its commit's RTL, because its RTL copy, laid out whole, did not route at 6.667 ns (run record The 150 MHz grade, How release 2.0 sets REVISION). ``make release-2.0`` builds it from its release commit in a clone, with that commit's Makefile, limits and configurations, and holds its views to ``views/manifest_2.0.txt``. ``make release-1.2`` does the same for release 1.2 with ``views/manifest_1.2.txt``, and ``make release-2.1`` for release 2.1 with ``views/manifest_2.1.txt``.
+
+Release 3.0: the north-south derivative
+---------------------------------------
+
+Release 3.0 is the block for a second chip, which takes the analyzer in a slot beside its servo DSP. There the metrology stream and the setpoint bus arrive from the north, the actuator drive and the consumer of the results lie to the south, and the configuration bus, clocks and test controls come from the west. The function is release 2.2's, bit for bit, with ``REVISION`` 0x0300, and so are the ports, latency, throughput, register map, memories, scan and clock gates. Only the outline and its edges differ from the requirements' block, which stays this checkout's default build. One flow builds both: ``SEA_OUTLINE=west_east`` (the default) or ``SEA_OUTLINE=north_south`` selects the outline in ``flow/settings.tcl``, and every floorplan script finds the macros, ports and units by query.
+
+Outline
+~~~~~~~
+
+The die is the requirements' die turned on end, 1,041.60 x 1,562.40 um, exactly 1 to 1.5 with its long side running from north to south, and 1,627,396 um\ :sup:`2` like the first chip's. Its width is 2,170 sites and its height 3,720 horizontal tracks, so it lies on the track grid. The core holds 2,118 sites and 405 rows, 1,016.64 x 1,530.90 um (1,556,375 um\ :sup:`2`), and starts at (12.48, 15.12) um, 26 sites and 4 rows from the corner. The folded RTL synthesizes at 6.667 ns to 344,642 um\ :sup:`2` of cells, and with 9,275 um\ :sup:`2` of spare cells and 471,699 um\ :sup:`2` of macros it starts at 53.05%, inside the band of 52% to 54%. The floorplan stage stops outside that band, as for the first chip.
+
+Floorplan
+~~~~~~~~~
+
+.. code-block:: text
+
+          north: sp_in[0..127], err_*      (no pins over the column)
+    +--------------------+---------------------------------------------+
+    | input stage        | hist_e0 (R0, pins face south)               |
+    | setpoint bus       |   channel: capture registers   <- mouth     |
+    |  on Metal2/Metal4  | hist_o0 (MX, pins face north)               |
+    W  (corridor,        |                                             E
+    |   217 um wide)     | hist_e1 (R0)                                |
+    |                    |   channel: capture registers   <- mouth     |
+    |                    | hist_o1 (MX)                                |
+    +--------------------+---------------------------------------------+
+    |  register bridge   MAC array: operand, weight and product registers|
+    |  register file         [ prof_0 (R0) ]                          |
+    |  sequencer             [ prof_1 (MX) ]     accumulators          |
+    |  setpoint stages       post-processor, FIFO                     |
+    +------------------------------------------------------------------+
+      south: sp_out[0..127] under sp_in, res_*
+      west: register port, clocks, resets, scan_en, scan_mode, scan chains
+
+The history stands as the first chip's column of two facing pairs, flush with the north-east corner of the core: ``hist_e0`` (R0) over ``hist_o0`` (MX) across a channel, a gap, then ``hist_e1`` (R0) over ``hist_o1`` (MX). Once the macros snap to the rows, the channels are 92.90 um and the gap 43.76 um, so the column is 704.68 um high and 784.48 um wide. The three rows of the gap are cut out east of the corridor: they lie between the backs of two macros, so a register there reaches its multiplier only round a macro, and the first trial placed operand registers there 1.3 ns from their multipliers (run record Release 3.0, Floorplan trials). Two history macros side by side would need 1,569 um, and the core is 1,017 um wide, so no other row of strips fits. Each channel holds the capture registers of its two macros in the three rows beside their pins and opens to the west, into a corridor of 217 um between the column's keep-out and the west edge of the core. That corridor is the one way from the north edge to the south half of the block below Metal5, because the macros block Metal1 to Metal4 and Metal5 runs from west to east in this kit.
+
+The profile pair stands as a facing pair (upper R0, lower MX, across 90.72 um) in the middle of the logic below the column, centred between the west and east edges of the core and midway between its south edge and the column's keep-out. The weights are broadcast from the profile channel to the twelve multipliers round it, so the longest weight net spans about 850 um across the logic, against about 800 um in the first chip.
+
+Placement finds the units. The input stage settles at the north end of the corridor, between the error pins and the mouth of the upper channel. The MAC array spreads below the column, between the channel mouths and the profile pair, the sequencer and the register file lie west of the profile pair near the register port, and the post-processor and the FIFO along the south edge above the result pins. The flow fixes only what the data flow needs: the macros, the capture registers beside the SRAM pins, the revision tie cells beside the register file, the spare clusters and the pins. The stall copy that drives the history macros' enables stays with the sequencer, about 1,000 um from ``hist_e0``, since the stall path has over 1 ns to spare there (Stall).
+
+Pins
+~~~~
+
+The north edge holds the 128 ``sp_in`` pins, bit 0 at the west end, then the 46 error-stream pins, on Metal2 at a pitch of 0.96 um over the corridor, since the column covers the rest of the edge. The south edge holds each ``sp_out`` bit exactly under its ``sp_in`` bit, so both edges keep one bit order, and then the 98 result pins at a pitch of 3.84 um, centred under the logic. The west edge holds the register port, both clocks, both resets, ``scan_en``, ``scan_mode`` and the configuration chain's scan pins in one group centred midway up the logic below the column, and each core chain's scan pins beside its own stripe. The east edge holds no signal pin. ``scripts/write_pin_order.py`` writes the setpoint pin order view from the routed layout.
+
+The setpoint bus
+~~~~~~~~~~~~~~~~
+
+The bus runs from north to south through its two flop stages on ``clk`` inside the corridor, on the vertical layers Metal2 and Metal4. It does not cross the history column, so it takes no TopMetal1 track over the strips. The pins sit at the corridor's west end, so each bit runs straight, about 1,530 um from pin to pin, the same as the first chip's 1,526 um from west to east. The input and output budgets of 3.4 ns leave 3.04 ns at 6.667 ns from each pin to its stage, and the stage-to-stage path has the whole cycle, so the placer is free to put the stages anywhere along the bus. It puts both in the south half, near each other, with up to about 1,360 um from a north pin to the first stage. Holding each stage in rows at its end of the corridor was tried (run record Release 3.0, Floorplan trials): the first stage then took the rows that the input stage needs, and the squarer lost 0.15 ns at global route, so the stages are left to the placer.
+
+The corridor's vertical capacity on Metal2 and Metal4 is about 540 tracks across its 217 um after the router's pin-access adjustments (0.65 on Metal2, 0.15 on Metal4). Beside the column it carries the 128 setpoint bits, the read and write nets of the four history macros that leave the channel mouths for the MAC array and the input stage (about 290 nets a channel), and the local nets of the cells placed in it, about 700 nets in all, more than Metal2 and Metal4 hold. The rest cross the column on TopMetal1, whose vertical tracks run over the strips between the supply straps: in the first trial a cut just below the column was crossed by 411 nets in the corridor and 174 over the column. The placement stage holds the corridor beside the column to 30% cell density, below each history channel's 40%, to keep the MAC array out of it, and global routing stops on any gcell edge over its adjusted capacity.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the first chip's: Metal1 rails, Metal5 straps over the macros at a pitch of 40 um, and the TopMetal1 straps, 4.0 um wide at a pitch of 75.6 um for each net, which are the block's supply pins and run from north to south over the whole core. The second chip's TopMetal2 straps cover the whole outline at the first chip's pitch, running from west to east, VSS and VDD in turn every 75.6 um. The sign-off feeds the block where they cross a TopMetal1 strap of the same net, 154 points on VSS and 130 on VDD (``signoff/sea_ns_power.toml``, written by ``scripts/write_power_sources.py`` from the grid stage's DEF). TopMetal2 stays the chip's.
+
+Scan, clocks and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven core chains take the core flip-flops in stripes from south to north, balanced within one flip-flop, each snaking east along the lower half of its stripe and back west along the upper half, with its scan pins on the west edge. The pins stand at seven equal heights, while the stripes are balanced by count, so a chain's pins can lie a few hundred um from its stripe (chain 2's ``scan_in`` 350 um from its first flip-flop in the first trial), as in the first chip. The shift clock's 40 ns leaves room for that wire. Chain 7 takes the configuration flip-flops from its pins. The clock tree is built from the ``clk`` pin in the group on the west edge, with the SRAM clock leads of Clocks and clock gates, and ``scan_en`` enters its port buffer beside the same group of pins and fans out through the tree of Test.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The 24 clusters stand on a grid of 4 tiles from west to east by 6 from south to north, each tile 254 x 255 um. Clusters whose tile centre falls on a macro move to the nearest free rows, the clusters of the fourth tile row into the lower history channel. The farthest row site then lies 294.8 um from a cluster, round the macros, at (522.78, 816.48) um just below the column, 5.2 um inside the reach of 300 um at which the flow stops.
+
+Estimates from release 2.1's records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 closed at +0.643 ns at 6.667 ns on a path inside a multiplier (``operand_error_q`` to ``product_error_q``), with 1.900 m of wire and the setpoint bus at 4.32 mW. The derivative keeps the netlist, so its worst path should again lie inside the multipliers and within about 0.1 ns of release 2.1's. The setpoint bus keeps its length. The history operands leave the channels to the west instead of to the east and then turn south, about 300 um more for each of some 580 nets, or about 0.17 m, while the register port and the results come closer to their units, so the wire should stay within 10% of release 2.1's. The energy per point should then stay within 1 nJ of release 2.1's 91.4 nJ.
+
+Building release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+``make release-3.0`` builds the derivative from a clean checkout and an empty build folder:
+
+1. It copies ``rtl/``, ``tb/`` and ``tests/cases`` to ``build/release-3.0/source`` and writes the copy's two design descriptions, one at each clock.
+2. It synthesizes the copy and runs the layout flow with ``SEA_OUTLINE=north_south`` at 6.667 ns to GDS in ``build/release-3.0``, and writes the views as ``make views`` does, the setpoint pin table of Gladewater-SEA integration notes included.
+3. ``signoff run signoff/sea_ns_150.toml`` (6.667 ns, ``signoff/sea_150.limits.toml``) and ``signoff run signoff/sea_ns.toml`` (7.52 ns, ``signoff/sea.limits.toml``) judge the same layout side by side, each whole and then each again with ``--release``. Their ``rebuilt`` check holds the views to those committed in ``views/release_3.0``, which a build of the same commit wrote before the release run (``make release-3.0-build``, then ``make release-3.0-committed-views``).
+4. The own checks run as for the requirements' block (``make whole-checks``): the flow checks, the own checks on the views with the derivative's edges, the four-state check and the formal runs of control mutants 100 and 106 on the copy, the scan enable report with the flow's and the views' parasitics, the metal-only change tests on the routed database from ``REVISION`` 0x0300, the path classes and the power breakdown at both clocks, the open time of the control registers' clock gates, and the input hold table of the derivative.
+5. A manifest of the views is written to ``build/release-3.0/views/manifest.txt``.
+
+``make signoff`` builds the requirements' block from this checkout's RTL in the same way in ``build/sea``, judged by ``signoff/sea_150.toml`` and ``signoff/sea.toml`` against the views committed in ``views/``.
 
 Planned size
 ------------

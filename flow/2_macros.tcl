@@ -117,6 +117,54 @@ foreach inst [macro_instances] {
     create_blockage -region [list $left $bottom $right $top] -inst [$inst getName]
 }
 
+# Take the rows out of the gap between the two history pairs
+# Its three rows lie between the backs of two macros, so a register placed there reaches its
+# multiplier only round a macro. The first trial of the derivative placed operand registers there,
+# 1.3 ns from their multipliers. The rows west of the column stay.
+proc cut_rows_in {left bottom right top} {
+    set cut 0
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[to_um [$box yMax]] <= $bottom + 1e-6 || [to_um [$box yMin]] >= $top - 1e-6} continue
+        if {[to_um [$box xMax]] <= $left + 1e-6 || [to_um [$box xMin]] >= $right - 1e-6} continue
+        set site [$row getSite]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set row_left [$box xMin]
+        set row_right [$box xMax]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        set west_sites [expr {([to_dbu $left] - $row_left) / $spacing}]
+        if {$west_sites > 0} {
+            odb::dbRow_create [block] ${name}_west $site $row_left $y $orient HORIZONTAL $west_sites $spacing
+        }
+        set east_start [expr {$row_left + int(ceil(double([to_dbu $right] - $row_left) / $spacing)) * $spacing}]
+        set east_sites [expr {($row_right - $east_start) / $spacing}]
+        if {$east_sites > 0} {
+            odb::dbRow_create [block] ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $spacing
+        }
+        incr cut
+    }
+    return $cut
+}
+
+if {$history_gap_blocked} {
+    set pairs {}
+    foreach inst [instances_of $history_master] {
+        set box [$inst getBBox]
+        lappend pairs [list [to_um [$box yMin]] [to_um [$box yMax]] [$inst getOrient] [to_um [$box xMin]] [to_um [$box xMax]]]
+    }
+    set pairs [lsort -real -index 0 $pairs]
+    foreach lower [lrange $pairs 0 end-1] upper [lrange $pairs 1 end] {
+        if {[lindex $lower 2] ne "R0" || [lindex $upper 2] ne "MX"} continue
+        set gap [list [expr {max($core_left, [lindex $lower 3] - $macro_halo_um)}] [lindex $lower 1] \
+            [expr {min($core_right, [lindex $lower 4] + $macro_halo_um)}] [lindex $upper 0]]
+        set cut [cut_rows_in {*}$gap]
+        puts [format "gap between the history pairs: %d rows cut from (%.2f, %.2f) to (%.2f, %.2f) um" $cut {*}$gap]
+    }
+}
+
 # Keep vertical wires out of the die margin beside the history column
 # Nets between the band under the column and its channels crowded into that margin on Metal2 and
 # Metal4, where global routing overflowed. They cross over the macros on TopMetal1 instead.

@@ -140,7 +140,9 @@ set place_timing_driven 1
 # Three netlists on one flow).
 set column_band_density 30
 set history_channel_density 40
-set corridor_density 40
+set corridor_density 30
+# The derivative keeps the gap between its history pairs free of logic
+set history_gap_blocked [expr {$outline eq "north_south"}]
 set sram_data_out_pattern {A_DOUT*}
 set capture_rows 3
 set scan_enable_tree_cells {sg13g2_buf_* sg13g2_inv_*}
