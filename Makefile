@@ -251,17 +251,20 @@ views: $(VIEWS)
 # Metal-only change on the final database
 # ECO_CASE names a change list tests/cases/eco_CASE.txt, whose line "# parameters: NAME=VALUE"
 # gives the RTL parameters of the change. ECO_MODE=all_layers lets a list add or move cells.
-ECO_CASE ?= revision_0102
+ECO_CASE ?= revision_0301
 ECO_MODE ?= metal
 # REVISION of the routed database that the change tests start from
-ECO_BASE_REVISION ?= 0101
+ECO_BASE_REVISION ?= 0300
 ECO_ROOT ?= build/eco
 ECO_DIR = $(ECO_ROOT)/$(ECO_CASE)_$(ECO_MODE)
 ECO_CHANGES = tests/cases/eco_$(ECO_CASE).txt
 ECO_PARAMETERS = $(shell sed -n 's/^# parameters: *//p' $(ECO_CHANGES))
+# The register match of a change that takes spare flip-flops stands beside its change list, as
+# NAME_registers.txt for NAME.txt
+ECO_REGISTERS ?= $(wildcard $(basename $(ECO_CHANGES))_registers.txt)
 ECO_SIGNOFF_CHECKS ?= timing,routing,antenna
 
-.PHONY: eco eco-base-layers eco-equivalence eco-timing eco-checks eco-tests
+.PHONY: eco eco-base-layers eco-equivalence eco-timing eco-checks eco-tests antenna-ratios
 eco: $(FLOW_DIR)/12_finish.odb
 	@test -f $(ECO_CHANGES) || { echo "ECO FAIL: no change list $(ECO_CHANGES)"; exit 1; }
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
@@ -278,11 +281,15 @@ eco-base-layers: $(FINAL_GDS)
 	    | tee $(ECO_DIR)/base_layers.log
 
 # The changed netlist against the RTL with the parameters of the change
+# Each register of the register match and the spare flip-flop that holds it drive a port of their
+# own in the copies that the check reads, so that the check fails on a wrong match.
 eco-equivalence:
 	rm -rf $(ECO_DIR)/equivalence && mkdir -p $(ECO_DIR)/equivalence/in
 	cp -r $(SYNTH_DIR)/stages $(ECO_DIR)/equivalence/in/stages
 	$(call run_reference,$(ECO_DIR)/equivalence/in/ref.v,$(RTL_FILES),$(ECO_DIR)/equivalence/reference.log,$(ECO_PARAMETERS))
 	$(call strip_scan_outputs,$(ECO_DIR)/13_eco.v,$(ECO_DIR)/equivalence/in/net.v)
+	python3 scripts/expose_register_match.py $(ECO_CHANGES) $(ECO_DIR)/equivalence/in/ref.v $(ECO_DIR)/equivalence/in/net.v \
+	    $(if $(ECO_REGISTERS),--match $(ECO_REGISTERS)) 2>&1 | tee $(ECO_DIR)/equivalence/register_match.log
 	$(call run_equivalence,$(ECO_DIR)/equivalence,$(ECO_DIR)/equivalence/run.log)
 
 # Timing in both modes and corners, and the router's rules, on the changed layout
@@ -295,16 +302,30 @@ eco-timing: $(ECO_SOURCE_DIR)/design_150.json
 	    --out $(ECO_DIR)/signoff -j $(SIGNOFF_CORES) 2>&1 | tee $(ECO_DIR)/signoff.log
 	@grep -q '^SIGNOFF PARTIAL' $(ECO_DIR)/signoff.log && ! grep -q '^ *FAIL ' $(ECO_DIR)/signoff.log
 
-# All three checks of one change, each run even when another fails
+# All three checks of one change, each run even when another fails, with the makefile of this call
 eco-checks:
 	@failed=""; \
-	for check in eco-base-layers eco-equivalence eco-timing; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in eco-base-layers eco-equivalence eco-timing; do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "ECO CHECKS FAIL ($(ECO_CASE), $(ECO_MODE)):$$failed"; exit 1; fi; \
 	echo "ECO CHECKS PASS ($(ECO_CASE), $(ECO_MODE))"
 
 # The change lists of tests/cases, each with the outcome it must have
+# The cases run with the makefile that calls them.
 eco-tests: $(FLOW_DIR)/12_finish.odb $(FINAL_GDS)
-	tests/run_eco_cases.sh $(ECO_ROOT) $(ECO_BASE_REVISION)
+	ECO_MAKEFILE=$(firstword $(MAKEFILE_LIST)) tests/run_eco_cases.sh $(ECO_ROOT) $(ECO_BASE_REVISION)
+
+# Antenna ratios of the nets that a change list creates or connects, on a changed database
+# The ECO stage writes the same table of every net that it routes again. This target reads a
+# database that the stage wrote before it measured them.
+ANTENNA_DB ?= $(ECO_DIR)/13_eco.odb
+ANTENNA_OUT ?= $(ECO_DIR)/reports/antenna_ratios.rpt
+
+antenna-ratios:
+	@mkdir -p $(dir $(ANTENNA_OUT))
+	ANTENNA_DB=$(ANTENNA_DB) ANTENNA_CHANGES=$(ECO_CHANGES) ANTENNA_OUT=$(ANTENNA_OUT) \
+	    $(call run_layout,scripts/report_antenna_ratios.tcl,$(basename $(ANTENNA_OUT)).log)
 
 # Setpoint bus pin order, as a view and as the table of the integration notes
 # pin-order writes them from another DEF, for example: make pin-order PIN_ORDER_DEF=copy.def

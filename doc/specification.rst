@@ -803,7 +803,7 @@ The layout holds clusters of unused cells, so that a logic fix found after tape-
      - Constants for a fix
    * - ``sg13g2_antennanp``
      - 2
-     - A diode for a long net that a fix adds, because the metal-only mode can add no cell
+     - A diode for a changed net that the router could otherwise cure only with a new diode, because the metal-only mode can add no cell
 
 Five more ``sg13g2_tielo`` hold the 39 held inputs low, at most eight each, as the kit's fanout limit requires. A cluster is three rows of at most 34.56 um. Every cell of a cluster is named ``spare_`` followed by the cluster's column and row and the cell's role (for example ``spare_c2r1_nand2_1_0`` and the input holder ``spare_c2r1_hold_3``, whose net is ``spare_c2r1_low_3``), so that a query for ``spare_*`` finds all of them.
 
@@ -853,15 +853,25 @@ A fix after tape-out is made on the released routed database by ``flow/13_eco.tc
    * - ``add MASTER INSTANCE X Y``, ``move INSTANCE X Y``
      - Refused in the metal-only mode, taken only in the all-layer mode (``ECO_MODE=all_layers``), where the cell is legalized onto the nearest free site in its row's orientation, with every other cell locked and the fill within 20 um taken out and put back
 
-Lines starting with ``#`` are comments, and a line ``# parameters: NAME=VALUE`` gives the RTL parameters of the change for its equivalence check. ``dont_touch`` is lifted for the edits and set again after them, and a net that the edits leave without pins is removed. In the metal-only mode the stage moves, adds and removes no placed instance, and stops if any instance's master, place or orientation differs from the release's after the edits. It routes the changed nets again, incrementally in global routing and then in detailed routing, repairs nothing else, stops on any antenna violation, and writes the database, the DEF, the netlist and the GDS. It then extracts the changed layout as the final stage does and reports timing at both corners. A fix that adds a long net connects a spare diode to it in the change list. A fix that uses a spare flip-flop in the ``cfg_clk`` domain also moves its ``CLK`` and ``RESET_B`` to that domain: take a leaf net within 100 um that drives fewer than eight loads and not through ``sg13g2_buf_2``, and show the hold of that leaf's other loads.
+Lines starting with ``#`` are comments, and a line ``# parameters: NAME=VALUE`` gives the RTL parameters of the change for its equivalence check. ``dont_touch`` is lifted for the edits and set again after them, and a net that the edits leave without pins is removed. In the metal-only mode the stage moves, adds and removes no placed instance, and stops if any instance's master, place or orientation differs from the release's after the edits. It routes the changed nets again, incrementally in global routing and then in detailed routing, and repairs nothing else. Where a changed net breaks the kit's antenna rules, the global router bridges it over another layer by metal alone. A net that no bridge can cure gets a new diode from the router. In the metal-only mode the stage stops on such a diode, as it stops on any other instance that routing added, removed or moved, because a new cell changes the base layers. It also stops on any antenna violation after detailed routing. It then writes the database, the DEF, the netlist and the GDS, extracts the changed layout as the final stage does and reports timing at both corners.
+
+The antenna rule of a change is the kit's limits on the antenna ratios, as the stage's antenna check measures them. A net's length is no criterion, because the router's bridges hold most long nets under their limits. For each net that it routes again, the stage writes the worst ratio of any gate pin on any layer as a share of the limit that applies there (``reports/13_antenna_ratios.rpt``), and stops on a share over 100% or on a line of the antenna report that it cannot read. When the stage stops on a diode or a violation, connect a spare ``sg13g2_antennanp`` of the cluster beside the net's gate pins to the net in the change list (``use`` and ``connect``), and run the change again. ``make antenna-ratios ANTENNA_DB=DATABASE ECO_CHANGES=LIST`` writes the same table for the nets that a change list creates or connects on a database that an older stage wrote.
+
+A change that takes spare flip-flops commits a register match beside its change list, ``NAME_registers.txt`` for ``NAME.txt``. Each line names a register of the change's RTL and the spare flip-flop that holds it (for example ``u_input.count_q[0] spare_c0r1_sdfrbp_1_0``). The equivalence checker pairs registers by its own search, so the check gives each pair a port of its own in the copies that it reads: ``scripts/expose_register_match.py`` adds an output that reads the register in the reference and the same output reading the spare flip-flop's ``Q`` in the changed netlist. The checker must then prove every such port equal, which it can only do when each spare flip-flop holds the register that the match gives it. The script stops before the check if the change list takes a spare flip-flop that the match lacks, if the match names a spare flip-flop that the change list does not take, names a cell twice, or names a register that the reference does not hold as a register's output. ``ECO_REGISTERS=FILE`` runs the check with another match.
+
+A fix that uses a spare flip-flop in the ``cfg_clk`` domain also moves its ``CLK`` and ``RESET_B`` to that domain: take a leaf net within 100 um that drives fewer than eight loads and not through ``sg13g2_buf_2``, and show the hold of that leaf's other loads.
 
 Three checks judge an ECO layout (``make eco-checks ECO_CASE=NAME``):
 
 - The GDS is compared with the release's GDS on every layer below Metal1, contacts included. The layers from Metal1 upward are taken from the kit's technology LEF (its routing and cut layers from Metal1 on) and layer map, and every other layer of either GDS must be equal, shape for shape, after flattening. This reads the mask data that leaves for the fab, with the kit's cell layouts merged in, where sign-off's ``frozen`` check reads the database.
-- The ECO netlist is proved equal to the RTL of the change by the equivalence tool, with the parameters of the change (for the revision tests, ``REVISION`` set to the new value).
+- The ECO netlist is proved equal to the RTL of the change by the equivalence tool, with the parameters of the change (for the revision tests, ``REVISION`` set to the new value), and with each pair of the register match compared at a port of its own.
 - Timing in both modes at the slow and fast corners, the router's rules and antennas are judged on the ECO layout by ``signoff run --only timing,routing,antenna``.
 
-``make eco-tests`` runs the change lists of ``tests/cases``. ``eco_revision_0102`` sets ``REVISION`` to 0x0102 by metal alone and passes all three checks, and its netlist must fail equivalence against the RTL of 0x0101. ``eco_revision_fefe`` moves all 16 bits to 0xFEFE and passes all three. ``eco_add_cell`` adds a buffer: the metal-only mode refuses it, and in the all-layer mode the base layer check fails on it. ``eco_spare_inverters`` takes the two ``sg13g2_inv_1`` of cluster ``spare_c3r0`` and puts them in series between bit 21 of the y axis's square sum and the lane's input register beside them, with two new nets: no function changes, and all three checks pass. ``eco_spare_single_inverter`` puts one of them there, which inverts the bit, and its equivalence check must fail.
+``make eco-tests`` runs the change lists of ``tests/cases`` on the build's routed database, whose ``REVISION`` is 0x0300 for this checkout's RTL in either outline. ``ECO_BASE_REVISION`` selects the lists for another base: 0201 for release 2.1's routed database and 0101 for release 1.1's. For every base, the list that raises ``REVISION`` by one (``eco_revision_0301`` on 0x0300) passes all three checks, and its netlist must fail equivalence against the RTL of the base. The list that moves all 16 bits to their other tie cells (``eco_revision_fcff``, 0x0300 to 0xFCFF) passes all three. ``eco_add_cell`` adds a buffer: the metal-only mode refuses it, and in the all-layer mode the base layer check fails on it. ``eco_spare_inverters`` takes the two ``sg13g2_inv_1`` of cluster ``spare_c3r0`` and puts them in series between bit 21 of the y axis's square sum and the lane's input register beside them, with two new nets: no function changes, and all three checks pass. ``eco_spare_single_inverter`` puts one of them there, which inverts the bit, and its equivalence check must fail.
+
+On 0x0300 two more groups run, because they use the names of its synthesis, which both outlines share. ``eco_spare_flip_flops`` lets the two spare flip-flops of cluster ``spare_c0r1`` take over bits 0 and 1 of the input buffer's count (``u_input.count_q``). Each loads its bit's data net and drives every load of the bit but its scan path, and no function changes. It passes all three checks with its register match, fails equivalence with the match swapped (``eco_spare_flip_flops_swapped_registers.txt``), and fails before the checker runs without a match. ``eco_antenna_open_net`` joins the inputs of two spare inverters in clusters ``spare_c0r0`` and ``spare_c3r3``, more than 1.5 mm apart in either outline, by a new net with no driver, which no bridge can cure, and the stage must stop on the router's diode. ``eco_antenna_open_net_diodes`` adds the spare diode of each cluster to the same net, and the stage must pass.
+
+The swapped match and the single spare inverter do not end with a trace. The checker reports that it found neither a proof nor a run in which the designs part, and asks for a reset, which the check does not name. It then ends with exit 2, and only exit 0 passes, so both tests expect a verdict of not equivalent or inconclusive.
 
 The GDS is written without time stamps, so the manifest's digest identifies the released GDS, and a rebuild of the release can be compared with it before a change is judged.
 
@@ -910,9 +920,9 @@ Release 2.2 adds the count of a field's flagged points, bits 63:58 of the second
 
 ``update`` has no net of its own in the release 2.1 netlist, so the change takes the statistics gates' enable, ``~stall_post & update``, which gives ``flag_update_q`` the same next state under its hold. ``point_q`` still holds the counted point at the count's edge, since the lane takes the next point at that edge at the earliest. The three registers reset to 0. The second summary word carries ``flagged_count_q`` in bits 63:58. A field closed by a new start pushes its summary at steps 0 and 1 of the new point, before that point's update, so it carries the count of its own points; a core reset clears the count with the field.
 
-**Built from spares.** The push word's bits 63:58 are 0 in a second summary word, and bit 95 is 1 in a second summary word alone, so each bit's new value is ``push[95] ? flagged_count_q[k] : push[k]`` on the old push net, which moves the FIFO entries' data pins of that bit to a spare gate. Bits 62 and 63 share one net in release 2.1, because they are equal in every word of that release, and are split. The flagged point term is rebuilt from the terms that the flag registers' data logic takes, since synthesis folded each flag into that logic. The change list gives every edit with what it builds, and the match of the three registers' eight flip-flops to the spare flip-flops is committed with it (``eco/release_2_2_registers.txt``). The equivalence checks of the change leave registers free and find the pairing themselves, so they prove the changed netlist equal to the change's RTL without reading the match, and a wrong match would not fail them. Both are written by ``eco/release_2_2.py``, which holds the mapping; the release build checks that they are current.
+**Built from spares.** The push word's bits 63:58 are 0 in a second summary word, and bit 95 is 1 in a second summary word alone, so each bit's new value is ``push[95] ? flagged_count_q[k] : push[k]`` on the old push net, which moves the FIFO entries' data pins of that bit to a spare gate. Bits 62 and 63 share one net in release 2.1, because they are equal in every word of that release, and are split. The flagged point term is rebuilt from the terms that the flag registers' data logic takes, since synthesis folded each flag into that logic. The change list gives every edit with what it builds, and the match of the three registers' eight flip-flops to the spare flip-flops is committed with it (``eco/release_2_2_registers.txt``). At release 2.2 the equivalence checks of the change left registers free and found the pairing themselves, so they proved the changed netlist equal to the change's RTL without reading the match. Every ECO equivalence check of this checkout reads the match (Metal-only changes), and on the inputs of the release 2.2 run the right match was proved equal in 31 s while the match with count bits 0 and 1 swapped ended without a proof after 7 minutes. The sign-off's ``equiv`` does not read it. Both are written by ``eco/release_2_2.py``, which holds the mapping; the release build checks that they are current.
 
-The OR of the nine flags takes twelve terms from the inputs of the flag registers' data gates, in the two clusters on either side of the flag registers (``c4r0`` and ``c5r0``), four or five gate levels deep, and ``flag_point_q`` stands in ``c5r0``. The bit gates of the push word stand beside the FIFO, in ``c5r0`` and ``c5r1``. The count and its control take ``c5r1``, ``c5r2``, ``c4r1`` and ``c4r2``, where the spare flip-flops of the count bits stand. Spare complex gates with two inputs on one net stand in for NAND and NOR gates where a cluster has run out of them, ``Q_N`` of the spare flip-flops gives the complements, and five spare buffers drive the nets that fan out across clusters, so that no net has more than the kit's eight loads. No spare diode was connected, against the rule above that a long new net takes one: eight new nets span more than the 300 um reach (up to 549 um) and four spare flip-flop outputs reach 518 to 749 um with their new loads, but the stage's and the sign-off's antenna checks found no violation.
+The OR of the nine flags takes twelve terms from the inputs of the flag registers' data gates, in the two clusters on either side of the flag registers (``c4r0`` and ``c5r0``), four or five gate levels deep, and ``flag_point_q`` stands in ``c5r0``. The bit gates of the push word stand beside the FIFO, in ``c5r0`` and ``c5r1``. The count and its control take ``c5r1``, ``c5r2``, ``c4r1`` and ``c4r2``, where the spare flip-flops of the count bits stand. Spare complex gates with two inputs on one net stand in for NAND and NOR gates where a cluster has run out of them, ``Q_N`` of the spare flip-flops gives the complements, and five spare buffers drive the nets that fan out across clusters, so that no net has more than the kit's eight loads. No spare diode was connected, and the antenna rule of Metal-only changes asks for none. The router bridged six changed nets over another layer and added no diode. Of the 72 new nets, eight span more than the 300 um reach, and the longest, ``eco22_f`` (547 um between the centres of its cells), reaches 52.7% of its limit (a cumulative area ratio of 105.36 against 200 on Metal5 at ``spare_c5r1_a21oi_1_0/A1``). The new net that comes nearest its limit is ``eco22_c3_far`` (502 um, 94.0% on Metal4). Of all 111 nets that the change list creates or connects, the output of ``spare_c5r2_sdfrbp_1_1`` with its new loads comes nearest, at 98.1% (196.27 against 200 on Metal4, 750 um), and four nets pass 70%. These figures come from ``make antenna-ratios`` on the routed change database of the release 2.2 run; the stage run again on the rebuilt release 2.1 database gave the same DEF and the same ratios. The change thus keeps less than 2% of margin to the kit's antenna limit on one net, where the routing stage's own repair keeps 30%.
 
 .. list-table:: Spares taken by release 2.2 (from ``eco/release_2_2.py``)
    :header-rows: 1

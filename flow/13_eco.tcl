@@ -84,6 +84,18 @@ proc instance_snapshot {} {
     return $snapshot
 }
 
+# Instances added, removed or moved between two snapshots
+proc changed_instances {before after} {
+    set changed {}
+    foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+        if {![dict exists $before $name] || ![dict exists $after $name] \
+                || [dict get $before $name] ne [dict get $after $name]} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
 proc place_on_site {inst x y} {
     set site_x [expr {round($x / $::site_width_um) * $::site_width_um}]
     set row_y [expr {round($y / $::row_height_um) * $::row_height_um}]
@@ -287,13 +299,7 @@ if {[llength $placed_cells]} {
 
 # Stop if any placed instance changed in the metal-only mode
 set after [instance_snapshot]
-set changed_instances {}
-foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
-    if {![dict exists $before $name] || ![dict exists $after $name] \
-            || [dict get $before $name] ne [dict get $after $name]} {
-        lappend changed_instances $name
-    }
-}
+set changed_instances [changed_instances $before $after]
 puts "[llength $changed_instances] instances added, removed or moved"
 if {$eco_mode eq "metal" && [llength $changed_instances] > 0} {
     flow_error "the metal-only mode changed instances: [lrange $changed_instances 0 9]"
@@ -323,10 +329,48 @@ global_route -end_incremental -congestion_report_file $eco_dir/reports/13_conges
 detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
     -output_drc $eco_dir/reports/13_route_drc.rpt -verbose 1
 drt::check_drc -output_file $eco_dir/reports/13_check_drc.rpt
+
+# Measure every changed net against the kit's antenna limits
+# The router bridges layers until a net passes, so a long net can end just under its limit. The
+# table gives each net's worst ratio as a share of its limit, and a net over it takes a spare diode.
+source scripts/antenna_ratios.tcl
+set routed_nets {}
+foreach {name net} $touched_nets {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        lappend routed_nets $net
+    }
+}
+set over_limit [write_antenna_ratios $routed_nets $eco_dir/reports/13_antenna_ratios.rpt 1.0 \
+    "Antenna ratios of the nets that $change_file routes again; written by flow/13_eco.tcl"]
 set antenna_count [check_antennas -report_file $eco_dir/reports/13_antennas.rpt]
 puts "antenna violations after the change: $antenna_count"
-if {$antenna_count > 0} {
-    flow_error "$antenna_count antenna violations; connect a spare sg13g2_antennanp to the net in the change list"
+if {$antenna_count > 0 || [llength $over_limit]} {
+    flow_error "$antenna_count antenna violations, [llength $over_limit] changed nets over their limit\
+        (reports/13_antenna_ratios.rpt); connect a spare sg13g2_antennanp beside the gate pin to the net in the change list"
+}
+
+# Stop if routing added a cell in the metal-only mode
+# The incremental global route cures an antenna with a new diode where bridges of metal cannot, and
+# a new cell changes the base layers.
+set routing_changes {}
+foreach name [changed_instances $after [instance_snapshot]] {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        lappend routing_changes "$name (removed)"
+        continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend nets [[$iterm getNet] getName]
+        }
+    }
+    lappend routing_changes "$name ([[$inst getMaster] getName] on [join $nets ,])"
+}
+puts "[llength $routing_changes] instances added, removed or moved by routing"
+if {$eco_mode eq "metal" && [llength $routing_changes]} {
+    flow_error "routing changed instances in the metal-only mode: [lrange $routing_changes 0 9];\
+        connect a spare sg13g2_antennanp to each such net in the change list"
 }
 
 # Write the changed database, DEF and netlist
