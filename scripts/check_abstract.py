@@ -10,12 +10,16 @@ BOTTOM_LAYER = "Metal1"
 TOP_LAYER = "TopMetal1"
 SUPPLY_USES = {"VDD": "POWER", "VSS": "GROUND"}
 
-# Edge of each signal pin, by its name without the bit index
-EDGE_RULES = [
-    ("west", r"err_\w+|sp_in"),
-    ("east", r"res_\w+|sp_out"),
-    ("south", r"reg_\w+|clk|cfg_clk|rst_n|cfg_rst_n|scan_\w+"),
-]
+# Edge of each signal pin in each outline, by its name without the bit index
+# The requirements' block (west_east) takes the error stream and the setpoint bus in on the west
+# edge, and the derivative of release 3.0 (north_south) takes them in on the north edge.
+INPUT_PINS = r"err_\w+|sp_in"
+OUTPUT_PINS = r"res_\w+|sp_out"
+CONTROL_PINS = r"reg_\w+|clk|cfg_clk|rst_n|cfg_rst_n|scan_\w+"
+OUTLINE_EDGES = {
+    "west_east": [("west", INPUT_PINS), ("east", OUTPUT_PINS), ("south", CONTROL_PINS)],
+    "north_south": [("north", INPUT_PINS), ("south", OUTPUT_PINS), ("west", CONTROL_PINS)],
+}
 
 failures = {}
 
@@ -37,6 +41,13 @@ if missing:
 for path in (lef_file, def_file, tech_lef):
     if not os.path.isfile(path):
         stop(f"no file {path}")
+
+# Take the outline from SEA_OUTLINE, with the flow settings' default
+outline_name = os.environ.get("SEA_OUTLINE", "west_east")
+if outline_name not in OUTLINE_EDGES:
+    stop(f"unknown outline '{outline_name}', expected {' or '.join(OUTLINE_EDGES)}")
+EDGE_RULES = OUTLINE_EDGES[outline_name]
+print(f"outline {outline_name}: " + ", ".join(f"{pattern} on the {edge} edge" for edge, pattern in EDGE_RULES))
 
 
 def words_of(line):
@@ -390,9 +401,10 @@ for source, pins in (("LEF", lef_pins), ("DEF", def_pins)):
         required = [edge for edge, pattern in EDGE_RULES if re.fullmatch(pattern, base)]
         found = edge_of(pin["shapes"])
         if not required:
-            fail("pin edge", f"{name} has no edge in the requirements, and the {source} places it {found}")
+            fail("pin edge", f"{name} has no edge in the {outline_name} outline, and the {source} places it {found}")
         elif found != required[0]:
-            fail("pin edge", f"{name} is on the {found} edge in the {source}, the requirements want {required[0]}")
+            fail("pin edge", f"{name} is on the {found} edge in the {source}, "
+                 f"the {outline_name} outline wants {required[0]}")
         elif source == "LEF":
             edge_counts[found] = edge_counts.get(found, 0) + 1
 print("pins by edge in the LEF: " + ", ".join(f"{edge} {count}" for edge, count in sorted(edge_counts.items())))
@@ -473,4 +485,5 @@ if failures:
     print("ABSTRACT FAIL: " + ", ".join(f"{kind} {len(messages)}" for kind, messages in failures.items()))
     sys.exit(1)
 print(f"ABSTRACT PASS: {signal_count} signal pins and {len(SUPPLY_USES)} supply pins equal the layout's, "
-      f"outline {um(die.width())} x {um(die.height())} um, {BOTTOM_LAYER} to {TOP_LAYER} covered, nothing above {TOP_LAYER}")
+      f"on the edges of the {outline_name} outline, outline {um(die.width())} x {um(die.height())} um, "
+      f"{BOTTOM_LAYER} to {TOP_LAYER} covered, nothing above {TOP_LAYER}")

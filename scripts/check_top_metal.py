@@ -92,6 +92,14 @@ if not (units and die and pins):
     sys.exit(1)
 scale = 1.0 / int(units.group(1))
 die_box = [int(value) * scale for value in die.groups()]
+
+# Read the span of the rows, which the straps feed
+rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M)
+if not rows or any(int(by) != 1 or int(step) <= 0 for _, _, _, by, step, _ in rows):
+    print(f"TOP METAL FAIL: no rows of one site height, stepping east, in {def_file}")
+    sys.exit(1)
+rows_left = min(int(x) for x, *_ in rows) * scale
+rows_right = max(int(x) + int(count) * int(step) for x, _, count, _, step, _ in rows) * scale
 def_straps = {}
 for entry in pins.group(1).split(";"):
     header = re.match(r"\s*- (\S+) \+ NET (\S+)", entry)
@@ -111,6 +119,7 @@ for entry in pins.group(1).split(";"):
             fail(f"supply pin of {net} on {layer}")
         def_straps.setdefault(net, []).append(box)
 print(f"DEF {def_file}: die {die_box[2] - die_box[0]:.2f} x {die_box[3] - die_box[1]:.2f} um, "
+      f"{len(rows)} rows from x {rows_left:g} to {rows_right:g} um, "
       + ", ".join(f"{len(def_straps.get(net, []))} {net} pin shapes" for net in SUPPLY_NETS))
 
 # Match every TopMetal1 pin shape of the GDS with a supply pin of the DEF
@@ -152,8 +161,11 @@ for net in SUPPLY_NETS:
     gaps = sorted(set(round(right - left, 3) for left, right in zip(xs, xs[1:])))
     if gaps != [STRAP_PITCH_UM]:
         fail(f"{net} straps are spaced {', '.join(f'{gap:g}' for gap in gaps)} um apart, not {STRAP_PITCH_UM} um")
-    if xs[0] - die_box[0] > STRAP_PITCH_UM or die_box[2] - xs[-1] > STRAP_PITCH_UM:
-        fail(f"{net} straps from x {xs[0]:g} to {xs[-1]:g} um leave more than a pitch of the block uncovered")
+    # Hold each end of the rows within a pitch of the net's outermost strap
+    # The die margin outside the rows holds no cell to feed, and its width differs between outlines.
+    if xs[0] - rows_left > STRAP_PITCH_UM or rows_right - xs[-1] > STRAP_PITCH_UM:
+        fail(f"{net} straps from x {xs[0]:g} to {xs[-1]:g} um leave more than a pitch of the rows, "
+             f"x {rows_left:g} to {rows_right:g} um, without a strap")
     centers[net] = xs
     print(f"{net}: {len(full)} straps {STRAP_WIDTH_UM:g} um wide over {die_height:.2f} um, x {xs[0]:g} to {xs[-1]:g} um, "
           f"spacing {', '.join(f'{gap:g}' for gap in gaps)} um, {len(boxes) - len(full)} more pin shapes on them")

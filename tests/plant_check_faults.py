@@ -94,6 +94,14 @@ text = connect(original, west.format(9), "RESET_B", "rst_n")
 text = connect(text, west.format(9), "CLK", connection(original, gate, "GCLK") + " ")
 write("setpoint_reset_gate.v", text, "stage 1 of sp bit 9 on rst_n and a gated clock")
 
+# Feed the output buffer of scan_out[1] from sp_in[20], a path that bypasses both stages
+driver = next((found.group(2) for found in re.finditer(r"^ *(\S+) (\S+) +\((.*?)\);", original, re.M | re.S)
+               if ".X(scan_out[1])" in found.group(3)), None)
+if driver is None:
+    print("plant_check_faults: no cell drives scan_out[1] from its output X")
+    sys.exit(1)
+write("setpoint_scan_bypass.v", connect(original, driver, "A", "sp_in[20]"), f"input A of {driver} on sp_in[20]")
+
 # Read TopMetal2 and the TopMetal1 pin layer from the kit's map
 layers = {}
 with open(layer_map) as channel:
@@ -114,26 +122,37 @@ layout.write(os.path.join(out_dir, "top_metal2_box.gds"))
 print(f"{out_dir}/top_metal2_box.gds: a 10 x 10 um box on TopMetal2")
 top.shapes(box_layer).clear()
 
-# Take the tenth VDD strap out of both the GDS and the DEF
-with open(def_file) as channel:
-    def_text = channel.read()
-units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.M).group(1))
-vdd = re.search(r"^ *- VDD \+ NET VDD .*?;", def_text, re.M | re.S)
-origin_x = int(re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) ", vdd.group(0)).group(1))
-lefts = sorted({int(left) for left in re.findall(r"\+ LAYER TopMetal1 \( (-?\d+) ", vdd.group(0))})
-left = lefts[9]
-entry = re.sub(r"\n *\+ LAYER TopMetal1 \( " + str(left) + r" [^\n]*", "", vdd.group(0))
-def_text = def_text[:vdd.start()] + entry + def_text[vdd.end():]
-strap_left = (origin_x + left) / units
-pin_layer = layout.layer(*top_metal1_pin)
-gone = [shape for shape in top.shapes(pin_layer).each() if abs(shape.dbbox().left - strap_left) < 0.001]
-for shape in gone:
-    top.shapes(pin_layer).erase(shape)
-layout.write(os.path.join(out_dir, "missing_strap.gds"))
-write("missing_strap.def", def_text, f"VDD strap with its west edge at x {strap_left:g} um taken out of it")
-print(f"{out_dir}/missing_strap.gds: the same strap taken out, {len(gone)} pin shapes")
+# Take one VDD strap out of both the GDS and the DEF
+def take_out_strap(index, name, which):
+    with open(def_file) as channel:
+        def_text = channel.read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.M).group(1))
+    vdd = re.search(r"^ *- VDD \+ NET VDD .*?;", def_text, re.M | re.S)
+    origin_x = int(re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) ", vdd.group(0)).group(1))
+    lefts = sorted({int(left) for left in re.findall(r"\+ LAYER TopMetal1 \( (-?\d+) ", vdd.group(0))})
+    left = lefts[index]
+    entry = re.sub(r"\n *\+ LAYER TopMetal1 \( " + str(left) + r" [^\n]*", "", vdd.group(0))
+    def_text = def_text[:vdd.start()] + entry + def_text[vdd.end():]
+    strap_left = (origin_x + left) / units
+    layout = pya.Layout()
+    layout.read(gds_file)
+    top = layout.top_cells()[0]
+    pin_layer = layout.layer(*top_metal1_pin)
+    gone = [shape for shape in top.shapes(pin_layer).each() if abs(shape.dbbox().left - strap_left) < 0.001]
+    for shape in gone:
+        top.shapes(pin_layer).erase(shape)
+    layout.write(os.path.join(out_dir, f"{name}.gds"))
+    write(f"{name}.def", def_text, f"{which} VDD strap, with its west edge at x {strap_left:g} um, taken out of it")
+    print(f"{out_dir}/{name}.gds: the same strap taken out, {len(gone)} pin shapes")
+    return units
 
-# Stretch the die north, so that its ratio is no longer 1.5 to 1
+
+# Take out the tenth strap, which leaves a gap of two pitches, and the last one, which leaves the
+# east end of the rows without a VDD strap
+units = take_out_strap(9, "missing_strap", "the tenth")
+take_out_strap(-1, "end_strap", "the last")
+
+# Stretch the die north, so that its ratio is no longer the outline's
 with open(def_file) as channel:
     def_text = channel.read()
 die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", def_text, re.M)
@@ -169,14 +188,67 @@ if count != 1:
     sys.exit(1)
 write("spare_unfixed.def", spare, "spare_c0r0_nand2_1_0 placed, not fixed")
 
-# Move the clusters of column 5, rows 1 and 2, 700 um west, which leaves the east edge out of reach
-def move_west(found):
-    return f"{found.group(1)}( {int(found.group(2)) - 700 * units} {found.group(3)} )"
-moved, count = re.subn(r"^( *- spare_c5r[12]_\S+ \S+ .*?\+ FIXED )\( (\d+) (\d+) \)", move_west, def_text, flags=re.M)
-if count == 0:
-    print("plant_check_faults: no cells of the spare clusters c5r1 and c5r2")
+# Move the clusters of the last column, rows 1 and 2, 700 um west, which leaves the east edge out of
+# reach (column 5 of the west_east grid, column 3 of the north_south one)
+columns = {int(column) for column in re.findall(r"^ *- spare_c(\d+)r\d+_", def_text, re.M)}
+if not columns:
+    print("plant_check_faults: no spare clusters in the DEF")
     sys.exit(1)
-write("spare_reach.def", moved, f"{count} cells of clusters c5r1 and c5r2 moved 700 um west")
+last = max(columns)
+
+
+def move_west(found):
+    x = int(found.group(2)) - 700 * units
+    if x < 0:
+        print(f"plant_check_faults: a cell of column {last} would leave the die")
+        sys.exit(1)
+    return f"{found.group(1)}( {x} {found.group(3)} )"
+
+
+moved, count = re.subn(r"^( *- spare_c" + str(last) + r"r[12]_\S+ \S+ .*?\+ FIXED )\( (\d+) (\d+) \)", move_west,
+                       def_text, flags=re.M)
+if count == 0:
+    print(f"plant_check_faults: no cells of the spare clusters c{last}r1 and c{last}r2")
+    sys.exit(1)
+write("spare_reach.def", moved, f"{count} cells of clusters c{last}r1 and c{last}r2 moved 700 um west")
+
+# Move err_valid to the east edge, which holds no error pin in either outline
+# The pin takes the layer and shape of a side pin, at the free track nearest the middle of the edge.
+pins_section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", def_text, re.M | re.S)
+if not pins_section:
+    print("plant_check_faults: no PINS section in the DEF")
+    sys.exit(1)
+die_right, die_top = int(die.group(1)), int(die.group(2))
+pin_shape = re.compile(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ FIXED \( (-?\d+) (-?\d+) \) N")
+side_layer = None
+east_spans = []
+for found in pin_shape.finditer(pins_section.group(1)):
+    shape_left, shape_bottom, shape_right, shape_top, x, y = (int(value) for value in found.groups()[1:])
+    if side_layer is None and shape_right - shape_left > shape_top - shape_bottom:
+        side_layer, side_box = found.group(1), (shape_left, shape_bottom, shape_right, shape_top)
+    if x + shape_right == die_right:
+        east_spans.append((y + shape_bottom, y + shape_top))
+if side_layer is None:
+    print("plant_check_faults: no side pin in the DEF")
+    sys.exit(1)
+clearance = 2 * units
+track = round(0.42 * units)
+middle = round(die_top / 2 / track) * track
+places = [middle + (step + 1) // 2 * track * (1 if step % 2 else -1) for step in range(die_top // track)]
+free = [y for y in places if -side_box[1] < y < die_top - side_box[3]
+        and all(y + side_box[1] - clearance > high or y + side_box[3] + clearance < low for low, high in east_spans)]
+if not free:
+    print("plant_check_faults: no free place on the east edge")
+    sys.exit(1)
+y = free[0]
+entry = re.search(r"^ *- err_valid \+ NET .*?;\n", def_text, re.M | re.S)
+if not entry or not pin_shape.search(entry.group(0)):
+    print("plant_check_faults: no fixed pin err_valid in the DEF")
+    sys.exit(1)
+east = pin_shape.sub(f"+ LAYER {side_layer} ( {side_box[0]} {side_box[1]} ) ( {side_box[2]} {side_box[3]} )\n"
+                     f"        + FIXED ( {die_right - side_box[2]} {y} ) N", entry.group(0))
+write("pin_wrong_edge.def", def_text[:entry.start()] + east + def_text[entry.end():],
+      f"err_valid moved to the east edge at y {y / units:g} um on {side_layer}")
 
 
 def group_end(text, start):

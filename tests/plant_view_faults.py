@@ -83,39 +83,60 @@ def plant(lef_file, def_file, out_dir):
     covered = lef[:obstruction.start()] + covered_block + lef[obstruction.end():]
     write(out_dir, "abstract_covered.lef", covered, "obstruction over the outline on Metal1 to TopMetal1, no fault")
 
-    # Move sp_in[5] one pin pitch north
+    # Move sp_in[5] one pin pitch along its edge, onto the place of sp_in[6]
+    # That is north on the west edge of west_east and east on the north edge of north_south.
     rects, _, _ = pin_rects(covered, "sp_in[5]")
-    pitch = float(pin_rects(covered, "sp_in[6]")[0][0].group(2)) - float(rects[0].group(2))
+    step_x, step_y = (float(pin_rects(covered, "sp_in[6]")[0][0].group(index)) - float(rects[0].group(index))
+                      for index in (1, 2))
+    if not (step_x or step_y):
+        raise PlantError("sp_in[5] and sp_in[6] share one place")
     left, bottom, right, top = (float(value) for value in rects[0].groups())
-    text = replace_rect(covered, "sp_in[5]", 0, (left, bottom + pitch, right, top + pitch))
-    write(out_dir, "abstract_moved_pin.lef", text, f"sp_in[5] moved {number(pitch)} um north")
+    text = replace_rect(covered, "sp_in[5]", 0, (left + step_x, bottom + step_y, right + step_x, top + step_y))
+    write(out_dir, "abstract_moved_pin.lef", text, f"sp_in[5] moved by ({number(step_x)}, {number(step_y)}) um")
 
-    # Put sp_out[3] on Metal4
+    # Put sp_out[3] on Metal4, off its own layer (Metal3 in west_east, Metal2 in north_south)
     start, end = pin_span(covered, "sp_out[3]")
-    block, count = re.subn(r"^( *)LAYER Metal3 ;", r"\1LAYER Metal4 ;", covered[start:end], flags=re.M)
-    if count != 1:
-        raise PlantError(f"sp_out[3] has {count} Metal3 ports")
-    write(out_dir, "abstract_wrong_layer.lef", covered[:start] + block + covered[end:], "sp_out[3] on Metal4")
+    layers = re.findall(r"^ *LAYER (\S+) ;", covered[start:end], flags=re.M)
+    if len(layers) != 1 or layers[0] == "Metal4":
+        raise PlantError(f"sp_out[3] is on {' '.join(layers) or 'no layer'}, where one layer but Metal4 is expected")
+    block = re.sub(r"^( *)LAYER \S+ ;", r"\1LAYER Metal4 ;", covered[start:end], flags=re.M)
+    write(out_dir, "abstract_wrong_layer.lef", covered[:start] + block + covered[end:],
+          f"sp_out[3] moved from {layers[0]} to Metal4")
 
     # Drop sp_out[64] from the LEF
     start, end = pin_span(covered, "sp_out[64]")
     write(out_dir, "abstract_missing_pin.lef", covered[:start] + covered[end:], "sp_out[64] left out")
 
-    # Mirror reg_ack to the north edge in both the LEF and the DEF
+    # Mirror reg_ack to the opposite edge in both the LEF and the DEF: from the south edge to the
+    # north edge in west_east, from the west edge to the east edge in north_south
     rects, _, _ = pin_rects(covered, "reg_ack")
     left, bottom, right, top = (float(value) for value in rects[0].groups())
-    text = replace_rect(covered, "reg_ack", 0, (left, height - top, right, height - bottom))
-    write(out_dir, "abstract_north_pin.lef", text, "reg_ack mirrored to the north edge")
+    if bottom == 0 or top == height:
+        mirrored, across = (left, height - top, right, height - bottom), "y"
+        edge = "north" if bottom == 0 else "south"
+    elif left == 0 or right == width:
+        mirrored, across = (width - right, bottom, width - left, top), "x"
+        edge = "east" if left == 0 else "west"
+    else:
+        raise PlantError("reg_ack touches no edge of the LEF outline")
+    text = replace_rect(covered, "reg_ack", 0, mirrored)
+    write(out_dir, "abstract_wrong_edge.lef", text, f"reg_ack mirrored to the {edge} edge")
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", layout, re.M)
     found, _ = def_placement(layout, "reg_ack")
-    mirrored_y = int(die.group(2)) + int(die.group(4)) - int(found.group(2))
     start, end = def_pin_span(layout, "reg_ack")
-    entry = re.sub(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
-                   lambda box: f"( {box.group(1)} {-int(box.group(4))} ) ( {box.group(3)} {-int(box.group(2))} )",
-                   layout[start:end])
+    if across == "y":
+        x, y = found.group(1), int(die.group(2)) + int(die.group(4)) - int(found.group(2))
+        entry = re.sub(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                       lambda box: f"( {box.group(1)} {-int(box.group(4))} ) ( {box.group(3)} {-int(box.group(2))} )",
+                       layout[start:end])
+    else:
+        x, y = int(die.group(1)) + int(die.group(3)) - int(found.group(1)), found.group(2)
+        entry = re.sub(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                       lambda box: f"( {-int(box.group(3))} {box.group(2)} ) ( {-int(box.group(1))} {box.group(4)} )",
+                       layout[start:end])
     text = layout[:start] + entry + layout[end:]
-    write(out_dir, "abstract_north_pin.def", set_def_placement(text, "reg_ack", found.group(1), mirrored_y),
-          "reg_ack mirrored to the north edge")
+    write(out_dir, "abstract_wrong_edge.def", set_def_placement(text, "reg_ack", x, y),
+          f"reg_ack mirrored to the {edge} edge")
 
     # Widen the outline by one site
     text = covered.replace(size.group(0), f"  SIZE {number(width + 0.48)} BY {size.group(2)} ;")
@@ -157,12 +178,15 @@ def plant(lef_file, def_file, out_dir):
         text = set_def_placement(text, f"{bus}[41]", *lower_place)
     write(out_dir, "pin_order_swapped.def", text, "setpoint bits 40 and 41 swapped on both edges")
 
-    # Move sp_out[9] one pin pitch north
+    # Move sp_out[9] one pin pitch along its edge, off the line of sp_in[9]
+    # That is north on the east edge of west_east and east on the south edge of north_south.
     found, _ = def_placement(layout, "sp_out[9]")
     upper, _ = def_placement(layout, "sp_out[10]")
-    step = int(upper.group(2)) - int(found.group(2))
-    text = set_def_placement(layout, "sp_out[9]", found.group(1), int(found.group(2)) + step)
-    write(out_dir, "pin_order_offset.def", text, f"sp_out[9] moved {step} DEF units north")
+    step_x, step_y = (int(upper.group(index)) - int(found.group(index)) for index in (1, 2))
+    if not (step_x or step_y):
+        raise PlantError("sp_out[9] and sp_out[10] share one place")
+    text = set_def_placement(layout, "sp_out[9]", int(found.group(1)) + step_x, int(found.group(2)) + step_y)
+    write(out_dir, "pin_order_offset.def", text, f"sp_out[9] moved by ({step_x}, {step_y}) DEF units")
 
 
 if __name__ == "__main__":

@@ -36,9 +36,12 @@ expect_failure scan_gate_from_mode "SCAN CAPTURE FAIL" check-scan SCAN_NETLIST=$
 expect_failure setpoint_crossed "SETPOINT FAIL" check-setpoint SETPOINT_LAYOUT=$faults/setpoint_crossed.v
 expect_failure setpoint_extra_load "SETPOINT FAIL" check-setpoint SETPOINT_LAYOUT=$faults/setpoint_extra_load.v
 expect_failure setpoint_reset_gate "SETPOINT FAIL" check-setpoint SETPOINT_LAYOUT=$faults/setpoint_reset_gate.v
+expect_failure setpoint_scan_bypass "SETPOINT FAIL" check-setpoint SETPOINT_LAYOUT=$faults/setpoint_scan_bypass.v
 expect_failure top_metal2_box "TOP METAL FAIL" check-top-metal TOP_METAL_GDS=$faults/top_metal2_box.gds
 expect_failure missing_strap "TOP METAL FAIL" check-top-metal TOP_METAL_GDS=$faults/missing_strap.gds \
     TOP_METAL_DEF=$faults/missing_strap.def
+expect_failure end_strap "without a strap" check-top-metal TOP_METAL_GDS=$faults/end_strap.gds \
+    TOP_METAL_DEF=$faults/end_strap.def
 
 expect_failure models_arc_removed "MODELS FAIL" check-models MODEL_VIEWS=$faults/models_arc_removed
 expect_failure models_delay_changed "MODELS FAIL" check-models MODEL_VIEWS=$faults/models_delay_changed
@@ -49,8 +52,12 @@ expect_failure xcheck_no_cfg_reset "XCHECK FAIL" xcheck XCHECK_PLUSARGS=+skip_cf
 # Count the fill of the final netlist as synthesized cells, so that the core looks too small
 expect_failure utilization_netlist "FAIL  starting utilization" check-utilization UTILIZATION_NETLIST=$final_netlist
 
-# Stretch the die, so that the outline is neither 1.5 to 1 nor the frozen one
+# Stretch the die, so that the outline has neither its ratio nor its frozen size
 expect_failure stretched_die "FAIL  die is" check-utilization UTILIZATION_DEF=$faults/stretched_die.def
+
+# Move err_valid to the east edge, which holds no error pin in either outline
+expect_failure pin_wrong_edge "FAIL  every signal pin on its edge" check-utilization \
+    UTILIZATION_DEF=$faults/pin_wrong_edge.def
 
 # A revision bit without its tie cell, a spare that is not fixed, and two clusters out of place
 expect_failure revision_folded "FAIL  revision bits" check-utilization UTILIZATION_DEF=$faults/revision_folded.def
@@ -71,8 +78,8 @@ for fault in moved_pin:"pin position" wrong_layer:"pin layer" missing_pin:"pin s
     name=abstract_${fault%%:*}
     expect_failure $name "ABSTRACT FAIL: ${fault#*:} [0-9]*\$" check-abstract ABSTRACT_LEF=$faults/$name.lef
 done
-expect_failure abstract_north_pin "ABSTRACT FAIL: pin edge [0-9]*\$" check-abstract ABSTRACT_LEF=$faults/abstract_north_pin.lef \
-    ABSTRACT_DEF=$faults/abstract_north_pin.def
+expect_failure abstract_wrong_edge "ABSTRACT FAIL: pin edge [0-9]*\$" check-abstract \
+    ABSTRACT_LEF=$faults/abstract_wrong_edge.lef ABSTRACT_DEF=$faults/abstract_wrong_edge.def
 
 # The setpoint pin order, which the generator checks itself
 for name in pin_order_swapped pin_order_offset; do
