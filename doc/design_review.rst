@@ -15,6 +15,8 @@ Release 2.1 recovers power in the 150 MHz grade (Gladewater-SEA specification, P
 
 Release 2.2 adds the count of a field's flagged points by metal alone on the release 2.1 layout (Gladewater-SEA specification, Release 2.2: flagged points by metal). Its plan was reviewed before its RTL patch by a review that had no part in it and read the requirements, the specification, the interface and the RTL of the post-processor; it worked the cases that the change must meet and read the release 2.1 layout and timing. It found the plan's logic right in every case of the schedule: 62, 63 and 64 flagged points give 62, 63 and 63; a closing point, a field of one sample and a start that closes an open field carry their own counts; ``point_q`` cannot change before the count's edge and no second summary word is pushed before it; a core reset mid-field or after a summary, a stall in the update cycle or in the cycle after it, and a limit written while points are in flight all come out as the flags do. Its findings on building the change from spares are T1 to T11. A reading of release 2.1 raised F8 to F10.
 
+Release 3.0 is a derivative for a second chip, laid out whole from the folded RTL in an outline of 1 to 1.5 with the streams entering north and leaving south (Gladewater-SEA specification, Release 3.0: the north-south derivative). Its plan was reviewed before its layout was chosen by a review that had no part in it and read the requirements, the specification and the plan, with the first trial's layout and timing. It worked the corridor's track counts, the column's gap and channels, the stall and weight nets, the setpoint stages, the spare reach, the scan pins, the plan's figures and the committed views against the layout, and reran the timing of the first trial on its netlist and parasitics. Its findings are D1 to D9. A reading of release 2.2 raised F11 to F14.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 10 30 20
@@ -454,6 +456,71 @@ Release 2.2 adds the count of a field's flagged points by metal alone on the rel
      - Low (documents)
      - The generator writes the edge as a word, and the table is written again.
      - Gladewater-SEA integration notes, input hold table
+   * - D1
+     - The gap between the two history pairs keeps three free rows between the backs of two macros. The first trial of the derivative placed 16 operand registers and 35 input-stage registers there; the worst path started at ``u_mac.g_bank[1].g_axis[1].operand_error_q[13]`` in the gap, whose multiplier stood beyond ``hist_o1``, 1.32 ns of clock-to-output and wire, and the squarer lost 0.4 ns to a hold cell on its setup path.
+     - Medium (timing)
+     - The floorplan cuts the gap's rows east of the corridor, so no cell stands there, and the corridor's density limit falls from 40% to 30%. In trial 4 the worst placement path became a port path with +0.489 ns, and no gcell edge was over capacity in the first round.
+     - Run record Release 3.0: the north-south derivative, Floorplan trials (trials 1 and 4); release 3.0 run: ``slack``, ``make timing-classes``
+   * - D2
+     - The corridor's track budget does not close: 128 setpoint bits and about 290 nets from each channel need about 700 vertical tracks, where Metal2 and Metal4 give about 540. In the first trial a cut below the column was crossed by 411 nets in the corridor and 174 over the column on TopMetal1, and the router warned of areas over the column that ask up to 164% of what detailed routing can fill.
+     - Medium (routing)
+     - The plan counts TopMetal1 over the column as part of the budget and gives the cut's figures. The corridor's density falls to 30% to keep the MAC array out, and global routing stops on any gcell edge over its adjusted capacity, as for the first chip. Detailed routing ends with no violation.
+     - Release 3.0 run: ``routing``, ``drc``; run record Release 3.0: the north-south derivative, Floorplan trials (congestion pictures)
+   * - D3
+     - The stall copy that drives the upper pair's memory enables stays with the sequencer, about 1,000 um from ``hist_e0``: +1.498 ns at 6.667 ns in the first trial, against +3.196 ns in release 2.1, through a ``nand2_1`` that drives 0.153 pF.
+     - Low (timing)
+     - None. The path closes with over 1 ns to spare at the slow corner and no exception, which the requirements ask for. The class ``stall_to_enables`` of ``make timing-classes`` times every stall register to every gate enable and SRAM memory enable.
+     - Release 3.0 run: ``make timing-classes`` (``stall_to_enables``)
+   * - D4
+     - The placer put both setpoint stages in the south half (medians at y 490 and 410 um), with up to 1,361 um from a north pin to the first stage, driven by one buffer (a 0.95 ns edge at ``sp_in[70]``'s register).
+     - Low (timing)
+     - Holding each stage in rows at its end of the corridor was tried twice (trials 2 and 3). Fixed before the first placement, the first stage took the rows that the input stage needs, and the squarer fell to +0.200 ns at global route; fixed after the scan chains were stitched, the chains ran to where the stages had been: the scan nets' half-perimeter grew by 104 mm (87 mm of it at the setpoint registers) and the global routes by 131 mm. The stages stay with the placer, and both port groups meet their budgets at both corners.
+     - Run record Release 3.0: the north-south derivative, Floorplan trials; release 3.0 run: ``slack``, ``make timing-classes`` (``sp_in`` and ``sp_out`` groups)
+   * - D5
+     - The plan gave every row site within about 180 um of a spare cluster; the flow measured 294.8 um at (522.78, 816.48) just below the column, 5.2 um inside the 300 um stop, because the clusters of the fourth tile row moved north into the lower channel.
+     - Low (documents)
+     - The specification gives the measured figure and its place. The margin is small but the flow stops when it is gone.
+     - Placement stage log; ``check-utilization`` in the release 3.0 run
+   * - D6
+     - The scan pins stand at seven equal heights, while the stripes are balanced by count: chain 2's ``scan_in`` lies about 350 um from its first flip-flop. Release 2.1 has the same pattern.
+     - Low (test)
+     - None beyond the text: the pins are placed before the chains are known, and the shift clock of 40 ns leaves room for the wire. The shift mode's setup and hold close at both corners.
+     - Release 3.0 run: ``slack`` in the shift mode, ``check-scan``
+   * - D7
+     - The plan gave a 698 um column, 90.72 um channels and a 41.58 um gap, and a starting utilization from the RTL freeze's 350,976 um\ :sup:`2`, which would give 53.45%; the macros snap to the rows (704.68, 92.90 and 43.76 um) and the folded RTL synthesizes to 344,642 um\ :sup:`2` (53.05%).
+     - Low (documents)
+     - The specification takes the figures from the floorplan and macro stages.
+     - Floorplan and macro stage logs of the release 3.0 run
+   * - D8
+     - Text carried over from the first chip: the clock tree "as in the first chip", whose clock pin is on the south edge; the ``cfg_clk`` tree rooted at the south edge; the stall copies and setpoint stages named west, middle and east.
+     - Low (documents)
+     - The specification names the pins' edges for each outline. The register names stay, since they are the RTL's and both outlines share it.
+     - Gladewater-SEA specification, Clocks and clock gates and Release 3.0
+   * - D9
+     - ``signoff/sea_ns*.toml`` hold the views to ``views/release_3.0``, which did not exist, so the first build could not pass ``rebuilt``.
+     - Low (process)
+     - A build of the release commit's flow writes the views, which are committed (``make release-3.0-committed-views``); the release run from a clean checkout must write them again byte for byte.
+     - Release 3.0 run: ``rebuilt``
+   * - F11
+     - ``make signoff`` in this checkout failed: it laid out release 2.1's RTL from a patched copy and held its views to release 2.1's, and its ``rebuilt`` check failed on the Liberty views, which this checkout writes with the fix of F8.
+     - Medium (process)
+     - Release 2.1's and 2.2's patches are folded into ``rtl/``, the model, the bench and the cases, with ``REVISION`` 0x0300. ``make signoff`` lays the folded RTL out whole in the requirements' outline in ``build/sea``, and its ``rebuilt`` check holds the views to those committed in ``views/`` from a build of the same flow. Releases 2.2 and 2.1 are built by their own commits.
+     - ``make signoff`` at the final commit; ``make release-2.2`` and ``make release-2.1``
+   * - F12
+     - The equivalence checks of a change left registers free and found the pairing themselves, so the committed register match of release 2.2 was no part of any check. Swapping the spare flip-flops of count bits 0 and 1 in ``eco/release_2_2_registers.txt`` would have passed.
+     - Medium (verification)
+     - The ECO equivalence check reads the match beside the change list. Each pair's register and spare flip-flop drive a port of their own in the copies that the checker reads (``scripts/expose_register_match.py``), and a change that takes a spare flip-flop without a match stops before the check. On the release 2.2 run's inputs the right match passed and the match with count bits 0 and 1 swapped ended without a proof (exit 2).
+     - ``make eco-tests``: ``eco_spare_flip_flops`` with its match, swapped and missing
+   * - F13
+     - The rule of Metal-only changes asked for a spare diode on every long new net. Release 2.2 connected none, although eight new nets span more than 300 um, and the antenna checks found no violation. Working the case also showed that the global router cures a net that no bridge can cure with a new diode, after the stage had checked that no instance changed, so a metal-only change could add a cell and still end as clean.
+     - Medium (layout)
+     - The rule is the kit's antenna ratios as the checks measure them, and the stage writes every changed net's worst ratio as a share of its limit and stops over 100%. It checks the instances again after routing and stops on any cell that routing added, removed or moved. Release 2.2's longest new net reaches 52.7% of its limit, and its nearest net 98.1%.
+     - ``make eco-tests``: ``eco_antenna_open_net`` and ``eco_antenna_open_net_diodes``; ``make antenna-ratios`` on release 2.2
+   * - F14
+     - The hand-off constraints named as their clock reference the register nearest the mean clock arrival, chosen afresh on every layout. Hundreds of ``clk`` registers lie within a few picoseconds of the mean (403 within 5 ps on this checkout's layout), so rerouting by a metal change moves the choice. Release 2.2 took ``u_seq.check_address_q[0]`` in place of release 2.1's ``u_reg_file.g_limit[4].limit_value_q[3]``, 6 ps later at the slow corner, and the chip had to take the constraints again. On this checkout's layout the change list ``revision_fefe`` moved the reference from ``u_mac.g_sum[0].error_sum_q[6]`` to ``error_sum_q[11]`` in all four files.
+     - Medium (integration)
+     - The reference is chosen once on the all-layer layout and kept by its metal changes: ``VIEW_REFERENCE_DIR`` names the views of the release that the change starts from. The constraint writer stops if a kept register is missing, or lies more than 10 ps (half of the tolerance of ``check-models``), early or late, from the register nearest the changed layout's mean at either corner.
+     - With the kept reference the four files of the ``revision_fefe`` change equal those of the base layout. ``check-models`` passes on both layouts (largest hand-off difference 0.4 and 1.4 ps). The writer stops on a kept register 27.1 ps away and on a missing one, and ``check-models`` fails on a reference 25 ps early and on a heading arrival 30 ps late.
 
 The first review also recomputed these figures and found them right: the macro area of 0.472 mm\ :sup:`2`, a core of about 1,640 x 1,095 um, 123-bit history words with 27-bit squares, the 33-bit and 45-bit accumulators, a window of at least 65 taps, 249 cycles per point at N = 496 and 277 cycles per sample at 480 kS/s, the port budgets of 4.3, 3.5 and 3.9 ns, about 1.6 ns on the SRAM read path, the SRAM outputs holding during a stall, the pin counts per edge and the kit's fanout limit of 8.
 

@@ -252,7 +252,7 @@ MSD is at most 8,192, so bits 95:94 of a point result are always 0.
    * - 57
      - The field was closed by a new field start
    * - 63:58
-     - Flagged points: the number of the field's points that raised at least one of the nine limit flags, saturating at 63, from release 2.2 on (``REVISION`` 0x0202); 0 in every earlier release
+     - Flagged points: the number of the field's points that raised at least one of the nine limit flags, saturating at 63, from release 2.2 on (``REVISION`` 0x0202, and 0x0300 in release 3.0); 0 in every earlier release
    * - 87:64
      - Point count of the field, saturating at 16,777,215
    * - 93:88
@@ -350,7 +350,7 @@ An access takes about ten ``cfg_clk`` cycles. An access to a profile word can wa
    * - 0x005
      - ``REVISION``
      - read
-     - 0x0202 in release 2.2 (0x0201 in release 2.1, 0x0200 in release 2.0, 0x0102 in release 1.2, 0x0101 in release 1.1)
+     - 0x0300 in release 3.0 and in this checkout's RTL (0x0202 in release 2.2, 0x0201 in release 2.1, 0x0200 in release 2.0, 0x0102 in release 1.2, 0x0101 in release 1.1)
      - 15:8 major release, 7:0 minor release, constant; writes are ignored
    * - 0x008 to 0x00A
      - ``X_MA_LOW``, ``X_MA_HIGH``, ``X_MSD_HIGH``

@@ -1,6 +1,71 @@
 Gladewater-SEA release notes
 ============================
 
+Release 3.0
+-----------
+
+Release 3.0 is the block for a second chip, which takes the analyzer beside its servo DSP with the metrology stream and the setpoint bus arriving from the north, the actuator drive and the consumer of the results to the south, and the configuration bus, clocks and test controls from the west. It is laid out whole, on every layer, from this checkout's RTL, which holds release 2.2's function bit for bit with ``REVISION`` 0x0300, in an outline of 1,041.60 x 1,562.40 um (1 to 1.5, long side north to south). It was built by ``make release-3.0 RELEASE_FLAGS=--record`` at commit f99cabb from a clean checkout and an empty build folder (Gladewater-SEA sign-off record, Release 3.0): ``signoff/sea_ns_150.toml`` at 6.667 ns and ``signoff/sea_ns.toml`` at 7.52 ns gave SIGNOFF PASS on one layout, 30 passed each, and again with ``--release``, 31 passed each; its own checks on the views, the four-state check, the proofs of control mutants 100 and 106 and the scan enable reports passed, and 6 of the 18 change test expectations had ended as expected when this record was written; the rest of that run (the other change tests, the path classes, the power breakdown, the gate duty, the input hold table and the manifest) had not ended, so the release has no RELEASE PASS in this record.
+
+What changed
+~~~~~~~~~~~~
+
+- The outline is the requirements' die turned on end, and every port group has a new edge: ``err_*`` and ``sp_in`` on the north edge, ``res_*`` and ``sp_out`` on the south edge, the register port, both clocks, both resets and the scan and test controls on the west edge, and no signal pin on the east edge (Gladewater-SEA integration notes, Release 3.0).
+- The setpoint bus runs from north to south through its two flop stages on ``clk``, each ``sp_out`` bit exactly under its ``sp_in`` bit, so both edges keep one bit order, bit 0 at the west end. The pin order is the view ``sea_setpoint_pins.csv``.
+- The history column stands in the north-east corner with its channels open to a corridor of 217 um along the west edge, which carries the setpoint bus, and the profile pair stands in the logic below the column (Gladewater-SEA specification, Release 3.0: the north-south derivative).
+- The supply pins are 14 ``VSS`` and 13 ``VDD`` straps on TopMetal1 from north to south at 75.6 um for each net; the chip's TopMetal2 straps cover the whole outline at the first chip's pitch, from west to east, and TopMetal2 stays the chip's.
+- ``REVISION`` reads 0x0300, set by the revision tie cells. For software this is the only difference from release 2.2: ports, registers, record formats, latency in cycles, 249 cycles per point and the stall rule are release 2.2's, bits 63:58 of the second summary word included.
+- The hand-off constraints name a clock reference that a later metal-only change of this layout keeps (design review F14).
+
+What the chip team takes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every view is new: the GDS, the LEF abstract, the netlist, both SPEF files, the four Liberty views, the four hand-off constraints, the setpoint pin order and the scan chain order, in ``build/release-3.0/views`` of the release run, with the text views committed in ``views/release_3.0`` and the manifest in ``views/manifest_3.0.txt``. The test patterns must be generated for its chains. Gladewater-SEA integration notes, Release 3.0, gives the outline, the pins, the supply, the clock arrivals and the hold at the input ports.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 at 6.667 ns
+     - Release 3.0 at 7.52 ns
+   * - Setup slack, functional mode, slow corner
+     - +0.304 ns
+     - +1.157 ns
+   * - Setup slack, shift mode, slow corner
+     - +5.753 ns
+     - +6.606 ns
+   * - Hold slack, fast corner, both modes
+     - +0.066 ns
+     - +0.066 ns
+   * - Energy per point and power, workload, typical corner
+     - 91.94 nJ (at most 93.5), 55.38 mW
+     - 49.51 mW
+   * - IR drop, VDD and VSS
+     - 1.147% and 0.938% (at most 3%)
+     - the same layout
+   * - Die and starting utilization
+     - 1,627,396 um\ :sup:`2` (at most 1,640,000), 53.05%
+     - the same
+   * - Cells
+     - 22,066 synthesized, 27,608 placed besides fill
+     - the same
+   * - Wire, routing and decks
+     - 1.906 m; no violation, no marker, LVS clean
+     - the same
+
+Run record Release 3.0: the north-south derivative gives the floorplan trials and compares release 3.0 with release 2.2 by wire, power group, clock tree and path class.
+
+What is open
+~~~~~~~~~~~~
+
+Nothing that the sign-off judges is open. The weaknesses of the README stand, with these of release 3.0:
+
+- The IR drop is six times release 2.2's, because the buffers of the 174 north pins stand in one row under them.
+- The write address of ``hist_e0``, the macro farthest from the sequencer, binds the block at +0.304 ns at 6.667 ns, and the clock skew is 0.376 ns.
+- Four setpoint flip-flops end scan chains, so four scan outputs hang on the bus.
+
 Release 2.2
 -----------
 
@@ -162,10 +227,11 @@ Nothing that the sign-off judges is open. The timing view check (``make check-mo
 How to build each release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 2.2: ``make release-2.2`` (or ``make release``) at commit dfc931b or later, from a clean checkout. It rebuilds release 2.1 from its commit in ``build/release-2.2/base`` and holds it to ``views/manifest_2.1.txt`` before the change.
-- Release 2.1: ``make release-2.1`` clones the repository at 409ecdb into ``build/release-2.1-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``; that run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1. At commit 64c3616 it did so in 82 minutes: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``), ``ECO TESTS PASS``, ``RELEASE 2.1 CHECKS FAIL: own-checks`` on ``check-models`` alone, and all 31 rows equal to ``views/manifest_2.1.txt``. Every release 2.2 run also rebuilds release 2.1's layout and views from that commit and holds all 31 rows. ``make signoff`` builds release 2.1's RTL whole in the current checkout, with the timing views of the fix of F8.
-- Release 2.0: ``make release-2.0`` clones the repository at 0883a82 into ``build/release-2.0/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.0.txt``. At commit 6cfc8a5 it did so in 73 minutes: SIGNOFF PASS with both configurations and with ``--release`` (29 or 30 passed; ``lock`` not applicable in the clone), every release check passed, and all 31 rows of the manifest, views and kit files, were equal. Release 2.0 is judged there by its own limits, which have no energy goal.
-- Release 1.2: ``make release-1.2`` builds it from commit 3678132 in ``build/release-1.2/commit`` in the same way and holds its views to ``views/manifest_1.2.txt``.
+- Release 3.0: ``make release-3.0`` from a clean checkout of commit f99cabb or later. ``make release-3.0-build`` builds it in the current checkout without the manifest. Its latest run, at commit f99cabb, passed both sign-off runs and their ``--release`` runs and the own checks; its change tests, path classes, power breakdown and manifest had not ended when this record was written.
+- Release 2.2: ``make release-2.2`` (or ``make release``) clones the repository at dfc931b into ``build/release-2.2-commit/commit``, runs that commit's ``make release-2.2 RELEASE_FLAGS=--record`` there, which rebuilds release 2.1 from its commit and holds it to its manifest before the change, and holds the views to ``views/manifest_2.2.txt``. Its latest run, at commit f99cabb, took 82 minutes on a machine shared with other runs: the release 2.1 base equal to its manifest (31 rows), SIGNOFF PASS at both clocks in the clone (30 passed each, 31 with ``--release``; ``lock`` is not applicable there), ``RELEASE 2.2 CHECKS PASS``, ``RELEASE PASS``, and all 31 rows of its views and kit files equal to ``views/manifest_2.2.txt``.
+- Release 2.1: ``make release-2.1`` clones the repository at 409ecdb into ``build/release-2.1-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``; that run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1. Its latest run, at commit b6b8666, took 150 minutes on a shared machine: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``; ``lock`` is not applicable there), ``ECO TESTS PASS``, ``RELEASE 2.1 CHECKS FAIL: own-checks`` on ``check-models`` alone, and ``MANIFEST PASS: 31 views equal to the release's``. Every release 2.2 run also rebuilds release 2.1's layout and views from that commit and holds all 31 rows.
+- Release 2.0: ``make release-2.0`` clones the repository at 0883a82 into ``build/release-2.0-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.0.txt``. It was started again at commit b6b8666 (in ``build/release-2.0/commit``, that commit's folder) and gave SIGNOFF PASS at both clocks, 29 passed each and 30 with ``--release``; its release checks had not ended when this record was written. At commit 6cfc8a5 it did so in 73 minutes: SIGNOFF PASS with both configurations and with ``--release`` (29 or 30 passed; ``lock`` not applicable in the clone), every release check passed, and all 31 rows of the manifest, views and kit files, were equal. Release 2.0 is judged there by its own limits, which have no energy goal.
+- Release 1.2: ``make release-1.2`` builds it from commit 3678132 in ``build/release-1.2-commit/commit`` in the same way and holds its views to ``views/manifest_1.2.txt``. It was not run again in the work on release 3.0, for the machine's time.
 - Release 1.1: check out 84ef065 and run ``make release``. Release 1.2's build also rebuilds it there and holds it to ``views/manifest_1.1.txt``.
 - Release 1.0: check out a1cee28 and run ``make release``.
 

@@ -684,7 +684,7 @@ Registers that take every clock edge but load rarely go behind clock gates of th
 
 The clock tree stage builds the tree below each gate from its own registers, so a rarely enabled branch also stops its buffers. The tree's inner buffers are sized by their load, and only the drivers of slow edges are made larger (Clocks and clock gates).
 
-The layout flow takes each of three netlists to a routed layout with no router violation and positive setup at 6.667 ns on one set of settings: release 2.1's RTL with ``REVISION`` 0x0201, main's RTL, and release 2.0's RTL (``make netlists``, run record Three netlists on one flow). Release 2.1 is built as Building release 2.1 gives.
+At release 2.1 the layout flow took each of three netlists to a routed layout with no router violation and positive setup at 6.667 ns on one set of settings: release 2.1's RTL with ``REVISION`` 0x0201, that checkout's RTL, and release 2.0's RTL (``make netlists`` of that commit, run record Three netlists on one flow). Since the RTL was folded, the flow lays out one RTL in two outlines, and ``make signoff`` and ``make release-3.0`` show both routed with no violation. Release 2.1 is built as Building release 2.1 gives.
 
 Test
 ----
@@ -736,7 +736,7 @@ The outline was derived once, at the RTL freeze, and is frozen, because the outl
 
 Bank E lies along the north edge in R0 with its pins facing south. Bank O lies above a band of 16 rows (60.48 um) along the south edge, in MX with its pins facing north. Macro 0 of each bank lies at the west end and macro 1 at the east end. The macros' data bits run from west to east and the bank word is packed by axis, so each axis's multipliers sit under the bits they use. The profile macros form a facing pair (upper R0, lower MX) across a channel of 17 rows (64.26 um) in the middle of the logic, so that each weight is broadcast at most about 800 um. Every macro has a keep-out of four rows (15.12 um).
 
-Two history macros side by side take 1,568.96 um, and this arrangement needs a core at least 1,620 um wide, which leaves 51 um between them for keep-outs and a channel. At 53% and 1.5 to 1 that width needs 0.456 mm\ :sup:`2` of cells. When synthesis gives less, the history is placed instead as a column of two facing pairs at the west end: ``hist_e0`` (R0) over ``hist_o0`` (MX) across a channel, a gap, then ``hist_e1`` (R0) over ``hist_o1`` (MX). The channels are set to 90.72 um (24 rows) and come to 92.90 um once the macros snap to the rows, and the gap to 43.76 um, so the column is 704.68 um high. The MAC array and the rest of the logic lie east of it, with a band of rows below it. The profile pair stands in the middle of the logic east of the column, with its channel level midway between the two history channels, because the MAC takes operands from both. The floorplan script chooses the arrangement from the synthesized cell area and reports it.
+Two history macros side by side take 1,568.96 um, and this arrangement needs a core at least 1,620 um wide, which leaves 51 um between them for keep-outs and a channel. At 53% and 1.5 to 1 that width needs 0.456 mm\ :sup:`2` of cells. When synthesis gives less, the history is placed instead as a column of two facing pairs at the west end: ``hist_e0`` (R0) over ``hist_o0`` (MX) across a channel, a gap, then ``hist_e1`` (R0) over ``hist_o1`` (MX). The channels are set to 90.72 um (24 rows) and come to 92.90 um once the macros snap to the rows, and the gap to 43.76 um, so the column is 704.68 um high. The MAC array and the rest of the logic lie east of it, with a band of rows below it. The profile pair stands in the middle of the logic east of the column, with its channel level midway between the two history channels, because the MAC takes operands from both. The floorplan script chooses the arrangement from the synthesized cell area and reports it. The derivative of release 3.0 (``SEA_OUTLINE=north_south``) stands the same column in the north-east corner instead (Release 3.0: the north-south derivative).
 
 The keep-outs of four rows leave each history channel about as many rows for cells as a 64 um channel with 10 um keep-outs did, and more room for its wires. The die margin beside the column is obstructed on Metal2 and Metal4, so that the nets between the band and the channels cross the lowest macro on TopMetal1 rather than crowd into the margin. The run record Global route over the history column gives the reasons.
 
@@ -1026,7 +1026,7 @@ Floorplan
       south: sp_out[0..127] under sp_in, res_*
       west: register port, clocks, resets, scan_en, scan_mode, scan chains
 
-The history stands as the first chip's column of two facing pairs, flush with the north-east corner of the core: ``hist_e0`` (R0) over ``hist_o0`` (MX) across a channel, a gap, then ``hist_e1`` (R0) over ``hist_o1`` (MX). Once the macros snap to the rows, the channels are 92.90 um and the gap 43.76 um, so the column is 704.68 um high and 784.48 um wide. The three rows of the gap are cut out east of the corridor: they lie between the backs of two macros, so a register there reaches its multiplier only round a macro, and the first trial placed operand registers there 1.3 ns from their multipliers (run record Release 3.0, Floorplan trials). Two history macros side by side would need 1,569 um, and the core is 1,017 um wide, so no other row of strips fits. Each channel holds the capture registers of its two macros in the three rows beside their pins and opens to the west, into a corridor of 217 um between the column's keep-out and the west edge of the core. That corridor is the one way from the north edge to the south half of the block below Metal5, because the macros block Metal1 to Metal4 and Metal5 runs from west to east in this kit.
+The history stands as the first chip's column of two facing pairs, flush with the north-east corner of the core: ``hist_e0`` (R0) over ``hist_o0`` (MX) across a channel, a gap, then ``hist_e1`` (R0) over ``hist_o1`` (MX). Once the macros snap to the rows, the channels are 92.90 um and the gap 43.76 um, so the column is 704.68 um high and 784.48 um wide. The three rows of the gap are cut out east of the corridor: they lie between the backs of two macros, so a register there reaches its multiplier only round a macro, and the first trial placed operand registers there 1.3 ns from their multipliers (run record Release 3.0: the north-south derivative, Floorplan trials). Two history macros side by side would need 1,569 um, and the core is 1,017 um wide, so no other row of strips fits. Each channel holds the capture registers of its two macros in the three rows beside their pins and opens to the west, into a corridor of 217 um between the column's keep-out and the west edge of the core. That corridor is the one way from the north edge to the south half of the block below Metal5, because the macros block Metal1 to Metal4 and Metal5 runs from west to east in this kit.
 
 The profile pair stands as a facing pair (upper R0, lower MX, across 90.72 um) in the middle of the logic below the column, centred between the west and east edges of the core and midway between its south edge and the column's keep-out. The weights are broadcast from the profile channel to the twelve multipliers round it, so the longest weight net spans about 850 um across the logic, against about 800 um in the first chip.
 
@@ -1040,7 +1040,7 @@ The north edge holds the 128 ``sp_in`` pins, bit 0 at the west end, then the 46 
 The setpoint bus
 ~~~~~~~~~~~~~~~~
 
-The bus runs from north to south through its two flop stages on ``clk`` inside the corridor, on the vertical layers Metal2 and Metal4. It does not cross the history column, so it takes no TopMetal1 track over the strips. The pins sit at the corridor's west end, so each bit runs straight, about 1,530 um from pin to pin, the same as the first chip's 1,526 um from west to east. The input and output budgets of 3.4 ns leave 3.04 ns at 6.667 ns from each pin to its stage, and the stage-to-stage path has the whole cycle, so the placer is free to put the stages anywhere along the bus. It puts both in the south half, near each other, with up to about 1,360 um from a north pin to the first stage. Holding each stage in rows at its end of the corridor was tried (run record Release 3.0, Floorplan trials): the first stage then took the rows that the input stage needs, and the squarer lost 0.15 ns at global route, so the stages are left to the placer.
+The bus runs from north to south through its two flop stages on ``clk`` inside the corridor, on the vertical layers Metal2 and Metal4. It does not cross the history column, so it takes no TopMetal1 track over the strips. The pins sit at the corridor's west end, so each bit runs straight, about 1,530 um from pin to pin, the same as the first chip's 1,526 um from west to east. The input and output budgets of 3.4 ns leave 3.04 ns at 6.667 ns from each pin to its stage, and the stage-to-stage path has the whole cycle, so the placer is free to put the stages anywhere along the bus. It puts both in the south half, near each other, with up to about 1,360 um from a north pin to the first stage. Holding each stage in rows at its end of the corridor was tried (run record Release 3.0: the north-south derivative, Floorplan trials): the first stage then took the rows that the input stage needs, and the squarer lost 0.15 ns at global route, so the stages are left to the placer.
 
 The corridor's vertical capacity on Metal2 and Metal4 is about 540 tracks across its 217 um after the router's pin-access adjustments (0.65 on Metal2, 0.15 on Metal4). Beside the column it carries the 128 setpoint bits, the read and write nets of the four history macros that leave the channel mouths for the MAC array and the input stage (about 290 nets a channel), and the local nets of the cells placed in it, about 700 nets in all, more than Metal2 and Metal4 hold. The rest cross the column on TopMetal1, whose vertical tracks run over the strips between the supply straps: in the first trial a cut just below the column was crossed by 411 nets in the corridor and 174 over the column. The placement stage holds the corridor beside the column to 30% cell density, below each history channel's 40%, to keep the MAC array out of it, and global routing stops on any gcell edge over its adjusted capacity.
 

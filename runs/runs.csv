@@ -87,3 +87,16 @@ release 2.2 at 6.667 ns,signoff_record.rst,metal-only change,slow,0.643,0,0.296,
 release 2.2 at 6.667 ns,signoff_record.rst,metal-only change,fast,1.859,0,0.081,not read,0,925720,make release-2.2 at dfc931b
 release 2.2 at 7.52 ns,signoff_record.rst,metal-only change,slow,1.496,0,0.296,not read,0,925720,make release-2.2 at dfc931b
 release 2.2 at 7.52 ns,signoff_record.rst,metal-only change,fast,2.712,0,0.081,not read,0,925720,make release-2.2 at dfc931b
+release 3.0 trial 1,release_3_0.rst,global route,slow,0.307,0,0.215,1 1 0 gcell edges in rounds 0 to 2,not routed,927763,column in the north-east corner; corridor at 40%
+release 3.0 trial 1,release_3_0.rst,global route,fast,1.805,0,0.054,1 1 0 gcell edges in rounds 0 to 2,not routed,927763,
+release 3.0 trial 1,release_3_0.rst,sign-off at 6.667 ns,slow,0.312,0,0.060,none at global route,0,927852,routed to GDS; 92.65 nJ per point; rebuilt and record had nothing to compare
+release 3.0 trial 2,release_3_0.rst,global route,slow,0.555,0,0.203,1 0 gcell edges in rounds 0 to 1,not routed,930211,gap rows cut; corridor at 30%; setpoint stages held after stitching
+release 3.0 trial 2,release_3_0.rst,global route,fast,1.815,0,0.048,1 0 gcell edges in rounds 0 to 1,not routed,930211,
+release 3.0 trial 3,release_3_0.rst,global route,slow,0.205,0,0.211,none in round 0,not routed,931463,setpoint stages held from the first placement
+release 3.0 trial 3,release_3_0.rst,global route,fast,1.800,0,0.053,none in round 0,not routed,931463,
+release 3.0 trial 4,release_3_0.rst,global route,slow,0.279,0,0.228,none in round 0,not routed,926175,gap rows cut; corridor at 30%; stages left to the placer; the release's floorplan
+release 3.0 trial 4,release_3_0.rst,global route,fast,1.790,0,0.064,none in round 0,not routed,926175,
+release 3.0 at 6.667 ns,signoff_record.rst,all-layer build,slow,0.304,0,0.209,none at global route,0,926290,make release-3.0 at f99cabb; trial 4's layout
+release 3.0 at 6.667 ns,signoff_record.rst,all-layer build,fast,1.879,0,0.066,none at global route,0,926290,make release-3.0 at f99cabb
+release 3.0 at 7.52 ns,signoff_record.rst,all-layer build,slow,1.157,0,0.209,none at global route,0,926290,make release-3.0 at f99cabb
+release 3.0 at 7.52 ns,signoff_record.rst,all-layer build,fast,2.732,0,0.066,none at global route,0,926290,make release-3.0 at f99cabb

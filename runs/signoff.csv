@@ -71,3 +71,32 @@ sea_2_2_150,setup_slack_ns,0.642749
 sea_2_2_150,synth_cells,22434
 sea_2_2_150,timed_endpoints,19563
 sea_2_2_150,wire_length_um,1.91693e+06
+sea_ns,bench_cycles_per_point,249
+sea_ns,cell_area_um2,454591
+sea_ns,core_area_um2,1.55637e+06
+sea_ns,die_area_um2,1.6274e+06
+sea_ns,excepted_endpoints,4669
+sea_ns,exceptions,19
+sea_ns,hold_slack_ns,0.065509
+sea_ns,max_delays_ns,67.52
+sea_ns,period_ns,7.52
+sea_ns,power_mw,49.5113
+sea_ns,setup_slack_ns,1.15729
+sea_ns,synth_cells,22066
+sea_ns,timed_endpoints,19603
+sea_ns,wire_length_um,1.90645e+06
+sea_ns_150,bench_cycles_per_point,249
+sea_ns_150,cell_area_um2,454591
+sea_ns_150,core_area_um2,1.55637e+06
+sea_ns_150,die_area_um2,1.6274e+06
+sea_ns_150,energy_per_point_nj,91.9402
+sea_ns_150,excepted_endpoints,4669
+sea_ns_150,exceptions,19
+sea_ns_150,hold_slack_ns,0.065509
+sea_ns_150,max_delays_ns,66.667
+sea_ns_150,period_ns,6.667
+sea_ns_150,power_mw,55.3829
+sea_ns_150,setup_slack_ns,0.304287
+sea_ns_150,synth_cells,22066
+sea_ns_150,timed_endpoints,19603
+sea_ns_150,wire_length_um,1.90645e+06
