@@ -4,7 +4,7 @@ Gladewater-SEA release notes
 Release 3.0
 -----------
 
-Release 3.0 is the block for a second chip, which takes the analyzer beside its servo DSP with the metrology stream and the setpoint bus arriving from the north, the actuator drive and the consumer of the results to the south, and the configuration bus, clocks and test controls from the west. It is laid out whole, on every layer, from this checkout's RTL, which holds release 2.2's function bit for bit with ``REVISION`` 0x0300, in an outline of 1,041.60 x 1,562.40 um (1 to 1.5, long side north to south). It was built by ``make release-3.0 RELEASE_FLAGS=--record`` at commit f99cabb from a clean checkout and an empty build folder (Gladewater-SEA sign-off record, Release 3.0): ``signoff/sea_ns_150.toml`` at 6.667 ns and ``signoff/sea_ns.toml`` at 7.52 ns gave SIGNOFF PASS on one layout, 30 passed each, and again with ``--release``, 31 passed each; its own checks on the views, the four-state check, the proofs of control mutants 100 and 106 and the scan enable reports passed, and 6 of the 18 change test expectations had ended as expected when this record was written; the rest of that run (the other change tests, the path classes, the power breakdown, the gate duty, the input hold table and the manifest) had not ended, so the release has no RELEASE PASS in this record.
+Release 3.0 is the block for a second chip, which takes the analyzer beside its servo DSP with the metrology stream and the setpoint bus arriving from the north, the actuator drive and the consumer of the results to the south, and the configuration bus, clocks and test controls from the west. It is laid out whole, on every layer, from this checkout's RTL, which holds release 2.2's function bit for bit with ``REVISION`` 0x0300, in an outline of 1,041.60 x 1,562.40 um (1 to 1.5, long side north to south). It was built by ``make release-3.0 RELEASE_FLAGS=--record`` at commit f99cabb from a clean checkout and an empty build folder (Gladewater-SEA sign-off record, Release 3.0): ``signoff/sea_ns_150.toml`` at 6.667 ns and ``signoff/sea_ns.toml`` at 7.52 ns gave SIGNOFF PASS on one layout, 30 passed each, and again with ``--release``, 31 passed each; every release check passed but the change tests: 11 of their 18 expectations ended as expected, and 7 stopped on ``No space left on device`` when the build folder's disk filled up, so the run ended with ``RELEASE FAIL``. It wrote the manifest all the same (``views/manifest_3.0.txt``, sign-off PASS). The 7 were run again by hand on the release run's database once space was freed, and 6 of the 7 ended as expected and 1 did not: ``spare_flip_flops_checks`` fails. Its change passes the base layer check and is proved equal with its register match, but the sign-off's timing misses setup by 0.189 ns at 6.667 ns (``err_valid`` to ``u_input.ready_q``, 2 endpoints), because the case takes the spare flip-flops of cluster ``spare_c0r1``, which stands next to the input stage in the requirements' block but about 900 um south of it in the derivative. The test stays in as a listed miss; a case for the derivative would take a cluster beside its input stage (Gladewater-SEA sign-off record, Release 3.0). The release has no RELEASE PASS of its own run until ``make release-3.0`` runs again with room.
 
 What changed
 ~~~~~~~~~~~~
@@ -65,6 +65,7 @@ Nothing that the sign-off judges is open. The weaknesses of the README stand, wi
 - The IR drop is six times release 2.2's, because the buffers of the 174 north pins stand in one row under them.
 - The write address of ``hist_e0``, the macro farthest from the sequencer, binds the block at +0.304 ns at 6.667 ns, and the clock skew is 0.376 ns.
 - Four setpoint flip-flops end scan chains, so four scan outputs hang on the bus.
+- The release run ended with ``RELEASE FAIL`` because a full disk stopped 7 of its 18 change test expectations; they were run again by hand afterwards. ``make release-3.0`` must run again to end with a release pass.
 
 Release 2.2
 -----------
@@ -227,10 +228,10 @@ Nothing that the sign-off judges is open. The timing view check (``make check-mo
 How to build each release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 3.0: ``make release-3.0`` from a clean checkout of commit f99cabb or later. ``make release-3.0-build`` builds it in the current checkout without the manifest. Its latest run, at commit f99cabb, passed both sign-off runs and their ``--release`` runs and the own checks; its change tests, path classes, power breakdown and manifest had not ended when this record was written.
+- Release 3.0: ``make release-3.0`` from a clean checkout of commit f99cabb or later. ``make release-3.0-build`` builds it in the current checkout without the manifest. Its latest run, at commit f99cabb, took 108 minutes on a machine shared with other runs: SIGNOFF PASS at both clocks, 30 passed each and 31 with ``--release``, every release check but the change tests, of which a full disk stopped 7, and the manifest; it ended with ``RELEASE FAIL``.
 - Release 2.2: ``make release-2.2`` (or ``make release``) clones the repository at dfc931b into ``build/release-2.2-commit/commit``, runs that commit's ``make release-2.2 RELEASE_FLAGS=--record`` there, which rebuilds release 2.1 from its commit and holds it to its manifest before the change, and holds the views to ``views/manifest_2.2.txt``. Its latest run, at commit f99cabb, took 82 minutes on a machine shared with other runs: the release 2.1 base equal to its manifest (31 rows), SIGNOFF PASS at both clocks in the clone (30 passed each, 31 with ``--release``; ``lock`` is not applicable there), ``RELEASE 2.2 CHECKS PASS``, ``RELEASE PASS``, and all 31 rows of its views and kit files equal to ``views/manifest_2.2.txt``.
 - Release 2.1: ``make release-2.1`` clones the repository at 409ecdb into ``build/release-2.1-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``; that run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1. Its latest run, at commit b6b8666, took 150 minutes on a shared machine: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``; ``lock`` is not applicable there), ``ECO TESTS PASS``, ``RELEASE 2.1 CHECKS FAIL: own-checks`` on ``check-models`` alone, and ``MANIFEST PASS: 31 views equal to the release's``. Every release 2.2 run also rebuilds release 2.1's layout and views from that commit and holds all 31 rows.
-- Release 2.0: ``make release-2.0`` clones the repository at 0883a82 into ``build/release-2.0-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.0.txt``. It was started again at commit b6b8666 (in ``build/release-2.0/commit``, that commit's folder) and gave SIGNOFF PASS at both clocks, 29 passed each and 30 with ``--release``; its release checks had not ended when this record was written. At commit 6cfc8a5 it did so in 73 minutes: SIGNOFF PASS with both configurations and with ``--release`` (29 or 30 passed; ``lock`` not applicable in the clone), every release check passed, and all 31 rows of the manifest, views and kit files, were equal. Release 2.0 is judged there by its own limits, which have no energy goal.
+- Release 2.0: ``make release-2.0`` clones the repository at 0883a82 into ``build/release-2.0-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.0.txt``. Its latest run, at commit b6b8666 (in ``build/release-2.0/commit``, that commit's folder), took 141 minutes on a machine shared with other runs: SIGNOFF PASS at both clocks, 29 passed each and 30 with ``--release``, ``RELEASE PASS`` in the clone, and ``MANIFEST PASS: 31 views equal to the release's``. At commit 6cfc8a5 it did so in 73 minutes: SIGNOFF PASS with both configurations and with ``--release`` (29 or 30 passed; ``lock`` not applicable in the clone), every release check passed, and all 31 rows of the manifest, views and kit files, were equal. Release 2.0 is judged there by its own limits, which have no energy goal.
 - Release 1.2: ``make release-1.2`` builds it from commit 3678132 in ``build/release-1.2-commit/commit`` in the same way and holds its views to ``views/manifest_1.2.txt``. It was not run again in the work on release 3.0, for the machine's time.
 - Release 1.1: check out 84ef065 and run ``make release``. Release 1.2's build also rebuilds it there and holds it to ``views/manifest_1.1.txt``.
 - Release 1.0: check out a1cee28 and run ``make release``.

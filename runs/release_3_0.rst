@@ -104,7 +104,7 @@ Trial 4's floorplan is the release's. Holding the setpoint stages at the corrido
 The release run
 ---------------
 
-``make release-3.0 RELEASE_FLAGS=--record`` built release 3.0 at commit f99cabb from a clean checkout and an empty build folder. Its layout is trial 4's byte for byte (the same GDS, LEF, Liberty views and constraints), since the flow repeats exactly at 8 threads. Gladewater-SEA sign-off record, Release 3.0, gives the verdicts. The sign-off figures below come from that run, and release 2.2's from its release run at dfc931b; both are signed off at 6.667 ns with the grade's limits. The power by group and the path classes of release 3.0 come from ``make release-3.0-build`` of the same flow, whose layout and views the release run wrote again byte for byte, because the release run had not reached those steps when this record was written.
+``make release-3.0 RELEASE_FLAGS=--record`` built release 3.0 at commit f99cabb from a clean checkout and an empty build folder. Its layout is trial 4's byte for byte (the same GDS, LEF, Liberty views and constraints), since the flow repeats exactly at 8 threads. Gladewater-SEA sign-off record, Release 3.0, gives the verdicts. The sign-off figures below come from that run, and release 2.2's from its release run at dfc931b; both are signed off at 6.667 ns with the grade's limits. The release run's path classes and power breakdown equal those of ``make release-3.0-build`` of the same flow, line for line.
 
 .. list-table::
    :header-rows: 1
