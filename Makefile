@@ -314,6 +314,7 @@ eco-checks:
 # The change lists of tests/cases, each with the outcome it must have
 # The cases run with the makefile that calls them.
 eco-tests: $(FLOW_DIR)/12_finish.odb $(FINAL_GDS)
+	$(call check_room,$(ECO_ROOT),$(ROOM_ECO_TESTS_GIB),make eco-tests)
 	ECO_MAKEFILE=$(firstword $(MAKEFILE_LIST)) tests/run_eco_cases.sh $(ECO_ROOT) $(ECO_BASE_REVISION)
 
 # Antenna ratios of the nets that a change list creates or connects, on a changed database
@@ -397,6 +398,15 @@ SIGNOFF_CORES ?= 6
 RELEASE_FLAGS ?=
 SRAM_TYP_LIB = $(KIT)/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib
 # REVISION of the RTL, which the change tests start from
+# Room that each long run needs in its build folder: its measured peak with a margin, in GiB
+# (Gladewater-SEA specification, Building: disk room). Each run checks it before it starts and
+# stops at once when the folder's file system has less free space.
+ROOM_SIGNOFF_GIB ?= 20
+ROOM_RELEASE_3_0_GIB ?= 20
+ROOM_RELEASE_FROM_COMMIT_GIB ?= 25
+ROOM_ECO_TESTS_GIB ?= 8
+check_room = scripts/check_free_space.sh $(1) $(2) "$(3)"
+
 RTL_REVISION := 0300
 
 WHOLE_DIR ?= build/sea
@@ -424,6 +434,7 @@ SEA_BUILD := WHOLE_DIR=build/sea WHOLE_CONFIG=$(DESIGN) SEA_OUTLINE=west_east WH
 
 signoff:
 	rm -rf build/sea
+	$(call check_room,build,$(ROOM_SIGNOFF_GIB),make signoff)
 	$(MAKE) whole-build $(SEA_BUILD)
 
 whole-build:
@@ -516,6 +527,7 @@ release-3.0:
 	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
 	mkdir -p build && chmod -R u+w build/.
 	find build/ -mindepth 1 -delete
+	$(call check_room,build,$(ROOM_RELEASE_3_0_GIB),make release-3.0)
 	status=0; \
 	$(MAKE) whole-build $(R30_BUILD) || status=1; \
 	python3 scripts/write_manifest.py $(R30_DIR)/signoff-150/report.json $(R30_DIR)/views/manifest.txt \
@@ -569,6 +581,7 @@ release: release-2.2
 # verdict may fail
 define release_from_commit
 	rm -rf build/release-$(1)-commit && mkdir -p build/release-$(1)-commit
+	$(call check_room,build/release-$(1)-commit,$(ROOM_RELEASE_FROM_COMMIT_GIB),make release-$(1))
 	git clone -q --no-checkout . build/release-$(1)-commit/commit
 	git -C build/release-$(1)-commit/commit checkout -q $(2)
 	cd build/release-$(1)-commit/commit && env -i PATH="$$PATH" HOME="$$HOME" make --no-print-directory $(3) \

@@ -41,31 +41,50 @@ expect() {
     fi
 }
 
+# Remove the databases of a case once its last target has ended: the layouts, netlists, parasitics
+# and the equivalence inputs of ECO_ROOT/CASE_MODE for each mode given. Logs and reports stay.
+release_databases() {
+    local case=$1 mode dir
+    shift
+    for mode in "$@"; do
+        dir="$root/${case}_$mode"
+        [ -d "$dir" ] || continue
+        find "$dir" -type f \( -name '*.odb' -o -name '*.def' -o -name '*.gds' -o -name '*.spef' -o -name '*.v' \) -delete
+        rm -rf "$dir/equivalence/in"
+        echo "removed the databases of ${case}_$mode, kept its logs and reports"
+    done
+}
+
 # REVISION one up by metal alone, and the base's RTL against the changed netlist
 echo "change lists for a base REVISION of 0x$base"
 expect revision_${next}_change pass "saved stage 13_eco" eco ECO_CASE=revision_$next
 expect revision_${next}_wrong_rtl fail "Verdict: NOT-EQUIVALENT" \
     eco-equivalence ECO_CASE=revision_$next "ECO_PARAMETERS=REVISION=16'h$base"
 expect revision_${next}_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=revision_$next
+release_databases revision_$next metal
 
 # Every bit of REVISION moved
 expect revision_${flipped}_change pass "saved stage 13_eco" eco ECO_CASE=revision_$flipped
 expect revision_${flipped}_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=revision_$flipped
+release_databases revision_$flipped metal
 
 # Two spare inverters in series on one load: new nets, spares taken and pins moved, no change of function
 expect spare_inverters_change pass "saved stage 13_eco" eco ECO_CASE=spare_inverters
 expect spare_inverters_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=spare_inverters
+release_databases spare_inverters metal
 
 # One spare inverter on the same load, which the RTL of the release does not have
 # The check names no reset, so it ends without a proof here rather than with a trace.
 expect spare_single_inverter_change pass "saved stage 13_eco" eco ECO_CASE=spare_single_inverter
 expect spare_single_inverter_equivalence fail "Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)" eco-equivalence \
     ECO_CASE=spare_single_inverter
+release_databases spare_single_inverter metal
 
 # An added cell: refused in the metal-only mode, and seen by the base layer check otherwise
 expect add_cell_metal fail "FLOW FAIL: .*adding a cell changes the base layers" eco ECO_CASE=add_cell
 expect add_cell_all_layers pass "saved stage 13_eco" eco ECO_CASE=add_cell ECO_MODE=all_layers
 expect add_cell_base_layers fail "BASE LAYERS FAIL" eco-base-layers ECO_CASE=add_cell ECO_MODE=all_layers
+release_databases add_cell metal all_layers
 
 # Cases written on the database of REVISION 0x0300: the spare flip-flops use the net names of its
 # synthesis, and the open net was measured on its routing
@@ -78,11 +97,14 @@ if [ "$base" = 0300 ]; then
         ECO_CASE=spare_flip_flops ECO_REGISTERS=tests/cases/eco_spare_flip_flops_swapped_registers.txt
     expect spare_flip_flops_no_match fail "REGISTER MATCH FAIL: .* names no register match" eco-equivalence \
         ECO_CASE=spare_flip_flops ECO_REGISTERS=
+    release_databases spare_flip_flops metal
 
     # A long net with gate pins alone, which the router can cure only with a new diode, and the same
     # net with a spare diode at each end
     expect antenna_open_net fail "FLOW FAIL: routing changed instances in the metal-only mode" eco ECO_CASE=antenna_open_net
+    release_databases antenna_open_net metal
     expect antenna_open_net_diodes pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net_diodes
+    release_databases antenna_open_net_diodes metal
 fi
 
 echo "eco tests: $passes as expected, $failures not"
