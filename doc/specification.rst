@@ -704,7 +704,7 @@ The block has full scan. Every flip-flop is a scan flip-flop, swapped in after t
      - ``cfg_clk``
      - The configuration flip-flops
 
-No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer. ``scan_en`` opens every clock gate. ``scan_mode`` bypasses both reset synchronizers, so that the resets come straight from the ports during test. The RTL ties ``scan_out`` low, and the layout flow replaces each tie with the last flip-flop of its chain. In functional mode ``scan_en`` and ``scan_mode`` must be low.
+No chain mixes the two clocks, and no chain ends on the first stage of a synchronizer or on a flip-flop of either setpoint bus stage. A chain's last flip-flop drives its ``scan_out`` port, so a stage there would make that port toggle with setpoint data in functional mode and hang the port's load on a bus net. The stitch finds the stages by their connections (a first stage's data pin reaches an ``sp_in`` port through buffers and inverters alone, a second stage's data pin a first stage), stops unless it finds all 256, and ends each chain on its last flip-flop in the stitch order that is neither, moved to the end where stages follow it. The setpoint check (``make check-setpoint``) holds each stage's output to the next stage's data and scan inputs and nothing else, so a ``scan_out`` port on a stage's output fails it. ``scan_en`` opens every clock gate. ``scan_mode`` bypasses both reset synchronizers, so that the resets come straight from the ports during test. The RTL ties ``scan_out`` low, and the layout flow replaces each tie with the last flip-flop of its chain. In functional mode ``scan_en`` and ``scan_mode`` must be low.
 
 ``scan_en`` reaches the 3,472 scan flip-flops and 101 clock gates through a fan-out tree of its own, with leaves of at most eight loads on ``sg13g2_buf_4``. The placement stage builds it for timing there. The clock tree stage then moves clock gates towards their registers, so it takes the whole tree below the port buffer off and builds it again from the final places of the gates and flip-flops, before repair and legalization. Each leaf keeps its loads within 120 um of its centre, and a group is cut at a gap of more than 40 um between its loads, so that an isolated group such as a spare cluster gets a leaf of its own. Setup repair keeps off the tree's nets, which case analysis holds. The stage stops if any load ends more than 200 um from its leaf driver. Releases 1.1 and 1.2 instead reconnected the moved loads to a nearer leaf, which left uneven leaves. 200 um is the wire that a leaf can add when repair has shrunk its buffer to ``sg13g2_buf_1``: that cell gives a 0.5 ns edge at 78 fF at the slow corner, eight scan enable pins take 35 fF, and the remaining 43 fF are about 200 um of wire. ``make scan-enable-report`` reads the edge and the insertion delay at every scan enable pin of the final layout at the slow corner, and fails when an edge exceeds 0.5 ns.
 

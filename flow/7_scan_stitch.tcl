@@ -111,6 +111,54 @@ foreach inst [concat $core_flops $config_flops] {
 }
 puts "synchronizer first stages: [dict size $first_stages]"
 
+# Mark the setpoint bus stages, which no chain may end on either: a chain's last flop drives its
+# scan_out port, which would then toggle with setpoint data and load the bus
+# (Gladewater-SEA specification, Test). The first stage's data pin reaches an sp_in
+# port through buffers and inverters alone, and the second stage's data pin a first stage.
+proc from_bus_input {iterm} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            foreach bterm $bterms {
+                if {[string match sp_in* [$bterm getName]]} { return 1 }
+            }
+            return 0
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set inputs [signal_inputs $inst]
+        if {[is_scan_flop $inst] || [llength $inputs] != 1} {
+            return 0
+        }
+        set iterm [lindex $inputs 0]
+    }
+    return 0
+}
+set bus_stages [dict create]
+foreach inst $core_flops {
+    if {[from_bus_input [$inst findITerm D]]} {
+        dict set bus_stages $inst 1
+    }
+}
+set first_bus_stages [dict size $bus_stages]
+foreach inst $core_flops {
+    set source [data_source [$inst findITerm D]]
+    if {$source ne "NULL" && [dict exists $bus_stages $source] && ![dict exists $bus_stages $inst]} {
+        dict set bus_stages $inst 2
+    }
+}
+puts "setpoint bus stages: $first_bus_stages first, [expr {[dict size $bus_stages] - $first_bus_stages}] second"
+if {[dict size $bus_stages] != 2 * $setpoint_bus_width} {
+    flow_error "found [dict size $bus_stages] setpoint bus stage flops, not [expr {2 * $setpoint_bus_width}]"
+}
+
 # Location along the stripes first, across them second
 # Stripes run from the edge that holds the scan pins, so on the derivative, whose scan pins are on
 # the west edge, the two axes trade places.
@@ -182,14 +230,19 @@ proc nearest_chain {flops x y} {
     return $order
 }
 
-# Move a synchronizer first stage away from the end of a chain
+# End a chain on its last flop that is neither a synchronizer first stage nor a setpoint bus stage,
+# moved to the end when flops of those kinds follow it
+proc may_end {inst} {
+    return [expr {![dict exists $::first_stages $inst] && ![dict exists $::bus_stages $inst]}]
+}
+
 proc safe_end {chain} {
     set last [expr {[llength $chain] - 1}]
     for {set index $last} {$index > 0} {incr index -1} {
-        if {![dict exists $::first_stages [lindex $chain $index]]} break
+        if {[may_end [lindex $chain $index]]} break
     }
-    if {$index == 0 && [dict exists $::first_stages [lindex $chain 0]]} {
-        flow_error "every flop of a chain is a synchronizer first stage"
+    if {$index == 0 && ![may_end [lindex $chain 0]]} {
+        flow_error "every flop of a chain is a synchronizer first stage or a setpoint bus stage"
     }
     if {$index != $last} {
         set keep [lindex $chain $index]

@@ -93,6 +93,8 @@ set config_clock_port cfg_clk
 set scan_enable_port scan_en
 set scan_mode_port scan_mode
 set scan_bin_height_um 15.12
+# Bits of the setpoint bus, whose two stages of flops end no scan chain
+set setpoint_bus_width 128
 set scan_pin_edge [expr {$outline eq "west_east" ? "south" : "west"}]
 set flop_scan_pairs {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1

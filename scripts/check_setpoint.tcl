@@ -150,13 +150,9 @@ proc stage_faults {inst} {
 }
 
 # Follow each bit through its two stages
-# A stage flop may end a scan chain, since the stitch orders each chain by location, and its scan_out
-# port then hangs on the stage's output as an SCD pin would. The port takes no part in the bus, so it
-# is listed and allowed, one on a stage's output at most, and never on the net from sp_in.
 set failures 0
 set used [dict create]
 set buffer_count 0
-set chain_ends {}
 for {set bit 0} {$bit < $bus_width} {incr bit} {
     set input [$block findBTerm "sp_in\[$bit\]"]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -175,20 +171,7 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
             lappend faults "segment $segment touched by $other"
         }
         set flops [dict get $found flops]
-        set ports {}
-        set scan_ports {}
-        foreach port [dict get $found ports] {
-            if {$segment > 0 && [string match scan_out* [lindex $port 0]]} {
-                lappend scan_ports [lindex $port 0]
-            } else {
-                lappend ports $port
-            }
-        }
-        if {[llength $scan_ports] > 1} {
-            lappend faults "segment $segment reaches [llength $scan_ports] scan outputs [join $scan_ports {, }]"
-        } elseif {[llength $scan_ports]} {
-            lappend chain_ends "[lindex $scan_ports 0] after [lindex $stages end]"
-        }
+        set ports [dict get $found ports]
         if {$segment < 2} {
             if {[llength $flops] != 1 || [llength $ports]} {
                 lappend faults "segment $segment reaches [llength $flops] flops and [llength $ports] ports"
@@ -230,13 +213,9 @@ for {set bit 0} {$bit < $bus_width} {incr bit} {
     }
 }
 
-foreach end $chain_ends {
-    puts "INFO  scan chain end $end"
-}
-
 if {$failures} {
     puts "SETPOINT FAIL: $failures of $bus_width bits"
     exit 1
 }
 puts "SETPOINT PASS: $bus_width bits through exactly two flops on $core_clock_port ([dict size $used] flops),\
-    $buffer_count buffers and inverters, [llength $chain_ends] scan chain ends, nothing else on the paths"
+    $buffer_count buffers and inverters, nothing else on the paths"

@@ -102,6 +102,10 @@ if driver is None:
     sys.exit(1)
 write("setpoint_scan_bypass.v", connect(original, driver, "A", "sp_in[20]"), f"input A of {driver} on sp_in[20]")
 
+# Feed the same output buffer from stage 1 of setpoint bit 22, as if a chain ended on that stage
+text = connect(original, driver, "A", connection(original, west.format(22), "Q") + " ")
+write("setpoint_scan_out_stage.v", text, f"input A of {driver} on stage 1 of sp bit 22")
+
 # Read TopMetal2 and the TopMetal1 pin layer from the kit's map
 layers = {}
 with open(layer_map) as channel:

@@ -37,6 +37,7 @@ expect_failure setpoint_crossed "SETPOINT FAIL" check-setpoint SETPOINT_LAYOUT=$
 expect_failure setpoint_extra_load "SETPOINT FAIL" check-setpoint SETPOINT_LAYOUT=$faults/setpoint_extra_load.v
 expect_failure setpoint_reset_gate "SETPOINT FAIL" check-setpoint SETPOINT_LAYOUT=$faults/setpoint_reset_gate.v
 expect_failure setpoint_scan_bypass "SETPOINT FAIL" check-setpoint SETPOINT_LAYOUT=$faults/setpoint_scan_bypass.v
+expect_failure setpoint_scan_out_stage "SETPOINT FAIL" check-setpoint SETPOINT_LAYOUT=$faults/setpoint_scan_out_stage.v
 expect_failure top_metal2_box "TOP METAL FAIL" check-top-metal TOP_METAL_GDS=$faults/top_metal2_box.gds
 expect_failure missing_strap "TOP METAL FAIL" check-top-metal TOP_METAL_GDS=$faults/missing_strap.gds \
     TOP_METAL_DEF=$faults/missing_strap.def
