@@ -399,7 +399,7 @@ RELEASE_FLAGS ?=
 SRAM_TYP_LIB = $(KIT)/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib
 # REVISION of the RTL, which the change tests start from
 # Room that each long run needs in its build folder: its measured peak with a margin, in GiB
-# (Gladewater-SEA specification, Building: disk room). Each run checks it before it starts and
+# (Gladewater-SEA specification, Disk room). Each run checks it before it starts and
 # stops at once when the folder's file system has less free space.
 ROOM_SIGNOFF_GIB ?= 20
 ROOM_RELEASE_3_0_GIB ?= 20
@@ -521,7 +521,7 @@ R30_DIR := build/release-3.0
 R30_BUILD := WHOLE_DIR=$(R30_DIR) WHOLE_CONFIG=$(DESIGN)_ns SEA_OUTLINE=north_south WHOLE_LABEL="release 3.0" \
     PIN_ORDER_RST=doc/setpoint_pins_3_0.rst INPUT_HOLD_TABLE=doc/input_hold_table_3_0.rst
 
-.PHONY: release-3.0 release-3.0-build release-3.0-faults release-3.0-picture release-3.0-committed-views
+.PHONY: release-3.0 release-3.0-build release-3.0-faults release-3.0-picture release-3.0-ir-map release-3.0-committed-views
 
 release-3.0:
 	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
@@ -547,6 +547,15 @@ release-3.0-faults:
 release-3.0-picture:
 	klayout -zz -r flow/layout_image.py -rd gds_file=$(R30_DIR)/views/$(DESIGN).gds -rd image_file=runs/layout_3_0.png \
 	    -rd width=600 -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+# Map of the static supply drop in the north rows of release 3.0, the band under its north pins, drawn
+# from the drop analysis of its sign-off run at 6.667 ns with nothing built first; the supply is the
+# typical corner's 1.2 V, at which the analysis runs
+IR_SUPPLY_V := 1.2
+IR_MAP_SOURCE ?= $(R30_DIR)/signoff-150/ir
+IR_MAP_PICTURE ?= runs/ir_north_3_0.png
+release-3.0-ir-map:
+	python3 scripts/ir_map.py $(IR_MAP_SOURCE) $(IR_MAP_PICTURE) --vdd $(IR_SUPPLY_V) --band north --depth 120 --span 240
 
 # Copy the small text views of release 3.0 and its manifest into views/release_3.0, to be committed
 release-3.0-committed-views:

@@ -242,6 +242,68 @@ repair_design
 global_connect
 check_supply_pins
 
+# Spread the port buffers of a dense pin band over the rows beneath it, each below its pin, so that
+# no single rail's via stacks carry the whole band's current; legalization then packs them
+proc spread_port_buffers {edge row_count} {
+    set die [[block] getDieArea]
+    set buffers {}
+    foreach bterm [[block] getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set box [$bterm getBBox]
+        switch $edge {
+            north { set on_edge [expr {[$box yMax] >= [$die yMax] - [to_dbu 1]}] }
+            south { set on_edge [expr {[$box yMin] <= [$die yMin] + [to_dbu 1]}] }
+            default { flow_error "no port buffer band on edge '$edge'" }
+        }
+        if {!$on_edge} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} {
+            flow_error "port [$bterm getName] of the $edge band reaches [llength $iterms] pins, not one port buffer"
+        }
+        set inst [[lindex $iterms 0] getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            flow_error "port [$bterm getName] of the $edge band reaches [$inst getName], not a buffer"
+        }
+        lappend buffers [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+    }
+    # The band's rows, from the edge inward
+    set rows {}
+    foreach row [[block] getRows] {
+        lassign [$row getOrigin] x y
+        lappend rows [list $y $row]
+    }
+    set rows [lsort -integer -index 0 -decreasing $rows]
+    if {$edge eq "south"} {
+        set rows [lreverse $rows]
+    }
+    set band_rows {}
+    foreach entry $rows {
+        set y [lindex $entry 0]
+        if {[llength $band_rows] && [lindex $band_rows end 0] == $y} continue
+        lappend band_rows $entry
+        if {[llength $band_rows] == $row_count} break
+    }
+    if {[llength $band_rows] < $row_count} {
+        flow_error "the $edge band has [llength $band_rows] rows, not $row_count"
+    }
+    set index 0
+    foreach entry [lsort -integer -index 0 $buffers] {
+        lassign $entry pin_x inst
+        lassign [lindex $band_rows [expr {$index % $row_count}]] y row
+        set width [[$inst getMaster] getWidth]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {$pin_x - $width / 2}] $y
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+    puts "port buffers of the $edge band: $index spread over $row_count rows"
+}
+if {$port_buffer_band_rows > 0} {
+    spread_port_buffers $port_buffer_band_edge $port_buffer_band_rows
+}
+
 # Legalize
 detailed_placement
 check_placement -verbose

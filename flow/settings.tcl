@@ -145,6 +145,13 @@ set history_channel_density 40
 set corridor_density 30
 # The derivative keeps the gap between its history pairs free of logic
 set history_gap_blocked [expr {$outline eq "north_south"}]
+# Port buffers of a dense pin band, spread over this many rows under it, with the edge that holds the
+# band (no band: 0 rows). The derivative's 174 north pins stand at a 0.96 um pitch over 168 um, and
+# their buffers, packed into the three rows beneath, drew their current through the via stacks of
+# one VDD rail: 1.147% of drop, where the rest of the block stays below 0.2%
+# (Gladewater-SEA specification, Release 3.0: the north-south derivative, Power grid).
+set port_buffer_band_rows [expr {$outline eq "north_south" ? 16 : 0}]
+set port_buffer_band_edge north
 set sram_data_out_pattern {A_DOUT*}
 set capture_rows 3
 set scan_enable_tree_cells {sg13g2_buf_* sg13g2_inv_*}

@@ -2,7 +2,7 @@
 # Free space of a build folder against what a run needs at its peak
 # Usage: scripts/check_free_space.sh FOLDER NEEDED_GIB WHAT
 # FOLDER is made if it is missing and read through its link. NEEDED_GIB is the measured peak of the
-# run WHAT with its margin (Gladewater-SEA specification, Building: disk room). The check ends with
+# run WHAT with its margin (Gladewater-SEA specification, Disk room). The check ends with
 # exit 1 and a message when the folder's file system has less free space, or when its free space
 # cannot be read.
 set -uo pipefail
