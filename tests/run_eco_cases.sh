@@ -17,6 +17,11 @@ case "$base" in
     *) echo "ECO TESTS FAIL: no change lists for a base REVISION of '$base'"; exit 1 ;;
 esac
 mkdir -p "$root"
+# The outline of the routed database, which decides the outcome of the spare flip-flop changes
+outline=${SEA_OUTLINE:-west_east}
+# The far spares of eco_spare_flip_flops on the derivative: a setup miss at the slow corner on a path
+# that ends at the input stage or at a taken spare flip-flop
+spare_far_path='fail setup/func/slow_1p08V_125C: -[0-9.]* ns (at least 0), .* to \(u_input\.\|spare_c0r1_sdfrbp_1_[01]\)'
 make_command=(make --no-print-directory -f "${ECO_MAKEFILE:-Makefile}")
 failures=0
 passes=0
@@ -37,6 +42,18 @@ expect() {
         passes=$((passes + 1))
     else
         echo "ECO TEST FAIL  $name: the target ended as $got without '$verdict' expected, see $log"
+        failures=$((failures + 1))
+    fi
+}
+
+# A further line that the log of an expectation must hold; a miss counts against the tests
+expect_in_log() {
+    local name=$1 pattern=$2
+    if grep -q -- "$pattern" "$root/$name.log"; then
+        echo "ECO TEST PASS  $name names: $(grep -m1 -- "$pattern" "$root/$name.log")"
+        passes=$((passes + 1))
+    else
+        echo "ECO TEST FAIL  $name: its log lacks '$pattern', see $root/$name.log"
         failures=$((failures + 1))
     fi
 }
@@ -92,12 +109,27 @@ if [ "$base" = 0300 ]; then
     # Two spare flip-flops that take over two registers, with the register match and with it swapped
     # The check names no reset, so a wrong match ends without a proof rather than with a trace.
     expect spare_flip_flops_change pass "saved stage 13_eco" eco ECO_CASE=spare_flip_flops
-    expect spare_flip_flops_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=spare_flip_flops
+    if [ "$outline" = north_south ]; then
+        # On the derivative the cluster stands about 760 um south of the input stage: the base layers
+        # and the equivalence pass, and the timing check must fail, on a setup path through a taken spare
+        expect spare_flip_flops_checks fail "ECO CHECKS FAIL (spare_flip_flops, metal): eco-timing$" \
+            eco-checks ECO_CASE=spare_flip_flops
+        expect_in_log spare_flip_flops_checks "$spare_far_path"
+    else
+        expect spare_flip_flops_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=spare_flip_flops
+    fi
     expect spare_flip_flops_swapped_match fail "Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)" eco-equivalence \
         ECO_CASE=spare_flip_flops ECO_REGISTERS=tests/cases/eco_spare_flip_flops_swapped_registers.txt
     expect spare_flip_flops_no_match fail "REGISTER MATCH FAIL: .* names no register match" eco-equivalence \
         ECO_CASE=spare_flip_flops ECO_REGISTERS=
     release_databases spare_flip_flops metal
+
+    # The same change drawn for the derivative's layout, on the cluster nearest its input stage
+    if [ "$outline" = north_south ]; then
+        expect spare_flip_flops_north_south_change pass "saved stage 13_eco" eco ECO_CASE=spare_flip_flops_north_south
+        expect spare_flip_flops_north_south_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=spare_flip_flops_north_south
+        release_databases spare_flip_flops_north_south metal
+    fi
 
     # A long net with gate pins alone, which the router can cure only with a new diode, and the same
     # net with a spare diode at each end
