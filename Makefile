@@ -264,7 +264,7 @@ ECO_PARAMETERS = $(shell sed -n 's/^# parameters: *//p' $(ECO_CHANGES))
 ECO_REGISTERS ?= $(wildcard $(basename $(ECO_CHANGES))_registers.txt)
 ECO_SIGNOFF_CHECKS ?= timing,routing,antenna
 
-.PHONY: eco eco-base-layers eco-equivalence eco-timing eco-checks eco-tests antenna-ratios
+.PHONY: eco eco-base-layers eco-equivalence eco-timing eco-checks eco-tests eco-tests-room antenna-ratios
 eco: $(FLOW_DIR)/12_finish.odb
 	@test -f $(ECO_CHANGES) || { echo "ECO FAIL: no change list $(ECO_CHANGES)"; exit 1; }
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
@@ -313,9 +313,12 @@ eco-checks:
 
 # The change lists of tests/cases, each with the outcome it must have
 # The cases run with the makefile that calls them.
-eco-tests: $(FLOW_DIR)/12_finish.odb $(FINAL_GDS)
-	$(call check_room,$(ECO_ROOT),$(ROOM_ECO_TESTS_GIB),make eco-tests)
+# The room check comes first among the prerequisites, so that it runs before the flow that they build
+eco-tests: eco-tests-room $(FLOW_DIR)/12_finish.odb $(FINAL_GDS)
 	ECO_MAKEFILE=$(firstword $(MAKEFILE_LIST)) tests/run_eco_cases.sh $(ECO_ROOT) $(ECO_BASE_REVISION)
+
+eco-tests-room:
+	$(call check_room,$(ECO_ROOT),$(ROOM_ECO_TESTS_GIB),make eco-tests)
 
 # Antenna ratios of the nets that a change list creates or connects, on a changed database
 # The ECO stage writes the same table of every net that it routes again. This target reads a
