@@ -19,9 +19,9 @@ esac
 mkdir -p "$root"
 # The outline of the routed database, which decides the outcome of the spare flip-flop changes
 outline=${SEA_OUTLINE:-west_east}
-# The far spares of eco_spare_flip_flops on the derivative: a setup miss at the slow corner on a path
-# that ends at the input stage or at a taken spare flip-flop
-spare_far_path='fail setup/func/slow_1p08V_125C: -[0-9.]* ns (at least 0), .* to \(u_input\.\|spare_c0r1_sdfrbp_1_[01]\)'
+# The far spares of eco_spare_flip_flops_far on the derivative: a setup miss at the slow corner on a
+# path that ends at the input stage or at a taken spare flip-flop
+spare_far_path='fail setup/func/slow_1p08V_125C: -[0-9.]* ns (at least 0), .* to \(u_input\.\|spare_c0r0_sdfrbp_1_[01]\)'
 make_command=(make --no-print-directory -f "${ECO_MAKEFILE:-Makefile}")
 failures=0
 passes=0
@@ -109,26 +109,28 @@ if [ "$base" = 0300 ]; then
     # Two spare flip-flops that take over two registers, with the register match and with it swapped
     # The check names no reset, so a wrong match ends without a proof rather than with a trace.
     expect spare_flip_flops_change pass "saved stage 13_eco" eco ECO_CASE=spare_flip_flops
-    if [ "$outline" = north_south ]; then
-        # On the derivative the cluster stands about 760 um south of the input stage: the base layers
-        # and the equivalence pass, and the timing check must fail, on a setup path through a taken spare
-        expect spare_flip_flops_checks fail "ECO CHECKS FAIL (spare_flip_flops, metal): eco-timing$" \
-            eco-checks ECO_CASE=spare_flip_flops
-        expect_in_log spare_flip_flops_checks "$spare_far_path"
-    else
-        expect spare_flip_flops_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=spare_flip_flops
-    fi
+    # On the derivative the cluster stands about 760 um south of the input stage, and the change
+    # passes there too, with its far spares costing the input stage most of its slack
+    expect spare_flip_flops_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=spare_flip_flops
     expect spare_flip_flops_swapped_match fail "Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)" eco-equivalence \
         ECO_CASE=spare_flip_flops ECO_REGISTERS=tests/cases/eco_spare_flip_flops_swapped_registers.txt
     expect spare_flip_flops_no_match fail "REGISTER MATCH FAIL: .* names no register match" eco-equivalence \
         ECO_CASE=spare_flip_flops ECO_REGISTERS=
     release_databases spare_flip_flops metal
 
-    # The same change drawn for the derivative's layout, on the cluster nearest its input stage
     if [ "$outline" = north_south ]; then
+        # The same change drawn for the derivative's layout, on the cluster nearest its input stage
         expect spare_flip_flops_north_south_change pass "saved stage 13_eco" eco ECO_CASE=spare_flip_flops_north_south
         expect spare_flip_flops_north_south_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=spare_flip_flops_north_south
         release_databases spare_flip_flops_north_south metal
+
+        # The same change on a cluster about 1,010 um south of the input stage: the base layers and
+        # the equivalence pass, and the timing check must fail, on a setup path through a taken spare
+        expect spare_flip_flops_far_change pass "saved stage 13_eco" eco ECO_CASE=spare_flip_flops_far
+        expect spare_flip_flops_far_checks fail "ECO CHECKS FAIL (spare_flip_flops_far, metal): eco-timing$" \
+            eco-checks ECO_CASE=spare_flip_flops_far
+        expect_in_log spare_flip_flops_far_checks "$spare_far_path"
+        release_databases spare_flip_flops_far metal
     fi
 
     # A long net with gate pins alone, which the router can cure only with a new diode, and the same
