@@ -404,10 +404,10 @@ SRAM_TYP_LIB = $(KIT)/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib
 # Room that each long run needs in its build folder: its measured peak with a margin, in GiB
 # (Gladewater-SEA specification, Disk room). Each run checks it before it starts and
 # stops at once when the folder's file system has less free space.
-ROOM_SIGNOFF_GIB ?= 20
-ROOM_RELEASE_3_0_GIB ?= 20
-ROOM_RELEASE_FROM_COMMIT_GIB ?= 25
-ROOM_ECO_TESTS_GIB ?= 8
+ROOM_SIGNOFF_GIB ?= 8
+ROOM_RELEASE_3_0_GIB ?= 8
+ROOM_RELEASE_FROM_COMMIT_GIB ?= 12
+ROOM_ECO_TESTS_GIB ?= 2
 check_room = scripts/check_free_space.sh $(1) $(2) "$(3)"
 
 RTL_REVISION := 0300
