@@ -10,10 +10,10 @@
 # a -min delay the early one.
 #
 #           corner clock    reference pin, early and late arrival
-#   arrival slow  clk      u_history.g_bank[1].square_y_q[10]$_DFF_P_/CLK 1.483 1.639
-#   arrival fast  clk      u_history.g_bank[1].square_y_q[10]$_DFF_P_/CLK 0.601 0.665
-#   arrival slow  cfg_clk  u_reg_bridge.bridge_state_q[0]$_DFFE_PN0P_/CLK 0.675 0.746
-#   arrival fast  cfg_clk  u_reg_bridge.bridge_state_q[0]$_DFFE_PN0P_/CLK 0.285 0.316
+#   arrival slow  clk      u_mac.g_sum[0].error_sum_q[4]$_DFF_P_/CLK 1.533 1.695
+#   arrival fast  clk      u_mac.g_sum[0].error_sum_q[4]$_DFF_P_/CLK 0.649 0.717
+#   arrival slow  cfg_clk  u_reg_bridge.held_wdata_q[8]$_DFF_P_/CLK 0.563 0.623
+#   arrival fast  cfg_clk  u_reg_bridge.held_wdata_q[8]$_DFF_P_/CLK 0.237 0.262
 
 # Core clock
 # The functional core period of the grade, which bounds the crossings below: 7.52 ns (133 MHz)
@@ -47,8 +47,8 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Count port delays from the mean clock arrival at the registers
-set core_reference [list -clock clk -reference_pin [get_pins {u_history.g_bank[1].square_y_q[10]$_DFF_P_/CLK}]]
-set config_reference [list -clock cfg_clk -reference_pin [get_pins {u_reg_bridge.bridge_state_q[0]$_DFFE_PN0P_/CLK}]]
+set core_reference [list -clock clk -reference_pin [get_pins {u_mac.g_sum[0].error_sum_q[4]$_DFF_P_/CLK}]]
+set config_reference [list -clock cfg_clk -reference_pin [get_pins {u_reg_bridge.held_wdata_q[8]$_DFF_P_/CLK}]]
 
 # Scan ports
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
