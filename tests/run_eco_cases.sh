@@ -135,10 +135,24 @@ if [ "$base" = 0300 ]; then
 
     # A long net with gate pins alone, which the router can cure only with a new diode, and the same
     # net with a spare diode at each end
-    expect antenna_open_net fail "FLOW FAIL: routing changed instances in the metal-only mode" eco ECO_CASE=antenna_open_net
+    # On the derivative's layout the router cures this net with bridges alone (69.9% of the limit in
+    # the release 3.0 run at 08349c7), so there the stage passes, and the derivative's own open net
+    # below takes the diode
+    if [ "$outline" = north_south ]; then
+        expect antenna_open_net pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net
+    else
+        expect antenna_open_net fail "FLOW FAIL: routing changed instances in the metal-only mode" eco ECO_CASE=antenna_open_net
+    fi
     release_databases antenna_open_net metal
     expect antenna_open_net_diodes pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net_diodes
     release_databases antenna_open_net_diodes metal
+    if [ "$outline" = north_south ]; then
+        expect antenna_open_net_north_south fail "FLOW FAIL: routing changed instances in the metal-only mode" \
+            eco ECO_CASE=antenna_open_net_north_south
+        release_databases antenna_open_net_north_south metal
+        expect antenna_open_net_north_south_diodes pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net_north_south_diodes
+        release_databases antenna_open_net_north_south_diodes metal
+    fi
 fi
 
 echo "eco tests: $passes as expected, $failures not"
