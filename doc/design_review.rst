@@ -15,7 +15,7 @@ Release 2.1 recovers power in the 150 MHz grade (Gladewater-SEA specification, P
 
 Release 2.2 adds the count of a field's flagged points by metal alone on the release 2.1 layout (Gladewater-SEA specification, Release 2.2: flagged points by metal). Its plan was reviewed before its RTL patch by a review that had no part in it and read the requirements, the specification, the interface and the RTL of the post-processor; it worked the cases that the change must meet and read the release 2.1 layout and timing. It found the plan's logic right in every case of the schedule: 62, 63 and 64 flagged points give 62, 63 and 63; a closing point, a field of one sample and a start that closes an open field carry their own counts; ``point_q`` cannot change before the count's edge and no second summary word is pushed before it; a core reset mid-field or after a summary, a stall in the update cycle or in the cycle after it, and a limit written while points are in flight all come out as the flags do. Its findings on building the change from spares are T1 to T11. A reading of release 2.1 raised F8 to F10.
 
-Release 3.0 is a derivative for a second chip, laid out whole from the folded RTL in an outline of 1 to 1.5 with the streams entering north and leaving south (Gladewater-SEA specification, Release 3.0: the north-south derivative). Its plan was reviewed before its layout was chosen by a review that had no part in it and read the requirements, the specification and the plan, with the first trial's layout and timing. It worked the corridor's track counts, the column's gap and channels, the stall and weight nets, the setpoint stages, the spare reach, the scan pins, the plan's figures and the committed views against the layout, and reran the timing of the first trial on its netlist and parasitics. Its findings are D1 to D9. A reading of release 2.2 raised F11 to F14.
+Release 3.0 is a derivative for a second chip, laid out whole from the folded RTL in an outline of 1 to 1.5 with the streams entering north and leaving south (Gladewater-SEA specification, Release 3.0: the north-south derivative). Its plan was reviewed before its layout was chosen by a review that had no part in it and read the requirements, the specification and the plan, with the first trial's layout and timing. It worked the corridor's track counts, the column's gap and channels, the stall and weight nets, the setpoint stages, the spare reach, the scan pins, the plan's figures and the committed views against the layout, and reran the timing of the first trial on its netlist and parasitics. Its findings are D1 to D9. A reading of release 2.2 raised F11 to F14, and a reading of release 3.0 F15 to F18; its release run raised F19.
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +521,31 @@ Release 3.0 is a derivative for a second chip, laid out whole from the folded RT
      - Medium (integration)
      - The reference is chosen once on the all-layer layout and kept by its metal changes: ``VIEW_REFERENCE_DIR`` names the views of the release that the change starts from. The constraint writer stops if a kept register is missing, or lies more than 10 ps (half of the tolerance of ``check-models``), early or late, from the register nearest the changed layout's mean at either corner.
      - With the kept reference the four files of the ``revision_fefe`` change equal those of the base layout. ``check-models`` passes on both layouts (largest hand-off difference 0.4 and 1.4 ps). The writer stops on a kept register 27.1 ps away and on a missing one, and ``check-models`` fails on a reference 25 ps early and on a heading arrival 30 ps late.
+   * - F15
+     - A release run failed on a full disk, and nothing checked the room first: the release 3.0 run at f99cabb passed its sign-off runs and every other release check for 100 minutes, and then 7 of its 18 change test expectations stopped on ``No space left on device``.
+     - Medium (process)
+     - Every release target and ``make signoff`` check the free space of their build folder before they start, against the measured peak of that run with a margin, and stop at once with a plain message when it is short (``scripts/check_free_space.sh``); ``make eco-tests`` checks its own figure and removes each case's databases once the case has ended (Gladewater-SEA specification, Disk room).
+     - ``make release-3.0 RELEASE_FLAGS=--record`` and ``make signoff RELEASE_FLAGS=--record`` at 08349c7 and ``make release-2.2`` and ``make release-1.2`` at 720d76c, each with its room checked first and its peak measured (run record Disk room); on a build folder of 1 GiB all five targets stopped within a second with ``FREE SPACE FAIL``
+   * - F16
+     - A setpoint stage flip-flop could end a scan chain, and the setpoint check had been eased to allow it: four bus bits of release 3.0 (22 and 7 between the stages, 71 and 74 after them) and one of the requirements' build drove a ``scan_out`` port as well as the bus, so the chip's scan outputs toggled with setpoint data in functional mode and those bus nets carried a port's load. The setpoint check's first rule fails on that release 3.0 layout on bits 7, 22, 71 and 74.
+     - Medium (layout)
+     - The stitch finds the 256 stage flip-flops by their connections, stops unless it finds all of them, and ends each chain on its last flip-flop that is neither a stage nor a synchronizer first stage. The setpoint check is back to its first rule: a stage's output reaches the next stage's data and scan inputs and nothing else. A planted fault puts ``scan_out[1]`` on stage 1 of bit 22.
+     - ``check-setpoint`` in both runs at 08349c7 (``SETPOINT PASS``); the first rule fails on the layout of f99cabb's flow on bits 7, 22, 71 and 74; the fault ``setpoint_scan_out_stage`` caught by ``make own-checks-faults`` on both outlines' builds
+   * - F17
+     - The change test ``spare_flip_flops_checks`` failed on release 3.0: its list takes cluster ``spare_c0r1``, beside the input stage in the requirements' block and about 760 um south of it in the derivative, and missed setup by 0.189 ns at 6.667 ns (``err_valid`` to ``u_input.ready_q``, whose data net also ran to the far spare).
+     - Low (verification)
+     - The list still runs on the derivative. On the layout with the fixes of F16 and F18 it passes there, with +0.0006 ns on ``err_valid`` to ``u_input.ready_q`` (a probe at 2d55126), so it must pass on both outlines. ``eco_spare_flip_flops_north_south`` is the same change drawn for the derivative, on ``spare_c0r4`` about 25 um from the input stage, and must pass all three checks there. ``eco_spare_flip_flops_far`` takes ``spare_c0r0``, about 1,010 um south of the input stage, as the derivative's case whose far spares the timing check must catch: it must fail ``eco-timing`` alone, and its log must name a setup miss that ends at the input stage or at a taken spare flip-flop. Gladewater-SEA specification, Metal-only changes, gives each case's outcome on each outline.
+     - ``make release-3.0`` at 08349c7: ``spare_flip_flops`` and ``spare_flip_flops_north_south`` passed all three checks, and ``spare_flip_flops_far`` failed on ``eco-timing`` alone at -0.409 ns from ``err_valid`` to ``u_input.ready_q``, all as stated (that run missed another change test, ``antenna_open_net``, see Gladewater-SEA sign-off record, Release 3.0)
+   * - F18
+     - Release 3.0's IR drop was six times release 2.2's: the buffers of the 174 north pins, which stand at a 0.96 um pitch over 168 um, packed the three rows under them, 113 on the cells of one VDD rail, and drew their current through that rail's via stacks (1.147% VDD, 0.938% VSS, against 0.184% in release 2.2; all 160 cell pins over 0.5% in those rows).
+     - Medium (layout)
+     - The placement stage puts each port buffer of the north band below its pin in one of the 16 rows under the band before legalization, so that each rail carries about 22 (Gladewater-SEA specification, Release 3.0: the north-south derivative, Power grid). The requirements' outline has no such band and keeps its placement of port buffers.
+     - ``make release-3.0`` at 08349c7: 0.230% on VDD and 0.249% on VSS at 6.667 ns, setup +0.406 ns, hold +0.063 ns and every port budget met at both clocks; ``runs/ir_north_3_0.png`` against ``runs/ir_north_3_0_f99cabb.png``
+   * - F19
+     - Found by the release 3.0 run at 08349c7: the change test ``antenna_open_net`` expects the ECO stage to stop on a diode that the router adds to a driverless net between two spare inverters about 1.6 mm apart, a net that no bridge cured on the requirements' layout. On the derivative's release layout the router cured it with bridges alone (69.9% of the kit's limit), the stage passed, and the run ended with ``RELEASE FAIL`` on that expectation.
+     - Low (verification)
+     - As for F17, the list stays in on the derivative with the outcome that its layout gives (pass, every changed net under its limit), and ``eco_antenna_open_net_north_south`` is the derivative's open net: two spare ``or2_1`` inputs, the smallest gate area of the spare gates, about 2,010 um apart in ``spare_c0r0`` and ``spare_c3r5``, on which the stage must stop on the router's diode, and which must pass with the two clusters' spare diodes on it.
+     - In a probe on the release layout ``antenna_open_net_north_south`` stopped on the router's diode and ``antenna_open_net_north_south_diodes`` passed at 2.6% of the limit; the release run at 3cd03b3 that runs them had not ended when this review was written
 
 The first review also recomputed these figures and found them right: the macro area of 0.472 mm\ :sup:`2`, a core of about 1,640 x 1,095 um, 123-bit history words with 27-bit squares, the 33-bit and 45-bit accumulators, a window of at least 65 taps, 249 cycles per point at N = 496 and 277 cycles per sample at 480 kS/s, the port budgets of 4.3, 3.5 and 3.9 ns, about 1.6 ns on the SRAM read path, the SRAM outputs holding during a stall, the pin counts per edge and the kit's fanout limit of 8.
 

@@ -257,13 +257,13 @@ The outline is a rectangle of 1,041.60 x 1,562.40 um, 1 to 1.5, with its long si
      - None
      -
 
-The north pins stand over the corridor west of the history column, which covers the rest of that edge. The setpoint bus passes from north to south, so that the servo DSP can stand to the north and the actuator drive to the south, and ``sp_in[k]`` and ``sp_out[k]`` stand at the same x, so the bus keeps its bit order across the block. ``sp_out`` is ``sp_in`` delayed by exactly two rising edges of ``clk``, and each side has a budget of 3.4 ns outside the block, as in release 2.2. Four of the setpoint flip-flops also end a scan chain (bits 7 and 22 after the first stage, 71 and 74 after the second), so ``scan_out[6]``, ``scan_out[5]``, ``scan_out[1]`` and ``scan_out[2]`` follow those bits in the shift mode.
+The north pins stand over the corridor west of the history column, which covers the rest of that edge. The setpoint bus passes from north to south, so that the servo DSP can stand to the north and the actuator drive to the south, and ``sp_in[k]`` and ``sp_out[k]`` stand at the same x, so the bus keeps its bit order across the block. ``sp_out`` is ``sp_in`` delayed by exactly two rising edges of ``clk``, and each side has a budget of 3.4 ns outside the block, as in release 2.2. No scan chain ends on a setpoint flip-flop, so no ``scan_out`` port follows the bus in functional mode (Gladewater-SEA design review, F16); the first release run at f99cabb had four such chain ends, and its views are replaced.
 
 .. include:: setpoint_pins_3_0.rst
 
-The supply pins are vertical straps on TopMetal1, 4.0 um wide, over the whole height of the outline: ``VSS`` at x = 19.84 + 75.6k um (k = 0 to 13) and ``VDD`` at x = 57.64 + 75.6k um (k = 0 to 12). The IR drop figure assumes that your TopMetal2 straps cover the whole outline at the first chip's pitch, from west to east, ``VSS`` and ``VDD`` in turn every 75.6 um, ``VSS`` at y = 25.6 + 151.2k um (k = 0 to 10) and ``VDD`` at y = 101.2 + 151.2k um (k = 0 to 9), and feed the block through TopVia2 where they cross these pins (154 points on ``VSS``, 130 on ``VDD``). With current entering there alone, the release run's static drop was 1.147% of the supply on ``VDD`` and 0.938% on ``VSS`` at 6.667 ns, six times release 2.2's, because the port buffers of the north pins stand in one row under them. Leave the block that share of your drop limit. The spacing rule TM2.bR of Supply above holds for these straps too.
+The supply pins are vertical straps on TopMetal1, 4.0 um wide, over the whole height of the outline: ``VSS`` at x = 19.84 + 75.6k um (k = 0 to 13) and ``VDD`` at x = 57.64 + 75.6k um (k = 0 to 12). The IR drop figure assumes that your TopMetal2 straps cover the whole outline at the first chip's pitch, from west to east, ``VSS`` and ``VDD`` in turn every 75.6 um, ``VSS`` at y = 25.6 + 151.2k um (k = 0 to 10) and ``VDD`` at y = 101.2 + 151.2k um (k = 0 to 9), and feed the block through TopVia2 where they cross these pins (154 points on ``VSS``, 130 on ``VDD``). With current entering there alone, the release run's static drop was 0.230% of the supply on ``VDD`` and 0.249% on ``VSS`` at 6.667 ns (0.204% and 0.221% at 7.52 ns), with the port buffers of the north pins spread over the 16 rows under them (Gladewater-SEA design review, F18). Leave the block that share of your drop limit. The spacing rule TM2.bR of Supply above holds for these straps too.
 
-The mean clock arrival at the registers of release 3.0, measured from the clock pin in the release run with the 5% derates and the driving cell of Clocks and resets above, is 1.562 ns (slow), 0.969 ns (typical) and 0.632 ns (fast) for ``clk``, and 0.711, 0.447 and 0.301 ns for ``cfg_clk``. The ``clk`` registers spread by 0.376 ns at most, and the port registers lie within 0.074 ns of the mean in the functional mode and within 0.273 ns in the shift mode at the slow corner. The hold that the chip must give at each input port comes from release 3.0's views:
+The mean clock arrival at the registers of release 3.0, measured from the clock pin in the release run with the 5% derates and the driving cell of Clocks and resets above, is 1.615 ns (slow), 1.016 ns (typical) and 0.683 ns (fast) for ``clk``, and 0.593, 0.373 and 0.249 ns for ``cfg_clk``. The ``clk`` registers spread by 0.202 ns at most, and the port registers lie within 0.078 ns of the mean in the functional mode and within 0.103 ns in the shift mode at the slow corner. The hold that the chip must give at each input port comes from release 3.0's views:
 
 .. include:: input_hold_table_3_0.rst
 

@@ -4,7 +4,7 @@ Gladewater-SEA release notes
 Release 3.0
 -----------
 
-Release 3.0 is the block for a second chip, which takes the analyzer beside its servo DSP with the metrology stream and the setpoint bus arriving from the north, the actuator drive and the consumer of the results to the south, and the configuration bus, clocks and test controls from the west. It is laid out whole, on every layer, from this checkout's RTL, which holds release 2.2's function bit for bit with ``REVISION`` 0x0300, in an outline of 1,041.60 x 1,562.40 um (1 to 1.5, long side north to south). It was built by ``make release-3.0 RELEASE_FLAGS=--record`` at commit f99cabb from a clean checkout and an empty build folder (Gladewater-SEA sign-off record, Release 3.0): ``signoff/sea_ns_150.toml`` at 6.667 ns and ``signoff/sea_ns.toml`` at 7.52 ns gave SIGNOFF PASS on one layout, 30 passed each, and again with ``--release``, 31 passed each; every release check passed but the change tests: 11 of their 18 expectations ended as expected, and 7 stopped on ``No space left on device`` when the build folder's disk filled up, so the run ended with ``RELEASE FAIL``. It wrote the manifest all the same (``views/manifest_3.0.txt``, sign-off PASS). The 7 were run again by hand on the release run's database once space was freed, and 6 of the 7 ended as expected and 1 did not: ``spare_flip_flops_checks`` fails. Its change passes the base layer check and is proved equal with its register match, but the sign-off's timing misses setup by 0.189 ns at 6.667 ns (``err_valid`` to ``u_input.ready_q``, 2 endpoints), because the case takes the spare flip-flops of cluster ``spare_c0r1``, which stands next to the input stage in the requirements' block but about 900 um south of it in the derivative. The test stays in as a listed miss; a case for the derivative would take a cluster beside its input stage (Gladewater-SEA sign-off record, Release 3.0). The release has no RELEASE PASS of its own run until ``make release-3.0`` runs again with room.
+Release 3.0 is the block for a second chip, which takes the analyzer beside its servo DSP with the metrology stream and the setpoint bus arriving from the north, the actuator drive and the consumer of the results to the south, and the configuration bus, clocks and test controls from the west. It is laid out whole, on every layer, from this checkout's RTL, which holds release 2.2's function bit for bit with ``REVISION`` 0x0300, in an outline of 1,041.60 x 1,562.40 um (1 to 1.5, long side north to south). It was built by ``make release-3.0 RELEASE_FLAGS=--record`` at commit 08349c7 from a clean checkout and an empty build folder (Gladewater-SEA sign-off record, Release 3.0): ``signoff/sea_ns_150.toml`` at 6.667 ns and ``signoff/sea_ns.toml`` at 7.52 ns gave SIGNOFF PASS on one layout, 30 passed each, and again with ``--release``, 31 passed each; every own check passed, and 22 of the 23 change test expectations on its routed database ended as Gladewater-SEA specification, Metal-only changes, states for the derivative. The 23rd, ``antenna_open_net``, expects the ECO stage to stop on a diode that the router adds to an open net of 1,613 um; on this layout the router cured the net with bridges alone (69.9% of the kit's antenna limit) and the stage passed, so the run ended with ``RELEASE FAIL`` after writing its manifest (``views/manifest_3.0.txt``, sign-off PASS). That test stays in as a listed miss (What is open). Its layout differs from that of the first release run at f99cabb, which ended with ``RELEASE FAIL`` when a full disk stopped its change tests (design review F15): no scan chain ends on a setpoint flip-flop any more (F16), and the port buffers of the north pins stand in 16 rows, which brought the worst supply drop from 1.147% to 0.249% (F18). The views of that run are replaced by this run's.
 
 What changed
 ~~~~~~~~~~~~
@@ -15,6 +15,8 @@ What changed
 - The supply pins are 14 ``VSS`` and 13 ``VDD`` straps on TopMetal1 from north to south at 75.6 um for each net; the chip's TopMetal2 straps cover the whole outline at the first chip's pitch, from west to east, and TopMetal2 stays the chip's.
 - ``REVISION`` reads 0x0300, set by the revision tie cells. For software this is the only difference from release 2.2: ports, registers, record formats, latency in cycles, 249 cycles per point and the stall rule are release 2.2's, bits 63:58 of the second summary word included.
 - The hand-off constraints name a clock reference that a later metal-only change of this layout keeps (design review F14).
+- No scan chain ends on a setpoint flip-flop: each chain ends on a register that is not on the bus, so the scan outputs stay off the bus in functional mode (design review F16). The scan chain order differs from the first release run's.
+- The port buffers of the north pins stand in the 16 rows under the pin band, each below its pin, which keeps the static drop under 0.25% (design review F18).
 
 What the chip team takes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -31,28 +33,31 @@ Results
      - Release 3.0 at 6.667 ns
      - Release 3.0 at 7.52 ns
    * - Setup slack, functional mode, slow corner
-     - +0.304 ns
-     - +1.157 ns
+     - +0.406 ns
+     - +1.259 ns
    * - Setup slack, shift mode, slow corner
-     - +5.753 ns
-     - +6.606 ns
+     - +5.556 ns
+     - +6.409 ns
    * - Hold slack, fast corner, both modes
-     - +0.066 ns
-     - +0.066 ns
+     - +0.063 ns
+     - +0.063 ns
    * - Energy per point and power, workload, typical corner
-     - 91.94 nJ (at most 93.5), 55.38 mW
-     - 49.51 mW
+     - 92.74 nJ (at most 93.5), 55.86 mW
+     - 49.94 mW
    * - IR drop, VDD and VSS
-     - 1.147% and 0.938% (at most 3%)
-     - the same layout
+     - 0.230% and 0.249% (at most 3%; 0.5% asked by design review F18)
+     - 0.204% and 0.221%
    * - Die and starting utilization
      - 1,627,396 um\ :sup:`2` (at most 1,640,000), 53.05%
      - the same
    * - Cells
-     - 22,066 synthesized, 27,608 placed besides fill
+     - 22,066 synthesized, 27,632 placed besides fill
      - the same
    * - Wire, routing and decks
-     - 1.906 m; no violation, no marker, LVS clean
+     - 1.898 m; no violation, no marker, LVS clean
+     - the same
+   * - Clock tree ``clk``
+     - mean arrival 1.615 ns (slow), skew 0.202 ns, port skew 0.103 ns
      - the same
 
 Run record Release 3.0: the north-south derivative gives the floorplan trials and compares release 3.0 with release 2.2 by wire, power group, clock tree and path class.
@@ -62,10 +67,10 @@ What is open
 
 Nothing that the sign-off judges is open. The weaknesses of the README stand, with these of release 3.0:
 
-- The IR drop is six times release 2.2's, because the buffers of the 174 north pins stand in one row under them.
-- The write address of ``hist_e0``, the macro farthest from the sequencer, binds the block at +0.304 ns at 6.667 ns, and the clock skew is 0.376 ns.
-- Four setpoint flip-flops end scan chains, so four scan outputs hang on the bus.
-- The release run ended with ``RELEASE FAIL`` because a full disk stopped 7 of its 18 change test expectations; they were run again by hand afterwards. ``make release-3.0`` must run again to end with a release pass.
+- The release has no RELEASE PASS of one run: its run at 08349c7 missed one change test expectation, ``antenna_open_net``, whose open net the router cured by bridges on this layout. Commit 3cd03b3 sets that case's outcome on the derivative to a pass and adds the derivative's own open net, which takes the router's diode (design review F19); its release run had not ended when this was written.
+- The list ``eco_spare_flip_flops``, drawn for the requirements' block, passes on this layout with +0.0006 ns on ``err_valid`` to ``u_input.ready_q``; the derivative's own list ``eco_spare_flip_flops_north_south`` keeps the layout's +0.406 ns.
+- The energy per point rose to 92.74 nJ, 0.80 nJ more than the first release run's layout, and 0.76 nJ under the goal.
+- The placer keeps both setpoint stages in the corridor's south half, so ``sp_out`` keeps +1.418 ns at 6.667 ns, against +1.800 ns in release 2.2.
 
 Release 2.2
 -----------
@@ -228,11 +233,11 @@ Nothing that the sign-off judges is open. The timing view check (``make check-mo
 How to build each release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 3.0: ``make release-3.0`` from a clean checkout of commit f99cabb or later. ``make release-3.0-build`` builds it in the current checkout without the manifest. Its latest run, at commit f99cabb, took 108 minutes on a machine shared with other runs: SIGNOFF PASS at both clocks, 30 passed each and 31 with ``--release``, every release check but the change tests, of which a full disk stopped 7, and the manifest; it ended with ``RELEASE FAIL``.
-- Release 2.2: ``make release-2.2`` (or ``make release``) clones the repository at dfc931b into ``build/release-2.2-commit/commit``, runs that commit's ``make release-2.2 RELEASE_FLAGS=--record`` there, which rebuilds release 2.1 from its commit and holds it to its manifest before the change, and holds the views to ``views/manifest_2.2.txt``. Its latest run, at commit f99cabb, took 82 minutes on a machine shared with other runs: the release 2.1 base equal to its manifest (31 rows), SIGNOFF PASS at both clocks in the clone (30 passed each, 31 with ``--release``; ``lock`` is not applicable there), ``RELEASE 2.2 CHECKS PASS``, ``RELEASE PASS``, and all 31 rows of its views and kit files equal to ``views/manifest_2.2.txt``.
+- Release 3.0: ``make release-3.0`` from a clean checkout of commit 08349c7 or later, with 8 GiB free in the build folder. ``make release-3.0-build`` builds it in the current checkout without the manifest. Its latest run, at commit 08349c7, took 104 minutes beside ``make signoff``: SIGNOFF PASS at both clocks, 30 passed each and 31 with ``--release``, every release check but one change test expectation, and the manifest; it ended with ``RELEASE FAIL`` (What is open, above). The run before it, at f99cabb, ended with ``RELEASE FAIL`` when a full disk stopped 7 change tests (design review F15).
+- Release 2.2: ``make release-2.2`` (or ``make release``) clones the repository at dfc931b into ``build/release-2.2-commit/commit``, runs that commit's ``make release-2.2 RELEASE_FLAGS=--record`` there, which rebuilds release 2.1 from its commit and holds it to its manifest before the change, and holds the views to ``views/manifest_2.2.txt``. Its latest run, at commit 720d76c, took 71 minutes beside other runs: the release 2.1 base equal to its manifest (31 rows), SIGNOFF PASS at both clocks in the clone (30 passed each, 31 with ``--release``; ``lock`` is not applicable there), ``RELEASE 2.2 CHECKS PASS``, ``RELEASE PASS``, and all 31 rows of its views and kit files equal to ``views/manifest_2.2.txt``. Its build folder peaked at 3,713 MiB. The target's recipe and its room check are unchanged at every later commit of this record.
 - Release 2.1: ``make release-2.1`` clones the repository at 409ecdb into ``build/release-2.1-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``; that run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1. Its latest run, at commit b6b8666, took 150 minutes on a shared machine: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``; ``lock`` is not applicable there), ``ECO TESTS PASS``, ``RELEASE 2.1 CHECKS FAIL: own-checks`` on ``check-models`` alone, and ``MANIFEST PASS: 31 views equal to the release's``. Every release 2.2 run also rebuilds release 2.1's layout and views from that commit and holds all 31 rows.
 - Release 2.0: ``make release-2.0`` clones the repository at 0883a82 into ``build/release-2.0-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.0.txt``. Its latest run, at commit b6b8666 (in ``build/release-2.0/commit``, that commit's folder), took 141 minutes on a machine shared with other runs: SIGNOFF PASS at both clocks, 29 passed each and 30 with ``--release``, ``RELEASE PASS`` in the clone, and ``MANIFEST PASS: 31 views equal to the release's``. At commit 6cfc8a5 it did so in 73 minutes: SIGNOFF PASS with both configurations and with ``--release`` (29 or 30 passed; ``lock`` not applicable in the clone), every release check passed, and all 31 rows of the manifest, views and kit files, were equal. Release 2.0 is judged there by its own limits, which have no energy goal.
-- Release 1.2: ``make release-1.2`` builds it from commit 3678132 in ``build/release-1.2-commit/commit`` in the same way and holds its views to ``views/manifest_1.2.txt``. It was not run again in the work on release 3.0, for the machine's time.
+- Release 1.2: ``make release-1.2`` builds it from commit 3678132 in ``build/release-1.2-commit/commit`` in the same way and holds its views to ``views/manifest_1.2.txt``. Its latest run, at commit 720d76c, took 52 minutes beside other runs: the release 1.1 base equal to its manifest (13 views), SIGNOFF PASS in the clone (30 passed; ``lock`` is not applicable there), ``RELEASE 1.2 CHECKS PASS``, ``RELEASE PASS``, and all 29 rows of its views and kit files equal to ``views/manifest_1.2.txt``. Its build folder peaked at 1,691 MiB.
 - Release 1.1: check out 84ef065 and run ``make release``. Release 1.2's build also rebuilds it there and holds it to ``views/manifest_1.1.txt``.
 - Release 1.0: check out a1cee28 and run ``make release``.
 

@@ -869,7 +869,71 @@ Three checks judge an ECO layout (``make eco-checks ECO_CASE=NAME``):
 
 ``make eco-tests`` runs the change lists of ``tests/cases`` on the build's routed database, whose ``REVISION`` is 0x0300 for this checkout's RTL in either outline. ``ECO_BASE_REVISION`` selects the lists for another base: 0201 for release 2.1's routed database and 0101 for release 1.1's. For every base, the list that raises ``REVISION`` by one (``eco_revision_0301`` on 0x0300) passes all three checks, and its netlist must fail equivalence against the RTL of the base. The list that moves all 16 bits to their other tie cells (``eco_revision_fcff``, 0x0300 to 0xFCFF) passes all three. ``eco_add_cell`` adds a buffer: the metal-only mode refuses it, and in the all-layer mode the base layer check fails on it. ``eco_spare_inverters`` takes the two ``sg13g2_inv_1`` of cluster ``spare_c3r0`` and puts them in series between bit 21 of the y axis's square sum and the lane's input register beside them, with two new nets: no function changes, and all three checks pass. ``eco_spare_single_inverter`` puts one of them there, which inverts the bit, and its equivalence check must fail.
 
-On 0x0300 two more groups run, because they use the names of its synthesis, which both outlines share. ``eco_spare_flip_flops`` lets the two spare flip-flops of cluster ``spare_c0r1`` take over bits 0 and 1 of the input buffer's count (``u_input.count_q``). Each loads its bit's data net and drives every load of the bit but its scan path, and no function changes. It passes all three checks with its register match, fails equivalence with the match swapped (``eco_spare_flip_flops_swapped_registers.txt``), and fails before the checker runs without a match. ``eco_antenna_open_net`` joins the inputs of two spare inverters in clusters ``spare_c0r0`` and ``spare_c3r3``, more than 1.5 mm apart in either outline, by a new net with no driver, which no bridge can cure, and the stage must stop on the router's diode. ``eco_antenna_open_net_diodes`` adds the spare diode of each cluster to the same net, and the stage must pass.
+On 0x0300 two more groups run, because they use the names of its synthesis, which both outlines share. ``eco_spare_flip_flops`` lets the two spare flip-flops of cluster ``spare_c0r1`` take over bits 0 and 1 of the input buffer's count (``u_input.count_q``). Each loads its bit's data net and drives every load of the bit but its scan path, and no function changes. On the requirements' outline it passes all three checks with its register match. On either outline it fails equivalence with the match swapped (``eco_spare_flip_flops_swapped_registers.txt``), and fails before the checker runs without a match. ``eco_antenna_open_net`` joins the inputs of two spare inverters in clusters ``spare_c0r0`` and ``spare_c3r3``, more than 1.5 mm apart in either outline, by a new net with no driver, which no bridge cures on the requirements' layout, and there the stage must stop on the router's diode. ``eco_antenna_open_net_diodes`` adds the spare diode of each cluster to the same net, and the stage must pass. Whether a bridge can cure the open net depends on the layout's routing: on release 3.0's layout at 08349c7 the router bridged the 1,613 um net to 69.9% of its limit (a cumulative area ratio of 139.74 against 200 on TopMetal1) and added no diode, so ``antenna_open_net`` ended as pass there, against its expectation of that run, and the run ended with ``RELEASE FAIL`` on it (Gladewater-SEA sign-off record, Release 3.0). Like ``eco_spare_flip_flops``, the list stays in on the derivative with the outcome that its layout gives: there it must pass, which the stage allows only with every changed net under its limit. ``eco_antenna_open_net_north_south`` is the derivative's open net: it joins the inputs of two spare ``or2_1`` cells in ``spare_c0r0`` and ``spare_c3r5``, about 2,010 um apart, whose input has the smallest gate area of the spare gates (0.1807 um2 against 0.2418 for ``inv_1``), and the stage must stop on the router's diode. With the spare diode of each cluster on the net (``eco_antenna_open_net_north_south_diodes``) the stage must pass. In a probe on the release layout of 2d55126's flow the first stopped on the router's diode and the second passed at 2.6% of the limit.
+
+Where the spares stand decides a change's timing, so a change list is drawn for one layout. ``eco_spare_flip_flops`` was drawn for the requirements' outline, where ``spare_c0r1`` stands beside the input stage. In the north-south derivative that cluster stands about 760 um south of the input stage. On the layout of f99cabb's flow its timing missed setup there by 0.189 ns (``err_valid`` to ``u_input.ready_q``, whose data net then also ran to the far spares); on the release layout, with the port buffers of the north band spread (Release 3.0: the north-south derivative, Power grid), the same list passes with +0.0006 ns on that path, against +0.406 ns for the layout's worst path without it. It runs on both outlines and must pass. ``eco_spare_flip_flops_north_south`` is the same change drawn for the derivative: it takes ``spare_c0r4``, about 25 um from ``u_input.count_q``, with its own register match, and must pass all three checks there; the layout's worst setup slack stays +0.406 ns. ``eco_spare_flip_flops_far`` is the same change on ``spare_c0r0``, about 1,010 um south of the input stage, which no one would draw: it is the derivative's case whose far spares the timing check must catch. Its base layers and equivalence pass, and the sign-off's timing must fail on a setup path at the slow corner that ends at the input stage or at a taken spare flip-flop (-0.409 ns from ``err_valid`` to ``u_input.ready_q``, 3 endpoints, on the layout of commit 2d55126's flow). The derivative's own lists do not run on the requirements' outline. ``tests/run_eco_cases.sh`` takes the outline from ``SEA_OUTLINE``.
+
+.. list-table:: Change tests on a base of 0x0300, with the outcome that each must have
+   :header-rows: 1
+
+   * - Case
+     - Target
+     - Requirements' outline
+     - North-south derivative
+   * - ``revision_0301_change``, ``revision_0301_checks``
+     - ``eco``, ``eco-checks``
+     - pass, pass
+     - pass, pass
+   * - ``revision_0301_wrong_rtl``
+     - ``eco-equivalence`` against the base's RTL
+     - fail: not equivalent
+     - fail: not equivalent
+   * - ``revision_fcff_change``, ``revision_fcff_checks``
+     - ``eco``, ``eco-checks``
+     - pass, pass
+     - pass, pass
+   * - ``spare_inverters_change``, ``spare_inverters_checks``
+     - ``eco``, ``eco-checks``
+     - pass, pass
+     - pass, pass
+   * - ``spare_single_inverter_change``, ``spare_single_inverter_equivalence``
+     - ``eco``, ``eco-equivalence``
+     - pass; fail: not equivalent or inconclusive
+     - pass; fail: not equivalent or inconclusive
+   * - ``add_cell_metal``, ``add_cell_all_layers``, ``add_cell_base_layers``
+     - ``eco`` in each mode, ``eco-base-layers``
+     - fail: refused; pass; fail: base layers
+     - fail: refused; pass; fail: base layers
+   * - ``spare_flip_flops_change``
+     - ``eco``
+     - pass
+     - pass
+   * - ``spare_flip_flops_checks``
+     - ``eco-checks``
+     - pass
+     - pass
+   * - ``spare_flip_flops_swapped_match``, ``spare_flip_flops_no_match``
+     - ``eco-equivalence``
+     - fail: not equivalent or inconclusive; fail: no register match
+     - fail: not equivalent or inconclusive; fail: no register match
+   * - ``spare_flip_flops_north_south_change``, ``spare_flip_flops_north_south_checks``
+     - ``eco``, ``eco-checks``
+     - not run
+     - pass, pass
+   * - ``spare_flip_flops_far_change``, ``spare_flip_flops_far_checks``
+     - ``eco``, ``eco-checks``
+     - not run
+     - pass; fail on ``eco-timing`` alone, and its log must name a setup miss at the slow corner that ends at the input stage or at a taken spare flip-flop
+   * - ``antenna_open_net``, ``antenna_open_net_diodes``
+     - ``eco``
+     - fail: the router's diode; pass
+     - pass (the router's bridges hold the net under its limit; the release run at 08349c7 still expected the diode and failed on it); pass
+   * - ``antenna_open_net_north_south``, ``antenna_open_net_north_south_diodes``
+     - ``eco``
+     - not run
+     - fail: the router's diode; pass
+
+Each case's layouts, netlists, parasitics and equivalence inputs are removed once its last target has ended, and its logs and reports stay, so the change tests hold at most one case's databases at a time (Disk room).
 
 The swapped match and the single spare inverter do not end with a trace. The checker reports that it found neither a proof nor a run in which the designs part, and asks for a reset, which the check does not name. It then ends with exit 2, and only exit 0 passes, so both tests expect a verdict of not equivalent or inconclusive.
 
@@ -1049,6 +1113,8 @@ Power grid
 
 The grid is the first chip's: Metal1 rails, Metal5 straps over the macros at a pitch of 40 um, and the TopMetal1 straps, 4.0 um wide at a pitch of 75.6 um for each net, which are the block's supply pins and run from north to south over the whole core. The second chip's TopMetal2 straps cover the whole outline at the first chip's pitch, running from west to east, VSS and VDD in turn every 75.6 um. The sign-off feeds the block where they cross a TopMetal1 strap of the same net, 154 points on VSS and 130 on VDD (``signoff/sea_ns_power.toml``, written by ``scripts/write_power_sources.py`` from the grid stage's DEF). TopMetal2 stays the chip's.
 
+The 174 north pins stand at a pitch of 0.96 um over 168 um at the corridor's west end, and the placement stage buffers every port. Legalized, those buffers packed the three rows under the band, 113 of them on the cells of one VDD rail, and drew their current through that rail's via stacks at the two nearest TopMetal1 straps: the release 3.0 run at f99cabb read 1.147% of drop on VDD and 0.938% on VSS there, where the rest of the block stayed below 0.25%, and all 160 cell pins over 0.5% stood in those rows. The placement stage therefore puts each port buffer of the north band below its pin in one of the 16 rows under the band, in turn by the pins' order from west to east, before it legalizes (``port_buffer_band_rows`` in ``flow/settings.tcl``), so that each rail carries about 22 of them. The release run at 08349c7 read 0.230% of drop on VDD, at a port buffer in the band's corner, and 0.249% on VSS, at a clock leaf buffer in the logic, with no cell pin over 0.5%. The requirements' outline has no such band: its pins stand along the west and east edges, one row apart or more, and its setting is 0. ``make release-3.0-ir-map`` draws the drop in the 120 um of rows under the north edge from the sign-off's analysis at 6.667 ns (``runs/ir_north_3_0.png``; dark blue at 0, light blue at 0.25%, yellow at 0.5%, red at 1%).
+
 Scan, clocks and scan enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1067,7 +1133,7 @@ Release 2.1 closed at +0.643 ns at 6.667 ns on a path inside a multiplier (``ope
 Building release 3.0
 ~~~~~~~~~~~~~~~~~~~~
 
-``make release-3.0`` builds the derivative from a clean checkout and an empty build folder:
+``make release-3.0`` builds the derivative from a clean checkout and an empty build folder, once it has found the room of Disk room free there:
 
 1. It copies ``rtl/``, ``tb/`` and ``tests/cases`` to ``build/release-3.0/source`` and writes the copy's two design descriptions, one at each clock.
 2. It synthesizes the copy and runs the layout flow with ``SEA_OUTLINE=north_south`` at 6.667 ns to GDS in ``build/release-3.0``, and writes the views as ``make views`` does, the setpoint pin table of Gladewater-SEA integration notes included.
@@ -1076,6 +1142,32 @@ Building release 3.0
 5. A manifest of the views is written to ``build/release-3.0/views/manifest.txt``.
 
 ``make signoff`` builds the requirements' block from this checkout's RTL in the same way in ``build/sea``, judged by ``signoff/sea_150.toml`` and ``signoff/sea.toml`` against the views committed in ``views/``.
+
+Disk room
+---------
+
+Each long run checks the free space of its build folder before it starts and stops at once when the folder's file system has less than the run's figure (``scripts/check_free_space.sh``, ``ROOM_*_GIB`` in the Makefile). The figures are the measured peaks with a margin of about two, rounded up to whole GiB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Peak of its build folder
+     - Free space it asks for
+   * - ``make release-3.0``
+     - 4.02 GiB (4,121 MiB) at commit 08349c7
+     - 8 GiB
+   * - ``make signoff``
+     - 3.96 GiB (4,052 MiB) at commit 08349c7
+     - 8 GiB
+   * - ``make release-X`` from its commit
+     - 3.63 GiB for ``make release-2.2`` (with release 2.1 rebuilt inside it) and 1.65 GiB for ``make release-1.2``, both at commit 720d76c; release 2.0's folder held 5.8 GiB at the end of an earlier run, whose commit keeps every change case's databases
+     - 12 GiB
+   * - ``make eco-tests``
+     - 675 MiB in the release 3.0 run and 575 MiB in ``make signoff``, at commit 08349c7
+     - 2 GiB
+
+The peaks were sampled every 30 s by ``scripts/watch_disk.sh`` with ``du`` on the resolved folder, so a file written and removed between two samples is not seen. ``make eco-tests`` removes each change case's layouts, netlists, parasitics and equivalence inputs once the case's last target has ended, and keeps its logs and reports; a case holds about 412 MiB before that, and the derivative's change tests write nine such cases, about 3.6 GiB without it. Runs side by side on one file system need the sum of their figures, which no check adds up: the release 3.0 run at f99cabb lost its change tests to a disk that stale build folders had filled (design review F15). On a build folder of 1 GiB (a tmpfs), ``make release-3.0``, ``make signoff``, ``make release-2.2``, ``make release-1.2`` and ``make eco-tests`` each stopped within a second with ``FREE SPACE FAIL`` (run record Disk room, at commit 08349c7).
 
 Planned size
 ------------

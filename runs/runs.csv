@@ -100,3 +100,11 @@ release 3.0 at 6.667 ns,signoff_record.rst,all-layer build,slow,0.304,0,0.209,no
 release 3.0 at 6.667 ns,signoff_record.rst,all-layer build,fast,1.879,0,0.066,none at global route,0,926290,make release-3.0 at f99cabb
 release 3.0 at 7.52 ns,signoff_record.rst,all-layer build,slow,1.157,0,0.209,none at global route,0,926290,make release-3.0 at f99cabb
 release 3.0 at 7.52 ns,signoff_record.rst,all-layer build,fast,2.732,0,0.066,none at global route,0,926290,make release-3.0 at f99cabb
+release 3.0 at 6.667 ns,signoff_record.rst,all-layer build,slow,0.406,0,0.238,none at global route,0,928057,make release-3.0 at 08349c7; north band's port buffers in 16 rows; no chain ends on a setpoint stage
+release 3.0 at 6.667 ns,signoff_record.rst,all-layer build,fast,1.847,0,0.063,none at global route,0,928057,make release-3.0 at 08349c7
+release 3.0 at 7.52 ns,signoff_record.rst,all-layer build,slow,1.259,0,0.238,none at global route,0,928057,make release-3.0 at 08349c7
+release 3.0 at 7.52 ns,signoff_record.rst,all-layer build,fast,2.700,0,0.063,none at global route,0,928057,make release-3.0 at 08349c7
+this checkout at 6.667 ns,signoff_record.rst,all-layer build,slow,0.161,0,0.250,none at global route,0,928106,make signoff at 08349c7; requirements' outline; no chain ends on a setpoint stage
+this checkout at 6.667 ns,signoff_record.rst,all-layer build,fast,1.861,0,0.076,none at global route,0,928106,make signoff at 08349c7
+this checkout at 7.52 ns,signoff_record.rst,all-layer build,slow,1.014,0,0.250,none at global route,0,928106,make signoff at 08349c7
+this checkout at 7.52 ns,signoff_record.rst,all-layer build,fast,2.714,0,0.076,none at global route,0,928106,make signoff at 08349c7

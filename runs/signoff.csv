@@ -1,33 +1,33 @@
 name,figure,value
 sea,bench_cycles_per_point,249
-sea,cell_area_um2,454021
+sea,cell_area_um2,456407
 sea,core_area_um2,1.55159e+06
 sea,die_area_um2,1.6274e+06
-sea,excepted_endpoints,4645
+sea,excepted_endpoints,4669
 sea,exceptions,19
-sea,hold_slack_ns,0.080856
+sea,hold_slack_ns,0.075581
 sea,max_delays_ns,67.52
 sea,period_ns,7.52
-sea,power_mw,49.2199
-sea,setup_slack_ns,1.49575
-sea,synth_cells,21986
-sea,timed_endpoints,19547
-sea,wire_length_um,1.90007e+06
+sea,power_mw,49.2877
+sea,setup_slack_ns,1.01405
+sea,synth_cells,22066
+sea,timed_endpoints,19603
+sea,wire_length_um,1.90877e+06
 sea_150,bench_cycles_per_point,249
-sea_150,cell_area_um2,454021
+sea_150,cell_area_um2,456407
 sea_150,core_area_um2,1.55159e+06
 sea_150,die_area_um2,1.6274e+06
-sea_150,energy_per_point_nj,91.3966
-sea_150,excepted_endpoints,4645
+sea_150,energy_per_point_nj,91.5191
+sea_150,excepted_endpoints,4669
 sea_150,exceptions,19
-sea_150,hold_slack_ns,0.080856
+sea_150,hold_slack_ns,0.075581
 sea_150,max_delays_ns,66.667
 sea_150,period_ns,6.667
-sea_150,power_mw,55.0555
-sea_150,setup_slack_ns,0.64275
-sea_150,synth_cells,21986
-sea_150,timed_endpoints,19547
-sea_150,wire_length_um,1.90007e+06
+sea_150,power_mw,55.1292
+sea_150,setup_slack_ns,0.161049
+sea_150,synth_cells,22066
+sea_150,timed_endpoints,19603
+sea_150,wire_length_um,1.90877e+06
 sea_1_2,bench_cycles_per_point,249
 sea_1_2,cell_area_um2,461563
 sea_1_2,core_area_um2,1.55159e+06
@@ -72,31 +72,31 @@ sea_2_2_150,synth_cells,22434
 sea_2_2_150,timed_endpoints,19563
 sea_2_2_150,wire_length_um,1.91693e+06
 sea_ns,bench_cycles_per_point,249
-sea_ns,cell_area_um2,454591
+sea_ns,cell_area_um2,456358
 sea_ns,core_area_um2,1.55637e+06
 sea_ns,die_area_um2,1.6274e+06
 sea_ns,excepted_endpoints,4669
 sea_ns,exceptions,19
-sea_ns,hold_slack_ns,0.065509
+sea_ns,hold_slack_ns,0.063172
 sea_ns,max_delays_ns,67.52
 sea_ns,period_ns,7.52
-sea_ns,power_mw,49.5113
-sea_ns,setup_slack_ns,1.15729
+sea_ns,power_mw,49.939
+sea_ns,setup_slack_ns,1.25901
 sea_ns,synth_cells,22066
 sea_ns,timed_endpoints,19603
-sea_ns,wire_length_um,1.90645e+06
+sea_ns,wire_length_um,1.89834e+06
 sea_ns_150,bench_cycles_per_point,249
-sea_ns_150,cell_area_um2,454591
+sea_ns_150,cell_area_um2,456358
 sea_ns_150,core_area_um2,1.55637e+06
 sea_ns_150,die_area_um2,1.6274e+06
-sea_ns_150,energy_per_point_nj,91.9402
+sea_ns_150,energy_per_point_nj,92.7375
 sea_ns_150,excepted_endpoints,4669
 sea_ns_150,exceptions,19
-sea_ns_150,hold_slack_ns,0.065509
+sea_ns_150,hold_slack_ns,0.063172
 sea_ns_150,max_delays_ns,66.667
 sea_ns_150,period_ns,6.667
-sea_ns_150,power_mw,55.3829
-sea_ns_150,setup_slack_ns,0.304287
+sea_ns_150,power_mw,55.8631
+sea_ns_150,setup_slack_ns,0.406013
 sea_ns_150,synth_cells,22066
 sea_ns_150,timed_endpoints,19603
-sea_ns_150,wire_length_um,1.90645e+06
+sea_ns_150,wire_length_um,1.89834e+06
