@@ -535,7 +535,7 @@ Release 3.0 is a derivative for a second chip, laid out whole from the folded RT
      - The change test ``spare_flip_flops_checks`` failed on release 3.0: its list takes cluster ``spare_c0r1``, beside the input stage in the requirements' block and about 760 um south of it in the derivative, and missed setup by 0.189 ns at 6.667 ns (``err_valid`` to ``u_input.ready_q``, whose data net also ran to the far spare).
      - Low (verification)
      - The list still runs on the derivative. On the layout with the fixes of F16 and F18 it passes there, with +0.0006 ns on ``err_valid`` to ``u_input.ready_q`` (a probe at 2d55126), so it must pass on both outlines. ``eco_spare_flip_flops_north_south`` is the same change drawn for the derivative, on ``spare_c0r4`` about 25 um from the input stage, and must pass all three checks there. ``eco_spare_flip_flops_far`` takes ``spare_c0r0``, about 1,010 um south of the input stage, as the derivative's case whose far spares the timing check must catch: it must fail ``eco-timing`` alone, and its log must name a setup miss that ends at the input stage or at a taken spare flip-flop. Gladewater-SEA specification, Metal-only changes, gives each case's outcome on each outline.
-     - ``make release-3.0`` at 08349c7: ``spare_flip_flops`` and ``spare_flip_flops_north_south`` passed all three checks, and ``spare_flip_flops_far`` failed on ``eco-timing`` alone at -0.409 ns from ``err_valid`` to ``u_input.ready_q``, all as stated (that run missed another change test, ``antenna_open_net``, see Gladewater-SEA sign-off record, Release 3.0)
+     - ``make release-3.0`` at 08349c7: ``spare_flip_flops`` and ``spare_flip_flops_north_south`` passed all three checks, and ``spare_flip_flops_far`` failed on ``eco-timing`` alone at -0.409 ns from ``err_valid`` to ``u_input.ready_q``, all as stated (that run missed another change test, F19), and the run at 3cd03b3 gave the same outcomes
    * - F18
      - Release 3.0's IR drop was six times release 2.2's: the buffers of the 174 north pins, which stand at a 0.96 um pitch over 168 um, packed the three rows under them, 113 on the cells of one VDD rail, and drew their current through that rail's via stacks (1.147% VDD, 0.938% VSS, against 0.184% in release 2.2; all 160 cell pins over 0.5% in those rows).
      - Medium (layout)
@@ -545,7 +545,7 @@ Release 3.0 is a derivative for a second chip, laid out whole from the folded RT
      - Found by the release 3.0 run at 08349c7: the change test ``antenna_open_net`` expects the ECO stage to stop on a diode that the router adds to a driverless net between two spare inverters about 1.6 mm apart, a net that no bridge cured on the requirements' layout. On the derivative's release layout the router cured it with bridges alone (69.9% of the kit's limit), the stage passed, and the run ended with ``RELEASE FAIL`` on that expectation.
      - Low (verification)
      - As for F17, the list stays in on the derivative with the outcome that its layout gives (pass, every changed net under its limit), and ``eco_antenna_open_net_north_south`` is the derivative's open net: two spare ``or2_1`` inputs, the smallest gate area of the spare gates, about 2,010 um apart in ``spare_c0r0`` and ``spare_c3r5``, on which the stage must stop on the router's diode, and which must pass with the two clusters' spare diodes on it.
-     - In a probe on the release layout ``antenna_open_net_north_south`` stopped on the router's diode and ``antenna_open_net_north_south_diodes`` passed at 2.6% of the limit; the release run at 3cd03b3 that runs them had not ended when this review was written
+     - ``make release-3.0`` at 3cd03b3: ``antenna_open_net`` passed, ``antenna_open_net_north_south`` stopped on the router's diode and ``antenna_open_net_north_south_diodes`` passed, all as stated, and the run ended with ``RELEASE PASS``
 
 The first review also recomputed these figures and found them right: the macro area of 0.472 mm\ :sup:`2`, a core of about 1,640 x 1,095 um, 123-bit history words with 27-bit squares, the 33-bit and 45-bit accumulators, a window of at least 65 taps, 249 cycles per point at N = 496 and 277 cycles per sample at 480 kS/s, the port budgets of 4.3, 3.5 and 3.9 ns, about 1.6 ns on the SRAM read path, the SRAM outputs holding during a stall, the pin counts per edge and the kit's fanout limit of 8.
 

@@ -4,7 +4,7 @@ Gladewater-SEA release notes
 Release 3.0
 -----------
 
-Release 3.0 is the block for a second chip, which takes the analyzer beside its servo DSP with the metrology stream and the setpoint bus arriving from the north, the actuator drive and the consumer of the results to the south, and the configuration bus, clocks and test controls from the west. It is laid out whole, on every layer, from this checkout's RTL, which holds release 2.2's function bit for bit with ``REVISION`` 0x0300, in an outline of 1,041.60 x 1,562.40 um (1 to 1.5, long side north to south). It was built by ``make release-3.0 RELEASE_FLAGS=--record`` at commit 08349c7 from a clean checkout and an empty build folder (Gladewater-SEA sign-off record, Release 3.0): ``signoff/sea_ns_150.toml`` at 6.667 ns and ``signoff/sea_ns.toml`` at 7.52 ns gave SIGNOFF PASS on one layout, 30 passed each, and again with ``--release``, 31 passed each; every own check passed, and 22 of the 23 change test expectations on its routed database ended as Gladewater-SEA specification, Metal-only changes, states for the derivative. The 23rd, ``antenna_open_net``, expects the ECO stage to stop on a diode that the router adds to an open net of 1,613 um; on this layout the router cured the net with bridges alone (69.9% of the kit's antenna limit) and the stage passed, so the run ended with ``RELEASE FAIL`` after writing its manifest (``views/manifest_3.0.txt``, sign-off PASS). That test stays in as a listed miss (What is open). Its layout differs from that of the first release run at f99cabb, which ended with ``RELEASE FAIL`` when a full disk stopped its change tests (design review F15): no scan chain ends on a setpoint flip-flop any more (F16), and the port buffers of the north pins stand in 16 rows, which brought the worst supply drop from 1.147% to 0.249% (F18). The views of that run are replaced by this run's.
+Release 3.0 is the block for a second chip, which takes the analyzer beside its servo DSP with the metrology stream and the setpoint bus arriving from the north, the actuator drive and the consumer of the results to the south, and the configuration bus, clocks and test controls from the west. It is laid out whole, on every layer, from this checkout's RTL, which holds release 2.2's function bit for bit with ``REVISION`` 0x0300, in an outline of 1,041.60 x 1,562.40 um (1 to 1.5, long side north to south). It was built by ``make release-3.0 RELEASE_FLAGS=--record`` at commit 3cd03b3 from a clean checkout and an empty build folder (Gladewater-SEA sign-off record, Release 3.0): ``signoff/sea_ns_150.toml`` at 6.667 ns and ``signoff/sea_ns.toml`` at 7.52 ns gave SIGNOFF PASS on one layout, 30 passed each, and again with ``--release``, 31 passed each; every own check passed, all 25 change test expectations on its routed database ended as Gladewater-SEA specification, Metal-only changes, states for the derivative, and the run ended with ``RELEASE PASS`` and its manifest (``views/manifest_3.0.txt``). The run before it, at 08349c7, wrote the same views and ended with ``RELEASE FAIL`` on one change test, ``antenna_open_net``, whose driverless net the router cured by bridges on this layout where the test expected a diode (design review F19). Its layout differs from that of the first release run at f99cabb, which ended with ``RELEASE FAIL`` when a full disk stopped its change tests (design review F15): no scan chain ends on a setpoint flip-flop any more (F16), and the port buffers of the north pins stand in 16 rows, which brought the worst supply drop from 1.147% to 0.249% (F18). The views of that run are replaced by this run's.
 
 What changed
 ~~~~~~~~~~~~
@@ -67,7 +67,7 @@ What is open
 
 Nothing that the sign-off judges is open. The weaknesses of the README stand, with these of release 3.0:
 
-- The release has no RELEASE PASS of one run: its run at 08349c7 missed one change test expectation, ``antenna_open_net``, whose open net the router cured by bridges on this layout. Commit 3cd03b3 sets that case's outcome on the derivative to a pass and adds the derivative's own open net, which takes the router's diode (design review F19); its release run had not ended when this was written.
+- The change test ``antenna_open_net`` passes on this layout (its net at 69.9% of the antenna limit), where it stops on the router's diode in the requirements' block; the derivative's own open net ``antenna_open_net_north_south`` takes the diode. The release run at 08349c7 still expected the diode there and failed on it.
 - The list ``eco_spare_flip_flops``, drawn for the requirements' block, passes on this layout with +0.0006 ns on ``err_valid`` to ``u_input.ready_q``; the derivative's own list ``eco_spare_flip_flops_north_south`` keeps the layout's +0.406 ns.
 - The energy per point rose to 92.74 nJ, 0.80 nJ more than the first release run's layout, and 0.76 nJ under the goal.
 - The placer keeps both setpoint stages in the corridor's south half, so ``sp_out`` keeps +1.418 ns at 6.667 ns, against +1.800 ns in release 2.2.
@@ -233,7 +233,7 @@ Nothing that the sign-off judges is open. The timing view check (``make check-mo
 How to build each release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 3.0: ``make release-3.0`` from a clean checkout of commit 08349c7 or later, with 8 GiB free in the build folder. ``make release-3.0-build`` builds it in the current checkout without the manifest. Its latest run, at commit 08349c7, took 104 minutes beside ``make signoff``: SIGNOFF PASS at both clocks, 30 passed each and 31 with ``--release``, every release check but one change test expectation, and the manifest; it ended with ``RELEASE FAIL`` (What is open, above). The run before it, at f99cabb, ended with ``RELEASE FAIL`` when a full disk stopped 7 change tests (design review F15).
+- Release 3.0: ``make release-3.0`` from a clean checkout of commit 3cd03b3 or later, with 8 GiB free in the build folder. ``make release-3.0-build`` builds it in the current checkout without the manifest. Its latest run, at commit 3cd03b3, took 98 minutes: SIGNOFF PASS at both clocks, 30 passed each and 31 with ``--release``, every release check, and ``RELEASE PASS`` with its manifest. The run before it, at 08349c7, took 104 minutes beside ``make signoff`` and ended with ``RELEASE FAIL`` on one change test (design review F19); the first, at f99cabb, ended with ``RELEASE FAIL`` when a full disk stopped 7 change tests (design review F15).
 - Release 2.2: ``make release-2.2`` (or ``make release``) clones the repository at dfc931b into ``build/release-2.2-commit/commit``, runs that commit's ``make release-2.2 RELEASE_FLAGS=--record`` there, which rebuilds release 2.1 from its commit and holds it to its manifest before the change, and holds the views to ``views/manifest_2.2.txt``. Its latest run, at commit 720d76c, took 71 minutes beside other runs: the release 2.1 base equal to its manifest (31 rows), SIGNOFF PASS at both clocks in the clone (30 passed each, 31 with ``--release``; ``lock`` is not applicable there), ``RELEASE 2.2 CHECKS PASS``, ``RELEASE PASS``, and all 31 rows of its views and kit files equal to ``views/manifest_2.2.txt``. Its build folder peaked at 3,713 MiB. The target's recipe and its room check are unchanged at every later commit of this record.
 - Release 2.1: ``make release-2.1`` clones the repository at 409ecdb into ``build/release-2.1-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``; that run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1. Its latest run, at commit b6b8666, took 150 minutes on a shared machine: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``; ``lock`` is not applicable there), ``ECO TESTS PASS``, ``RELEASE 2.1 CHECKS FAIL: own-checks`` on ``check-models`` alone, and ``MANIFEST PASS: 31 views equal to the release's``. Every release 2.2 run also rebuilds release 2.1's layout and views from that commit and holds all 31 rows.
 - Release 2.0: ``make release-2.0`` clones the repository at 0883a82 into ``build/release-2.0-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.0.txt``. Its latest run, at commit b6b8666 (in ``build/release-2.0/commit``, that commit's folder), took 141 minutes on a machine shared with other runs: SIGNOFF PASS at both clocks, 29 passed each and 30 with ``--release``, ``RELEASE PASS`` in the clone, and ``MANIFEST PASS: 31 views equal to the release's``. At commit 6cfc8a5 it did so in 73 minutes: SIGNOFF PASS with both configurations and with ``--release`` (29 or 30 passed; ``lock`` not applicable in the clone), every release check passed, and all 31 rows of the manifest, views and kit files, were equal. Release 2.0 is judged there by its own limits, which have no energy goal.

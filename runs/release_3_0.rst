@@ -337,4 +337,4 @@ A reading of the release at f99cabb raised findings F15 to F18 (Gladewater-SEA d
      - ECO CHECKS FAIL: eco-timing (base layers and equivalence pass)
      - -0.409 ns, ``err_valid`` to ``u_input.ready_q``, 3 endpoints
 
-So the list drawn for the requirements' block stays in on the derivative with a pass, and the case whose far spares the timing check must catch is ``eco_spare_flip_flops_far``.
+So the list drawn for the requirements' block stays in on the derivative with a pass, and the case whose far spares the timing check must catch is ``eco_spare_flip_flops_far``. The release run at 08349c7 found the same for ``eco_antenna_open_net``, whose driverless net of 1,613 um the router cured on the derivative's layout with bridges alone (69.9% of the limit), where the test expected a diode: that run ended with ``RELEASE FAIL`` on it (design review F19). The list now must pass on the derivative, and ``eco_antenna_open_net_north_south`` joins two spare ``or2_1`` inputs about 2,010 um apart, which took the router's diode in a probe and in the release run at 3cd03b3, while the same net with the two clusters' spare diodes passed at 2.6% of the limit.
