@@ -13,8 +13,10 @@ export FLOW_HOME ?= /opt/orfs/flow
 # from SEA_CLK_PERIOD_NS and fall back on the requirements' 7.52 ns without it.
 export SEA_CLK_PERIOD_NS ?= 6.667
 
-# Outline of the layout: west_east, the requirements' block, or north_south, the derivative of
-# release 3.0 for the second chip (Gladewater-SEA specification, Release 3.0: the north-south derivative)
+# Outline of the layout: west_east, the requirements' block in its frozen outline, recovered, the same
+# block 20% smaller for release 3.1 (Gladewater-SEA specification, Release 3.1: area recovery), or
+# north_south, the derivative of release 3.0 for the second chip (Gladewater-SEA specification,
+# Release 3.0: the north-south derivative)
 export SEA_OUTLINE ?= west_east
 
 # Kit views, slow corner
@@ -293,11 +295,13 @@ eco-equivalence:
 	$(call run_equivalence,$(ECO_DIR)/equivalence,$(ECO_DIR)/equivalence/run.log)
 
 # Timing in both modes and corners, and the router's rules, on the changed layout
-# The layout is judged at the 150 MHz grade's constraints, with the description of ECO_SOURCE_DIR.
+# The layout is judged at the 150 MHz grade's constraints of ECO_SIGNOFF_CONFIG, with the description
+# of ECO_SOURCE_DIR. A whole build passes the configuration of its own outline.
 ECO_SOURCE_DIR ?= $(CI_SOURCE)
+ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_150.toml
 
 eco-timing: $(ECO_SOURCE_DIR)/design_150.json
-	signoff run signoff/$(DESIGN)_150.toml --only $(ECO_SIGNOFF_CHECKS) -D flow_dir=$(ECO_DIR) -D layout=13_eco \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(ECO_SIGNOFF_CHECKS) -D flow_dir=$(ECO_DIR) -D layout=13_eco \
 	    -D source_dir=$(ECO_SOURCE_DIR) -D synth_dir=$(SYNTH_DIR) \
 	    --out $(ECO_DIR)/signoff -j $(SIGNOFF_CORES) 2>&1 | tee $(ECO_DIR)/signoff.log
 	@grep -q '^SIGNOFF PARTIAL' $(ECO_DIR)/signoff.log && ! grep -q '^ *FAIL ' $(ECO_DIR)/signoff.log
@@ -391,8 +395,8 @@ pin-order:
 	python3 scripts/write_pin_order.py $(PIN_ORDER_DEF) $(PIN_ORDER_CSV) $(PIN_ORDER_RST)
 
 # Whole builds: this checkout's RTL laid out whole and signed off at both clocks
-# make signoff lays the RTL out in the requirements' outline (west to east) in build/sea, and
-# make release-3.0 in the derivative's outline (north to south) in build/release-3.0. Each copies
+# make signoff lays the RTL out in the requirements' frozen outline (west to east) in build/sea, and
+# make release-3.1 in the recovered outline in build/release-3.1. Each copies
 # the RTL, the bench and the cases to WHOLE_DIR/source with two design descriptions, one at each
 # clock, takes the copy to GDS at 6.667 ns, writes the views, runs both whole sign-off runs and
 # their --release runs, and every own check. Every part runs even when an earlier one fails.
@@ -494,7 +498,8 @@ whole-checks:
 	$(MAKE) --no-print-directory scan-enable-report $(WHOLE_LAYOUT) SCAN_ENABLE_SPEF=$(WHOLE_VIEWS)/$(DESIGN)_slow.spef \
 	    SCAN_ENABLE_LOG=$(WHOLE_CHECKS)/scan_enable_signoff_rc.log || failed="$$failed scan-enable-signoff-rc"; \
 	$(MAKE) --no-print-directory eco-tests $(WHOLE_LAYOUT) ECO_ROOT=$(WHOLE_DIR)/eco ECO_BASE_REVISION=$(RTL_REVISION) \
-	    ECO_SOURCE_DIR=$(WHOLE_SOURCE) FINAL_GDS=$(WHOLE_DIR)/flow/$(DESIGN).gds || failed="$$failed eco-tests"; \
+	    ECO_SOURCE_DIR=$(WHOLE_SOURCE) ECO_SIGNOFF_CONFIG=signoff/$(WHOLE_CONFIG)_150.toml FINAL_GDS=$(WHOLE_DIR)/flow/$(DESIGN).gds \
+	    || failed="$$failed eco-tests"; \
 	for grade in 150 133; do \
 	    $(MAKE) --no-print-directory timing-classes $(WHOLE_LAYOUT) CLASS_PERIOD_NS=$$( [ $$grade = 150 ] && echo $(VIEW_PERIOD_150) || echo $(VIEW_PERIOD_133)) \
 	        CLASS_SPEF_DIR=$(WHOLE_SIGNOFF_150)/parasitics CLASS_DIR=$(WHOLE_CHECKS)/classes_$$grade || failed="$$failed classes-$$grade"; \
@@ -516,55 +521,76 @@ whole-committed-views:
 	@mkdir -p views
 	cp $(filter %.lef %.lib %.sdc %.csv,$(subst $(VIEWS_DIR)/,build/sea/views/,$(VIEWS))) views/
 
-# Release 3.0: the derivative for the second chip, in the north-south outline
-# make release-3.0 builds it from a clean checkout and an empty build folder as a whole build of
-# this checkout's RTL with SEA_OUTLINE=north_south, judged by signoff/sea_ns_150.toml (6.667 ns)
-# and signoff/sea_ns.toml (7.52 ns), and writes a manifest of its views.
-R30_DIR := build/release-3.0
-R30_BUILD := WHOLE_DIR=$(R30_DIR) WHOLE_CONFIG=$(DESIGN)_ns SEA_OUTLINE=north_south WHOLE_LABEL="release 3.0" \
-    PIN_ORDER_RST=doc/setpoint_pins_3_0.rst INPUT_HOLD_TABLE=doc/input_hold_table_3_0.rst
+# Release 3.1: the requirements' block in the recovered outline, 20% smaller than the frozen one
+# make release-3.1 builds it from a clean checkout and an empty build folder as a whole build of
+# this checkout's RTL with SEA_OUTLINE=recovered, judged by signoff/sea_area_150.toml (6.667 ns)
+# and signoff/sea_area.toml (7.52 ns), and writes a manifest of its views.
+ROOM_RELEASE_3_1_GIB ?= 8
+R31_DIR := build/release-3.1
+R31_BUILD := WHOLE_DIR=$(R31_DIR) WHOLE_CONFIG=$(DESIGN)_area SEA_OUTLINE=recovered WHOLE_LABEL="release 3.1" \
+    PIN_ORDER_RST=doc/setpoint_pins_3_1.rst INPUT_HOLD_TABLE=doc/input_hold_table_3_1.rst
 
-.PHONY: release-3.0 release-3.0-build release-3.0-faults release-3.0-picture release-3.0-ir-map release-3.0-committed-views
+.PHONY: release-3.1 release-3.1-build release-3.1-faults release-3.1-picture release-3.1-ir-map release-3.1-committed-views
 
-release-3.0:
+release-3.1:
 	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
 	mkdir -p build && chmod -R u+w build/.
 	find build/ -mindepth 1 -delete
-	$(call check_room,build,$(ROOM_RELEASE_3_0_GIB),make release-3.0)
+	$(call check_room,build,$(ROOM_RELEASE_3_1_GIB),make release-3.1)
 	status=0; \
-	$(MAKE) whole-build $(R30_BUILD) || status=1; \
-	python3 scripts/write_manifest.py $(R30_DIR)/signoff-150/report.json $(R30_DIR)/views/manifest.txt \
-	    $(subst $(VIEWS_DIR)/,$(R30_DIR)/views/,$(VIEWS)) --kit $(KIT_FILES) || status=1; \
+	$(MAKE) whole-build $(R31_BUILD) || status=1; \
+	python3 scripts/write_manifest.py $(R31_DIR)/signoff-150/report.json $(R31_DIR)/views/manifest.txt \
+	    $(subst $(VIEWS_DIR)/,$(R31_DIR)/views/,$(VIEWS)) --kit $(KIT_FILES) || status=1; \
 	if [ $$status -ne 0 ]; then echo "RELEASE FAIL"; exit 1; fi; \
-	echo "RELEASE PASS: release 3.0 views and manifest in $(R30_DIR)/views"
+	echo "RELEASE PASS: release 3.1 views and manifest in $(R31_DIR)/views"
 
-# The derivative's build without the clean checkout and the manifest
-release-3.0-build:
-	rm -rf $(R30_DIR)
-	$(MAKE) whole-build $(R30_BUILD)
+# The recovered block's build without the clean checkout and the manifest
+release-3.1-build:
+	rm -rf $(R31_DIR)
+	$(call check_room,build,$(ROOM_RELEASE_3_1_GIB),make release-3.1-build)
+	$(MAKE) whole-build $(R31_BUILD)
 
-release-3.0-faults:
-	$(MAKE) whole-faults $(R30_BUILD)
+release-3.1-faults:
+	$(MAKE) whole-faults $(R31_BUILD)
 
-# Layout picture of release 3.0, drawn from the GDS of its views with nothing built first
+# Layout picture of release 3.1, drawn from the GDS of its views with nothing built first
+release-3.1-picture:
+	klayout -zz -r flow/layout_image.py -rd gds_file=$(R31_DIR)/views/$(DESIGN).gds -rd image_file=runs/layout_3_1.png \
+	    -rd width=900 -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+# Maps of the static supply drop, drawn from the drop analysis of a sign-off run at 6.667 ns with
+# nothing built first: release 3.1's whole block, and the north band of release 3.0 from its
+# commit's build; the supply is the typical corner's 1.2 V, at which the analysis runs
+IR_SUPPLY_V := 1.2
+release-3.1-ir-map:
+	python3 scripts/ir_map.py $(R31_DIR)/signoff-150/ir runs/ir_3_1.png --vdd $(IR_SUPPLY_V)
+
+# Copy the small text views of release 3.1 and its manifest into views/release_3.1, to be committed
+release-3.1-committed-views:
+	@mkdir -p views/release_3.1
+	cp $(filter %.lef %.lib %.sdc %.csv,$(subst $(VIEWS_DIR)/,$(R31_DIR)/views/,$(VIEWS))) views/release_3.1/
+	if [ -f $(R31_DIR)/views/manifest.txt ]; then cp $(R31_DIR)/views/manifest.txt views/manifest_3.1.txt; fi
+
+# Release 3.0: the derivative for the second chip, in the north-south outline, from its commit
+# One flow lays out every outline, so a later flow change for another outline could move the
+# derivative's layout. Release 3.0 is therefore built like the older releases below, by the
+# Makefile of its release commit in a clone, and held to the manifest of its release run.
+RELEASE_3_0_COMMIT := 3cd03b3bcf437e84b3e049077fe42b5ea363330a
+R30_DIR := build/release-3.0-commit/commit/build/release-3.0
+
+.PHONY: release-3.0 release-3.0-picture release-3.0-ir-map
+
+release-3.0:
+	$(call release_from_commit,3.0,$(RELEASE_3_0_COMMIT),release-3.0,build/release-3.0/views)
+
 release-3.0-picture:
 	klayout -zz -r flow/layout_image.py -rd gds_file=$(R30_DIR)/views/$(DESIGN).gds -rd image_file=runs/layout_3_0.png \
 	    -rd width=600 -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
-# Map of the static supply drop in the north rows of release 3.0, the band under its north pins, drawn
-# from the drop analysis of its sign-off run at 6.667 ns with nothing built first; the supply is the
-# typical corner's 1.2 V, at which the analysis runs
-IR_SUPPLY_V := 1.2
 IR_MAP_SOURCE ?= $(R30_DIR)/signoff-150/ir
 IR_MAP_PICTURE ?= runs/ir_north_3_0.png
 release-3.0-ir-map:
 	python3 scripts/ir_map.py $(IR_MAP_SOURCE) $(IR_MAP_PICTURE) --vdd $(IR_SUPPLY_V) --band north --depth 120 --span 240
-
-# Copy the small text views of release 3.0 and its manifest into views/release_3.0, to be committed
-release-3.0-committed-views:
-	@mkdir -p views/release_3.0
-	cp $(filter %.lef %.lib %.sdc %.csv,$(subst $(VIEWS_DIR)/,$(R30_DIR)/views/,$(VIEWS))) views/release_3.0/
-	if [ -f $(R30_DIR)/views/manifest.txt ]; then cp $(R30_DIR)/views/manifest.txt views/manifest_3.0.txt; fi
 
 # Released blocks of the requirements' outline, each from its own commit
 # A release is built by the Makefile of its release commit in a clone of this repository at that
@@ -683,7 +709,7 @@ clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 # Four-state check after reset
-.PHONY: xcheck ci ci-function mutant-proofs early-north-south
+.PHONY: xcheck ci ci-function mutant-proofs early-north-south early-recovered
 # XCHECK_PLUSARGS=+skip_cfg_reset is the bad input on which the check must fail
 XCHECK_PLUSARGS ?=
 xcheck:
@@ -708,7 +734,15 @@ early-north-south: $(CI_SOURCE)/design_150.json
 	signoff run signoff/$(DESIGN)_ns_150.toml -D flow_dir=build/north-south/flow -D synth_dir=$(SYNTH_DIR) \
 	    -D source_dir=$(CI_SOURCE) --early build/north-south/flow/8_place.def
 
-ci: ci-function mutant-proofs xcheck early early-north-south
+# The recovered outline's flow through placement on the same synthesis, with its floorplan check and
+# the early sign-off of signoff/sea_area_150.toml
+RECOVERED_CI := SEA_OUTLINE=recovered FLOW_DIR=build/recovered/flow
+early-recovered: $(CI_SOURCE)/design_150.json
+	$(MAKE) --no-print-directory ci-flow $(RECOVERED_CI)
+	signoff run signoff/$(DESIGN)_area_150.toml -D flow_dir=build/recovered/flow -D synth_dir=$(SYNTH_DIR) \
+	    -D source_dir=$(CI_SOURCE) --early build/recovered/flow/8_place.def
+
+ci: ci-function mutant-proofs xcheck early early-north-south early-recovered
 
 # Own checks on the final layout
 # A check judges the file that it is given and builds nothing, so that a faulty copy never starts the

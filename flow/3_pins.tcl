@@ -65,7 +65,7 @@ proc put_pin {name layer x y} {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
 }
 
-if {$outline eq "west_east"} {
+if {$edges eq "west_east"} {
     # Stack the side pins, each setpoint bit level with its twin across the block
     set result_pins [concat [port_names res_valid] [port_names res_ready] [port_names res_data*]]
     set error_pins [concat [port_names err_valid] [port_names err_ready] [port_names err_field_*] \

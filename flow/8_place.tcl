@@ -162,7 +162,7 @@ set history_boxes [lsort -real -index 0 $history_boxes]
 set column_left [expr {[tcl::mathfunc::min {*}[lmap box $history_boxes {lindex $box 2}]] - $macro_halo_um}]
 set column_right [expr {[tcl::mathfunc::max {*}[lmap box $history_boxes {lindex $box 3}]] + $macro_halo_um}]
 set column_bottom [expr {[lindex $history_boxes 0 0] - $macro_halo_um}]
-if {$outline eq "west_east"} {
+if {$edges eq "west_east"} {
     set density_regions [list [list "band below the column" $column_band_density \
         [list $core_left $core_bottom $column_right $column_bottom]]]
     set channel_span [list [lindex $history_boxes 0 2] $column_right]
@@ -206,7 +206,8 @@ if {$place_timing_driven} {
     puts [format "timing setup before placement: clocks %s, worst setup slack %.3f ns" [lmap clock [all_clocks] {get_full_name $clock}] $worst_setup]
 }
 if {$place_timing_driven} {
-    if {[catch {global_placement -timing_driven -density $place_density} message]} {
+    set routability [expr {$place_routability_driven ? "-routability_driven" : ""}]
+    if {[catch {global_placement -timing_driven {*}$routability -density $place_density} message]} {
         flow_error "timing-driven global placement failed: $message"
     }
     puts "global placement: timing-driven"

@@ -121,6 +121,13 @@ proc scan_enable_build {root_net loads prefix} {
             set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group])}]
+            # Start the buffer at the load nearest the centre, which stands in a row, so that
+            # legalization in full rows or round a macro moves it little
+            if {$::scan_enable_buffer_at_load} {
+                set nearest [lindex [lsort -integer -index 0 [lmap item $group \
+                    {list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] [lindex $item 1] [lindex $item 2]}]] 0]
+                lassign $nearest distance x y
+            }
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             [$buffer findITerm X] connect $net

@@ -15,12 +15,14 @@ set power_net VDD
 set ground_net VSS
 
 # Outline
-# SEA_OUTLINE picks one of two outlines of the same netlist: west_east, the requirements' block,
-# or north_south, the derivative of release 3.0 for the second chip.
+# SEA_OUTLINE picks one of three outlines of the same netlist: west_east, the requirements' block in
+# its frozen outline, recovered, the same block 20% smaller for release 3.1, or north_south, the
+# derivative of release 3.0 for the second chip. The first two share their edges.
 set outline [expr {[info exists ::env(SEA_OUTLINE)] ? $::env(SEA_OUTLINE) : "west_east"}]
-if {$outline ni {west_east north_south}} {
-    error "unknown outline '$outline', expected west_east or north_south"
+if {$outline ni {west_east recovered north_south}} {
+    error "unknown outline '$outline', expected west_east, recovered or north_south"
 }
+set edges [expr {$outline eq "north_south" ? "north_south" : "west_east"}]
 
 # Floorplan
 # The outline is frozen at the RTL freeze and is a contract with the chip's top level, so the
@@ -31,17 +33,33 @@ if {$outline ni {west_east north_south}} {
 # the die's grid.
 # The derivative turns the same die on end: 2,170 sites wide and 1.5 times as tall. Its core of
 # 2,118 sites and 405 rows (1,556,375 um2) starts 26 sites and 4 rows from the corner.
-if {$outline eq "west_east"} {
-    set frozen_die_um {1562.40 1041.60}
-    set frozen_core_um {18.24 11.34 1544.16 1028.16}
-    set aspect_ratio 1.5
-} else {
-    set frozen_die_um {1041.60 1562.40}
-    set frozen_core_um {12.48 15.12 1029.12 1546.02}
-    set aspect_ratio [expr {1 / 1.5}]
+# The recovered outline of release 3.1 is the largest 1.5 to 1 die on the track grid within
+# 1,300,000 um2 (2,898 sites by 2,208 Metal3 tracks). Its core of 2,858 sites and 241 rows starts
+# 20 sites and 2 rows from the corner, and the synthesized cells and macros take 66.06% of it
+# (Gladewater-SEA specification, Release 3.1: area recovery).
+switch $outline {
+    west_east {
+        set frozen_die_um {1562.40 1041.60}
+        set frozen_core_um {18.24 11.34 1544.16 1028.16}
+        set aspect_ratio 1.5
+        set target_utilization 0.53
+        set utilization_band {0.52 0.54}
+    }
+    recovered {
+        set frozen_die_um {1391.04 927.36}
+        set frozen_core_um {9.60 7.56 1381.44 918.54}
+        set aspect_ratio 1.5
+        set target_utilization 0.66
+        set utilization_band {0.65 0.67}
+    }
+    north_south {
+        set frozen_die_um {1041.60 1562.40}
+        set frozen_core_um {12.48 15.12 1029.12 1546.02}
+        set aspect_ratio [expr {1 / 1.5}]
+        set target_utilization 0.53
+        set utilization_band {0.52 0.54}
+    }
 }
-set target_utilization 0.53
-set utilization_band {0.52 0.54}
 set site_name CoreSite
 set row_height_um 3.78
 set site_width_um 0.48
@@ -55,12 +73,15 @@ set profile_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set strips_min_core_width_um 1620.0
 # The derivative stands the history column in the north-east corner, with its channels open to a
 # corridor along the west edge
-set macro_arrangement [expr {$outline eq "west_east" ? "auto" : "east_column"}]
+set macro_arrangement [expr {$edges eq "west_east" ? "auto" : "east_column"}]
 set history_bank_pattern {hist_([eo])([01])}
 set macro_halo_um 15.12
 set south_band_height_um 60.48
 set facing_channel_um 90.72
-set column_pair_gap_um 41.58
+# The recovered outline closes the gap between the history pairs to their two keep-outs, so that it
+# holds no row. Its first trials placed operand registers of the input stage in the gap's three rows,
+# where the scan enable leaf of their group was legalized 155 um away round the macro.
+set column_pair_gap_um [expr {$outline eq "recovered" ? 30.24 : 41.58}]
 
 # Pins
 set pin_layer_horizontal Metal3
@@ -95,7 +116,7 @@ set scan_mode_port scan_mode
 set scan_bin_height_um 15.12
 # Bits of the setpoint bus, whose two stages of flops end no scan chain
 set setpoint_bus_width 128
-set scan_pin_edge [expr {$outline eq "west_east" ? "south" : "west"}]
+set scan_pin_edge [expr {$edges eq "west_east" ? "south" : "west"}]
 set flop_scan_pairs {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
@@ -117,7 +138,7 @@ set spare_recipe {
 set spare_hold_cell sg13g2_tielo
 set spare_hold_fanout 8
 set spare_reset_driver u_core_reset.u_bypass
-set spare_grid [expr {$outline eq "west_east" ? {6 4} : {4 6}}]
+set spare_grid [expr {$edges eq "west_east" ? {6 4} : {4 6}}]
 set spare_rows 3
 set spare_reach_um 300
 set spare_reach_step_um 7.56
@@ -131,17 +152,21 @@ set register_file_pattern u_reg_file.*
 # Placement
 set signal_layers Metal2-TopMetal1
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set first_place_density 0.60
-set place_density 0.60
+# The recovered outline leaves the cells about 73% of the free rows, so it places denser
+set first_place_density [expr {$outline eq "recovered" ? 0.75 : 0.60}]
+set place_density [expr {$outline eq "recovered" ? 0.75 : 0.60}]
 set place_timing_driven 1
+# The recovered outline's rows are about 71% full after repair, so the placer also spreads cells
+# where its own route estimate finds congestion
+set place_routability_driven [expr {$outline eq "recovered"}]
 # Hold the band of rows below the history column to the logic that the west pins feed (about 12% of
 # its rows) with room for repair, and the history channels, capture registers aside, to about the
 # density of the logic around them. Without these limits multipliers filled the band and the
 # channels (47% and 66% to 75% full), and their operands crowded the channels and the column's
 # south-east corner. 30% in the band keeps the east half at the placement density (run record
 # Three netlists on one flow).
-set column_band_density 30
-set history_channel_density 40
+set column_band_density [expr {$outline eq "recovered" ? 70 : 30}]
+set history_channel_density [expr {$outline eq "recovered" ? 50 : 40}]
 set corridor_density 30
 # The derivative keeps the gap between its history pairs free of logic
 set history_gap_blocked [expr {$outline eq "north_south"}]
@@ -162,6 +187,9 @@ set scan_enable_trunk_buffer sg13g2_buf_8
 set scan_enable_split_gap_um 40
 # Largest distance from a leaf's centre to one of its loads when the tree is built
 set scan_enable_leaf_radius_um 120
+# In the recovered outline a leaf buffer starts at its load nearest the centre of its group, since a
+# centre on a macro or in full rows left loads up to 237 um from their buffer after legalization
+set scan_enable_buffer_at_load [expr {$outline eq "recovered"}]
 set report_path_count 20
 set stall_register_pattern {u_seq.stall*_q*}
 set broadcast_register_pattern {u_mac.*.weight_*_q*}
@@ -181,7 +209,8 @@ set clock_buffer_distance_um 500
 # Slew limit at every pin of both trees, slow corner
 set clock_max_slew_ns 0.15
 # Drivers of slow clock edges are made larger until every edge is this far under the limit
-set clock_slew_guard_ns 0.01
+# The recovered outline's full rows move the pins further in legalization, and take a wider guard
+set clock_slew_guard_ns [expr {$outline eq "recovered" ? 0.025 : 0.01}]
 set clock_upsize_rounds 4
 
 # Keep double spacing on the root nets alone
@@ -196,7 +225,7 @@ set sram_clock_lead_guard_ns 0.03
 # Hold the SRAM clock edge to the register leaves' slew at the slow corner, under the 150 ps limit
 set sram_clock_max_slew_ns 0.12
 # A release 2.0 trial met 0.12 ns when the buffer was chosen and ended at 0.121 ns after legalization
-set sram_clock_slew_guard_ns 0.01
+set sram_clock_slew_guard_ns [expr {$outline eq "recovered" ? 0.02 : 0.01}]
 # A far tree net can meet the lead with a long wire, which sg13g2_buf_16 drives when sg13g2_buf_8
 # leaves a slow edge.
 set sram_clock_buffers {sg13g2_buf_8 sg13g2_buf_16}

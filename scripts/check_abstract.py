@@ -11,13 +11,15 @@ TOP_LAYER = "TopMetal1"
 SUPPLY_USES = {"VDD": "POWER", "VSS": "GROUND"}
 
 # Edge of each signal pin in each outline, by its name without the bit index
-# The requirements' block (west_east) takes the error stream and the setpoint bus in on the west
-# edge, and the derivative of release 3.0 (north_south) takes them in on the north edge.
+# The requirements' block (west_east, and recovered in release 3.1) takes the error stream and the
+# setpoint bus in on the west edge, and the derivative of release 3.0 (north_south) takes them in on
+# the north edge.
 INPUT_PINS = r"err_\w+|sp_in"
 OUTPUT_PINS = r"res_\w+|sp_out"
 CONTROL_PINS = r"reg_\w+|clk|cfg_clk|rst_n|cfg_rst_n|scan_\w+"
 OUTLINE_EDGES = {
     "west_east": [("west", INPUT_PINS), ("east", OUTPUT_PINS), ("south", CONTROL_PINS)],
+    "recovered": [("west", INPUT_PINS), ("east", OUTPUT_PINS), ("south", CONTROL_PINS)],
     "north_south": [("north", INPUT_PINS), ("south", OUTPUT_PINS), ("west", CONTROL_PINS)],
 }
 

@@ -40,12 +40,15 @@ proc area_um2 {master} {
 }
 
 # Flow settings
-# The requirements' block is 1.5 to 1 with its long side west to east, and the derivative of
-# release 3.0 is 1 to 1.5 with its long side north to south.
-expect {$outline in {west_east north_south}} "outline is $outline"
-set wide [expr {$outline eq "west_east"}]
+# The requirements' block is 1.5 to 1 with its long side west to east, in its frozen outline or in
+# the recovered one of release 3.1, and the derivative of release 3.0 is 1 to 1.5 with its long side
+# north to south. The recovered outline starts at 66%.
+expect {$outline in {west_east recovered north_south}} "outline is $outline"
+set wide [expr {$edges eq "west_east"}]
 set wanted_ratio [expr {$wide ? 1.5 : 1 / 1.5}]
-expect {$target_utilization == 0.53} "starting utilization setting is 53% ($target_utilization)"
+set wanted_utilization [expr {$outline eq "recovered" ? 0.66 : 0.53}]
+expect {$target_utilization == $wanted_utilization} \
+    [format "starting utilization setting is %.0f%% (%.0f%%)" [expr {100 * $wanted_utilization}] [expr {100 * $target_utilization}]]
 expect {abs($aspect_ratio - $wanted_ratio) < 1e-9} [format "aspect ratio setting is %.4f (%.4f)" $wanted_ratio $aspect_ratio]
 expect {[lindex [split $signal_layers -] end] eq "TopMetal1"} "top signal layer is TopMetal1 ($signal_layers)"
 expect {$supply_pin_layer eq "TopMetal1"} "supply pins are on TopMetal1"
@@ -60,6 +63,9 @@ expect {[$die xMin] == 0 && [$die yMin] == 0} "die starts at the origin"
 expect {abs($ratio - $wanted_ratio) < 1e-4 && ($die_width > $die_height) == $wide} \
     [format "die is %.2f x %.2f um, ratio %.4f, long side %s" $die_width $die_height $ratio \
     [expr {$wide ? "west to east" : "north to south"}]]
+if {$outline eq "recovered"} {
+    expect {$die_width * $die_height <= 1300000} [format "die area %.0f um2 is at most 1,300,000 um2" [expr {$die_width * $die_height}]]
+}
 lassign $frozen_die_um frozen_width frozen_height
 expect {abs($die_width - $frozen_width) < 1e-3 && abs($die_height - $frozen_height) < 1e-3} \
     [format "die is the frozen outline of %.2f x %.2f um" $frozen_width $frozen_height]
