@@ -78,7 +78,7 @@ STAGES := 1_floorplan 2_macros 3_pins 4_scan_swap 5_grid 6_global_place 7_scan_s
     9_clock_tree 10_global_route 11_detail_route 12_finish
 PLACED_DEF := $(FLOW_DIR)/8_place.def
 
-.PHONY: all synth floorplan place clock-tree route gds picture congestion-picture views signoff ci-flow early check-floorplan equivalence clean-flow FORCE
+.PHONY: all synth floorplan place clock-tree route gds picture congestion-picture placement-picture views signoff ci-flow early check-floorplan equivalence clean-flow FORCE
 all: place
 
 # Rewrite a stamp only when the content of its inputs changes, so that dates alone redo nothing
@@ -99,7 +99,7 @@ endef
 # outline alone moves
 %/outline.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "SEA_OUTLINE=$(SEA_OUTLINE)" > $@.new
+	@echo "SEA_OUTLINE=$(SEA_OUTLINE)$(if $(SEA_RECOVERED_STEPS), SEA_RECOVERED_STEPS=$(SEA_RECOVERED_STEPS))" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
@@ -157,14 +157,27 @@ runs/layout.png: $(FINAL_GDS) flow/layout_image.py
 picture: runs/layout.png
 
 # Global-route usage picture for the run records, a generated file that is committed with this rule
-# CONGESTION_PICTURE names another picture, for example that of a trial of the derivative.
+# CONGESTION_PICTURE names another picture, for example that of a trial of the derivative, and
+# CONGESTION_DB another database, for example the one that a global route over capacity leaves
+# (10_global_route_overflow.odb).
 CONGESTION_PICTURE ?= runs/congestion.png
-$(CONGESTION_PICTURE): $(FLOW_DIR)/10_global_route.odb flow/congestion_map.tcl flow/congestion_image.py
+CONGESTION_DB ?= $(FLOW_DIR)/10_global_route.odb
+$(CONGESTION_PICTURE): $(CONGESTION_DB) flow/congestion_map.tcl flow/congestion_image.py
 	CONGESTION_DB=$< CONGESTION_CSV=$(FLOW_DIR)/reports/10_congestion_map.csv \
 	    $(call run_layout,flow/congestion_map.tcl,$(FLOW_DIR)/congestion_map.log)
 	python3 flow/congestion_image.py $(FLOW_DIR)/reports/10_congestion_map.csv $@
 
 congestion-picture: $(CONGESTION_PICTURE)
+
+# Picture of the placed layout of a trial, streamed from its placement DEF, a generated file that is
+# committed with this rule
+PLACEMENT_PICTURE ?= runs/placement.png
+placement-picture: $(FLOW_DIR)/8_place.def flow/stream_gds.py flow/layout_image.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$(FLOW_DIR)/8_place.def -rd gds_file=$(FLOW_DIR)/8_place.gds \
+	    -rd top=$(DESIGN) -rd tech_file=$(KIT_LAYER_TECH) -rd lef_files="$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)" \
+	    -rd gds_files="$(KIT_CELL_GDS) $(KIT_SRAM_GDS)" > $(FLOW_DIR)/8_place_gds.log 2>&1
+	klayout -zz -r flow/layout_image.py -rd gds_file=$(FLOW_DIR)/8_place.gds -rd image_file=$(PLACEMENT_PICTURE) -rd width=600 \
+	    -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
 # Hand-off views
 VIEWS_DIR ?= build/views
@@ -371,6 +384,8 @@ scan-enable-report:
 CLASS_DB ?= $(FINAL_DB)
 CLASS_PERIOD_NS ?= $(SEA_CLK_PERIOD_NS)
 CLASS_SPEF_DIR ?= build/signoff-150/parasitics
+# CLASS_ESTIMATE=global_route times CLASS_DB, a globally routed trial, on the estimate of its routes
+CLASS_ESTIMATE ?=
 CLASS_DIR ?= $(FLOW_DIR)/reports/classes_$(CLASS_PERIOD_NS)
 CLASS_SPEF_slow := slow_1p08V_125C.spef
 CLASS_SPEF_fast := fast_1p32V_m40C.spef
@@ -384,7 +399,7 @@ timing-classes:
 	@echo "timing classes at $(CLASS_PERIOD_NS) ns in $(CLASS_DIR)/classes.txt"
 
 class-%:
-	CLASS_DB=$(CLASS_DB) CLASS_CORNER=$(word 1,$(subst -, ,$*)) CLASS_MODE=$(word 2,$(subst -, ,$*)) \
+	CLASS_DB=$(CLASS_DB) CLASS_ESTIMATE=$(CLASS_ESTIMATE) CLASS_CORNER=$(word 1,$(subst -, ,$*)) CLASS_MODE=$(word 2,$(subst -, ,$*)) \
 	    CLASS_SPEF=$(CLASS_SPEF_DIR)/$(CLASS_SPEF_$(word 1,$(subst -, ,$*))) CLASS_LIBS="$(VIEW_LIBS_$(word 1,$(subst -, ,$*)))" \
 	    CLASS_SDC=$(VIEW_SDC_$(word 2,$(subst -, ,$*))) SEA_CLK_PERIOD_NS=$(CLASS_PERIOD_NS) THREADS=2 \
 	    CLASS_OUT=$(CLASS_DIR)/class-$*.txt $(call run_layout,scripts/report_timing_classes.tcl,$(CLASS_DIR)/class-$*.log) > /dev/null

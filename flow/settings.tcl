@@ -46,11 +46,16 @@ switch $outline {
         set utilization_band {0.52 0.54}
     }
     recovered {
-        set frozen_die_um {1391.04 927.36}
-        set frozen_core_um {9.60 7.56 1381.44 918.54}
+        # SEA_RECOVERED_STEPS sizes a trial die in other steps of 10.08 x 6.72 um, whose band is wider
+        set recovered_steps [expr {[info exists ::env(SEA_RECOVERED_STEPS)] ? $::env(SEA_RECOVERED_STEPS) : 138}]
+        set recovered_width [expr {$recovered_steps * 10.08}]
+        set recovered_height [expr {$recovered_steps * 6.72}]
+        set recovered_rows [expr {int(floor(($recovered_height - 2 * 7.56) / 3.78 + 1e-6))}]
+        set frozen_die_um [list [format %.2f $recovered_width] [format %.2f $recovered_height]]
+        set frozen_core_um [list 9.60 7.56 [format %.2f [expr {$recovered_width - 9.60}]] [format %.2f [expr {7.56 + $recovered_rows * 3.78}]]]
         set aspect_ratio 1.5
         set target_utilization 0.66
-        set utilization_band {0.65 0.67}
+        set utilization_band [expr {$recovered_steps == 138 ? {0.65 0.67} : {0.60 0.72}}]
     }
     north_south {
         set frozen_die_um {1041.60 1562.40}

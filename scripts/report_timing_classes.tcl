@@ -8,7 +8,8 @@
 #
 # Inputs (environment): CLASS_DB (routed database), CLASS_SPEF (parasitics of the corner),
 # CLASS_CORNER (slow or fast), CLASS_LIBS, CLASS_SDC, CLASS_MODE, CLASS_OUT (table written),
-# CLASS_NEAR_NS (default 0.2).
+# CLASS_NEAR_NS (default 0.2), and CLASS_ESTIMATE=global_route to time a globally routed database on
+# the estimate of its routes in place of CLASS_SPEF.
 
 source flow/common.tcl
 set corner $::env(CLASS_CORNER)
@@ -25,7 +26,13 @@ foreach library $::env(CLASS_LIBS) {
     read_liberty $library
 }
 read_db $::env(CLASS_DB)
-read_spef $::env(CLASS_SPEF)
+# A trial judged at global route has no extraction, and takes the estimate of its global routes
+if {[info exists ::env(CLASS_ESTIMATE)] && $::env(CLASS_ESTIMATE) eq "global_route"} {
+    source $rc_file
+    estimate_parasitics -global_routing
+} else {
+    read_spef $::env(CLASS_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(CLASS_SDC)
 set_thread_count $thread_count

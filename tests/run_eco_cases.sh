@@ -72,22 +72,43 @@ release_databases() {
     done
 }
 
+# On release 3.1's layout every expectation that rests on timing keeps a margin from zero: a change
+# that must pass leaves the changed layout's worst setup and hold slack at least this far above it
+# (Gladewater-SEA specification, Release 3.1: area recovery, Change tests)
+slack_margin_ns=${ECO_SLACK_MARGIN_NS:-0.05}
+expect_margin() {
+    local name=$1 case=$2 expected=$3
+    [ "$outline" = recovered ] || return 0
+    local log="$root/${name}_margin.log"
+    if python3 scripts/check_eco_slack.py "$root/${case}_metal/signoff/report.json" --expect "$expected" \
+        --margin-ns "$slack_margin_ns" --name "$name" > "$log" 2>&1; then
+        echo "ECO TEST PASS  $name margin: $(tail -1 "$log")"
+        passes=$((passes + 1))
+    else
+        echo "ECO TEST FAIL  $name margin: $(tail -1 "$log")"
+        failures=$((failures + 1))
+    fi
+}
+
 # REVISION one up by metal alone, and the base's RTL against the changed netlist
 echo "change lists for a base REVISION of 0x$base"
 expect revision_${next}_change pass "saved stage 13_eco" eco ECO_CASE=revision_$next
 expect revision_${next}_wrong_rtl fail "Verdict: NOT-EQUIVALENT" \
     eco-equivalence ECO_CASE=revision_$next "ECO_PARAMETERS=REVISION=16'h$base"
 expect revision_${next}_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=revision_$next
+expect_margin revision_${next}_checks revision_$next pass
 release_databases revision_$next metal
 
 # Every bit of REVISION moved
 expect revision_${flipped}_change pass "saved stage 13_eco" eco ECO_CASE=revision_$flipped
 expect revision_${flipped}_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=revision_$flipped
+expect_margin revision_${flipped}_checks revision_$flipped pass
 release_databases revision_$flipped metal
 
 # Two spare inverters in series on one load: new nets, spares taken and pins moved, no change of function
 expect spare_inverters_change pass "saved stage 13_eco" eco ECO_CASE=spare_inverters
 expect spare_inverters_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=spare_inverters
+expect_margin spare_inverters_checks spare_inverters pass
 release_databases spare_inverters metal
 
 # One spare inverter on the same load, which the RTL of the release does not have
@@ -112,6 +133,7 @@ if [ "$base" = 0300 ]; then
     # On the derivative the cluster stands about 760 um south of the input stage, and the change
     # passes there too, with its far spares costing the input stage most of its slack
     expect spare_flip_flops_checks pass "ECO CHECKS PASS" eco-checks ECO_CASE=spare_flip_flops
+    expect_margin spare_flip_flops_checks spare_flip_flops pass
     expect spare_flip_flops_swapped_match fail "Verdict: \(NOT-EQUIVALENT\|INCONCLUSIVE\)" eco-equivalence \
         ECO_CASE=spare_flip_flops ECO_REGISTERS=tests/cases/eco_spare_flip_flops_swapped_registers.txt
     expect spare_flip_flops_no_match fail "REGISTER MATCH FAIL: .* names no register match" eco-equivalence \
@@ -136,9 +158,9 @@ if [ "$base" = 0300 ]; then
     # A long net with gate pins alone, which the router can cure only with a new diode, and the same
     # net with a spare diode at each end
     # On the derivative's layout the router cures this net with bridges alone (69.9% of the limit in
-    # the release 3.0 run at 08349c7), so there the stage passes, and the derivative's own open net
-    # below takes the diode
-    if [ "$outline" = north_south ]; then
+    # the release 3.0 run at 08349c7), and on the recovered outline's (96.4% in its first build), so
+    # there the stage passes, and each outline's own open net below takes the diode
+    if [ "$outline" = north_south ] || [ "$outline" = recovered ]; then
         expect antenna_open_net pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net
     else
         expect antenna_open_net fail "FLOW FAIL: routing changed instances in the metal-only mode" eco ECO_CASE=antenna_open_net
@@ -152,6 +174,13 @@ if [ "$base" = 0300 ]; then
         release_databases antenna_open_net_north_south metal
         expect antenna_open_net_north_south_diodes pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net_north_south_diodes
         release_databases antenna_open_net_north_south_diodes metal
+    fi
+    if [ "$outline" = recovered ]; then
+        expect antenna_open_net_recovered fail "FLOW FAIL: routing changed instances in the metal-only mode" \
+            eco ECO_CASE=antenna_open_net_recovered
+        release_databases antenna_open_net_recovered metal
+        expect antenna_open_net_recovered_diodes pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net_recovered_diodes
+        release_databases antenna_open_net_recovered_diodes metal
     fi
 fi
 
