@@ -578,7 +578,7 @@ release-3.1-picture:
 # commit's build; the supply is the typical corner's 1.2 V, at which the analysis runs
 IR_SUPPLY_V := 1.2
 release-3.1-ir-map:
-	python3 scripts/ir_map.py $(R31_DIR)/signoff-150/ir runs/ir_3_1.png --vdd $(IR_SUPPLY_V) --band whole
+	python3 scripts/ir_map.py $(R31_DIR)/signoff-150/ir runs/ir_3_1.png --vdd $(IR_SUPPLY_V) --band whole --scale-max 0.5
 
 # Copy the small text views of release 3.1 and its manifest into views/release_3.1, to be committed
 release-3.1-committed-views:

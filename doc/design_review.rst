@@ -17,6 +17,8 @@ Release 2.2 adds the count of a field's flagged points by metal alone on the rel
 
 Release 3.0 is a derivative for a second chip, laid out whole from the folded RTL in an outline of 1 to 1.5 with the streams entering north and leaving south (Gladewater-SEA specification, Release 3.0: the north-south derivative). Its plan was reviewed before its layout was chosen by a review that had no part in it and read the requirements, the specification and the plan, with the first trial's layout and timing. It worked the corridor's track counts, the column's gap and channels, the stall and weight nets, the setpoint stages, the spare reach, the scan pins, the plan's figures and the committed views against the layout, and reran the timing of the first trial on its netlist and parasitics. Its findings are D1 to D9. A reading of release 2.2 raised F11 to F14, and a reading of release 3.0 F15 to F18; its release run raised F19.
 
+Release 3.1 lays the requirements' block out in an outline 20% smaller from release 3.0's RTL (Gladewater-SEA specification, Release 3.1: area recovery). A reading of release 3.0 as landed raised F20 to F23.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 10 30 20
@@ -499,7 +501,7 @@ Release 3.0 is a derivative for a second chip, laid out whole from the folded RT
    * - D9
      - ``signoff/sea_ns*.toml`` hold the views to ``views/release_3.0``, which did not exist, so the first build could not pass ``rebuilt``.
      - Low (process)
-     - A build of the release commit's flow writes the views, which are committed (``make release-3.0-committed-views``); the release run from a clean checkout must write them again byte for byte.
+     - A build of the release commit's flow writes the views, which are committed (``make release-3.0-committed-views`` of commit 3cd03b3); the release run from a clean checkout must write them again byte for byte.
      - Release 3.0 run: ``rebuilt``
    * - F11
      - ``make signoff`` in this checkout failed: it laid out release 2.1's RTL from a patched copy and held its views to release 2.1's, and its ``rebuilt`` check failed on the Liberty views, which this checkout writes with the fix of F8.
@@ -546,6 +548,26 @@ Release 3.0 is a derivative for a second chip, laid out whole from the folded RT
      - Low (verification)
      - As for F17, the list stays in on the derivative with the outcome that its layout gives (pass, every changed net under its limit), and ``eco_antenna_open_net_north_south`` is the derivative's open net: two spare ``or2_1`` inputs, the smallest gate area of the spare gates, about 2,010 um apart in ``spare_c0r0`` and ``spare_c3r5``, on which the stage must stop on the router's diode, and which must pass with the two clusters' spare diodes on it.
      - ``make release-3.0`` at 3cd03b3: ``antenna_open_net`` passed, ``antenna_open_net_north_south`` stopped on the router's diode and ``antenna_open_net_north_south_diodes`` passed, all as stated, and the run ended with ``RELEASE PASS``
+   * - F20
+     - One flow lays out every outline, so a flow change for one moves the others: ``make release-3.0`` built the derivative from this checkout's flow, and a flow change made for another outline after 3cd03b3 would write a layout other than the released one, which ``rebuilt`` or a change test's outcome would show.
+     - Medium (process)
+     - ``make release-3.0`` builds release 3.0 by its release commit 3cd03b3 in a clone under ``build/release-3.0-commit/commit``, with that commit's ``make release-3.0 RELEASE_FLAGS=--record``, and holds its views to ``views/manifest_3.0.txt``, as the older releases are built. The recovered outline's settings are chosen by ``SEA_OUTLINE=recovered`` and leave the frozen outline's and the derivative's as they were; the requirements' build at 73bb61c wrote the same routed DEF, netlist and views as at b207f4e.
+     - ``make release-3.0`` at 930f9cd: the clone's run at 3cd03b3 ended with ``RELEASE PASS``, and all 31 rows of ``views/manifest_3.0.txt`` were equal; ``make signoff`` at a995aba and 930f9cd wrote the views of ``views/`` again (``rebuilt``, 11 of 11)
+   * - F21
+     - A change test's expected outcome rested on 0.6 ps: ``eco_spare_flip_flops`` passed on release 3.0 at +0.0006 ns, so any change of the netlist or the flow could flip it.
+     - Low (verification)
+     - On release 3.1's layout every expectation that rests on timing keeps 50 ps between the changed layout's worst setup and hold slack and zero, checked after each ``eco-checks`` pass by ``scripts/check_eco_slack.py``; a case short of that would be drawn again for the layout. Release 3.0's table stays as released, since its layout and outcomes are those of its release run.
+     - ``make release-3.1`` at 930f9cd: a margin line after each of the four ``eco-checks`` passes, each ``ECO SLACK PASS`` (setup +0.400 ns, hold +0.064 ns); the script fails on the same report with a margin of 0.07 ns (hold +0.0639 ns) and on a missing report
+   * - F22
+     - The supply drop maps carried no scale: ``runs/ir_north_3_0.png`` showed colours without figures, so a reader could not tell 0.2% from 1%.
+     - Low (documents)
+     - ``scripts/ir_map.py`` draws a legend bar with its stops in percent of the rail, rings the worst bin and writes its value and place, and maps the whole block with ``--band whole``; release 3.1 has ``runs/ir_3_1.png``.
+     - ``runs/ir_3_1.png`` from the release 3.1 run, ``runs/ir_north_3_0.png`` from ``make release-3.0`` at 930f9cd and ``runs/ir_north_3_0_f99cabb.png`` from the probe of f99cabb's flow built and analysed again at 720d76c (1.147% again), each with its scale and worst point; the script fails on a missing file and on an unreadable line
+   * - F23
+     - Runs of record were not at the final commit, and one was stopped by a kill aimed at another: ``make signoff`` at 08349c7 and releases 2.2 and 1.2 at 720d76c against the final commit b207f4e, and a release run stopped in placement by a name pattern.
+     - Low (process)
+     - The runs of record are made at the final flow commit, each in a clean clone with an empty build folder, and the commits after them change records only and say so. A run is stopped by its own process id, which its launcher keeps, never by a name pattern; no script of the project stops a process.
+     - ``make release-3.1``, ``make release-3.0`` and ``make signoff`` at 930f9cd, and ``make release-2.2`` and ``make release-1.2`` at a995aba with the same recipes, each in a clean clone, none stopped (Gladewater-SEA sign-off record)
 
 The first review also recomputed these figures and found them right: the macro area of 0.472 mm\ :sup:`2`, a core of about 1,640 x 1,095 um, 123-bit history words with 27-bit squares, the 33-bit and 45-bit accumulators, a window of at least 65 taps, 249 cycles per point at N = 496 and 277 cycles per sample at 480 kS/s, the port budgets of 4.3, 3.5 and 3.9 ns, about 1.6 ns on the SRAM read path, the SRAM outputs holding during a stall, the pin counts per edge and the kit's fanout limit of 8.
 

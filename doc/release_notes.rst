@@ -1,6 +1,74 @@
 Gladewater-SEA release notes
 ============================
 
+Release 3.1
+-----------
+
+Release 3.1 is the requirements' block in an outline 20% smaller, for the cost-down revision of the first chip: 1,391.04 x 927.36 um (1,289,995 um\ :sup:`2`, 1.5 to 1, long side west to east), against the 1,562.40 x 1,041.60 um frozen at the RTL freeze. It is laid out whole, on every layer, from release 3.0's RTL with ``REVISION`` 0x0300, with the requirements' edges and pin order. It was built by ``make release-3.1 RELEASE_FLAGS=--record`` at commit 930f9cd from a clean checkout and an empty build folder (Gladewater-SEA sign-off record, Release 3.1): ``signoff/sea_area_150.toml`` at 6.667 ns and ``signoff/sea_area.toml`` at 7.52 ns, on the locked limits of the recovered block, gave SIGNOFF PASS on one layout, 30 passed each, and again with ``--release``, 31 passed each; every own check passed, all 24 change test expectations on its routed database ended as Gladewater-SEA specification, Metal-only changes, states for the recovered outline, those that rest on timing with 50 ps or more to spare (design review F21), and the run ended with ``RELEASE PASS`` and its manifest (``views/manifest_3.1.txt``). The run before it, at a995aba, whose flow is the same, wrote the same layout and views and passed every sign-off run and own check, and ended with ``RELEASE FAIL`` when its manifest found the checkout changed: the committed setpoint pin table named another build folder in its header (Gladewater-SEA sign-off record, Release 3.1).
+
+What changed
+~~~~~~~~~~~~
+
+- The outline is 20% smaller, with the core at 66.06% starting utilization, and its edges are the requirements': ``err_*`` and ``sp_in`` on the west edge, ``res_*`` and ``sp_out`` on the east edge, the register port, both clocks, both resets and the scan and test controls on the south edge (Gladewater-SEA integration notes, Release 3.1).
+- The side pins stand at 0.84 um, where release 2.2's stand at 1.26 um, below the history column, from y = 12.18 to 202.86 um. Each ``sp_out`` bit stays level with its ``sp_in`` bit, and the pin order is the view ``sea_setpoint_pins.csv``.
+- The history column keeps its channels, and the gap between its two pairs closes to their keep-outs; the band below the column and the channels hold more of the logic (Gladewater-SEA specification, Release 3.1: area recovery).
+- The supply pins are 19 ``VSS`` and 18 ``VDD`` straps on TopMetal1 at 75.6 um for each net, which the chip's TopMetal2 straps feed at 114 and 108 points.
+- ``REVISION`` reads 0x0300, as in release 3.0, since the logic is the same. For software nothing differs from release 3.0 or release 2.2: ports, registers, record formats, latency in cycles, 249 cycles per point and the stall rule are the same.
+
+What the chip team takes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every view is new: the GDS, the LEF abstract, the netlist, both SPEF files, the four Liberty views, the four hand-off constraints, the setpoint pin order and the scan chain order, in ``build/release-3.1/views`` of the release run, with the text views committed in ``views/release_3.1`` and the manifest in ``views/manifest_3.1.txt``. The test patterns must be generated for its chains. Gladewater-SEA integration notes, Release 3.1, gives the outline, the pins, the supply, the clock arrivals and the hold at the input ports.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1 at 6.667 ns
+     - Release 3.1 at 7.52 ns
+   * - Setup slack, functional mode, slow corner
+     - +0.400 ns
+     - +1.253 ns
+   * - Setup slack, shift mode, slow corner
+     - +5.770 ns
+     - +6.623 ns
+   * - Hold slack, fast corner, both modes
+     - +0.064 ns
+     - +0.064 ns
+   * - Energy per point and power, workload, typical corner
+     - 91.71 nJ (at most 93.5), 55.24 mW
+     - 49.39 mW
+   * - IR drop, VDD and VSS
+     - 0.236% and 0.201% (at most 3%)
+     - 0.209% and 0.179%
+   * - Die and starting utilization
+     - 1,289,995 um\ :sup:`2` (at most 1,300,000), 66.06%
+     - the same
+   * - Cells
+     - 22,066 synthesized, 27,517 placed besides fill, 70.8% of the rows
+     - the same
+   * - Wire, routing and decks
+     - 1.791 m; no violation, no marker, LVS clean
+     - the same
+   * - Clock tree ``clk``
+     - mean arrival 1.467 ns (slow), skew 0.210 ns, port skew 0.110 ns
+     - the same
+
+Run record Release 3.1: area recovery gives the trials and compares release 3.1 with release 2.2 and the requirements' build by area, cells, wire, power group, clock tree and path class.
+
+What is open
+~~~~~~~~~~~~
+
+Nothing that the sign-off judges is open. The weaknesses of the README stand, with these of release 3.1:
+
+- The change test ``antenna_open_net`` passes on this layout with its net at 96.4% of the antenna limit, where it stops on the router's diode in the requirements' frozen outline; the recovered outline's own open net ``antenna_open_net_recovered`` takes the diode.
+- The hold margin at the fast corner is +0.064 ns (``sp_in[108]``), 14 ps above the margin that the change tests ask of a changed layout.
+- The rows are 70.8% full, and the next smaller die on the grid does not route, so a later change of the netlist that adds area has little room.
+- The side pins stand at two Metal3 tracks, and their port buffers are not spread as release 3.0's north band is; the worst drop there is within the block's 0.236%.
+
 Release 3.0
 -----------
 
@@ -233,11 +301,12 @@ Nothing that the sign-off judges is open. The timing view check (``make check-mo
 How to build each release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 3.0: ``make release-3.0`` from a clean checkout of commit 3cd03b3 or later, with 8 GiB free in the build folder. ``make release-3.0-build`` builds it in the current checkout without the manifest. Its latest run, at commit 3cd03b3, took 98 minutes: SIGNOFF PASS at both clocks, 30 passed each and 31 with ``--release``, every release check, and ``RELEASE PASS`` with its manifest. The run before it, at 08349c7, took 104 minutes beside ``make signoff`` and ended with ``RELEASE FAIL`` on one change test (design review F19); the first, at f99cabb, ended with ``RELEASE FAIL`` when a full disk stopped 7 change tests (design review F15).
-- Release 2.2: ``make release-2.2`` (or ``make release``) clones the repository at dfc931b into ``build/release-2.2-commit/commit``, runs that commit's ``make release-2.2 RELEASE_FLAGS=--record`` there, which rebuilds release 2.1 from its commit and holds it to its manifest before the change, and holds the views to ``views/manifest_2.2.txt``. Its latest run, at commit 720d76c, took 71 minutes beside other runs: the release 2.1 base equal to its manifest (31 rows), SIGNOFF PASS at both clocks in the clone (30 passed each, 31 with ``--release``; ``lock`` is not applicable there), ``RELEASE 2.2 CHECKS PASS``, ``RELEASE PASS``, and all 31 rows of its views and kit files equal to ``views/manifest_2.2.txt``. Its build folder peaked at 3,713 MiB. The target's recipe and its room check are unchanged at every later commit of this record.
+- Release 3.1: ``make release-3.1`` from a clean checkout of commit 930f9cd or later, with 8 GiB free in the build folder. ``make release-3.1-build`` builds it in the current checkout without the manifest. Its run at 930f9cd took 92 minutes beside the runs of release 3.0 and of the requirements' build: SIGNOFF PASS at both clocks, 30 passed each and 31 with ``--release``, every release check, and ``RELEASE PASS`` with its manifest. The run at a995aba ended with ``RELEASE FAIL`` on its manifest alone.
+- Release 3.0: ``make release-3.0`` clones the repository at 3cd03b3 into ``build/release-3.0-commit/commit``, runs that commit's ``make release-3.0 RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_3.0.txt`` (design review F20). Its run at 930f9cd took 101 minutes: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``; ``lock`` is not applicable there), every release check, ``RELEASE PASS`` and all 31 rows of its manifest equal. Its release run at 3cd03b3 took 98 minutes; the one before it, at 08349c7, ended with ``RELEASE FAIL`` on one change test (design review F19), and the first, at f99cabb, when a full disk stopped 7 change tests (design review F15).
+- Release 2.2: ``make release-2.2`` (or ``make release``) clones the repository at dfc931b into ``build/release-2.2-commit/commit``, runs that commit's ``make release-2.2 RELEASE_FLAGS=--record`` there, which rebuilds release 2.1 from its commit and holds it to its manifest before the change, and holds the views to ``views/manifest_2.2.txt``. Its latest run, at commit a995aba, the final flow commit of release 3.1, took 53 minutes beside other runs: the release 2.1 base equal to its manifest (31 rows), SIGNOFF PASS at both clocks in the clone (30 passed each, 31 with ``--release``; ``lock`` is not applicable there), ``RELEASE 2.2 CHECKS PASS``, ``RELEASE PASS``, and all 31 rows of its views and kit files equal to ``views/manifest_2.2.txt``. Its build folder peaked at 3,710 MiB. The run before it, at 720d76c, gave the same verdicts in 71 minutes.
 - Release 2.1: ``make release-2.1`` clones the repository at 409ecdb into ``build/release-2.1-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``; that run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1. Its latest run, at commit b6b8666, took 150 minutes on a shared machine: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``; ``lock`` is not applicable there), ``ECO TESTS PASS``, ``RELEASE 2.1 CHECKS FAIL: own-checks`` on ``check-models`` alone, and ``MANIFEST PASS: 31 views equal to the release's``. Every release 2.2 run also rebuilds release 2.1's layout and views from that commit and holds all 31 rows.
 - Release 2.0: ``make release-2.0`` clones the repository at 0883a82 into ``build/release-2.0-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.0.txt``. Its latest run, at commit b6b8666 (in ``build/release-2.0/commit``, that commit's folder), took 141 minutes on a machine shared with other runs: SIGNOFF PASS at both clocks, 29 passed each and 30 with ``--release``, ``RELEASE PASS`` in the clone, and ``MANIFEST PASS: 31 views equal to the release's``. At commit 6cfc8a5 it did so in 73 minutes: SIGNOFF PASS with both configurations and with ``--release`` (29 or 30 passed; ``lock`` not applicable in the clone), every release check passed, and all 31 rows of the manifest, views and kit files, were equal. Release 2.0 is judged there by its own limits, which have no energy goal.
-- Release 1.2: ``make release-1.2`` builds it from commit 3678132 in ``build/release-1.2-commit/commit`` in the same way and holds its views to ``views/manifest_1.2.txt``. Its latest run, at commit 720d76c, took 52 minutes beside other runs: the release 1.1 base equal to its manifest (13 views), SIGNOFF PASS in the clone (30 passed; ``lock`` is not applicable there), ``RELEASE 1.2 CHECKS PASS``, ``RELEASE PASS``, and all 29 rows of its views and kit files equal to ``views/manifest_1.2.txt``. Its build folder peaked at 1,691 MiB.
+- Release 1.2: ``make release-1.2`` builds it from commit 3678132 in ``build/release-1.2-commit/commit`` in the same way and holds its views to ``views/manifest_1.2.txt``. Its latest run, at commit a995aba, took 32 minutes beside other runs: the release 1.1 base equal to its manifest (13 views), SIGNOFF PASS in the clone (30 passed; ``lock`` is not applicable there), ``RELEASE 1.2 CHECKS PASS``, ``RELEASE PASS``, and all 29 rows of its views and kit files equal to ``views/manifest_1.2.txt``. Its build folder peaked at 1,634 MiB. The run before it, at 720d76c, gave the same verdicts in 52 minutes.
 - Release 1.1: check out 84ef065 and run ``make release``. Release 1.2's build also rebuilds it there and holds it to ``views/manifest_1.1.txt``.
 - Release 1.0: check out a1cee28 and run ``make release``.
 

@@ -873,6 +873,8 @@ On 0x0300 two more groups run, because they use the names of its synthesis, whic
 
 Where the spares stand decides a change's timing, so a change list is drawn for one layout. ``eco_spare_flip_flops`` was drawn for the requirements' outline, where ``spare_c0r1`` stands beside the input stage. In the north-south derivative that cluster stands about 760 um south of the input stage. On the layout of f99cabb's flow its timing missed setup there by 0.189 ns (``err_valid`` to ``u_input.ready_q``, whose data net then also ran to the far spares); on the release layout, with the port buffers of the north band spread (Release 3.0: the north-south derivative, Power grid), the same list passes with +0.0006 ns on that path, against +0.406 ns for the layout's worst path without it. It runs on both outlines and must pass. ``eco_spare_flip_flops_north_south`` is the same change drawn for the derivative: it takes ``spare_c0r4``, about 25 um from ``u_input.count_q``, with its own register match, and must pass all three checks there; the layout's worst setup slack stays +0.406 ns. ``eco_spare_flip_flops_far`` is the same change on ``spare_c0r0``, about 1,010 um south of the input stage, which no one would draw: it is the derivative's case whose far spares the timing check must catch. Its base layers and equivalence pass, and the sign-off's timing must fail on a setup path at the slow corner that ends at the input stage or at a taken spare flip-flop (-0.409 ns from ``err_valid`` to ``u_input.ready_q``, 3 endpoints, on the layout of commit 2d55126's flow). The derivative's own lists do not run on the requirements' outline. ``tests/run_eco_cases.sh`` takes the outline from ``SEA_OUTLINE``.
 
+On the recovered outline of release 3.1 (Release 3.1: area recovery), ``spare_c0r1`` stands at the west end of the lower history channel, about 200 um north of ``u_input.count_q`` in the band below the column, across ``hist_o1``. There ``eco_spare_flip_flops`` passes all three checks. The paths through its two taken flip-flops keep at least +1.090 ns of setup at the slow corner on the flow's parasitics of the changed layout (``make change-paths`` on the first build of the outline), and the changed layout's worst setup slack stays the layout's own. On that layout every expectation that rests on timing must keep 50 ps between the changed layout's worst slack and zero (design review F21). After each ``eco-checks`` pass, ``scripts/check_eco_slack.py`` reads the worst setup and hold slack from the sign-off report of the change's timing run and fails when either is under 50 ps, so that check also holds the layout's own hold margin at the fast corner. A change expected to fail its timing would have to miss by 50 ps or more, and none runs on this outline. Release 3.0's table is left as released, with its far-spare pass at +0.0006 ns, and the margin applies from release 3.1 on. The requirements' open net is cured by bridges on the recovered layout too (96.4% of the limit), so it must pass there, which leaves only 3.6% to the limit. ``eco_antenna_open_net_recovered`` joins two spare ``or2_1`` inputs in ``spare_c0r1`` and ``spare_c5r3`` by about 1,570 um of route, and the stage must stop on the router's diode. Two longer nets were tried first on the same layout and cured by bridges alone: 1,823 um between the corner clusters ``spare_c0r0`` and ``spare_c5r3`` (31.4%) and 1,142 um between ``spare_c0r0`` and ``spare_c5r0`` (53.0%). The net from the channel leaves only along the channel or over the macros, which the bridges do not cure. With the spare diode of each cluster on it (``eco_antenna_open_net_recovered_diodes``) the stage must pass.
+
 .. list-table:: Change tests on a base of 0x0300, with the outcome that each must have
    :header-rows: 1
 
@@ -880,56 +882,75 @@ Where the spares stand decides a change's timing, so a change list is drawn for 
      - Target
      - Requirements' outline
      - North-south derivative
+     - Recovered outline (release 3.1)
    * - ``revision_0301_change``, ``revision_0301_checks``
      - ``eco``, ``eco-checks``
      - pass, pass
      - pass, pass
+     - pass, pass, with the margin
    * - ``revision_0301_wrong_rtl``
      - ``eco-equivalence`` against the base's RTL
+     - fail: not equivalent
      - fail: not equivalent
      - fail: not equivalent
    * - ``revision_fcff_change``, ``revision_fcff_checks``
      - ``eco``, ``eco-checks``
      - pass, pass
      - pass, pass
+     - pass, pass, with the margin
    * - ``spare_inverters_change``, ``spare_inverters_checks``
      - ``eco``, ``eco-checks``
      - pass, pass
      - pass, pass
+     - pass, pass, with the margin
    * - ``spare_single_inverter_change``, ``spare_single_inverter_equivalence``
      - ``eco``, ``eco-equivalence``
+     - pass; fail: not equivalent or inconclusive
      - pass; fail: not equivalent or inconclusive
      - pass; fail: not equivalent or inconclusive
    * - ``add_cell_metal``, ``add_cell_all_layers``, ``add_cell_base_layers``
      - ``eco`` in each mode, ``eco-base-layers``
      - fail: refused; pass; fail: base layers
      - fail: refused; pass; fail: base layers
+     - fail: refused; pass; fail: base layers
    * - ``spare_flip_flops_change``
      - ``eco``
+     - pass
      - pass
      - pass
    * - ``spare_flip_flops_checks``
      - ``eco-checks``
      - pass
      - pass
+     - pass, with the margin
    * - ``spare_flip_flops_swapped_match``, ``spare_flip_flops_no_match``
      - ``eco-equivalence``
+     - fail: not equivalent or inconclusive; fail: no register match
      - fail: not equivalent or inconclusive; fail: no register match
      - fail: not equivalent or inconclusive; fail: no register match
    * - ``spare_flip_flops_north_south_change``, ``spare_flip_flops_north_south_checks``
      - ``eco``, ``eco-checks``
      - not run
      - pass, pass
+     - not run
    * - ``spare_flip_flops_far_change``, ``spare_flip_flops_far_checks``
      - ``eco``, ``eco-checks``
      - not run
      - pass; fail on ``eco-timing`` alone, and its log must name a setup miss at the slow corner that ends at the input stage or at a taken spare flip-flop
+     - not run
    * - ``antenna_open_net``, ``antenna_open_net_diodes``
      - ``eco``
      - fail: the router's diode; pass
      - pass (the router's bridges hold the net under its limit; the release run at 08349c7 still expected the diode and failed on it); pass
+     - pass (the router's bridges hold the net at 96.4% of its limit); pass
    * - ``antenna_open_net_north_south``, ``antenna_open_net_north_south_diodes``
      - ``eco``
+     - not run
+     - fail: the router's diode; pass
+     - not run
+   * - ``antenna_open_net_recovered``, ``antenna_open_net_recovered_diodes``
+     - ``eco``
+     - not run
      - not run
      - fail: the router's diode; pass
 
@@ -1060,7 +1081,7 @@ Release 2.0 set ``REVISION`` to 0x0200 by metal alone on the all-layer build of 
 Release 3.0: the north-south derivative
 ---------------------------------------
 
-Release 3.0 is the block for a second chip, which takes the analyzer in a slot beside its servo DSP. There the metrology stream and the setpoint bus arrive from the north, the actuator drive and the consumer of the results lie to the south, and the configuration bus, clocks and test controls come from the west. The function is release 2.2's, bit for bit, with ``REVISION`` 0x0300, and so are the ports, latency, throughput, register map, memories, scan and clock gates. Only the outline and its edges differ from the requirements' block, which stays this checkout's default build. One flow builds both: ``SEA_OUTLINE=west_east`` (the default) or ``SEA_OUTLINE=north_south`` selects the outline in ``flow/settings.tcl``, and every floorplan script finds the macros, ports and units by query.
+Release 3.0 is the block for a second chip, which takes the analyzer in a slot beside its servo DSP. There the metrology stream and the setpoint bus arrive from the north, the actuator drive and the consumer of the results lie to the south, and the configuration bus, clocks and test controls come from the west. The function is release 2.2's, bit for bit, with ``REVISION`` 0x0300, and so are the ports, latency, throughput, register map, memories, scan and clock gates. Only the outline and its edges differ from the requirements' block, which stays this checkout's default build. One flow builds every outline: ``SEA_OUTLINE=west_east`` (the default), ``SEA_OUTLINE=recovered`` (Release 3.1: area recovery) or ``SEA_OUTLINE=north_south`` selects it in ``flow/settings.tcl``, and every floorplan script finds the macros, ports and units by query.
 
 Outline
 ~~~~~~~
@@ -1113,7 +1134,7 @@ Power grid
 
 The grid is the first chip's: Metal1 rails, Metal5 straps over the macros at a pitch of 40 um, and the TopMetal1 straps, 4.0 um wide at a pitch of 75.6 um for each net, which are the block's supply pins and run from north to south over the whole core. The second chip's TopMetal2 straps cover the whole outline at the first chip's pitch, running from west to east, VSS and VDD in turn every 75.6 um. The sign-off feeds the block where they cross a TopMetal1 strap of the same net, 154 points on VSS and 130 on VDD (``signoff/sea_ns_power.toml``, written by ``scripts/write_power_sources.py`` from the grid stage's DEF). TopMetal2 stays the chip's.
 
-The 174 north pins stand at a pitch of 0.96 um over 168 um at the corridor's west end, and the placement stage buffers every port. Legalized, those buffers packed the three rows under the band, 113 of them on the cells of one VDD rail, and drew their current through that rail's via stacks at the two nearest TopMetal1 straps: the release 3.0 run at f99cabb read 1.147% of drop on VDD and 0.938% on VSS there, where the rest of the block stayed below 0.25%, and all 160 cell pins over 0.5% stood in those rows. The placement stage therefore puts each port buffer of the north band below its pin in one of the 16 rows under the band, in turn by the pins' order from west to east, before it legalizes (``port_buffer_band_rows`` in ``flow/settings.tcl``), so that each rail carries about 22 of them. The release run at 08349c7 read 0.230% of drop on VDD, at a port buffer in the band's corner, and 0.249% on VSS, at a clock leaf buffer in the logic, with no cell pin over 0.5%. The requirements' outline has no such band: its pins stand along the west and east edges, one row apart or more, and its setting is 0. ``make release-3.0-ir-map`` draws the drop in the 120 um of rows under the north edge from the sign-off's analysis at 6.667 ns (``runs/ir_north_3_0.png``; dark blue at 0, light blue at 0.25%, yellow at 0.5%, red at 1%).
+The 174 north pins stand at a pitch of 0.96 um over 168 um at the corridor's west end, and the placement stage buffers every port. Legalized, those buffers packed the three rows under the band, 113 of them on the cells of one VDD rail, and drew their current through that rail's via stacks at the two nearest TopMetal1 straps: the release 3.0 run at f99cabb read 1.147% of drop on VDD and 0.938% on VSS there, where the rest of the block stayed below 0.25%, and all 160 cell pins over 0.5% stood in those rows. The placement stage therefore puts each port buffer of the north band below its pin in one of the 16 rows under the band, in turn by the pins' order from west to east, before it legalizes (``port_buffer_band_rows`` in ``flow/settings.tcl``), so that each rail carries about 22 of them. The release run at 08349c7 read 0.230% of drop on VDD, at a port buffer in the band's corner, and 0.249% on VSS, at a clock leaf buffer in the logic, with no cell pin over 0.5%. The requirements' outline has no such band: its pins stand along the west and east edges, one row apart or more, and its setting is 0. ``make release-3.0-ir-map`` draws the drop in the 120 um of rows under the north edge from the sign-off's analysis at 6.667 ns (``runs/ir_north_3_0.png``), with a colour scale in percent of the rail and its worst bin ringed.
 
 Scan, clocks and scan enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1133,15 +1154,341 @@ Release 2.1 closed at +0.643 ns at 6.667 ns on a path inside a multiplier (``ope
 Building release 3.0
 ~~~~~~~~~~~~~~~~~~~~
 
-``make release-3.0`` builds the derivative from a clean checkout and an empty build folder, once it has found the room of Disk room free there:
+Release 3.0 is built from its release commit 3cd03b3, like the older releases (Earlier releases). One flow lays out every outline, so a flow change for another outline could move the derivative's layout (design review F20). ``make release-3.0`` therefore clones the repository at 3cd03b3 into ``build/release-3.0-commit/commit`` and runs that commit's ``make release-3.0 RELEASE_FLAGS=--record`` there, from a clean checkout and an empty build folder, then holds the views that it writes to ``views/manifest_3.0.txt``. At its commit that run does the following:
 
 1. It copies ``rtl/``, ``tb/`` and ``tests/cases`` to ``build/release-3.0/source`` and writes the copy's two design descriptions, one at each clock.
 2. It synthesizes the copy and runs the layout flow with ``SEA_OUTLINE=north_south`` at 6.667 ns to GDS in ``build/release-3.0``, and writes the views as ``make views`` does, the setpoint pin table of Gladewater-SEA integration notes included.
-3. ``signoff run signoff/sea_ns_150.toml`` (6.667 ns, ``signoff/sea_150.limits.toml``) and ``signoff run signoff/sea_ns.toml`` (7.52 ns, ``signoff/sea.limits.toml``) judge the same layout side by side, each whole and then each again with ``--release``. Their ``rebuilt`` check holds the views to those committed in ``views/release_3.0``, which a build of the same commit wrote before the release run (``make release-3.0-build``, then ``make release-3.0-committed-views``).
+3. ``signoff run signoff/sea_ns_150.toml`` (6.667 ns, ``signoff/sea_150.limits.toml``) and ``signoff run signoff/sea_ns.toml`` (7.52 ns, ``signoff/sea.limits.toml``) judge the same layout side by side, each whole and then each again with ``--release``. Their ``rebuilt`` check holds the views to those committed in ``views/release_3.0``.
 4. The own checks run as for the requirements' block (``make whole-checks``): the flow checks, the own checks on the views with the derivative's edges, the four-state check and the formal runs of control mutants 100 and 106 on the copy, the scan enable report with the flow's and the views' parasitics, the metal-only change tests on the routed database from ``REVISION`` 0x0300, the path classes and the power breakdown at both clocks, the open time of the control registers' clock gates, and the input hold table of the derivative.
 5. A manifest of the views is written to ``build/release-3.0/views/manifest.txt``.
 
-``make signoff`` builds the requirements' block from this checkout's RTL in the same way in ``build/sea``, judged by ``signoff/sea_150.toml`` and ``signoff/sea.toml`` against the views committed in ``views/``.
+``make release-3.0-picture`` and ``make release-3.0-ir-map`` draw their pictures from that clone's build. ``make signoff`` builds the requirements' block from this checkout's RTL in the same way in ``build/sea``, judged by ``signoff/sea_150.toml`` and ``signoff/sea.toml`` against the views committed in ``views/``.
+
+Release 3.1: area recovery
+--------------------------
+
+Release 3.1 is the requirements' block in an outline 20% smaller than the one frozen at the RTL freeze, for the cost-down revision of the first chip. Its RTL, function, clocks, edges, pin order and ``REVISION`` (0x0300) are release 3.0's, and so are the testbench and its cases. Only the floorplan and its placement settings differ. ``SEA_OUTLINE=recovered`` selects it in ``flow/settings.tcl``, and ``signoff/sea_area_150.toml`` (6.667 ns) and ``signoff/sea_area.toml`` (7.52 ns) judge it against the limits of ``signoff/sea_area_150.limits.toml`` and ``signoff/sea_area.limits.toml``, which are those of each clock with the die held to at most 1,300,000 um\ :sup:`2`. The requirements' block in its frozen outline stays the default build, and its settings are unchanged.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The table measures the requirements' build in its frozen outline with ``scripts/area_breakdown.py`` on the routed DEF. The build was made at commit b207f4e, whose RTL, constraints, flow and scripts are those of commit 08349c7. Standard cells are counted by the part of their outline that falls in each region, and fill is left out. A history channel is counted from macro edge to macro edge, so it includes its two keep-outs.
+
+.. list-table:: Area of the requirements' block, 1,562.40 x 1,041.60 um
+   :header-rows: 1
+
+   * - Region
+     - Area (um\ :sup:`2`)
+     - Share of the die
+     - Cells (um\ :sup:`2`)
+     - Cell density
+   * - Die-to-core margin (38 sites, 3 rows)
+     - 75,810
+     - 4.7%
+     -
+     -
+   * - Four history macros
+     - 372,722
+     - 22.9%
+     -
+     -
+   * - Two profile macros
+     - 98,977
+     - 6.1%
+     -
+     -
+   * - Two history channels, 92.90 um each
+     - 145,756
+     - 9.0%
+     - 44,841
+     - 30.8%
+   * - Gap between the history pairs, 43.76 um
+     - 34,329
+     - 2.1%
+     - 6,023
+     - 17.5%
+   * - Profile channel, 92.90 um
+     - 38,706
+     - 2.4%
+     - 18,561
+     - 48.0%
+   * - Other keep-outs of the macros (15.12 um)
+     - 47,995
+     - 2.9%
+     -
+     -
+   * - Band below the column, 318 um high, with the west pins at 1.26 um over 286 um
+     - 235,754
+     - 14.5%
+     - 41,634
+     - 17.7%
+   * - Logic east of the column
+     - 577,347
+     - 35.5%
+     - 343,656
+     - 59.5%
+
+The rows hold 944,749 um\ :sup:`2`, of which the standard cells take 456,407 um\ :sup:`2` (48.3%). Two regions are nearly empty: the band below the column, which the placement stage holds to 30% because its nets reach the rest only round the column, and the channels, held to 40%. By kind and by unit the cells are:
+
+.. list-table:: Standard cells of the requirements' block by kind
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Area (um\ :sup:`2`)
+     - Share
+   * - Flip-flops (scan)
+     - 3,432
+     - 218,203
+     - 47.8%
+   * - Logic
+     - 17,912
+     - 169,416
+     - 37.1%
+   * - Repair and port buffers
+     - 3,057
+     - 23,887
+     - 5.2%
+   * - Clock tree
+     - 705
+     - 13,287
+     - 2.9%
+   * - Scan enable tree
+     - 687
+     - 11,120
+     - 2.4%
+   * - Spare cells
+     - 696
+     - 9,275
+     - 2.0%
+   * - Tie cells
+     - 1,112
+     - 8,070
+     - 1.8%
+   * - Clock gates
+     - 101
+     - 3,115
+     - 0.7%
+   * - Diodes
+     - 6
+     - 33
+     - 0.0%
+
+.. list-table:: Standard cells of the requirements' block by unit (um\ :sup:`2`)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area
+     - Flip-flops
+     - Logic
+     - Buffers, trees, ties and gates
+   * - ``u_mac``
+     - 15,685
+     - 205,566
+     - 62,457
+     - 126,576
+     - 16,533
+   * - ``u_post``
+     - 4,957
+     - 108,937
+     - 70,061
+     - 25,761
+     - 13,115
+   * - ``u_history``
+     - 1,842
+     - 30,554
+     - 15,642
+     - 501
+     - 14,411
+   * - ``u_reg_file``
+     - 998
+     - 25,982
+     - 18,670
+     - 3,810
+     - 3,502
+   * - ``u_input``
+     - 1,182
+     - 24,083
+     - 14,156
+     - 5,349
+     - 4,578
+   * - ``u_setpoint``
+     - 621
+     - 19,991
+     - 16,257
+     - 0
+     - 3,734
+   * - ``u_seq``
+     - 1,057
+     - 19,314
+     - 10,291
+     - 6,710
+     - 2,313
+   * - ``u_profile``, ``u_reg_bridge``, resets
+     - 749
+     - 16,240
+     - 10,668
+     - 709
+     - 4,863
+   * - Spare clusters and revision ties
+     - 617
+     - 5,739
+     - 0
+     - 0
+     - 5,739
+
+Logic cells carry flat names, so each is counted in the unit of the first named register that its output reaches, and the script says so. Nearly half of the cell area is flip-flops, which the RTL sets: every register keeps its scan flip-flop, and none can go. The logic is mostly the MAC's twelve multipliers. Repair, both trees, ties and spares take 12.3% together.
+
+Outline
+~~~~~~~
+
+The die is the largest 1.5 to 1 rectangle on the track grid within 1,300,000 um\ :sup:`2`. Its width must be a whole number of 0.48 um sites and its height a whole number of 0.42 um Metal3 tracks, so both are multiples of 21 sites by 16 tracks (10.08 x 6.72 um), and 138 such steps give 1,391.04 x 927.36 um (2,898 sites by 2,208 tracks), 1,289,995 um\ :sup:`2`, 79.3% of the frozen die. The core starts 20 sites and 2 rows from the corner, half the frozen margin, since the margin holds only the pins and no cell: 2,858 sites and 241 rows, 1,371.84 x 910.98 um (1,249,719 um\ :sup:`2`). The synthesized cells (344,642 um\ :sup:`2`), spare cells (9,275 um\ :sup:`2`) and macros (471,699 um\ :sup:`2`) take 66.06% of it, and the floorplan stage and ``make check-utilization`` hold that figure to the band of 65% to 67% (``utilization_band``), as they hold the frozen outline's to 52% to 54%.
+
+Plan of the floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The macros take the same 471,699 um\ :sup:`2` in either outline, so the 337,401 um\ :sup:`2` that the die gives up all comes out of the margin and the rows. The core is 1,372 um wide, under the 1,620 um that two history macros side by side need, so the history stays a west column of two facing pairs, and the profile pair stays centred in the logic east of it, its channel midway between the two history channels. Each region gives up:
+
+.. list-table:: Regions of the two outlines (um\ :sup:`2`)
+   :header-rows: 1
+
+   * - Region
+     - Frozen outline
+     - Recovered outline
+     - Planned cell density
+   * - Die-to-core margin
+     - 75,810 (38 sites, 3 rows)
+     - 40,276 (20 sites, 2 rows)
+     - none
+   * - History channels
+     - 2 x 72,878 (92.90 um)
+     - the same
+     - 50% (40% before)
+   * - Gap between the history pairs
+     - 34,329 (43.76 um, 3 rows)
+     - 25,433 (32.42 um, no row)
+     - none
+   * - Profile channel
+     - 38,706
+     - the same
+     - as placed
+   * - Band below the column
+     - 235,754 (318 um high)
+     - 160,192 (200 um high)
+     - 70% (30% before)
+   * - Logic east of the column
+     - 577,347 (744 um wide)
+     - 360,110 (572 um wide)
+     - about 78%
+
+The channels keep their width, because it follows from their horizontal tracks. In the frozen outline's global route, a cut across the upper history channel near its mouth is crossed by about 380 wires on Metal3 and Metal5, where the channel's 92.90 um hold 446 tracks after the router's adjustments (about 4.8 a um). A channel of 20 rows (77.76 um once snapped) would hold about 373, fewer than the wires. The gap between the history pairs closes to the two keep-outs of 15.12 um, so that it holds no row: between the backs of two macros a cell reaches the logic only round a macro, and the first trials of this outline placed squarer registers of the input stage there, whose scan enable leaf was then legalized 155 um away across ``hist_e1``. The 11.3 um that the gap gives up go to the band below the column. The band then holds the west pins, 226 slots at 0.84 um (two Metal3 tracks) from 12.18 to 203.70 um, where the frozen outline had 1.26 um. That pitch is the tightest that the pin stage allows, and the band's 200 um leave it 8 um to spare.
+
+With the cells of the frozen layout (456,407 um\ :sup:`2`, the flip-flops and the MAC's multipliers fixed by the RTL) the recovered rows are 71% full, against 48%. The band and the channels must therefore take their share of the logic, which the placement stage allows at 70% and 50%, and the logic east of the column rises to about 78% of its area. The routability estimate reads the frozen layout's global route region by region (horizontal and vertical track use, and Metal5 and TopMetal1 over the macros, where Metal1 to Metal4 are blocked):
+
+.. list-table:: Track use at global route, frozen outline and the chosen trial of the recovered outline
+   :header-rows: 1
+
+   * - Region
+     - Frozen: horizontal, vertical
+     - Recovered: horizontal, vertical
+   * - History channels
+     - 68%, 54%
+     - 74%, 58%
+   * - Profile channel
+     - 61%, 57%
+     - 66%, 58%
+   * - Band below the column
+     - 56%, 48%
+     - 71%, 55%
+   * - Logic east of the column
+     - 56%, 58%
+     - 61%, 61%
+   * - Over the history macros: Metal5, TopMetal1
+     - 64%, 68%
+     - 63%, 73%
+   * - Over the profile macros: Metal5, TopMetal1
+     - 60%, 71%
+     - 59%, 75%
+
+The nets that cross the macros keep their count, since the RTL and the column are the same: the weights leave the profile channel for the twelve multipliers round it, the history read and write nets leave their channels at the east mouths, the stall copies reach the macros' enables from the sequencer, and the setpoint bus runs from west to east through the band. Over the macros only Metal5 (horizontal) and TopMetal1 (vertical) are free, and in the frozen layout they stood at 64% and 68% over the history. The estimate was therefore that the macros would carry their nets, that the band and the east logic would rise by about the rise of their cell density, and that the channels' mouths, which carry every history net and now the local nets of a fuller channel too, would be the first place to overflow. The trials below bear that out: the chosen trial's track use over the macros stayed within 5 points of the frozen layout's, and the place that stops a smaller outline is the mouth of the lower history channel.
+
+Placement and clock tree settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The recovered outline places at a target density of 0.75 in both placement stages, routability-driven in the timing-driven placement, with the band below the column held to 70% and each history channel to 50% (``flow/settings.tcl``). Without routability-driven placement the first trial placed at a uniform 77% and its timing repair legalized cells far enough to raise the half-perimeter wire by 53%, after which global routing stopped with 44,332 tracks of overflow. The full rows also move a buffer further when it is legalized, so the clock tree's slew guard is 25 ps (10 ps in the frozen outline) and the SRAM clock's 20 ps (10 ps), and each scan enable leaf buffer starts at the load nearest the centre of its group rather than at the centre, which can fall on a macro. The frozen outline keeps its settings, and its build at the commit of these settings wrote the same routed DEF, netlist and views as before them.
+
+Synthesis is shared by the three outlines and is unchanged. The repair and port buffers are 4.9% of the cell area and the clock tree 2.9%, and 48% is flip-flops, so area mapping or a leaner repair could take at most a few percent of the cells. The chosen outline closes without them, and the outline is set by the area goal, not by the cells.
+
+Trials
+~~~~~~
+
+Each trial ran the flow at 6.667 ns at the slow corner to global route and was judged there (run record Release 3.1: area recovery). Trials 1 to 4 set the settings named in the table in place of the flow's while they ran. The chosen trial's settings are the ones in ``flow/settings.tcl``, and trial 5 runs from them with ``SEA_RECOVERED_STEPS=136``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Settings that differ from the chosen ones
+     - Worst setup after placement
+     - Global route
+   * - 1
+     - no routability-driven placement, band 60%, channels 40%, gap 41.58 um, the frozen outline's clock guards
+     - -0.59 ns
+     - 263 gcell edges over capacity after the first round; each round's blockages then pushed cells out of full rows, to 1,975 edges and then 44,332 tracks of overflow, where the router stopped
+   * - 2a, 2b
+     - band 60%, channels 40%, gap 41.58 um, the frozen outline's clock guards; 2b with the profile pair flush with the east edge of the core
+     - -1.14 ns, -0.98 ns
+     - not reached: the clock tree stage stopped on an SRAM clock edge of 0.123 ns (limit 0.12 ns) and on a clock pin edge of 0.152 ns (limit 0.15 ns)
+   * - 2c
+     - channels 55%, gap 41.58 um, the frozen outline's clock guards
+     - +0.54 ns
+     - 29 gcell edges over capacity, in the corridor between the column and the profile pair
+   * - 3a, 3b
+     - channels 55%, gap 41.58 um; 3a with the profile pair flush with the east edge
+     - -1.31 ns, +0.54 ns
+     - 3a not reached: squarer registers stood in the gap's rows and the clock tree stage stopped on a scan enable pin 237 um from its leaf; 3b 167 gcell edges over capacity at the mouth of the lower history channel
+   * - 4a, 4b
+     - channels 40%; 4b with the profile pair flush with the east edge
+     - +0.32 ns, +0.53 ns
+     - 3 and 1 gcell edges over capacity
+   * - chosen
+     - none
+     - +0.44 ns
+     - no edge over capacity after two rounds; setup +0.177 ns at global route and +0.413 ns routed, on the flow's parasitics
+   * - 5
+     - a die of 136 steps, 1,370.88 x 913.92 um (1,252,883 um\ :sup:`2`, 3% smaller), with 237 rows
+     - +0.42 ns
+     - 19 gcell edges over capacity after the first round and 278 after the last, at the mouth of the lower history channel and in the corridor beside the profile pair; the register class then reads -2.372 ns on the route estimate
+   * - 6
+     - channels of 75.6 um (20 rows)
+     - +0.36 ns
+     - 1 gcell edge over capacity, in the band below the column
+
+The chosen trial is the recovered outline: with the chosen settings it routes, with 0 router violations, 0 DRC markers and LVS clean in a sign-off run of its routed layout, and the next smaller die on the grid does not route. The mouth of the lower history channel limits the outline, since every read and write net of ``hist_e1`` and ``hist_o1`` leaves there, beside the corridor that the profile pair leaves to the column. Trial 6 narrowed both history channels to 20 rows (77.76 um once snapped), which gave the band below the column 30 um more, and still left a gcell edge over capacity in the band, so the channels keep the 24 rows that their horizontal track count asks for.
+
+Pins, power grid and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins keep the requirements' edges and order: west ``err_*`` then ``sp_in``, east ``res_*`` then ``sp_out``, each ``sp_out`` bit level with its ``sp_in`` bit, south the register port, clocks, resets and scan. The side pins stand at 0.84 um from 12.18 to 203.70 um (``doc/setpoint_pins_3_1.rst`` and the views' pin order). The grid is the frozen outline's, pitched again from the recovered core: Metal1 rails, Metal5 straps over the macros at 40 um, and TopMetal1 straps of 4.0 um at 75.6 um for each net, which is the chip's TopMetal2 pitch. The same power in 79% of the area raises the current density by about a quarter, and the straps keep the static drop far inside the 3% of the limits (0.236% in the release run, run record Release 3.1: area recovery). The sign-off feeds the block at 114 points on VSS and 108 on VDD where the chip's straps cross the block's (``signoff/sea_area_power.toml``, written by ``scripts/write_power_sources.py`` from the recovered grid stage's DEF). The 24 spare clusters stand on the 6 x 4 grid of the frozen outline spread over the recovered core, with tiles of 228.6 x 227.7 um, and the farthest row site lies 226.8 um from a cluster, round the macros.
+
+Change tests
+~~~~~~~~~~~~
+
+The change tests run on the recovered layout with the outcomes of Metal-only changes, in its own column of the table there. Every outcome that rests on timing keeps 50 ps from zero on this layout (design review F21), and the recovered outline has its own open net for the router's diode.
+
+Building release 3.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make release-3.1`` builds the recovered block from a clean checkout and an empty build folder, once it has found the room of Disk room free there:
+
+1. It copies ``rtl/``, ``tb/`` and ``tests/cases`` to ``build/release-3.1/source`` and writes the copy's two design descriptions, one at each clock.
+2. It synthesizes the copy and runs the layout flow with ``SEA_OUTLINE=recovered`` at 6.667 ns to GDS in ``build/release-3.1``, and writes the views, with the setpoint pin table ``doc/setpoint_pins_3_1.rst``.
+3. ``signoff run signoff/sea_area_150.toml`` (6.667 ns) and ``signoff run signoff/sea_area.toml`` (7.52 ns) judge the same layout side by side, each whole and then each again with ``--release``. Their ``rebuilt`` check holds the views to those committed in ``views/release_3.1``.
+4. The own checks run as for the requirements' block (``make whole-checks``), with the recovered outline's edges, change tests and input hold table (``doc/input_hold_table_3_1.rst``).
+5. A manifest of the views is written to ``build/release-3.1/views/manifest.txt``, which ``make release-3.1-committed-views`` copies to ``views/manifest_3.1.txt``.
+
+``make release-3.1-faults`` plants the faults of the own checks in copies of the build's views, ``make release-3.1-picture`` draws ``runs/layout_3_1.png`` from the GDS of its views, and ``make release-3.1-ir-map`` draws the supply drop of the whole block at 6.667 ns (``runs/ir_3_1.png``).
 
 Disk room
 ---------
@@ -1154,14 +1501,14 @@ Each long run checks the free space of its build folder before it starts and sto
    * - Run
      - Peak of its build folder
      - Free space it asks for
-   * - ``make release-3.0``
-     - 4.02 GiB (4,121 MiB) at commit 08349c7
+   * - ``make release-3.1``
+     - 3.30 GiB (3,376 MiB) at commit a995aba, 3.30 GiB (3,376 MiB) at 930f9cd
      - 8 GiB
    * - ``make signoff``
-     - 3.96 GiB (4,052 MiB) at commit 08349c7
+     - 3.96 GiB (4,052 MiB) at commit 08349c7, 3.48 GiB (3,559 MiB) at a995aba
      - 8 GiB
    * - ``make release-X`` from its commit
-     - 3.63 GiB for ``make release-2.2`` (with release 2.1 rebuilt inside it) and 1.65 GiB for ``make release-1.2``, both at commit 720d76c; release 2.0's folder held 5.8 GiB at the end of an earlier run, whose commit keeps every change case's databases
+     - 3.60 GiB (3,683 MiB) for ``make release-3.0`` at commit 930f9cd (4.02 GiB, 4,121 MiB, for its own run at 08349c7); 3.63 GiB for ``make release-2.2`` (with release 2.1 rebuilt inside it) and 1.65 GiB for ``make release-1.2``, both at commit 720d76c, and 3.62 GiB (3,710 MiB) and 1.60 GiB (1,634 MiB) at a995aba; release 2.0's folder held 5.8 GiB at the end of an earlier run, whose commit keeps every change case's databases
      - 12 GiB
    * - ``make eco-tests``
      - 675 MiB in the release 3.0 run and 575 MiB in ``make signoff``, at commit 08349c7

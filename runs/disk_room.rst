@@ -6,7 +6,7 @@ Design review F15: the release 3.0 run at f99cabb lost 7 of its 18 change test e
 Peaks
 -----
 
-``scripts/watch_disk.sh FOLDER PID LOG`` sampled each build folder with ``du`` every 30 s (the change tests' folder every 15 s) while its run lived, and wrote the peak. A file written and removed between two samples is not seen.
+``scripts/watch_disk.sh FOLDER PID LOG`` sampled each build folder with ``du`` every 30 s (the change tests' folder every 15 s; the runs at a995aba and 930f9cd every 60 s) while its run lived, and wrote the peak. A file written and removed between two samples is not seen.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,24 @@ Peaks
    * - ``make release-3.0 RELEASE_FLAGS=--record``, clean clone
      - 08349c7
      - 4,121 MiB; its change tests' folder 675 MiB
+   * - ``make release-3.1 RELEASE_FLAGS=--record``, clean clone (the run that failed on its manifest)
+     - a995aba
+     - 3,376 MiB
+   * - ``make signoff RELEASE_FLAGS=--record``, clean clone
+     - a995aba
+     - 3,559 MiB
+   * - ``make release-3.0``, release 3.0 from its commit 3cd03b3, clean clone
+     - a995aba
+     - 3,684 MiB
+   * - ``make release-1.2``, clean clone
+     - a995aba
+     - 1,634 MiB
+   * - ``make release-2.2``, clean clone
+     - a995aba
+     - 3,710 MiB
+   * - ``make release-3.1 RELEASE_FLAGS=--record``, ``make signoff RELEASE_FLAGS=--record`` and ``make release-3.0``, clean clones
+     - 930f9cd
+     - 3,376 MiB, 3,559 MiB and 3,683 MiB
 
 Each change case held about 412 MiB before its databases were removed (a probe at 2d55126 that kept them). With the removal, the change tests' folder holds one case's databases at a time and the logs and reports of the rest.
 
@@ -49,5 +67,13 @@ On a tmpfs of 1 GiB linked as ``build/`` in a clean clone at commit 08349c7, eac
     make release-2.2 (exit 2, 0.39 s): FREE SPACE FAIL: make release-2.2 needs 12 GiB free in build/release-2.2-commit (/var/cache/sea-small/release-2.2-commit), which has 1 GiB; ...
     make release-1.2 (exit 2, 0.41 s): FREE SPACE FAIL: make release-1.2 needs 12 GiB free in build/release-1.2-commit (/var/cache/sea-small/release-1.2-commit), which has 1 GiB; ...
     make eco-tests   (exit 2, 0.45 s): FREE SPACE FAIL: make eco-tests needs 2 GiB free in build/eco (/var/cache/sea-small/eco), which has 1 GiB; ...
+
+At commit 930f9cd, in the same way, the new ``make release-3.1`` and ``make release-3.0``, which now builds release 3.0 from its commit, stopped too:
+
+.. code-block:: text
+
+    make release-3.1 (exit 2, 1.33 s): FREE SPACE FAIL: make release-3.1 needs 8 GiB free in build (/var/cache/sea-small), which has 1 GiB; free room there (remove stale build folders) and run again
+    make release-3.0 (exit 2, 0.79 s): FREE SPACE FAIL: make release-3.0 needs 12 GiB free in build/release-3.0-commit (/var/cache/sea-small/release-3.0-commit), which has 1 GiB; ...
+
 
 ``scripts/check_free_space.sh`` also fails on a figure that is not a whole number (``FREE SPACE FAIL: the room needed for test is 'x', not a whole number of GiB``) and on a ``df`` line that it cannot read. Before the runs of this record, the stale build folders of earlier work were removed, which took the disk from 47 GiB to 115 GiB free.

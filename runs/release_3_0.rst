@@ -303,7 +303,7 @@ Release 3.0 finished: chain ends, the north band's drop and the change tests
 
 A reading of the release at f99cabb raised findings F15 to F18 (Gladewater-SEA design review). The flow changed for two of them, F16 and F18, which move both outlines' layouts or the derivative's alone; F17 changed the change tests and F15 the build.
 
-**The north band's drop (F18).** The drop analysis of ``signoff/sea_ns_150.toml`` (``signoff run ... --only power,ir``), run again on ``make route SEA_OUTLINE=north_south`` at commit 720d76c, whose flow is f99cabb's, gave the release run's figures again: 1.147% on VDD at ``FILLER_402_0`` (13.0, 1,538.5 um) and 0.938% on VSS, 160 VDD pins and 182 VSS pins over 0.5%, all in the rows under the north pins. Those pins stand at a pitch of 0.96 um from x = 13.44 to 181.44 um, and their 174 port buffers had been legalized into the three rows beneath, 113 of them on the cells of one VDD rail (y 1,538.5 um) and 46 and 15 on the two beside it. Along that rail the voltage read 1.18624 V at x = 13 um and 1.18880 V at the VDD strap at x = 57.6 um, so 11.2 mV of the 13.8 mV of drop stood at the strap crossing itself, in the via stack from Metal1 to TopMetal1 and the strap above it, and 2.6 mV along the rail: the current of one rail's 113 buffers met one via stack. The placement stage now puts each port buffer of the north band below its pin in one of the 16 rows under the band, in turn by the pins' order from west to east, before legalization, so that each of the eight VDD rails there carries about 22. On a probe build of that flow (``make route SEA_OUTLINE=north_south`` with the change, the same analysis) the drop fell to 0.230% on VDD, at ``FILLER_400_0`` in the band's corner, and 0.249% on VSS, at a clock leaf buffer in the logic, with no pin over 0.5%. The maps below show the band's 120 um of rows under the north edge, 252 um from the west edge, before and after (``make release-3.0-ir-map``; dark blue at 0, light blue at 0.25%, yellow at 0.5%, red at 1%):
+**The north band's drop (F18).** The drop analysis of ``signoff/sea_ns_150.toml`` (``signoff run ... --only power,ir``), run again on ``make route SEA_OUTLINE=north_south`` at commit 720d76c, whose flow is f99cabb's, gave the release run's figures again: 1.147% on VDD at ``FILLER_402_0`` (13.0, 1,538.5 um) and 0.938% on VSS, 160 VDD pins and 182 VSS pins over 0.5%, all in the rows under the north pins. Those pins stand at a pitch of 0.96 um from x = 13.44 to 181.44 um, and their 174 port buffers had been legalized into the three rows beneath, 113 of them on the cells of one VDD rail (y 1,538.5 um) and 46 and 15 on the two beside it. Along that rail the voltage read 1.18624 V at x = 13 um and 1.18880 V at the VDD strap at x = 57.6 um, so 11.2 mV of the 13.8 mV of drop stood at the strap crossing itself, in the via stack from Metal1 to TopMetal1 and the strap above it, and 2.6 mV along the rail: the current of one rail's 113 buffers met one via stack. The placement stage now puts each port buffer of the north band below its pin in one of the 16 rows under the band, in turn by the pins' order from west to east, before legalization, so that each of the eight VDD rails there carries about 22. On a probe build of that flow (``make route SEA_OUTLINE=north_south`` with the change, the same analysis) the drop fell to 0.230% on VDD, at ``FILLER_400_0`` in the band's corner, and 0.249% on VSS, at a clock leaf buffer in the logic, with no pin over 0.5%. The maps below show the band's 120 um of rows under the north edge, 252 um from the west edge, before and after (``make release-3.0-ir-map``), each with its colour scale in percent of the rail and its worst bin ringed (design review F22):
 
 .. image:: ir_north_3_0_f99cabb.png
    :alt: Drop in the north rows of the layout of f99cabb's flow, red in the top rows under the pins
@@ -311,7 +311,7 @@ A reading of the release at f99cabb raised findings F15 to F18 (Gladewater-SEA d
 .. image:: ir_north_3_0.png
    :alt: Drop in the north rows of the release layout, blue throughout
 
-``runs/ir_north_3_0_f99cabb.png`` was drawn from the analysis of the probe at 720d76c (``make release-3.0-ir-map IR_MAP_SOURCE=...``), and ``runs/ir_north_3_0.png`` from the release run below.
+``runs/ir_north_3_0_f99cabb.png`` was drawn from the analysis of the probe at 720d76c (``make release-3.0-ir-map IR_MAP_SOURCE=... IR_MAP_PICTURE=...``). For the scale the probe was built and analysed again in the same way at 720d76c, beside the runs of record at a995aba, and gave the same figures (1.147% on VDD at ``FILLER_402_0``, 0.938% on VSS, 182 VSS pins over 0.5%). ``runs/ir_north_3_0.png`` is drawn from the sign-off run at 6.667 ns of ``make release-3.0`` at 930f9cd, which built release 3.0 from its commit 3cd03b3 (0.230% on VDD at ``FILLER_400_0``).
 
 **Chain ends (F16).** The stitch had ended four chains of the derivative on setpoint stage flip-flops (bits 7 and 22 after the first stage, 71 and 74 after the second) and one of the requirements' build. It now finds the 256 stage flip-flops by their connections and ends every chain on its last flip-flop that is neither a stage nor a synchronizer first stage. The setpoint check, back to its first rule, fails on the layout of f99cabb's flow (``SETPOINT FAIL: 4 of 128 bits``: bits 7 and 22 reach a flop and a port after their first stage, 71 and 74 two ports after the second) and passes on the new layouts of both outlines.
 

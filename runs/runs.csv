@@ -108,3 +108,20 @@ this checkout at 6.667 ns,signoff_record.rst,all-layer build,slow,0.161,0,0.250,
 this checkout at 6.667 ns,signoff_record.rst,all-layer build,fast,1.861,0,0.076,none at global route,0,928106,make signoff at 08349c7
 this checkout at 7.52 ns,signoff_record.rst,all-layer build,slow,1.014,0,0.250,none at global route,0,928106,make signoff at 08349c7
 this checkout at 7.52 ns,signoff_record.rst,all-layer build,fast,2.714,0,0.076,none at global route,0,928106,make signoff at 08349c7
+release 3.1 trial 1,release_3_1.rst,global route (stopped),slow,-1.365,-43.77,0.030,"263 edges, then 44,332 tracks",not routed,909664,recovered outline; no routability-driven placement; band 60%; channels 40%
+release 3.1 trial 2a,release_3_1.rst,clock tree (stopped),slow,-1.14,-26.08,not timed,not routed,not routed,909753,SRAM clock slew 0.123 ns over 0.12 ns
+release 3.1 trial 2b,release_3_1.rst,clock tree (stopped),slow,-0.98,-21.77,not timed,not routed,not routed,910136,profile pair flush east; clock pin slew 0.152 ns over 0.15 ns
+release 3.1 trial 2c,release_3_1.rst,global route (stopped),slow,-0.122,-0.67,0.084,29 edges,not routed,909164,channels 55%; gap 41.58 um
+release 3.1 trial 3a,release_3_1.rst,clock tree (stopped),slow,-1.31,-32.82,not timed,not routed,not routed,909824,profile pair flush east; squarer registers in the gap; scan enable pin 237 um from its leaf
+release 3.1 trial 3b,release_3_1.rst,global route (stopped),slow,0.024,0,0.063,167 edges,not routed,909140,channels 55%; gap 41.58 um
+release 3.1 trial 4a,release_3_1.rst,global route (stopped),slow,-0.385,-5.37,0.089,3 edges,not routed,907480,channels 40%
+release 3.1 trial 4b,release_3_1.rst,global route (stopped),slow,-0.228,-3.34,0.081,1 edge,not routed,909080,channels 40%; profile pair flush east
+release 3.1 chosen trial,release_3_1.rst,global route,slow,-0.155,-0.53,0.103,none after 3 rounds,0,908817,setup before the stage's repair; +0.177 ns after it
+release 3.1 trial 5,release_3_1.rst,global route (stopped),slow,-0.769,-14.52,0.038,278 edges,not routed,909788,SEA_RECOVERED_STEPS=136: 1370.88 x 913.92 um
+release 3.1 trial 6,release_3_1.rst,global route (stopped),slow,-1.146,-29.58,0.123,1 edge,not routed,909566,history channels of 20 rows
+release 3.1 at 6.667 ns,signoff_record.rst,release,slow,0.400,0,0.225,none at global route,0,926542,make release-3.1 at a995aba; recovered outline 1391.04 x 927.36 um
+release 3.1 at 6.667 ns,signoff_record.rst,release,fast,1.967,0,0.064,none at global route,0,926542,make release-3.1 at a995aba
+release 3.1 at 7.52 ns,signoff_record.rst,release,slow,1.253,0,0.225,none at global route,0,926542,make release-3.1 at a995aba
+release 3.1 at 7.52 ns,signoff_record.rst,release,fast,2.820,0,0.064,none at global route,0,926542,make release-3.1 at a995aba
+this checkout at 6.667 ns,signoff_record.rst,all-layer build,slow,0.161,0,0.250,none at global route,0,928106,make signoff at a995aba; requirements' frozen outline; same figures as at 08349c7
+this checkout at 6.667 ns,signoff_record.rst,all-layer build,fast,1.861,0,0.076,none at global route,0,928106,make signoff at a995aba

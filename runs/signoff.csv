@@ -71,6 +71,35 @@ sea_2_2_150,setup_slack_ns,0.642749
 sea_2_2_150,synth_cells,22434
 sea_2_2_150,timed_endpoints,19563
 sea_2_2_150,wire_length_um,1.91693e+06
+sea_area,bench_cycles_per_point,249
+sea_area,cell_area_um2,454843
+sea_area,core_area_um2,1.24972e+06
+sea_area,die_area_um2,1.28999e+06
+sea_area,excepted_endpoints,4669
+sea_area,exceptions,19
+sea_area,hold_slack_ns,0.063904
+sea_area,max_delays_ns,67.52
+sea_area,period_ns,7.52
+sea_area,power_mw,49.3865
+sea_area,setup_slack_ns,1.25298
+sea_area,synth_cells,22066
+sea_area,timed_endpoints,19603
+sea_area,wire_length_um,1.79085e+06
+sea_area_150,bench_cycles_per_point,249
+sea_area_150,cell_area_um2,454843
+sea_area_150,core_area_um2,1.24972e+06
+sea_area_150,die_area_um2,1.28999e+06
+sea_area_150,energy_per_point_nj,91.7064
+sea_area_150,excepted_endpoints,4669
+sea_area_150,exceptions,19
+sea_area_150,hold_slack_ns,0.063904
+sea_area_150,max_delays_ns,66.667
+sea_area_150,period_ns,6.667
+sea_area_150,power_mw,55.242
+sea_area_150,setup_slack_ns,0.399982
+sea_area_150,synth_cells,22066
+sea_area_150,timed_endpoints,19603
+sea_area_150,wire_length_um,1.79085e+06
 sea_ns,bench_cycles_per_point,249
 sea_ns,cell_area_um2,456358
 sea_ns,core_area_um2,1.55637e+06
