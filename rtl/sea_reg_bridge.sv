@@ -29,6 +29,7 @@ module sea_reg_bridge (
   localparam logic [1:0] BRIDGE_DONE = 2'd2;
 
   logic        port_request_q;
+  logic        request_dropped_q;
   logic [1:0]  bridge_state_q;
   logic        bridge_request_q;
   logic        reg_ack_q;
@@ -51,11 +52,15 @@ module sea_reg_bridge (
   );
 
   // Start only once the core's acknowledge of the last access is seen low
-  assign start = (bridge_state_q == BRIDGE_IDLE) & port_request_q & ~acknowledge_seen;
+  // After a configuration reset, a held reg_req can belong to an access that was already acknowledged,
+  // and its master may then drop it and change the fields at any edge. reg_req itself is read at the
+  // start and at the acknowledge for this reason, and a repeat whose request drops ends unacknowledged.
+  assign start = (bridge_state_q == BRIDGE_IDLE) & port_request_q & reg_req & ~acknowledge_seen;
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       port_request_q <= 1'b0;
+      request_dropped_q <= 1'b0;
       bridge_state_q <= BRIDGE_IDLE;
       bridge_request_q <= 1'b0;
       reg_ack_q <= 1'b0;
@@ -66,13 +71,20 @@ module sea_reg_bridge (
           if (start) begin
             bridge_state_q <= BRIDGE_WAIT;
             bridge_request_q <= 1'b1;
+            request_dropped_q <= 1'b0;
           end
         end
         BRIDGE_WAIT: begin
           if (acknowledge_seen) begin
-            bridge_state_q <= BRIDGE_DONE;
             bridge_request_q <= 1'b0;
-            reg_ack_q <= 1'b1;
+            if (reg_req & ~request_dropped_q) begin
+              bridge_state_q <= BRIDGE_DONE;
+              reg_ack_q <= 1'b1;
+            end else begin
+              bridge_state_q <= BRIDGE_IDLE;
+            end
+          end else if (!reg_req) begin
+            request_dropped_q <= 1'b1;
           end
         end
         default: begin
