@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export SEA_CLK_PERIOD_NS ?= 6.667
 
 # Outline of the layout: west_east, the requirements' block in its frozen outline, recovered, the same
-# block 20% smaller for release 3.1 (Gladewater-SEA specification, Release 3.1: area recovery), or
+# block 20% smaller since release 3.1 (Gladewater-SEA specification, Release 3.1: area recovery), or
 # north_south, the derivative of release 3.0 for the second chip (Gladewater-SEA specification,
 # Release 3.0: the north-south derivative)
 export SEA_OUTLINE ?= west_east
@@ -411,7 +411,7 @@ pin-order:
 
 # Whole builds: this checkout's RTL laid out whole and signed off at both clocks
 # make signoff lays the RTL out in the requirements' frozen outline (west to east) in build/sea, and
-# make release-3.1 in the recovered outline in build/release-3.1. Each copies
+# make release-3.2 in the recovered outline in build/release-3.2. Each copies
 # the RTL, the bench and the cases to WHOLE_DIR/source with two design descriptions, one at each
 # clock, takes the copy to GDS at 6.667 ns, writes the views, runs both whole sign-off runs and
 # their --release runs, and every own check. Every part runs even when an earlier one fails.
@@ -536,55 +536,66 @@ whole-committed-views:
 	@mkdir -p views
 	cp $(filter %.lef %.lib %.sdc %.csv,$(subst $(VIEWS_DIR)/,build/sea/views/,$(VIEWS))) views/
 
-# Release 3.1: the requirements' block in the recovered outline, 20% smaller than the frozen one
-# make release-3.1 builds it from a clean checkout and an empty build folder as a whole build of
+# Release 3.2: the requirements' block in the recovered outline, 20% smaller than the frozen one
+# make release-3.2 builds it from a clean checkout and an empty build folder as a whole build of
 # this checkout's RTL with SEA_OUTLINE=recovered, judged by signoff/sea_area_150.toml (6.667 ns)
 # and signoff/sea_area.toml (7.52 ns), and writes a manifest of its views.
-ROOM_RELEASE_3_1_GIB ?= 8
-R31_DIR := build/release-3.1
-R31_BUILD := WHOLE_DIR=$(R31_DIR) WHOLE_CONFIG=$(DESIGN)_area SEA_OUTLINE=recovered WHOLE_LABEL="release 3.1" \
-    PIN_ORDER_RST=doc/setpoint_pins_3_1.rst INPUT_HOLD_TABLE=doc/input_hold_table_3_1.rst
+ROOM_RELEASE_3_2_GIB ?= 8
+R32_DIR := build/release-3.2
+R32_BUILD := WHOLE_DIR=$(R32_DIR) WHOLE_CONFIG=$(DESIGN)_area SEA_OUTLINE=recovered WHOLE_LABEL="release 3.2" \
+    PIN_ORDER_RST=doc/setpoint_pins_3_2.rst INPUT_HOLD_TABLE=doc/input_hold_table_3_2.rst
 
-.PHONY: release-3.1 release-3.1-build release-3.1-faults release-3.1-picture release-3.1-ir-map release-3.1-committed-views
+.PHONY: release-3.2 release-3.2-build release-3.2-faults release-3.2-picture release-3.2-ir-map release-3.2-committed-views
 
-release-3.1:
+release-3.2:
 	@test -z "$$(git status --porcelain)" || { echo "RELEASE FAIL: the checkout has changes"; exit 1; }
 	mkdir -p build && chmod -R u+w build/.
 	find build/ -mindepth 1 -delete
-	$(call check_room,build,$(ROOM_RELEASE_3_1_GIB),make release-3.1)
+	$(call check_room,build,$(ROOM_RELEASE_3_2_GIB),make release-3.2)
 	status=0; \
-	$(MAKE) whole-build $(R31_BUILD) || status=1; \
-	python3 scripts/write_manifest.py $(R31_DIR)/signoff-150/report.json $(R31_DIR)/views/manifest.txt \
-	    $(subst $(VIEWS_DIR)/,$(R31_DIR)/views/,$(VIEWS)) --kit $(KIT_FILES) || status=1; \
+	$(MAKE) whole-build $(R32_BUILD) || status=1; \
+	python3 scripts/write_manifest.py $(R32_DIR)/signoff-150/report.json $(R32_DIR)/views/manifest.txt \
+	    $(subst $(VIEWS_DIR)/,$(R32_DIR)/views/,$(VIEWS)) --kit $(KIT_FILES) || status=1; \
 	if [ $$status -ne 0 ]; then echo "RELEASE FAIL"; exit 1; fi; \
-	echo "RELEASE PASS: release 3.1 views and manifest in $(R31_DIR)/views"
+	echo "RELEASE PASS: release 3.2 views and manifest in $(R32_DIR)/views"
 
 # The recovered block's build without the clean checkout and the manifest
-release-3.1-build:
-	rm -rf $(R31_DIR)
-	$(call check_room,build,$(ROOM_RELEASE_3_1_GIB),make release-3.1-build)
-	$(MAKE) whole-build $(R31_BUILD)
+release-3.2-build:
+	rm -rf $(R32_DIR)
+	$(call check_room,build,$(ROOM_RELEASE_3_2_GIB),make release-3.2-build)
+	$(MAKE) whole-build $(R32_BUILD)
 
-release-3.1-faults:
-	$(MAKE) whole-faults $(R31_BUILD)
+release-3.2-faults:
+	$(MAKE) whole-faults $(R32_BUILD)
 
-# Layout picture of release 3.1, drawn from the GDS of its views with nothing built first
-release-3.1-picture:
-	klayout -zz -r flow/layout_image.py -rd gds_file=$(R31_DIR)/views/$(DESIGN).gds -rd image_file=runs/layout_3_1.png \
+# Layout picture of release 3.2, drawn from the GDS of its views with nothing built first
+release-3.2-picture:
+	klayout -zz -r flow/layout_image.py -rd gds_file=$(R32_DIR)/views/$(DESIGN).gds -rd image_file=runs/layout_3_2.png \
 	    -rd width=900 -rd layer_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 
 # Maps of the static supply drop, drawn from the drop analysis of a sign-off run at 6.667 ns with
-# nothing built first: release 3.1's whole block, and the north band of release 3.0 from its
+# nothing built first: release 3.2's whole block, and the north band of release 3.0 from its
 # commit's build; the supply is the typical corner's 1.2 V, at which the analysis runs
 IR_SUPPLY_V := 1.2
-release-3.1-ir-map:
-	python3 scripts/ir_map.py $(R31_DIR)/signoff-150/ir runs/ir_3_1.png --vdd $(IR_SUPPLY_V) --band whole --scale-max 0.5
+release-3.2-ir-map:
+	python3 scripts/ir_map.py $(R32_DIR)/signoff-150/ir runs/ir_3_2.png --vdd $(IR_SUPPLY_V) --band whole --scale-max 0.5
 
-# Copy the small text views of release 3.1 and its manifest into views/release_3.1, to be committed
-release-3.1-committed-views:
-	@mkdir -p views/release_3.1
-	cp $(filter %.lef %.lib %.sdc %.csv,$(subst $(VIEWS_DIR)/,$(R31_DIR)/views/,$(VIEWS))) views/release_3.1/
-	if [ -f $(R31_DIR)/views/manifest.txt ]; then cp $(R31_DIR)/views/manifest.txt views/manifest_3.1.txt; fi
+# Copy the small text views of release 3.2 and its manifest into views/release_3.2, to be committed
+release-3.2-committed-views:
+	@mkdir -p views/release_3.2
+	cp $(filter %.lef %.lib %.sdc %.csv,$(subst $(VIEWS_DIR)/,$(R32_DIR)/views/,$(VIEWS))) views/release_3.2/
+	if [ -f $(R32_DIR)/views/manifest.txt ]; then cp $(R32_DIR)/views/manifest.txt views/manifest_3.2.txt; fi
+
+# Release 3.1: release 3.0's RTL in the recovered outline, from its commit
+# Release 3.2 lays a mended RTL out in the same outline, so release 3.1 is built like the older
+# releases below, by the Makefile of its release commit in a clone, and held to the manifest of its
+# release run.
+RELEASE_3_1_COMMIT := 930f9cd74284308489e64d68d306fff69d507409
+
+.PHONY: release-3.1
+
+release-3.1:
+	$(call release_from_commit,3.1,$(RELEASE_3_1_COMMIT),release-3.1,build/release-3.1/views)
 
 # Release 3.0: the derivative for the second chip, in the north-south outline, from its commit
 # One flow lays out every outline, so a later flow change for another outline could move the

@@ -16,7 +16,7 @@ set ground_net VSS
 
 # Outline
 # SEA_OUTLINE picks one of three outlines of the same netlist: west_east, the requirements' block in
-# its frozen outline, recovered, the same block 20% smaller for release 3.1, or north_south, the
+# its frozen outline, recovered, the same block 20% smaller from release 3.1 on, or north_south, the
 # derivative of release 3.0 for the second chip. The first two share their edges.
 set outline [expr {[info exists ::env(SEA_OUTLINE)] ? $::env(SEA_OUTLINE) : "west_east"}]
 if {$outline ni {west_east recovered north_south}} {
@@ -33,7 +33,7 @@ set edges [expr {$outline eq "north_south" ? "north_south" : "west_east"}]
 # the die's grid.
 # The derivative turns the same die on end: 2,170 sites wide and 1.5 times as tall. Its core of
 # 2,118 sites and 405 rows (1,556,375 um2) starts 26 sites and 4 rows from the corner.
-# The recovered outline of release 3.1 is the largest 1.5 to 1 die on the track grid within
+# The recovered outline, from release 3.1 on, is the largest 1.5 to 1 die on the track grid within
 # 1,300,000 um2 (2,898 sites by 2,208 Metal3 tracks). Its core of 2,858 sites and 241 rows starts
 # 20 sites and 2 rows from the corner, and the synthesized cells and macros take 66.06% of it
 # (Gladewater-SEA specification, Release 3.1: area recovery).

@@ -11,7 +11,7 @@ TOP_LAYER = "TopMetal1"
 SUPPLY_USES = {"VDD": "POWER", "VSS": "GROUND"}
 
 # Edge of each signal pin in each outline, by its name without the bit index
-# The requirements' block (west_east, and recovered in release 3.1) takes the error stream and the
+# The requirements' block (west_east, and recovered from release 3.1 on) takes the error stream and the
 # setpoint bus in on the west edge, and the derivative of release 3.0 (north_south) takes them in on
 # the north edge.
 INPUT_PINS = r"err_\w+|sp_in"

@@ -41,7 +41,7 @@ proc area_um2 {master} {
 
 # Flow settings
 # The requirements' block is 1.5 to 1 with its long side west to east, in its frozen outline or in
-# the recovered one of release 3.1, and the derivative of release 3.0 is 1 to 1.5 with its long side
+# the recovered one from release 3.1 on, and the derivative of release 3.0 is 1 to 1.5 with its long side
 # north to south. The recovered outline starts at 66%.
 expect {$outline in {west_east recovered north_south}} "outline is $outline"
 set wide [expr {$edges eq "west_east"}]

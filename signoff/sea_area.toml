@@ -1,21 +1,21 @@
 include = ["signoff/sea_area.limits.toml", "signoff/sea_common.toml", "signoff/sea_area_power.toml"]
 design = "$source_dir/design.json"
 
-# The requirements' 133 MHz constraints on release 3.1, the requirements' block in the recovered outline
+# The requirements' 133 MHz constraints on release 3.2, the requirements' block in the recovered outline
 # The flow closes the layout at the 150 MHz grade's 6.667 ns, and this configuration judges the
 # same build at 7.52 ns; signoff/sea_area_150.toml judges it at 6.667 ns.
 
 # Layout
-# By default the run judges release 3.1, which make release-3.1 writes to build/release-3.1: the
+# By default the run judges release 3.2, which make release-3.2 writes to build/release-3.2: the
 # RTL copy and its design descriptions in source/, its synthesis in synth/, its routed layout in
 # flow/ and the views in views/.
 [vars]
-flow_dir = "build/release-3.1/flow"
-synth_dir = "build/release-3.1/synth"
-source_dir = "build/release-3.1/source"
-views_dir = "build/release-3.1/views"
-# Release 3.1's committed views, which its build must write again
-committed_dir = "views/release_3.1"
+flow_dir = "build/release-3.2/flow"
+synth_dir = "build/release-3.2/synth"
+source_dir = "build/release-3.2/source"
+views_dir = "build/release-3.2/views"
+# Release 3.2's committed views, which its build must write again
+committed_dir = "views/release_3.2"
 layout = "12_finish"
 
 [files]

@@ -72,7 +72,7 @@ release_databases() {
     done
 }
 
-# On release 3.1's layout every expectation that rests on timing keeps a margin from zero: a change
+# On the recovered outline's layout every expectation that rests on timing keeps a margin from zero: a change
 # that must pass leaves the changed layout's worst setup and hold slack at least this far above it
 # (Gladewater-SEA specification, Release 3.1: area recovery, Change tests)
 slack_margin_ns=${ECO_SLACK_MARGIN_NS:-0.05}
