@@ -63,8 +63,8 @@
       "+test=bringup",
       "+test=swaps,flagrestart +seed=4",
       "+test=boundary,flaglimits +seed=5",
-      "+test=resets,flagrestart +seed=6",
-      "+test=regreset,flagcount +seed=7",
+      "+test=resets,flagrestart,heldfields +seed=6",
+      "+test=regreset,flagcount,heldrepeat +seed=7",
       "+test=extremes +seed=8",
       "+test=fields,flagsat +seed=9"
     ]

@@ -51,6 +51,26 @@ module sea_tb #(
   localparam logic [31:0] SWAP_REFUSED = 32'h100;
   localparam int NEIGHBOUR_COUNT = 24;
 
+  // Held write across a configuration reset
+  // Every earlier value differs from the written ones, so that a lost or an unrequested write shows.
+  localparam logic [11:0] ADDRESS_X_MA_LOW = 12'h008;
+  localparam logic [11:0] ADDRESS_X_MA_HIGH = 12'h009;
+  localparam logic [11:0] ADDRESS_Y_MA_LOW = 12'h00B;
+  localparam logic [15:0] HELD_DATA = 16'h77F0;
+  localparam logic [15:0] FOLLOW_DATA = 16'h7741;
+  localparam logic [15:0] STRAY_DATA = 16'h1003;
+  localparam logic [15:0] X_MA_LOW_BEFORE = 16'h8E21;
+  localparam logic [15:0] X_MA_HIGH_BEFORE = 16'h811E;
+  localparam logic [15:0] Y_MA_LOW_BEFORE = 16'h8C05;
+  localparam int FOLLOW_NONE = 0;
+  localparam int FOLLOW_READ = 1;
+  localparam int FOLLOW_WRITE = 2;
+  localparam int RESET_DELAY_LAST = 3;
+  localparam int DROP_FIRST = -4;
+  localparam int DROP_LAST = 9;
+  localparam int QUIET_CYCLES = 30;
+  localparam int HELD_WATCHDOG_US = 4000;
+
   // Gap and ready modes
   localparam int GAPS_NONE = 0;
   localparam int GAPS_RANDOM = 1;
@@ -183,6 +203,12 @@ module sea_tb #(
   bit either_second;
   bit trace;
 
+  // Acknowledge watch
+  bit acknowledge_watch;
+  logic request_before;
+  logic acknowledge_before;
+  string try_point;
+
   // Counts of the cases already run
   int done_words;
   int done_points;
@@ -284,6 +310,20 @@ module sea_tb #(
     if (started && !cfg_rst_n && reg_ack !== 1'b0) begin
       fail("reg_ack high while cfg_rst_n is low");
     end
+  end
+
+  // No acknowledge rises after a dropped request
+  // reg_req as seen 1 ns after a falling edge is the value that the bridge takes at the next rising edge.
+  always @(negedge cfg_clk) begin
+    #1;
+    if (acknowledge_watch) begin
+      check_count++;
+      if (reg_ack === 1'b1 && acknowledge_before !== 1'b1 && request_before !== 1'b1) begin
+        fail($sformatf("reg_ack rose while reg_req was low (%s)", try_point));
+      end
+    end
+    request_before = reg_req;
+    acknowledge_before = reg_ack;
   end
 
   // Gap decision for one idle cycle
@@ -678,6 +718,148 @@ module sea_tb #(
     end
   endtask
 
+  // Limits that a held write can reach
+  task automatic restore_limits();
+    register_write(ADDRESS_X_MA_LOW, {16'h0, X_MA_LOW_BEFORE});
+    register_write(ADDRESS_X_MA_HIGH, {16'h0, X_MA_HIGH_BEFORE});
+    register_write(ADDRESS_Y_MA_LOW, {16'h0, Y_MA_LOW_BEFORE});
+  endtask
+
+  task automatic expect_register(input string what, input logic [11:0] address, input logic [15:0] expected);
+    logic [31:0] value;
+    register_read(address, value);
+    expect_value(what, value, {16'h0, expected}, 32'hFFFFFFFF);
+  endtask
+
+  function automatic string held_try_name(input bit stray, input int follow);
+    string fields;
+    fields = stray ? "fields changed to the Y_MA_LOW write" : "fields kept";
+    case (follow)
+      FOLLOW_READ: return {fields, ", read of REVISION next"};
+      FOLLOW_WRITE: return {fields, ", write to X_MA_HIGH next"};
+      default: return {fields, ", no access next"};
+    endcase
+  endfunction
+
+  // Held write across a configuration reset
+  // The host holds reg_req after reg_ack, as a master that does not see cfg_rst_n, and starts its next
+  // access as soon as it sees reg_ack low after the drop. That can be while cfg_rst_n is still low.
+  task automatic held_write_try(input bit stray, input int follow, input int reset_delay, input int drop_offset,
+                                output bit repeat_acknowledged);
+    int drop_cycle;
+    int rise_cycle;
+    int wait_cycles;
+    logic [31:0] value;
+
+    // Start from the earlier values
+    restore_limits();
+    expect_register("X_MA_LOW before the held write", ADDRESS_X_MA_LOW, X_MA_LOW_BEFORE);
+    rise_cycle = reset_delay + RESET_CYCLES;
+    drop_cycle = rise_cycle + drop_offset;
+    try_point = {held_try_name(stray, follow),
+                 $sformatf(", cfg_rst_n fell %0d cycles after reg_ack rose", reset_delay),
+                 $sformatf(", reg_req dropped %0d cycles after reg_ack, %0d after cfg_rst_n rose", drop_cycle,
+                           drop_offset)};
+    repeat_acknowledged = 1'b0;
+
+    // Raise the held write
+    host_busy = 1'b1;
+    @(negedge cfg_clk);
+    reg_we = 1'b1;
+    reg_addr = ADDRESS_X_MA_LOW;
+    reg_wdata = {16'h0, HELD_DATA};
+    reg_req = 1'b1;
+    wait_cycles = 0;
+    do begin
+      @(negedge cfg_clk);
+      wait_cycles++;
+      if (wait_cycles > ACCESS_TIMEOUT) begin
+        fail($sformatf("no reg_ack for the held write (%s)", try_point));
+        finish_bench();
+      end
+    end while (reg_ack !== 1'b1);
+
+    fork
+      // Reset the configuration side
+      begin
+        repeat (reset_delay) @(negedge cfg_clk);
+        drive_reset(2, 1'b0);
+        repeat (RESET_CYCLES) @(negedge cfg_clk);
+        drive_reset(2, 1'b1);
+      end
+
+      // Hold, drop, then make the next access
+      begin
+        for (int edge_count = 1; edge_count <= drop_cycle; edge_count++) begin
+          @(negedge cfg_clk);
+          if (edge_count > rise_cycle && reg_ack === 1'b1) begin
+            repeat_acknowledged = 1'b1;
+          end
+        end
+        reg_req = 1'b0;
+        if (stray) begin
+          reg_we = 1'b1;
+          reg_addr = ADDRESS_Y_MA_LOW;
+          reg_wdata = {16'h0, STRAY_DATA};
+        end
+        wait_cycles = 0;
+        while (reg_ack !== 1'b0) begin
+          @(negedge cfg_clk);
+          wait_cycles++;
+          if (wait_cycles > ACCESS_TIMEOUT) begin
+            fail($sformatf("reg_ack stuck high after the held write (%s)", try_point));
+            finish_bench();
+          end
+        end
+        case (follow)
+          FOLLOW_READ: begin
+            register_access(1'b0, ADDRESS_REVISION, 32'h0, value);
+            expect_value($sformatf("REVISION (%s)", try_point), value, {16'h0, REVISION}, 32'hFFFFFFFF);
+          end
+          FOLLOW_WRITE: register_access(1'b1, ADDRESS_X_MA_HIGH, {16'h0, FOLLOW_DATA}, value);
+          default: repeat (QUIET_CYCLES) @(negedge cfg_clk);
+        endcase
+      end
+    join
+
+    // Let a late repeat show, then read the limits back
+    repeat (QUIET_CYCLES) @(negedge cfg_clk);
+    host_busy = 1'b0;
+    expect_register($sformatf("X_MA_LOW (%s)", try_point), ADDRESS_X_MA_LOW, HELD_DATA);
+    expect_register($sformatf("X_MA_HIGH (%s)", try_point), ADDRESS_X_MA_HIGH,
+                    follow == FOLLOW_WRITE ? FOLLOW_DATA : X_MA_HIGH_BEFORE);
+    expect_register($sformatf("Y_MA_LOW (%s)", try_point), ADDRESS_Y_MA_LOW, Y_MA_LOW_BEFORE);
+  endtask
+
+  // Sweep the reset and the drop around a held write
+  // heldrepeat keeps the fields after the drop, and heldfields changes them to a Y_MA_LOW write.
+  task automatic held_write_sweep(input bit stray);
+    int follows [$];
+    int tries;
+    int repeats;
+    bit repeat_acknowledged;
+    follows = stray ? '{FOLLOW_NONE, FOLLOW_READ} : '{FOLLOW_READ, FOLLOW_WRITE, FOLLOW_NONE};
+    acknowledge_watch = 1'b1;
+    foreach (follows[index]) begin
+      for (int reset_delay = 0; reset_delay <= RESET_DELAY_LAST; reset_delay++) begin
+        tries = 0;
+        repeats = 0;
+        for (int drop_offset = DROP_FIRST; drop_offset <= DROP_LAST; drop_offset++) begin
+          held_write_try(stray, follows[index], reset_delay, drop_offset, repeat_acknowledged);
+          tries++;
+          repeats += repeat_acknowledged;
+        end
+        $display("[%0t] %s: %s, cfg_rst_n %0d cycles after reg_ack, drops %0d to %0d cycles after it", $time,
+                 test_name, held_try_name(stray, follows[index]), reset_delay,
+                 reset_delay + RESET_CYCLES + DROP_FIRST, reset_delay + RESET_CYCLES + DROP_LAST);
+        $display("[%0t] %s: %0d tries, %0d with the repeat acknowledged before the drop", $time, test_name, tries,
+                 repeats);
+      end
+    end
+    acknowledge_watch = 1'b0;
+    check_revision("after the held writes");
+  endtask
+
   // Named registers and profile words
   function automatic bit named_address(input logic [11:0] address);
     return address <= ADDRESS_REVISION || (address >= 12'h008 && address <= 12'h010) || address[11:8] == 4'h1;
@@ -1050,6 +1232,34 @@ module sea_tb #(
     return count;
   endfunction
 
+  // Assert both resets a few edges after power-up
+  // A simulator clears an asynchronous-reset flip-flop only on an edge, and the gated clocks stay off in
+  // reset, so the resets must fall after the start rather than start low.
+  task automatic power_up_resets();
+    #60;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+
+    // Hold both resets for their minimum length
+    started = 1'b1;
+    core_flushing = 1'b1;
+    #200;
+    @(negedge cfg_clk);
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    check_revision(case_number == 0 ? "after power-up reset" : "after the reset before the case");
+  endtask
+
+  // Register port case without files
+  task automatic run_held_case();
+    $display("[%0t] %s: held writes across cfg_rst_n, clk %.3f ns, cfg_clk 20 ns", $time, test_name, period_ns);
+    fork
+      watchdog(HELD_WATCHDOG_US, case_number);
+    join_none
+    power_up_resets();
+    held_write_sweep(test_name == "heldfields");
+  endtask
+
   // One case from its files to its last check
   task automatic run_case(input string cases_dir);
     string prefix;
@@ -1075,22 +1285,7 @@ module sea_tb #(
     fork
       watchdog(commands[0][31:0], case_number);
     join_none
-
-    // Assert both resets a few edges after power-up
-    // A simulator clears an asynchronous-reset flip-flop only on an edge, and the gated clocks stay off in
-    // reset, so the resets must fall after the start rather than start low.
-    #60;
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-
-    // Hold both resets for their minimum length
-    started = 1'b1;
-    core_flushing = 1'b1;
-    #200;
-    @(negedge cfg_clk);
-    rst_n = 1'b1;
-    cfg_rst_n = 1'b1;
-    check_revision(case_number == 0 ? "after power-up reset" : "after the reset before the case");
+    power_up_resets();
 
     run_commands();
     if (test_name == "fields") begin
@@ -1183,7 +1378,11 @@ module sea_tb #(
       if (case_count > 1) begin
         $display("[%0t] case %0d of %0d: %s", $time, index + 1, case_count, test_name);
       end
-      run_case(cases_dir);
+      if (test_name == "heldrepeat" || test_name == "heldfields") begin
+        run_held_case();
+      end else begin
+        run_case(cases_dir);
+      end
     end
     finish_bench();
   end
