@@ -178,6 +178,25 @@ foreach lower [lrange $history_boxes 0 end-1] upper [lrange $history_boxes 1 end
     lappend density_regions [list "history channel" $history_channel_density [list [lindex $channel_span 0] \
         [expr {[lindex $lower 1] + $macro_halo_um}] [lindex $channel_span 1] [expr {[lindex $upper 0] - $macro_halo_um}]]]
 }
+# Keep the passages at both ends of the profile pair to the channels' density
+# Nets between the history channels, the profile pair and the logic beyond turn round the pair's
+# ends, and the nets from the band run north beside the column's east end. With logic packed
+# there, global routing left edges over capacity beside the pair and the lower channel's mouth. The
+# west passage therefore reaches down to the band.
+if {$edges eq "west_east"} {
+    set profile_boxes [lmap macro [macro_instances] {
+        if {[[$macro getMaster] getName] ne $profile_master} continue
+        $macro getBBox
+    }]
+    set profile_left [to_um [tcl::mathfunc::min {*}[lmap box $profile_boxes {$box xMin}]]]
+    set profile_right [to_um [tcl::mathfunc::max {*}[lmap box $profile_boxes {$box xMax}]]]
+    set passage_bottom [expr {[to_um [tcl::mathfunc::min {*}[lmap box $profile_boxes {$box yMin}]]] - $facing_channel_um / 2}]
+    set passage_top [expr {[to_um [tcl::mathfunc::max {*}[lmap box $profile_boxes {$box yMax}]]] + $facing_channel_um / 2}]
+    lappend density_regions [list "passage west of the profile pair" $history_channel_density \
+        [list $column_right $column_bottom [expr {$profile_left - $macro_halo_um}] $passage_top]]
+    lappend density_regions [list "passage east of the profile pair" $history_channel_density \
+        [list [expr {$profile_right + $macro_halo_um}] $passage_bottom $core_right $passage_top]]
+}
 set fixed_cells [fixed_cell_boxes]
 set density_blockages {}
 foreach region $density_regions {

@@ -285,17 +285,81 @@ proc clock_slew_misses {limit} {
     return [lsort -real -decreasing -index 0 $misses]
 }
 
+# Split a clock net whose driver is already the largest buffer
+# Such a net's far pins keep a slow edge from the wire itself. A copy of the driver on the same
+# input net takes the half of the loads farther from the driver and stands at their centre, so both
+# halves stay on the same level of the tree.
+set split_count 0
+proc split_clock_net {net} {
+    set driver [driver_pin $net]
+    set inst [$driver getInst]
+    lassign [pin_point $driver] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [concat [list $iterm] [pin_point $iterm]]
+        }
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -real -index [expr {$span_x >= $span_y ? 1 : 2}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    set far {}
+    set far_distance -1.0
+    foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+        set centre_x 0.0
+        set centre_y 0.0
+        foreach load $part {
+            set centre_x [expr {$centre_x + [lindex $load 1] / [llength $part]}]
+            set centre_y [expr {$centre_y + [lindex $load 2] / [llength $part]}]
+        }
+        set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+        if {$distance > $far_distance} {
+            set far $part
+            set far_distance $distance
+            set far_centre [list $centre_x $centre_y]
+        }
+    }
+    set name "split_$::split_count"
+    incr ::split_count
+    set copy [odb::dbInst_create [block] [$inst getMaster] "clkbuf_$name"]
+    set copy_net [odb::dbNet_create [block] "clknet_$name"]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach load $far {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation [to_dbu [lindex $far_centre 0]] [to_dbu [lindex $far_centre 1]]
+    $copy setPlacementStatus PLACED
+    puts [format "clock tree: %s split, %d of its %d loads moved to %s at (%.1f, %.1f)" [$net getName] [llength $far] \
+        [llength $loads] [$copy getName] {*}$far_centre]
+    return 1
+}
+
 # Give the next larger buffer to the driver of each clock net with a slow edge
 # The tree builder sizes each buffer from its own estimate of the load, and on a long branch it
 # left edges of up to 0.164 ns at the slow corner. A clock gate with such a net gets a buffer
-# beside it. A guard under the limit is kept for repair and legalization, which move the pins a
-# little.
+# beside it, and a net whose driver is the largest buffer is split. A guard under the limit is kept
+# for repair and legalization, which move the pins a little.
 set upsized 0
 for {set round 0} {$round < $clock_upsize_rounds} {incr round} {
     set drivers {}
     set gates {}
+    set splits {}
     foreach miss [clock_slew_misses [expr {$clock_max_slew_ns - $clock_slew_guard_ns}]] {
-        set driver [driver_pin [lindex $miss 2]]
+        set net [lindex $miss 2]
+        set driver [driver_pin $net]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
         if {[$inst findITerm GCLK] ne "NULL"} {
@@ -305,10 +369,16 @@ for {set round 0} {$round < $clock_upsize_rounds} {incr round} {
             continue
         }
         set size [lsearch $clock_buffers [[$inst getMaster] getName]]
-        if {$size < 0 || $size == [llength $clock_buffers] - 1 || $inst in $drivers} continue
+        if {$size < 0 || $inst in $drivers} continue
+        if {$size == [llength $clock_buffers] - 1} {
+            if {$net ni $splits} {
+                lappend splits $net
+            }
+            continue
+        }
         lappend drivers $inst
     }
-    if {![llength $drivers] && ![llength $gates]} break
+    if {![llength $drivers] && ![llength $gates] && ![llength $splits]} break
     foreach inst $gates {
         buffer_clock_gate $inst
         incr upsized
@@ -318,9 +388,12 @@ for {set round 0} {$round < $clock_upsize_rounds} {incr round} {
         $inst swapMaster [[ord::get_db] findMaster $larger]
         incr upsized
     }
+    foreach net $splits {
+        incr upsized [split_clock_net $net]
+    }
     estimate_parasitics -placement
 }
-puts "clock tree: $upsized drivers of slow clock edges given a larger buffer, or a buffer beside a clock gate"
+puts "clock tree: $upsized drivers of slow clock edges given a larger buffer, a buffer beside a clock gate or a split net"
 
 # Time the ports from the built tree
 set ::clock_tree_built 1

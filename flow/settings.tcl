@@ -254,7 +254,10 @@ set repair_cap_margin 20
 # reduction rounds down to one.
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0}
 set antenna_diode sg13g2_antennanp
-set congestion_rounds 3
+# Rounds of spreading cells round edges over capacity
+# In the recovered outline the edges over capacity of one route moved from round to round, and
+# cleared in the fifth (2, 3, 2, 1 and 0 edges).
+set congestion_rounds 6
 set antenna_ratio_margin 30
 
 # Detailed route and finish
