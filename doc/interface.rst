@@ -167,14 +167,14 @@ In functional mode ``scan_en`` and ``scan_mode`` must be 0. The RTL drives ``sca
 Error stream
 ------------
 
-A sample is transferred at a rising edge of ``clk`` where ``err_valid`` and ``err_ready`` are both high. You should hold a sample and ``err_valid`` until it is transferred. The input stage holds two samples. ``err_ready`` is low while ``rst_n`` is low, and stays low after reset until the first profile swap has taken effect. After that, it is low only while the input stage is full.
+A sample is transferred at a rising edge of ``clk`` where ``err_valid`` and ``err_ready`` are both high. You should hold a sample and ``err_valid`` until it is transferred. Accepted samples wait in a two-entry skid buffer ahead of the input stage, which squares and packs one sample at a time. ``err_ready`` is low while ``rst_n`` is low, and stays low after reset until the first profile swap has taken effect. After that, it is low only while the skid buffer is full, and never while fewer than three accepted samples wait for their point results.
 
 The sustained rate is 480 kS/s at any window length. With samples always waiting and ``res_ready`` high, the block computes one point every 256 cycles or fewer at N = 496.
 
 Result link
 -----------
 
-A word is transferred at a rising edge of ``clk`` where ``res_valid`` and ``res_ready`` are both high. ``res_data`` stays unchanged while ``res_valid`` is high and ``res_ready`` low. ``res_ready`` acts in the same cycle, so you can take a word in every cycle. Words leave in the order of the samples that caused them. Bits 95:94 give the record kind.
+A word is transferred at a rising edge of ``clk`` where ``res_valid`` and ``res_ready`` are both high. ``res_valid`` and ``res_data`` stay unchanged while ``res_valid`` is high and ``res_ready`` low. ``res_ready`` acts in the same cycle, so you can take a word in every cycle. Words leave in the order of the samples that caused them. Bits 95:94 give the record kind.
 
 .. list-table:: Record kinds
    :header-rows: 1
@@ -312,7 +312,7 @@ The register port uses a four-phase handshake on ``cfg_clk``:
 3. You drop ``reg_req``. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay unchanged until then.
 4. The block drops ``reg_ack``. You can start the next access once you see ``reg_ack`` low.
 
-An access takes about ten ``cfg_clk`` cycles. An access to a profile word can wait up to 260 ``clk`` cycles more while a sum check runs, and longer right after a swap, as the table of requests that meet a swap states. Addresses are word addresses. An address that the map does not name reads as 0 and ignores writes, and is acknowledged like any other.
+Count the rising edges of ``cfg_clk`` from the one after which you raise ``reg_req``. At the rated clocks you see ``reg_ack`` high at the seventh edge, or at the eighth when a synchronizer takes the level one edge late, and an access raised as a reset of either side ends can take up to three edges more. After you drop ``reg_req``, you see ``reg_ack`` low at the third edge. An access to a profile word can wait up to 260 ``clk`` cycles more while a sum check runs, and longer right after a swap, as the table of requests that meet a swap states. Addresses are word addresses. An address that the map does not name reads as 0 and ignores writes, and is acknowledged like any other.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -448,7 +448,7 @@ An accepted swap takes effect ahead of the first point that the block starts aft
    * - Write to ``PROFILE`` or ``WINDOW_NEXT`` while ``SWAP_BUSY`` is set
      - Acknowledged with no effect. ``LOCKED_WRITE`` is set.
    * - Read of ``PROFILE`` while a sum check runs
-     - Waits until the check ends, then returns the word.
+     - Waits until the check ends, then returns the word of the profile that was checked, also when that swap takes effect at once.
    * - Read of ``PROFILE`` after a swap took effect
      - Returns the word of the bank that is next now, which holds the profile that was active before.
    * - Access to ``PROFILE`` while the old profile's last words are still on their way into the datapath
@@ -459,7 +459,7 @@ An accepted swap takes effect ahead of the first point that the block starts aft
 Resets
 ------
 
-Each reset is asserted asynchronously and released in step with its own clock. Both clocks must run while a reset is asserted.
+Each reset is asserted asynchronously and released in step with its own clock. Both clocks must run while a reset is asserted. Either clock can stop while no register access is in flight, and the block goes on where it stopped.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +470,7 @@ Each reset is asserted asynchronously and released in step with its own clock. B
      - Keeps
    * - ``rst_n``
      - 200 ns
-     - Every core register: no profile active, ``WINDOW_NEXT`` and ``WINDOW_ACTIVE`` 0, limits at their reset values, ``STATUS`` 0, no field open, window start at the next sample, input stage and result buffer empty
+     - Every core register: no profile active, ``WINDOW_NEXT`` and ``WINDOW_ACTIVE`` 0, limits at their reset values, ``STATUS`` 0, no field open, window start at the next sample, skid buffer, input stage and result buffer empty
      - Profile bank contents, the setpoint bus, the configuration side of the register port
    * - ``cfg_rst_n``
      - 200 ns

@@ -147,7 +147,7 @@ The W cycle starts only when the input stage flags a complete history word, with
 
 The requirement is one point every 256 cycles or fewer at N = 496, which is 519.5 k points per second at 133 MHz. With samples always waiting and ``res_ready`` high you should therefore see 249 cycles between point results, 7 cycles inside the limit. The workload run of the testbench prints this interval as ``cycles_per_point``. At 480 kS/s a sample arrives every 277.08 cycles, so the pipeline waits at least 28 cycles for each sample at N = 496.
 
-A sample accepted by an idle block gives its point result on ``res_valid`` in time to be taken at the (P + 41)-th ``clk`` edge after the edge that accepted it, which is the 289th at N = 496. The edges add up as 9 to the first read, P - 1 more reads, 5 to the lane input, 1 to start the lane, 25 lane steps up to the FIFO push, 1 to the output register and 1 to take the word.
+A sample accepted by an idle block gives its point result on ``res_valid`` in time to be taken at the (P + 41)-th ``clk`` edge after the edge that accepted it, which is the 289th at N = 496, and one edge later for each W cycle of a later sample before its FIFO push. The edges add up as 9 to the first read, P - 1 more reads, 5 to the lane input, 1 to start the lane, 25 lane steps up to the FIFO push, 1 to the output register and 1 to take the word.
 
 Tap masking and the window range
 --------------------------------
