@@ -10,10 +10,10 @@
 # a -min delay the early one.
 #
 #           corner clock    reference pin, early and late arrival
-#   arrival slow  clk      u_post.m2_square_q[6]$_DFF_P_/CLK 1.495 1.652
-#   arrival fast  clk      u_post.m2_square_q[6]$_DFF_P_/CLK 0.630 0.696
-#   arrival slow  cfg_clk  u_reg_bridge.held_wdata_q[10]$_DFF_P_/CLK 0.571 0.631
-#   arrival fast  cfg_clk  u_reg_bridge.held_wdata_q[10]$_DFF_P_/CLK 0.242 0.268
+#   arrival slow  clk      u_mac.g_bank[0].g_axis[0].product_square_q[30]$_DFF_P_/CLK 1.471 1.626
+#   arrival fast  clk      u_mac.g_bank[0].g_axis[0].product_square_q[30]$_DFF_P_/CLK 0.610 0.674
+#   arrival slow  cfg_clk  u_reg_bridge.reg_rdata_q[6]$_DFF_PN0_/CLK 0.571 0.631
+#   arrival fast  cfg_clk  u_reg_bridge.reg_rdata_q[6]$_DFF_PN0_/CLK 0.242 0.267
 
 # Core clock
 # The grade sets the period: 7.52 ns (133 MHz), as the requirements set it, unless the run gives
@@ -48,8 +48,8 @@ set_load 0.010 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Count port delays from the mean clock arrival at the registers
-set core_reference [list -clock clk -reference_pin [get_pins {u_post.m2_square_q[6]$_DFF_P_/CLK}]]
-set config_reference [list -clock cfg_clk -reference_pin [get_pins {u_reg_bridge.held_wdata_q[10]$_DFF_P_/CLK}]]
+set core_reference [list -clock clk -reference_pin [get_pins {u_mac.g_bank[0].g_axis[0].product_square_q[30]$_DFF_P_/CLK}]]
+set config_reference [list -clock cfg_clk -reference_pin [get_pins {u_reg_bridge.reg_rdata_q[6]$_DFF_PN0_/CLK}]]
 
 # Error stream
 set error_inputs [get_ports {err_valid err_x[*] err_y[*] err_focus[*] err_field_start err_field_end}]
