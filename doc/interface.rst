@@ -6,7 +6,7 @@ Gladewater-SEA takes the x, y and focus synchronization errors of the metrology 
 Ports
 -----
 
-All ports are synchronous to ``clk`` unless the table says otherwise. Every output comes straight from a register. Every input is registered before any logic, except ``res_ready``.
+All ports are synchronous to ``clk`` unless the table says otherwise. Every output comes straight from a register. Every input is registered before any logic, except ``res_ready``, and ``reg_req``, which the register port also reads directly at the edges that start an access and raise ``reg_ack``.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +482,7 @@ While ``rst_n`` is low, ``err_ready`` and ``res_valid`` are low. While ``cfg_rst
 A register access can meet a reset of either side:
 
 * ``rst_n`` during an access: a request that the core has not yet acknowledged waits and is performed after the core reset ends. If the core reset cuts an acknowledge that the configuration side had not yet seen, the access is performed again after the reset. A request first raised during a core reset is performed after it.
-* ``cfg_rst_n`` during an access: the configuration side forgets the access. If you hold ``reg_req`` high through the reset, the access is performed again once the configuration side has seen the core drop its acknowledge. The core may have performed the first access already.
+* ``cfg_rst_n`` during an access: the configuration side forgets the access. If you hold ``reg_req`` high through the reset, the access is performed again once the configuration side has seen the core drop its acknowledge. The core may have performed the first access already. If you had already seen ``reg_ack`` before the reset, you can drop ``reg_req`` at any time and start the next access once you see ``reg_ack`` low. The repeat is then performed or not, and it is acknowledged only if you still hold ``reg_req`` when it ends.
 
 So an access can be performed twice around a reset. Every register is safe to repeat: a repeated write to a data register or ``PROFILE`` writes the same value, a repeated write of 1 to a sticky bit clears it again, a repeated ``SWAP`` is ignored while the first is busy and refused once it has taken effect (``NEXT_LOADED`` is clear by then), and a repeated read returns the current value. Note that two side effects remain. A repeated ``SWAP`` that is refused sets ``SWAP_REFUSED``, and a repeated clear can clear a sticky bit that an event set between the two writes, so read ``STATUS`` again after a reset of either side. After a core reset, you must write the profile and ``WINDOW_NEXT`` again before a swap, because ``NEXT_LOADED`` is clear. The register port then reaches one fixed bank, which can hold the profile that was active before the reset.
 

@@ -300,7 +300,9 @@ Register crossing
 
 ``clk`` and ``cfg_clk`` are asynchronous. The register port crosses between them with a four-phase level handshake. The bridge's request level crosses into the core domain through ``u_reg_bridge.u_request_sync`` and the core's acknowledge crosses back through ``u_reg_bridge.u_acknowledge_sync``. The held words cross as qualified data behind these levels. The bridge holds the write enable, address and write data (``held_write_q``, ``held_address_q``, ``held_wdata_q``), and the core holds the read data (``u_reg_file.read_data_q``). The held words have no reset and load only when an access starts, so they stay stable until the far side has seen the level drop, even when their own side is reset during the transfer.
 
-The bridge registers ``reg_req`` first. It starts an access when it is idle, the registered request is high and the synchronized acknowledge is low, and it loads its held words and raises its request level at that edge. When it sees the acknowledge high, it drops its request level, raises ``reg_ack`` and, for a read, loads ``reg_rdata`` from the core's read data. It drops ``reg_ack`` once the registered ``reg_req`` is low.
+The bridge registers ``reg_req``. It starts an access when it is idle, ``reg_req`` is high both in that register and at the start edge itself, and the synchronized acknowledge is low, and it loads its held words and raises its request level at that edge. When it sees the acknowledge high, it drops its request level and, for a read, loads ``reg_rdata`` from the core's read data. It raises ``reg_ack`` at that edge only if ``reg_req`` is high there and has been high at every edge since the start, and it drops ``reg_ack`` once the registered ``reg_req`` is low. An access whose request dropped ends without ``reg_ack``, and the bridge is idle again, so the next access starts once the acknowledge is seen low.
+
+The direct reads of ``reg_req`` serve the repeat after a configuration reset. A ``reg_req`` held through that reset can belong to an access whose ``reg_ack`` the master has already seen, and the master may then drop it and change the fields at any edge (Gladewater-SEA interface, Resets). A start on the registered request alone could load fields that followed the drop, and an acknowledge on it alone could answer the next access. An access that is held as the interface asks starts and ends in the same cycles either way.
 
 The core samples the held words when it sees the request high and is idle. It performs the access in the next cycle, or waits for the next profile bank, loads its read data for a read and raises the acknowledge. It drops the acknowledge when it sees the request low. A request that drops before the access is performed cancels it.
 
@@ -335,7 +337,7 @@ Clocks and clock gates
      - 40 ns
      - The register bridge with its two clock gates, its acknowledge synchronizer and ``u_config_reset``
 
-The ``clk`` tree is built for the flip-flops and clock gates first, and the SRAM clock pins are then hung on an earlier level, as the read path needs. Every leaf drives at most eight loads. Its buffers stand at most 500 um apart, and each is sized by its load. That spacing follows from the slew at the next buffer at the slow corner. A ``sg13g2_buf_16`` gives an edge of 25 ps plus 0.37 ps for each fF that it drives, so 500 um of clock wire (0.145 fF and 2.49 ohm per um, 72 fF in all) and the next buffer's 16 fF give 58 ps at the driver. The wire's resistance adds ln 4 x 1.24 kohm x (36 + 16) fF = 90 ps at the far end, and the two together (root of the sum of squares) give about 107 ps, which leaves room under the 150 ps limit for routing. A ``sg13g2_buf_8`` gives 127 ps over the same wire. Closer spacing only adds levels, each of which costs at least 0.13 ns at the slow corner. The root of the tree, and of the branch behind each clock gate, is a ``sg13g2_buf_8``. A ``sg13g2_buf_16`` there would take twice the energy for each edge, and most branches behind a gate drive about 200 um of wire and three to six leaves. The gate itself has the drive of a size 1 cell (an edge of 143 ps into 20 fF at the slow corner), so a gate that would drive more than one load drives a ``sg13g2_buf_8`` beside it instead. Every pin of both trees, the buffers' and gates' included, must see an edge of at most 150 ps at the slow corner, and each SRAM clock pin one of at most 0.12 ns. The tree builder sizes a buffer from its own estimate of the load, and on long branches of the gated netlist it left edges of up to 0.164 ns, so the stage gives the driver of each net with a slower edge than 140 ps the next larger buffer, in up to four rounds, before timing repair. It stops when an edge, read on placement estimates after repair and legalization, or an SRAM lead misses. The ``cfg_clk`` tree is small and roots at its pin near the bridge, on the south edge in the requirements' outline and on the west edge in the derivative. Every crossing between the two clocks is bounded to one core period (7.52 ns, or 6.667 ns in the 150 MHz grade) and has no hold check. The held words are stable for at least two cycles of the receiving clock before the synchronized level lets them be sampled, so the bound only keeps their wires short.
+The ``clk`` tree is built for the flip-flops and clock gates first, and the SRAM clock pins are then hung on an earlier level, as the read path needs. Every leaf drives at most eight loads. Its buffers stand at most 500 um apart, and each is sized by its load. That spacing follows from the slew at the next buffer at the slow corner. A ``sg13g2_buf_16`` gives an edge of 25 ps plus 0.37 ps for each fF that it drives, so 500 um of clock wire (0.145 fF and 2.49 ohm per um, 72 fF in all) and the next buffer's 16 fF give 58 ps at the driver. The wire's resistance adds ln 4 x 1.24 kohm x (36 + 16) fF = 90 ps at the far end, and the two together (root of the sum of squares) give about 107 ps, which leaves room under the 150 ps limit for routing. A ``sg13g2_buf_8`` gives 127 ps over the same wire. Closer spacing only adds levels, each of which costs at least 0.13 ns at the slow corner. The root of the tree, and of the branch behind each clock gate, is a ``sg13g2_buf_8``. A ``sg13g2_buf_16`` there would take twice the energy for each edge, and most branches behind a gate drive about 200 um of wire and three to six leaves. The gate itself has the drive of a size 1 cell (an edge of 143 ps into 20 fF at the slow corner), so a gate that would drive more than one load drives a ``sg13g2_buf_8`` beside it instead. Every pin of both trees, the buffers' and gates' included, must see an edge of at most 150 ps at the slow corner, and each SRAM clock pin one of at most 0.12 ns. The tree builder sizes a buffer from its own estimate of the load, and on long branches of the gated netlist it left edges of up to 0.164 ns, so the stage gives the driver of each net with a slower edge than 140 ps the next larger buffer, in up to four rounds, before timing repair. A net whose driver is already a ``sg13g2_buf_16`` is split instead: a copy of the driver on the same input net takes the half of the loads farther from the driver and stands at their centre, so both halves keep their level in the tree. The stage stops when an edge, read on placement estimates after repair and legalization, or an SRAM lead misses. The ``cfg_clk`` tree is small and roots at its pin near the bridge, on the south edge in the requirements' outline and on the west edge in the derivative. Every crossing between the two clocks is bounded to one core period (7.52 ns, or 6.667 ns in the 150 MHz grade) and has no hold check. The held words are stable for at least two cycles of the receiving clock before the synchronized level lets them be sampled, so the bound only keeps their wires short.
 
 Most registers are clocked through one of 101 instances of ``sea_clock_gate``, the kit's latch-based gate ``sg13g2_slgcp_1``. Of these, 74 clock the point datapath, and the stall reaches 71 of those. The other three datapath gates are the gate of the output register, which loads on a pop, and the two gates of the next-bank capture registers. Each datapath gate's enable is its stall copy combined with the valid bit or schedule step of its stage. The remaining 27 gates clock control and configuration registers that load rarely (Gates of the control registers). ``scan_en`` drives the test enable of every gate, so that every gated register shifts.
 
@@ -740,7 +742,7 @@ Two history macros side by side take 1,568.96 um, and this arrangement needs a c
 
 The keep-outs of four rows leave each history channel about as many rows for cells as a 64 um channel with 10 um keep-outs did, and more room for its wires. The die margin beside the column is obstructed on Metal2 and Metal4, so that the nets between the band and the channels cross the lowest macro on TopMetal1 rather than crowd into the margin. The run record Global route over the history column gives the reasons.
 
-The placement stage holds the band of rows below the column to a cell density of 30% and each history channel, its capture registers aside, to 40%. From the band a net reaches the channels and the east half only round the column's south-east corner or over the lowest macro on TopMetal1, so the band is kept for the logic that the west pins feed: the input stage, the first setpoint stage, the register bridge and the reset synchronizers, about 12% of its rows. Each channel must carry the read and write nets of its two SRAMs out to its mouth. The multipliers therefore stand east of the column, where their operands leave the channels. The limits hold during global placement only, because the legalizer would take them for full blockages and empty those rows. Over an SRAM the router counts 7 of the 17 Metal5 tracks of a gcell as free, and the Metal5 straps over the macros stand at a pitch of 40 um, where they take none of them. The run record Three netlists on one flow gives the reasons.
+The placement stage holds the band of rows below the column to a cell density of 30% and each history channel, its capture registers aside, to 40%. From the band a net reaches the channels and the east half only round the column's south-east corner or over the lowest macro on TopMetal1, so the band is kept for the logic that the west pins feed: the input stage, the first setpoint stage, the register bridge and the reset synchronizers, about 12% of its rows. Each channel must carry the read and write nets of its two SRAMs out to its mouth. The multipliers therefore stand east of the column, where their operands leave the channels. The passages at both ends of the profile pair are held to the channels' density too, from half a facing channel below the pair to half a channel above it, and the west passage, beside the column's east end, reaches down to the band. The nets between the channels, the profile pair and the logic beyond turn round the pair's ends there, and the nets from the band run north there. The limits hold during global placement only, because the legalizer would take them for full blockages and empty those rows. Over an SRAM the router counts 7 of the 17 Metal5 tracks of a gcell as free, and the Metal5 straps over the macros stand at a pitch of 40 um, where they take none of them. The run record Three netlists on one flow gives the reasons.
 
 The error-stream and result pins stand on the west and east edges in the stretch that no macro covers, and the setpoint pins above them, each ``sp_in`` bit level with its ``sp_out`` bit. In the column arrangement that stretch lies below the column, so the side pins are closer together. The register port, clocks, resets and scan controls stand in the middle of the south edge, and each core chain's scan pins under its own stripe. Gladewater-SEA integration notes give the pin order.
 
@@ -1416,14 +1418,14 @@ The nets that cross the macros keep their count, since the RTL and the column ar
 Placement and clock tree settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The recovered outline places at a target density of 0.75 in both placement stages, routability-driven in the timing-driven placement, with the band below the column held to 70% and each history channel to 50% (``flow/settings.tcl``). Without routability-driven placement the first trial placed at a uniform 77% and its timing repair legalized cells far enough to raise the half-perimeter wire by 53%, after which global routing stopped with 44,332 tracks of overflow. The full rows also move a buffer further when it is legalized, so the clock tree's slew guard is 25 ps (10 ps in the frozen outline) and the SRAM clock's 20 ps (10 ps), and each scan enable leaf buffer starts at the load nearest the centre of its group rather than at the centre, which can fall on a macro. The frozen outline keeps its settings, and its build at the commit of these settings wrote the same routed DEF, netlist and views as before them.
+The recovered outline places at a target density of 0.75 in both placement stages, routability-driven in the timing-driven placement, with the band below the column held to 70%, and each history channel and the passages beside the profile pair to 50% (``flow/settings.tcl``). Without routability-driven placement the first trial placed at a uniform 77% and its timing repair legalized cells far enough to raise the half-perimeter wire by 53%, after which global routing stopped with 44,332 tracks of overflow. The full rows also move a buffer further when it is legalized, so the clock tree's slew guard is 25 ps (10 ps in the frozen outline) and the SRAM clock's 20 ps (10 ps), and each scan enable leaf buffer starts at the load nearest the centre of its group rather than at the centre, which can fall on a macro. The frozen outline keeps its settings, and its build at the commit of these settings wrote the same routed DEF, netlist and views as before them.
 
 Synthesis is shared by the three outlines and is unchanged. The repair and port buffers are 4.9% of the cell area and the clock tree 2.9%, and 48% is flip-flops, so area mapping or a leaner repair could take at most a few percent of the cells. The chosen outline closes without them, and the outline is set by the area goal, not by the cells.
 
 Trials
 ~~~~~~
 
-Each trial ran the flow at 6.667 ns at the slow corner to global route and was judged there (run record Release 3.1: area recovery). Trials 1 to 4 set the settings named in the table in place of the flow's while they ran. The chosen trial's settings are the ones in ``flow/settings.tcl``, and trial 5 runs from them with ``SEA_RECOVERED_STEPS=136``.
+Each trial ran the flow at 6.667 ns at the slow corner to global route and was judged there (run record Release 3.1: area recovery). Trials 1 to 4 set the settings named in the table in place of the flow's while they ran. The chosen trial's settings are the ones in ``flow/settings.tcl``, and trial 5 runs from them with ``SEA_RECOVERED_STEPS=136``. The trials ran on release 3.1's netlist and flow, before the flow held the passages beside the profile pair, split slow clock nets and took six congestion rounds (Building release 3.2), so the flow of this checkout does not repeat them exactly.
 
 .. list-table::
    :header-rows: 1
@@ -1480,15 +1482,27 @@ The change tests run on the recovered layout with the outcomes of Metal-only cha
 Building release 3.1
 ~~~~~~~~~~~~~~~~~~~~
 
-``make release-3.1`` builds the recovered block from a clean checkout and an empty build folder, once it has found the room of Disk room free there:
+Release 3.1 is built from its release commit 930f9cd, as release 3.0 is, because release 3.2 lays a changed RTL out in the same outline. ``make release-3.1`` clones the repository at 930f9cd into ``build/release-3.1-commit/commit``, runs that commit's ``make release-3.1 RELEASE_FLAGS=--record`` there, from a clean checkout and an empty build folder, and holds the views that it writes to ``views/manifest_3.1.txt``. At its commit that run copies the RTL, bench and cases, lays the copy out with ``SEA_OUTLINE=recovered``, judges it with that commit's ``signoff/sea_area_150.toml`` and ``signoff/sea_area.toml``, whole and with ``--release``, runs every own check and writes the manifest, as Building release 3.2 describes for this checkout.
 
-1. It copies ``rtl/``, ``tb/`` and ``tests/cases`` to ``build/release-3.1/source`` and writes the copy's two design descriptions, one at each clock.
-2. It synthesizes the copy and runs the layout flow with ``SEA_OUTLINE=recovered`` at 6.667 ns to GDS in ``build/release-3.1``, and writes the views, with the setpoint pin table ``doc/setpoint_pins_3_1.rst``.
-3. ``signoff run signoff/sea_area_150.toml`` (6.667 ns) and ``signoff run signoff/sea_area.toml`` (7.52 ns) judge the same layout side by side, each whole and then each again with ``--release``. Their ``rebuilt`` check holds the views to those committed in ``views/release_3.1``.
-4. The own checks run as for the requirements' block (``make whole-checks``), with the recovered outline's edges, change tests and input hold table (``doc/input_hold_table_3_1.rst``).
-5. A manifest of the views is written to ``build/release-3.1/views/manifest.txt``, which ``make release-3.1-committed-views`` copies to ``views/manifest_3.1.txt``.
+Release 3.2: the mended register bridge
+---------------------------------------
 
-``make release-3.1-faults`` plants the faults of the own checks in copies of the build's views, ``make release-3.1-picture`` draws ``runs/layout_3_1.png`` from the GDS of its views, and ``make release-3.1-ir-map`` draws the supply drop of the whole block at 6.667 ns (``runs/ir_3_1.png``).
+Release 3.2 is the requirements' block in the recovered outline of release 3.1, laid out whole from this checkout's RTL. The RTL differs from release 3.1's in the register bridge alone (Register crossing), and ``REVISION`` stays 0x0300. Releases 1.0 to 3.1, the derivative of release 3.0 among them, carry the bridge before the mend: after a configuration reset, the repeat of an access that was held through the reset could take its fields from the port after ``reg_req`` had dropped, and its acknowledge could answer the next access.
+
+The flow is release 3.1's with three changes, each of which the mended netlist needed in one outline or both. The clock tree stage splits a net whose driver is already the largest buffer (Clocks and clock gates). The placement stage holds the passages at both ends of the profile pair to the channels' density (Floorplan). The global route stage may take six rounds of spreading cells round edges over capacity, where it took three. The run record Release 3.2: the mended register bridge gives the runs that found each cause.
+
+Building release 3.2
+~~~~~~~~~~~~~~~~~~~~
+
+``make release-3.2`` builds the recovered block from a clean checkout and an empty build folder, once it has found the room of Disk room free there:
+
+1. It copies ``rtl/``, ``tb/`` and ``tests/cases`` to ``build/release-3.2/source`` and writes the copy's two design descriptions, one at each clock.
+2. It synthesizes the copy and runs the layout flow with ``SEA_OUTLINE=recovered`` at 6.667 ns to GDS in ``build/release-3.2``, and writes the views, with the setpoint pin table ``doc/setpoint_pins_3_2.rst``.
+3. ``signoff run signoff/sea_area_150.toml`` (6.667 ns) and ``signoff run signoff/sea_area.toml`` (7.52 ns) judge the same layout side by side, each whole and then each again with ``--release``. Their ``rebuilt`` check holds the views to those committed in ``views/release_3.2``.
+4. The own checks run as for the requirements' block (``make whole-checks``), with the recovered outline's edges, change tests and input hold table (``doc/input_hold_table_3_2.rst``).
+5. A manifest of the views is written to ``build/release-3.2/views/manifest.txt``, which ``make release-3.2-committed-views`` copies to ``views/manifest_3.2.txt``.
+
+``make release-3.2-faults`` plants the faults of the own checks in copies of the build's views, ``make release-3.2-picture`` draws ``runs/layout_3_2.png`` from the GDS of its views, and ``make release-3.2-ir-map`` draws the supply drop of the whole block at 6.667 ns (``runs/ir_3_2.png``).
 
 Disk room
 ---------
