@@ -1,12 +1,12 @@
 Gladewater-SEA integration notes
 ================================
 
-Gladewater-SEA is delivered as one flat hard macro for the chip's top level, in three outlines. These notes describe release 2.2, the requirements' block, as Gladewater-SEA release notes give it (its release run at commit dfc931b), release 3.1, the same block in an outline 20% smaller for the first chip's cost-down revision (its release run at commit 930f9cd), and release 3.0, the derivative for a second chip (its release run at commit 3cd03b3). The outline, pins, supply, clock arrival and input hold of releases 3.1 and 3.0 are given in Release 3.1 and Release 3.0 below. Release 2.2 is release 2.1's layout, the 150 MHz grade with its power recovered, with one record field added by metal and vias alone: bits 63:58 of the second summary word count the field's flagged points (Gladewater-SEA interface, Fields). It is signed off at 6.667 ns and at 7.52 ns in the outline, pins and pin order of releases 1.1 to 2.1, so that a chip can take it in the same place and run it at 133 or 150 MHz. It takes 55.07 mW on the workload at 150 MHz and 49.24 mW at 133 MHz at the typical corner. Releases 3.1 and 3.0 hold the same function with ``REVISION`` 0x0300, laid out whole, release 3.1 in an outline of 1,391.04 x 927.36 um with the requirements' edges, taking 55.24 mW and 49.39 mW, and release 3.0 in an outline of 1 to 1.5 with its long side from north to south, taking 55.86 mW and 49.94 mW. All use the IHP SG13G2 layers Metal1 to TopMetal1 and leave TopMetal2 to the chip grid. The function, ports and registers are given in Gladewater-SEA interface, and the design, budgets and floorplans in Gladewater-SEA specification.
+Gladewater-SEA is delivered as one flat hard macro for the chip's top level, in three outlines. These notes describe release 2.2, the requirements' block, as Gladewater-SEA release notes give it (its release run at commit dfc931b), release 3.2, the same block with its register bridge mended in an outline 20% smaller for the first chip's cost-down revision (its release run at commit 841c53e), which replaces release 3.1 in that outline, and release 3.0, the derivative for a second chip (its release run at commit 3cd03b3). Releases 1.0 to 3.1 and the derivative carry the register bridge before the mend (Gladewater-SEA specification, Release 3.2: the mended register bridge). The outline, pins, supply, clock arrival and input hold of releases 3.2 and 3.0 are given in Release 3.2 and Release 3.0 below. Release 2.2 is release 2.1's layout, the 150 MHz grade with its power recovered, with one record field added by metal and vias alone: bits 63:58 of the second summary word count the field's flagged points (Gladewater-SEA interface, Fields). It is signed off at 6.667 ns and at 7.52 ns in the outline, pins and pin order of releases 1.1 to 2.1, so that a chip can take it in the same place and run it at 133 or 150 MHz. It takes 55.07 mW on the workload at 150 MHz and 49.24 mW at 133 MHz at the typical corner. Releases 3.2 and 3.0 hold the same function with ``REVISION`` 0x0300, laid out whole, release 3.2 with the mended bridge in an outline of 1,391.04 x 927.36 um with the requirements' edges, taking 55.26 mW and 49.41 mW, and release 3.0 in an outline of 1 to 1.5 with its long side from north to south, taking 55.86 mW and 49.94 mW. All use the IHP SG13G2 layers Metal1 to TopMetal1 and leave TopMetal2 to the chip grid. The function, ports and registers are given in Gladewater-SEA interface, and the design, budgets and floorplans in Gladewater-SEA specification.
 
 Views
 -----
 
-``make release`` (release 2.2) builds every view of release 2.2 from its commit in a clone, in one run, into ``build/release-2.2-commit/commit/build/release-2.2/views``, runs the whole sign-off at both clocks and the project's own checks on them, and holds the views to ``views/manifest_2.2.txt``. ``make release-3.0`` does the same for release 3.0 from its commit 3cd03b3 into ``build/release-3.0-commit/commit/build/release-3.0/views``, and ``make release-3.1`` for release 3.1 from this checkout into ``build/release-3.1/views``. Every view of a release comes from one routed database, and a rebuild gives the same files byte for byte. The text views (LEF, Liberty, SDC and the two CSV files) of each release stand in ``views/release_2.2``, ``views/release_3.1`` and ``views/release_3.0`` of the repository, with their manifests in ``views/manifest_2.2.txt``, ``views/manifest_3.1.txt`` and ``views/manifest_3.0.txt``, and the sign-off proves the committed ones equal to the ones just built. ``views/manifest_2.1.txt``, ``views/manifest_2.0.txt``, ``views/manifest_1.2.txt`` and ``views/manifest_1.1.txt`` keep the manifests of releases 2.1, 2.0, 1.2 and 1.1, and ``views/release_2.1`` the text views of release 2.1. The text views at the top of ``views/`` belong to this checkout's build in the requirements' outline, which is not a release.
+``make release`` (release 2.2) builds every view of release 2.2 from its commit in a clone, in one run, into ``build/release-2.2-commit/commit/build/release-2.2/views``, runs the whole sign-off at both clocks and the project's own checks on them, and holds the views to ``views/manifest_2.2.txt``. ``make release-3.0`` does the same for release 3.0 from its commit 3cd03b3 into ``build/release-3.0-commit/commit/build/release-3.0/views``, ``make release-3.1`` for release 3.1 from its commit 930f9cd into ``build/release-3.1-commit/commit/build/release-3.1/views``, and ``make release-3.2`` for release 3.2 from this checkout into ``build/release-3.2/views``. Every view of a release comes from one routed database, and a rebuild gives the same files byte for byte. The text views (LEF, Liberty, SDC and the two CSV files) of each release stand in ``views/release_2.2``, ``views/release_3.2``, ``views/release_3.1`` and ``views/release_3.0`` of the repository, with their manifests in ``views/manifest_2.2.txt``, ``views/manifest_3.2.txt``, ``views/manifest_3.1.txt`` and ``views/manifest_3.0.txt``, and the sign-off proves the committed ones equal to the ones just built. ``views/manifest_2.1.txt``, ``views/manifest_2.0.txt``, ``views/manifest_1.2.txt`` and ``views/manifest_1.1.txt`` keep the manifests of releases 2.1, 2.0, 1.2 and 1.1, and ``views/release_2.1`` the text views of release 2.1. The text views at the top of ``views/`` belong to this checkout's build in the requirements' outline, which is not a release.
 
 Release 2.2 changes metal and vias alone. Keep the LEF abstract, the setpoint pin order and the scan chain order, each byte for byte release 2.1's. Take again the GDS, the netlist, both SPEF files, the four Liberty views and the hand-off constraints of the clock that your chip runs: ``sea_func.sdc`` and ``sea_shift.sdc`` at 7.52 ns, ``sea_150_func.sdc`` and ``sea_150_shift.sdc`` at 6.667 ns. The constraints differ from release 2.1's only in their clock reference, which moved to another flip-flop with the mean clock arrival (about 6 ps later at the slow corner). The Liberty views change in the tables that the change's wires reach and in the ``res_ready`` hold arcs, which release 2.1's views had 50 ps too tight (Gladewater-SEA design review, F8). The spare flip-flops that the change takes keep their places in the scan chains, so the chains shift as in release 2.1, but the test patterns must be generated again for the changed logic. The shift constraints bound the crossings between the clocks from the block's own registers (``all_registers``), so those two lines bind only in timing of the block's netlist, in its own scope, and are left out with the Liberty views, which have no inner registers.
 
@@ -46,7 +46,7 @@ Release 2.2 changes metal and vias alone. Keep the LEF abstract, the setpoint pi
 
 The port budgets of the block count from the mean clock arrival at its registers. The hand-off constraints count each budget from the clock at one named register of each clock, the reference register, which the file gives in ``-reference_pin`` and in its heading. With the block's netlist and SPEF your timer takes that register's arrival at each corner from the parasitics, so one file serves both corners. The Liberty views have no inner pins, so with them you count each budget from the clock edge at the block's clock pin plus the reference register's clock arrival, which the heading gives for each clock and corner. Take the late arrival for a ``-max`` delay and the early one for a ``-min`` delay, as flat timing does. The arrival includes the ``sg13g2_buf_8`` that the budgets assume ahead of each clock pin.
 
-The reference register is chosen once for each all-layer layout, as the register nearest the mean clock arrival at both corners, and a metal-only change of that layout keeps it (releases 3.1 and 3.0 and this checkout's build write their constraints that way; release 2.2's were written before). A change of metal and vias therefore never moves the reference to another register, and the constraints of the change name the same pins as those of the layout that it changes. The build of a change stops if a kept register is missing, or if its early or late arrival lies more than 10 ps from that of the register nearest the mean of the changed layout at either corner. The arrival figures in the heading are measured on each layout, so they move if a change reroutes the kept register's own clock wires; compare them with the previous release's when you take a change.
+The reference register is chosen once for each all-layer layout, as the register nearest the mean clock arrival at both corners, and a metal-only change of that layout keeps it (releases 3.2, 3.1 and 3.0 and this checkout's build write their constraints that way; release 2.2's were written before). A change of metal and vias therefore never moves the reference to another register, and the constraints of the change name the same pins as those of the layout that it changes. The build of a change stops if a kept register is missing, or if its early or late arrival lies more than 10 ps from that of the register nearest the mean of the changed layout at either corner. The arrival figures in the heading are measured on each layout, so they move if a change reroutes the kept register's own clock wires; compare them with the previous release's when you take a change.
 
 The Liberty views were written from the constraints without their driving cells, so that no driver is counted into their arcs. Their setup and hold checks hold the block's 5% derates already, but their clock-to-output arcs carry none. Apply the top level's derates to the block's instance as to any cell. Without them the outputs showed up to 0.17 ns more slack than flat timing at the slow corner, at setup and at hold alike, in the run record Timing views against flat timing.
 
@@ -152,7 +152,7 @@ Register port
 
 The register port runs on ``cfg_clk`` with a four-phase handshake of ``reg_req`` and ``reg_ack``, and a 9 ns budget outside the block on every pin. Gladewater-SEA interface gives the map, the handshake, its duration and what happens when an access meets a reset. An access can be performed twice around a reset of either side, which every register of the map allows.
 
-``REVISION`` at 0x005 reads the release of the block's layout, 0x0300 for releases 3.1 and 3.0 (and for this checkout's unreleased build in the requirements' frozen outline, which reads the same RTL), 0x0202 for release 2.2, 0x0201 for release 2.1, 0x0200 for release 2.0, 0x0102 for release 1.2 and 0x0101 for release 1.1, with the major release in bits 15:8 and the minor one in bits 7:0. Software should read it at start-up to tell one metal revision of the block from another. Each bit comes from a tie cell that a change of metal and vias can move, so a metal-only revision reads a new value without new base layers.
+``REVISION`` at 0x005 reads the release of the block's layout, 0x0300 for releases 3.2, 3.1 and 3.0 (and for this checkout's unreleased build in the requirements' frozen outline, which reads the same RTL), 0x0202 for release 2.2, 0x0201 for release 2.1, 0x0200 for release 2.0, 0x0102 for release 1.2 and 0x0101 for release 1.1, with the major release in bits 15:8 and the minor one in bits 7:0. Software should read it at start-up to tell one metal revision of the block from another. Each bit comes from a tie cell that a change of metal and vias can move, so a metal-only revision reads a new value without new base layers.
 
 An access to ``PROFILE`` right after a profile swap can wait for as long as ``res_ready`` holds the result link back. At the top level, the master of the register port must therefore not wait for such an access before it serves the result link. If one controller drives both, it should keep taking results while the access is pending.
 
@@ -267,10 +267,12 @@ The mean clock arrival at the registers of release 3.0, measured from the clock 
 
 .. include:: input_hold_table_3_0.rst
 
-Release 3.1
+Release 3.2
 -----------
 
-Release 3.1 is the requirements' block in an outline 20% smaller, for the cost-down revision of the first chip. Its function, ports, registers, clocks, resets, budgets, scan and edges are those of release 2.2, and its RTL is release 3.0's: ``REVISION`` reads 0x0300, as in release 3.0, since the logic of the two releases is the same. Software tells release 3.1 from release 3.0 by the chip, not by the register. The rest of these notes apply to it as to release 2.2, except for the outline, pins, supply, clock arrival and hold given here. ``make release-3.1`` builds its views into ``build/release-3.1/views``; its text views stand in ``views/release_3.1`` and its manifest in ``views/manifest_3.1.txt``. Every view is new, and none can be mixed with release 2.2's or release 3.0's.
+Release 3.2 is the requirements' block to take, in an outline 20% smaller for the cost-down revision of the first chip. Its ports, registers, clocks, resets, budgets, scan and edges are those of release 2.2, and its function is release 2.2's with the register bridge mended (Gladewater-SEA interface, Resets). ``REVISION`` reads 0x0300, as in releases 3.1 and 3.0, so software tells these releases apart by the chip, not by the register. The rest of these notes apply to it as to release 2.2, except for the outline, pins, supply, clock arrival and hold given here. ``make release-3.2`` builds its views into ``build/release-3.2/views``; its text views stand in ``views/release_3.2`` and its manifest in ``views/manifest_3.2.txt``. Every view is new, and none can be mixed with those of another release.
+
+Release 3.1 has the same outline, pins, pin order and supply pins, from release 3.0's RTL, whose register bridge is not mended. ``make release-3.1`` builds it from its commit 930f9cd; its text views stand in ``views/release_3.1`` and its manifest in ``views/manifest_3.1.txt``. Its clock arrivals and input hold differ from release 3.2's, and its figures are in Gladewater-SEA release notes, Release 3.1.
 
 The outline is a rectangle of 1,391.04 x 927.36 um (1,289,995 um\ :sup:`2`), 1.5 to 1, with its long side from west to east and its origin at the lower left corner. The core runs from (9.60, 7.56) to (1,381.44, 918.54) um. As for release 2.2, the LEF abstract covers Metal1 to TopMetal1 over the whole outline but for the pins, so you must not route over it below TopMetal2.
 
@@ -295,13 +297,13 @@ The outline is a rectangle of 1,391.04 x 927.36 um (1,289,995 um\ :sup:`2`), 1.5
 
 The side pins stand at 0.84 um, two Metal3 tracks, where release 2.2's stand at 1.26 um, because the history column covers the west edge above 207 um. Keep your wires to them on Metal3 at the track pitch, or leave a channel beside the edge for the change of layer. ``sp_out`` is ``sp_in`` delayed by exactly two rising edges of ``clk``, and each side has a budget of 3.4 ns outside the block, as in release 2.2. No scan chain ends on a setpoint flip-flop.
 
-.. include:: setpoint_pins_3_1.rst
+.. include:: setpoint_pins_3_2.rst
 
-The supply pins are vertical straps on TopMetal1, 4.0 um wide, over the whole height of the outline: ``VSS`` at x = 16.96 + 75.6k um (k = 0 to 18) and ``VDD`` at x = 54.76 + 75.6k um (k = 0 to 17). The IR drop figure assumes that your TopMetal2 straps cross the outline from west to east at the pitch of Supply above, ``VSS`` at y = 25.6 + 151.2k um (k = 0 to 5) and ``VDD`` at y = 101.2 + 151.2k um (k = 0 to 5), and feed the block through TopVia2 where they cross these pins (114 points on ``VSS``, 108 on ``VDD``). With current entering there alone, the release run's static drop was 0.236% of the supply on ``VDD`` and 0.201% on ``VSS`` at 6.667 ns (0.209% and 0.179% at 7.52 ns). Leave the block that share of your drop limit.
+The supply pins are vertical straps on TopMetal1, 4.0 um wide, over the whole height of the outline: ``VSS`` at x = 16.96 + 75.6k um (k = 0 to 18) and ``VDD`` at x = 54.76 + 75.6k um (k = 0 to 17). The IR drop figure assumes that your TopMetal2 straps cross the outline from west to east at the pitch of Supply above, ``VSS`` at y = 25.6 + 151.2k um (k = 0 to 5) and ``VDD`` at y = 101.2 + 151.2k um (k = 0 to 5), and feed the block through TopVia2 where they cross these pins (114 points on ``VSS``, 108 on ``VDD``). With current entering there alone, the release run's static drop was 0.213% of the supply on ``VDD`` and 0.184% on ``VSS`` at 6.667 ns (0.189% and 0.164% at 7.52 ns). Leave the block that share of your drop limit.
 
-The mean clock arrival at the registers of release 3.1, measured from the clock pin in the release run with the 5% derates and the driving cell of Clocks and resets above, is 1.467 ns (slow), 0.921 ns (typical) and 0.615 ns (fast) for ``clk``, and 0.556, 0.352 and 0.238 ns for ``cfg_clk``. The ``clk`` registers spread by 0.210 ns at most, and the port registers lie within 0.085 ns of the mean in the functional mode and within 0.110 ns in the shift mode at the slow corner. The hold that the chip must give at each input port comes from release 3.1's views:
+The mean clock arrival at the registers of release 3.2, measured from the clock pin in the release run with the 5% derates and the driving cell of Clocks and resets above, is 1.454 ns (slow), 0.910 ns (typical) and 0.607 ns (fast) for ``clk``, and 0.605, 0.381 and 0.255 ns for ``cfg_clk``. The ``clk`` registers spread by 0.284 ns at most, and the port registers lie within 0.120 ns of the mean in the functional mode and within 0.159 ns in the shift mode at the slow corner. The hold that the chip must give at each input port comes from release 3.2's views:
 
-.. include:: input_hold_table_3_1.rst
+.. include:: input_hold_table_3_2.rst
 
 Open points
 -----------

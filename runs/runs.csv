@@ -125,3 +125,13 @@ release 3.1 at 7.52 ns,signoff_record.rst,release,slow,1.253,0,0.225,none at glo
 release 3.1 at 7.52 ns,signoff_record.rst,release,fast,2.820,0,0.064,none at global route,0,926542,make release-3.1 at a995aba
 this checkout at 6.667 ns,signoff_record.rst,all-layer build,slow,0.161,0,0.250,none at global route,0,928106,make signoff at a995aba; requirements' frozen outline; same figures as at 08349c7
 this checkout at 6.667 ns,signoff_record.rst,all-layer build,fast,1.861,0,0.076,none at global route,0,928106,make signoff at a995aba
+release 3.2 trial 1 recovered,release_3_2.rst,clock tree,slow,0.432,0,0.116,not routed,not routed,922601,mended RTL on release 3.1's flow; stopped: 2 clock pins over 0.15 ns (clkbuf_leaf_15_clk/A 0.156 ns)
+release 3.2 trial 1 frozen,release_3_2.rst,global route,slow,not recorded,not recorded,not recorded,1 gcell edge (1 track) over adjusted capacity after four rounds,not routed,not recorded,mended RTL on release 3.1's flow; at (1382.4 489.6) um
+release 3.2 trial 2 recovered,release_3_2.rst,global route,slow,0.440,0,0.116,28 gcell edges over adjusted capacity after four rounds,not routed,922741,slow clock nets split (worst clock edge 0.124 ns); clock tree figures
+release 3.2 trial 3 recovered,release_3_2.rst,global route,slow,not recorded,not recorded,not recorded,5 gcell edges over adjusted capacity after four rounds,not routed,not recorded,passages beside the profile pair at 50% over the pair's height
+release 3.2 trial 3 frozen,release_3_2.rst,global route,slow,not recorded,not recorded,not recorded,none at global route,not routed,not recorded,passages beside the profile pair at 40%
+release 3.2 trial 4 recovered,release_3_2.rst,global route,slow,not recorded,not recorded,not recorded,1 gcell edge (1 track) over adjusted capacity after four rounds,not routed,not recorded,west passage down to the band
+release 3.2 trial 5 recovered,release_3_2.rst,finish,slow,0.290,0,0.213,none at global route (fifth round),0,not recorded,flow of cd7a3c8; six rounds; flow's own figures
+release 3.2 trial 5 recovered,release_3_2.rst,finish,fast,1.788,0,0.053,none at global route (fifth round),0,not recorded,flow of cd7a3c8; flow's own figures
+release 3.2 trial 5 frozen,release_3_2.rst,finish,slow,0.074,0,0.227,none at global route (first round),0,not recorded,flow of cd7a3c8; build of the committed frozen views; flow's own figures
+release 3.2 trial 5 frozen,release_3_2.rst,finish,fast,1.681,0,0.059,none at global route (first round),0,not recorded,flow of cd7a3c8; flow's own figures
