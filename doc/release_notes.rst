@@ -1,6 +1,72 @@
 Gladewater-SEA release notes
 ============================
 
+Release 3.2
+-----------
+
+Release 3.2 is the requirements' block for chip integration. It mends the register bridge, which releases 1.0 to 3.1 carry before the mend, and keeps release 3.1's recovered outline of 1,391.04 x 927.36 um, its edges, pins and supply. It is laid out whole, on every layer, from this checkout's RTL with ``REVISION`` 0x0300. It was built by ``make release-3.2 RELEASE_FLAGS=--record`` at commit 841c53e from a clean checkout and an empty build folder (Gladewater-SEA sign-off record, Release 3.2): ``signoff/sea_area_150.toml`` at 6.667 ns and ``signoff/sea_area.toml`` at 7.52 ns, on the locked limits of the recovered block, gave SIGNOFF PASS on one layout, 30 passed each, and again with ``--release``, 31 passed each; every own check passed, all 24 change test expectations on its routed database ended as Gladewater-SEA specification, Metal-only changes, states for the recovered outline, those that rest on timing with 50 ps or more to spare, and the run ended with ``RELEASE PASS`` and its manifest (``views/manifest_3.2.txt``). The run before it, at 1fb1739, wrote the same layout and views and passed every sign-off run and own check, and ended with ``RELEASE FAIL`` on five change test expectations, whose lists of spare flip-flops named gates of the synthesis before the mend (Gladewater-SEA sign-off record, Release 3.2).
+
+What changed
+~~~~~~~~~~~~
+
+- After a configuration reset, a master that had already seen ``reg_ack`` and still held ``reg_req`` could see the repeat of its access acknowledged to its next access, so that a read returned 0 and a write was lost, or see the repeat performed with the fields that it had put on the port after dropping ``reg_req``, a write that no master requested. The bridge now starts an access only while ``reg_req`` is high at the start edge, and acknowledges it only if ``reg_req`` has stayed high, so every acknowledge answers the request that it follows and a repeat is the held access or nothing (Gladewater-SEA interface, Resets). An access that is held as the interface asks takes the same cycles as before.
+- ``REVISION`` still reads 0x0300, so software cannot tell release 3.2 from release 3.1 or release 3.0 by the register.
+- The layout is new, from the same floorplan. The flow splits a clock net that the largest buffer cannot drive, holds the passages beside the profile pair to the channels' density and may take six rounds of spreading at global route (Gladewater-SEA specification, Release 3.2: the mended register bridge).
+- Ports, pins and pin order, supply pins, registers, record formats, latency in cycles, 249 cycles per point and the stall rule are release 3.1's.
+
+What the chip team takes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every view is new: the GDS, the LEF abstract, the netlist, both SPEF files, the four Liberty views, the four hand-off constraints, the setpoint pin order and the scan chain order, in ``build/release-3.2/views`` of the release run, with the text views committed in ``views/release_3.2`` and the manifest in ``views/manifest_3.2.txt``. The pins and the setpoint pin order equal release 3.1's, and the LEF differs from it in the pins' antenna figures. The test patterns must be generated again for its chains. Gladewater-SEA integration notes, Release 3.2, gives the outline, the pins, the supply, the clock arrivals and the hold at the input ports.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.2 at 6.667 ns
+     - Release 3.2 at 7.52 ns
+   * - Setup slack, functional mode, slow corner
+     - +0.397 ns (``u_input.error_x_q[1]`` to ``square_focus_q[25]``)
+     - +1.250 ns
+   * - Setup slack, shift mode, slow corner
+     - +5.375 ns
+     - +6.228 ns
+   * - Hold slack, fast corner, both modes
+     - +0.081 ns (``sp_in[67]`` to ``u_setpoint.sp_west_q[67]``)
+     - +0.081 ns
+   * - Energy per point and power, workload, typical corner
+     - 91.74 nJ (at most 93.5), 55.26 mW
+     - 49.41 mW
+   * - IR drop, VDD and VSS
+     - 0.213% and 0.184% (at most 3%)
+     - 0.189% and 0.164%
+   * - Die and starting utilization
+     - 1,289,995 um\ :sup:`2` (at most 1,300,000), 65.96%
+     - the same
+   * - Cells
+     - 21,946 synthesized, 27,456 placed besides fill
+     - the same
+   * - Wire, routing and decks
+     - 1.752 m; no violation, no marker, LVS clean
+     - the same
+   * - Clock tree ``clk``
+     - mean arrival 1.454 ns (slow), skew 0.284 ns, port skew 0.120 ns (functional mode) and 0.159 ns (shift mode)
+     - the same
+
+Run record Release 3.2: the mended register bridge gives the bench cases of the fault and the runs that set the flow's three changes.
+
+What is open
+~~~~~~~~~~~~
+
+Nothing that the sign-off judges is open. The weaknesses of the README stand, with these of release 3.2:
+
+- ``REVISION`` is release 3.1's, so a chip cannot tell by the register whether its block carries the mend.
+- The bridge reads ``reg_req`` at the start and acknowledge edges besides its register, so ``reg_req`` meets logic before a register (Gladewater-SEA interface, Ports); its path is timed within the register port's budget.
+- The recovered outline routed with no edge over capacity only in the fifth round of spreading, so a later change of the netlist has little room.
+
 Release 3.1
 -----------
 
@@ -301,7 +367,8 @@ Nothing that the sign-off judges is open. The timing view check (``make check-mo
 How to build each release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 3.1: ``make release-3.1`` from a clean checkout of commit 930f9cd or later, with 8 GiB free in the build folder. ``make release-3.1-build`` builds it in the current checkout without the manifest. Its run at 930f9cd took 92 minutes beside the runs of release 3.0 and of the requirements' build: SIGNOFF PASS at both clocks, 30 passed each and 31 with ``--release``, every release check, and ``RELEASE PASS`` with its manifest. The run at a995aba ended with ``RELEASE FAIL`` on its manifest alone.
+- Release 3.2: ``make release-3.2`` from a clean checkout of commit 841c53e or later, with 8 GiB free in the build folder. ``make release-3.2-build`` builds it in the current checkout without the manifest. Its run at 841c53e took 159 minutes beside ``make signoff``: SIGNOFF PASS at both clocks, 30 passed each and 31 with ``--release``, every release check, and ``RELEASE PASS`` with its manifest. The run at 1fb1739 ended with ``RELEASE FAIL`` on five change test expectations.
+- Release 3.1: ``make release-3.1`` clones the repository at 930f9cd into ``build/release-3.1-commit/commit``, runs that commit's ``make release-3.1 RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_3.1.txt``, with 12 GiB free in the build folder. Its run at 1fb1739 took 149 minutes beside the release 3.2 runs: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``; ``lock`` is not applicable there), all 24 change test expectations, ``RELEASE PASS`` and all 31 rows of its manifest equal. Its release run at 930f9cd took 92 minutes; the one before it, at a995aba, ended with ``RELEASE FAIL`` on its manifest alone.
 - Release 3.0: ``make release-3.0`` clones the repository at 3cd03b3 into ``build/release-3.0-commit/commit``, runs that commit's ``make release-3.0 RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_3.0.txt`` (design review F20). Its run at 930f9cd took 101 minutes: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``; ``lock`` is not applicable there), every release check, ``RELEASE PASS`` and all 31 rows of its manifest equal. Its release run at 3cd03b3 took 98 minutes; the one before it, at 08349c7, ended with ``RELEASE FAIL`` on one change test (design review F19), and the first, at f99cabb, when a full disk stopped 7 change tests (design review F15).
 - Release 2.2: ``make release-2.2`` (or ``make release``) clones the repository at dfc931b into ``build/release-2.2-commit/commit``, runs that commit's ``make release-2.2 RELEASE_FLAGS=--record`` there, which rebuilds release 2.1 from its commit and holds it to its manifest before the change, and holds the views to ``views/manifest_2.2.txt``. Its latest run, at commit a995aba, the final flow commit of release 3.1, took 53 minutes beside other runs: the release 2.1 base equal to its manifest (31 rows), SIGNOFF PASS at both clocks in the clone (30 passed each, 31 with ``--release``; ``lock`` is not applicable there), ``RELEASE 2.2 CHECKS PASS``, ``RELEASE PASS``, and all 31 rows of its views and kit files equal to ``views/manifest_2.2.txt``. Its build folder peaked at 3,710 MiB. The run before it, at 720d76c, gave the same verdicts in 71 minutes.
 - Release 2.1: ``make release-2.1`` clones the repository at 409ecdb into ``build/release-2.1-commit/commit``, runs that commit's ``make release RELEASE_FLAGS=--record`` there and holds the views to ``views/manifest_2.1.txt``; that run ends with ``RELEASE 2.1 CHECKS FAIL: own-checks`` (F8), which belongs to release 2.1. Its latest run, at commit b6b8666, took 150 minutes on a shared machine: SIGNOFF PASS at both clocks in the clone (29 passed each, 30 with ``--release``; ``lock`` is not applicable there), ``ECO TESTS PASS``, ``RELEASE 2.1 CHECKS FAIL: own-checks`` on ``check-models`` alone, and ``MANIFEST PASS: 31 views equal to the release's``. Every release 2.2 run also rebuilds release 2.1's layout and views from that commit and holds all 31 rows.
