@@ -157,17 +157,21 @@ if [ "$base" = 0300 ]; then
 
     # A long net with gate pins alone, which the router can cure only with a new diode, and the same
     # net with a spare diode at each end
-    # On the derivative's layout the router cures this net with bridges alone (69.9% of the limit in
-    # the release 3.0 run at 08349c7), and on the recovered outline's (96.4% in its first build), so
-    # there the stage passes, and each outline's own open net below takes the diode
-    if [ "$outline" = north_south ] || [ "$outline" = recovered ]; then
-        expect antenna_open_net pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net
-    else
-        expect antenna_open_net fail "FLOW FAIL: routing changed instances in the metal-only mode" eco ECO_CASE=antenna_open_net
-    fi
+    # On every outline's layout the router now cures this net with bridges alone (69.9% of the limit on
+    # the derivative in the release 3.0 run at 08349c7, 96.4% on the recovered outline in its first
+    # build, 78.3% on the frozen outline in make signoff at 841c53e), so the stage passes, and each
+    # outline's own open net below takes the diode
+    expect antenna_open_net pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net
     release_databases antenna_open_net metal
     expect antenna_open_net_diodes pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net_diodes
     release_databases antenna_open_net_diodes metal
+    if [ "$outline" = west_east ]; then
+        expect antenna_open_net_frozen fail "FLOW FAIL: routing changed instances in the metal-only mode" \
+            eco ECO_CASE=antenna_open_net_frozen
+        release_databases antenna_open_net_frozen metal
+        expect antenna_open_net_frozen_diodes pass "saved stage 13_eco" eco ECO_CASE=antenna_open_net_frozen_diodes
+        release_databases antenna_open_net_frozen_diodes metal
+    fi
     if [ "$outline" = north_south ]; then
         expect antenna_open_net_north_south fail "FLOW FAIL: routing changed instances in the metal-only mode" \
             eco ECO_CASE=antenna_open_net_north_south
