@@ -312,7 +312,7 @@ The register port uses a four-phase handshake on ``cfg_clk``:
 3. You drop ``reg_req``. ``reg_we``, ``reg_addr`` and ``reg_wdata`` must stay unchanged until then.
 4. The block drops ``reg_ack``. You can start the next access once you see ``reg_ack`` low.
 
-Count the rising edges of ``cfg_clk`` from the one after which you raise ``reg_req``. At the rated clocks you see ``reg_ack`` high at the seventh edge, or at the eighth when a synchronizer takes the level one edge late, and an access raised as a reset of either side ends can take up to three edges more. After you drop ``reg_req``, you see ``reg_ack`` low at the third edge. An access to a profile word can wait up to 260 ``clk`` cycles more while a sum check runs, and longer right after a swap, as the table of requests that meet a swap states. Addresses are word addresses. An address that the map does not name reads as 0 and ignores writes, and is acknowledged like any other.
+Count the rising edges of ``cfg_clk`` from the one after which you raise ``reg_req``. At the rated clocks you see ``reg_ack`` high at the sixth or seventh edge, or one edge later when a synchronizer takes the level late, and an access raised as a reset of either side ends can take up to three edges more. An access raised while the block still performs the repeat of an access whose ``reg_req`` you dropped after a configuration reset (Resets) waits for that repeat to end: you see ``reg_ack`` high by the twelfth edge, or by the fifteenth when a synchronizer takes the level late at each of the three crossings of the block's acknowledge on that path (Gladewater-SEA specification, Register crossing). After you drop ``reg_req``, you see ``reg_ack`` low at the third edge. An access to a profile word can wait up to 260 ``clk`` cycles more while a sum check runs, and longer right after a swap, as the table of requests that meet a swap states. Addresses are word addresses. An address that the map does not name reads as 0 and ignores writes, and is acknowledged like any other.
 
 .. list-table:: Register map
    :header-rows: 1

@@ -127,7 +127,7 @@ The sequencer holds the address and tag of the next read in registers. At an uns
 
 A tag travels with every read. It carries the first-read and last-read marks, the liveness of both taps, the parity of n, the profile bank and the point's field flags. On a first read the accumulators load the products instead of adding them, so the next point's first read follows the previous point's last read without a bubble.
 
-The W cycle starts only when the input stage flags a complete history word, with all three squares in it. After an idle gap the sample may have been accepted only a few cycles earlier, and the shared squarer takes three cycles. The sequencer plans the W cycle one cycle ahead, so that the W cycle is a registered stall term, and the next sample's W cycle falls in the middle of the current point's reads.
+The W cycle starts only when the input stage flags a complete history word, with all three squares in it. After an idle gap the sample may have been accepted only a few cycles earlier, and the shared squarer takes three cycles. The sequencer plans the W cycle one cycle ahead, so that the W cycle is a registered stall term, and a sample's W cycle follows as soon as its word is complete and the sample before it has started its point, which is at the start of the current point's reads when samples wait.
 
 .. list-table:: Cycles per point
    :header-rows: 1
@@ -302,7 +302,7 @@ Register crossing
 
 The bridge registers ``reg_req``. It starts an access when it is idle, ``reg_req`` is high both in that register and at the start edge itself, and the synchronized acknowledge is low, and it loads its held words and raises its request level at that edge. When it sees the acknowledge high, it drops its request level and, for a read, loads ``reg_rdata`` from the core's read data. It raises ``reg_ack`` at that edge only if ``reg_req`` is high there and has been high at every edge since the start, and it drops ``reg_ack`` once the registered ``reg_req`` is low. An access whose request dropped ends without ``reg_ack``, and the bridge is idle again, so the next access starts once the acknowledge is seen low.
 
-The direct reads of ``reg_req`` serve the repeat after a configuration reset. A ``reg_req`` held through that reset can belong to an access whose ``reg_ack`` the master has already seen, and the master may then drop it and change the fields at any edge (Gladewater-SEA interface, Resets). A start on the registered request alone could load fields that followed the drop, and an acknowledge on it alone could answer the next access. An access that is held as the interface asks starts and ends in the same cycles either way.
+The direct reads of ``reg_req`` serve the repeat after a configuration reset. A ``reg_req`` held through that reset can belong to an access whose ``reg_ack`` the master has already seen, and the master may then drop it and change the fields at any edge (Gladewater-SEA interface, Resets). A start on the registered request alone could load fields that followed the drop, and an acknowledge on it alone could answer the next access. An access that is held as the interface asks starts and ends in the same cycles either way. An access raised behind a repeat whose request dropped starts only once that repeat has ended and its acknowledge is seen low. Counted in ``cfg_clk`` edges from the repeat's start: the core raises its acknowledge three to four ``clk`` periods later, which the synchronizer passes by the third edge, so the bridge ends the repeat by the fourth; the core drops its acknowledge two to three ``clk`` periods after that edge, which the synchronizer passes by the third edge after it, so the next access starts by the eighth edge and its ``reg_ack`` is seen by the thirteenth. A master that dropped ``reg_req`` just after the start sees ``reg_ack`` low at the first edge and raises the next access after it, so it counts up to twelve. Each of the three crossings of the acknowledge on that path can take its level one edge late, which gives up to fifteen. A crossing of the request into the core domain that takes one ``clk`` period more still brings the acknowledge's change within 37.6 ns of the bridge's edge at 7.52 ns (33.3 ns at 6.667 ns), before the second ``cfg_clk`` edge that the count above already allows, so it adds no edge at the rated clocks.
 
 The core samples the held words when it sees the request high and is idle. It performs the access in the next cycle, or waits for the next profile bank, loads its read data for a read and raises the acknowledge. It drops the acknowledge when it sees the request low. A request that drops before the access is performed cancels it.
 
