@@ -130,7 +130,7 @@ What is open
 
 Nothing that the sign-off judges is open. The weaknesses of the README stand, with these of release 3.1:
 
-- The change test ``antenna_open_net`` passes on this layout with its net at 96.4% of the antenna limit, where it stops on the router's diode in the requirements' frozen outline; the recovered outline's own open net ``antenna_open_net_recovered`` takes the diode.
+- The change test ``antenna_open_net`` passes on this layout with its net at 96.4% of the antenna limit; the recovered outline's own open net ``antenna_open_net_recovered`` takes the diode.
 - The hold margin at the fast corner is +0.064 ns (``sp_in[108]``), 14 ps above the margin that the change tests ask of a changed layout.
 - The rows are 70.8% full, and the next smaller die on the grid does not route, so a later change of the netlist that adds area has little room.
 - The side pins stand at two Metal3 tracks, and their port buffers are not spread as release 3.0's north band is; the worst drop there is within the block's 0.236%.
@@ -201,7 +201,7 @@ What is open
 
 Nothing that the sign-off judges is open. The weaknesses of the README stand, with these of release 3.0:
 
-- The change test ``antenna_open_net`` passes on this layout (its net at 69.9% of the antenna limit), where it stops on the router's diode in the requirements' block; the derivative's own open net ``antenna_open_net_north_south`` takes the diode. The release run at 08349c7 still expected the diode there and failed on it.
+- The change test ``antenna_open_net`` passes on this layout (its net at 69.9% of the antenna limit); the derivative's own open net ``antenna_open_net_north_south`` takes the diode. The release run at 08349c7 still expected the diode there and failed on it.
 - The list ``eco_spare_flip_flops``, drawn for the requirements' block, passes on this layout with +0.0006 ns on ``err_valid`` to ``u_input.ready_q``; the derivative's own list ``eco_spare_flip_flops_north_south`` keeps the layout's +0.406 ns.
 - The energy per point rose to 92.74 nJ, 0.80 nJ more than the first release run's layout, and 0.76 nJ under the goal.
 - The placer keeps both setpoint stages in the corridor's south half, so ``sp_out`` keeps +1.418 ns at 6.667 ns, against +1.800 ns in release 2.2.

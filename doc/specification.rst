@@ -871,7 +871,7 @@ Three checks judge an ECO layout (``make eco-checks ECO_CASE=NAME``):
 
 ``make eco-tests`` runs the change lists of ``tests/cases`` on the build's routed database, whose ``REVISION`` is 0x0300 for this checkout's RTL in either outline. ``ECO_BASE_REVISION`` selects the lists for another base: 0201 for release 2.1's routed database and 0101 for release 1.1's. For every base, the list that raises ``REVISION`` by one (``eco_revision_0301`` on 0x0300) passes all three checks, and its netlist must fail equivalence against the RTL of the base. The list that moves all 16 bits to their other tie cells (``eco_revision_fcff``, 0x0300 to 0xFCFF) passes all three. ``eco_add_cell`` adds a buffer: the metal-only mode refuses it, and in the all-layer mode the base layer check fails on it. ``eco_spare_inverters`` takes the two ``sg13g2_inv_1`` of cluster ``spare_c3r0`` and puts them in series between bit 21 of the y axis's square sum and the lane's input register beside them, with two new nets: no function changes, and all three checks pass. ``eco_spare_single_inverter`` puts one of them there, which inverts the bit, and its equivalence check must fail.
 
-On 0x0300 two more groups run, because they use the names of its synthesis, which both outlines share. ``eco_spare_flip_flops`` lets the two spare flip-flops of cluster ``spare_c0r1`` take over bits 0 and 1 of the input buffer's count (``u_input.count_q``). Each loads its bit's data net and drives every load of the bit but its scan path, and no function changes. On the requirements' outline it passes all three checks with its register match. On either outline it fails equivalence with the match swapped (``eco_spare_flip_flops_swapped_registers.txt``), and fails before the checker runs without a match. ``eco_antenna_open_net`` joins the inputs of two spare inverters in clusters ``spare_c0r0`` and ``spare_c3r3``, more than 1.5 mm apart in either outline, by a new net with no driver, which no bridge cures on the requirements' layout, and there the stage must stop on the router's diode. ``eco_antenna_open_net_diodes`` adds the spare diode of each cluster to the same net, and the stage must pass. Whether a bridge can cure the open net depends on the layout's routing: on release 3.0's layout at 08349c7 the router bridged the 1,613 um net to 69.9% of its limit (a cumulative area ratio of 139.74 against 200 on TopMetal1) and added no diode, so ``antenna_open_net`` ended as pass there, against its expectation of that run, and the run ended with ``RELEASE FAIL`` on it (Gladewater-SEA sign-off record, Release 3.0). Like ``eco_spare_flip_flops``, the list stays in on the derivative with the outcome that its layout gives: there it must pass, which the stage allows only with every changed net under its limit. ``eco_antenna_open_net_north_south`` is the derivative's open net: it joins the inputs of two spare ``or2_1`` cells in ``spare_c0r0`` and ``spare_c3r5``, about 2,010 um apart, whose input has the smallest gate area of the spare gates (0.1807 um2 against 0.2418 for ``inv_1``), and the stage must stop on the router's diode. With the spare diode of each cluster on the net (``eco_antenna_open_net_north_south_diodes``) the stage must pass. In a probe on the release layout of 2d55126's flow the first stopped on the router's diode and the second passed at 2.6% of the limit, and the release run at 3cd03b3 gave the same outcomes.
+On 0x0300 two more groups run, because they use the names of its synthesis, which both outlines share. ``eco_spare_flip_flops`` lets the two spare flip-flops of cluster ``spare_c0r1`` take over bits 0 and 1 of the input buffer's count (``u_input.count_q``). Each loads its bit's data net and drives every load of the bit but its scan path, and no function changes. On the requirements' outline it passes all three checks with its register match. On either outline it fails equivalence with the match swapped (``eco_spare_flip_flops_swapped_registers.txt``), and fails before the checker runs without a match. ``eco_antenna_open_net`` joins the inputs of two spare inverters in clusters ``spare_c0r0`` and ``spare_c3r3``, more than 1.5 mm apart in either outline, by a new net with no driver. ``eco_antenna_open_net_diodes`` adds the spare diode of each cluster to the same net, and the stage must pass. On the layout of every outline the router's bridges hold the first net under its limit, so the stage must pass on it too, which it allows only with every changed net under its limit, and each outline has an open net of its own on which the stage must stop on the router's diode. ``eco_antenna_open_net_frozen`` is the requirements' outline's: it joins the inputs of the spare ``or2_1`` cells of the corner clusters ``spare_c0r0`` (south-west, below the history macros) and ``spare_c5r3`` (north-east), about 2,040 um apart, and with the spare diode of each cluster on the net (``eco_antenna_open_net_frozen_diodes``) the stage must pass. On the routed database of ``make signoff`` at 841c53e the router bridged the net of ``eco_antenna_open_net`` to 78.3% of its limit, stopped on its own diode on that of ``eco_antenna_open_net_frozen``, and routed ``eco_antenna_open_net_frozen_diodes`` by metal alone. Whether a bridge can cure the open net depends on the layout's routing: on release 3.0's layout at 08349c7 the router bridged the 1,613 um net to 69.9% of its limit (a cumulative area ratio of 139.74 against 200 on TopMetal1) and added no diode, so ``antenna_open_net`` ended as pass there, against its expectation of that run, and the run ended with ``RELEASE FAIL`` on it (Gladewater-SEA sign-off record, Release 3.0). ``eco_antenna_open_net_north_south`` is the derivative's open net: it joins the inputs of two spare ``or2_1`` cells in ``spare_c0r0`` and ``spare_c3r5``, about 2,010 um apart, whose input has the smallest gate area of the spare gates (0.1807 um2 against 0.2418 for ``inv_1``), and the stage must stop on the router's diode. With the spare diode of each cluster on the net (``eco_antenna_open_net_north_south_diodes``) the stage must pass. In a probe on the release layout of 2d55126's flow the first stopped on the router's diode and the second passed at 2.6% of the limit, and the release run at 3cd03b3 gave the same outcomes.
 
 Where the spares stand decides a change's timing, so a change list is drawn for one layout. ``eco_spare_flip_flops`` was drawn for the requirements' outline, where ``spare_c0r1`` stands beside the input stage. In the north-south derivative that cluster stands about 760 um south of the input stage. On the layout of f99cabb's flow its timing missed setup there by 0.189 ns (``err_valid`` to ``u_input.ready_q``, whose data net then also ran to the far spares); on the release layout, with the port buffers of the north band spread (Release 3.0: the north-south derivative, Power grid), the same list passes with +0.0006 ns on that path, against +0.406 ns for the layout's worst path without it. It runs on both outlines and must pass. ``eco_spare_flip_flops_north_south`` is the same change drawn for the derivative: it takes ``spare_c0r4``, about 25 um from ``u_input.count_q``, with its own register match, and must pass all three checks there; the layout's worst setup slack stays +0.406 ns. ``eco_spare_flip_flops_far`` is the same change on ``spare_c0r0``, about 1,010 um south of the input stage, which no one would draw: it is the derivative's case whose far spares the timing check must catch. Its base layers and equivalence pass, and the sign-off's timing must fail on a setup path at the slow corner that ends at the input stage or at a taken spare flip-flop (-0.409 ns from ``err_valid`` to ``u_input.ready_q``, 3 endpoints, on the layout of commit 2d55126's flow). The derivative's own lists do not run on the requirements' outline. ``tests/run_eco_cases.sh`` takes the outline from ``SEA_OUTLINE``.
 
@@ -942,9 +942,14 @@ On the recovered outline of release 3.1 (Release 3.1: area recovery), ``spare_c0
      - not run
    * - ``antenna_open_net``, ``antenna_open_net_diodes``
      - ``eco``
-     - fail: the router's diode; pass
+     - pass (the router's bridges hold the net at 78.3% of its limit); pass
      - pass (the router's bridges hold the net under its limit; the release run at 08349c7 still expected the diode and failed on it); pass
      - pass (the router's bridges hold the net at 96.4% of its limit); pass
+   * - ``antenna_open_net_frozen``, ``antenna_open_net_frozen_diodes``
+     - ``eco``
+     - fail: the router's diode; pass
+     - not run
+     - not run
    * - ``antenna_open_net_north_south``, ``antenna_open_net_north_south_diodes``
      - ``eco``
      - not run
